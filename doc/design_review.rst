@@ -1,0 +1,110 @@
+Retezat-SFC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the design's
+own hazards. Each row below is a fault that a case showed, with the fix now in
+the specification and the test or run that covers it. Rows R1 to R10 come from
+the first review of the plan, rows R11 to R16 from a second review, and rows
+from S1 on were added while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - After reset, weight clear, bypass, unmute or band D power-up the weights are 0, so the residual power is 0, log 0 gives the largest isolation, and the applied gain jumps to the requested gain while nothing is cancelled.
+     - high
+     - A carrier is invalid until its output power has stayed above a floor for a programmed number of frames since the event; it gets the start gain while invalid; the gain falls at once and rises by a limited step; log 0 is the lowest code; band D's integrator words are cleared at power-up.
+     - Bench run ``limiter``.
+   * - R2
+     - ``pwr_d_good`` falls without a request. The plan clamped two or three cycles later through a synchronizer and left band D's clock, inputs and reset driven.
+     - high
+     - Raw ``pwr_d_good`` acts through a reset synchronizer on the sequencer's output flops: clamps, holds, reset, clock stop and ``pwr_d_en`` low at once, ``LOST`` set, recovery only by a requested power-up.
+     - Bench run ``bandd_cycle``; four-state run of the final netlist with ``pwr_d_good`` dropped (not built yet).
+   * - R3
+     - Scan shift moves band D's power controls, because the sequencer's flops would take chain data at every shift clock.
+     - high
+     - Sequencer flops are non-scan and hold while ``test_mode`` is 1; band D's clock gate test enable is combined with the power state; band D's chains are shifted with band D powered up.
+     - Scan shift simulation through every chain with the controls checked constant (not built yet).
+   * - R4
+     - The east column is too narrow for the buses: at least 424 wires against about 374 tracks in 150 um.
+     - high
+     - Estimator results in four 16-bit beats, gain and configuration buses shared with a valid per band, scan ports on the partitions' west edges; about 280 signal wires now.
+     - Top global route with no overflow in the columns, congestion map committed (not run yet).
+   * - R5
+     - At TAPS = 5 the last weight is read in slot cycle 8 and its update is ready about cycle 18, so it cannot be written back in its own slot.
+     - medium
+     - Fixed modulo schedule with write-backs in slot k + 2, in-flight weights and references in registers, reference power prepared a slot ahead.
+     - Bench run ``workload`` bit-exact with every subband adapting; RTL assertion that no weight is read between its read and its write-back.
+   * - R6
+     - The spectrum of frame n + 1 and the gain outputs of frame n are live together, 31 words against one 16-word buffer.
+     - medium
+     - Spectrum and gain outputs pass through the filter-state memory, double-buffered by frame (216 of 320 port cycles).
+     - Bench run ``workload`` bit-exact across consecutive frames.
+   * - R7
+     - A one-cycle phase slip of ``in_valid`` makes every later sample early for its slot, so every slot is processed as zero until a core reset.
+     - medium
+     - Windows take the first sample; an empty window is a zero sample; after two off-grid samples the grid relocks at the next frame boundary; events are counted.
+     - Bench run ``slip``.
+   * - R8
+     - A read pending through a core reset is served before the integrator words are cleared and returns old or unknown data.
+     - medium
+     - ``reg_ack`` stays low until the integrator clear is done.
+     - Bench run ``integ_read``; four-state reset check (not built yet).
+   * - R9
+     - The 64x64 memory's supply pins are Metal4 stripes and the top grid had only TopMetal1 and TopMetal2.
+     - medium
+     - Metal5 macro grid over it, joined to the south strip's TopMetal1 straps.
+     - Floorplan check in CI for unconnected supplies; ``signoff`` macros and grid items at the top.
+   * - R10
+     - The partition's cell rows added to 18,500, and the plan compared the synthesized count where the requirements count cells as placed.
+     - low
+     - Budget corrected; TAPS is chosen so the placed partition comes nearest 18,000 cells.
+     - First synthesis and placement counts in ``runs/``.
+   * - R11
+     - Adaptation noise in ``|c|^2``: with mu = 1/8 the converged weights fluctuate, so the measured isolation is at most the applied gain plus 12 dB; with a 15 dB margin the cap falls 3 dB below the gain every frame and the gain collapses.
+     - high
+     - The step is limited in hardware to ``2^-8``, which puts the noise bound 27 dB above the applied gain, 12 dB above the default margin.
+     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached).
+   * - R12
+     - A weak carrier with good isolation never becomes valid, because its residual power rounds to 0 and log 0 means invalid; it stays at 0 dB forever.
+     - high
+     - Validity rests on output power and adaptation time; a residual below ``RES_FLOOR`` is replaced by the floor, which gives a lower bound on the isolation so the gain can rise.
+     - Bench run ``weak_carrier``.
+   * - R13
+     - Band D loses its settings in a power cycle, and writes made while it is off are acknowledged and lost.
+     - high
+     - Band settings live in the always-on register file; all of band D's settings are sent again after its reset and holds are released, before the clamps open; writes made while it is off are stored and applied then.
+     - Bench run ``bandd_cycle`` (``BAND_CFG_D`` written while off).
+   * - R14
+     - Switching band D's clamps inside a four-beat estimator result leaves the receiver's beat count misaligned, so output and residual powers are exchanged after power-up.
+     - high
+     - Each beat carries ``est_beat``; the integrator takes a result only as beats 0 to 3 of one subband in four consecutive cycles; a band with an incomplete frame is not evaluated in it.
+     - Bench run ``bandd_cycle``; estimator unit check with a result cut after beat 2.
+   * - R15
+     - 32-bit integer integrators have no fraction bits: with a leak of 1/256 a noise-like residual averaging 100 settles near 8, so the isolation reads 11 dB high.
+     - high
+     - Each average is stored as a 26-bit mantissa and 6-bit exponent and updated in 60-bit fixed point with 26 fraction bits, truncated when renormalized.
+     - Estimator unit check against floating point at low residual power; bench run ``workload`` bit-exact.
+   * - R16
+     - Resetting the register port alone while a write is held turns it into a write of address 0 and data 0, because the held address and data are reset while the synchronized request is still high.
+     - medium
+     - Held address, data and write flag have no reset; the core finishes an access it has seen; after the register port reset no new request is accepted until the core's acknowledge is low.
+     - Bench run ``rst_reg``.
+   * - S1
+     - The analysis and synthesis modulations as planned put the composite delay of 63 samples off the bank's 16-sample aliasing grid, so the rebuilt band had only 12 dB of signal to error.
+     - high
+     - The transform input is offset by one sample (``a[p] = u[(N - 1 - p) mod 16]``) and the prototype's cutoff set so its squared response is close to a 16th-band Nyquist filter: error about 54 dB down (floating-point estimate).
+     - Bench run ``workload`` (latency and bit-exactness); model self-check of the rebuilt band.
+   * - S2
+     - The plan's latency budget of 320 cycles of processing leaves no room for the slot window and the pipeline of the canceller and transforms at 7.142 ns.
+     - low
+     - Processing is fixed at 380 cycles, so the latency is 82 samples against the limit of 84.
+     - Bench run ``workload`` prints ``FIGURE latency_samples``.
