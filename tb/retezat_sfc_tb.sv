@@ -1,0 +1,1192 @@
+// Retezat-SFC top-level testbench
+
+`timescale 1ns/1ps
+
+module retezat_sfc_tb;
+
+  // Register map
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_STATUS       = 8'h01;
+  localparam logic [7:0] ADDR_WEIGHT_CLEAR = 8'h03;
+  localparam logic [7:0] ADDR_BANDD_CTRL   = 8'h04;
+  localparam logic [7:0] ADDR_BANDD_STATUS = 8'h05;
+  localparam logic [7:0] ADDR_LEAK         = 8'h06;
+  localparam logic [7:0] ADDR_MARGIN       = 8'h07;
+  localparam logic [7:0] ADDR_START_GAIN   = 8'h08;
+  localparam logic [7:0] ADDR_STEP         = 8'h09;
+  localparam logic [7:0] ADDR_RES_FLOOR    = 8'h0B;
+  localparam logic [7:0] ADDR_VALID_FRAMES = 8'h0C;
+  localparam logic [7:0] ADDR_SMP_CLEAR    = 8'h0D;
+  localparam logic [7:0] ADDR_SMP_EMPTY    = 8'h0E;
+  localparam logic [7:0] ADDR_SMP_DROPPED  = 8'h0F;
+  localparam logic [7:0] ADDR_SMP_RELOCKS  = 8'h10;
+  localparam logic [7:0] ADDR_BAND_CFG     = 8'h18;
+  localparam logic [7:0] ADDR_REQ_GAIN     = 8'h20;
+  localparam logic [7:0] ADDR_APPLIED_GAIN = 8'h30;
+  localparam logic [7:0] ADDR_ISOLATION    = 8'h40;
+  localparam logic [7:0] ADDR_INTEGRATOR   = 8'h80;
+
+  // Band settings: mu, d, adapt, bypass
+  localparam logic [31:0] CFG_RESET  = 32'h1AA;
+  localparam logic [31:0] CFG_ADAPT  = 32'h1A8;
+  localparam logic [31:0] CFG_NEAR   = 32'h118;
+  localparam logic [31:0] CFG_BYPASS = 32'h3AA;
+
+  // Grid timing in clk cycles from the capture of a frame's first sample
+  localparam int SLOT = 20;
+  localparam int FRAME = 160;
+  localparam int CANCELLER_START = 118;
+  localparam int LIMITER_CAPTURE = 150;
+  localparam int LATENCY_CYCLES = 82 * SLOT;
+
+  // Write placement: after the limiter capture and ending well before the
+  // 64-cycle zone ahead of the next canceller frame start
+  localparam int SAFE_OPEN = 152;
+  localparam int SAFE_CLOSE = FRAME + CANCELLER_START - 64 - 8;
+
+  string band_name [4] = '{"A", "B", "C", "D"};
+
+  // Clocks
+  real  clk_period_ns = 7.142;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start reg_clk off the clk grid so that its edges fall between clk edges
+  initial begin
+    #13.3;
+    forever #25.0 reg_clk = ~reg_clk;
+  end
+
+  // Ports
+  logic             rst_n = 1'b0;
+  logic             reg_rst_n = 1'b0;
+  logic             in_valid = 1'b0;
+  logic [3:0][13:0] in_re = '0;
+  logic [3:0][13:0] in_im = '0;
+  logic             out_valid;
+  logic [3:0][15:0] out_re;
+  logic [3:0][15:0] out_im;
+  logic             reg_req = 1'b0;
+  logic             reg_we = 1'b0;
+  logic [7:0]       reg_addr = '0;
+  logic [31:0]      reg_wdata = '0;
+  logic             reg_ack;
+  logic [31:0]      reg_rdata;
+  logic             pwr_d_good = 1'b0;
+  logic             pwr_d_en;
+  logic [19:0]      scan_out;
+
+  retezat_sfc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_a_re    (in_re[0]),
+    .in_a_im    (in_im[0]),
+    .in_b_re    (in_re[1]),
+    .in_b_im    (in_im[1]),
+    .in_c_re    (in_re[2]),
+    .in_c_im    (in_im[2]),
+    .in_d_re    (in_re[3]),
+    .in_d_im    (in_im[3]),
+    .out_valid  (out_valid),
+    .out_a_re   (out_re[0]),
+    .out_a_im   (out_im[0]),
+    .out_b_re   (out_re[1]),
+    .out_b_im   (out_im[1]),
+    .out_c_re   (out_re[2]),
+    .out_c_im   (out_im[2]),
+    .out_d_re   (out_re[3]),
+    .out_d_im   (out_im[3]),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .pwr_d_good (pwr_d_good),
+    .pwr_d_en   (pwr_d_en),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (20'd0),
+    .scan_out   (scan_out)
+  );
+
+  sfc_model model ();
+
+  // Step the model with the inputs as the design samples them
+  always @(posedge clk) begin
+    model.step(rst_n, in_valid, in_re, in_im, pwr_d_good);
+  end
+
+  // Run state
+  string  test_name = "workload";
+  int     seed = 1;
+  int     errors = 0;
+  int     mismatches = 0;
+  bit     check_on = 1'b0;
+  bit     ambiguous_reported = 1'b0;
+  longint watchdog_cycles = 200000;
+  bit     en_hold = 1'b0;
+  bit     lane_hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint lane_zero_until [4] = '{-1, -1, -1, -1};
+
+  function automatic longint now_cycle();
+    return model.cycle;
+  endfunction
+
+  task automatic note(input string text);
+    $display("[%0d] %s", model.cycle, text);
+  endtask
+
+  task automatic fail(input string text);
+    errors++;
+    $display("[%0d] ERROR: %s", model.cycle, text);
+  endtask
+
+  // Stimulus generator (xorshift64*), own so that runs repeat on every simulator
+  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    rng_state ^= rng_state >> 12;
+    rng_state ^= rng_state << 25;
+    rng_state ^= rng_state >> 27;
+    return 32'((rng_state * 64'h2545F4914F6CDD1D) >> 32);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int saturate(input int value, input int bits);
+    int top;
+    top = (1 << (bits - 1)) - 1;
+    if (value > top) return top;
+    if (value < -top - 1) return -top - 1;
+    return value;
+  endfunction
+
+  // Sample source settings
+  bit          source_on = 1'b0;
+  int          source_count = 0;
+  int          source_period = SLOT;
+  bit          skip_next = 1'b0;
+  bit          double_next = 1'b0;
+  bit          impulse_next = 1'b0;
+  int          noise_peak [4] = '{0, 0, 0, 0};
+  int          coupling_shift [4] = '{0, 0, 0, 0};
+  int          coupling_delay = 3;
+  longint      samples_sent = 0;
+  longint      impulse_cycle = -1;
+  longint      grid_origin = -1;
+  longint      grid_hold_until = 0;
+
+  // Output history for the coupling path
+  int          out_history_re [4][16];
+  int          out_history_im [4][16];
+  int          out_count = 0;
+
+  // Output observation
+  bit          latency_watch = 1'b0;
+  longint      peak_power [4];
+  longint      peak_cycle [4];
+  bit          rate_watch = 1'b0;
+  longint      rate_first = -1;
+  longint      rate_last = -1;
+  longint      rate_count = 0;
+  longint      lane_nonzero [4] = '{0, 0, 0, 0};
+  bit          lane_d_off_check = 1'b0;
+
+  // Board supply of band D
+  int          supply_up_delay = 37;
+  int          supply_down_delay = 5;
+  bit          supply_fault = 1'b0;
+  int          en_high_cycles = 0;
+  int          en_low_cycles = 0;
+
+  function automatic int coupled(input int band, input bit imaginary);
+    int value;
+    int shift;
+    shift = coupling_shift[band];
+    if (shift == 0) return 0;
+    value = imaginary ? out_history_im[band][(out_count - 1 - coupling_delay) & 15]
+                      : out_history_re[band][(out_count - 1 - coupling_delay) & 15];
+    return (value + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  task automatic emit_sample();
+    int re;
+    int im;
+    in_valid = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      re = coupled(b, 1'b0);
+      im = coupled(b, 1'b1);
+      if (noise_peak[b] > 0) begin
+        re += random_range(-noise_peak[b], noise_peak[b] - 1);
+        im += random_range(-noise_peak[b], noise_peak[b] - 1);
+      end
+      if (impulse_next) begin
+        re += 4096;
+        im -= 2048;
+      end
+      in_re[b] = 14'(saturate(re, 14));
+      in_im[b] = 14'(saturate(im, 14));
+    end
+    if (impulse_next) begin
+      impulse_next = 1'b0;
+      impulse_cycle = model.cycle + 1;
+    end
+    if (grid_origin < 0 && model.cycle + 1 >= grid_hold_until) grid_origin = model.cycle + 1;
+    samples_sent++;
+  endtask
+
+  // Compare, observe, then drive, once per cycle at the falling clk edge
+  always @(negedge clk) begin
+    if (check_on) compare_ports();
+    if (model.ambiguous && !ambiguous_reported) begin
+      ambiguous_reported = 1'b1;
+      fail("the reference model reports an ambiguous case (see its MODEL AMBIGUOUS line)");
+    end
+    observe_outputs();
+    drive_supply();
+    drive_source();
+  end
+
+  task automatic compare_ports();
+    logic [15:0] expected_re;
+    logic [15:0] expected_im;
+    if (out_valid !== model.out_valid) begin
+      mismatch($sformatf("out_valid expected %0b got %0b", model.out_valid, out_valid));
+    end
+    for (int b = 0; b < 4; b++) begin
+      expected_re = model.out_re[16 * b +: 16];
+      expected_im = model.out_im[16 * b +: 16];
+      if ((out_re[b] !== expected_re || out_im[b] !== expected_im)
+          && !(lane_may_be_zero(b) && out_re[b] === 16'd0 && out_im[b] === 16'd0)) begin
+        mismatch($sformatf("band %s expected (%0d, %0d) got (%0d, %0d)", band_name[b],
+                           $signed(expected_re), $signed(expected_im), $signed(out_re[b]), $signed(out_im[b])));
+      end
+    end
+    if (model.pwr_d_en_known && !en_hold && pwr_d_en !== model.pwr_d_en) begin
+      mismatch($sformatf("pwr_d_en expected %0b got %0b", model.pwr_d_en, pwr_d_en));
+    end
+    if (lane_d_off_check && (out_re[3] !== 16'd0 || out_im[3] !== 16'd0)) begin
+      fail($sformatf("band D lane shows (%0d, %0d) while band D is off", $signed(out_re[3]), $signed(out_im[3])));
+    end
+  endtask
+
+  // A lane that a register write switches at an unknown cycle may show 0 early
+  function automatic bit lane_may_be_zero(input int band);
+    return lane_hold[band] || model.cycle <= lane_zero_until[band];
+  endfunction
+
+  task automatic mismatch(input string text);
+    mismatches++;
+    if (mismatches <= 10) $display("[%0d] MISMATCH %s", model.cycle, text);
+    if (mismatches == 10) $display("[%0d] further mismatches are counted, not printed", model.cycle);
+  endtask
+
+  task automatic observe_outputs();
+    longint power;
+    if (out_valid !== 1'b1) return;
+    for (int b = 0; b < 4; b++) begin
+      out_history_re[b][out_count & 15] = int'($signed(out_re[b]));
+      out_history_im[b][out_count & 15] = int'($signed(out_im[b]));
+      if (out_re[b] != 0 || out_im[b] != 0) lane_nonzero[b]++;
+      if (latency_watch) begin
+        power = longint'($signed(out_re[b])) * longint'($signed(out_re[b]))
+              + longint'($signed(out_im[b])) * longint'($signed(out_im[b]));
+        if (power > peak_power[b]) begin
+          peak_power[b] = power;
+          peak_cycle[b] = model.cycle;
+        end
+      end
+    end
+    out_count++;
+    if (rate_watch) begin
+      if (rate_first < 0) rate_first = model.cycle;
+      rate_last = model.cycle;
+      rate_count++;
+    end
+  endtask
+
+  task automatic drive_supply();
+    if (pwr_d_en === 1'b1) begin
+      en_high_cycles++;
+      en_low_cycles = 0;
+    end else begin
+      en_low_cycles++;
+      en_high_cycles = 0;
+    end
+    if (supply_fault) pwr_d_good = 1'b0;
+    else if (en_high_cycles >= supply_up_delay) pwr_d_good = 1'b1;
+    else if (en_low_cycles >= supply_down_delay) pwr_d_good = 1'b0;
+  endtask
+
+  task automatic drive_source();
+    in_valid = 1'b0;
+    if (!source_on) return;
+    if (source_count == 0) begin
+      if (skip_next) skip_next = 1'b0;
+      else emit_sample();
+    end else if (source_count == 9 && double_next) begin
+      double_next = 1'b0;
+      emit_sample();
+    end
+    source_count++;
+    if (source_count >= source_period) begin
+      source_count = 0;
+      source_period = SLOT;
+    end
+  endtask
+
+  // Grid phase of the next clk edge, in cycles from a frame's first capture
+  function automatic int phase_next();
+    if (grid_origin < 0) return -1;
+    return int'((model.cycle + 1 - grid_origin) % FRAME);
+  endfunction
+
+  function automatic int phase_of(input longint cycle);
+    return int'(((cycle - grid_origin) % FRAME + FRAME) % FRAME);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_frames(input int count);
+    wait_cycles(count * FRAME);
+  endtask
+
+  task automatic wait_phase(input int phase);
+    int guard = 0;
+    do begin
+      @(negedge clk);
+      guard++;
+      if (guard > 4 * FRAME) begin
+        fail($sformatf("grid phase %0d not reached (grid not locked)", phase));
+        return;
+      end
+    end while (phase_next() != phase);
+  endtask
+
+  // Register port master: drive and sample at the falling reg_clk edge
+  int      reg_duration_max = 0;
+  longint  reg_first;
+  longint  reg_last;
+
+  task automatic reg_raise(input logic we, input logic [7:0] addr, input logic [31:0] data);
+    @(negedge reg_clk);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_first = model.cycle + 1;
+  endtask
+
+  task automatic reg_wait_ack(output logic [31:0] data);
+    int guard = 0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (guard > 600) begin
+        fail($sformatf("no reg_ack for address 0x%02h", reg_addr));
+        finish_run();
+      end
+    end while (reg_ack !== 1'b1);
+    data = reg_rdata;
+    reg_last = model.cycle;
+  endtask
+
+  task automatic reg_lower();
+    int guard = 0;
+    reg_req = 1'b0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (guard > 600) begin
+        fail("reg_ack stays high after reg_req fell");
+        finish_run();
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  // Hold the pwr_d_en and band D lane comparisons while a power request is in
+  // flight, because the model learns of a write only when it has completed
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit power_request;
+    power_request = addr == ADDR_BANDD_CTRL;
+    if (power_request) begin
+      en_hold = 1'b1;
+      lane_hold[3] = data[1];
+    end
+    reg_raise(1'b1, addr, data);
+    reg_wait_ack(unused);
+    model.reg_write(addr, data, reg_first, reg_last);
+    if (power_request) begin
+      en_hold = 1'b0;
+      lane_hold[3] = 1'b0;
+      if (data[1]) lane_zero_until[3] = reg_last + 32;
+    end
+    if (int'(reg_last - reg_first) > reg_duration_max) reg_duration_max = int'(reg_last - reg_first);
+    reg_lower();
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    reg_raise(1'b0, addr, 32'd0);
+    reg_wait_ack(data);
+    if (!model.reg_read_ok(addr, data, reg_first, reg_last)) begin
+      fail($sformatf("read of 0x%02h in cycles %0d to %0d returned 0x%08h, model holds 0x%08h",
+                     addr, reg_first, reg_last, data, model.reg_value(addr)));
+    end
+    reg_lower();
+  endtask
+
+  task automatic reg_read_expect(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                                 output logic [31:0] data);
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h under mask 0x%08h", addr, data, expected, mask));
+    end
+  endtask
+
+  // Place a write inside the safe part of the frame, at once if it still fits
+  task automatic reg_write_safe(input logic [7:0] addr, input logic [31:0] data);
+    int phase;
+    int latest;
+    latest = SAFE_CLOSE - reg_duration_max - 16;
+    phase = phase_next();
+    if (phase < 0) fail("placed write without a locked grid");
+    else if (!(phase >= SAFE_OPEN || phase + FRAME <= latest)) wait_phase(SAFE_OPEN);
+    reg_write(addr, data);
+    check_window_phase(SAFE_OPEN, SAFE_CLOSE);
+  endtask
+
+  task automatic check_window_phase(input int open, input int close);
+    int first_phase;
+    int last_phase;
+    first_phase = phase_of(reg_first);
+    last_phase = phase_of(reg_last);
+    if (first_phase < open) first_phase += FRAME;
+    if (last_phase < first_phase) last_phase += FRAME;
+    if (first_phase < open || last_phase > close) begin
+      fail($sformatf("write to 0x%02h spans phases %0d to %0d, outside %0d to %0d",
+                     reg_addr, first_phase, last_phase, open, close));
+    end
+  endtask
+
+  // Place a write so that its window ends just before a grid boundary
+  task automatic reg_write_before(input logic [7:0] addr, input logic [31:0] data, input int boundary);
+    int start;
+    start = boundary - reg_duration_max - 16;
+    wait_phase((start + FRAME) % FRAME);
+    reg_write(addr, data);
+    note($sformatf("write 0x%02h = 0x%03h at phases %0d to %0d, boundary %0d",
+                   addr, data, phase_of(reg_first), phase_of(reg_last), boundary));
+  endtask
+
+  // Place a write so that its window starts just after a grid boundary
+  task automatic reg_write_after(input logic [7:0] addr, input logic [31:0] data, input int boundary);
+    wait_phase((boundary + 2) % FRAME);
+    reg_write(addr, data);
+    note($sformatf("write 0x%02h = 0x%03h at phases %0d to %0d, boundary %0d",
+                   addr, data, phase_of(reg_first), phase_of(reg_last), boundary));
+  endtask
+
+  // Core reset, released where no sample is near
+  task automatic core_reset_assert();
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    note("core reset asserted");
+  endtask
+
+  task automatic core_reset_release();
+    do begin
+      @(negedge clk);
+      #1;
+    end while (source_on && source_count != 8);
+    rst_n = 1'b1;
+    grid_origin = -1;
+    grid_hold_until = model.cycle + 6;
+    note("core reset released");
+  endtask
+
+  task automatic wait_ready(input logic [3:0] bands);
+    logic [31:0] status;
+    int guard = 0;
+    do begin
+      wait_cycles(40);
+      reg_read(ADDR_STATUS, status);
+      guard++;
+      if (guard > 100) begin
+        fail($sformatf("bands %b not ready (STATUS 0x%02h)", bands, status));
+        return;
+      end
+    end while ((status[3:0] & bands) != bands);
+  endtask
+
+  task automatic band_d_power_up();
+    logic [31:0] status;
+    int guard = 0;
+    reg_write(ADDR_BANDD_CTRL, 32'h1);
+    do begin
+      wait_cycles(60);
+      reg_read(ADDR_BANDD_STATUS, status);
+      guard++;
+      if (guard > 60) begin
+        fail($sformatf("band D not on (BANDD_STATUS 0x%02h)", status));
+        return;
+      end
+    end while (status[2:0] != 3'd4);
+    note($sformatf("band D on, BANDD_STATUS 0x%02h", status));
+  endtask
+
+  task automatic band_d_power_down();
+    logic [31:0] status;
+    reg_write(ADDR_BANDD_CTRL, 32'h2);
+    while (pwr_d_en !== 1'b0) @(negedge clk);
+    wait_cycles(20);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h17, 32'h00, status);
+    note($sformatf("band D off, BANDD_STATUS 0x%02h", status));
+  endtask
+
+  // Reset, lock the grid and set up the integrators and band D
+  task automatic bring_up(input bit band_d, input logic [31:0] leak);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(3);
+    check_on = 1'b1;
+    wait_cycles(10);
+    @(negedge reg_clk);
+    #1;
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    grid_origin = -1;
+    grid_hold_until = model.cycle + 6;
+    wait_cycles(8);
+    source_count = 0;
+    source_on = 1'b1;
+    note("reset released, sample source running");
+    reg_write(ADDR_LEAK, leak);
+    if (band_d) band_d_power_up();
+  endtask
+
+  task automatic set_all_bands(input logic [31:0] cfg);
+    for (int b = 0; b < 4; b++) reg_write_safe(ADDR_BAND_CFG + 8'(b), cfg);
+  endtask
+
+  task automatic noise_on(input int peak, input int shift);
+    for (int b = 0; b < 4; b++) begin
+      noise_peak[b] = peak;
+      coupling_shift[b] = shift;
+    end
+  endtask
+
+  function automatic int field12(input logic [31:0] word);
+    return int'($signed(word[11:0]));
+  endfunction
+
+  function automatic int field13(input logic [31:0] word);
+    return int'($signed(word[12:0]));
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("%0d samples sent, %0d output slots, %0d mismatches, %0d errors",
+                   samples_sent, out_count, mismatches, errors));
+    if (errors == 0 && mismatches == 0 && !model.ambiguous) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    @(posedge clk);
+    while (model.cycle < watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  // Workload: latency on an impulse, then noise with coupling on every band
+  task automatic run_workload();
+    longint latency [4];
+    real    latency_samples;
+    real    cycles_per_sample;
+    int     noise_frames = 160;
+
+    void'($value$plusargs("frames=%d", noise_frames));
+    watchdog_cycles = 12000 + longint'(noise_frames) * FRAME;
+
+    bring_up(1'b1, 32'd4);
+    set_all_bands(CFG_BYPASS);
+    wait_ready(4'hF);
+    wait_frames(2);
+
+    note("latency: one impulse on every band, bypass, unity gain");
+    for (int b = 0; b < 4; b++) begin
+      peak_power[b] = 0;
+      peak_cycle[b] = -1;
+    end
+    latency_watch = 1'b1;
+    wait_phase(30);
+    impulse_next = 1'b1;
+    wait_cycles(LATENCY_CYCLES + 4 * FRAME);
+    latency_watch = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      latency[b] = peak_cycle[b] - impulse_cycle;
+      note($sformatf("band %s: peak power %0d at %0d cycles after the input", band_name[b], peak_power[b], latency[b]));
+      if (peak_cycle[b] < 0) fail($sformatf("band %s shows no output for the impulse", band_name[b]));
+      if (latency[b] != latency[0]) fail($sformatf("band %s latency differs from band A", band_name[b]));
+    end
+    latency_samples = real'(latency[0]) / real'(SLOT);
+    if (latency[0] % SLOT != 0) fail("latency is not a whole number of samples");
+
+    note("noise: full scale on every band, coupling -24 dB, every subband adapting at mu 8");
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    noise_on(8192, 4);
+    wait_frames(12);
+    rate_watch = 1'b1;
+    for (int f = 0; f < noise_frames; f += 40) begin
+      wait_frames(40);
+      note($sformatf("noise frame %0d, %0d mismatches", f + 40, mismatches));
+    end
+    rate_watch = 1'b0;
+    cycles_per_sample = real'(rate_last - rate_first) / real'(rate_count - 1);
+    for (int b = 0; b < 4; b++) begin
+      if (lane_nonzero[b] < noise_frames) fail($sformatf("band %s output stays at 0", band_name[b]));
+    end
+
+    $display("FIGURE cycles_per_sample %0.2f", cycles_per_sample);
+    $display("FIGURE latency_samples %0.2f", latency_samples);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_rst_core();
+    logic [31:0] data;
+    longint      release_cycle;
+    longint      nonzero_before [4];
+
+    watchdog_cycles = 16000;
+    bring_up(1'b1, 32'd4);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    noise_on(8192, 4);
+    wait_ready(4'hF);
+    wait_frames(5);
+
+    wait_cycles(random_range(0, FRAME - 1));
+    core_reset_assert();
+    wait_cycles(random_range(6, 40));
+    core_reset_release();
+    release_cycle = model.cycle;
+
+    reg_raise(1'b1, ADDR_REQ_GAIN, 32'h010);
+    reg_wait_ack(data);
+    model.reg_write(ADDR_REQ_GAIN, 32'h010, reg_first, reg_last);
+    note($sformatf("write raised %0d cycles after the release, acknowledged after %0d",
+                   reg_first - release_cycle, reg_last - release_cycle));
+    reg_lower();
+
+    note("registers back at reset values, band D off");
+    reg_read_expect(ADDR_REQ_GAIN, 32'hFFF, 32'h010, data);
+    reg_read_expect(ADDR_VALID_FRAMES, 32'hFF, 32'd64, data);
+    reg_read_expect(ADDR_BAND_CFG, 32'h3FF, CFG_RESET, data);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h1F, 32'h0, data);
+
+    note("bands restart");
+    reg_write(ADDR_LEAK, 32'd4);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    for (int b = 0; b < 4; b++) nonzero_before[b] = lane_nonzero[b];
+    band_d_power_up();
+    wait_ready(4'hF);
+    wait_frames(8);
+    for (int b = 0; b < 4; b++) begin
+      if (lane_nonzero[b] - nonzero_before[b] < 32) fail($sformatf("band %s did not restart", band_name[b]));
+    end
+  endtask
+
+  // Register port reset alone in mid-traffic, with a write in flight
+  task automatic run_rst_reg();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] post_value;
+    logic [7:0]  target;
+    logic [7:0]  post_target;
+    longint      target_first;
+    longint      post_last;
+    int          delays [5] = '{0, 1, 2, 3, 6};
+    int          targets [5] = '{1, 2, 3, 5, 6};
+    int          post_targets [5] = '{7, 9, 10, 11, 13};
+
+    watchdog_cycles = 16000;
+    bring_up(1'b1, 32'd4);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    noise_on(8192, 4);
+    wait_ready(4'hF);
+    wait_frames(2);
+
+    for (int i = 0; i < 5; i++) begin
+      target = ADDR_REQ_GAIN + 8'(targets[i]);
+      post_target = ADDR_REQ_GAIN + 8'(post_targets[i]);
+      old_value = model.reg_value(target);
+      new_value = 32'h100 + 32'(17 * i);
+      post_value = 32'h0A0 + 32'(i);
+
+      wait_phase(SAFE_OPEN);
+      reg_raise(1'b1, target, new_value);
+      target_first = reg_first;
+      repeat (delays[i]) @(negedge reg_clk);
+      #1;
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      note($sformatf("register port reset %0d reg_clk cycles after a write to 0x%02h", delays[i], target));
+      repeat (2) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack high during the register port reset");
+      end
+      #1;
+      reg_rst_n = 1'b1;
+
+      reg_raise(1'b1, post_target, post_value);
+      reg_wait_ack(data);
+      model.reg_write(post_target, post_value, reg_first, reg_last);
+      post_last = reg_last;
+      reg_lower();
+
+      reg_raise(1'b0, target, 32'd0);
+      reg_wait_ack(data);
+      if (data[11:0] == new_value[11:0]) begin
+        model.reg_write(target, new_value, target_first, post_last);
+        note("interrupted write completed intact");
+      end else if (data[11:0] == old_value[11:0]) begin
+        note("interrupted write had no effect");
+      end else begin
+        fail($sformatf("interrupted write left 0x%03h in 0x%02h (old 0x%03h, written 0x%03h)",
+                       data[11:0], target, old_value[11:0], new_value[11:0]));
+      end
+      if (!model.reg_read_ok(target, data, reg_first, reg_last)) begin
+        fail($sformatf("read of 0x%02h returned 0x%08h, model holds 0x%08h", target, data, model.reg_value(target)));
+      end
+      reg_lower();
+
+      reg_read_expect(post_target, 32'hFFF, post_value, data);
+      reg_read_expect(ADDR_REQ_GAIN, 32'hFFF, model.reg_value(ADDR_REQ_GAIN), data);
+      reg_read_expect(ADDR_MARGIN, 32'h3FF, model.reg_value(ADDR_MARGIN), data);
+    end
+    wait_frames(3);
+  endtask
+
+  // Requests that meet updates and rule boundaries
+  task automatic run_reg_collide();
+    logic [31:0] data;
+    logic [7:0]  addr;
+
+    watchdog_cycles = 20000;
+    bring_up(1'b1, 32'd3);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd3);
+    set_all_bands(CFG_NEAR);
+    noise_on(8192, 4);
+    wait_ready(4'hF);
+    wait_frames(3);
+
+    note("reads that meet result updates");
+    for (int i = 0; i < 24; i++) begin
+      wait_phase((LIMITER_CAPTURE + 7 * i) % FRAME);
+      case (i % 4)
+        0: addr = ADDR_APPLIED_GAIN + 8'(4 * ((i / 4) % 4));
+        1: addr = ADDR_ISOLATION + 8'(4 * ((i / 4) % 4));
+        2: begin
+          addr = ADDR_SMP_EMPTY;
+          skip_next = 1'b1;
+        end
+        default: addr = ADDR_INTEGRATOR + 8'((37 * i) % 128);
+      endcase
+      reg_read(addr, data);
+    end
+
+    note("limiter registers just before and just after the capture");
+    reg_write_before(ADDR_REQ_GAIN, 32'hFD0, LIMITER_CAPTURE);
+    wait_frames(2);
+    reg_write_after(ADDR_REQ_GAIN, 32'h000, LIMITER_CAPTURE);
+    reg_write_after(ADDR_REQ_GAIN + 8'd4, 32'hFE0, LIMITER_CAPTURE);
+    reg_write_before(ADDR_MARGIN, 32'd200, LIMITER_CAPTURE);
+    reg_write_before(ADDR_START_GAIN, 32'hFF0, LIMITER_CAPTURE);
+    wait_frames(2);
+
+    note("band settings and weight clears around the canceller frame start");
+    reg_write_before(ADDR_BAND_CFG + 8'd1, 32'h11C, CANCELLER_START - 64);
+    reg_write_after(ADDR_BAND_CFG + 8'd2, 32'h128, CANCELLER_START);
+    reg_write_before(ADDR_WEIGHT_CLEAR, 32'h1, CANCELLER_START - 64);
+    reg_write_after(ADDR_WEIGHT_CLEAR, 32'h4, CANCELLER_START);
+    wait_frames(3);
+
+    note("sample counter clear next to counter events");
+    wait_phase(150);
+    skip_next = 1'b1;
+    wait_phase(25);
+    double_next = 1'b1;
+    wait_phase(60);
+    reg_write(ADDR_SMP_CLEAR, 32'h1);
+    note($sformatf("clear at phases %0d to %0d", phase_of(reg_first), phase_of(reg_last)));
+    reg_read_expect(ADDR_SMP_EMPTY, 32'hFFFF, 32'd0, data);
+    reg_read_expect(ADDR_SMP_DROPPED, 32'hFFFF, 32'd0, data);
+    wait_phase(150);
+    skip_next = 1'b1;
+    wait_phase(25);
+    double_next = 1'b1;
+    wait_frames(1);
+    reg_read_expect(ADDR_SMP_EMPTY, 32'hFFFF, 32'd1, data);
+    reg_read_expect(ADDR_SMP_DROPPED, 32'hFFFF, 32'd1, data);
+    reg_read_expect(ADDR_SMP_RELOCKS, 32'hFFFF, 32'd0, data);
+    wait_frames(4);
+  endtask
+
+  // Applied gain and isolation of one carrier, checked against the limiter rules
+  int limit_start_gain;
+  int limit_request;
+  int limit_margin;
+  int limit_step;
+
+  task automatic monitor_carrier(input int carrier, input int frames, input string label, input bit expect_restart);
+    logic [31:0] iso_first;
+    logic [31:0] gain;
+    logic [31:0] iso_second;
+    int          read_phase = 60;
+    int          g;
+    int          iso;
+    int          counter;
+    int          cap;
+    int          previous_g = 0;
+    int          previous_counter = -1;
+    bit          seen_invalid = 1'b0;
+    bit          seen_valid = 1'b0;
+    bit          seen_limit = 1'b0;
+
+    note($sformatf("limiter %s: carrier %0d", label, carrier));
+    for (int f = 0; f < frames; f++) begin
+      wait_phase(read_phase);
+      reg_read(ADDR_ISOLATION + 8'(carrier), iso_first);
+      reg_read(ADDR_APPLIED_GAIN + 8'(carrier), gain);
+      reg_read(ADDR_ISOLATION + 8'(carrier), iso_second);
+      if (iso_first != iso_second) begin
+        read_phase = (read_phase + 40) % FRAME;
+        continue;
+      end
+      g = field12(gain);
+      iso = field13(iso_first);
+      counter = int'(iso_first[31:24]);
+      if (!iso_first[16]) begin
+        seen_invalid = 1'b1;
+        cap = limit_start_gain < limit_request ? limit_start_gain : limit_request;
+        if (g > cap) fail($sformatf("carrier %0d invalid with gain %0d above %0d", carrier, g, cap));
+      end else begin
+        seen_valid = 1'b1;
+        cap = iso - limit_margin;
+        if (cap < limit_request) seen_limit = 1'b1;
+        if (cap > limit_request) cap = limit_request;
+        if (cap < -768) cap = -768;
+        if (g > cap) fail($sformatf("carrier %0d gain %0d above min(REQ, iso %0d - MARGIN)", carrier, g, iso));
+        if (previous_counter >= 0 && counter > previous_counter
+            && g - previous_g > limit_step * (counter - previous_counter)) begin
+          fail($sformatf("carrier %0d gain rose from %0d to %0d in %0d evaluations", carrier, previous_g, g,
+                         counter - previous_counter));
+        end
+      end
+      note($sformatf("carrier %0d: iso %0d valid %0b count %0d gain %0d", carrier, iso, iso_first[16], counter, g));
+      previous_g = g;
+      previous_counter = iso_first[16] ? counter : -1;
+      if (!iso_first[16]) begin
+        previous_g = limit_start_gain < limit_request ? limit_start_gain : limit_request;
+        previous_counter = counter;
+      end
+    end
+    if (expect_restart && !seen_invalid) fail($sformatf("carrier %0d never invalid %s", carrier, label));
+    if (!seen_valid) fail($sformatf("carrier %0d never valid %s", carrier, label));
+    if (!seen_limit) fail($sformatf("carrier %0d never limited by its isolation %s", carrier, label));
+  endtask
+
+  task automatic run_limiter();
+    watchdog_cycles = 24000;
+    limit_start_gain = -32;
+    limit_request = 480;
+    limit_margin = 480;
+    limit_step = 16;
+
+    bring_up(1'b1, 32'd3);
+    reg_write_safe(ADDR_START_GAIN, 32'(limit_start_gain) & 32'hFFF);
+    reg_write_safe(ADDR_MARGIN, 32'(limit_margin));
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    for (int b = 0; b < 4; b++) reg_write_safe(ADDR_REQ_GAIN + 8'(4 * b), 32'(limit_request));
+    set_all_bands(CFG_NEAR);
+    noise_on(8192, 3);
+    monitor_carrier(0, 22, "after reset", 1'b1);
+
+    reg_write_safe(ADDR_WEIGHT_CLEAR, 32'h2);
+    monitor_carrier(4, 14, "after a weight clear", 1'b1);
+
+    band_d_power_down();
+    wait_frames(1);
+    band_d_power_up();
+    monitor_carrier(12, 14, "after a band D power cycle", 1'b1);
+  endtask
+
+  // In_valid slips, a missing and a doubled sample
+  task automatic expect_counters(input int empty, input int dropped, input int relocks);
+    logic [31:0] data;
+    reg_read_expect(ADDR_SMP_EMPTY, 32'hFFFF, 32'(empty), data);
+    reg_read_expect(ADDR_SMP_DROPPED, 32'hFFFF, 32'(dropped), data);
+    reg_read_expect(ADDR_SMP_RELOCKS, 32'hFFFF, 32'(relocks), data);
+    note($sformatf("counters: empty %0d dropped %0d relocks %0d", empty, dropped, relocks));
+  endtask
+
+  task automatic run_slip();
+    watchdog_cycles = 16000;
+    bring_up(1'b0, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    noise_on(8192, 4);
+    wait_ready(4'h7);
+    wait_frames(3);
+    expect_counters(0, 0, 0);
+
+    wait_phase(random_range(0, FRAME - 1));
+    note("in_valid one cycle late");
+    source_period = SLOT + 1;
+    grid_origin += 1;
+    wait_frames(4);
+    expect_counters(0, 0, 1);
+
+    wait_phase(random_range(0, FRAME - 1));
+    note("missing sample");
+    skip_next = 1'b1;
+    wait_frames(2);
+    expect_counters(1, 0, 1);
+
+    wait_phase(random_range(0, FRAME - 1));
+    note("doubled sample");
+    double_next = 1'b1;
+    wait_frames(2);
+    expect_counters(1, 1, 1);
+
+    wait_phase(random_range(0, FRAME - 1));
+    note("in_valid one cycle early");
+    source_period = SLOT - 1;
+    grid_origin += SLOT - 1;
+    wait_frames(4);
+    expect_counters(1, 2, 2);
+    wait_frames(12);
+  endtask
+
+  // Integrator words across core resets
+  task automatic run_integ_read();
+    logic [31:0] data;
+    longint      release_cycle;
+    int          zero_words;
+
+    watchdog_cycles = 22000;
+    bring_up(1'b1, 32'd2);
+    set_all_bands(CFG_NEAR);
+    noise_on(8192, 3);
+    wait_ready(4'hF);
+    wait_frames(6);
+    reg_read(8'hFF, data);
+    note($sformatf("word 0xFF holds 0x%08h before the reset", data));
+    if (data == 0) fail("word 0xFF still 0 before the reset, so its clear is not shown");
+
+    note("read pending through a core reset");
+    core_reset_assert();
+    wait_cycles(10);
+    reg_raise(1'b0, 8'hFE, 32'd0);
+    wait_cycles(30);
+    core_reset_release();
+    release_cycle = model.cycle;
+    reg_wait_ack(data);
+    if (data != 0) fail($sformatf("read of 0xFE after the core reset returned 0x%08h", data));
+    if (reg_last - release_cycle < 64) fail("read served before the integrator words were cleared");
+    if (!model.reg_read_ok(8'hFE, data, reg_first, reg_last)) fail("read of 0xFE disagrees with the model");
+    reg_lower();
+    note($sformatf("served %0d cycles after the release", reg_last - release_cycle));
+
+    wait_frames(2);
+    note("read raised in the first reg_clk cycle after a core reset");
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    release_cycle = model.cycle;
+    reg_raise(1'b0, 8'hFF, 32'd0);
+    reg_wait_ack(data);
+    if (data != 0) fail($sformatf("read of 0xFF after the core reset returned 0x%08h", data));
+    if (!model.reg_read_ok(8'hFF, data, reg_first, reg_last)) fail("read of 0xFF disagrees with the model");
+    reg_lower();
+    note($sformatf("raised %0d cycles after the release, served after %0d",
+                   reg_first - release_cycle, reg_last - release_cycle));
+
+    note("integrator words after traffic");
+    reg_write(ADDR_LEAK, 32'd2);
+    set_all_bands(CFG_NEAR);
+    band_d_power_up();
+    wait_ready(4'hF);
+    wait_frames(8);
+    zero_words = 0;
+    for (int w = 0; w < 32; w++) begin
+      reg_read(ADDR_INTEGRATOR + 8'(96 + w), data);
+      if (data == 0) zero_words++;
+    end
+    for (int w = 0; w < 8; w++) begin
+      reg_read(ADDR_INTEGRATOR + 8'(4 * w), data);
+      if (data == 0) zero_words++;
+    end
+    note($sformatf("%0d of 40 words read 0", zero_words));
+    if (zero_words > 8) fail("integrator words stay at 0 under traffic");
+  endtask
+
+  // Band D power cycle, a stored setting, an unexpected loss and request collisions
+  task automatic run_bandd_cycle();
+    logic [31:0] data;
+    longint      nonzero_before;
+
+    watchdog_cycles = 26000;
+    bring_up(1'b1, 32'd4);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    set_all_bands(CFG_ADAPT);
+    noise_on(8192, 4);
+    wait_ready(4'hF);
+    wait_frames(3);
+
+    note("power-down request");
+    band_d_power_down();
+    wait_cycles(16);
+    lane_d_off_check = 1'b1;
+    reg_write_safe(ADDR_BAND_CFG + 8'd3, CFG_NEAR);
+    reg_write_safe(ADDR_WEIGHT_CLEAR, 32'h8);
+    wait_frames(2);
+    lane_d_off_check = 1'b0;
+
+    note("power-up with the setting written while off");
+    nonzero_before = lane_nonzero[3];
+    band_d_power_up();
+    reg_read_expect(ADDR_BAND_CFG + 8'd3, 32'h3FF, CFG_NEAR, data);
+    wait_frames(12);
+    if (lane_nonzero[3] - nonzero_before < 40) fail("band D output stays at 0 after power-up");
+
+    note("power-up request while on, then both requests at once");
+    reg_write(ADDR_BANDD_CTRL, 32'h1);
+    wait_frames(1);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h1F, 32'h14, data);
+    reg_write(ADDR_BANDD_CTRL, 32'h3);
+    while (pwr_d_en !== 1'b0) @(negedge clk);
+    wait_cycles(20);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h17, 32'h00, data);
+
+    note("power-down request while waiting for pwr_d_good");
+    supply_up_delay = 400;
+    reg_write(ADDR_BANDD_CTRL, 32'h1);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h17, 32'h11, data);
+    reg_write(ADDR_BANDD_CTRL, 32'h2);
+    while (pwr_d_en !== 1'b0) @(negedge clk);
+    wait_cycles(20);
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h17, 32'h00, data);
+    supply_up_delay = 37;
+
+    band_d_power_up();
+    wait_frames(6);
+
+    note("unexpected loss of VDD_D");
+    supply_fault = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+    if (pwr_d_en !== 1'b0) fail("pwr_d_en still high after pwr_d_good fell");
+    wait_cycles(16);
+    lane_d_off_check = 1'b1;
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h1F, 32'h08, data);
+    wait_frames(2);
+    supply_fault = 1'b0;
+    wait_frames(1);
+    lane_d_off_check = 1'b0;
+
+    note("power-up after the loss");
+    band_d_power_up();
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h1F, 32'h14, data);
+    wait_frames(6);
+  endtask
+
+  // Applied gain rising to the requested gain and holding there
+  task automatic run_gain_rise(input int band, input int peak, input int shift, input int max_frames);
+    logic [31:0] data;
+    int          carrier;
+    int          g;
+    int          reached_frame = -1;
+    real         power;
+
+    carrier = 4 * band;
+    watchdog_cycles = 6000 + longint'(max_frames) * FRAME;
+    bring_up(1'b0, 32'd4);
+    reg_write_safe(ADDR_REQ_GAIN + 8'(carrier), 32'd480);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    reg_write_safe(ADDR_BAND_CFG + 8'(band), CFG_ADAPT);
+    noise_peak[band] = peak;
+    coupling_shift[band] = shift;
+    wait_ready(4'h7);
+
+    for (int f = 0; f < max_frames; f += 2) begin
+      wait_frames(2);
+      reg_read(ADDR_APPLIED_GAIN + 8'(carrier), data);
+      g = field12(data);
+      if (f % 8 == 0) note($sformatf("frame %0d: applied gain %0d", f, g));
+      if (f == 16) begin
+        reg_read(ADDR_INTEGRATOR + 8'(2 * (16 * band + 5)), data);
+        power = real'(data[25:0]) * (2.0 ** real'(data[31:26])) / (2.0 ** 26);
+        note($sformatf("subband 5 output power %0.1f LSB^2", power));
+      end
+      if (reached_frame < 0 && g == 480) begin
+        reached_frame = f;
+        note($sformatf("requested gain reached at frame %0d", f));
+      end else if (reached_frame >= 0 && g != 480) begin
+        fail($sformatf("applied gain left the requested gain: %0d at frame %0d", g, f));
+      end
+      if (reached_frame >= 0 && f - reached_frame >= 24) break;
+    end
+    if (reached_frame < 0) fail("applied gain never reached the requested gain");
+  endtask
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state ^= longint'(unsigned'(seed)) * 64'hD1B54A32D192ED03;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        out_history_re[b][i] = 0;
+        out_history_im[b][i] = 0;
+      end
+    end
+    $display("BENCH test=%s seed=%0d clk=%0.3f ns", test_name, seed, clk_period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "rst_core": run_rst_core();
+      "rst_reg": run_rst_reg();
+      "reg_collide": run_reg_collide();
+      "limiter": run_limiter();
+      "slip": run_slip();
+      "integ_read": run_integ_read();
+      "bandd_cycle": run_bandd_cycle();
+      "closed_loop": run_gain_rise(0, 512, 10, 90);
+      "weak_carrier": run_gain_rise(1, 35, 10, 90);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
