@@ -1,0 +1,773 @@
+// Subband canceller
+
+module canceller #(
+  parameter int TAPS = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               clear_active,
+  input  logic [7:0]         clear_addr,
+  input  logic               canc_start,
+  input  logic               spec_valid,
+  input  logic [3:0]         spec_sub,
+  input  logic signed [15:0] spec_re,
+  input  logic signed [15:0] spec_im,
+  output logic               y_valid,
+  output logic [3:0]         y_sub,
+  output logic signed [15:0] y_re,
+  output logic signed [15:0] y_im,
+  input  logic               gain_valid,
+  input  logic [3:0]         gain_sub,
+  input  logic [15:0]        gain_val,
+  input  logic               cfg_valid,
+  input  logic [3:0]         cfg_addr,
+  input  logic [15:0]        cfg_data,
+  output logic               est_valid,
+  output logic [3:0]         est_sub,
+  output logic [1:0]         est_beat,
+  output logic [15:0]        est_data,
+  output logic               hist_en,
+  output logic               hist_we,
+  output logic [7:0]         hist_addr,
+  output logic [31:0]        hist_wdata,
+  input  logic [31:0]        hist_rdata,
+  output logic               wgt_en,
+  output logic               wgt_we,
+  output logic [7:0]         wgt_addr,
+  output logic [63:0]        wgt_wdata,
+  input  logic [63:0]        wgt_rdata
+);
+
+  // Slot cycles of the modulo schedule
+  localparam logic [3:0] CYCLE_DONE = 4'd4;
+  localparam logic [3:0] CYCLE_WRITE = 4'd5;
+  localparam logic [3:0] CYCLE_GAIN = 4'd5;
+  localparam logic [3:0] CYCLE_SQUARE_LOW = 4'd6;
+  localparam logic [3:0] CYCLE_SQUARE_HIGH = 4'd7;
+  localparam logic [3:0] CYCLE_SNAPSHOT = 4'd7;
+  localparam logic [3:0] CYCLE_OUTPUT = 4'd8;
+  localparam logic [3:0] CYCLE_SQUARE_LAST = 4'd9;
+  localparam logic [3:0] CYCLE_RESULT = 4'd1;
+  localparam logic [3:0] DELAY_RESET = (16 - TAPS < 10) ? 4'(16 - TAPS) : 4'd10;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [40:0] value);
+    if (value > 41'sd32767) begin
+      saturate16 = 16'sh7fff;
+    end else if (value < -41'sd32768) begin
+      saturate16 = -16'sh8000;
+    end else begin
+      saturate16 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [16:0] widen(input logic [15:0] value);
+    widen = {value[15], value};
+  endfunction
+
+  function automatic logic [4:0] leading_one(input logic [23:0] value);
+    leading_one = 5'd0;
+    for (int i = 1; i < 24; i++) begin
+      if (value[i]) begin
+        leading_one = 5'(i);
+      end
+    end
+  endfunction
+
+  logic [3:0]  slot_cycle;
+  logic [3:0]  slot;
+  logic        running;
+  logic        active;
+  logic [3:0]  next_cycle;
+  logic [3:0]  next_slot;
+  logic        next_running;
+  logic        frame_started;
+  logic        previous_valid;
+  logic [3:0]  frame_index;
+  logic [3:0]  reference_frame;
+  logic        lag_one_valid;
+  logic        lag_two_valid;
+
+  // Slot counter: stops after slot 15 until the next canc_start
+  assign active = running | canc_start;
+
+  always_comb begin
+    next_cycle = 4'd0;
+    next_slot = 4'd0;
+    next_running = 1'b0;
+    if (canc_start) begin
+      next_cycle = 4'd1;
+      next_running = 1'b1;
+    end else if (running && slot_cycle != 4'd9) begin
+      next_cycle = slot_cycle + 4'd1;
+      next_slot = slot;
+      next_running = 1'b1;
+    end else if (running && slot != 4'd15) begin
+      next_slot = slot + 4'd1;
+      next_running = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cycle <= 4'd0;
+      slot <= 4'd0;
+      running <= 1'b0;
+    end else begin
+      slot_cycle <= next_cycle;
+      slot <= next_slot;
+      running <= next_running;
+    end
+  end
+
+  // Frame count from the first canc_start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_started <= 1'b0;
+      previous_valid <= 1'b0;
+      frame_index <= 4'd0;
+    end else if (canc_start) begin
+      frame_started <= 1'b1;
+      previous_valid <= frame_started;
+      frame_index <= frame_index + {3'd0, frame_started};
+    end
+  end
+
+  // Work on subbands of the previous frame exists only from frame 1 on
+  assign lag_one_valid = previous_valid | (slot != 4'd0);
+  assign lag_two_valid = previous_valid | (slot > 4'd1);
+
+  // Settings and gains
+  logic [2:0]  step;
+  logic        adapt;
+  logic        bypass;
+  logic [3:0]  delay;
+  logic        weight_clear;
+  logic [15:0] gain_applied;
+
+  band_config #(
+    .TAPS (TAPS)
+  ) u_config (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg_valid    (cfg_valid),
+    .cfg_addr     (cfg_addr),
+    .cfg_data     (cfg_data),
+    .frame_start  (canc_start),
+    .step         (step),
+    .adapt        (adapt),
+    .bypass       (bypass),
+    .delay        (delay),
+    .weight_clear (weight_clear)
+  );
+
+  gain_bank u_gains (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .gain_valid  (gain_valid),
+    .gain_sub    (gain_sub),
+    .gain_val    (gain_val),
+    .frame_start (canc_start),
+    .read_sub    (slot),
+    .read_gain   (gain_applied)
+  );
+
+  // References of the next frame are read from slot 15 on, so take d there
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_frame <= 4'd0 - DELAY_RESET;
+    end else if (active && slot == 4'd14 && slot_cycle == CYCLE_WRITE) begin
+      reference_frame <= frame_index + 4'd1 - delay;
+    end
+  end
+
+  // Weight clear flags, taken with the first weight read of a subband
+  logic [15:0] weight_cleared;
+
+  for (genvar i = 0; i < 16; i++) begin : g_cleared
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_cleared[i] <= 1'b1;
+      end else if (weight_clear) begin
+        weight_cleared[i] <= 1'b1;
+      end else if (active && slot_cycle == 4'd1 && slot == 4'(i)) begin
+        weight_cleared[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Memory requests, registered one cycle ahead
+  logic       weight_read_next;
+  logic       weight_write_next;
+  logic [7:0] weight_address_next;
+  logic       history_read_next;
+  logic       history_write_next;
+  logic [7:0] history_address_next;
+  logic [3:0] written_frame;
+  logic       weight_enable_q;
+  logic       weight_write_q;
+  logic [7:0] weight_address_q;
+  logic       history_enable_q;
+  logic       history_write_q;
+  logic [7:0] history_address_q;
+
+  assign written_frame = (next_slot < 4'd2) ? frame_index - 4'd1 : frame_index;
+
+  always_comb begin
+    weight_read_next = next_running && next_cycle < 4'(TAPS);
+    weight_write_next = next_running && next_cycle >= CYCLE_WRITE && next_cycle < CYCLE_WRITE + 4'(TAPS) && (previous_valid || next_slot > 4'd1);
+    if (weight_write_next) begin
+      weight_address_next = {next_cycle - CYCLE_WRITE, next_slot - 4'd2};
+    end else begin
+      weight_address_next = {next_cycle, next_slot};
+    end
+    history_read_next = weight_read_next;
+    history_write_next = next_running && next_cycle == CYCLE_WRITE && (previous_valid || next_slot > 4'd1);
+    if (history_write_next) begin
+      history_address_next = {written_frame, next_slot - 4'd2};
+    end else begin
+      history_address_next = {reference_frame - next_cycle, next_slot + 4'd1};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_enable_q <= 1'b0;
+      weight_write_q <= 1'b0;
+      weight_address_q <= 8'd0;
+      history_enable_q <= 1'b0;
+      history_write_q <= 1'b0;
+      history_address_q <= 8'd0;
+    end else begin
+      weight_enable_q <= weight_read_next | weight_write_next;
+      weight_write_q <= weight_write_next;
+      weight_address_q <= weight_address_next;
+      history_enable_q <= history_read_next | history_write_next;
+      history_write_q <= history_write_next;
+      history_address_q <= history_address_next;
+    end
+  end
+
+  // Slot 0 reads at canc_start itself, where the registered address is already that of slot 0
+  assign wgt_en = weight_enable_q | canc_start;
+  assign wgt_we = weight_write_q;
+  assign wgt_addr = weight_address_q;
+  assign hist_en = history_enable_q | canc_start | clear_active;
+  assign hist_we = history_write_q | clear_active;
+  assign hist_addr = clear_active ? clear_addr : history_address_q;
+  assign hist_wdata = {y_re, y_im};
+
+  // Tap registers: read, estimate and update copies, shifted once per slot
+  logic [63:0] weight_estimate [0:TAPS-1];
+  logic [63:0] weight_update [0:TAPS-1];
+  logic [31:0] reference_estimate [0:TAPS-1];
+  logic [31:0] reference_update [0:TAPS-1];
+  logic        cleared_estimate;
+  logic        cleared_wait;
+  logic        cleared_update;
+  logic        tap_clk [0:TAPS-1];
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    logic [63:0] weight_estimate_q;
+    logic [63:0] weight_wait_q;
+    logic [63:0] weight_update_q;
+    logic [31:0] reference_read_q;
+    logic [31:0] reference_estimate_q;
+    logic [31:0] reference_update_q;
+
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (active && slot_cycle == 4'(t + 1)),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clk[t])
+    );
+
+    always_ff @(posedge tap_clk[t]) begin
+      weight_estimate_q <= wgt_rdata;
+      weight_wait_q <= weight_estimate_q;
+      weight_update_q <= weight_wait_q;
+      reference_estimate_q <= reference_read_q;
+      reference_update_q <= reference_estimate_q;
+    end
+
+    // Zero references for subband 0 of the first frame
+    always_ff @(posedge tap_clk[t] or negedge rst_n) begin
+      if (!rst_n) begin
+        reference_read_q <= '0;
+      end else begin
+        reference_read_q <= hist_rdata;
+      end
+    end
+
+    assign weight_estimate[t] = weight_estimate_q;
+    assign weight_update[t] = weight_update_q;
+    assign reference_estimate[t] = reference_estimate_q;
+    assign reference_update[t] = reference_update_q;
+  end
+
+  always_ff @(posedge tap_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared_estimate <= 1'b1;
+      cleared_wait <= 1'b1;
+      cleared_update <= 1'b1;
+    end else begin
+      cleared_estimate <= weight_cleared[slot];
+      cleared_wait <= cleared_estimate;
+      cleared_update <= cleared_wait;
+    end
+  end
+
+  // Spectrum values, two subbands deep
+  logic        spectrum_clk;
+  logic [31:0] spectrum_new;
+  logic [31:0] spectrum_old;
+
+  clock_gate u_spectrum_gate (
+    .clk         (clk),
+    .enable      (spec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spectrum_clk)
+  );
+
+  always_ff @(posedge spectrum_clk) begin
+    spectrum_new <= {spec_re, spec_im};
+    spectrum_old <= spectrum_new;
+  end
+
+  // Estimate: tap t high half at cycle 2 + 2t, low half one cycle later
+  logic [TAPS-1:0]    estimate_select;
+  logic               estimate_low;
+  logic [TAPS-1:0]    estimate_select_next;
+  logic [3:0]         estimate_step_next;
+  logic [3:0]         estimate_step;
+  logic [63:0]        estimate_weight;
+  logic [31:0]        estimate_reference;
+  logic               accumulate;
+  logic signed [39:0] estimate_re;
+  logic signed [39:0] estimate_im;
+
+  assign estimate_step_next = (next_cycle >= 4'd2) ? next_cycle - 4'd2 : next_cycle + 4'd8;
+
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      estimate_select_next[t] = estimate_step_next[3:1] == 3'(t);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_select <= '0;
+      estimate_low <= 1'b0;
+    end else begin
+      estimate_select <= estimate_select_next;
+      estimate_low <= estimate_step_next[0];
+    end
+  end
+
+  always_comb begin
+    estimate_weight = '0;
+    estimate_reference = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (estimate_select[t]) begin
+        estimate_weight = estimate_weight | weight_estimate[t];
+        estimate_reference = estimate_reference | reference_estimate[t];
+      end
+    end
+  end
+
+  assign estimate_step = (slot_cycle >= 4'd4) ? slot_cycle - 4'd4 : slot_cycle + 4'd6;
+  assign accumulate = active && estimate_step < 4'(2 * TAPS);
+
+  canceller_estimate u_estimate (
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .pipeline_enable (active),
+    .accumulate      (accumulate),
+    .first_term      (slot_cycle == 4'd4),
+    .weight          (estimate_weight),
+    .reference       (estimate_reference),
+    .low_half        (estimate_low),
+    .cleared         (cleared_estimate),
+    .sum_re          (estimate_re),
+    .sum_im          (estimate_im)
+  );
+
+  // Subband snapshot: gain, settings and update step of the subband's own frame
+  logic               snapshot_clk;
+  logic [15:0]        gain_held;
+  logic               bypass_held;
+  logic [2:0]         step_held;
+  logic               adapt_held;
+  logic [33:0]        reference_power;
+  logic [23:0]        power_scaled;
+  logic [4:0]         amount;
+  logic               adapt_update;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (active && slot_cycle == CYCLE_SNAPSHOT),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // Shift amount 6 - sh = msb(P + 1024) - 10 + max(mu, 8) - 8
+  assign power_scaled = reference_power[33:10] + 24'd1;
+
+  always_ff @(posedge snapshot_clk) begin
+    gain_held <= gain_applied;
+    bypass_held <= bypass;
+    step_held <= step;
+    adapt_held <= adapt & ~bypass;
+    amount <= leading_one(power_scaled) + {2'd0, step_held};
+    adapt_update <= adapt_held;
+  end
+
+  // Estimate, residual
+  logic               residual_clk;
+  logic signed [40:0] estimate_rounded_re;
+  logic signed [40:0] estimate_rounded_im;
+  logic signed [15:0] cancel_next_re;
+  logic signed [15:0] cancel_next_im;
+  logic signed [15:0] spectrum_re;
+  logic signed [15:0] spectrum_im;
+  logic signed [15:0] cancel_re;
+  logic signed [15:0] cancel_im;
+  logic signed [15:0] error_re;
+  logic signed [15:0] error_im;
+
+  clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (active && slot_cycle == CYCLE_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  assign estimate_rounded_re = 41'(estimate_re) + 41'sd32768;
+  assign estimate_rounded_im = 41'(estimate_im) + 41'sd32768;
+  assign cancel_next_re = bypass_held ? 16'sd0 : saturate16(estimate_rounded_re >>> 16);
+  assign cancel_next_im = bypass_held ? 16'sd0 : saturate16(estimate_rounded_im >>> 16);
+  assign spectrum_re = spectrum_old[31:16];
+  assign spectrum_im = spectrum_old[15:0];
+
+  always_ff @(posedge residual_clk) begin
+    cancel_re <= cancel_next_re;
+    cancel_im <= cancel_next_im;
+    error_re <= saturate16(41'(spectrum_re) - 41'(cancel_next_re));
+    error_im <= saturate16(41'(spectrum_im) - 41'(cancel_next_im));
+  end
+
+  // Shared pool: update, gain, powers and reference power over two pairs
+  logic               pool_clk;
+  logic [31:0]        update_reference;
+  logic [31:0]        square_reference [0:5];
+  logic [31:0]        square_first;
+  logic [31:0]        square_second;
+  logic signed [15:0] output_next_re;
+  logic signed [15:0] output_next_im;
+  logic signed [16:0] first_a0;
+  logic signed [15:0] first_b0;
+  logic signed [16:0] first_a1;
+  logic signed [15:0] first_b1;
+  logic signed [16:0] second_a0;
+  logic signed [15:0] second_b0;
+  logic signed [16:0] second_a1;
+  logic signed [15:0] second_b1;
+  logic               second_subtract;
+  logic signed [16:0] first_a0_q;
+  logic signed [15:0] first_b0_q;
+  logic signed [16:0] first_a1_q;
+  logic signed [15:0] first_b1_q;
+  logic signed [16:0] second_a0_q;
+  logic signed [15:0] second_b0_q;
+  logic signed [16:0] second_a1_q;
+  logic signed [15:0] second_b1_q;
+  logic               second_subtract_q;
+  logic signed [33:0] first_sum;
+  logic signed [33:0] second_sum;
+
+  clock_gate u_pool_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (pool_clk)
+  );
+
+  always_comb begin
+    update_reference = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (slot_cycle == 4'(t)) begin
+        update_reference = update_reference | reference_update[t];
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 6; t++) begin : g_square
+    if (t < TAPS) begin : g_used
+      assign square_reference[t] = reference_estimate[t];
+    end else begin : g_unused
+      assign square_reference[t] = '0;
+    end
+  end
+
+  always_comb begin
+    case (slot_cycle)
+      CYCLE_SQUARE_LOW: begin
+        square_first = square_reference[0];
+        square_second = square_reference[1];
+      end
+      CYCLE_SQUARE_HIGH: begin
+        square_first = square_reference[2];
+        square_second = square_reference[3];
+      end
+      default: begin
+        square_first = square_reference[4];
+        square_second = square_reference[5];
+      end
+    endcase
+  end
+
+  // y of the pool's gain products, needed at once by the power products
+  assign output_next_re = saturate16((41'(first_sum) + 41'sd128) >>> 8);
+  assign output_next_im = saturate16((41'(second_sum) + 41'sd128) >>> 8);
+
+  always_comb begin
+    first_a0 = widen(error_re);
+    first_b0 = update_reference[31:16];
+    first_a1 = widen(error_im);
+    first_b1 = update_reference[15:0];
+    second_a0 = widen(error_im);
+    second_b0 = update_reference[31:16];
+    second_a1 = widen(error_re);
+    second_b1 = update_reference[15:0];
+    second_subtract = 1'b1;
+    case (slot_cycle)
+      CYCLE_GAIN: begin
+        first_a0 = {1'b0, gain_held};
+        first_b0 = error_re;
+        first_a1 = '0;
+        second_a0 = {1'b0, gain_held};
+        second_b0 = error_im;
+        second_a1 = '0;
+        second_subtract = 1'b0;
+      end
+      CYCLE_SQUARE_LOW, CYCLE_SQUARE_HIGH, CYCLE_SQUARE_LAST: begin
+        first_a0 = widen(square_first[31:16]);
+        first_b0 = square_first[31:16];
+        first_a1 = widen(square_first[15:0]);
+        first_b1 = square_first[15:0];
+        second_a0 = widen(square_second[31:16]);
+        second_b0 = square_second[31:16];
+        second_a1 = widen(square_second[15:0]);
+        second_b1 = square_second[15:0];
+        second_subtract = 1'b0;
+      end
+      CYCLE_OUTPUT: begin
+        first_a0 = widen(output_next_re);
+        first_b0 = output_next_re;
+        first_a1 = widen(output_next_im);
+        first_b1 = output_next_im;
+        second_a0 = widen(cancel_re);
+        second_b0 = cancel_re;
+        second_a1 = widen(cancel_im);
+        second_b1 = cancel_im;
+        second_subtract = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge pool_clk) begin
+    first_a0_q <= first_a0;
+    first_b0_q <= first_b0;
+    first_a1_q <= first_a1;
+    first_b1_q <= first_b1;
+    second_a0_q <= second_a0;
+    second_b0_q <= second_b0;
+    second_a1_q <= second_a1;
+    second_b1_q <= second_b1;
+    second_subtract_q <= second_subtract;
+  end
+
+  product_pair u_pool_first (
+    .clk      (pool_clk),
+    .a0       (first_a0_q),
+    .b0       (first_b0_q),
+    .a1       (first_a1_q),
+    .b1       (first_b1_q),
+    .subtract (1'b0),
+    .sum      (first_sum)
+  );
+
+  product_pair u_pool_second (
+    .clk      (pool_clk),
+    .a0       (second_a0_q),
+    .b0       (second_b0_q),
+    .a1       (second_a1_q),
+    .b1       (second_b1_q),
+    .subtract (second_subtract_q),
+    .sum      (second_sum)
+  );
+
+  // Reference power: taps 0 and 1, then 2 and 3, then 4
+  logic power_clk;
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || (TAPS > 4 && slot_cycle == 4'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    case (slot_cycle)
+      4'd9: reference_power <= 34'(first_sum[31:0]) + 34'(second_sum[31:0]);
+      4'd0: reference_power <= reference_power + 34'(first_sum[31:0]) + 34'(second_sum[31:0]);
+      default: reference_power <= reference_power + 34'(first_sum[31:0]);
+    endcase
+  end
+
+  // Gain stage output
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (active && slot_cycle == CYCLE_OUTPUT && lag_one_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_re <= '0;
+      y_im <= '0;
+    end else begin
+      y_re <= output_next_re;
+      y_im <= output_next_im;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_sub <= 4'd0;
+    end else begin
+      y_valid <= active && slot_cycle == CYCLE_OUTPUT && lag_one_valid;
+      if (active && slot_cycle == CYCLE_OUTPUT) begin
+        y_sub <= slot - 4'd1;
+      end
+    end
+  end
+
+  // Estimator beats at slot cycles 2 to 5, two slots after the subband's own
+  logic        result_load;
+  logic        result_clk;
+  logic [47:0] result_hold;
+
+  assign result_load = active && slot_cycle >= CYCLE_RESULT && slot_cycle < CYCLE_RESULT + 4'd4 && lag_two_valid;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_data <= '0;
+      result_hold <= '0;
+    end else if (slot_cycle == CYCLE_RESULT) begin
+      est_data <= first_sum[31:16];
+      result_hold <= {first_sum[15:0], second_sum[31:0]};
+    end else begin
+      est_data <= result_hold[47:32];
+      result_hold <= {result_hold[31:0], 16'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_valid <= 1'b0;
+      est_beat <= 2'd0;
+      est_sub <= 4'd0;
+    end else begin
+      est_valid <= result_load;
+      if (result_load) begin
+        est_beat <= 2'(slot_cycle - CYCLE_RESULT);
+        est_sub <= slot - 4'd2;
+      end
+    end
+  end
+
+  // Weight update and write-back
+  logic [TAPS-1:0] update_select;
+  logic [TAPS-1:0] update_select_next;
+  logic [63:0]     update_weight;
+
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      update_select_next[t] = next_cycle == CYCLE_DONE + 4'(t);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_select <= '0;
+    end else begin
+      update_select <= update_select_next;
+    end
+  end
+
+  always_comb begin
+    update_weight = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (update_select[t] && !cleared_update) begin
+        update_weight = update_weight | weight_update[t];
+      end
+    end
+  end
+
+  canceller_update u_update (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .pipeline_enable (active),
+    .write_enable    (active && slot_cycle >= CYCLE_DONE && slot_cycle < CYCLE_DONE + 4'(TAPS) && lag_two_valid),
+    .product_re      (first_sum[32:0]),
+    .product_im      (second_sum[32:0]),
+    .amount          (amount),
+    .adapt           (adapt_update),
+    .weight          (update_weight),
+    .weight_new      (wgt_wdata)
+  );
+
+`ifndef SYNTHESIS
+  // Weight read hazard check
+  logic [255:0] weight_in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_in_flight <= '0;
+    end else if (wgt_en) begin
+      weight_in_flight[wgt_addr] <= !wgt_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && wgt_en && !wgt_we) begin
+      weight_read_before_write_back : assert (!weight_in_flight[wgt_addr]);
+    end
+    if (rst_n && wgt_en && wgt_we) begin
+      weight_write_back_without_read : assert (weight_in_flight[wgt_addr]);
+    end
+    if (rst_n && spec_valid) begin
+      spectrum_out_of_slot : assert (running && slot_cycle == 4'd0 && spec_sub == slot || canc_start && spec_sub == 4'd0);
+    end
+    if (rst_n && canc_start) begin
+      frame_start_while_running : assert (!running);
+    end
+  end
+`endif
+
+endmodule
