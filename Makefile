@@ -1,0 +1,98 @@
+# Retezat-SFC build
+
+NUM_CORES ?= 8
+BUILD ?= build
+TAPS ?=
+SETUP_REPAIR ?=
+PYTHON ?= python3
+export NUM_CORES
+
+BAND := $(BUILD)/sfc_band
+TOP := $(BUILD)/retezat_sfc
+BAND_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sfc_band.json"))["files"]))')
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/retezat_sfc.json"))["files"]))')
+
+STAMP := flow/stamp.sh
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+ORFS_RESULTS := orfs/results/ihp-sg13g2
+
+.PHONY: all band band-synth band-floorplan band-pdn band-place band-abstract \
+	top top-synth top-floorplan top-pdn top-place ci signoff-early clean FORCE
+
+all: band top
+
+band: band-abstract
+band-synth: $(BAND)/1_synth.v
+band-floorplan: $(BAND)/2_floorplan.odb
+band-pdn: $(BAND)/3_pdn.odb
+band-place: $(BAND)/4_place.odb
+band-abstract: $(BAND)/sfc_band.lef
+
+top: top-place
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+# Synthesis in the flow scripts, one level at a time
+define synthesis
+$(1)/stamps/synth: FORCE
+	@$(STAMP) $$@ $(2) flow/$(3)/config.mk $(wildcard flow/$(3)/canonicalize.tcl) constraints/$(3).sdc TAPS=$(TAPS)
+
+$(1)/1_synth.v: $(1)/stamps/synth
+	rm -rf $(1)/orfs
+	mkdir -p $(1)/reports
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(3)/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(1)/orfs \
+	  RTL_FILES="$(abspath $(2))" TAPS=$(TAPS) NUM_CORES=$(NUM_CORES) \
+	  $(CURDIR)/$(1)/$(ORFS_RESULTS)/$(3)/base/1_2_yosys.v > $(1)/1_synth.log 2>&1 || (tail -20 $(1)/1_synth.log; false)
+	cp $(1)/orfs/reports/ihp-sg13g2/$(3)/base/synth_stat.txt $(1)/reports/1_synth_stat.txt
+	cp $(1)/$(ORFS_RESULTS)/$(3)/base/1_2_yosys.v $$@
+endef
+
+# Floorplan, power grid and placement in openroad, one database a stage
+define stages
+$(1)/stamps/floorplan: $(1)/stamps/synth $(4) FORCE
+	@$(STAMP) $$@ $(1)/stamps/synth $(4) flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl constraints/$(2).sdc \
+	  flow/common/libraries.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/scan_replace.tcl
+
+$(1)/2_floorplan.odb: $(1)/stamps/floorplan $(1)/1_synth.v $(3)
+	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/2_floorplan.log flow/$(2)/floorplan.tcl
+
+$(1)/stamps/pdn: $(1)/stamps/floorplan FORCE
+	@$(STAMP) $$@ $(1)/stamps/floorplan flow/$(2)/pdn.tcl
+
+$(1)/3_pdn.odb: $(1)/stamps/pdn $(1)/2_floorplan.odb
+	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/3_pdn.log flow/$(2)/pdn.tcl
+
+$(1)/stamps/place: $(1)/stamps/pdn FORCE
+	@$(STAMP) $$@ $(1)/stamps/pdn flow/common/place.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(2)/protect.tcl) \
+	  SETUP_REPAIR=$(SETUP_REPAIR)
+
+$(1)/4_place.odb: $(1)/stamps/place $(1)/3_pdn.odb
+	LEVEL=$(2) BUILD_DIR=$(1) SETUP_REPAIR=$(SETUP_REPAIR) $(OPENROAD) -log $(1)/4_place.log flow/common/place.tcl
+endef
+
+$(eval $(call synthesis,$(BAND),$(BAND_RTL),sfc_band))
+$(eval $(call stages,$(BAND),sfc_band,,))
+$(eval $(call synthesis,$(TOP),$(TOP_RTL),retezat_sfc))
+$(eval $(call stages,$(TOP),retezat_sfc,$(BAND)/sfc_band.lef,$(BAND)/stamps/abstract))
+
+# Partition views for the top: LEF and one timing model a corner, each corner in a session of its own
+$(BAND)/stamps/abstract: $(BAND)/stamps/place FORCE
+	@$(STAMP) $@ $(BAND)/stamps/place flow/sfc_band/abstract.tcl
+
+$(BAND)/sfc_band.lef: $(BAND)/stamps/abstract $(BAND)/4_place.odb
+	CORNER=slow LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_slow.log flow/sfc_band/abstract.tcl
+	CORNER=fast LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_fast.log flow/sfc_band/abstract.tcl
+
+# Checks
+ci:
+	bash .ci/run
+
+signoff-early: $(BAND)/4_place.odb $(TOP)/1_synth.v
+	signoff run signoff/sfc_band.toml --early $(BAND)/4_place.odb -j $(NUM_CORES)
+	signoff run signoff/retezat_sfc.toml --early $(TOP)/1_synth.v -j $(NUM_CORES)
+
+clean:
+	rm -rf $(BAND) $(TOP)

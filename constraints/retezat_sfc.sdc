@@ -1,0 +1,116 @@
+# Top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Mode: func, bandd_off or shift under sign-off; the flow reads mode flow, in which scan_en and test_mode are left
+# free so that shift paths get hold repair together with the functional ones.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::sdc_mode]} {
+  set mode $::sdc_mode
+} else {
+  set mode flow
+}
+
+# Core clock
+set clk_period [expr {$mode eq "shift" ? 40.0 : 7.142}]
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Register port clock
+set reg_clk_period [expr {$mode eq "shift" ? 40.0 : 50.0}]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+if {$mode in {func bandd_off}} {
+  # Hold scan off in the functional modes, as the system drives it.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Hold the chains in shift, as the tester drives them.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Band D off
+if {$mode eq "bandd_off"} {
+  # Hold the sequencer's output registers at their off values: clamps closed, inputs held, clock stopped and
+  # reset asserted. Band D is then unclocked and its outputs are constant.
+  set_case_analysis 1 [get_pins {d_clamp$*/Q}]
+  set_case_analysis 1 [get_pins {d_hold$*/Q}]
+  set_case_analysis 0 [get_pins {d_clk_en$*/Q}]
+  set_case_analysis 0 [get_pins {d_rst_n$*/Q}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# West sample input
+set outside_clk [at_mean_arrival clk]
+set sample_inputs [get_ports {in_valid in_*_re[*] in_*_im[*]}]
+set_input_delay {*}$outside_clk -max 3.6 $sample_inputs
+set_input_delay {*}$outside_clk -min 0.0 $sample_inputs
+
+# East sample output
+set sample_outputs [get_ports {out_valid out_*_re[*] out_*_im[*]}]
+set_output_delay {*}$outside_clk -max 3.2 $sample_outputs
+set_output_delay {*}$outside_clk -min 0.0 $sample_outputs
+
+# Register port
+set outside_reg_clk [at_mean_arrival reg_clk]
+set port_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$outside_reg_clk -max 20.0 $port_inputs
+set_input_delay {*}$outside_reg_clk -min 0.0 $port_inputs
+set_output_delay {*}$outside_reg_clk -max 20.0 $port_outputs
+set_output_delay {*}$outside_reg_clk -min 0.0 $port_outputs
+
+# Band D supply switch enable, from a sequencer register
+set_output_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports pwr_d_en]
+set_output_delay {*}$outside_clk -min 0.0 [get_ports pwr_d_en]
+
+# Scan chains: 0 to 18 shift on clk, 19 on reg_clk. The enables reach both domains.
+set clk_chain_inputs {}
+set clk_chain_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_chain_inputs "scan_in\[$chain\]"
+  lappend clk_chain_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports $clk_chain_inputs]
+set_input_delay {*}$outside_clk -min 0.0 [get_ports $clk_chain_inputs]
+set_output_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports $clk_chain_outputs]
+set_output_delay {*}$outside_clk -min 0.0 [get_ports $clk_chain_outputs]
+set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_out[19]}]
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] $test_controls
+set_input_delay {*}$outside_clk -min 0.0 $test_controls
+set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] -add_delay $test_controls
+set_input_delay {*}$outside_reg_clk -min 0.0 -add_delay $test_controls
+
+# Asynchronous inputs
+set async_inputs [get_ports {rst_n reg_rst_n pwr_d_good}]
+# The resets and the band D supply status assert asynchronously and are released through reset synchronizers in
+# their own domain. Bound the wire to the synchronizers to one core period; hold has no meaning on them.
+set_max_delay -ignore_clock_latency $clk_period -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Register port crossings
+# The request and the acknowledge cross through two-stage synchronizers, and the address, write data and read data
+# are held stable from before the request until after the acknowledge. Bound every path between the domains to one
+# core period, so that held data settles before the synchronized request can sample it; hold has no meaning there.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

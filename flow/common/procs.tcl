@@ -1,0 +1,100 @@
+# Shared procedures
+
+# Round up to a multiple of the grid
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Standard cell area and macro area, in um2
+proc cell_areas {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Instances of the given masters, in the order of the list
+proc instances_of {block masters} {
+  set found {}
+  foreach name $masters {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $name} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Port names that match the patterns
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# Read an SDC and stop on any name that matches nothing
+proc read_sdc_strict {path} {
+  utl::teeStringBegin
+  read_sdc $path
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^.*not found.*$} $text line]} {
+    error "$path names an object that does not exist: $line"
+  }
+}
+
+# Stop on unconstrained endpoints and unclocked registers
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^Warning: .*$} $text line]} {
+    error "timing is incomplete: $line"
+  }
+}
+
+# Stop on a supply pin that is open or a grid that leaves cells floating
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are open"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      check_power_grid -net [$net getName]
+    }
+  }
+}
+
+# Placed cells, without fill, decap or taps
+proc placed_cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -1,0 +1,137 @@
+# Scan chain stitching
+
+# The port or clock gate that drives a clock pin, through buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The net on an output pin, made if the pin is open
+proc output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set name "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set enable_net [[$block findBTerm $scan_enable] getNet]
+
+# Collect the scan flops of each clock domain
+set by_clock {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  dict lappend by_clock $root $inst
+}
+dict for {root insts} $by_clock {
+  puts "Scan: [llength $insts] flops on $root"
+}
+
+# Order each domain's flops in a serpentine over bands of rows and cut it into its chains
+set band_height [expr {round($scan_band_height * $dbu)}]
+set chains_by_clock {}
+dict for {chain root} $scan_chains {
+  dict lappend chains_by_clock $root $chain
+}
+dict for {root chains} $chains_by_clock {
+  if {![dict exists $by_clock $root]} {
+    error "no scan flops on clock $root"
+  }
+  set keyed {}
+  foreach inst [dict get $by_clock $root] {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set count [llength $ordered]
+  set chain_count [llength $chains]
+  set start 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set end [expr {($count * ($index + 1)) / $chain_count}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # Link scan_in, the flops and scan_out
+    set in_port [$block findBTerm [format $scan_in_pattern $chain]]
+    set previous [$in_port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+      $in_port connect $previous
+    }
+    foreach inst $members {
+      [$inst findITerm SCE] connect $enable_net
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $block [$inst findITerm Q]]
+    }
+    set out_port [$block findBTerm [format $scan_out_pattern $chain]]
+    set old [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    puts "Scan: chain $chain has [llength $members] flops"
+
+    # Remove the tie that held scan_out low, once it drives nothing
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+}
+
+# Check that every scan flop is on a chain
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+    error "scan flop [$inst getName] is on no chain"
+  }
+}

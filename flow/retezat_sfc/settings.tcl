@@ -1,0 +1,64 @@
+# Top settings
+
+set design retezat_sfc
+
+# Partitions, south to north, with band D on its own supply
+set partition sfc_band
+set partition_instances {u_band_a u_band_b u_band_c u_band_d}
+set partition_orientation R0
+set switched_partition u_band_d
+set partition_dir [file dirname $::env(BUILD_DIR)]/sfc_band
+set block_libraries [list slow $partition_dir/sfc_band_slow.lib fast $partition_dir/sfc_band_fast.lib]
+
+# Memory under band A, pins facing south
+set memories {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set memory_orientation R0
+set memory_pin_side south
+set memory_gap 20.0
+set memory_halo 8.0
+
+# Core: columns, channels and the south strip around the partition stack
+set west_column 100.0
+set east_column 150.0
+set south_strip 250.0
+set channel 20.0
+set core_margin 7.56
+
+# Pins: each sample lane enters and leaves at its band's height
+set pin_layers {Metal3 Metal5}
+set west_pins {clk rst_n in_valid}
+set east_pins {out_valid}
+set lane_inputs {u_band_a {in_a_re* in_a_im*} u_band_b {in_b_re* in_b_im*} u_band_c {in_c_re* in_c_im*} u_band_d {in_d_re* in_d_im*}}
+set lane_outputs {u_band_a {out_a_re* out_a_im*} u_band_b {out_b_re* out_b_im*} u_band_c {out_c_re* out_c_im*} u_band_d {out_d_re* out_d_im*}}
+set north_pins {}
+set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* pwr_d_good pwr_d_en scan_en test_mode scan_in* scan_out*}
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_width 4.0
+set top_strap_pitch 60.0
+set top_strap_offset 20.0
+set memory_strap_width 2.0
+set memory_strap_pitch 10.0
+set memory_strap_offset 2.0
+
+# Scan: the top's own chains and the clock each shifts on; chains 0 to 15 run through the partitions in the RTL
+set scan_chains {16 clk 17 clk 18 clk 19 reg_clk}
+set scan_enable scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_exclude {u_core_reset.* u_port_reset.* u_good_reset.* u_req_sync.meta* u_ack_sync.meta* d_*}
+set scan_band_height 60.0
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
+set setup_repair 1
+set setup_repair_passes 500

@@ -1,0 +1,56 @@
+# Partition settings
+
+set design sfc_band
+set block_libraries {}
+
+# Memories, west to east along the north edge
+set memories {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set memory_orientation R0
+set memory_pin_side south
+set memory_gap 40.0
+set memory_halo 8.0
+
+# Core: the width follows the memory row, the height the placed area at the target utilization
+set utilization 0.54
+set placement_growth 1.12
+set core_margin 7.56
+
+# Pins
+set pin_layers {Metal3 Metal5}
+set west_pins {clk rst_n scan_en test_mode scan_in* scan_out* smp_valid smp_frame smp_re* smp_im*}
+set east_pins {bo_valid bo_re* bo_im* est_valid est_sub* est_beat* est_data* gain_valid gain_sub* gain_val* cfg_valid cfg_addr* cfg_data* sts_ready}
+set north_pins {}
+set south_pins {}
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set supply_pin_layer TopMetal1
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set memory_strap_width 2.0
+set memory_strap_pitch 10.0
+set memory_strap_offset 2.0
+
+# Scan: chain number and the clock it shifts on
+set scan_chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk}
+set scan_enable scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_exclude {}
+
+set scan_band_height 60.0
+
+# Placement
+set place_density 0.62
+set setup_margin 0.0
+set setup_repair 1
+set setup_repair_passes 500
