@@ -1,0 +1,123 @@
+// Band sequencer
+
+module band_sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       frame_flag,
+  output logic       clear_active,
+  output logic [7:0] clear_addr,
+  output logic       sts_ready,
+  output logic [7:0] band_cycle,
+  output logic [2:0] slot,
+  output logic [4:0] slot_cycle,
+  output logic [2:0] band_frame,
+  output logic [1:0] frame_count,
+  output logic       canc_start
+);
+
+  localparam logic [7:0] IDLE = 8'd160;
+
+  logic [8:0] init_count;
+  logic       frame_start;
+  logic [7:0] cycle_q;
+  logic [2:0] slot_q;
+  logic [4:0] slot_cycle_q;
+
+  // Count the cycles after reset until the memories are clear
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_count != 9'd258),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= '0;
+    end else begin
+      init_count <= init_count + 9'd1;
+    end
+  end
+
+  // Clear in cycles 1 to 256, ready from cycle 258
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active <= 1'b0;
+      sts_ready <= 1'b0;
+    end else begin
+      if (init_count == 9'd0) begin
+        clear_active <= 1'b1;
+      end else if (init_count == 9'd256) begin
+        clear_active <= 1'b0;
+      end
+      if (init_count == 9'd257) begin
+        sts_ready <= 1'b1;
+      end
+    end
+  end
+
+  assign clear_addr = init_count[7:0] - 8'd1;
+
+  // The input flops hold the frame's first sample in band cycle 0
+  assign frame_start = frame_flag & sts_ready;
+
+  // Band cycle counter, parked at IDLE between frames
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (frame_start || (cycle_q != IDLE)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= IDLE;
+      slot_q <= '0;
+      slot_cycle_q <= '0;
+    end else if (frame_start) begin
+      cycle_q <= 8'd1;
+      slot_q <= '0;
+      slot_cycle_q <= 5'd1;
+    end else begin
+      cycle_q <= cycle_q + 8'd1;
+      if (slot_cycle_q == 5'd19) begin
+        slot_cycle_q <= '0;
+        slot_q <= slot_q + 3'd1;
+      end else begin
+        slot_cycle_q <= slot_cycle_q + 5'd1;
+      end
+    end
+  end
+
+  assign band_cycle = frame_start ? 8'd0 : cycle_q;
+  assign slot = frame_start ? 3'd0 : slot_q;
+  assign slot_cycle = frame_start ? 5'd0 : slot_cycle_q;
+
+  // Advance the frame number in the last cycle of a frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_frame <= '0;
+      frame_count <= '0;
+    end else if (band_cycle == 8'd159) begin
+      band_frame <= band_frame + 3'd1;
+      if (frame_count != 2'd3) begin
+        frame_count <= frame_count + 2'd1;
+      end
+    end
+  end
+
+  // Start a canceller frame at band cycle 96 from band frame 1 on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      canc_start <= 1'b0;
+    end else begin
+      canc_start <= (band_cycle == 8'd95) && (frame_count != 2'd0);
+    end
+  end
+
+endmodule

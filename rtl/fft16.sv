@@ -1,0 +1,444 @@
+// Transform engine
+
+module fft16 (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [7:0]         band_cycle,
+  input  logic [2:0]         band_frame,
+  input  logic               forward_twiddle_valid,
+  input  logic [1:0]         forward_twiddle_kind,
+  input  logic [1:0]         forward_twiddle_k1,
+  input  logic [1:0]         forward_twiddle_n2,
+  input  logic               forward_twiddle_first,
+  input  logic               forward_emit_valid,
+  input  logic [3:0]         forward_emit_index,
+  input  logic               forward_parity,
+  input  logic               u_valid,
+  input  logic               u_first,
+  input  logic               u_last,
+  input  logic [1:0]         u_n1,
+  input  logic signed [15:0] u_re,
+  input  logic signed [15:0] u_im,
+  output logic               twiddle_active,
+  output logic signed [17:0] twiddle_re,
+  output logic signed [17:0] twiddle_im,
+  output logic signed [15:0] twiddle_coef_re,
+  output logic signed [15:0] twiddle_coef_im,
+  input  logic signed [33:0] product_re,
+  input  logic signed [33:0] product_im,
+  output logic               port_valid,
+  output logic               port_write,
+  output logic [7:0]         port_addr,
+  output logic [31:0]        port_wdata,
+  input  logic [31:0]        read_data
+);
+
+  import sfc_pkg::*;
+
+  localparam logic [1:0] KIND_TRIVIAL = 2'd0;
+  localparam logic [1:0] KIND_REAL = 2'd1;
+  localparam logic [1:0] KIND_IMAG = 2'd2;
+
+  // Band cycle of the first gain output read of the inverse transform
+  localparam logic [7:0] START = 8'd92;
+
+  // Rotation by q^(a b): exponent of -j, negated for the inverse
+  function automatic logic [1:0] rotation(input logic [1:0] a, input logic [1:0] b, input logic inverse);
+    logic [1:0] exponent;
+    exponent = 2'(a * b);
+    rotation = inverse ? 2'(-exponent) : exponent;
+  endfunction
+
+  // Real part of base + value * (-j)^e
+  function automatic logic signed [20:0] add_real(input logic signed [20:0] base, input logic signed [20:0] value_re,
+                                                  input logic signed [20:0] value_im, input logic [1:0] e);
+    logic signed [20:0] source;
+    source = e[0] ? value_im : value_re;
+    add_real = e[1] ? base - source : base + source;
+  endfunction
+
+  // Imaginary part of base + value * (-j)^e
+  function automatic logic signed [20:0] add_imag(input logic signed [20:0] base, input logic signed [20:0] value_re,
+                                                  input logic signed [20:0] value_im, input logic [1:0] e);
+    logic signed [20:0] source;
+    source = e[0] ? value_re : value_im;
+    add_imag = (e[0] ^ e[1]) ? base - source : base + source;
+  endfunction
+
+  // Inverse transform step, 0 at the first gain output read request
+  logic [7:0] step;
+  logic       inverse_window;
+
+  assign step = band_cycle - START;
+  assign inverse_window = (band_cycle >= START) && (band_cycle <= 8'd137);
+
+  // Gain output reads, group by group: p = 4 n1 + n2
+  logic       read_valid;
+  logic [1:0] read_n1;
+  logic [1:0] read_n2;
+
+  always_comb begin
+    read_valid = inverse_window;
+    read_n1 = step[1:0];
+    read_n2 = step[3:2];
+    if (step <= 8'd7) begin
+      read_n2 = step[3:2];
+    end else if ((step >= 8'd10) && (step <= 8'd13)) begin
+      read_n1 = 2'(step - 8'd10);
+      read_n2 = 2'd2;
+    end else if ((step >= 8'd17) && (step <= 8'd20)) begin
+      read_n1 = 2'(step - 8'd17);
+      read_n2 = 2'd3;
+    end else begin
+      read_valid = 1'b0;
+    end
+  end
+
+  // Stage 1 input tags for the gain outputs, aligned with the read data
+  logic [2:0] inverse_valid_pipe;
+  logic [2:0][1:0] inverse_n1_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_valid_pipe <= '0;
+    end else begin
+      inverse_valid_pipe <= {inverse_valid_pipe[1:0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inverse_n1_pipe <= {inverse_n1_pipe[1:0], read_n1};
+  end
+
+  // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1
+  logic               stage1_valid;
+  logic               stage1_first;
+  logic               stage1_last;
+  logic               stage1_inverse;
+  logic [1:0]         stage1_n1;
+  logic signed [20:0] stage1_re;
+  logic signed [20:0] stage1_im;
+
+  assign stage1_inverse = inverse_valid_pipe[2];
+  assign stage1_valid = inverse_valid_pipe[2] || u_valid;
+  assign stage1_n1 = stage1_inverse ? inverse_n1_pipe[2] : u_n1;
+  assign stage1_first = stage1_inverse ? (inverse_n1_pipe[2] == 2'd0) : u_first;
+  assign stage1_last = stage1_inverse ? (inverse_n1_pipe[2] == 2'd3) : u_last;
+  assign stage1_re = stage1_inverse ? 21'(signed'(read_data[31:16])) : 21'(u_re);
+  assign stage1_im = stage1_inverse ? 21'(signed'(read_data[15:0])) : 21'(u_im);
+
+  logic               sum_clk;
+  logic               hold_clk;
+  logic signed [17:0] sum_re [4];
+  logic signed [17:0] sum_im [4];
+  logic signed [17:0] next_re [4];
+  logic signed [17:0] next_im [4];
+  logic signed [17:0] hold_re [4];
+  logic signed [17:0] hold_im [4];
+
+  always_comb begin
+    for (int k1 = 0; k1 < 4; k1++) begin
+      logic [1:0]         e;
+      logic signed [20:0] base_re;
+      logic signed [20:0] base_im;
+      e = rotation(stage1_n1, 2'(k1), stage1_inverse);
+      base_re = stage1_first ? 21'sd0 : 21'(sum_re[k1]);
+      base_im = stage1_first ? 21'sd0 : 21'(sum_im[k1]);
+      next_re[k1] = 18'(add_real(base_re, stage1_re, stage1_im, e));
+      next_im[k1] = 18'(add_imag(base_im, stage1_re, stage1_im, e));
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_re <= next_re;
+    sum_im <= next_im;
+  end
+
+  // Hold a finished group for its twiddle slots
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage1_valid && stage1_last),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_re <= next_re;
+    hold_im <= next_im;
+  end
+
+  // Twiddle slots of the inverse transform, requested one cycle ahead
+  logic       inverse_twiddle_valid;
+  logic [1:0] inverse_twiddle_kind;
+  logic [1:0] inverse_twiddle_k1;
+  logic [1:0] inverse_twiddle_n2;
+  logic [2:0] inverse_offset;
+
+  always_comb begin
+    inverse_twiddle_valid = inverse_window && (step >= 8'd7) && (step <= 8'd31);
+    inverse_twiddle_n2 = 2'd0;
+    inverse_offset = 3'(step - 8'd7);
+    if ((step >= 8'd11) && (step <= 8'd17)) begin
+      inverse_twiddle_n2 = 2'd1;
+      inverse_offset = 3'(step - 8'd11);
+    end else if ((step >= 8'd18) && (step <= 8'd24)) begin
+      inverse_twiddle_n2 = 2'd2;
+      inverse_offset = 3'(step - 8'd18);
+    end else if (step >= 8'd25) begin
+      inverse_twiddle_n2 = 2'd3;
+      inverse_offset = 3'(step - 8'd25);
+    end
+    if (inverse_twiddle_n2 == 2'd0) begin
+      inverse_twiddle_kind = KIND_TRIVIAL;
+      inverse_twiddle_k1 = inverse_offset[1:0];
+    end else if (inverse_offset == 3'd0) begin
+      inverse_twiddle_kind = KIND_TRIVIAL;
+      inverse_twiddle_k1 = 2'd0;
+    end else begin
+      inverse_twiddle_kind = inverse_offset[0] ? KIND_REAL : KIND_IMAG;
+      inverse_twiddle_k1 = 2'((inverse_offset + 3'd1) >> 1);
+    end
+  end
+
+  // Select the slot's operation
+  logic       slot_valid;
+  logic [1:0] slot_kind;
+  logic [1:0] slot_k1;
+  logic [1:0] slot_n2;
+  logic       slot_first;
+  logic       slot_inverse;
+  logic [3:0] slot_m;
+
+  assign slot_inverse = inverse_twiddle_valid;
+  assign slot_valid = inverse_twiddle_valid || forward_twiddle_valid;
+  assign slot_kind = slot_inverse ? inverse_twiddle_kind : forward_twiddle_kind;
+  assign slot_k1 = slot_inverse ? inverse_twiddle_k1 : forward_twiddle_k1;
+  assign slot_n2 = slot_inverse ? inverse_twiddle_n2 : forward_twiddle_n2;
+  assign slot_first = slot_inverse ? (inverse_twiddle_n2 == 2'd0) : forward_twiddle_first;
+  assign slot_m = 4'(slot_n2 * slot_k1);
+
+  // Twiddle factor T[m] = C[m] -+ j S[m]; trivial slots multiply by 2^14
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+
+  assign cosine = twiddle_cos(slot_m);
+  assign sine = slot_inverse ? twiddle_sin(slot_m) : -twiddle_sin(slot_m);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_active <= 1'b0;
+    end else begin
+      twiddle_active <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_kind == KIND_TRIVIAL) begin
+      twiddle_coef_re <= 16'sd16384;
+      twiddle_coef_im <= 16'sd16384;
+    end else if (slot_kind == KIND_REAL) begin
+      twiddle_coef_re <= cosine;
+      twiddle_coef_im <= sine;
+    end else begin
+      twiddle_coef_re <= sine;
+      twiddle_coef_im <= cosine;
+    end
+  end
+
+  // Operand A[n2][k1], kept for the imaginary slot
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (slot_valid && (slot_kind != KIND_IMAG)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    twiddle_re <= hold_re[slot_k1];
+    twiddle_im <= hold_im[slot_k1];
+  end
+
+  // Slot pipeline: multiplier, product, combine, then stage 3
+  logic [3:0] op_valid_pipe;
+  logic [3:0][1:0] op_kind_pipe;
+  logic [3:0][1:0] op_k1_pipe;
+  logic [3:0][1:0] op_n2_pipe;
+  logic [3:0] op_first_pipe;
+  logic [3:0] op_inverse_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_pipe <= '0;
+    end else begin
+      op_valid_pipe <= {op_valid_pipe[2:0], slot_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_kind_pipe <= {op_kind_pipe[2:0], slot_kind};
+    op_k1_pipe <= {op_k1_pipe[2:0], slot_k1};
+    op_n2_pipe <= {op_n2_pipe[2:0], slot_n2};
+    op_first_pipe <= {op_first_pipe[2:0], slot_first};
+    op_inverse_pipe <= {op_inverse_pipe[2:0], slot_inverse};
+  end
+
+  // Combine the two products into B = rnd(A T, 15), or take A back from A 2^14
+  logic               combine_valid;
+  logic [1:0]         combine_kind;
+  logic signed [34:0] product_sum;
+  logic signed [18:0] product_rounded;
+  logic               b_re_clk;
+  logic               b_im_clk;
+  logic signed [18:0] b_re;
+  logic signed [18:0] b_im;
+
+  assign combine_valid = op_valid_pipe[2];
+  assign combine_kind = op_kind_pipe[2];
+  assign product_sum = (combine_kind == KIND_REAL) ? 35'(product_re) - 35'(product_im) : 35'(product_re) + 35'(product_im);
+  assign product_rounded = 19'((product_sum + 35'sd16384) >>> 15);
+
+  clock_gate u_b_re_gate (
+    .clk         (clk),
+    .enable      (combine_valid && (combine_kind != KIND_IMAG)),
+    .test_enable (scan_en),
+    .gated_clk   (b_re_clk)
+  );
+
+  clock_gate u_b_im_gate (
+    .clk         (clk),
+    .enable      (combine_valid && (combine_kind != KIND_REAL)),
+    .test_enable (scan_en),
+    .gated_clk   (b_im_clk)
+  );
+
+  always_ff @(posedge b_re_clk) begin
+    if (combine_kind == KIND_TRIVIAL) begin
+      b_re <= product_re[32:14];
+    end else begin
+      b_re <= product_rounded;
+    end
+  end
+
+  always_ff @(posedge b_im_clk) begin
+    if (combine_kind == KIND_TRIVIAL) begin
+      b_im <= product_im[32:14];
+    end else begin
+      b_im <= product_rounded;
+    end
+  end
+
+  // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2
+  logic               update_valid;
+  logic [1:0]         update_k1;
+  logic [1:0]         update_n2;
+  logic               update_first;
+  logic               update_inverse;
+  logic signed [20:0] z_re [16];
+  logic signed [20:0] z_im [16];
+  logic signed [20:0] z_next_re [4];
+  logic signed [20:0] z_next_im [4];
+  logic [15:0]        z_load;
+
+  assign update_valid = op_valid_pipe[3] && (op_kind_pipe[3] != KIND_REAL);
+  assign update_k1 = op_k1_pipe[3];
+  assign update_n2 = op_n2_pipe[3];
+  assign update_first = op_first_pipe[3];
+  assign update_inverse = op_inverse_pipe[3];
+
+  always_comb begin
+    for (int k2 = 0; k2 < 4; k2++) begin
+      logic [1:0]         e;
+      logic signed [20:0] base_re;
+      logic signed [20:0] base_im;
+      e = rotation(update_n2, 2'(k2), update_inverse);
+      base_re = update_first ? 21'sd0 : z_re[{2'(k2), update_k1}];
+      base_im = update_first ? 21'sd0 : z_im[{2'(k2), update_k1}];
+      z_next_re[k2] = add_real(base_re, 21'(b_re), 21'(b_im), e);
+      z_next_im[k2] = add_imag(base_im, 21'(b_re), 21'(b_im), e);
+    end
+    for (int q = 0; q < 16; q++) begin
+      z_load[q] = update_valid && (update_k1 == 2'(q));
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_z
+    logic               z_clk;
+    logic signed [20:0] stored_re;
+    logic signed [20:0] stored_im;
+
+    clock_gate u_z_gate (
+      .clk         (clk),
+      .enable      (z_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (z_clk)
+    );
+
+    always_ff @(posedge z_clk) begin
+      stored_re <= z_next_re[q / 4];
+      stored_im <= z_next_im[q / 4];
+    end
+
+    assign z_re[q] = stored_re;
+    assign z_im[q] = stored_im;
+  end
+
+  // Emission: select one output a cycle ahead
+  logic       inverse_emit_valid;
+  logic [7:0] inverse_emit_step;
+  logic [2:0] inverse_frame;
+  logic       emit_valid_q;
+  logic [3:0] emit_index_q;
+  logic [7:0] emit_addr_q;
+
+  assign inverse_emit_step = step - 8'd29;
+  assign inverse_emit_valid = inverse_window && (step >= 8'd29) && (step <= 8'd44);
+  assign inverse_frame = band_frame - 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid_q <= 1'b0;
+    end else begin
+      emit_valid_q <= inverse_emit_valid || forward_emit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inverse_emit_valid) begin
+      emit_index_q <= {inverse_emit_step[1:0], inverse_emit_step[3:2]};
+      emit_addr_q <= {{1'b0, inverse_frame} + 4'd4, inverse_emit_step[1:0], inverse_emit_step[3:2]};
+    end else begin
+      emit_index_q <= forward_emit_index;
+      emit_addr_q <= {3'b110, forward_parity, forward_emit_index};
+    end
+  end
+
+  // Output sat16(rnd(Z, 2))
+  function automatic logic [15:0] round_saturate(input logic signed [20:0] value);
+    logic signed [18:0] rounded;
+    rounded = 19'((value + 21'sd2) >>> 2);
+    if (rounded > 19'sd32767) begin
+      round_saturate = 16'h7fff;
+    end else if (rounded < -19'sd32768) begin
+      round_saturate = 16'h8000;
+    end else begin
+      round_saturate = rounded[15:0];
+    end
+  endfunction
+
+  // State memory port A: gain output reads and transform output writes
+  assign port_valid = read_valid || emit_valid_q;
+  assign port_write = emit_valid_q;
+  assign port_addr = emit_valid_q ? emit_addr_q : {3'b111, band_frame[0], read_n1, read_n2};
+  assign port_wdata = {round_saturate(z_re[emit_index_q]), round_saturate(z_im[emit_index_q])};
+
+endmodule
