@@ -16,7 +16,7 @@ STAMP := flow/stamp.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 ORFS_RESULTS := orfs/results/ihp-sg13g2
 
-.PHONY: all band band-synth band-floorplan band-pdn band-place band-abstract \
+.PHONY: all pictures band band-synth band-floorplan band-pdn band-place band-abstract \
 	top top-synth top-floorplan top-pdn top-place ci signoff-early clean FORCE
 
 all: band top
@@ -37,7 +37,7 @@ top-place: $(TOP)/4_place.odb
 # Synthesis in the flow scripts, one level at a time
 define synthesis
 $(1)/stamps/synth: FORCE
-	@$(STAMP) $$@ $(2) flow/$(3)/config.mk $(wildcard flow/$(3)/canonicalize.tcl) constraints/$(3).sdc TAPS=$(TAPS)
+	@$(STAMP) $$@ $(2) flow/$(3)/config.mk $(wildcard flow/$(3)/canonicalize.tcl) TAPS=$(TAPS)
 
 $(1)/1_synth.v: $(1)/stamps/synth
 	rm -rf $(1)/orfs
@@ -84,7 +84,28 @@ $(BAND)/stamps/abstract: $(BAND)/stamps/place FORCE
 
 $(BAND)/sfc_band.lef: $(BAND)/stamps/abstract $(BAND)/4_place.odb
 	CORNER=slow LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_slow.log flow/sfc_band/abstract.tcl
+	CORNER=typ LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_typ.log flow/sfc_band/abstract.tcl
 	CORNER=fast LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_fast.log flow/sfc_band/abstract.tcl
+
+# Layout pictures of the placed levels, drawn by KLayout from a DEF
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MEMORY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+BAND_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(MEMORY_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(MEMORY_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(MEMORY_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(MEMORY_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(BAND)/sfc_band.lef
+
+pictures: runs/sfc_band_place.png runs/retezat_sfc_place.png
+
+runs/sfc_band_place.png: $(BAND)/4_place.odb
+	DB=$< DEF=$(BAND)/4_place.def openroad -exit -no_init flow/common/picture.tcl > $(BAND)/picture.log 2>&1
+	klayout -zz -r flow/common/picture.py -rd def_file=$(BAND)/4_place.def -rd picture=$@ -rd width=1600 \
+	  -rd lefs="$(BAND_LEFS)"
+
+runs/retezat_sfc_place.png: $(TOP)/4_place.odb
+	DB=$< DEF=$(TOP)/4_place.def openroad -exit -no_init flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+	klayout -zz -r flow/common/picture.py -rd def_file=$(TOP)/4_place.def -rd picture=$@ -rd width=1400 \
+	  -rd lefs="$(TOP_LEFS)"
 
 # Checks
 ci:

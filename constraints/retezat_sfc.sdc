@@ -42,12 +42,12 @@ if {$mode in {func bandd_off}} {
 
 # Band D off
 if {$mode eq "bandd_off"} {
-  # Hold the sequencer's output registers at their off values: clamps closed, inputs held, clock stopped and
-  # reset asserted. Band D is then unclocked and its outputs are constant.
-  set_case_analysis 1 [get_pins {d_clamp$*/Q}]
-  set_case_analysis 1 [get_pins {d_hold$*/Q}]
-  set_case_analysis 0 [get_pins {d_clk_en$*/Q}]
-  set_case_analysis 0 [get_pins {d_rst_n$*/Q}]
+  # Hold the sequencer's output registers at their off values: supply switch open, clock stopped, inputs held and
+  # reset asserted (run low), clamps closed. Band D is then unclocked and every path out of it ends at a clamp.
+  set_case_analysis 0 [get_pins {u_bandd_sequencer.pwr_d_en$*/Q}]
+  set_case_analysis 0 [get_pins {u_bandd_sequencer.clock_en$*/Q}]
+  set_case_analysis 0 [get_pins {u_bandd_sequencer.run$*/Q}]
+  set_case_analysis 0 [get_pins {u_bandd_sequencer.clamp_release$*/Q}]
 }
 
 # Drivers and loads

@@ -2,8 +2,8 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set cell_library_files {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
-set memory_library_suffixes {slow slow_1p08V_125C.lib fast fast_1p32V_m55C.lib}
+set cell_library_files {slow sg13g2_stdcell_slow_1p08V_125C.lib typ sg13g2_stdcell_typ_1p20V_25C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
+set memory_library_suffixes {slow slow_1p08V_125C.lib typ typ_1p20V_25C.lib fast fast_1p32V_m55C.lib}
 
 set_thread_count $::env(NUM_CORES)
 

@@ -8,7 +8,7 @@ set partition_instances {u_band_a u_band_b u_band_c u_band_d}
 set partition_orientation R0
 set switched_partition u_band_d
 set partition_dir [file dirname $::env(BUILD_DIR)]/sfc_band
-set block_libraries [list slow $partition_dir/sfc_band_slow.lib fast $partition_dir/sfc_band_fast.lib]
+set block_libraries [list slow $partition_dir/sfc_band_slow.lib typ $partition_dir/sfc_band_typ.lib fast $partition_dir/sfc_band_fast.lib]
 
 # Memory under band A, pins facing south
 set memories {RM_IHPSG13_1P_64x64_c2_bm_bist}
@@ -54,7 +54,8 @@ set scan_chains {16 clk 17 clk 18 clk 19 reg_clk}
 set scan_enable scan_en
 set scan_in_pattern {scan_in[%d]}
 set scan_out_pattern {scan_out[%d]}
-set scan_exclude {u_core_reset.* u_port_reset.* u_good_reset.* u_req_sync.meta* u_ack_sync.meta* d_*}
+# Keep the synchronizers and the band D sequencer, which holds its state in test mode, out of the chains
+set scan_exclude {*_sync.stage* u_bandd_sequencer.*}
 set scan_band_height 60.0
 
 # Placement

@@ -1,0 +1,78 @@
+# Top sign-off
+
+include = "signoff/retezat_sfc.limits.toml"
+design = "designs/retezat_sfc.json"
+
+[files]
+synth = "build/retezat_sfc/1_synth.v"
+odb = "build/retezat_sfc/6_final.odb"
+gds = "build/retezat_sfc/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/retezat_sfc.sdc"]
+
+[[mode]]
+name = "bandd_off"
+sdc = ["constraints/retezat_sfc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/retezat_sfc.sdc"]
+
+# Band partition, placed four times; its timing views are estimates until it is routed
+[[macro]]
+name = "sfc_band"
+lef = "build/sfc_band/sfc_band.lef"
+gds = "build/sfc_band/6_final.gds"
+lib = { slow = "build/sfc_band/sfc_band_slow.lib", typical = "build/sfc_band/sfc_band_typ.lib", fast = "build/sfc_band/sfc_band_fast.lib" }
+
+# Memories, the partition's too
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for their scan twins and stitches chains 16 to 19 by location after global placement; the RTL ties scan_out[19:16] low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset asserts at once and is released through a two-stage reset synchronizer in its own domain"
+
+# Band D supply status
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_d_good"]
+to = ["u_bandd_sequencer.u_good_sync.stage1"]
+reason = "the sequencer samples the board's supply status through a two-stage synchronizer before it starts band D's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["pwr_d_good"]
+reason = "a supply loss while band D runs clears the sequencer's output registers at once through the loss reset synchronizer"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.busy", "u_reg_file.core_ack"]
+reason = "request and acknowledge of the four-phase handshake between reg_clk and clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_file.u_rdata.q"]
+reason = "the held request and the read data are loaded before the request or acknowledge that announces them and stay stable until the handshake completes"

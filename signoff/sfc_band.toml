@@ -1,0 +1,39 @@
+# Band partition sign-off
+
+include = "signoff/sfc_band.limits.toml"
+design = "designs/sfc_band.json"
+
+[files]
+synth = "build/sfc_band/1_synth.v"
+odb = "build/sfc_band/6_final.odb"
+gds = "build/sfc_band/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sfc_band.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfc_band.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The top's memory, which the bench needs around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin before the power grid and stitches the eight chains by location after global placement; the RTL only declares the ports and ties scan_out low"
