@@ -21,6 +21,33 @@ sdc = ["constraints/retezat_sfc.sdc"]
 name = "shift"
 sdc = ["constraints/retezat_sfc.sdc"]
 
+# Port budgets the locked limits leave open: test ports and the supply switch enable at half the period of their
+# clock in every mode, and the sample and register ports in shift at their functional budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "pwr_d_en"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
 # Band partition, placed four times; its timing views are estimates until it is routed
 [[macro]]
 name = "sfc_band"

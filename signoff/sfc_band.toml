@@ -17,6 +17,14 @@ sdc = ["constraints/sfc_band.sdc"]
 name = "shift"
 sdc = ["constraints/sfc_band.sdc"]
 
+# Boundary budgets: the top takes 60% of the period on every path across the partition's edge
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
