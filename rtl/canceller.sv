@@ -40,15 +40,19 @@ module canceller #(
 );
 
   // Slot cycles of the modulo schedule
-  localparam logic [3:0] CYCLE_DONE = 4'd4;
+  localparam logic [3:0] CYCLE_RESULT = 4'd1;
+  localparam logic [3:0] CYCLE_MERGE = 4'd4;
   localparam logic [3:0] CYCLE_WRITE = 4'd5;
+  localparam logic [3:0] CYCLE_RESIDUAL = 4'd5;
   localparam logic [3:0] CYCLE_GAIN = 4'd5;
-  localparam logic [3:0] CYCLE_SQUARE_LOW = 4'd6;
-  localparam logic [3:0] CYCLE_SQUARE_HIGH = 4'd7;
+  localparam logic [3:0] CYCLE_SQUARE_FIRST = 4'd6;
+  localparam logic [3:0] CYCLE_SQUARE_SECOND = 4'd7;
   localparam logic [3:0] CYCLE_SNAPSHOT = 4'd7;
   localparam logic [3:0] CYCLE_OUTPUT = 4'd8;
   localparam logic [3:0] CYCLE_SQUARE_LAST = 4'd9;
-  localparam logic [3:0] CYCLE_RESULT = 4'd1;
+
+  // Shared pool size: five taps need a fourth multiplier for the squares
+  localparam int POOL_COUNT = (TAPS > 4) ? 4 : 3;
   localparam logic [3:0] DELAY_RESET = (16 - TAPS < 10) ? 4'(16 - TAPS) : 4'd10;
 
   function automatic logic signed [15:0] saturate16(input logic signed [40:0] value);
@@ -376,7 +380,8 @@ module canceller #(
     end
   end
 
-  assign estimate_step = (slot_cycle >= 4'd4) ? slot_cycle - 4'd4 : slot_cycle + 4'd6;
+  // Products come back three cycles after their operands
+  assign estimate_step = (slot_cycle >= CYCLE_RESIDUAL) ? slot_cycle - CYCLE_RESIDUAL : slot_cycle + 4'd10 - CYCLE_RESIDUAL;
   assign accumulate = active && estimate_step < 4'(2 * TAPS);
 
   canceller_estimate u_estimate (
@@ -384,10 +389,11 @@ module canceller #(
     .scan_en         (scan_en),
     .pipeline_enable (active),
     .accumulate      (accumulate),
-    .first_term      (slot_cycle == 4'd4),
+    .first_term      (slot_cycle == CYCLE_RESIDUAL),
     .weight          (estimate_weight),
     .reference       (estimate_reference),
     .low_half        (estimate_low),
+    .low_term        (estimate_step[0]),
     .cleared         (cleared_estimate),
     .sum_re          (estimate_re),
     .sum_im          (estimate_im)
@@ -423,7 +429,7 @@ module canceller #(
     adapt_update <= adapt_held;
   end
 
-  // Estimate, residual
+  // Estimate and residual
   logic               residual_clk;
   logic signed [40:0] estimate_rounded_re;
   logic signed [40:0] estimate_rounded_im;
@@ -431,6 +437,8 @@ module canceller #(
   logic signed [15:0] cancel_next_im;
   logic signed [15:0] spectrum_re;
   logic signed [15:0] spectrum_im;
+  logic signed [15:0] error_next_re;
+  logic signed [15:0] error_next_im;
   logic signed [15:0] cancel_re;
   logic signed [15:0] cancel_im;
   logic signed [15:0] error_re;
@@ -438,7 +446,7 @@ module canceller #(
 
   clock_gate u_residual_gate (
     .clk         (clk),
-    .enable      (active && slot_cycle == CYCLE_DONE),
+    .enable      (active && slot_cycle == CYCLE_RESIDUAL),
     .test_enable (scan_en),
     .gated_clk   (residual_clk)
   );
@@ -449,42 +457,31 @@ module canceller #(
   assign cancel_next_im = bypass_held ? 16'sd0 : saturate16(estimate_rounded_im >>> 16);
   assign spectrum_re = spectrum_old[31:16];
   assign spectrum_im = spectrum_old[15:0];
+  assign error_next_re = saturate16(41'(spectrum_re) - 41'(cancel_next_re));
+  assign error_next_im = saturate16(41'(spectrum_im) - 41'(cancel_next_im));
 
   always_ff @(posedge residual_clk) begin
     cancel_re <= cancel_next_re;
     cancel_im <= cancel_next_im;
-    error_re <= saturate16(41'(spectrum_re) - 41'(cancel_next_re));
-    error_im <= saturate16(41'(spectrum_im) - 41'(cancel_next_im));
+    error_re <= error_next_re;
+    error_im <= error_next_im;
   end
 
-  // Shared pool: update, gain, powers and reference power over two pairs
+  // Shared pool: P = M1 + M2, Q = M1 - M3, R = M3 + M4
   logic               pool_clk;
   logic [31:0]        update_reference;
-  logic [31:0]        square_reference [0:5];
-  logic [31:0]        square_first;
-  logic [31:0]        square_second;
+  logic signed [15:0] update_reference_re;
+  logic signed [15:0] update_reference_im;
+  logic [15:0]        square_item [0:9];
   logic signed [15:0] output_next_re;
   logic signed [15:0] output_next_im;
-  logic signed [16:0] first_a0;
-  logic signed [15:0] first_b0;
-  logic signed [16:0] first_a1;
-  logic signed [15:0] first_b1;
-  logic signed [16:0] second_a0;
-  logic signed [15:0] second_b0;
-  logic signed [16:0] second_a1;
-  logic signed [15:0] second_b1;
-  logic               second_subtract;
-  logic signed [16:0] first_a0_q;
-  logic signed [15:0] first_b0_q;
-  logic signed [16:0] first_a1_q;
-  logic signed [15:0] first_b1_q;
-  logic signed [16:0] second_a0_q;
-  logic signed [15:0] second_b0_q;
-  logic signed [16:0] second_a1_q;
-  logic signed [15:0] second_b1_q;
-  logic               second_subtract_q;
-  logic signed [33:0] first_sum;
-  logic signed [33:0] second_sum;
+  logic [16:0]        pool_a [0:3];
+  logic [16:0]        pool_b [0:3];
+  logic [POOL_COUNT*17-1:0] pool_a_packed;
+  logic [POOL_COUNT*17-1:0] pool_b_packed;
+  logic signed [34:0] pool_p;
+  logic signed [34:0] pool_q;
+  logic signed [34:0] pool_r;
 
   clock_gate u_pool_gate (
     .clk         (clk),
@@ -502,128 +499,100 @@ module canceller #(
     end
   end
 
-  for (genvar t = 0; t < 6; t++) begin : g_square
-    if (t < TAPS) begin : g_used
-      assign square_reference[t] = reference_estimate[t];
+  assign update_reference_re = update_reference[31:16];
+  assign update_reference_im = update_reference[15:0];
+
+  // Reference parts to square, in order rr0, ri0, rr1, ri1, ...
+  for (genvar i = 0; i < 10; i++) begin : g_square
+    if (i < 2 * TAPS) begin : g_used
+      assign square_item[i] = (i % 2 == 0) ? reference_estimate[i / 2][31:16] : reference_estimate[i / 2][15:0];
     end else begin : g_unused
-      assign square_reference[t] = '0;
+      assign square_item[i] = '0;
     end
   end
 
-  always_comb begin
-    case (slot_cycle)
-      CYCLE_SQUARE_LOW: begin
-        square_first = square_reference[0];
-        square_second = square_reference[1];
-      end
-      CYCLE_SQUARE_HIGH: begin
-        square_first = square_reference[2];
-        square_second = square_reference[3];
-      end
-      default: begin
-        square_first = square_reference[4];
-        square_second = square_reference[5];
-      end
-    endcase
-  end
-
   // y of the pool's gain products, needed at once by the power products
-  assign output_next_re = saturate16((41'(first_sum) + 41'sd128) >>> 8);
-  assign output_next_im = saturate16((41'(second_sum) + 41'sd128) >>> 8);
+  assign output_next_re = saturate16((41'(pool_p) + 41'sd128) >>> 8);
+  assign output_next_im = saturate16((41'(pool_r) + 41'sd128) >>> 8);
 
+  // Operands by slot cycle; update by default
   always_comb begin
-    first_a0 = widen(error_re);
-    first_b0 = update_reference[31:16];
-    first_a1 = widen(error_im);
-    first_b1 = update_reference[15:0];
-    second_a0 = widen(error_im);
-    second_b0 = update_reference[31:16];
-    second_a1 = widen(error_re);
-    second_b1 = update_reference[15:0];
-    second_subtract = 1'b1;
+    pool_a[0] = 17'(error_re) + 17'(error_im);
+    pool_b[0] = widen(update_reference_re);
+    pool_a[1] = widen(error_im);
+    pool_b[1] = 17'(update_reference_im) - 17'(update_reference_re);
+    pool_a[2] = widen(error_re);
+    pool_b[2] = 17'(update_reference_re) + 17'(update_reference_im);
+    pool_a[3] = '0;
+    pool_b[3] = '0;
     case (slot_cycle)
       CYCLE_GAIN: begin
-        first_a0 = {1'b0, gain_held};
-        first_b0 = error_re;
-        first_a1 = '0;
-        second_a0 = {1'b0, gain_held};
-        second_b0 = error_im;
-        second_a1 = '0;
-        second_subtract = 1'b0;
+        pool_a[0] = '0;
+        pool_a[1] = {1'b0, gain_held};
+        pool_b[1] = widen(error_next_re);
+        pool_a[2] = {1'b0, gain_held};
+        pool_b[2] = widen(error_next_im);
       end
-      CYCLE_SQUARE_LOW, CYCLE_SQUARE_HIGH, CYCLE_SQUARE_LAST: begin
-        first_a0 = widen(square_first[31:16]);
-        first_b0 = square_first[31:16];
-        first_a1 = widen(square_first[15:0]);
-        first_b1 = square_first[15:0];
-        second_a0 = widen(square_second[31:16]);
-        second_b0 = square_second[31:16];
-        second_a1 = widen(square_second[15:0]);
-        second_b1 = square_second[15:0];
-        second_subtract = 1'b0;
+      CYCLE_SQUARE_FIRST, CYCLE_SQUARE_SECOND: begin
+        for (int i = 0; i < POOL_COUNT; i++) begin
+          pool_a[i] = widen(square_item[(slot_cycle == CYCLE_SQUARE_FIRST ? 0 : POOL_COUNT) + i]);
+          pool_b[i] = pool_a[i];
+        end
       end
       CYCLE_OUTPUT: begin
-        first_a0 = widen(output_next_re);
-        first_b0 = output_next_re;
-        first_a1 = widen(output_next_im);
-        first_b1 = output_next_im;
-        second_a0 = widen(cancel_re);
-        second_b0 = cancel_re;
-        second_a1 = widen(cancel_im);
-        second_b1 = cancel_im;
-        second_subtract = 1'b0;
+        pool_a[0] = widen(output_next_re);
+        pool_a[1] = widen(output_next_im);
+        pool_a[2] = widen(cancel_re);
+        pool_a[3] = (POOL_COUNT > 3) ? widen(cancel_im) : 17'd0;
+        for (int i = 0; i < 4; i++) begin
+          pool_b[i] = pool_a[i];
+        end
+      end
+      CYCLE_SQUARE_LAST: begin
+        pool_a[0] = widen(square_item[2 * POOL_COUNT]);
+        pool_a[1] = widen(square_item[2 * POOL_COUNT + 1]);
+        pool_a[2] = (POOL_COUNT > 3) ? 17'd0 : widen(cancel_im);
+        for (int i = 0; i < 4; i++) begin
+          pool_b[i] = pool_a[i];
+        end
       end
       default: ;
     endcase
   end
 
-  always_ff @(posedge pool_clk) begin
-    first_a0_q <= first_a0;
-    first_b0_q <= first_b0;
-    first_a1_q <= first_a1;
-    first_b1_q <= first_b1;
-    second_a0_q <= second_a0;
-    second_b0_q <= second_b0;
-    second_a1_q <= second_a1;
-    second_b1_q <= second_b1;
-    second_subtract_q <= second_subtract;
+  for (genvar i = 0; i < POOL_COUNT; i++) begin : g_pool_operand
+    assign pool_a_packed[i*17 +: 17] = pool_a[i];
+    assign pool_b_packed[i*17 +: 17] = pool_b[i];
   end
 
-  product_pair u_pool_first (
-    .clk      (pool_clk),
-    .a0       (first_a0_q),
-    .b0       (first_b0_q),
-    .a1       (first_a1_q),
-    .b1       (first_b1_q),
-    .subtract (1'b0),
-    .sum      (first_sum)
+  product_pool #(
+    .COUNT   (POOL_COUNT),
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_pool (
+    .clk   (pool_clk),
+    .a     (pool_a_packed),
+    .b     (pool_b_packed),
+    .sum_p (pool_p),
+    .sum_q (pool_q),
+    .sum_r (pool_r)
   );
 
-  product_pair u_pool_second (
-    .clk      (pool_clk),
-    .a0       (second_a0_q),
-    .b0       (second_b0_q),
-    .a1       (second_a1_q),
-    .b1       (second_b1_q),
-    .subtract (second_subtract_q),
-    .sum      (second_sum)
-  );
-
-  // Reference power: taps 0 and 1, then 2 and 3, then 4
+  // Reference power: three squares sums back from slot cycles 6, 7 and 9
   logic power_clk;
 
   clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || (TAPS > 4 && slot_cycle == 4'd2))),
+    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || slot_cycle == 4'd2)),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
 
   always_ff @(posedge power_clk) begin
     case (slot_cycle)
-      4'd9: reference_power <= 34'(first_sum[31:0]) + 34'(second_sum[31:0]);
-      4'd0: reference_power <= reference_power + 34'(first_sum[31:0]) + 34'(second_sum[31:0]);
-      default: reference_power <= reference_power + 34'(first_sum[31:0]);
+      4'd9: reference_power <= 34'(pool_p[32:0]) + 34'(pool_r[32:0]);
+      4'd0: reference_power <= reference_power + 34'(pool_p[32:0]) + 34'(pool_r[32:0]);
+      default: reference_power <= reference_power + 34'(pool_p[32:0]);
     endcase
   end
 
@@ -662,7 +631,8 @@ module canceller #(
   // Estimator beats at slot cycles 2 to 5, two slots after the subband's own
   logic        result_load;
   logic        result_clk;
-  logic [47:0] result_hold;
+  logic [15:0] output_power_low;
+  logic [31:0] residual_power;
 
   assign result_load = active && slot_cycle >= CYCLE_RESULT && slot_cycle < CYCLE_RESULT + 4'd4 && lag_two_valid;
 
@@ -673,16 +643,30 @@ module canceller #(
     .gated_clk   (result_clk)
   );
 
+  // The residual power arrives in two parts when the pool has three multipliers
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_data <= '0;
-      result_hold <= '0;
-    end else if (slot_cycle == CYCLE_RESULT) begin
-      est_data <= first_sum[31:16];
-      result_hold <= {first_sum[15:0], second_sum[31:0]};
+      output_power_low <= '0;
+      residual_power <= '0;
     end else begin
-      est_data <= result_hold[47:32];
-      result_hold <= {result_hold[31:0], 16'd0};
+      case (slot_cycle)
+        CYCLE_RESULT: begin
+          est_data <= pool_p[31:16];
+          output_power_low <= pool_p[15:0];
+          residual_power <= pool_r[31:0];
+        end
+        CYCLE_RESULT + 4'd1: begin
+          est_data <= output_power_low;
+          residual_power <= residual_power + pool_r[31:0];
+        end
+        CYCLE_RESULT + 4'd2: begin
+          est_data <= residual_power[31:16];
+        end
+        default: begin
+          est_data <= residual_power[15:0];
+        end
+      endcase
     end
   end
 
@@ -707,7 +691,7 @@ module canceller #(
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      update_select_next[t] = next_cycle == CYCLE_DONE + 4'(t);
+      update_select_next[t] = next_cycle == CYCLE_MERGE + 4'(t);
     end
   end
 
@@ -733,9 +717,9 @@ module canceller #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .pipeline_enable (active),
-    .write_enable    (active && slot_cycle >= CYCLE_DONE && slot_cycle < CYCLE_DONE + 4'(TAPS) && lag_two_valid),
-    .product_re      (first_sum[32:0]),
-    .product_im      (second_sum[32:0]),
+    .write_enable    (active && slot_cycle >= CYCLE_MERGE && slot_cycle < CYCLE_MERGE + 4'(TAPS) && lag_two_valid),
+    .product_re      (pool_p[32:0]),
+    .product_im      (pool_q[32:0]),
     .amount          (amount),
     .adapt           (adapt_update),
     .weight          (update_weight),

@@ -9,6 +9,7 @@ module canceller_estimate (
   input  logic [63:0]        weight,
   input  logic [31:0]        reference,
   input  logic               low_half,
+  input  logic               low_term,
   input  logic               cleared,
   output logic signed [39:0] sum_re,
   output logic signed [39:0] sum_im
@@ -20,10 +21,12 @@ module canceller_estimate (
   logic signed [16:0] weight_im;
   logic signed [15:0] reference_re;
   logic signed [15:0] reference_im;
-  logic signed [33:0] product_re;
-  logic signed [33:0] product_im;
-  logic [1:0]         low_delayed;
-  logic [1:0]         cleared_delayed;
+  logic signed [17:0] weight_sum;
+  logic signed [16:0] reference_difference;
+  logic signed [16:0] reference_sum;
+  logic signed [34:0] product_im;
+  logic signed [34:0] product_re;
+  logic [2:0]         cleared_delayed;
   logic signed [39:0] term_re;
   logic signed [39:0] term_im;
   logic signed [39:0] base_re;
@@ -57,39 +60,35 @@ module canceller_estimate (
   assign reference_re = reference[31:16];
   assign reference_im = reference[15:0];
 
-  // Complex product w * r over two pairs
-  product_pair u_pair_re (
-    .clk      (pipeline_clk),
-    .a0       (weight_re),
-    .b0       (reference_re),
-    .a1       (weight_im),
-    .b1       (reference_im),
-    .subtract (1'b1),
-    .sum      (product_re)
+  // Three-product form: re = rr (wr + wi) - wi (rr + ri), im = rr (wr + wi) + wr (ri - rr)
+  assign weight_sum = 18'(weight_re) + 18'(weight_im);
+  assign reference_difference = 17'(reference_im) - 17'(reference_re);
+  assign reference_sum = 17'(reference_re) + 17'(reference_im);
+
+  product_pool #(
+    .COUNT   (3),
+    .A_WIDTH (18),
+    .B_WIDTH (17)
+  ) u_pool (
+    .clk   (pipeline_clk),
+    .a     ({18'(weight_im), 18'(weight_re), weight_sum}),
+    .b     ({reference_sum, reference_difference, 17'(reference_re)}),
+    .sum_p (product_im),
+    .sum_q (product_re),
+    .sum_r ()
   );
 
-  product_pair u_pair_im (
-    .clk      (pipeline_clk),
-    .a0       (weight_re),
-    .b0       (reference_im),
-    .a1       (weight_im),
-    .b1       (reference_re),
-    .subtract (1'b0),
-    .sum      (product_im)
-  );
-
-  // Carry the half and clear flags alongside the products
+  // Carry the clear flag alongside the products
   always_ff @(posedge pipeline_clk) begin
-    low_delayed <= {low_delayed[0], low_half};
-    cleared_delayed <= {cleared_delayed[0], cleared};
+    cleared_delayed <= {cleared_delayed[1:0], cleared};
   end
 
   // Scale to the accumulator: high half << 8, low half >>> 8
   always_comb begin
-    if (cleared_delayed[1]) begin
+    if (cleared_delayed[2]) begin
       term_re = '0;
       term_im = '0;
-    end else if (low_delayed[1]) begin
+    end else if (low_term) begin
       term_re = 40'(product_re >>> 8);
       term_im = 40'(product_im >>> 8);
     end else begin
