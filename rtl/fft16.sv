@@ -158,8 +158,10 @@ module fft16 (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_re <= next_re;
-    sum_im <= next_im;
+    for (int k1 = 0; k1 < 4; k1++) begin
+      sum_re[k1] <= next_re[k1];
+      sum_im[k1] <= next_im[k1];
+    end
   end
 
   // Hold a finished group for its twiddle slots
@@ -171,8 +173,10 @@ module fft16 (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_re <= next_re;
-    hold_im <= next_im;
+    for (int k1 = 0; k1 < 4; k1++) begin
+      hold_re[k1] <= next_re[k1];
+      hold_im[k1] <= next_im[k1];
+    end
   end
 
   // Twiddle slots of the inverse transform, requested one cycle ahead
