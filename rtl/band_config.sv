@@ -26,7 +26,7 @@ module band_config #(
   logic [2:0] step_received;
   logic [3:0] delay_received;
 
-  // Step shift above 8, delay clamped to 1 .. 16 - TAPS
+  // Clamp mu to at least 8 and d to 1 .. 16 - TAPS
   assign step_received = cfg_data[3] ? cfg_data[2:0] : 3'd0;
 
   always_comb begin
@@ -38,7 +38,7 @@ module band_config #(
     end
   end
 
-  // Received settings
+  // Hold received settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_pending <= 3'd2;
@@ -56,7 +56,7 @@ module band_config #(
     end
   end
 
-  // A clear received in the frame start cycle waits for the next frame
+  // Hold a clear received in the frame start cycle for the next frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
@@ -69,7 +69,7 @@ module band_config #(
 
   assign weight_clear = frame_start & clear_pending;
 
-  // Settings of the running frame
+  // Apply settings at the frame start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 3'd2;

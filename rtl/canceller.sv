@@ -39,7 +39,7 @@ module canceller #(
   input  logic [63:0]        wgt_rdata
 );
 
-  // Slot cycles of the modulo schedule
+  // Name the slot cycles
   localparam logic [3:0] CYCLE_RESULT = 4'd1;
   localparam logic [3:0] CYCLE_MERGE = 4'd4;
   localparam logic [3:0] CYCLE_WRITE = 4'd5;
@@ -51,7 +51,7 @@ module canceller #(
   localparam logic [3:0] CYCLE_OUTPUT = 4'd8;
   localparam logic [3:0] CYCLE_SQUARE_LAST = 4'd9;
 
-  // Shared pool size: five taps need a fourth multiplier for the squares
+  // Size the shared pool: five taps need a fourth multiplier for their squares
   localparam int POOL_COUNT = (TAPS > 4) ? 4 : 3;
   localparam logic [3:0] DELAY_RESET = (16 - TAPS < 10) ? 4'(16 - TAPS) : 4'd10;
 
@@ -92,7 +92,9 @@ module canceller #(
   logic        lag_one_valid;
   logic        lag_two_valid;
 
-  // Slot counter: stops after slot 15 until the next canc_start
+  // Count slots
+  // Hold after slot 15 until canc_start: a relock can lengthen the frame, and the
+  // last two subbands finish in slots 0 and 1 of the next one.
   assign active = running | canc_start;
 
   always_comb begin
@@ -124,7 +126,7 @@ module canceller #(
     end
   end
 
-  // Frame count from the first canc_start
+  // Count frames from the first canc_start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_started <= 1'b0;
@@ -137,11 +139,11 @@ module canceller #(
     end
   end
 
-  // Work on subbands of the previous frame exists only from frame 1 on
+  // Allow work on the previous frame's subbands from frame 1 on
   assign lag_one_valid = previous_valid | (slot != 4'd0);
   assign lag_two_valid = previous_valid | (slot > 4'd1);
 
-  // Settings and gains
+  // Hold settings and gains
   logic [2:0]  step;
   logic        adapt;
   logic        bypass;
@@ -177,7 +179,7 @@ module canceller #(
     .read_gain   (gain_applied)
   );
 
-  // References of the next frame are read from slot 15 on, so take d there
+  // Take d at slot 14, since slot 15 reads the next frame's references
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reference_frame <= 4'd0 - DELAY_RESET;
@@ -186,7 +188,9 @@ module canceller #(
     end
   end
 
-  // Weight clear flags, taken with the first weight read of a subband
+  // Mark cleared weights
+  // Drop a flag at the subband's first read, not at its write-back: subbands 14 and
+  // 15 of the previous frame are written back after a clear has been taken.
   logic [15:0] weight_cleared;
 
   for (genvar i = 0; i < 16; i++) begin : g_cleared
@@ -201,7 +205,7 @@ module canceller #(
     end
   end
 
-  // Memory requests, registered one cycle ahead
+  // Register memory requests one cycle ahead
   logic       weight_read_next;
   logic       weight_write_next;
   logic [7:0] weight_address_next;
@@ -253,7 +257,7 @@ module canceller #(
     end
   end
 
-  // Slot 0 reads at canc_start itself, where the registered address is already that of slot 0
+  // Read slot 0's first tap in the canc_start cycle itself, from the idle address
   assign wgt_en = weight_enable_q | canc_start;
   assign wgt_we = weight_write_q;
   assign wgt_addr = weight_address_q;
@@ -262,7 +266,7 @@ module canceller #(
   assign hist_addr = clear_active ? clear_addr : history_address_q;
   assign hist_wdata = {y_re, y_im};
 
-  // Tap registers: read, estimate and update copies, shifted once per slot
+  // Shift tap registers once per slot
   logic [63:0] weight_estimate [0:TAPS-1];
   logic [63:0] weight_update [0:TAPS-1];
   logic [31:0] reference_estimate [0:TAPS-1];
@@ -295,7 +299,7 @@ module canceller #(
       reference_update_q <= reference_estimate_q;
     end
 
-    // Zero references for subband 0 of the first frame
+    // Reset to zero for subband 0 of the first frame, which has no slot 15 before it
     always_ff @(posedge tap_clk[t] or negedge rst_n) begin
       if (!rst_n) begin
         reference_read_q <= '0;
@@ -322,7 +326,7 @@ module canceller #(
     end
   end
 
-  // Spectrum values, two subbands deep
+  // Keep two spectrum values
   logic        spectrum_clk;
   logic [31:0] spectrum_new;
   logic [31:0] spectrum_old;
@@ -339,7 +343,7 @@ module canceller #(
     spectrum_old <= spectrum_new;
   end
 
-  // Estimate: tap t high half at cycle 2 + 2t, low half one cycle later
+  // Select tap t's high half at slot cycle 2 + 2t, its low half one cycle later
   logic [TAPS-1:0]    estimate_select;
   logic               estimate_low;
   logic [TAPS-1:0]    estimate_select_next;
@@ -380,7 +384,7 @@ module canceller #(
     end
   end
 
-  // Products come back three cycles after their operands
+  // Accumulate three cycles after the operands
   assign estimate_step = (slot_cycle >= CYCLE_RESIDUAL) ? slot_cycle - CYCLE_RESIDUAL : slot_cycle + 4'd10 - CYCLE_RESIDUAL;
   assign accumulate = active && estimate_step < 4'(2 * TAPS);
 
@@ -399,7 +403,8 @@ module canceller #(
     .sum_im          (estimate_im)
   );
 
-  // Subband snapshot: gain, settings and update step of the subband's own frame
+  // Snapshot the subband's gain and settings
+  // Subbands 14 and 15 finish in the next frame, so each subband carries its own.
   logic               snapshot_clk;
   logic [15:0]        gain_held;
   logic               bypass_held;
@@ -417,7 +422,7 @@ module canceller #(
     .gated_clk   (snapshot_clk)
   );
 
-  // Shift amount 6 - sh = msb(P + 1024) - 10 + max(mu, 8) - 8
+  // Form 6 - sh = msb(P + 1024) - 10 + max(mu, 8) - 8
   assign power_scaled = reference_power[33:10] + 24'd1;
 
   always_ff @(posedge snapshot_clk) begin
@@ -429,7 +434,7 @@ module canceller #(
     adapt_update <= adapt_held;
   end
 
-  // Estimate and residual
+  // Round the estimate and form the residual
   logic               residual_clk;
   logic signed [40:0] estimate_rounded_re;
   logic signed [40:0] estimate_rounded_im;
@@ -467,7 +472,7 @@ module canceller #(
     error_im <= error_next_im;
   end
 
-  // Shared pool: P = M1 + M2, Q = M1 - M3, R = M3 + M4
+  // Share a pool: P = M1 + M2, Q = M1 - M3, R = M3 + M4
   logic               pool_clk;
   logic [31:0]        update_reference;
   logic signed [15:0] update_reference_re;
@@ -502,7 +507,7 @@ module canceller #(
   assign update_reference_re = update_reference[31:16];
   assign update_reference_im = update_reference[15:0];
 
-  // Reference parts to square, in order rr0, ri0, rr1, ri1, ...
+  // List the reference parts to square: rr0, ri0, rr1, ri1, ...
   for (genvar i = 0; i < 10; i++) begin : g_square
     if (i < 2 * TAPS) begin : g_used
       assign square_item[i] = (i % 2 == 0) ? reference_estimate[i / 2][31:16] : reference_estimate[i / 2][15:0];
@@ -511,11 +516,11 @@ module canceller #(
     end
   end
 
-  // y of the pool's gain products, needed at once by the power products
+  // Round y at once for the power products
   assign output_next_re = saturate16((41'(pool_p) + 41'sd128) >>> 8);
   assign output_next_im = saturate16((41'(pool_r) + 41'sd128) >>> 8);
 
-  // Operands by slot cycle; update by default
+  // Pick operands by slot cycle, update by default
   always_comb begin
     pool_a[0] = 17'(error_re) + 17'(error_im);
     pool_b[0] = widen(update_reference_re);
@@ -526,6 +531,7 @@ module canceller #(
     pool_a[3] = '0;
     pool_b[3] = '0;
     case (slot_cycle)
+      // Take e straight from the residual logic to keep Y_k at cycle 10k + 19
       CYCLE_GAIN: begin
         pool_a[0] = '0;
         pool_a[1] = {1'b0, gain_held};
@@ -578,7 +584,7 @@ module canceller #(
     .sum_r (pool_r)
   );
 
-  // Reference power: three squares sums back from slot cycles 6, 7 and 9
+  // Sum the reference squares of slot cycles 6, 7 and 9
   logic power_clk;
 
   clock_gate u_power_gate (
@@ -596,7 +602,7 @@ module canceller #(
     endcase
   end
 
-  // Gain stage output
+  // Register the gain stage output
   logic output_clk;
 
   clock_gate u_output_gate (
@@ -628,7 +634,7 @@ module canceller #(
     end
   end
 
-  // Estimator beats at slot cycles 2 to 5, two slots after the subband's own
+  // Send the estimator beats at slot cycles 2 to 5, two slots on
   logic        result_load;
   logic        result_clk;
   logic [15:0] output_power_low;
@@ -643,7 +649,7 @@ module canceller #(
     .gated_clk   (result_clk)
   );
 
-  // The residual power arrives in two parts when the pool has three multipliers
+  // Add the second part of the residual power, which three multipliers deliver late
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_data <= '0;
@@ -684,7 +690,7 @@ module canceller #(
     end
   end
 
-  // Weight update and write-back
+  // Update and write back the weights
   logic [TAPS-1:0] update_select;
   logic [TAPS-1:0] update_select_next;
   logic [63:0]     update_weight;
@@ -727,7 +733,7 @@ module canceller #(
   );
 
 `ifndef SYNTHESIS
-  // Weight read hazard check
+  // Check weight hazards and input timing
   logic [255:0] weight_in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -46,7 +46,7 @@ module canceller_estimate (
     .gated_clk   (sum_clk)
   );
 
-  // Select the weight half: signed high or unsigned low 16 bits
+  // Select the signed high or unsigned low weight half
   always_comb begin
     if (low_half) begin
       weight_re = {1'b0, weight[47:32]};
@@ -60,7 +60,7 @@ module canceller_estimate (
   assign reference_re = reference[31:16];
   assign reference_im = reference[15:0];
 
-  // Three-product form: re = rr (wr + wi) - wi (rr + ri), im = rr (wr + wi) + wr (ri - rr)
+  // Multiply in three products: re = rr (wr + wi) - wi (rr + ri), im = rr (wr + wi) + wr (ri - rr)
   assign weight_sum = 18'(weight_re) + 18'(weight_im);
   assign reference_difference = 17'(reference_im) - 17'(reference_re);
   assign reference_sum = 17'(reference_re) + 17'(reference_im);
@@ -78,12 +78,12 @@ module canceller_estimate (
     .sum_r ()
   );
 
-  // Carry the clear flag alongside the products
+  // Carry the clear flag with the products
   always_ff @(posedge pipeline_clk) begin
     cleared_delayed <= {cleared_delayed[1:0], cleared};
   end
 
-  // Scale to the accumulator: high half << 8, low half >>> 8
+  // Scale the high half << 8, the low half >>> 8
   always_comb begin
     if (cleared_delayed[2]) begin
       term_re = '0;
@@ -100,7 +100,7 @@ module canceller_estimate (
   assign base_re = first_term ? '0 : sum_re;
   assign base_im = first_term ? '0 : sum_im;
 
-  // Wrapping 40-bit accumulator
+  // Accumulate in 40 wrapping bits
   always_ff @(posedge sum_clk) begin
     sum_re <= base_re + term_re;
     sum_im <= base_im + term_im;

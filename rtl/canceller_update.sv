@@ -48,7 +48,7 @@ module canceller_update (
     end
   endfunction
 
-  // Step: (v << 6 + 2^(amount-1)) >>> amount, amount = 6 - sh
+  // Step by (v << 6 + 2^(amount-1)) >>> amount, amount = 6 - sh
   assign scaled_re = {product_re, 6'd0};
   assign scaled_im = {product_im, 6'd0};
   assign bias = (amount == 5'd0) ? 39'sd0 : (39'sd1 <<< (amount - 5'd1));
@@ -63,7 +63,7 @@ module canceller_update (
     end
   end
 
-  // Saturating write-back
+  // Saturate the new weight
   assign sum_re = 41'(signed'(weight[63:32])) + 41'(delta_re);
   assign sum_im = 41'(signed'(weight[31:0])) + 41'(delta_im);
 

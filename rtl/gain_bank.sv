@@ -18,7 +18,7 @@ module gain_bank (
   logic [15:0] applied [0:15];
   logic        applied_clk;
 
-  // Pending gains, one gated bank per subband
+  // Write pending gains, one gated bank per subband
   for (genvar i = 0; i < 16; i++) begin : g_pending
     logic        pending_clk;
     logic [15:0] pending_q;
@@ -41,7 +41,7 @@ module gain_bank (
     assign pending[i] = pending_q;
   end
 
-  // Applied gains, copied at every frame start
+  // Copy to the applied gains at every frame start
   clock_gate u_applied_gate (
     .clk         (clk),
     .enable      (frame_start),

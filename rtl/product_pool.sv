@@ -20,13 +20,13 @@ module product_pool #(
   logic [COUNT*B_WIDTH-1:0]   b_held;
   logic signed [34:0]         product [0:3];
 
-  // Operand registers
+  // Register operands
   always_ff @(posedge clk) begin
     a_held <= a;
     b_held <= b;
   end
 
-  // Each product in two stages, split on the low byte of b
+  // Multiply in two stages, split on the low byte of b
   for (genvar i = 0; i < 4; i++) begin : g_product
     if (i < COUNT) begin : g_used
       logic signed [A_WIDTH-1:0]    a_operand;
@@ -50,7 +50,7 @@ module product_pool #(
     end
   end
 
-  // Combine: P = M1 + M2, Q = M1 - M3, R = M3 + M4
+  // Combine P = M1 + M2, Q = M1 - M3, R = M3 + M4
   always_ff @(posedge clk) begin
     sum_p <= product[0] + product[1];
     sum_q <= product[0] - product[2];
