@@ -1,0 +1,215 @@
+// Carrier power sums and their logarithms
+
+module carrier_sums (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          next_valid,
+  input  logic [4:0]    next_index,
+  input  logic          term_valid,
+  input  logic          term_residual,
+  input  logic [1:0]    term_band,
+  input  logic [1:0]    term_carrier,
+  input  logic [41:0]   term_value,
+  input  logic          window_close,
+  input  logic          snapshot,
+  output logic [191:0]  out_log,
+  output logic [15:0]   out_nonzero,
+  output logic [191:0]  res_log,
+  output logic [15:0]   used,
+  output logic [3:0]    complete
+);
+
+  // Read the accumulator a cycle ahead; a carrier's first term of the window
+  // restarts its sum
+  logic [4:0]  term_index;
+  logic [3:0]  term_owner;
+  logic [45:0] accumulator [32];
+  logic [15:0] open_used;
+  logic [45:0] previous;
+  logic        previous_clk;
+  logic [45:0] sum_q;
+  logic [4:0]  sum_index;
+  logic        sum_valid;
+  logic        sum_clk;
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    if (open_used[next_index[4:1]] & ~window_close) begin
+      previous <= accumulator[next_index];
+    end else begin
+      previous <= 46'd0;
+    end
+  end
+
+  assign term_index = {term_band, term_carrier, term_residual};
+  assign term_owner = {term_band, term_carrier};
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_q <= previous + {4'd0, term_value};
+    sum_index <= term_index;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= term_valid;
+    end
+  end
+
+  // Write the sum back one cycle later; a sum is not needed again before its
+  // band's next slot
+  for (genvar n = 0; n < 32; n++) begin : g_accumulator
+    logic        write_clk;
+    logic [45:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sum_valid & (sum_index == 5'(n))),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      value <= sum_q;
+    end
+
+    assign accumulator[n] = value;
+  end
+
+  // Window bookkeeping: carriers used and results taken per band
+  logic [15:0] used_next;
+  logic [4:0]  taken_count [4];
+  logic [4:0]  taken_next [4];
+  logic        closing_result;
+
+  assign closing_result = term_valid & term_residual;
+
+  always_comb begin
+    used_next = open_used;
+    if (closing_result) begin
+      used_next[term_owner] = 1'b1;
+    end
+    for (int b = 0; b < 4; b++) begin
+      taken_next[b] = taken_count[b];
+      if (closing_result & (term_band == 2'(b)) & (taken_count[b] != 5'd31)) begin
+        taken_next[b] = taken_count[b] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_used <= 16'd0;
+      used <= 16'd0;
+      complete <= 4'd0;
+      for (int b = 0; b < 4; b++) begin
+        taken_count[b] <= 5'd0;
+      end
+    end else if (window_close) begin
+      open_used <= 16'd0;
+      used <= used_next;
+      for (int b = 0; b < 4; b++) begin
+        complete[b] <= taken_next[b] == 5'd16;
+        taken_count[b] <= 5'd0;
+      end
+    end else begin
+      open_used <= used_next;
+      for (int b = 0; b < 4; b++) begin
+        taken_count[b] <= taken_next[b];
+      end
+    end
+  end
+
+  // Logarithm of every new sum
+  logic        log_valid;
+  logic [4:0]  log_tag;
+  logic        log_nonzero;
+  logic [11:0] log_value;
+
+  log_unit u_log (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (sum_valid),
+    .in_tag      (sum_index),
+    .in_sum      (sum_q),
+    .out_valid   (log_valid),
+    .out_tag     (log_tag),
+    .out_nonzero (log_nonzero),
+    .out_log     (log_value)
+  );
+
+  // Running logarithms, copied for the evaluation at the snapshot
+  logic snapshot_clk;
+
+  for (genvar n = 0; n < 16; n++) begin : g_running
+    logic        out_clk;
+    logic        res_clk;
+    logic [12:0] running_out;
+    logic [11:0] running_res;
+
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (log_valid & (log_tag == {4'(n), 1'b0})),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    clock_gate u_res_gate (
+      .clk         (clk),
+      .enable      (log_valid & (log_tag == {4'(n), 1'b1})),
+      .test_enable (scan_en),
+      .gated_clk   (res_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running_out <= 13'd0;
+      end else begin
+        running_out <= {log_nonzero, log_value};
+      end
+    end
+
+    always_ff @(posedge res_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running_res <= 12'd0;
+      end else begin
+        running_res <= log_value;
+      end
+    end
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_nonzero[n] <= 1'b0;
+        out_log[12*n +: 12] <= 12'd0;
+        res_log[12*n +: 12] <= 12'd0;
+      end else begin
+        out_nonzero[n] <= running_out[12];
+        out_log[12*n +: 12] <= running_out[11:0];
+        res_log[12*n +: 12] <= running_res;
+      end
+    end
+  end
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+endmodule

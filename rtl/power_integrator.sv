@@ -1,0 +1,540 @@
+// Power integrators
+
+module power_integrator (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic [3:0]    est_valid,
+  input  logic [15:0]   est_sub,
+  input  logic [7:0]    est_beat,
+  input  logic [63:0]   est_data,
+  input  logic [3:0]    leak,
+  input  logic [127:0]  carrier_map,
+  input  logic          clear_band_d,
+  output logic          init_done,
+  input  logic          rd_req,
+  input  logic [6:0]    rd_addr,
+  output logic          rd_ack,
+  output logic [31:0]   rd_data,
+  output logic          next_valid,
+  output logic [4:0]    next_index,
+  output logic          term_valid,
+  output logic          term_residual,
+  output logic [1:0]    term_band,
+  output logic [1:0]    term_carrier,
+  output logic [41:0]   term_value
+);
+
+  // Slot timing
+  logic [3:0]  beat_zero;
+  logic        slot_start;
+  logic [3:0]  phase;
+  logic        delay;
+  logic        delay_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      beat_zero[b] = est_valid[b] & (est_beat[2*b +: 2] == 2'd0);
+    end
+  end
+
+  assign slot_start = (|beat_zero) & (phase >= 4'd10);
+
+  // Delay a stream by one cycle when its first slot would hit the write tail
+  // of the previous slot, which happens when a slot starts 11 or 13 cycles
+  // after the one before (a relocked grid).
+  assign delay_next = ((phase == 4'd11) | (phase == 4'd13)) ? ~delay : delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 4'd15;
+      delay <= 1'b0;
+    end else if (slot_start) begin
+      phase <= 4'd1;
+      delay <= delay_next;
+    end else if (phase != 4'd15) begin
+      phase <= phase + 4'd1;
+    end
+  end
+
+  // Beat checks
+  logic [15:0] sub_held;
+  logic [3:0]  beat_match;
+  logic [3:0]  run_ok;
+  logic [3:0]  taken;
+  logic        sub_clk;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      beat_match[b] = est_valid[b]
+                    & (est_beat[2*b +: 2] == phase[1:0])
+                    & (est_sub[4*b +: 4] == sub_held[4*b +: 4]);
+    end
+  end
+
+  clock_gate u_sub_gate (
+    .clk         (clk),
+    .enable      (slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (sub_clk)
+  );
+
+  always_ff @(posedge sub_clk) begin
+    sub_held <= est_sub;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ok <= 4'd0;
+      taken <= 4'd0;
+    end else begin
+      if (slot_start) begin
+        run_ok <= beat_zero;
+      end else if ((phase == 4'd1) | (phase == 4'd2)) begin
+        run_ok <= run_ok & beat_match;
+      end
+      if (phase == 4'd3) begin
+        taken <= run_ok & beat_match;
+      end
+    end
+  end
+
+  // Result words, one 16-bit segment a beat
+  logic [31:0] output_power [4];
+  logic [31:0] residual_power [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_band
+    for (genvar j = 0; j < 4; j++) begin : g_beat
+      logic        load;
+      logic        segment_clk;
+      logic [15:0] segment;
+
+      if (j == 0) begin : g_first
+        assign load = beat_zero[b] & slot_start;
+      end else begin : g_later
+        assign load = est_valid[b] & (est_beat[2*b +: 2] == 2'(j)) & (phase == 4'(j));
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (segment_clk)
+      );
+
+      always_ff @(posedge segment_clk) begin
+        segment <= est_data[16*b +: 16];
+      end
+
+      if (j == 0) begin : g_out_high
+        assign output_power[b][31:16] = segment;
+      end else if (j == 1) begin : g_out_low
+        assign output_power[b][15:0] = segment;
+      end else if (j == 2) begin : g_res_high
+        assign residual_power[b][31:16] = segment;
+      end else begin : g_res_low
+        assign residual_power[b][15:0] = segment;
+      end
+    end
+  end
+
+  // Keep band D's output power past the next slot's first beat, because its
+  // update can run one cycle into the next slot
+  logic [31:0] late_power;
+  logic        late_clk;
+
+  clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late_power <= output_power[3];
+  end
+
+  // Memory access choice for the next cycle
+  logic        update_read;
+  logic [5:0]  update_read_addr;
+  logic        update_write;
+  logic        clear_write;
+  logic        fetch;
+  logic        clearing;
+  logic [5:0]  clear_addr;
+  logic        fetch_busy;
+  logic        u3_valid;
+  logic        u3_residual;
+  logic        u3_take;
+  logic [5:0]  u3_addr;
+  logic        command_update;
+
+  always_comb begin
+    update_read = 1'b0;
+    update_read_addr = 6'd0;
+    if (slot_start & ~delay_next & beat_zero[0]) begin
+      update_read = 1'b1;
+      update_read_addr = {2'd0, est_sub[3:0]};
+    end
+    if ((phase == 4'd1) & delay & run_ok[0]) begin
+      update_read = 1'b1;
+      update_read_addr = {2'd0, sub_held[3:0]};
+    end
+    if ((phase == 4'd2 + 4'(delay)) & run_ok[1]) begin
+      update_read = 1'b1;
+      update_read_addr = {2'd1, sub_held[7:4]};
+    end
+    if ((phase == 4'd5 + 4'(delay)) & taken[2]) begin
+      update_read = 1'b1;
+      update_read_addr = {2'd2, sub_held[11:8]};
+    end
+    if ((phase == 4'd7 + 4'(delay)) & taken[3]) begin
+      update_read = 1'b1;
+      update_read_addr = {2'd3, sub_held[15:12]};
+    end
+  end
+
+  assign update_write = u3_valid & u3_residual & u3_take;
+  assign clear_write = clearing & ~update_read & ~update_write;
+  // A register read must not follow an update read directly: its data would
+  // replace the word in the read register while the update still uses it
+  assign fetch = rd_req & ~fetch_busy & ~clearing & ~update_read & ~update_write & ~command_update;
+
+  // Word clearing after the core reset and at band D's reset release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_addr <= 6'd0;
+      init_done <= 1'b0;
+    end else if (clear_band_d & init_done) begin
+      clearing <= 1'b1;
+      clear_addr <= 6'd48;
+    end else if (clear_write) begin
+      clear_addr <= clear_addr + 6'd1;
+      if (clear_addr == 6'd63) begin
+        clearing <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // Memory command
+  logic        command_enable;
+  logic        command_write;
+  logic        command_zero;
+  logic        command_fetch;
+  logic        command_half;
+  logic [5:0]  command_addr;
+  logic [63:0] write_data;
+  logic [63:0] read_data;
+  logic [31:0] word_q;
+  logic [31:0] out_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_enable <= 1'b0;
+      command_write <= 1'b0;
+      command_zero <= 1'b0;
+      command_update <= 1'b0;
+      command_fetch <= 1'b0;
+      command_half <= 1'b0;
+      command_addr <= 6'd0;
+    end else begin
+      command_enable <= update_read | update_write | clear_write | fetch;
+      command_write <= update_write | clear_write;
+      command_zero <= clear_write;
+      command_update <= update_read;
+      command_fetch <= fetch;
+      command_half <= rd_addr[0];
+      if (update_write) begin
+        command_addr <= u3_addr;
+      end else if (update_read) begin
+        command_addr <= update_read_addr;
+      end else if (clear_write) begin
+        command_addr <= clear_addr;
+      end else begin
+        command_addr <= rd_addr[6:1];
+      end
+    end
+  end
+
+  assign write_data = command_zero ? 64'd0 : {out_word, word_q};
+
+  sram_1p_64x64 u_ram (
+    .clk   (clk),
+    .en    (command_enable),
+    .we    (command_write),
+    .addr  (command_addr),
+    .wdata (write_data),
+    .rdata (read_data)
+  );
+
+  // Read data register
+  logic        data_ready;
+  logic [63:0] memory_q;
+  logic        memory_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_ready <= 1'b0;
+    end else begin
+      data_ready <= command_enable & ~command_write;
+    end
+  end
+
+  clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (data_ready),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_q <= 64'd0;
+    end else begin
+      memory_q <= read_data;
+    end
+  end
+
+  // Register port reads
+  logic fetch_pending;
+  logic fetch_half;
+  logic ack_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pending <= 1'b0;
+      fetch_half <= 1'b0;
+      rd_ack <= 1'b0;
+      ack_seen <= 1'b0;
+      fetch_busy <= 1'b0;
+    end else begin
+      fetch_pending <= command_fetch;
+      if (command_fetch) begin
+        fetch_half <= command_half;
+      end
+      rd_ack <= fetch_pending;
+      ack_seen <= rd_ack;
+      if (fetch) begin
+        fetch_busy <= 1'b1;
+      end else if (ack_seen) begin
+        fetch_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_data = fetch_half ? memory_q[31:0] : memory_q[63:32];
+
+  // Update tokens: the output half is processed two cycles after the read,
+  // the residual half one cycle later
+  logic        token1_valid;
+  logic [5:0]  token1_addr;
+  logic        token2_valid;
+  logic [5:0]  token2_addr;
+  logic        token3_valid;
+  logic [5:0]  token3_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token1_valid <= 1'b0;
+      token2_valid <= 1'b0;
+      token3_valid <= 1'b0;
+      token1_addr <= 6'd0;
+      token2_addr <= 6'd0;
+      token3_addr <= 6'd0;
+    end else begin
+      token1_valid <= command_update;
+      token2_valid <= token1_valid;
+      token3_valid <= token2_valid;
+      token1_addr <= command_addr;
+      token2_addr <= token1_addr;
+      token3_addr <= token2_addr;
+    end
+  end
+
+  // Stage 1: expand the stored word
+  logic        u1_valid;
+  logic        u1_residual;
+  logic [5:0]  u1_addr;
+  logic [31:0] u1_word;
+  logic [57:0] u1_power;
+  logic [31:0] u1_sample;
+
+  assign u1_valid = token2_valid | token3_valid;
+  assign u1_residual = token3_valid;
+  assign u1_addr = token3_valid ? token3_addr : token2_addr;
+  assign u1_word = token3_valid ? memory_q[31:0] : memory_q[63:32];
+  assign u1_power = {32'd0, u1_word[25:0]} << u1_word[31:26];
+
+  // Tag the result with its carrier, looked up once for both halves
+  logic [1:0]  u1_carrier;
+  logic [1:0]  u2_carrier;
+
+  assign u1_carrier = u1_residual ? u2_carrier : carrier_map[{u1_addr, 1'b0} +: 2];
+
+  always_comb begin
+    if (u1_residual) begin
+      u1_sample = residual_power[u1_addr[5:4]];
+    end else if (u1_addr[5:4] == 2'd3) begin
+      u1_sample = late_power;
+    end else begin
+      u1_sample = output_power[u1_addr[5:4]];
+    end
+  end
+
+  logic        u2_valid;
+  logic        u2_residual;
+  logic [5:0]  u2_addr;
+  logic [57:0] u2_power;
+  logic [31:0] u2_sample;
+  logic        u2_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u2_valid <= 1'b0;
+      u2_residual <= 1'b0;
+      u2_addr <= 6'd0;
+      u2_carrier <= 2'd0;
+    end else begin
+      u2_valid <= u1_valid;
+      u2_residual <= u1_residual;
+      u2_addr <= u1_addr;
+      u2_carrier <= u1_carrier;
+    end
+  end
+
+  clock_gate u_u2_gate (
+    .clk         (clk),
+    .enable      (u1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (u2_clk)
+  );
+
+  always_ff @(posedge u2_clk) begin
+    u2_power <= u1_power;
+    u2_sample <= u1_sample;
+  end
+
+  // Leak shift, taken from the register file a cycle early
+  logic [3:0] leak_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_q <= 4'd8;
+    end else begin
+      leak_q <= leak;
+    end
+  end
+
+  // Stage 2: P' = P + (p << (26 - L)) - ceil(P / 2^L), which equals
+  // P + (((p << 26) - P) >>> L) because p << 26 has no bits below 2^L
+  logic [57:0] scaled_sample;
+  logic [57:0] leak_part;
+  logic [57:0] low_mask;
+  logic        low_bits;
+  logic [57:0] u2_next;
+
+  assign scaled_sample = {26'd0, u2_sample} << (5'd26 - {1'b0, leak_q});
+  assign leak_part = u2_power >> leak_q;
+  assign low_mask = ~({58{1'b1}} << leak_q);
+  assign low_bits = |(u2_power & low_mask);
+  assign u2_next = u2_power + scaled_sample - leak_part - {57'd0, low_bits};
+
+  // The carrier sums read their accumulator one stage ahead
+  assign next_valid = u2_valid;
+  assign next_index = {u2_addr[5:4], u2_carrier, u2_residual};
+
+  logic [57:0] u3_power;
+  logic [1:0]  u3_carrier;
+  logic        u3_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u3_valid <= 1'b0;
+      u3_residual <= 1'b0;
+      u3_take <= 1'b0;
+      u3_addr <= 6'd0;
+      u3_carrier <= 2'd0;
+    end else begin
+      u3_valid <= u2_valid;
+      u3_residual <= u2_residual;
+      u3_take <= taken[u2_addr[5:4]];
+      u3_addr <= u2_addr;
+      u3_carrier <= u2_carrier;
+    end
+  end
+
+  clock_gate u_u3_gate (
+    .clk         (clk),
+    .enable      (u2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (u3_clk)
+  );
+
+  always_ff @(posedge u3_clk) begin
+    u3_power <= u2_next;
+  end
+
+  // Stage 3: renormalize by truncation
+  logic        seen_one;
+  logic [5:0]  exponent;
+  logic [57:0] shifted;
+  logic [31:0] u3_word;
+
+  always_comb begin
+    seen_one = 1'b0;
+    exponent = 6'd0;
+    for (int i = 57; i >= 26; i--) begin
+      if (u3_power[i] & ~seen_one) begin
+        exponent = exponent | 6'(i - 25);
+      end
+      seen_one = seen_one | u3_power[i];
+    end
+  end
+
+  assign shifted = u3_power >> exponent;
+  assign u3_word = {exponent, shifted[25:0]};
+
+  logic word_clk;
+  logic word_is_output;
+  logic out_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (u3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= u3_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_is_output <= 1'b0;
+    end else begin
+      word_is_output <= u3_valid & ~u3_residual;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (word_is_output),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= word_q;
+  end
+
+  // Terms for the carrier sums: floor(P' / 2^16)
+  assign term_valid = u3_valid & u3_take;
+  assign term_residual = u3_residual;
+  assign term_band = u3_addr[5:4];
+  assign term_carrier = u3_carrier;
+  assign term_value = u3_power[57:16];
+
+endmodule
