@@ -78,7 +78,7 @@ set_output_delay {*}$outside_reg_clk -min 0.0 $port_outputs
 set_output_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports pwr_d_en]
 set_output_delay {*}$outside_clk -min 0.0 [get_ports pwr_d_en]
 
-# Scan chains: 0 to 18 shift on clk, 19 on reg_clk. The enables reach both domains.
+# Scan chains: 0 to 18 shift on clk, 19 on reg_clk
 set clk_chain_inputs {}
 set clk_chain_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -93,11 +93,11 @@ set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_por
 set_input_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_out[19]}]
+# The test controls are timed on clk alone; the register port's flops take them across the bound on clk to reg_clk
+# paths below, so that no launch on reg_clk is ever compared with a clk edge.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] $test_controls
 set_input_delay {*}$outside_clk -min 0.0 $test_controls
-set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] -add_delay $test_controls
-set_input_delay {*}$outside_reg_clk -min 0.0 -add_delay $test_controls
 
 # Asynchronous inputs
 set async_inputs [get_ports {rst_n reg_rst_n pwr_d_good}]

@@ -68,8 +68,10 @@ puts $summary "utilization [format %.3f [expr {($cell_area + $macro_area) / $cor
 close $summary
 puts [exec cat $reports/4_place_summary.txt]
 
-# Fail on what the next stages can't repair
-check_constrained
-check_supplies
+# Fail on what the next stages can't repair, keeping the database for a look
+if {[catch {check_constrained; check_supplies} message]} {
+  write_db $build/4_place_failed.odb
+  error $message
+}
 
 write_db $build/4_place.odb

@@ -56,13 +56,31 @@ proc read_sdc_strict {path} {
   }
 }
 
-# Stop on unconstrained endpoints and unclocked registers
+# Stop on unconstrained endpoints and unclocked registers. An endpoint that only a set_max_delay reaches (an
+# asynchronous input into its synchronizer) has a path with a required time, so it counts as constrained.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set text [utl::teeStringEnd]
-  if {[regexp -line {^Warning: .*$} $text line]} {
-    error "timing is incomplete: $line"
+  set open {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: .*unconstrained endpoint} $line]} {
+      set section endpoints
+    } elseif {[regexp {^Warning: } $line]} {
+      error "timing is incomplete: $line"
+    } elseif {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq "" || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+        lappend open $name
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] endpoints are unconstrained: [lrange $open 0 9]"
   }
 }
 
