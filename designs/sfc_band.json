@@ -11,7 +11,7 @@
     "rtl/clock_gate.sv",
     "rtl/fft16.sv",
     "rtl/gain_bank.sv",
-    "rtl/product_pair.sv",
+    "rtl/product_pool.sv",
     "rtl/sfc_band.sv",
     "rtl/split_multiplier.sv",
     "rtl/sram_1p_256x32.sv",
