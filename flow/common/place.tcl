@@ -17,15 +17,16 @@ if {[file exists flow/$design/protect.tcl]} {
   source flow/$design/protect.tcl
 }
 
-# Buffer the ports
-buffer_ports
-
 # Place globally
 global_placement -density $place_density
 estimate_parasitics -placement
 
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl
+
+# Build the reset and scan enable trees, then buffer the ports, which then drive a tree's first level
+source flow/common/control_trees.tcl
+buffer_ports
 
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement

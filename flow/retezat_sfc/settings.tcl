@@ -58,6 +58,11 @@ set scan_out_pattern {scan_out[%d]}
 set scan_exclude {*_sync.stage* u_bandd_sequencer.*}
 set scan_band_height 60.0
 
+# Reset and scan enable trees
+set control_tree_buffer sg13g2_buf_8
+set control_tree_fanout 8
+set control_tree_min_loads 64
+
 # Placement
 set place_density 0.60
 set setup_margin 0.0

@@ -49,6 +49,11 @@ set scan_exclude {}
 
 set scan_band_height 60.0
 
+# Reset and scan enable trees
+set control_tree_buffer sg13g2_buf_8
+set control_tree_fanout 8
+set control_tree_min_loads 64
+
 # Placement
 set place_density 0.62
 set setup_margin 0.0
