@@ -53,7 +53,6 @@ module canceller #(
 
   // Size the shared pool: five taps need a fourth multiplier for their squares
   localparam int POOL_COUNT = (TAPS > 4) ? 4 : 3;
-  localparam logic [3:0] DELAY_RESET = (16 - TAPS < 10) ? 4'(16 - TAPS) : 4'd10;
 
   function automatic logic signed [15:0] saturate16(input logic signed [40:0] value);
     if (value > 41'sd32767) begin
@@ -182,7 +181,9 @@ module canceller #(
   // Take d at slot 14, since slot 15 reads the next frame's references
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reference_frame <= 4'd0 - DELAY_RESET;
+      reference_frame <= 4'd0;
+    end else if (!frame_started) begin
+      reference_frame <= 4'd0 - delay;
     end else if (active && slot == 4'd14 && slot_cycle == CYCLE_WRITE) begin
       reference_frame <= frame_index + 4'd1 - delay;
     end
