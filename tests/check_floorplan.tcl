@@ -171,6 +171,25 @@ if {$level eq "retezat_sfc"} {
   }
 }
 
+# Band D outputs: each net runs from the partition's pin to clamp gates alone, with no buffer between
+if {$level eq "retezat_sfc"} {
+  set buffered {}
+  set outputs 0
+  foreach iterm [[$block findInst $switched_partition] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr outputs
+    foreach load [[$iterm getNet] getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {$master ne $partition && ![string match sg13g2_and2_* $master]} {
+        lappend buffered [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  expect {$outputs > 0 && [llength $buffered] == 0} "$outputs band D outputs reach their clamp gates unbuffered [lrange $buffered 0 4]"
+}
+
 # Pin sides and layers
 puts "Pins"
 proc side_of {bterm} {

@@ -49,6 +49,7 @@ estimate_parasitics -placement
 # Report
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/4_place_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format summary > $reports/4_place_worst.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $reports/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
 set wns [sta::worst_slack_cmd max]
