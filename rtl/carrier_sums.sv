@@ -20,8 +20,8 @@ module carrier_sums (
   output logic [3:0]    complete
 );
 
-  // Read the accumulator a cycle ahead; a carrier's first term of the window
-  // restarts its sum
+  // Read the accumulator a cycle ahead. A carrier's first term in a window
+  // restarts its sum.
   logic [4:0]  term_index;
   logic [3:0]  term_owner;
   logic [45:0] accumulator [32];
@@ -71,8 +71,8 @@ module carrier_sums (
     end
   end
 
-  // Write the sum back one cycle later; a sum is not needed again before its
-  // band's next slot
+  // Write the sum back a cycle later. It is not read again before its band's
+  // next slot.
   for (genvar n = 0; n < 32; n++) begin : g_accumulator
     logic        write_clk;
     logic [45:0] value;
@@ -91,7 +91,7 @@ module carrier_sums (
     assign accumulator[n] = value;
   end
 
-  // Window bookkeeping: carriers used and results taken per band
+  // Count carriers used and results taken
   logic [15:0] used_next;
   logic [4:0]  taken_count [4];
   logic [4:0]  taken_next [4];
@@ -115,16 +115,12 @@ module carrier_sums (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_used <= 16'd0;
-      used <= 16'd0;
-      complete <= 4'd0;
       for (int b = 0; b < 4; b++) begin
         taken_count[b] <= 5'd0;
       end
     end else if (window_close) begin
       open_used <= 16'd0;
-      used <= used_next;
       for (int b = 0; b < 4; b++) begin
-        complete[b] <= taken_next[b] == 5'd16;
         taken_count[b] <= 5'd0;
       end
     end else begin
@@ -135,7 +131,29 @@ module carrier_sums (
     end
   end
 
-  // Logarithm of every new sum
+  // Keep the closed window's bookkeeping for the evaluation
+  logic close_clk;
+
+  clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (window_close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= 16'd0;
+      complete <= 4'd0;
+    end else begin
+      used <= used_next;
+      for (int b = 0; b < 4; b++) begin
+        complete[b] <= taken_next[b] == 5'd16;
+      end
+    end
+  end
+
+  // Take the logarithm of every new sum
   logic        log_valid;
   logic [4:0]  log_tag;
   logic        log_nonzero;
@@ -153,7 +171,7 @@ module carrier_sums (
     .out_log     (log_value)
   );
 
-  // Running logarithms, copied for the evaluation at the snapshot
+  // Keep the running logarithms and copy them for the evaluation
   logic snapshot_clk;
 
   for (genvar n = 0; n < 16; n++) begin : g_running

@@ -25,7 +25,7 @@ module gain_limiter (
   output logic [127:0]  valid_count
 );
 
-  // Carrier sequence, one carrier a cycle
+  // Step through the carriers, one a cycle
   logic       active;
   logic [3:0] carrier;
 
@@ -44,7 +44,7 @@ module gain_limiter (
     end
   end
 
-  // Stage 1: isolation and the output floor
+  // Apply the floors and form the isolation
   logic [11:0]        out_level;
   logic [11:0]        res_level;
   logic [11:0]        res_floored;
@@ -74,7 +74,7 @@ module gain_limiter (
     end
   end
 
-  // Stage 2: validity counter and limiter operands
+  // Count validity and fetch the limiter operands
   logic [11:0]        gain_bank [16];
   logic [7:0]         count_bank [16];
   logic [1:0]         e2_band;
@@ -144,7 +144,7 @@ module gain_limiter (
     end
   end
 
-  // Stage 3: limiter
+  // Limit the gain
   logic signed [13:0] target;
   logic signed [13:0] limited;
   logic signed [11:0] gain_new;
@@ -198,7 +198,7 @@ module gain_limiter (
     end
   end
 
-  // Linear gain
+  // Convert to a linear gain
   logic        linear_valid;
   logic [3:0]  linear_tag;
   logic [15:0] linear_value;
@@ -214,7 +214,7 @@ module gain_limiter (
     .out_linear (linear_value)
   );
 
-  // Result banks; a band that was not evaluated keeps its isolation
+  // Store the results. A band that was not evaluated keeps its isolation.
   for (genvar n = 0; n < 16; n++) begin : g_carrier
     logic        state_clk;
     logic        isolation_clk;

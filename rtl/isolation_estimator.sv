@@ -36,16 +36,16 @@ module isolation_estimator (
   output logic [31:0]   rd_data
 );
 
-  // Frame events. The last result of a frame is summed by band cycle 124 and
-  // the first of the next frame from band cycle 125; its logarithm follows
-  // four cycles later, so the logarithms are complete at band cycle 128.
+  // Mark the frame events. The last result of a frame is summed by band cycle
+  // 124 and the first of the next frame from band cycle 125. Each logarithm
+  // follows four cycles after its sum, so they are complete at band cycle 128.
   logic window_close;
   logic snapshot;
 
   assign window_close = grid_running & (band_cycle == 8'd124);
   assign snapshot = grid_running & (band_cycle == 8'd128);
 
-  // Integrators
+  // Integrate the results
   logic        next_valid;
   logic [4:0]  next_index;
   logic        term_valid;
@@ -79,7 +79,7 @@ module isolation_estimator (
     .term_value    (term_value)
   );
 
-  // Carrier sums
+  // Sum by carrier
   logic [191:0] out_log;
   logic [15:0]  out_nonzero;
   logic [191:0] res_log;
@@ -106,7 +106,8 @@ module isolation_estimator (
     .complete      (complete)
   );
 
-  // Register capture; an event in the capture cycle waits for the next one
+  // Capture the limiter registers. An event in the capture cycle waits for
+  // the next capture.
   logic [3:0]   event_pending;
   logic [3:0]   event_taken;
   logic [9:0]   margin_q;
@@ -160,7 +161,7 @@ module isolation_estimator (
     end
   end
 
-  // Evaluation
+  // Evaluate the carriers
   gain_limiter u_limiter (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -186,8 +187,7 @@ module isolation_estimator (
     .valid_count  (valid_count)
   );
 
-  // Gain distribution, band by band from band cycle 2 to 65, each subband
-  // with its carrier's gain
+  // Send each subband its carrier's gain, band by band from band cycle 2 to 65
   logic       send;
   logic [1:0] send_band;
   logic [3:0] send_sub;

@@ -11,7 +11,7 @@ module linear_gain (
   output logic [15:0]        out_linear
 );
 
-  // q = (G * 5443) >>> 13 as a shift-add tree
+  // Form q = (G * 5443) >>> 13 as a shift-add tree
   logic signed [24:0] gain_wide;
   logic signed [24:0] product;
 
@@ -37,8 +37,8 @@ module linear_gain (
     end
   end
 
-  // rnd(EXP[f], 7 - i); the gain clamp keeps i at 7 or below, so the left
-  // shift and the saturation never apply
+  // Round EXP[f] by 7 - i bits. The gain clamp keeps i at 7 or below, so
+  // neither the left shift nor the saturation is needed.
   logic signed [3:0] octave;
   logic [3:0]        right_shift;
   logic [16:0]       mantissa;

@@ -55,7 +55,7 @@ module log_unit (
     end
   end
 
-  // L2 = 64 i + LG[f], then (L2 * 3083 + 2048) >> 12 as a shift-add tree
+  // Scale L2 = 64 i + LG[f] by 3083 / 4096 with a shift-add tree
   logic [11:0] log2_value;
   logic [23:0] product;
 

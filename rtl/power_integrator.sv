@@ -25,7 +25,7 @@ module power_integrator (
   output logic [41:0]   term_value
 );
 
-  // Slot timing
+  // Time the slots
   logic [3:0]  beat_zero;
   logic        slot_start;
   logic [3:0]  phase;
@@ -57,7 +57,7 @@ module power_integrator (
     end
   end
 
-  // Beat checks
+  // Check the beats of each result
   logic [15:0] sub_held;
   logic [3:0]  beat_match;
   logic [3:0]  run_ok;
@@ -99,7 +99,7 @@ module power_integrator (
     end
   end
 
-  // Result words, one 16-bit segment a beat
+  // Collect the result words, one 16-bit segment a beat
   logic [31:0] output_power [4];
   logic [31:0] residual_power [4];
 
@@ -154,7 +154,7 @@ module power_integrator (
     late_power <= output_power[3];
   end
 
-  // Memory access choice for the next cycle
+  // Choose the next memory access
   logic        update_read;
   logic [5:0]  update_read_addr;
   logic        update_write;
@@ -196,11 +196,12 @@ module power_integrator (
 
   assign update_write = u3_valid & u3_residual & u3_take;
   assign clear_write = clearing & ~update_read & ~update_write;
-  // A register read must not follow an update read directly: its data would
-  // replace the word in the read register while the update still uses it
+  // A register read must not directly follow an update read, because its
+  // data would replace the word in the read register while the update still
+  // uses it.
   assign fetch = rd_req & ~fetch_busy & ~clearing & ~update_read & ~update_write & ~command_update;
 
-  // Word clearing after the core reset and at band D's reset release
+  // Clear the words after the core reset and at band D's reset release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
@@ -218,7 +219,7 @@ module power_integrator (
     end
   end
 
-  // Memory command
+  // Register the memory command
   logic        command_enable;
   logic        command_write;
   logic        command_zero;
@@ -269,7 +270,7 @@ module power_integrator (
     .rdata (read_data)
   );
 
-  // Read data register
+  // Capture the read data
   logic        data_ready;
   logic [63:0] memory_q;
   logic        memory_clk;
@@ -297,7 +298,7 @@ module power_integrator (
     end
   end
 
-  // Register port reads
+  // Answer register reads
   logic fetch_pending;
   logic fetch_half;
   logic ack_seen;
@@ -326,8 +327,8 @@ module power_integrator (
 
   assign rd_data = fetch_half ? memory_q[31:0] : memory_q[63:32];
 
-  // Update tokens: the output half is processed two cycles after the read,
-  // the residual half one cycle later
+  // Track the update reads. The output half is processed two cycles after
+  // the read and the residual half a cycle later.
   logic        token1_valid;
   logic [5:0]  token1_addr;
   logic        token2_valid;
@@ -353,7 +354,7 @@ module power_integrator (
     end
   end
 
-  // Stage 1: expand the stored word
+  // Expand the stored word
   logic        u1_valid;
   logic        u1_residual;
   logic [5:0]  u1_addr;
@@ -367,7 +368,7 @@ module power_integrator (
   assign u1_word = token3_valid ? memory_q[31:0] : memory_q[63:32];
   assign u1_power = {32'd0, u1_word[25:0]} << u1_word[31:26];
 
-  // Tag the result with its carrier, looked up once for both halves
+  // Look up the carrier once for both halves
   logic [1:0]  u1_carrier;
   logic [1:0]  u2_carrier;
 
@@ -416,7 +417,7 @@ module power_integrator (
     u2_sample <= u1_sample;
   end
 
-  // Leak shift, taken from the register file a cycle early
+  // Register the leak shift
   logic [3:0] leak_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,8 +428,8 @@ module power_integrator (
     end
   end
 
-  // Stage 2: P' = P + (p << (26 - L)) - ceil(P / 2^L), which equals
-  // P + (((p << 26) - P) >>> L) because p << 26 has no bits below 2^L
+  // Update as P' = P + (p << (26 - L)) - ceil(P / 2^L). This equals
+  // P + (((p << 26) - P) >>> L) because p << 26 has no bits below 2^L.
   logic [57:0] scaled_sample;
   logic [57:0] leak_part;
   logic [57:0] low_mask;
@@ -441,7 +442,7 @@ module power_integrator (
   assign low_bits = |(u2_power & low_mask);
   assign u2_next = u2_power + scaled_sample - leak_part - {57'd0, low_bits};
 
-  // The carrier sums read their accumulator one stage ahead
+  // Let the carrier sums read their accumulator a stage ahead
   assign next_valid = u2_valid;
   assign next_index = {u2_addr[5:4], u2_carrier, u2_residual};
 
@@ -476,7 +477,7 @@ module power_integrator (
     u3_power <= u2_next;
   end
 
-  // Stage 3: renormalize by truncation
+  // Renormalize by truncation
   logic        seen_one;
   logic [5:0]  exponent;
   logic [57:0] shifted;
@@ -530,7 +531,7 @@ module power_integrator (
     out_word <= word_q;
   end
 
-  // Terms for the carrier sums: floor(P' / 2^16)
+  // Pass floor(P' / 2^16) to the carrier sums
   assign term_valid = u3_valid & u3_take;
   assign term_residual = u3_residual;
   assign term_band = u3_addr[5:4];
