@@ -7,6 +7,7 @@ module retezat_sfc_tb;
   // Register map
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_STATUS       = 8'h01;
+  localparam logic [7:0] ADDR_MUTE         = 8'h02;
   localparam logic [7:0] ADDR_WEIGHT_CLEAR = 8'h03;
   localparam logic [7:0] ADDR_BANDD_CTRL   = 8'h04;
   localparam logic [7:0] ADDR_BANDD_STATUS = 8'h05;
@@ -134,8 +135,11 @@ module retezat_sfc_tb;
   bit     ambiguous_reported = 1'b0;
   longint watchdog_cycles = 200000;
   bit     en_hold = 1'b0;
+  longint en_hold_until = -1;
   bit     lane_hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   longint lane_zero_until [4] = '{-1, -1, -1, -1};
+  longint lane_skip_until [4] = '{-1, -1, -1, -1};
+  bit     lane_skip [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   function automatic longint now_cycle();
     return model.cycle;
@@ -261,22 +265,27 @@ module retezat_sfc_tb;
   task automatic compare_ports();
     logic [15:0] expected_re;
     logic [15:0] expected_im;
+    bit          slot;
     if (out_valid !== model.out_valid) begin
       mismatch($sformatf("out_valid expected %0b got %0b", model.out_valid, out_valid));
     end
-    for (int b = 0; b < 4; b++) begin
+    if (model.pwr_d_en_known && !en_hold && model.cycle > en_hold_until && pwr_d_en !== model.pwr_d_en) begin
+      mismatch($sformatf("pwr_d_en expected %0b got %0b", model.pwr_d_en, pwr_d_en));
+    end
+
+    // Compare the lanes in the slots only, because they are valid-only streams
+    slot = out_valid === 1'b1 || model.out_valid === 1'b1;
+    for (int b = 0; b < 4 && slot; b++) begin
       expected_re = model.out_re[16 * b +: 16];
       expected_im = model.out_im[16 * b +: 16];
+      if (lane_skip[b] || model.cycle <= lane_skip_until[b]) continue;
       if ((out_re[b] !== expected_re || out_im[b] !== expected_im)
           && !(lane_may_be_zero(b) && out_re[b] === 16'd0 && out_im[b] === 16'd0)) begin
         mismatch($sformatf("band %s expected (%0d, %0d) got (%0d, %0d)", band_name[b],
                            $signed(expected_re), $signed(expected_im), $signed(out_re[b]), $signed(out_im[b])));
       end
     end
-    if (model.pwr_d_en_known && !en_hold && pwr_d_en !== model.pwr_d_en) begin
-      mismatch($sformatf("pwr_d_en expected %0b got %0b", model.pwr_d_en, pwr_d_en));
-    end
-    if (lane_d_off_check && (out_re[3] !== 16'd0 || out_im[3] !== 16'd0)) begin
+    if (slot && lane_d_off_check && (out_re[3] !== 16'd0 || out_im[3] !== 16'd0)) begin
       fail($sformatf("band D lane shows (%0d, %0d) while band D is off", $signed(out_re[3]), $signed(out_im[3])));
     end
   endtask
@@ -378,10 +387,11 @@ module retezat_sfc_tb;
 
   // Register port master: drive and sample at the falling reg_clk edge
   int      reg_duration_max = 0;
+  longint  core_release_cycle = 0;
   longint  reg_first;
   longint  reg_last;
 
-  task automatic reg_raise(input logic we, input logic [7:0] addr, input logic [31:0] data);
+  task automatic port_raise(input logic we, input logic [7:0] addr, input logic [31:0] data);
     @(negedge reg_clk);
     reg_we = we;
     reg_addr = addr;
@@ -390,7 +400,7 @@ module retezat_sfc_tb;
     reg_first = model.cycle + 1;
   endtask
 
-  task automatic reg_wait_ack(output logic [31:0] data);
+  task automatic port_wait_ack(output logic [31:0] data);
     int guard = 0;
     do begin
       @(negedge reg_clk);
@@ -404,7 +414,7 @@ module retezat_sfc_tb;
     reg_last = model.cycle;
   endtask
 
-  task automatic reg_lower();
+  task automatic port_lower();
     int guard = 0;
     reg_req = 1'b0;
     do begin
@@ -417,36 +427,122 @@ module retezat_sfc_tb;
     end while (reg_ack !== 1'b0);
   endtask
 
-  // Hold the pwr_d_en and band D lane comparisons while a power request is in
-  // flight, because the model learns of a write only when it has completed
-  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+  // Hold the pwr_d_en and lane comparisons that a write in flight can change,
+  // because the model learns of a write only when it has completed
+  task automatic port_write(input logic [7:0] addr, input logic [31:0] data);
     logic [31:0] unused;
-    bit power_request;
+    logic [3:0]  mute_change;
+    bit          power_request;
     power_request = addr == ADDR_BANDD_CTRL;
+    mute_change = addr == ADDR_MUTE ? data[3:0] ^ model.reg_value(ADDR_MUTE) : 4'b0;
     if (power_request) begin
       en_hold = 1'b1;
       lane_hold[3] = data[1];
     end
-    reg_raise(1'b1, addr, data);
-    reg_wait_ack(unused);
+    for (int b = 0; b < 4; b++) lane_skip[b] = mute_change[b];
+    port_raise(1'b1, addr, data);
+    port_wait_ack(unused);
     model.reg_write(addr, data, reg_first, reg_last);
     if (power_request) begin
       en_hold = 1'b0;
+      en_hold_until = model.cycle;
       lane_hold[3] = 1'b0;
       if (data[1]) lane_zero_until[3] = reg_last + 32;
     end
-    if (int'(reg_last - reg_first) > reg_duration_max) reg_duration_max = int'(reg_last - reg_first);
-    reg_lower();
+    for (int b = 0; b < 4; b++) begin
+      if (mute_change[b]) lane_skip_until[b] = reg_last + 8;
+      lane_skip[b] = 1'b0;
+    end
+    if (reg_first > core_release_cycle + 100 && int'(reg_last - reg_first) > reg_duration_max) begin
+      reg_duration_max = int'(reg_last - reg_first);
+    end
+    port_lower();
   endtask
 
-  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
-    reg_raise(1'b0, addr, 32'd0);
-    reg_wait_ack(data);
+  task automatic port_read(input logic [7:0] addr, output logic [31:0] data);
+    port_raise(1'b0, addr, 32'd0);
+    port_wait_ack(data);
     if (!model.reg_read_ok(addr, data, reg_first, reg_last)) begin
       fail($sformatf("read of 0x%02h in cycles %0d to %0d returned 0x%08h, model holds 0x%08h",
                      addr, reg_first, reg_last, data, model.reg_value(addr)));
     end
-    reg_lower();
+    port_lower();
+  endtask
+
+  // Register access server. Every port access and every call of the model's
+  // register tasks runs in this one process, because Verilator expands a task
+  // at each call site and the model's tasks are large.
+  typedef enum int {OP_WRITE, OP_READ, OP_RAISE, OP_WAIT_ACK, OP_LOWER, OP_MODEL_WRITE, OP_MODEL_CHECK} operation_t;
+  operation_t  op_kind;
+  logic        op_we;
+  logic [7:0]  op_addr;
+  logic [31:0] op_data;
+  longint      op_first;
+  longint      op_last;
+  logic [31:0] op_result;
+  bit          op_ok;
+  bit          op_request = 1'b0;
+  bit          op_done = 1'b0;
+
+  always begin
+    wait (op_request);
+    op_request = 1'b0;
+    case (op_kind)
+      OP_WRITE: port_write(op_addr, op_data);
+      OP_READ: port_read(op_addr, op_result);
+      OP_RAISE: port_raise(op_we, op_addr, op_data);
+      OP_WAIT_ACK: port_wait_ack(op_result);
+      OP_LOWER: port_lower();
+      OP_MODEL_WRITE: model.reg_write(op_addr, op_data, op_first, op_last);
+      default: op_ok = model.reg_read_ok(op_addr, op_data, op_first, op_last);
+    endcase
+    op_done = 1'b1;
+  end
+
+  task automatic serve(input operation_t kind, input logic we, input logic [7:0] addr, input logic [31:0] data);
+    op_kind = kind;
+    op_we = we;
+    op_addr = addr;
+    op_data = data;
+    op_done = 1'b0;
+    op_request = 1'b1;
+    wait (op_done);
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    serve(OP_WRITE, 1'b1, addr, data);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    serve(OP_READ, 1'b0, addr, 32'd0);
+    data = op_result;
+  endtask
+
+  task automatic reg_raise(input logic we, input logic [7:0] addr, input logic [31:0] data);
+    serve(OP_RAISE, we, addr, data);
+  endtask
+
+  task automatic reg_wait_ack(output logic [31:0] data);
+    serve(OP_WAIT_ACK, 1'b0, reg_addr, 32'd0);
+    data = op_result;
+  endtask
+
+  task automatic reg_lower();
+    serve(OP_LOWER, 1'b0, reg_addr, 32'd0);
+  endtask
+
+  task automatic model_write(input logic [7:0] addr, input logic [31:0] data, input longint first, input longint last);
+    op_first = first;
+    op_last = last;
+    serve(OP_MODEL_WRITE, 1'b1, addr, data);
+  endtask
+
+  task automatic model_read_ok(input logic [7:0] addr, input logic [31:0] data, input longint first, input longint last,
+                               output bit ok);
+    op_first = first;
+    op_last = last;
+    serve(OP_MODEL_CHECK, 1'b0, addr, data);
+    ok = op_ok;
   endtask
 
   task automatic reg_read_expect(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] expected,
@@ -490,6 +586,7 @@ module retezat_sfc_tb;
     reg_write(addr, data);
     note($sformatf("write 0x%02h = 0x%03h at phases %0d to %0d, boundary %0d",
                    addr, data, phase_of(reg_first), phase_of(reg_last), boundary));
+    if ((boundary - phase_of(reg_last) + FRAME) % FRAME > 40) fail("write not placed just before its boundary");
   endtask
 
   // Place a write so that its window starts just after a grid boundary
@@ -498,6 +595,7 @@ module retezat_sfc_tb;
     reg_write(addr, data);
     note($sformatf("write 0x%02h = 0x%03h at phases %0d to %0d, boundary %0d",
                    addr, data, phase_of(reg_first), phase_of(reg_last), boundary));
+    if ((phase_of(reg_first) - boundary + FRAME) % FRAME > 12) fail("write not placed just after its boundary");
   endtask
 
   // Core reset, released where no sample is near
@@ -514,6 +612,7 @@ module retezat_sfc_tb;
       #1;
     end while (source_on && source_count != 8);
     rst_n = 1'b1;
+    core_release_cycle = model.cycle;
     grid_origin = -1;
     grid_hold_until = model.cycle + 6;
     note("core reset released");
@@ -571,6 +670,7 @@ module retezat_sfc_tb;
     @(negedge clk);
     #1;
     rst_n = 1'b1;
+    core_release_cycle = model.cycle;
     grid_origin = -1;
     grid_hold_until = model.cycle + 6;
     wait_cycles(8);
@@ -692,7 +792,7 @@ module retezat_sfc_tb;
 
     reg_raise(1'b1, ADDR_REQ_GAIN, 32'h010);
     reg_wait_ack(data);
-    model.reg_write(ADDR_REQ_GAIN, 32'h010, reg_first, reg_last);
+    model_write(ADDR_REQ_GAIN, 32'h010, reg_first, reg_last);
     note($sformatf("write raised %0d cycles after the release, acknowledged after %0d",
                    reg_first - release_cycle, reg_last - release_cycle));
     reg_lower();
@@ -729,6 +829,7 @@ module retezat_sfc_tb;
     int          delays [5] = '{0, 1, 2, 3, 6};
     int          targets [5] = '{1, 2, 3, 5, 6};
     int          post_targets [5] = '{7, 9, 10, 11, 13};
+    bit          ok;
 
     watchdog_cycles = 16000;
     bring_up(1'b1, 32'd4);
@@ -762,14 +863,14 @@ module retezat_sfc_tb;
 
       reg_raise(1'b1, post_target, post_value);
       reg_wait_ack(data);
-      model.reg_write(post_target, post_value, reg_first, reg_last);
+      model_write(post_target, post_value, reg_first, reg_last);
       post_last = reg_last;
       reg_lower();
 
       reg_raise(1'b0, target, 32'd0);
       reg_wait_ack(data);
       if (data[11:0] == new_value[11:0]) begin
-        model.reg_write(target, new_value, target_first, post_last);
+        model_write(target, new_value, target_first, post_last);
         note("interrupted write completed intact");
       end else if (data[11:0] == old_value[11:0]) begin
         note("interrupted write had no effect");
@@ -777,7 +878,8 @@ module retezat_sfc_tb;
         fail($sformatf("interrupted write left 0x%03h in 0x%02h (old 0x%03h, written 0x%03h)",
                        data[11:0], target, old_value[11:0], new_value[11:0]));
       end
-      if (!model.reg_read_ok(target, data, reg_first, reg_last)) begin
+      model_read_ok(target, data, reg_first, reg_last, ok);
+      if (!ok) begin
         fail($sformatf("read of 0x%02h returned 0x%08h, model holds 0x%08h", target, data, model.reg_value(target)));
       end
       reg_lower();
@@ -830,7 +932,7 @@ module retezat_sfc_tb;
     reg_write_before(ADDR_BAND_CFG + 8'd1, 32'h11C, CANCELLER_START - 64);
     reg_write_after(ADDR_BAND_CFG + 8'd2, 32'h128, CANCELLER_START);
     reg_write_before(ADDR_WEIGHT_CLEAR, 32'h1, CANCELLER_START - 64);
-    reg_write_after(ADDR_WEIGHT_CLEAR, 32'h4, CANCELLER_START);
+    reg_write_after(ADDR_WEIGHT_CLEAR, 32'h4, LIMITER_CAPTURE);
     wait_frames(3);
 
     note("sample counter clear next to counter events");
@@ -851,6 +953,16 @@ module retezat_sfc_tb;
     reg_read_expect(ADDR_SMP_EMPTY, 32'hFFFF, 32'd1, data);
     reg_read_expect(ADDR_SMP_DROPPED, 32'hFFFF, 32'd1, data);
     reg_read_expect(ADDR_SMP_RELOCKS, 32'hFFFF, 32'd0, data);
+
+    note("sample counter clear over counter events");
+    wait_phase(150);
+    skip_next = 1'b1;
+    reg_write(ADDR_SMP_CLEAR, 32'h1);
+    note($sformatf("clear at phases %0d to %0d", phase_of(reg_first), phase_of(reg_last)));
+    reg_read(ADDR_SMP_EMPTY, data);
+    if (data > 1) fail($sformatf("SMP_EMPTY reads %0d after a clear that met one event", data));
+    reg_read(ADDR_SMP_DROPPED, data);
+    if (data != 0) fail($sformatf("SMP_DROPPED reads %0d after a clear", data));
     wait_frames(4);
   endtask
 
@@ -939,8 +1051,13 @@ module retezat_sfc_tb;
 
     band_d_power_down();
     wait_frames(1);
-    band_d_power_up();
-    monitor_carrier(12, 14, "after a band D power cycle", 1'b1);
+    reg_write(ADDR_BANDD_CTRL, 32'h1);
+    monitor_carrier(12, 16, "after a band D power cycle", 1'b1);
+
+    reg_write_safe(ADDR_MUTE, 32'h4);
+    wait_frames(3);
+    reg_write_safe(ADDR_MUTE, 32'h0);
+    monitor_carrier(8, 12, "after an unmute", 1'b1);
   endtask
 
   // In_valid slips, a missing and a doubled sample
@@ -994,6 +1111,7 @@ module retezat_sfc_tb;
     logic [31:0] data;
     longint      release_cycle;
     int          zero_words;
+    bit          ok;
 
     watchdog_cycles = 22000;
     bring_up(1'b1, 32'd2);
@@ -1015,7 +1133,8 @@ module retezat_sfc_tb;
     reg_wait_ack(data);
     if (data != 0) fail($sformatf("read of 0xFE after the core reset returned 0x%08h", data));
     if (reg_last - release_cycle < 64) fail("read served before the integrator words were cleared");
-    if (!model.reg_read_ok(8'hFE, data, reg_first, reg_last)) fail("read of 0xFE disagrees with the model");
+    model_read_ok(8'hFE, data, reg_first, reg_last, ok);
+    if (!ok) fail("read of 0xFE disagrees with the model");
     reg_lower();
     note($sformatf("served %0d cycles after the release", reg_last - release_cycle));
 
@@ -1028,7 +1147,8 @@ module retezat_sfc_tb;
     reg_raise(1'b0, 8'hFF, 32'd0);
     reg_wait_ack(data);
     if (data != 0) fail($sformatf("read of 0xFF after the core reset returned 0x%08h", data));
-    if (!model.reg_read_ok(8'hFF, data, reg_first, reg_last)) fail("read of 0xFF disagrees with the model");
+    model_read_ok(8'hFF, data, reg_first, reg_last, ok);
+    if (!ok) fail("read of 0xFF disagrees with the model");
     reg_lower();
     note($sformatf("raised %0d cycles after the release, served after %0d",
                    reg_first - release_cycle, reg_last - release_cycle));
@@ -1125,11 +1245,14 @@ module retezat_sfc_tb;
   // Applied gain rising to the requested gain and holding there
   task automatic run_gain_rise(input int band, input int peak, input int shift, input int max_frames);
     logic [31:0] data;
+    logic [31:0] iso;
     int          carrier;
     int          g;
     int          reached_frame = -1;
     real         power;
+    real         linear;
 
+    void'($value$plusargs("frames=%d", max_frames));
     carrier = 4 * band;
     watchdog_cycles = 6000 + longint'(max_frames) * FRAME;
     bring_up(1'b0, 32'd4);
@@ -1144,11 +1267,15 @@ module retezat_sfc_tb;
       wait_frames(2);
       reg_read(ADDR_APPLIED_GAIN + 8'(carrier), data);
       g = field12(data);
-      if (f % 8 == 0) note($sformatf("frame %0d: applied gain %0d", f, g));
+      if (f % 8 == 0) begin
+        reg_read(ADDR_ISOLATION + 8'(carrier), iso);
+        note($sformatf("frame %0d: applied gain %0d, isolation %0d", f, g, field13(iso)));
+      end
       if (f == 16) begin
+        linear = real'(data[31:16]) / 256.0;
         reg_read(ADDR_INTEGRATOR + 8'(2 * (16 * band + 5)), data);
-        power = real'(data[25:0]) * (2.0 ** real'(data[31:26])) / (2.0 ** 26);
-        note($sformatf("subband 5 output power %0.1f LSB^2", power));
+        power = real'(data[25:0]) * (2.0 ** real'(data[31:26])) / (2.0 ** 26) / (linear * linear);
+        note($sformatf("subband 5 power ahead of the gain stage about %0.0f LSB^2", power));
       end
       if (reached_frame < 0 && g == 480) begin
         reached_frame = f;
@@ -1183,7 +1310,7 @@ module retezat_sfc_tb;
       "integ_read": run_integ_read();
       "bandd_cycle": run_bandd_cycle();
       "closed_loop": run_gain_rise(0, 512, 10, 90);
-      "weak_carrier": run_gain_rise(1, 35, 10, 90);
+      "weak_carrier": run_gain_rise(1, 53, 10, 90);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

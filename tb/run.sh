@@ -38,7 +38,7 @@ sources=(
 
 echo "build: verilator into $build"
 mkdir -p "$build"
-if ! verilator --binary --timing -j 4 --top-module retezat_sfc_tb -Mdir "$build" \
+if ! verilator --binary --timing -j 3 --top-module retezat_sfc_tb -Mdir "$build" \
     +define+FUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
@@ -61,7 +61,8 @@ for run in "${runs[@]}"; do
   "$build/Vretezat_sfc_tb" $run +period_ns=7.142 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log")
+  # Verilator's own report follows the bench's last line
+  last=$(sed -e '/^- .*: Verilog \$finish/,$d' -e '/^- S i m u l a t i o n/,$d' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     verdict=PASS
     passed=$((passed + 1))
