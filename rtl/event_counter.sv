@@ -11,9 +11,10 @@ module event_counter (
 
   logic gated_clk;
 
+  // Open the gate during reset too, so that a simulation whose reset starts low without an edge still clears it
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (event_pulse | clear),
+    .enable      (event_pulse | clear | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

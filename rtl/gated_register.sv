@@ -14,9 +14,10 @@ module gated_register #(
 
   logic gated_clk;
 
+  // Open the gate during reset too, so that a simulation whose reset starts low without an edge still loads RESET
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -67,10 +67,11 @@ module output_combiner (
       end
     end
 
-    // Load the port once per slot; a muted band or a slot without a sample reads 0
+    // Load the port once per slot; a muted band or a slot without a sample reads 0. The gate also
+    // opens during reset, so that a simulation whose reset starts low without an edge clears the port.
     clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (out_load | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );

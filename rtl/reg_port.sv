@@ -28,6 +28,7 @@ module reg_port (
   logic       req_in;
   logic [1:0] settle;
   logic       seen_low;
+  logic       rst_n_prev;
   logic       busy;
   logic       served;
   logic       ack_sync;
@@ -65,18 +66,23 @@ module reg_port (
     if (!rst_n) begin
       req_in <= 1'b0;
       settle <= '0;
-      seen_low <= 1'b0;
       busy <= 1'b0;
       served <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       req_in <= reg_req;
       settle <= {settle[0], 1'b1};
-      seen_low <= seen_low | ~reg_req;
       busy <= accept | (busy & ~ack_sync);
       served <= req_in & (served | complete);
       reg_ack <= req_in & (reg_ack | (complete & seen_low));
     end
+  end
+
+  // Note whether reg_req was low at any edge since the reset was asserted. These flops keep running
+  // through the reset, so a request raised just after the port reset ends still counts as new.
+  always_ff @(posedge reg_clk) begin
+    rst_n_prev <= rst_n;
+    seen_low <= (seen_low & ~(rst_n_prev & ~rst_n)) | ~reg_req;
   end
 
   // Held request, stable while the core sees it; no reset by design
@@ -96,7 +102,7 @@ module reg_port (
   // Read data, taken from the core's held copy when the acknowledge arrives
   clock_gate u_rdata_gate (
     .clk         (reg_clk),
-    .enable      (complete),
+    .enable      (complete | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
