@@ -561,9 +561,11 @@ its carriers' start gains.
 Register capture
 ~~~~~~~~~~~~~~~~
 
-The limiter takes the registers ``REQ_GAIN``, ``MARGIN``, ``START_GAIN``,
-``STEP``, ``OUT_FLOOR``, ``RES_FLOOR``, ``VALID_FRAMES`` and the carrier maps
-once per evaluation, at band cycle 128 of grid frame ``g + 2`` for ``E(g)``.
+The carrier sums read the carrier maps as each result is taken, so a map
+written while a frame's results arrive splits that frame's sums between the old
+and the new map. The limiter takes the registers ``REQ_GAIN``, ``MARGIN``,
+``START_GAIN``, ``STEP``, ``OUT_FLOOR``, ``RES_FLOOR``, ``VALID_FRAMES`` and the
+carrier maps (for the gains it sends) once per evaluation, at band cycle 128 of grid frame ``g + 2`` for ``E(g)``.
 Band cycle ``c`` of grid frame ``g`` is top cycle ``t(8g) + 22 + c``, where
 ``t(n)`` is the cycle in which the input port register captured the window's
 sample ``n`` (window cycle 0).
