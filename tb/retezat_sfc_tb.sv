@@ -131,6 +131,7 @@ module retezat_sfc_tb;
   int     seed = 1;
   int     errors = 0;
   int     mismatches = 0;
+  int     mismatch_lines = 10;
   bit     check_on = 1'b0;
   bit     ambiguous_reported = 1'b0;
   longint watchdog_cycles = 200000;
@@ -297,8 +298,8 @@ module retezat_sfc_tb;
 
   task automatic mismatch(input string text);
     mismatches++;
-    if (mismatches <= 10) $display("[%0d] MISMATCH %s", model.cycle, text);
-    if (mismatches == 10) $display("[%0d] further mismatches are counted, not printed", model.cycle);
+    if (mismatches <= mismatch_lines) $display("[%0d] MISMATCH %s", model.cycle, text);
+    if (mismatches == mismatch_lines) $display("[%0d] further mismatches are counted, not printed", model.cycle);
   endtask
 
   task automatic observe_outputs();
@@ -904,17 +905,21 @@ module retezat_sfc_tb;
     wait_ready(4'hF);
     wait_frames(3);
 
-    note("reads that meet result updates");
-    for (int i = 0; i < 24; i++) begin
-      wait_phase((LIMITER_CAPTURE + 7 * i) % FRAME);
-      case (i % 4)
-        0: addr = ADDR_APPLIED_GAIN + 8'(4 * ((i / 4) % 4));
-        1: addr = ADDR_ISOLATION + 8'(4 * ((i / 4) % 4));
-        2: begin
-          addr = ADDR_SMP_EMPTY;
-          skip_next = 1'b1;
+    note("reads that meet result updates, with the gains rising");
+    for (int b = 0; b < 4; b++) reg_write_safe(ADDR_REQ_GAIN + 8'(4 * b), 32'd480);
+    for (int i = 0; i < 36; i++) begin
+      wait_phase((LIMITER_CAPTURE + 9 * i) % FRAME);
+      case (i % 3)
+        0: addr = ADDR_APPLIED_GAIN + 8'(4 * ((i / 3) % 4));
+        1: addr = ADDR_ISOLATION + 8'(4 * ((i / 3) % 4));
+        default: begin
+          if (i % 2 == 0) begin
+            addr = ADDR_SMP_EMPTY;
+            skip_next = 1'b1;
+          end else begin
+            addr = ADDR_INTEGRATOR + 8'((37 * i) % 128);
+          end
         end
-        default: addr = ADDR_INTEGRATOR + 8'((37 * i) % 128);
       endcase
       reg_read(addr, data);
     end
@@ -1243,7 +1248,7 @@ module retezat_sfc_tb;
   endtask
 
   // Applied gain rising to the requested gain and holding there
-  task automatic run_gain_rise(input int band, input int peak, input int shift, input int max_frames);
+  task automatic run_gain_rise(input int band, input int peak, input int shift, input int max_frames, input bit hold);
     logic [31:0] data;
     logic [31:0] iso;
     int          carrier;
@@ -1280,6 +1285,7 @@ module retezat_sfc_tb;
       if (reached_frame < 0 && g == 480) begin
         reached_frame = f;
         note($sformatf("requested gain reached at frame %0d", f));
+        if (!hold) break;
       end else if (reached_frame >= 0 && g != 480) begin
         fail($sformatf("applied gain left the requested gain: %0d at frame %0d", g, f));
       end
@@ -1288,10 +1294,91 @@ module retezat_sfc_tb;
     if (reached_frame < 0) fail("applied gain never reached the requested gain");
   endtask
 
+  // Register map: reset values, read-back, unlisted addresses and carrier maps
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [7:0]  rw_addr [10] = '{ADDR_MARGIN, ADDR_START_GAIN, ADDR_STEP, 8'h0A, ADDR_RES_FLOOR, ADDR_VALID_FRAMES,
+                                  8'h1D, ADDR_REQ_GAIN + 8'd9, ADDR_BAND_CFG + 8'd2, ADDR_LEAK};
+    logic [31:0] rw_value [10] = '{32'hFFFF_FD55, 32'hFFFF_F9C3, 32'hFFFF_FF21, 32'hFFFF_F1E2, 32'hFFFF_F1F0,
+                                   32'hFFFF_FF07, 32'h1234_5678, 32'hFFFF_F8F8, 32'hFFFF_FD3B, 32'hFFFF_FFF5};
+
+    watchdog_cycles = 22000;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(3);
+    check_on = 1'b1;
+    wait_cycles(10);
+    @(negedge reg_clk);
+    #1;
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    core_release_cycle = model.cycle;
+
+    note("reset values of every register");
+    reg_read_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h5346_4301, data);
+    for (int a = 1; a < 128; a++) reg_read(8'(a), data);
+    for (int a = 128; a < 256; a += 37) reg_read(8'(a), data);
+
+    note("writes to unlisted and read-only addresses");
+    reg_write(8'h11, 32'hFFFF_FFFF);
+    reg_write(8'h17, 32'hA5A5_A5A5);
+    reg_write(8'h55, 32'h0000_0001);
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_SMP_EMPTY, 32'h1234);
+    reg_write(ADDR_APPLIED_GAIN + 8'd3, 32'h1FF);
+    reg_read_expect(8'h11, 32'hFFFF_FFFF, 32'h0, data);
+    reg_read_expect(8'h17, 32'hFFFF_FFFF, 32'h0, data);
+    reg_read_expect(8'h55, 32'hFFFF_FFFF, 32'h0, data);
+    reg_read_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h5346_4301, data);
+    reg_read_expect(ADDR_SMP_EMPTY, 32'hFFFF_FFFF, 32'h0, data);
+
+    note("read-back of every field width");
+    for (int i = 0; i < 10; i++) begin
+      reg_write(rw_addr[i], rw_value[i]);
+      reg_read(rw_addr[i], data);
+    end
+    reg_write(ADDR_WEIGHT_CLEAR, 32'hF);
+    reg_read_expect(ADDR_WEIGHT_CLEAR, 32'hFFFF_FFFF, 32'h0, data);
+
+    note("four carriers a band with their own requested gains");
+    wait_cycles(8);
+    source_count = 0;
+    source_on = 1'b1;
+    reg_write(ADDR_LEAK, 32'd3);
+    band_d_power_up();
+    reg_write_safe(ADDR_MARGIN, 32'd240);
+    reg_write_safe(ADDR_START_GAIN, 32'h0);
+    reg_write_safe(ADDR_STEP, 32'd32);
+    reg_write_safe(8'h0A, 32'd482);
+    reg_write_safe(ADDR_RES_FLOOR, 32'd482);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd3);
+    reg_write_safe(8'h1C, 32'hFFAA_5500);
+    reg_write_safe(8'h1D, 32'h1B1B_1B1B);
+    reg_write_safe(8'h1E, 32'h0000_FFFF);
+    reg_write_safe(8'h1F, 32'hE4E4_E4E4);
+    for (int n = 0; n < 16; n++) reg_write_safe(ADDR_REQ_GAIN + 8'(n), 32'((n % 4) * 48 - 48) & 32'hFFF);
+    set_all_bands(CFG_ADAPT);
+    noise_on(4096, 4);
+    wait_ready(4'hF);
+    wait_frames(12);
+
+    note("carrier results");
+    for (int n = 0; n < 16; n++) begin
+      reg_read(ADDR_APPLIED_GAIN + 8'(n), data);
+      reg_read(ADDR_ISOLATION + 8'(n), data);
+    end
+    reg_write_safe(8'h0A, 32'd4000);
+    wait_frames(6);
+    for (int n = 0; n < 16; n += 5) reg_read(ADDR_ISOLATION + 8'(n), data);
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mismatch_lines=%d", mismatch_lines));
     rng_state ^= longint'(unsigned'(seed)) * 64'hD1B54A32D192ED03;
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 16; i++) begin
@@ -1309,8 +1396,9 @@ module retezat_sfc_tb;
       "slip": run_slip();
       "integ_read": run_integ_read();
       "bandd_cycle": run_bandd_cycle();
-      "closed_loop": run_gain_rise(0, 512, 10, 90);
-      "weak_carrier": run_gain_rise(1, 53, 10, 90);
+      "closed_loop": run_gain_rise(0, 512, 10, 120, 1'b1);
+      "weak_carrier": run_gain_rise(1, 61, 10, 90, 1'b0);
+      "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

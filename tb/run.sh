@@ -20,6 +20,7 @@ runs=(
   "+test=bandd_cycle +seed=8"
   "+test=closed_loop +seed=9"
   "+test=weak_carrier +seed=10"
+  "+test=registers +seed=11"
 )
 
 sources=(
