@@ -28,7 +28,7 @@ module reg_port (
   logic       req_in;
   logic [1:0] settle;
   logic       seen_low;
-  logic       rst_n_prev;
+  logic       settled_prev;
   logic       busy;
   logic       served;
   logic       ack_sync;
@@ -78,11 +78,11 @@ module reg_port (
     end
   end
 
-  // Note whether reg_req was low at any edge since the reset was asserted. These flops keep running
-  // through the reset, so a request raised just after the port reset ends still counts as new.
+  // Note whether reg_req was low at any edge since the reset was asserted. These flops have no reset and
+  // keep sampling through it, so a request raised just after the port reset ends still counts as new.
   always_ff @(posedge reg_clk) begin
-    rst_n_prev <= rst_n;
-    seen_low <= (seen_low & ~(rst_n_prev & ~rst_n)) | ~reg_req;
+    settled_prev <= settle[1];
+    seen_low <= (seen_low & ~(settled_prev & ~settle[1])) | ~reg_req;
   end
 
   // Held request, stable while the core sees it; no reset by design

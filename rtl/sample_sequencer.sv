@@ -34,7 +34,8 @@ module sample_sequencer (
 
   // Input grid
   logic              taken;
-  logic signed [5:0] window_cycle;
+  logic [5:0]        window_cycle;
+  logic [5:0]        window_last;
   logic [2:0]        slot;
   logic [1:0]        in_frame;
 
@@ -55,34 +56,23 @@ module sample_sequencer (
   logic              frame_at_port;
 
   logic              drop;
-  logic              window_end;
+  logic              window_base_end;
+  logic              window_close;
   logic              frame_end;
   logic              empty_window;
-  logic              offgrid;
-  logic [4:0]        sample_offset;
   logic              pending_now;
   logic [4:0]        pending_offset_now;
   logic              relock;
   logic              out_due;
   logic [8:0]        out_reload;
 
-  // Take the first sample of a window; a sample before the lock starts the grid
+  // Take the first sample of a window's 20 cycles; a sample before the lock starts the grid
   always_comb begin
-    take = in_valid_q & ~taken;
-    drop = in_valid_q & taken;
-    window_end = grid_locked & (window_cycle == 6'sd19);
-    frame_end = window_end & (slot == 3'd7);
-    empty_window = window_end & ~taken & ~in_valid_q;
-  end
-
-  // Find the offset of an accepted sample from the grid, 1 to 19 cycles later
-  always_comb begin
-    offgrid = window_cycle != 6'sd0;
-    if (window_cycle < 6'sd0) begin
-      sample_offset = 5'(window_cycle + 6'sd20);
-    end else begin
-      sample_offset = window_cycle[4:0];
-    end
+    take = in_valid_q & ~taken & (window_cycle < 6'd20);
+    drop = in_valid_q & ~take & grid_locked;
+    window_base_end = grid_locked & (window_cycle == 6'd19);
+    frame_end = window_base_end & (slot == 3'd7);
+    empty_window = window_base_end & ~taken & ~in_valid_q;
   end
 
   // Include a sample taken in this cycle in the pending relock
@@ -90,40 +80,44 @@ module sample_sequencer (
     pending_now = relock_pending;
     pending_offset_now = relock_offset;
     if (take & grid_locked) begin
-      pending_now = offgrid & last_offgrid & (last_offset == sample_offset);
-      pending_offset_now = sample_offset;
+      pending_now = (window_cycle != 6'd0) & last_offgrid & (last_offset == window_cycle[4:0]);
+      pending_offset_now = window_cycle[4:0];
     end
     relock = frame_end & pending_now;
+    window_close = grid_locked & (window_cycle == window_last) & ~relock;
   end
 
-  // Step the input grid
+  // Step the input grid; a relock lengthens the last window of the frame, so the next frame starts p cycles later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_locked <= 1'b0;
       taken <= 1'b0;
       window_cycle <= '0;
+      window_last <= 6'd19;
       slot <= '0;
       in_frame <= '0;
     end else if (!grid_locked) begin
       if (in_valid_q) begin
         grid_locked <= 1'b1;
         taken <= 1'b1;
-        window_cycle <= 6'sd1;
+        window_cycle <= 6'd1;
       end
-    end else if (window_end) begin
-      taken <= 1'b0;
-      slot <= slot + 3'd1;
-      if (relock) begin
-        window_cycle <= -$signed({1'b0, pending_offset_now});
-      end else begin
+    end else begin
+      if (window_close) begin
+        taken <= 1'b0;
         window_cycle <= '0;
+        window_last <= 6'd19;
+        slot <= slot + 3'd1;
+      end else begin
+        taken <= taken | take;
+        window_cycle <= window_cycle + 6'd1;
+      end
+      if (relock) begin
+        window_last <= 6'd19 + 6'(pending_offset_now);
       end
       if (frame_end) begin
         in_frame <= in_frame + 2'd1;
       end
-    end else begin
-      taken <= taken | in_valid_q;
-      window_cycle <= window_cycle + 6'sd1;
     end
   end
 
@@ -138,8 +132,8 @@ module sample_sequencer (
       last_offgrid <= 1'b0;
       relock_pending <= 1'b0;
     end else if (take & grid_locked) begin
-      last_offgrid <= offgrid;
-      last_offset <= sample_offset;
+      last_offgrid <= window_cycle != 6'd0;
+      last_offset <= window_cycle[4:0];
       relock_pending <= pending_now;
       relock_offset <= pending_offset_now;
     end
@@ -160,7 +154,7 @@ module sample_sequencer (
     end
   end
 
-  // Issue the window's sample in the first cycle of the next window
+  // Issue the window's sample at its window cycle 20, which a lengthened window also has
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue <= 1'b0;
@@ -168,8 +162,8 @@ module sample_sequencer (
       issue_kept <= 1'b0;
       frame_at_port <= 1'b0;
     end else begin
-      issue <= window_end;
-      issue_frame <= window_end & (slot == 3'd0);
+      issue <= window_base_end;
+      issue_frame <= window_base_end & (slot == 3'd0);
       issue_kept <= taken | in_valid_q;
       frame_at_port <= issue_frame;
     end
@@ -237,7 +231,7 @@ module sample_sequencer (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .event_pulse (drop & grid_locked),
+    .event_pulse (drop),
     .clear       (smp_clear),
     .count       (smp_dropped)
   );
