@@ -4,12 +4,15 @@ module analysis_fb (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               tick,
   input  logic [7:0]         band_cycle,
   input  logic [2:0]         band_frame,
   output logic               read_valid,
   output logic [5:0]         read_addr,
   input  logic [31:0]        read_data,
-  input  logic               twiddle_active,
+  input  logic               gain_output_load,
+  input  logic               twiddle_load,
+  input  logic               twiddle_keep,
   input  logic signed [17:0] twiddle_re,
   input  logic signed [17:0] twiddle_im,
   input  logic signed [15:0] twiddle_coef_re,
@@ -39,75 +42,67 @@ module analysis_fb (
   localparam logic [1:0] KIND_REAL = 2'd1;
   localparam logic [1:0] KIND_IMAG = 2'd2;
 
-  // Band cycle of the first read request of a frame's analysis
+  // Forward step 0 is band cycle 138; multiplier slot x comes at step x + 4
   localparam logic [7:0] START = 8'd138;
+  localparam logic [6:0] LAST_STEP = 7'd109;
 
-  logic       started_q;
   logic       active;
-  logic [7:0] step;
-  logic [2:0] frame_q;
+  logic [6:0] step;
   logic [2:0] frame;
+
+  // Count the forward steps of one data frame; the count stands still through a lengthened frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      step <= '0;
+      frame <= '0;
+    end else if (band_cycle == START - 8'd1) begin
+      active <= 1'b1;
+      step <= '0;
+      frame <= band_frame;
+    end else if (tick && active) begin
+      step <= step + 7'd1;
+      if (step == LAST_STEP) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  assign forward_parity = frame[0];
+
+  // Multiplier slots of the analysis: blocks of four taps, one block per subband value
   logic       tap_valid;
   logic [3:0] tap_block;
   logic [1:0] tap_index;
-  logic [1:0] group;
-  logic [1:0] position;
-  logic [3:0] subband;
-  logic [3:0] transform_index;
-  logic [5:0] sample_addr;
-  logic       twiddle_valid;
-  logic [7:0] twiddle_slot;
-  logic [2:0] twiddle_offset;
 
-  // Forward step, 0 at the first read request
-  assign step = (band_cycle >= START) ? band_cycle - START : band_cycle + 8'd22;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started_q <= 1'b0;
-    end else if (band_cycle == START) begin
-      started_q <= 1'b1;
-    end
-  end
-
-  assign active = (started_q || (band_cycle == START)) && (band_cycle < 8'd160) && (step <= 8'd109);
-
-  // Take the data frame's number at the start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_q <= '0;
-    end else if (band_cycle == START) begin
-      frame_q <= band_frame;
-    end
-  end
-
-  assign frame = (band_cycle == START) ? band_frame : frame_q;
-  assign forward_parity = frame_q[0];
-
-  // Multiplier slots of the analysis: blocks of four taps, one block per subband value
   always_comb begin
     tap_valid = 1'b0;
     tap_block = '0;
     tap_index = step[1:0];
-    if (step <= 8'd23) begin
+    if (step <= 7'd23) begin
       tap_valid = 1'b1;
-      tap_block = 4'(step[7:2]);
-    end else if ((step >= 8'd31) && (step <= 8'd46)) begin
+      tap_block = 4'(step[6:2]);
+    end else if ((step >= 7'd31) && (step <= 7'd46)) begin
       tap_valid = 1'b1;
-      tap_block = 4'(((step - 8'd31) >> 2) + 8'd6);
-      tap_index = 2'(step - 8'd31);
-    end else if ((step >= 8'd51) && (step <= 8'd66)) begin
+      tap_block = 4'(((step - 7'd31) >> 2) + 7'd6);
+      tap_index = 2'(step - 7'd31);
+    end else if ((step >= 7'd51) && (step <= 7'd66)) begin
       tap_valid = 1'b1;
-      tap_block = 4'(((step - 8'd51) >> 2) + 8'd10);
-      tap_index = 2'(step - 8'd51);
-    end else if ((step >= 8'd74) && (step <= 8'd81)) begin
+      tap_block = 4'(((step - 7'd51) >> 2) + 7'd10);
+      tap_index = 2'(step - 7'd51);
+    end else if ((step >= 7'd74) && (step <= 7'd81)) begin
       tap_valid = 1'b1;
-      tap_block = 4'(((step - 8'd74) >> 2) + 8'd14);
-      tap_index = 2'(step - 8'd74);
+      tap_block = 4'(((step - 7'd74) >> 2) + 7'd14);
+      tap_index = 2'(step - 7'd74);
     end
   end
 
   // Block b holds subband value u[15 - g - 4 w] for transform group g = b / 4, position w = b mod 4
+  logic [1:0] group;
+  logic [1:0] position;
+  logic [3:0] subband;
+  logic [3:0] transform_index;
+
   assign group = tap_block[3:2];
   assign position = tap_block[1:0];
   assign subband = 4'd15 - {2'b00, group} - {position, 2'b00};
@@ -116,20 +111,19 @@ module analysis_fb (
   assign transform_index = {frame[0], 3'd6} - subband;
 
   // Sample x[N - m - 16 l] sits at (N - m - 16 l) mod 64
-  assign sample_addr = {frame, 3'd7} - {2'b00, subband} - {tap_index, 4'd0};
+  assign read_valid = tick && active && tap_valid;
+  assign read_addr = {frame, 3'd7} - {2'b00, subband} - {tap_index, 4'd0};
 
-  assign read_valid = active && tap_valid;
-  assign read_addr = sample_addr;
-
-  // Tap pipeline from the read request to the accumulator
-  logic [5:0] tap_valid_pipe;
-  logic [4:0] tap_first_pipe;
-  logic [5:0] tap_last_pipe;
-  logic [5:0] coef_index_1;
-  logic [5:0] coef_index_2;
-  logic [5:0][1:0] group_n1_pipe;
-  logic [5:0] group_first_pipe;
-  logic [5:0] group_last_pipe;
+  // Tap pipeline from the read request to the subband value
+  logic [6:0]      tap_valid_pipe;
+  logic [5:0]      tap_first_pipe;
+  logic [6:0]      tap_last_pipe;
+  logic [6:0]      group_first_pipe;
+  logic [6:0]      group_last_pipe;
+  logic [6:0][1:0] group_n1_pipe;
+  logic [5:0]      coef_index_1;
+  logic [5:0]      coef_index_2;
+  logic [5:0]      coef_index_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,37 +133,53 @@ module analysis_fb (
       group_first_pipe <= '0;
       group_last_pipe <= '0;
     end else begin
-      tap_valid_pipe <= {tap_valid_pipe[4:0], read_valid};
-      tap_first_pipe <= {tap_first_pipe[3:0], tap_index == 2'd0};
-      tap_last_pipe <= {tap_last_pipe[4:0], tap_index == 2'd3};
-      group_first_pipe <= {group_first_pipe[4:0], position == 2'd0};
-      group_last_pipe <= {group_last_pipe[4:0], position == 2'd3};
+      tap_valid_pipe <= {tap_valid_pipe[5:0], read_valid};
+      tap_first_pipe <= {tap_first_pipe[4:0], tap_index == 2'd0};
+      tap_last_pipe <= {tap_last_pipe[5:0], tap_index == 2'd3};
+      group_first_pipe <= {group_first_pipe[5:0], position == 2'd0};
+      group_last_pipe <= {group_last_pipe[5:0], position == 2'd3};
     end
   end
 
   always_ff @(posedge clk) begin
     coef_index_1 <= {2'b00, subband} + {tap_index, 4'd0};
     coef_index_2 <= coef_index_1;
-    group_n1_pipe <= {group_n1_pipe[4:0], transform_index[3:2]};
+    coef_index_3 <= coef_index_2;
+    group_n1_pipe <= {group_n1_pipe[5:0], transform_index[3:2]};
   end
 
-  // Prototype coefficient, aligned with the sample from memory
-  logic signed [15:0] coef_q;
-
-  always_ff @(posedge clk) begin
-    coef_q <= prototype_coef(coef_index_2);
-  end
-
-  // Multipliers, shared with the transform's twiddle slots
+  // Multiplier operands: the sample and prototype coefficient, or a twiddle slot's A and factor.
+  // The imaginary slot of a twiddle keeps the A of its real slot.
+  logic               operand_clk;
   logic signed [17:0] operand_re;
   logic signed [17:0] operand_im;
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
+  logic signed [15:0] coef;
 
-  assign operand_re = twiddle_active ? twiddle_re : 18'(signed'(read_data[31:16]));
-  assign operand_im = twiddle_active ? twiddle_im : 18'(signed'(read_data[15:0]));
-  assign factor_re = twiddle_active ? twiddle_coef_re : coef_q;
-  assign factor_im = twiddle_active ? twiddle_coef_im : coef_q;
+  assign coef = prototype_coef(coef_index_3);
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (!(twiddle_load && twiddle_keep)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (twiddle_load) begin
+      operand_re <= twiddle_re;
+      operand_im <= twiddle_im;
+    end else begin
+      operand_re <= 18'(signed'(read_data[31:16]));
+      operand_im <= 18'(signed'(read_data[15:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    factor_re <= twiddle_load ? twiddle_coef_re : coef;
+    factor_im <= twiddle_load ? twiddle_coef_im : coef;
+  end
 
   split_multiplier #(.A_WIDTH(18), .B_WIDTH(16)) u_multiplier_re (
     .clk     (clk),
@@ -192,13 +202,13 @@ module analysis_fb (
 
   clock_gate u_acc_gate (
     .clk         (clk),
-    .enable      (tap_valid_pipe[4]),
+    .enable      (tap_valid_pipe[5]),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
 
   always_ff @(posedge acc_clk) begin
-    if (tap_first_pipe[4]) begin
+    if (tap_first_pipe[5]) begin
       acc_re <= product_re[30:0];
       acc_im <= product_im[30:0];
     end else begin
@@ -220,21 +230,27 @@ module analysis_fb (
     end
   endfunction
 
+  // Subband value register, which also passes the gain outputs read for the inverse transform
   logic u_load;
   logic u_clk;
 
-  assign u_load = tap_valid_pipe[5] && tap_last_pipe[5];
+  assign u_load = tap_valid_pipe[6] && tap_last_pipe[6];
 
   clock_gate u_u_gate (
     .clk         (clk),
-    .enable      (u_load),
+    .enable      (u_load || gain_output_load),
     .test_enable (scan_en),
     .gated_clk   (u_clk)
   );
 
   always_ff @(posedge u_clk) begin
-    u_re <= round_saturate(acc_re);
-    u_im <= round_saturate(acc_im);
+    if (gain_output_load) begin
+      u_re <= read_data[31:16];
+      u_im <= read_data[15:0];
+    end else begin
+      u_re <= round_saturate(acc_re);
+      u_im <= round_saturate(acc_im);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -245,32 +261,36 @@ module analysis_fb (
       u_n1 <= '0;
     end else begin
       u_valid <= u_load;
-      u_first <= group_first_pipe[5];
-      u_last <= group_last_pipe[5];
-      u_n1 <= group_n1_pipe[5];
+      u_first <= group_first_pipe[6];
+      u_last <= group_last_pipe[6];
+      u_n1 <= group_n1_pipe[6];
     end
   end
 
-  // Twiddle slots of the forward transform, requested one cycle ahead
-  assign twiddle_slot = step - 8'd2;
+  // Twiddle slots of the forward transform, decoded two cycles ahead
+  logic [6:0] twiddle_slot;
+  logic [2:0] twiddle_offset;
+  logic       twiddle_valid;
+
+  assign twiddle_slot = step - 7'd2;
 
   always_comb begin
     twiddle_valid = 1'b1;
-    twiddle_offset = 3'(twiddle_slot - 8'd24);
+    twiddle_offset = 3'(twiddle_slot - 7'd24);
     forward_twiddle_n2 = 2'd3;
     forward_twiddle_first = 1'b1;
-    if ((twiddle_slot >= 8'd24) && (twiddle_slot <= 8'd30)) begin
-      twiddle_offset = 3'(twiddle_slot - 8'd24);
-    end else if ((twiddle_slot >= 8'd47) && (twiddle_slot <= 8'd50)) begin
-      twiddle_offset = 3'(twiddle_slot - 8'd47);
+    if ((twiddle_slot >= 7'd24) && (twiddle_slot <= 7'd30)) begin
+      twiddle_offset = 3'(twiddle_slot - 7'd24);
+    end else if ((twiddle_slot >= 7'd47) && (twiddle_slot <= 7'd50)) begin
+      twiddle_offset = 3'(twiddle_slot - 7'd47);
       forward_twiddle_n2 = 2'd0;
       forward_twiddle_first = 1'b0;
-    end else if ((twiddle_slot >= 8'd67) && (twiddle_slot <= 8'd73)) begin
-      twiddle_offset = 3'(twiddle_slot - 8'd67);
+    end else if ((twiddle_slot >= 7'd67) && (twiddle_slot <= 7'd73)) begin
+      twiddle_offset = 3'(twiddle_slot - 7'd67);
       forward_twiddle_n2 = 2'd1;
       forward_twiddle_first = 1'b0;
-    end else if ((twiddle_slot >= 8'd87) && (twiddle_slot <= 8'd93)) begin
-      twiddle_offset = 3'(twiddle_slot - 8'd87);
+    end else if ((twiddle_slot >= 7'd87) && (twiddle_slot <= 7'd93)) begin
+      twiddle_offset = 3'(twiddle_slot - 7'd87);
       forward_twiddle_n2 = 2'd2;
       forward_twiddle_first = 1'b0;
     end else begin
@@ -292,13 +312,13 @@ module analysis_fb (
     end
   end
 
-  assign forward_twiddle_valid = active && twiddle_valid;
+  assign forward_twiddle_valid = tick && active && twiddle_valid;
 
   // Spectrum emission, column by column
-  logic [7:0] emit_step;
+  logic [6:0] emit_step;
 
-  assign emit_step = step - 8'd93;
-  assign forward_emit_valid = active && (step >= 8'd93) && (step <= 8'd108);
+  assign emit_step = step - 7'd94;
+  assign forward_emit_valid = tick && active && (step >= 7'd94);
   assign forward_emit_index = {emit_step[1:0], emit_step[3:2]};
 
 endmodule

@@ -8,6 +8,7 @@ module band_sequencer (
   output logic       clear_active,
   output logic [7:0] clear_addr,
   output logic       sts_ready,
+  output logic       tick,
   output logic [7:0] band_cycle,
   output logic [2:0] slot,
   output logic [4:0] slot_cycle,
@@ -20,9 +21,6 @@ module band_sequencer (
 
   logic [8:0] init_count;
   logic       frame_start;
-  logic [7:0] cycle_q;
-  logic [2:0] slot_q;
-  logic [4:0] slot_cycle_q;
 
   // Count the cycles after reset until the memories are clear
   logic init_clk;
@@ -64,39 +62,38 @@ module band_sequencer (
   // The input flops hold the frame's first sample in band cycle 0
   assign frame_start = frame_flag & sts_ready;
 
-  // Band cycle counter, parked at IDLE between frames
+  // Band cycle counter. It reads IDLE in band cycle 0 and between frames, so nothing decodes band cycle 0 from it;
+  // the slot counters are right in band cycle 0 and hold through a lengthened frame.
   logic count_clk;
+
+  assign tick = frame_start || (band_cycle != IDLE);
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (frame_start || (cycle_q != IDLE)),
+    .enable      (tick),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_q <= IDLE;
-      slot_q <= '0;
-      slot_cycle_q <= '0;
+      band_cycle <= IDLE;
+      slot <= '0;
+      slot_cycle <= '0;
     end else if (frame_start) begin
-      cycle_q <= 8'd1;
-      slot_q <= '0;
-      slot_cycle_q <= 5'd1;
+      band_cycle <= 8'd1;
+      slot <= '0;
+      slot_cycle <= 5'd1;
     end else begin
-      cycle_q <= cycle_q + 8'd1;
-      if (slot_cycle_q == 5'd19) begin
-        slot_cycle_q <= '0;
-        slot_q <= slot_q + 3'd1;
+      band_cycle <= band_cycle + 8'd1;
+      if (slot_cycle == 5'd19) begin
+        slot_cycle <= '0;
+        slot <= slot + 3'd1;
       end else begin
-        slot_cycle_q <= slot_cycle_q + 5'd1;
+        slot_cycle <= slot_cycle + 5'd1;
       end
     end
   end
-
-  assign band_cycle = frame_start ? 8'd0 : cycle_q;
-  assign slot = frame_start ? 3'd0 : slot_q;
-  assign slot_cycle = frame_start ? 5'd0 : slot_cycle_q;
 
   // Advance the frame number in the last cycle of a frame
   always_ff @(posedge clk or negedge rst_n) begin

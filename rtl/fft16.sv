@@ -4,6 +4,7 @@ module fft16 (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               tick,
   input  logic [7:0]         band_cycle,
   input  logic [2:0]         band_frame,
   input  logic               forward_twiddle_valid,
@@ -20,7 +21,9 @@ module fft16 (
   input  logic [1:0]         u_n1,
   input  logic signed [15:0] u_re,
   input  logic signed [15:0] u_im,
-  output logic               twiddle_active,
+  output logic               gain_output_load,
+  output logic               twiddle_load,
+  output logic               twiddle_keep,
   output logic signed [17:0] twiddle_re,
   output logic signed [17:0] twiddle_im,
   output logic signed [15:0] twiddle_coef_re,
@@ -30,8 +33,7 @@ module fft16 (
   output logic               port_valid,
   output logic               port_write,
   output logic [7:0]         port_addr,
-  output logic [31:0]        port_wdata,
-  input  logic [31:0]        read_data
+  output logic [31:0]        port_wdata
 );
 
   import sfc_pkg::*;
@@ -40,8 +42,9 @@ module fft16 (
   localparam logic [1:0] KIND_REAL = 2'd1;
   localparam logic [1:0] KIND_IMAG = 2'd2;
 
-  // Band cycle of the first gain output read of the inverse transform
-  localparam logic [7:0] START = 8'd92;
+  // Inverse step 0 is band cycle 91, the first gain output read request
+  localparam logic [7:0] START = 8'd91;
+  localparam logic [5:0] LAST_STEP = 6'd45;
 
   // Rotation by q^(a b): exponent of -j, negated for the inverse
   function automatic logic [1:0] rotation(input logic [1:0] a, input logic [1:0] b, input logic inverse);
@@ -66,12 +69,24 @@ module fft16 (
     add_imag = (e[0] ^ e[1]) ? base - source : base + source;
   endfunction
 
-  // Inverse transform step, 0 at the first gain output read request
-  logic [7:0] step;
-  logic       inverse_window;
+  // Count the inverse steps
+  logic       active;
+  logic [5:0] step;
 
-  assign step = band_cycle - START;
-  assign inverse_window = (band_cycle >= START) && (band_cycle <= 8'd137);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      step <= '0;
+    end else if (band_cycle == START - 8'd1) begin
+      active <= 1'b1;
+      step <= '0;
+    end else if (tick && active) begin
+      step <= step + 6'd1;
+      if (step == LAST_STEP) begin
+        active <= 1'b0;
+      end
+    end
+  end
 
   // Gain output reads, group by group: p = 4 n1 + n2
   logic       read_valid;
@@ -79,37 +94,39 @@ module fft16 (
   logic [1:0] read_n2;
 
   always_comb begin
-    read_valid = inverse_window;
+    read_valid = tick && active;
     read_n1 = step[1:0];
     read_n2 = step[3:2];
-    if (step <= 8'd7) begin
+    if (step <= 6'd7) begin
       read_n2 = step[3:2];
-    end else if ((step >= 8'd10) && (step <= 8'd13)) begin
-      read_n1 = 2'(step - 8'd10);
+    end else if ((step >= 6'd10) && (step <= 6'd13)) begin
+      read_n1 = 2'(step - 6'd10);
       read_n2 = 2'd2;
-    end else if ((step >= 8'd17) && (step <= 8'd20)) begin
-      read_n1 = 2'(step - 8'd17);
+    end else if ((step >= 6'd17) && (step <= 6'd20)) begin
+      read_n1 = 2'(step - 6'd17);
       read_n2 = 2'd3;
     end else begin
       read_valid = 1'b0;
     end
   end
 
-  // Stage 1 input tags for the gain outputs, aligned with the read data
-  logic [2:0] inverse_valid_pipe;
-  logic [2:0][1:0] inverse_n1_pipe;
+  // Read tags: the data reaches the subband register after three cycles, stage 1 after four
+  logic [3:0]      inverse_valid_pipe;
+  logic [3:0][1:0] inverse_n1_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inverse_valid_pipe <= '0;
     end else begin
-      inverse_valid_pipe <= {inverse_valid_pipe[1:0], read_valid};
+      inverse_valid_pipe <= {inverse_valid_pipe[2:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_n1_pipe <= {inverse_n1_pipe[1:0], read_n1};
+    inverse_n1_pipe <= {inverse_n1_pipe[2:0], read_n1};
   end
+
+  assign gain_output_load = inverse_valid_pipe[2];
 
   // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1
   logic               stage1_valid;
@@ -120,13 +137,13 @@ module fft16 (
   logic signed [20:0] stage1_re;
   logic signed [20:0] stage1_im;
 
-  assign stage1_inverse = inverse_valid_pipe[2];
-  assign stage1_valid = inverse_valid_pipe[2] || u_valid;
-  assign stage1_n1 = stage1_inverse ? inverse_n1_pipe[2] : u_n1;
-  assign stage1_first = stage1_inverse ? (inverse_n1_pipe[2] == 2'd0) : u_first;
-  assign stage1_last = stage1_inverse ? (inverse_n1_pipe[2] == 2'd3) : u_last;
-  assign stage1_re = stage1_inverse ? 21'(signed'(read_data[31:16])) : 21'(u_re);
-  assign stage1_im = stage1_inverse ? 21'(signed'(read_data[15:0])) : 21'(u_im);
+  assign stage1_inverse = inverse_valid_pipe[3];
+  assign stage1_valid = inverse_valid_pipe[3] || u_valid;
+  assign stage1_n1 = stage1_inverse ? inverse_n1_pipe[3] : u_n1;
+  assign stage1_first = stage1_inverse ? (inverse_n1_pipe[3] == 2'd0) : u_first;
+  assign stage1_last = stage1_inverse ? (inverse_n1_pipe[3] == 2'd3) : u_last;
+  assign stage1_re = 21'(u_re);
+  assign stage1_im = 21'(u_im);
 
   logic               sum_clk;
   logic               hold_clk;
@@ -179,7 +196,7 @@ module fft16 (
     end
   end
 
-  // Twiddle slots of the inverse transform, requested one cycle ahead
+  // Twiddle slots of the inverse transform, decoded two cycles ahead
   logic       inverse_twiddle_valid;
   logic [1:0] inverse_twiddle_kind;
   logic [1:0] inverse_twiddle_k1;
@@ -187,18 +204,18 @@ module fft16 (
   logic [2:0] inverse_offset;
 
   always_comb begin
-    inverse_twiddle_valid = inverse_window && (step >= 8'd7) && (step <= 8'd31);
+    inverse_twiddle_valid = tick && active && (step >= 6'd7) && (step <= 6'd31);
     inverse_twiddle_n2 = 2'd0;
-    inverse_offset = 3'(step - 8'd7);
-    if ((step >= 8'd11) && (step <= 8'd17)) begin
+    inverse_offset = 3'(step - 6'd7);
+    if ((step >= 6'd11) && (step <= 6'd17)) begin
       inverse_twiddle_n2 = 2'd1;
-      inverse_offset = 3'(step - 8'd11);
-    end else if ((step >= 8'd18) && (step <= 8'd24)) begin
+      inverse_offset = 3'(step - 6'd11);
+    end else if ((step >= 6'd18) && (step <= 6'd24)) begin
       inverse_twiddle_n2 = 2'd2;
-      inverse_offset = 3'(step - 8'd18);
-    end else if (step >= 8'd25) begin
+      inverse_offset = 3'(step - 6'd18);
+    end else if (step >= 6'd25) begin
       inverse_twiddle_n2 = 2'd3;
-      inverse_offset = 3'(step - 8'd25);
+      inverse_offset = 3'(step - 6'd25);
     end
     if (inverse_twiddle_n2 == 2'd0) begin
       inverse_twiddle_kind = KIND_TRIVIAL;
@@ -212,7 +229,7 @@ module fft16 (
     end
   end
 
-  // Select the slot's operation
+  // Slot commands, one cycle before the operands load
   logic       slot_valid;
   logic [1:0] slot_kind;
   logic [1:0] slot_k1;
@@ -221,64 +238,63 @@ module fft16 (
   logic       slot_inverse;
   logic [3:0] slot_m;
 
-  assign slot_inverse = inverse_twiddle_valid;
-  assign slot_valid = inverse_twiddle_valid || forward_twiddle_valid;
-  assign slot_kind = slot_inverse ? inverse_twiddle_kind : forward_twiddle_kind;
-  assign slot_k1 = slot_inverse ? inverse_twiddle_k1 : forward_twiddle_k1;
-  assign slot_n2 = slot_inverse ? inverse_twiddle_n2 : forward_twiddle_n2;
-  assign slot_first = slot_inverse ? (inverse_twiddle_n2 == 2'd0) : forward_twiddle_first;
-  assign slot_m = 4'(slot_n2 * slot_k1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= inverse_twiddle_valid || forward_twiddle_valid;
+    end
+  end
 
-  // Twiddle factor T[m] = C[m] -+ j S[m]; trivial slots multiply by 2^14
+  always_ff @(posedge clk) begin
+    slot_inverse <= inverse_twiddle_valid;
+    if (inverse_twiddle_valid) begin
+      slot_kind <= inverse_twiddle_kind;
+      slot_k1 <= inverse_twiddle_k1;
+      slot_n2 <= inverse_twiddle_n2;
+      slot_first <= inverse_twiddle_n2 == 2'd0;
+      slot_m <= 4'(inverse_twiddle_n2 * inverse_twiddle_k1);
+    end else begin
+      slot_kind <= forward_twiddle_kind;
+      slot_k1 <= forward_twiddle_k1;
+      slot_n2 <= forward_twiddle_n2;
+      slot_first <= forward_twiddle_first;
+      slot_m <= 4'(forward_twiddle_n2 * forward_twiddle_k1);
+    end
+  end
+
+  // Operands for the multipliers: A[n2][k1] and T[m] = C[m] -+ j S[m]; trivial slots multiply by 2^14
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
 
   assign cosine = twiddle_cos(slot_m);
   assign sine = slot_inverse ? twiddle_sin(slot_m) : -twiddle_sin(slot_m);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      twiddle_active <= 1'b0;
-    end else begin
-      twiddle_active <= slot_valid;
-    end
-  end
+  assign twiddle_load = slot_valid;
+  assign twiddle_keep = slot_kind == KIND_IMAG;
+  assign twiddle_re = hold_re[slot_k1];
+  assign twiddle_im = hold_im[slot_k1];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (slot_kind == KIND_TRIVIAL) begin
-      twiddle_coef_re <= 16'sd16384;
-      twiddle_coef_im <= 16'sd16384;
+      twiddle_coef_re = 16'sd16384;
+      twiddle_coef_im = 16'sd16384;
     end else if (slot_kind == KIND_REAL) begin
-      twiddle_coef_re <= cosine;
-      twiddle_coef_im <= sine;
+      twiddle_coef_re = cosine;
+      twiddle_coef_im = sine;
     end else begin
-      twiddle_coef_re <= sine;
-      twiddle_coef_im <= cosine;
+      twiddle_coef_re = sine;
+      twiddle_coef_im = cosine;
     end
-  end
-
-  // Operand A[n2][k1], kept for the imaginary slot
-  logic operand_clk;
-
-  clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (slot_valid && (slot_kind != KIND_IMAG)),
-    .test_enable (scan_en),
-    .gated_clk   (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    twiddle_re <= hold_re[slot_k1];
-    twiddle_im <= hold_im[slot_k1];
   end
 
   // Slot pipeline: multiplier, product, combine, then stage 3
-  logic [3:0] op_valid_pipe;
+  logic [3:0]      op_valid_pipe;
   logic [3:0][1:0] op_kind_pipe;
   logic [3:0][1:0] op_k1_pipe;
   logic [3:0][1:0] op_n2_pipe;
-  logic [3:0] op_first_pipe;
-  logic [3:0] op_inverse_pipe;
+  logic [3:0]      op_first_pipe;
+  logic [3:0]      op_inverse_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,14 +414,14 @@ module fft16 (
 
   // Emission: select one output a cycle ahead
   logic       inverse_emit_valid;
-  logic [7:0] inverse_emit_step;
+  logic [5:0] inverse_emit_step;
   logic [2:0] inverse_frame;
   logic       emit_valid_q;
   logic [3:0] emit_index_q;
   logic [7:0] emit_addr_q;
 
-  assign inverse_emit_step = step - 8'd29;
-  assign inverse_emit_valid = inverse_window && (step >= 8'd29) && (step <= 8'd44);
+  assign inverse_emit_step = step - 6'd30;
+  assign inverse_emit_valid = tick && active && (step >= 6'd30);
   assign inverse_frame = band_frame - 3'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -70,6 +70,7 @@ module sfc_band #(
   // Sequencer
   logic       clear_active;
   logic [7:0] clear_addr;
+  logic       tick;
   logic [7:0] band_cycle;
   logic [2:0] slot;
   logic [4:0] slot_cycle;
@@ -85,6 +86,7 @@ module sfc_band #(
     .clear_active (clear_active),
     .clear_addr   (clear_addr),
     .sts_ready    (sts_ready),
+    .tick         (tick),
     .band_cycle   (band_cycle),
     .slot         (slot),
     .slot_cycle   (slot_cycle),
@@ -98,7 +100,9 @@ module sfc_band #(
   logic [5:0]         analysis_read_addr;
   logic [31:0]        port_a_data;
   logic [31:0]        port_b_data;
-  logic               twiddle_active;
+  logic               gain_output_load;
+  logic               twiddle_load;
+  logic               twiddle_keep;
   logic signed [17:0] twiddle_re;
   logic signed [17:0] twiddle_im;
   logic signed [15:0] twiddle_coef_re;
@@ -128,12 +132,15 @@ module sfc_band #(
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
+    .tick                  (tick),
     .band_cycle            (band_cycle),
     .band_frame            (band_frame),
     .read_valid            (analysis_read_valid),
     .read_addr             (analysis_read_addr),
     .read_data             (port_a_data),
-    .twiddle_active        (twiddle_active),
+    .gain_output_load      (gain_output_load),
+    .twiddle_load          (twiddle_load),
+    .twiddle_keep          (twiddle_keep),
     .twiddle_re            (twiddle_re),
     .twiddle_im            (twiddle_im),
     .twiddle_coef_re       (twiddle_coef_re),
@@ -160,6 +167,7 @@ module sfc_band #(
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
+    .tick                  (tick),
     .band_cycle            (band_cycle),
     .band_frame            (band_frame),
     .forward_twiddle_valid (forward_twiddle_valid),
@@ -176,7 +184,9 @@ module sfc_band #(
     .u_n1                  (u_n1),
     .u_re                  (u_re),
     .u_im                  (u_im),
-    .twiddle_active        (twiddle_active),
+    .gain_output_load      (gain_output_load),
+    .twiddle_load          (twiddle_load),
+    .twiddle_keep          (twiddle_keep),
     .twiddle_re            (twiddle_re),
     .twiddle_im            (twiddle_im),
     .twiddle_coef_re       (twiddle_coef_re),
@@ -186,8 +196,7 @@ module sfc_band #(
     .port_valid            (transform_valid),
     .port_write            (transform_write),
     .port_addr             (transform_addr),
-    .port_wdata            (transform_wdata),
-    .read_data             (port_a_data)
+    .port_wdata            (transform_wdata)
   );
 
   // Synthesis
@@ -198,7 +207,7 @@ module sfc_band #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .band_cycle (band_cycle),
+    .tick       (tick),
     .slot       (slot),
     .slot_cycle (slot_cycle),
     .band_frame (band_frame),
@@ -235,6 +244,7 @@ module sfc_band #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .tick                 (tick),
     .band_cycle           (band_cycle),
     .slot                 (slot),
     .band_frame           (band_frame),

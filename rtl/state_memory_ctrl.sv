@@ -4,6 +4,7 @@ module state_memory_ctrl (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               tick,
   input  logic [7:0]         band_cycle,
   input  logic [2:0]         slot,
   input  logic [2:0]         band_frame,
@@ -148,7 +149,7 @@ module state_memory_ctrl (
   end
 
   // Port B: synthesis reads and sample writes on their fixed cycles, the canceller's traffic in the gaps
-  assign fixed_b = synthesis_read_valid || (sample_valid && (band_cycle != 8'd160));
+  assign fixed_b = synthesis_read_valid || (sample_valid && tick);
   assign y_issue = y_pending && !fixed_b;
   assign x_issue = x_pending && !fixed_b && !y_pending;
 

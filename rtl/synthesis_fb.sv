@@ -4,7 +4,7 @@ module synthesis_fb (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [7:0]         band_cycle,
+  input  logic               tick,
   input  logic [2:0]         slot,
   input  logic [4:0]         slot_cycle,
   input  logic [2:0]         band_frame,
@@ -23,7 +23,7 @@ module synthesis_fb (
   logic       request;
   logic [2:0] term;
 
-  assign request = (band_cycle != 8'd160) && slot_cycle[0] && ((slot_cycle >= 5'd9) || (slot_cycle <= 5'd3));
+  assign request = tick && slot_cycle[0] && ((slot_cycle >= 5'd9) || (slot_cycle <= 5'd3));
   assign term = (slot_cycle >= 5'd9) ? 3'((slot_cycle - 5'd9) >> 1) : 3'((slot_cycle + 5'd11) >> 1);
 
   // Output j + 1 of data frame F = f - 3, or output 0 of F = f - 2 for j = 7, with n mod 16 = 8 F + 7 + i
