@@ -22,18 +22,21 @@ module output_combiner (
 
   logic       slot_relay;
   logic       out_load;
+  logic [3:0] mute_relay;
   logic [3:0] present;
 
-  // Carry the slot across the die
+  // Carry the slot and the mutes across the die
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_relay <= 1'b0;
       out_load <= 1'b0;
       out_valid <= 1'b0;
+      mute_relay <= '0;
     end else begin
       slot_relay <= out_slot;
       out_load <= slot_relay;
       out_valid <= out_load;
+      mute_relay <= mute;
     end
   end
 
@@ -76,7 +79,7 @@ module output_combiner (
       .gated_clk   (port_clk)
     );
 
-    assign pass = present[b] & ~mute[b];
+    assign pass = present[b] & ~mute_relay[b];
 
     always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
