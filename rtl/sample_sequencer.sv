@@ -29,7 +29,7 @@ module sample_sequencer (
   output logic [15:0] smp_relocks
 );
 
-  // Lock to the first sample; out_slot then leads the output port by three cycles
+  // Count from the lock so that out_slot comes 377 cycles after window cycle 0, three ahead of out_valid
   localparam logic [8:0] OUT_FIRST_WAIT = 9'd375;
 
   // Input grid
