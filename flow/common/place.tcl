@@ -26,6 +26,7 @@ source flow/common/scan_stitch.tcl
 
 # Build the reset and scan enable trees, then buffer the ports, which then drive a tree's first level
 source flow/common/control_trees.tcl
+estimate_parasitics -placement
 buffer_ports
 
 # Repair slew, capacitance and fanout, then setup
