@@ -32,6 +32,7 @@ buffer_ports
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
+
 # Repair setup unless the run asks for placement alone
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR) ne ""} {
   set setup_repair $::env(SETUP_REPAIR)

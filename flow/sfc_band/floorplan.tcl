@@ -14,7 +14,7 @@ foreach name $memories {
 read_verilog $build/1_synth.v
 link_design $design
 source $platform_dir/setRC.tcl
-read_sdc constraints/$design.sdc
+read_sdc_strict constraints/$design.sdc
 
 # Remove the buffers that mapping left, and give each tie at most eight loads, the Liberty fanout limit
 remove_buffers
