@@ -437,8 +437,8 @@ module canceller #(
 
   // Round the estimate and form the residual
   logic               residual_clk;
-  logic signed [40:0] estimate_rounded_re;
-  logic signed [40:0] estimate_rounded_im;
+  logic               estimate_wrapped_re;
+  logic               estimate_wrapped_im;
   logic signed [15:0] cancel_next_re;
   logic signed [15:0] cancel_next_im;
   logic signed [15:0] spectrum_re;
@@ -457,10 +457,25 @@ module canceller #(
     .gated_clk   (residual_clk)
   );
 
-  assign estimate_rounded_re = 41'(estimate_re) + 41'sd32768;
-  assign estimate_rounded_im = 41'(estimate_im) + 41'sd32768;
-  assign cancel_next_re = bypass_held ? 16'sd0 : saturate16(estimate_rounded_re >>> 16);
-  assign cancel_next_im = bypass_held ? 16'sd0 : saturate16(estimate_rounded_im >>> 16);
+  // Saturate high where acc + 2^15 wrapped past 2^39 in the accumulator
+  assign estimate_wrapped_re = estimate_re[39] && estimate_re[38:15] == '0;
+  assign estimate_wrapped_im = estimate_im[39] && estimate_im[38:15] == '0;
+
+  always_comb begin
+    cancel_next_re = saturate16(41'(estimate_re >>> 16));
+    cancel_next_im = saturate16(41'(estimate_im >>> 16));
+    if (estimate_wrapped_re) begin
+      cancel_next_re = 16'sh7fff;
+    end
+    if (estimate_wrapped_im) begin
+      cancel_next_im = 16'sh7fff;
+    end
+    if (bypass_held) begin
+      cancel_next_re = '0;
+      cancel_next_im = '0;
+    end
+  end
+
   assign spectrum_re = spectrum_old[31:16];
   assign spectrum_im = spectrum_old[15:0];
   assign error_next_re = saturate16(41'(spectrum_re) - 41'(cancel_next_re));
@@ -585,22 +600,39 @@ module canceller #(
     .sum_r (pool_r)
   );
 
-  // Sum the reference squares of slot cycles 6, 7 and 9
-  logic power_clk;
+  // Sum the reference squares of slot cycles 6, 7 and 9, one two-input add a cycle
+  logic        partial_clk;
+  logic        power_clk;
+  logic [32:0] power_partial;
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || slot_cycle == 4'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
 
   clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || slot_cycle == 4'd2)),
+    .enable      (active && (slot_cycle == 4'd0 || slot_cycle == 4'd1 || slot_cycle == 4'd3)),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
 
+  always_ff @(posedge partial_clk) begin
+    if (slot_cycle == 4'd2) begin
+      power_partial <= pool_p[32:0];
+    end else begin
+      power_partial <= pool_p[32:0] + pool_r[32:0];
+    end
+  end
+
   always_ff @(posedge power_clk) begin
-    case (slot_cycle)
-      4'd9: reference_power <= 34'(pool_p[32:0]) + 34'(pool_r[32:0]);
-      4'd0: reference_power <= reference_power + 34'(pool_p[32:0]) + 34'(pool_r[32:0]);
-      default: reference_power <= reference_power + 34'(pool_p[32:0]);
-    endcase
+    if (slot_cycle == 4'd0) begin
+      reference_power <= 34'(power_partial);
+    end else begin
+      reference_power <= reference_power + 34'(power_partial);
+    end
   end
 
   // Register the gain stage output

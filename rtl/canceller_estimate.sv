@@ -97,8 +97,9 @@ module canceller_estimate (
     end
   end
 
-  assign base_re = first_term ? '0 : sum_re;
-  assign base_im = first_term ? '0 : sum_im;
+  // Start from 2^15, the rounding constant of rnd(acc, 16), to keep an adder off the residual path
+  assign base_re = first_term ? 40'sd32768 : sum_re;
+  assign base_im = first_term ? 40'sd32768 : sum_im;
 
   // Accumulate in 40 wrapping bits
   always_ff @(posedge sum_clk) begin
