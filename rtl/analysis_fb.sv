@@ -42,9 +42,9 @@ module analysis_fb (
   localparam logic [1:0] KIND_REAL = 2'd1;
   localparam logic [1:0] KIND_IMAG = 2'd2;
 
-  // Forward step 0 is band cycle 138; multiplier slot x comes at step x + 4
-  localparam logic [7:0] START = 8'd138;
-  localparam logic [6:0] LAST_STEP = 7'd109;
+  // Forward step 0 is band cycle 139; multiplier slot x comes at step x + 4
+  localparam logic [7:0] START = 8'd139;
+  localparam logic [6:0] LAST_STEP = 7'd110;
 
   logic       active;
   logic [6:0] step;
@@ -195,10 +195,10 @@ module analysis_fb (
     .product (product_im)
   );
 
-  // Accumulate the four taps of a subband value
+  // Accumulate the four taps of a subband value; 29 bits hold the sum, since the taps' |h| add up to under 2^15
   logic               acc_clk;
-  logic signed [30:0] acc_re;
-  logic signed [30:0] acc_im;
+  logic signed [28:0] acc_re;
+  logic signed [28:0] acc_im;
 
   clock_gate u_acc_gate (
     .clk         (clk),
@@ -209,18 +209,18 @@ module analysis_fb (
 
   always_ff @(posedge acc_clk) begin
     if (tap_first_pipe[5]) begin
-      acc_re <= product_re[30:0];
-      acc_im <= product_im[30:0];
+      acc_re <= product_re[28:0];
+      acc_im <= product_im[28:0];
     end else begin
-      acc_re <= acc_re + product_re[30:0];
-      acc_im <= acc_im + product_im[30:0];
+      acc_re <= acc_re + product_re[28:0];
+      acc_im <= acc_im + product_im[28:0];
     end
   end
 
   // Round by 14 bits and saturate to 16
-  function automatic logic signed [15:0] round_saturate(input logic signed [30:0] value);
+  function automatic logic signed [15:0] round_saturate(input logic signed [28:0] value);
     logic signed [16:0] rounded;
-    rounded = 17'((value + 31'sd8192) >>> 14);
+    rounded = 17'((value + 29'sd8192) >>> 14);
     if (rounded > 17'sd32767) begin
       round_saturate = 16'sd32767;
     end else if (rounded < -17'sd32768) begin
@@ -317,8 +317,8 @@ module analysis_fb (
   // Spectrum emission, column by column
   logic [6:0] emit_step;
 
-  assign emit_step = step - 7'd94;
-  assign forward_emit_valid = tick && active && (step >= 7'd94);
+  assign emit_step = step - 7'd95;
+  assign forward_emit_valid = tick && active && (step >= 7'd95);
   assign forward_emit_index = {emit_step[1:0], emit_step[3:2]};
 
 endmodule

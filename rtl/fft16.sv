@@ -44,7 +44,7 @@ module fft16 (
 
   // Inverse step 0 is band cycle 91, the first gain output read request
   localparam logic [7:0] START = 8'd91;
-  localparam logic [5:0] LAST_STEP = 6'd45;
+  localparam logic [5:0] LAST_STEP = 6'd46;
 
   // Rotation by q^(a b): exponent of -j, negated for the inverse
   function automatic logic [1:0] rotation(input logic [1:0] a, input logic [1:0] b, input logic inverse);
@@ -288,103 +288,128 @@ module fft16 (
     end
   end
 
-  // Slot pipeline: multiplier, product, combine, then stage 3
-  logic [3:0]      op_valid_pipe;
-  logic [3:0][1:0] op_kind_pipe;
-  logic [3:0][1:0] op_k1_pipe;
+  // Slot pipeline: multiplier, product, sum, rounding, then stage 3
+  logic [4:0]      op_valid_pipe;
+  logic [4:0][1:0] op_kind_pipe;
+  logic [4:0][1:0] op_k1_pipe;
   logic [3:0][1:0] op_n2_pipe;
-  logic [3:0]      op_first_pipe;
+  logic [4:0]      op_first_pipe;
   logic [3:0]      op_inverse_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid_pipe <= '0;
     end else begin
-      op_valid_pipe <= {op_valid_pipe[2:0], slot_valid};
+      op_valid_pipe <= {op_valid_pipe[3:0], slot_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    op_kind_pipe <= {op_kind_pipe[2:0], slot_kind};
-    op_k1_pipe <= {op_k1_pipe[2:0], slot_k1};
+    op_kind_pipe <= {op_kind_pipe[3:0], slot_kind};
+    op_k1_pipe <= {op_k1_pipe[3:0], slot_k1};
     op_n2_pipe <= {op_n2_pipe[2:0], slot_n2};
-    op_first_pipe <= {op_first_pipe[2:0], slot_first};
+    op_first_pipe <= {op_first_pipe[3:0], slot_first};
     op_inverse_pipe <= {op_inverse_pipe[2:0], slot_inverse};
   end
 
-  // Combine the two products into B = rnd(A T, 15), or take A back from A 2^14
-  logic               combine_valid;
-  logic [1:0]         combine_kind;
+  // Sum the two products: Ar C - Ai S' or Ar S' + Ai C; a trivial slot keeps both, each A 2^14.
+  // Only the sum's bits from 14 up are kept, which is all the rounding needs.
   logic signed [34:0] product_sum;
+  logic signed [20:0] sum_upper;
+  logic signed [18:0] trivial_im;
+
+  always_comb begin
+    if (op_kind_pipe[2] == KIND_REAL) begin
+      product_sum = 35'(product_re) - 35'(product_im);
+    end else if (op_kind_pipe[2] == KIND_IMAG) begin
+      product_sum = 35'(product_re) + 35'(product_im);
+    end else begin
+      product_sum = 35'(product_re);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_upper <= product_sum[34:14];
+    trivial_im <= product_im[32:14];
+  end
+
+  // Round: B = rnd(A T, 15), or A back from A 2^14
+  logic               round_valid;
+  logic [1:0]         round_kind;
+  logic signed [20:0] sum_high;
   logic signed [18:0] product_rounded;
+
   logic               b_re_clk;
   logic               b_im_clk;
   logic signed [18:0] b_re;
   logic signed [18:0] b_im;
 
-  assign combine_valid = op_valid_pipe[2];
-  assign combine_kind = op_kind_pipe[2];
-  assign product_sum = (combine_kind == KIND_REAL) ? 35'(product_re) - 35'(product_im) : 35'(product_re) + 35'(product_im);
-  assign product_rounded = 19'((product_sum + 35'sd16384) >>> 15);
+  assign round_valid = op_valid_pipe[3];
+  assign round_kind = op_kind_pipe[3];
+  assign sum_high = sum_upper + 21'sd1;
+  assign product_rounded = sum_high[19:1];
 
   clock_gate u_b_re_gate (
     .clk         (clk),
-    .enable      (combine_valid && (combine_kind != KIND_IMAG)),
+    .enable      (round_valid && (round_kind != KIND_IMAG)),
     .test_enable (scan_en),
     .gated_clk   (b_re_clk)
   );
 
   clock_gate u_b_im_gate (
     .clk         (clk),
-    .enable      (combine_valid && (combine_kind != KIND_REAL)),
+    .enable      (round_valid && (round_kind != KIND_REAL)),
     .test_enable (scan_en),
     .gated_clk   (b_im_clk)
   );
 
   always_ff @(posedge b_re_clk) begin
-    if (combine_kind == KIND_TRIVIAL) begin
-      b_re <= product_re[32:14];
+    if (round_kind == KIND_TRIVIAL) begin
+      b_re <= sum_upper[18:0];
     end else begin
       b_re <= product_rounded;
     end
   end
 
   always_ff @(posedge b_im_clk) begin
-    if (combine_kind == KIND_TRIVIAL) begin
-      b_im <= product_im[32:14];
+    if (round_kind == KIND_TRIVIAL) begin
+      b_im <= trivial_im;
     end else begin
       b_im <= product_rounded;
+    end
+  end
+
+  // Rotations of stage 3, one per row, taken with the rounding
+  logic [3:0][1:0] update_rotation;
+
+  always_ff @(posedge clk) begin
+    for (int k2 = 0; k2 < 4; k2++) begin
+      update_rotation[k2] <= rotation(op_n2_pipe[3], 2'(k2), op_inverse_pipe[3]);
     end
   end
 
   // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2
   logic               update_valid;
   logic [1:0]         update_k1;
-  logic [1:0]         update_n2;
   logic               update_first;
-  logic               update_inverse;
   logic signed [20:0] z_re [16];
   logic signed [20:0] z_im [16];
   logic signed [20:0] z_next_re [4];
   logic signed [20:0] z_next_im [4];
   logic [15:0]        z_load;
 
-  assign update_valid = op_valid_pipe[3] && (op_kind_pipe[3] != KIND_REAL);
-  assign update_k1 = op_k1_pipe[3];
-  assign update_n2 = op_n2_pipe[3];
-  assign update_first = op_first_pipe[3];
-  assign update_inverse = op_inverse_pipe[3];
+  assign update_valid = op_valid_pipe[4] && (op_kind_pipe[4] != KIND_REAL);
+  assign update_k1 = op_k1_pipe[4];
+  assign update_first = op_first_pipe[4];
 
   always_comb begin
     for (int k2 = 0; k2 < 4; k2++) begin
-      logic [1:0]         e;
       logic signed [20:0] base_re;
       logic signed [20:0] base_im;
-      e = rotation(update_n2, 2'(k2), update_inverse);
       base_re = update_first ? 21'sd0 : z_re[{2'(k2), update_k1}];
       base_im = update_first ? 21'sd0 : z_im[{2'(k2), update_k1}];
-      z_next_re[k2] = add_real(base_re, 21'(b_re), 21'(b_im), e);
-      z_next_im[k2] = add_imag(base_im, 21'(b_re), 21'(b_im), e);
+      z_next_re[k2] = add_real(base_re, 21'(b_re), 21'(b_im), update_rotation[k2]);
+      z_next_im[k2] = add_imag(base_im, 21'(b_re), 21'(b_im), update_rotation[k2]);
     end
     for (int q = 0; q < 16; q++) begin
       z_load[q] = update_valid && (update_k1 == 2'(q));
@@ -420,8 +445,8 @@ module fft16 (
   logic [3:0] emit_index_q;
   logic [7:0] emit_addr_q;
 
-  assign inverse_emit_step = step - 6'd30;
-  assign inverse_emit_valid = tick && active && (step >= 6'd30);
+  assign inverse_emit_step = step - 6'd31;
+  assign inverse_emit_valid = tick && active && (step >= 6'd31);
   assign inverse_frame = band_frame - 3'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
