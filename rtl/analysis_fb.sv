@@ -27,7 +27,7 @@ module analysis_fb (
   output logic               forward_emit_valid,
   output logic [3:0]         forward_emit_index,
   output logic               forward_parity,
-  output logic               u_valid,
+  output logic               u_load,
   output logic               u_first,
   output logic               u_last,
   output logic [1:0]         u_n1,
@@ -230,11 +230,14 @@ module analysis_fb (
     end
   endfunction
 
-  // Subband value register, which also passes the gain outputs read for the inverse transform
-  logic u_load;
+  // Subband value register, which also passes the gain outputs read for the inverse transform.
+  // Its tags go out as it loads, so that the transform engine registers its controls alongside.
   logic u_clk;
 
   assign u_load = tap_valid_pipe[6] && tap_last_pipe[6];
+  assign u_first = group_first_pipe[6];
+  assign u_last = group_last_pipe[6];
+  assign u_n1 = group_n1_pipe[6];
 
   clock_gate u_u_gate (
     .clk         (clk),
@@ -250,20 +253,6 @@ module analysis_fb (
     end else begin
       u_re <= round_saturate(acc_re);
       u_im <= round_saturate(acc_im);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      u_valid <= 1'b0;
-      u_first <= 1'b0;
-      u_last <= 1'b0;
-      u_n1 <= '0;
-    end else begin
-      u_valid <= u_load;
-      u_first <= group_first_pipe[6];
-      u_last <= group_last_pipe[6];
-      u_n1 <= group_n1_pipe[6];
     end
   end
 

@@ -15,7 +15,7 @@ module fft16 (
   input  logic               forward_emit_valid,
   input  logic [3:0]         forward_emit_index,
   input  logic               forward_parity,
-  input  logic               u_valid,
+  input  logic               u_load,
   input  logic               u_first,
   input  logic               u_last,
   input  logic [1:0]         u_n1,
@@ -111,39 +111,50 @@ module fft16 (
   end
 
   // Read tags: the data reaches the subband register after three cycles, stage 1 after four
-  logic [3:0]      inverse_valid_pipe;
-  logic [3:0][1:0] inverse_n1_pipe;
+  logic [2:0]      inverse_valid_pipe;
+  logic [2:0][1:0] inverse_n1_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inverse_valid_pipe <= '0;
     end else begin
-      inverse_valid_pipe <= {inverse_valid_pipe[2:0], read_valid};
+      inverse_valid_pipe <= {inverse_valid_pipe[1:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_n1_pipe <= {inverse_n1_pipe[2:0], read_n1};
+    inverse_n1_pipe <= {inverse_n1_pipe[1:0], read_n1};
   end
 
   assign gain_output_load = inverse_valid_pipe[2];
 
-  // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1
-  logic               stage1_valid;
-  logic               stage1_first;
-  logic               stage1_last;
-  logic               stage1_inverse;
-  logic [1:0]         stage1_n1;
-  logic signed [20:0] stage1_re;
-  logic signed [20:0] stage1_im;
+  // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1.
+  // Its controls are registered as the subband register loads.
+  logic            stage1_valid;
+  logic            stage1_first;
+  logic            stage1_last;
+  logic [3:0][1:0] stage1_rotation;
+  logic            next_inverse;
+  logic [1:0]      next_n1;
 
-  assign stage1_inverse = inverse_valid_pipe[3];
-  assign stage1_valid = inverse_valid_pipe[3] || u_valid;
-  assign stage1_n1 = stage1_inverse ? inverse_n1_pipe[3] : u_n1;
-  assign stage1_first = stage1_inverse ? (inverse_n1_pipe[3] == 2'd0) : u_first;
-  assign stage1_last = stage1_inverse ? (inverse_n1_pipe[3] == 2'd3) : u_last;
-  assign stage1_re = 21'(u_re);
-  assign stage1_im = 21'(u_im);
+  assign next_inverse = inverse_valid_pipe[2];
+  assign next_n1 = next_inverse ? inverse_n1_pipe[2] : u_n1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= next_inverse || u_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_first <= next_inverse ? (inverse_n1_pipe[2] == 2'd0) : u_first;
+    stage1_last <= next_inverse ? (inverse_n1_pipe[2] == 2'd3) : u_last;
+    for (int k1 = 0; k1 < 4; k1++) begin
+      stage1_rotation[k1] <= rotation(next_n1, 2'(k1), next_inverse);
+    end
+  end
 
   logic               sum_clk;
   logic               hold_clk;
@@ -156,14 +167,12 @@ module fft16 (
 
   always_comb begin
     for (int k1 = 0; k1 < 4; k1++) begin
-      logic [1:0]         e;
       logic signed [20:0] base_re;
       logic signed [20:0] base_im;
-      e = rotation(stage1_n1, 2'(k1), stage1_inverse);
       base_re = stage1_first ? 21'sd0 : 21'(sum_re[k1]);
       base_im = stage1_first ? 21'sd0 : 21'(sum_im[k1]);
-      next_re[k1] = 18'(add_real(base_re, stage1_re, stage1_im, e));
-      next_im[k1] = 18'(add_imag(base_im, stage1_re, stage1_im, e));
+      next_re[k1] = 18'(add_real(base_re, 21'(u_re), 21'(u_im), stage1_rotation[k1]));
+      next_im[k1] = 18'(add_imag(base_im, 21'(u_re), 21'(u_im), stage1_rotation[k1]));
     end
   end
 
@@ -379,16 +388,19 @@ module fft16 (
     end
   end
 
-  // Rotations of stage 3, one per row, taken with the rounding
+  // Rotations and columns of stage 3, one copy per row, taken with the rounding
   logic [3:0][1:0] update_rotation;
+  logic [3:0][1:0] update_column;
 
   always_ff @(posedge clk) begin
     for (int k2 = 0; k2 < 4; k2++) begin
       update_rotation[k2] <= rotation(op_n2_pipe[3], 2'(k2), op_inverse_pipe[3]);
+      update_column[k2] <= op_k1_pipe[3];
     end
   end
 
-  // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2
+  // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2. The first group adds the output's
+  // rounding constant 2 as well, so the outputs need no adder.
   logic               update_valid;
   logic [1:0]         update_k1;
   logic               update_first;
@@ -406,8 +418,8 @@ module fft16 (
     for (int k2 = 0; k2 < 4; k2++) begin
       logic signed [20:0] base_re;
       logic signed [20:0] base_im;
-      base_re = update_first ? 21'sd0 : z_re[{2'(k2), update_k1}];
-      base_im = update_first ? 21'sd0 : z_im[{2'(k2), update_k1}];
+      base_re = update_first ? 21'sd2 : z_re[{2'(k2), update_column[k2]}];
+      base_im = update_first ? 21'sd2 : z_im[{2'(k2), update_column[k2]}];
       z_next_re[k2] = add_real(base_re, 21'(b_re), 21'(b_im), update_rotation[k2]);
       z_next_im[k2] = add_imag(base_im, 21'(b_re), 21'(b_im), update_rotation[k2]);
     end
@@ -467,16 +479,12 @@ module fft16 (
     end
   end
 
-  // Output sat16(rnd(Z, 2))
+  // Output sat16(rnd(Z, 2)), with the rounding constant already in Z
   function automatic logic [15:0] round_saturate(input logic signed [20:0] value);
-    logic signed [18:0] rounded;
-    rounded = 19'((value + 21'sd2) >>> 2);
-    if (rounded > 19'sd32767) begin
-      round_saturate = 16'h7fff;
-    end else if (rounded < -19'sd32768) begin
-      round_saturate = 16'h8000;
+    if ((value[20:17] != 4'b0000) && (value[20:17] != 4'b1111)) begin
+      round_saturate = value[20] ? 16'h8000 : 16'h7fff;
     end else begin
-      round_saturate = rounded[15:0];
+      round_saturate = value[17:2];
     end
   endfunction
 

@@ -117,7 +117,7 @@ module sfc_band #(
   logic               forward_emit_valid;
   logic [3:0]         forward_emit_index;
   logic               forward_parity;
-  logic               u_valid;
+  logic               u_load;
   logic               u_first;
   logic               u_last;
   logic [1:0]         u_n1;
@@ -155,7 +155,7 @@ module sfc_band #(
     .forward_emit_valid    (forward_emit_valid),
     .forward_emit_index    (forward_emit_index),
     .forward_parity        (forward_parity),
-    .u_valid               (u_valid),
+    .u_load                (u_load),
     .u_first               (u_first),
     .u_last                (u_last),
     .u_n1                  (u_n1),
@@ -178,7 +178,7 @@ module sfc_band #(
     .forward_emit_valid    (forward_emit_valid),
     .forward_emit_index    (forward_emit_index),
     .forward_parity        (forward_parity),
-    .u_valid               (u_valid),
+    .u_load                (u_load),
     .u_first               (u_first),
     .u_last                (u_last),
     .u_n1                  (u_n1),
