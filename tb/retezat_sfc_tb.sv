@@ -15,6 +15,7 @@ module retezat_sfc_tb;
   localparam logic [7:0] ADDR_MARGIN       = 8'h07;
   localparam logic [7:0] ADDR_START_GAIN   = 8'h08;
   localparam logic [7:0] ADDR_STEP         = 8'h09;
+  localparam logic [7:0] ADDR_OUT_FLOOR    = 8'h0A;
   localparam logic [7:0] ADDR_RES_FLOOR    = 8'h0B;
   localparam logic [7:0] ADDR_VALID_FRAMES = 8'h0C;
   localparam logic [7:0] ADDR_SMP_CLEAR    = 8'h0D;
@@ -22,6 +23,7 @@ module retezat_sfc_tb;
   localparam logic [7:0] ADDR_SMP_DROPPED  = 8'h0F;
   localparam logic [7:0] ADDR_SMP_RELOCKS  = 8'h10;
   localparam logic [7:0] ADDR_BAND_CFG     = 8'h18;
+  localparam logic [7:0] ADDR_CARRIER_MAP  = 8'h1C;
   localparam logic [7:0] ADDR_REQ_GAIN     = 8'h20;
   localparam logic [7:0] ADDR_APPLIED_GAIN = 8'h30;
   localparam logic [7:0] ADDR_ISOLATION    = 8'h40;
@@ -57,7 +59,7 @@ module retezat_sfc_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // Start reg_clk off the clk grid so that its edges fall between clk edges
+  // Give reg_clk an odd phase against clk
   initial begin
     #13.3;
     forever #25.0 reg_clk = ~reg_clk;
@@ -141,10 +143,6 @@ module retezat_sfc_tb;
   longint lane_zero_until [4] = '{-1, -1, -1, -1};
   longint lane_skip_until [4] = '{-1, -1, -1, -1};
   bit     lane_skip [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-
-  function automatic longint now_cycle();
-    return model.cycle;
-  endfunction
 
   task automatic note(input string text);
     $display("[%0d] %s", model.cycle, text);
@@ -658,8 +656,8 @@ module retezat_sfc_tb;
     note($sformatf("band D off, BANDD_STATUS 0x%02h", status));
   endtask
 
-  // Reset, lock the grid and set up the integrators and band D
-  task automatic bring_up(input bit band_d, input logic [31:0] leak);
+  // Reset both domains and release them
+  task automatic reset_release();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_cycles(3);
@@ -674,12 +672,21 @@ module retezat_sfc_tb;
     core_release_cycle = model.cycle;
     grid_origin = -1;
     grid_hold_until = model.cycle + 6;
+  endtask
+
+  // Lock the grid and set up the integrators and band D
+  task automatic start_traffic(input bit band_d, input logic [31:0] leak);
     wait_cycles(8);
     source_count = 0;
     source_on = 1'b1;
-    note("reset released, sample source running");
+    note("sample source running");
     reg_write(ADDR_LEAK, leak);
     if (band_d) band_d_power_up();
+  endtask
+
+  task automatic bring_up(input bit band_d, input logic [31:0] leak);
+    reset_release();
+    start_traffic(band_d, leak);
   endtask
 
   task automatic set_all_bands(input logic [31:0] cfg);
@@ -889,7 +896,11 @@ module retezat_sfc_tb;
       reg_read_expect(ADDR_REQ_GAIN, 32'hFFF, model.reg_value(ADDR_REQ_GAIN), data);
       reg_read_expect(ADDR_MARGIN, 32'h3FF, model.reg_value(ADDR_MARGIN), data);
     end
-    wait_frames(3);
+
+    note("no stray writes in the limiter registers");
+    for (int a = ADDR_MARGIN; a <= ADDR_VALID_FRAMES; a++) reg_read(8'(a), data);
+    for (int n = 0; n < 16; n++) reg_read(ADDR_REQ_GAIN + 8'(n), data);
+    wait_frames(2);
   endtask
 
   // Requests that meet updates and rule boundaries
@@ -897,7 +908,7 @@ module retezat_sfc_tb;
     logic [31:0] data;
     logic [7:0]  addr;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 32000;
     bring_up(1'b1, 32'd3);
     reg_write_safe(ADDR_VALID_FRAMES, 32'd3);
     set_all_bands(CFG_NEAR);
@@ -923,6 +934,14 @@ module retezat_sfc_tb;
       endcase
       reg_read(addr, data);
     end
+
+    note("applied gain read at every phase of the frame, the gain rising every frame");
+    reg_write_safe(ADDR_STEP, 32'd1);
+    for (int i = 0; i < FRAME; i++) begin
+      wait_phase((61 * i) % FRAME);
+      reg_read(ADDR_APPLIED_GAIN + 8'(4 * (i % 4)), data);
+    end
+    reg_write_safe(ADDR_STEP, 32'd16);
 
     note("limiter registers just before and just after the capture");
     reg_write_before(ADDR_REQ_GAIN, 32'hFD0, LIMITER_CAPTURE);
@@ -1297,24 +1316,13 @@ module retezat_sfc_tb;
   // Register map: reset values, read-back, unlisted addresses and carrier maps
   task automatic run_registers();
     logic [31:0] data;
-    logic [7:0]  rw_addr [10] = '{ADDR_MARGIN, ADDR_START_GAIN, ADDR_STEP, 8'h0A, ADDR_RES_FLOOR, ADDR_VALID_FRAMES,
-                                  8'h1D, ADDR_REQ_GAIN + 8'd9, ADDR_BAND_CFG + 8'd2, ADDR_LEAK};
+    logic [7:0]  rw_addr [10] = '{ADDR_MARGIN, ADDR_START_GAIN, ADDR_STEP, ADDR_OUT_FLOOR, ADDR_RES_FLOOR, ADDR_VALID_FRAMES,
+                                  ADDR_CARRIER_MAP + 8'd1, ADDR_REQ_GAIN + 8'd9, ADDR_BAND_CFG + 8'd2, ADDR_LEAK};
     logic [31:0] rw_value [10] = '{32'hFFFF_FD55, 32'hFFFF_F9C3, 32'hFFFF_FF21, 32'hFFFF_F1E2, 32'hFFFF_F1F0,
                                    32'hFFFF_FF07, 32'h1234_5678, 32'hFFFF_F8F8, 32'hFFFF_FD3B, 32'hFFFF_FFF5};
 
     watchdog_cycles = 22000;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    wait_cycles(3);
-    check_on = 1'b1;
-    wait_cycles(10);
-    @(negedge reg_clk);
-    #1;
-    reg_rst_n = 1'b1;
-    @(negedge clk);
-    #1;
-    rst_n = 1'b1;
-    core_release_cycle = model.cycle;
+    reset_release();
 
     note("reset values of every register");
     reg_read_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h5346_4301, data);
@@ -1343,21 +1351,17 @@ module retezat_sfc_tb;
     reg_read_expect(ADDR_WEIGHT_CLEAR, 32'hFFFF_FFFF, 32'h0, data);
 
     note("four carriers a band with their own requested gains");
-    wait_cycles(8);
-    source_count = 0;
-    source_on = 1'b1;
-    reg_write(ADDR_LEAK, 32'd3);
-    band_d_power_up();
+    start_traffic(1'b1, 32'd3);
     reg_write_safe(ADDR_MARGIN, 32'd240);
     reg_write_safe(ADDR_START_GAIN, 32'h0);
     reg_write_safe(ADDR_STEP, 32'd32);
-    reg_write_safe(8'h0A, 32'd482);
+    reg_write_safe(ADDR_OUT_FLOOR, 32'd482);
     reg_write_safe(ADDR_RES_FLOOR, 32'd482);
     reg_write_safe(ADDR_VALID_FRAMES, 32'd3);
-    reg_write_safe(8'h1C, 32'hFFAA_5500);
-    reg_write_safe(8'h1D, 32'h1B1B_1B1B);
-    reg_write_safe(8'h1E, 32'h0000_FFFF);
-    reg_write_safe(8'h1F, 32'hE4E4_E4E4);
+    reg_write_safe(ADDR_CARRIER_MAP, 32'hFFAA_5500);
+    reg_write_safe(ADDR_CARRIER_MAP + 8'd1, 32'h1B1B_1B1B);
+    reg_write_safe(ADDR_CARRIER_MAP + 8'd2, 32'h0000_FFFF);
+    reg_write_safe(ADDR_CARRIER_MAP + 8'd3, 32'hE4E4_E4E4);
     for (int n = 0; n < 16; n++) reg_write_safe(ADDR_REQ_GAIN + 8'(n), 32'((n % 4) * 48 - 48) & 32'hFFF);
     set_all_bands(CFG_ADAPT);
     noise_on(4096, 4);
@@ -1369,7 +1373,7 @@ module retezat_sfc_tb;
       reg_read(ADDR_APPLIED_GAIN + 8'(n), data);
       reg_read(ADDR_ISOLATION + 8'(n), data);
     end
-    reg_write_safe(8'h0A, 32'd4000);
+    reg_write_safe(ADDR_OUT_FLOOR, 32'd4000);
     wait_frames(6);
     for (int n = 0; n < 16; n += 5) reg_read(ADDR_ISOLATION + 8'(n), data);
   endtask
