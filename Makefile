@@ -66,7 +66,7 @@ $(1)/3_pdn.odb: $(1)/stamps/pdn $(1)/2_floorplan.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/3_pdn.log flow/$(2)/pdn.tcl
 
 $(1)/stamps/place: $(1)/stamps/pdn FORCE
-	@$(STAMP) $$@ $(1)/stamps/pdn flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/control_trees.tcl \
+	@$(STAMP) $$@ $(1)/stamps/pdn flow/common/place.tcl flow/common/ties.tcl flow/common/scan_stitch.tcl flow/common/control_trees.tcl \
 	  $(wildcard flow/$(2)/protect.tcl) \
 	  SETUP_REPAIR=$(SETUP_REPAIR)
 

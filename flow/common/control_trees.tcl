@@ -7,41 +7,6 @@
 set block [ord::get_db_block]
 set tree_buffer [[ord::get_db] findMaster $control_tree_buffer]
 
-# Split pins into groups of at most the fanout limit, halving along the longer side
-proc split_by_location {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [pin_location $pin] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed {}
-  foreach pin $pins x $xs y $ys {
-    lappend keyed [list [expr {$wide ? $x : $y}] $pin]
-  }
-  set sorted {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $item 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-proc pin_location {pin} {
-  if {[string match *dbBTerm* $pin]} {
-    set box [$pin getBBox]
-  } else {
-    set box [[$pin getInst] getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set built 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {

@@ -17,8 +17,9 @@ if {[file exists flow/$design/protect.tcl]} {
   source flow/$design/protect.tcl
 }
 
-# Place globally
+# Place globally, then share the ties among their placed loads
 global_placement -density $place_density
+source flow/common/ties.tcl
 estimate_parasitics -placement
 
 # Stitch the scan chains by location

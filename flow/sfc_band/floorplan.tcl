@@ -16,10 +16,10 @@ link_design $design
 source $platform_dir/setRC.tcl
 read_sdc_strict constraints/$design.sdc
 
-# Remove the buffers that mapping left, and give each tie at most eight loads, the Liberty fanout limit
+# Remove the buffers that mapping left, and give each tie load a tie of its own until placement shares them
 remove_buffers
-repair_tie_fanout -separation 0 -max_fanout 8 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 0 -max_fanout 8 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Swap flops for scan flops. This must come before the power grid, after which scan_replace crashes on this kit.
 source flow/common/scan_replace.tcl
