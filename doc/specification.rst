@@ -688,8 +688,10 @@ no reset. The core finishes any access that it has already seen. After
 ``reg_rst_n`` is released, the port accepts no new request until the core's
 acknowledge has returned low, so an access is either completed intact or has no
 effect, and a write can never be turned into a write of other data or to
-another register. ``reg_ack`` is low during the register port reset and stays
-low until ``reg_req`` has been seen low once after it.
+another register. ``reg_ack`` is low during the register port reset. A request
+that is still high when the reset ends is taken as a new request and served
+again, so a write held through the reset is performed once more with the same
+address and data.
 
 
 Band D power domain
