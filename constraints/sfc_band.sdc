@@ -33,6 +33,11 @@ if {$mode eq "func"} {
   # Hold the chains in shift, as the tester drives them.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # In the flow's mode the test controls are free, so that repair sees shift paths too. They change only between
+  # shift cycles at 25 MHz, so give their paths the five core cycles of a shift period, not one.
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads. The timing views are written without the driving cell, which write_timing_model would
