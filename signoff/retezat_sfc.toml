@@ -96,10 +96,10 @@ reason = "a supply loss while band D runs clears the sequencer's output register
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.busy", "u_reg_file.core_ack"]
+from = ["u_reg_port.busy", "u_reg_file.core_ack*"]
 reason = "request and acknowledge of the four-phase handshake between reg_clk and clk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_file.u_rdata.q"]
+from = ["u_reg_port.held_we*", "u_reg_port.held_addr*", "u_reg_port.held_wdata*", "u_reg_file.u_rdata.q*"]
 reason = "the held request and the read data are loaded before the request or acknowledge that announces them and stay stable until the handshake completes"
