@@ -3,10 +3,15 @@
 include = "signoff/retezat_sfc.limits.toml"
 design = "designs/retezat_sfc.json"
 
+# Build folder and final stage; -D build=... -D final=4_place judges another build or an earlier database
+[vars]
+build = "build"
+final = "6_final"
+
 [files]
-synth = "build/retezat_sfc/1_synth.v"
-odb = "build/retezat_sfc/6_final.odb"
-gds = "build/retezat_sfc/6_final.gds"
+synth = "$build/retezat_sfc/1_synth.v"
+odb = "$build/retezat_sfc/$final.odb"
+gds = "$build/retezat_sfc/$final.gds"
 
 # Modes
 [[mode]]
@@ -51,9 +56,9 @@ output_ns = [0.0, 20.0]
 # Band partition, placed four times; its timing views are estimates until it is routed
 [[macro]]
 name = "sfc_band"
-lef = "build/sfc_band/sfc_band.lef"
-gds = "build/sfc_band/6_final.gds"
-lib = { slow = "build/sfc_band/sfc_band_slow.lib", typical = "build/sfc_band/sfc_band_typ.lib", fast = "build/sfc_band/sfc_band_fast.lib" }
+lef = "$build/sfc_band/sfc_band.lef"
+gds = "$build/sfc_band/$final.gds"
+lib = { slow = "$build/sfc_band/sfc_band_slow.lib", typical = "$build/sfc_band/sfc_band_typ.lib", fast = "$build/sfc_band/sfc_band_fast.lib" }
 
 # Memories, the partition's too
 [[macro]]

@@ -3,10 +3,15 @@
 include = "signoff/sfc_band.limits.toml"
 design = "designs/sfc_band.json"
 
+# Build folder and final stage; -D build=... -D final=4_place judges another build or an earlier database
+[vars]
+build = "build"
+final = "6_final"
+
 [files]
-synth = "build/sfc_band/1_synth.v"
-odb = "build/sfc_band/6_final.odb"
-gds = "build/sfc_band/6_final.gds"
+synth = "$build/sfc_band/1_synth.v"
+odb = "$build/sfc_band/$final.odb"
+gds = "$build/sfc_band/$final.gds"
 
 # Modes
 [[mode]]

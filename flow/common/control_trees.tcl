@@ -42,11 +42,11 @@ foreach net [$block getNets] {
         incr xs $x
         incr ys $y
       }
-      set name "control_tree_${built}_${level}_[llength $inputs]"
-      set buffer [odb::dbInst_create $block $tree_buffer $name]
+      set suffix "${built}_${level}_[llength $inputs]"
+      set buffer [odb::dbInst_create $block $tree_buffer control_buffer_$suffix]
       $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block control_net_$suffix]
       [$buffer findITerm X] connect $output
       foreach pin $group {
         $pin connect $output
