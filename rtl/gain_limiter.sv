@@ -214,7 +214,19 @@ module gain_limiter (
     .out_linear (linear_value)
   );
 
-  // Store the results. A band that was not evaluated keeps its isolation.
+  // Carry the gain to the cycle its linear value is ready
+  logic [11:0] e5_gain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e5_gain <= 12'd0;
+    end else begin
+      e5_gain <= e4_gain;
+    end
+  end
+
+  // Store the results. A band that was not evaluated keeps its isolation, and
+  // G is stored with lin(G) so that APPLIED_GAIN changes as one word.
   for (genvar n = 0; n < 16; n++) begin : g_carrier
     logic        state_clk;
     logic        isolation_clk;
@@ -248,11 +260,9 @@ module gain_limiter (
 
     always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
-        gain <= 12'd0;
         count <= 8'd0;
         carrier_valid <= 1'b0;
       end else begin
-        gain <= e4_gain;
         count <= e4_count;
         carrier_valid <= e4_carrier_valid;
       end
@@ -268,8 +278,10 @@ module gain_limiter (
 
     always_ff @(posedge linear_clk or negedge rst_n) begin
       if (!rst_n) begin
+        gain <= 12'd0;
         linear <= 16'd256;
       end else begin
+        gain <= e5_gain;
         linear <= linear_value;
       end
     end
