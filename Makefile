@@ -113,8 +113,8 @@ ci:
 	bash .ci/run
 
 signoff-early: $(BAND)/4_place.odb $(TOP)/1_synth.v
-	signoff run signoff/sfc_band.toml --early $(BAND)/4_place.odb -j $(NUM_CORES)
-	signoff run signoff/retezat_sfc.toml --early $(TOP)/1_synth.v -j $(NUM_CORES)
+	signoff run signoff/sfc_band.toml --early $(BAND)/4_place.odb -D build=$(BUILD) -j $(NUM_CORES)
+	signoff run signoff/retezat_sfc.toml --early $(TOP)/1_synth.v -D build=$(BUILD) -j $(NUM_CORES)
 
 clean:
 	rm -rf $(BAND) $(TOP)
