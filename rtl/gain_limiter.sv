@@ -237,23 +237,25 @@ module gain_limiter (
     logic [12:0] carrier_isolation;
     logic [15:0] linear;
 
+    // Open the gates during reset too, so that a simulation whose reset starts low without an edge
+    // still loads the reset values (lin = 256)
     clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (e4_valid & (e4_carrier == 4'(n))),
+      .enable      (e4_valid & (e4_carrier == 4'(n)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
     clock_gate u_isolation_gate (
       .clk         (clk),
-      .enable      (e4_valid & e4_evaluated & (e4_carrier == 4'(n))),
+      .enable      (e4_valid & e4_evaluated & (e4_carrier == 4'(n)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (isolation_clk)
     );
 
     clock_gate u_linear_gate (
       .clk         (clk),
-      .enable      (linear_valid & (linear_tag == 4'(n))),
+      .enable      (linear_valid & (linear_tag == 4'(n)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (linear_clk)
     );
