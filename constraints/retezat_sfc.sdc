@@ -98,8 +98,9 @@ set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_por
 set_input_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_out[19]}]
-# The test controls are timed on clk alone; the register port's flops take them across the bound on clk to reg_clk
-# paths below, so that no launch on reg_clk is ever compared with a clk edge.
+
+# Test controls, on clk alone. The register port's flops see them across the clk to reg_clk bound below, so that no
+# launch on reg_clk is ever compared with a clk edge.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] $test_controls
 set_input_delay {*}$outside_clk -min 0.0 $test_controls
