@@ -23,7 +23,6 @@ module output_combiner (
   logic       slot_relay;
   logic       out_load;
   logic [3:0] mute_relay;
-  logic [3:0] present;
 
   // Carry the slot and the mutes across the die
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,6 +46,7 @@ module output_combiner (
     logic [15:0] sample_im;
     logic [15:0] port_re;
     logic [15:0] port_im;
+    logic [4:0]  valid_age;
     logic        pass;
 
     // Hold the band's sample until its slot; it arrives six cycles ahead of the port
@@ -62,16 +62,19 @@ module output_combiner (
       sample_im <= bo_im[16*b +: 16];
     end
 
+    // Age the band's valid up to the port load
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        present[b] <= 1'b0;
+        valid_age <= '0;
       end else begin
-        present[b] <= bo_valid[b] | (present[b] & ~out_load);
+        valid_age <= {valid_age[3:0], bo_valid[b]};
       end
     end
 
-    // Load the port once per slot; a muted band or a slot without a sample reads 0. The gate also
-    // opens during reset, so that a simulation whose reset starts low without an edge clears the port.
+    // Load the port once per slot. Take the sample only if the band presented it exactly six cycles
+    // before out_valid, because after a relock the band's samples miss the old slots and must read 0.
+    // A muted band reads 0 too. The gate also opens during reset, so that a simulation whose reset
+    // starts low without an edge clears the port.
     clock_gate u_port_gate (
       .clk         (clk),
       .enable      (out_load | ~rst_n),
@@ -79,7 +82,7 @@ module output_combiner (
       .gated_clk   (port_clk)
     );
 
-    assign pass = present[b] & ~mute_relay[b];
+    assign pass = valid_age[4] & ~mute_relay[b];
 
     always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
