@@ -27,8 +27,6 @@ module reg_port (
   logic       rst_n;
   logic       req_in;
   logic [1:0] settle;
-  logic       seen_low;
-  logic       settled_prev;
   logic       busy;
   logic       served;
   logic       ack_sync;
@@ -74,15 +72,8 @@ module reg_port (
       settle <= {settle[0], 1'b1};
       busy <= accept | (busy & ~ack_sync);
       served <= req_in & (served | complete);
-      reg_ack <= req_in & (reg_ack | (complete & seen_low));
+      reg_ack <= req_in & (reg_ack | complete);
     end
-  end
-
-  // Note whether reg_req was low at any edge since the reset was asserted. These flops have no reset and
-  // keep sampling through it, so a request raised just after the port reset ends still counts as new.
-  always_ff @(posedge reg_clk) begin
-    settled_prev <= settle[1];
-    seen_low <= (seen_low & ~(settled_prev & ~settle[1])) | ~reg_req;
   end
 
   // Held request, stable while the core sees it; no reset by design
