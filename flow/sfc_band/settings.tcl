@@ -16,8 +16,8 @@ set memory_halo 8.0
 
 # Core: the width follows the memory row, the height the placed area at the target utilization
 set utilization 0.54
-# Placed over floorplan cell area, from the first placements with setup repair (762,647 over 703,271 um2)
-set placement_growth 1.08
+# Placed over floorplan cell area, with shared ties and setup repair (740,651 over 711,276 um2)
+set placement_growth 1.04
 set core_margin 7.56
 
 # Pins
