@@ -28,7 +28,6 @@ module analysis_fb (
   output logic [3:0]         forward_emit_index,
   output logic               forward_parity,
   output logic               u_load,
-  output logic               u_first,
   output logic               u_last,
   output logic [1:0]         u_n1,
   output logic signed [15:0] u_re,
@@ -118,7 +117,6 @@ module analysis_fb (
   logic [6:0]      tap_valid_pipe;
   logic [5:0]      tap_first_pipe;
   logic [6:0]      tap_last_pipe;
-  logic [6:0]      group_first_pipe;
   logic [6:0]      group_last_pipe;
   logic [6:0][1:0] group_n1_pipe;
   logic [5:0]      coef_index_1;
@@ -130,13 +128,11 @@ module analysis_fb (
       tap_valid_pipe <= '0;
       tap_first_pipe <= '0;
       tap_last_pipe <= '0;
-      group_first_pipe <= '0;
       group_last_pipe <= '0;
     end else begin
       tap_valid_pipe <= {tap_valid_pipe[5:0], read_valid};
       tap_first_pipe <= {tap_first_pipe[4:0], tap_index == 2'd0};
       tap_last_pipe <= {tap_last_pipe[5:0], tap_index == 2'd3};
-      group_first_pipe <= {group_first_pipe[5:0], position == 2'd0};
       group_last_pipe <= {group_last_pipe[5:0], position == 2'd3};
     end
   end
@@ -230,31 +226,13 @@ module analysis_fb (
     end
   endfunction
 
-  // Subband value register, which also passes the gain outputs read for the inverse transform.
-  // Its tags go out as it loads, so that the transform engine registers its controls alongside.
-  logic u_clk;
-
+  // Subband value for the transform engine, or a gain output read for the inverse transform. The engine registers
+  // it, rotated for each of its columns, as the tags below go out.
   assign u_load = tap_valid_pipe[6] && tap_last_pipe[6];
-  assign u_first = group_first_pipe[6];
   assign u_last = group_last_pipe[6];
   assign u_n1 = group_n1_pipe[6];
-
-  clock_gate u_u_gate (
-    .clk         (clk),
-    .enable      (u_load || gain_output_load),
-    .test_enable (scan_en),
-    .gated_clk   (u_clk)
-  );
-
-  always_ff @(posedge u_clk) begin
-    if (gain_output_load) begin
-      u_re <= read_data[31:16];
-      u_im <= read_data[15:0];
-    end else begin
-      u_re <= round_saturate(acc_re);
-      u_im <= round_saturate(acc_im);
-    end
-  end
+  assign u_re = gain_output_load ? read_data[31:16] : round_saturate(acc_re);
+  assign u_im = gain_output_load ? read_data[15:0] : round_saturate(acc_im);
 
   // Twiddle slots of the forward transform, decoded two cycles ahead
   logic [6:0] twiddle_slot;

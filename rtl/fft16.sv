@@ -16,7 +16,6 @@ module fft16 (
   input  logic [3:0]         forward_emit_index,
   input  logic               forward_parity,
   input  logic               u_load,
-  input  logic               u_first,
   input  logic               u_last,
   input  logic [1:0]         u_n1,
   input  logic signed [15:0] u_re,
@@ -128,34 +127,71 @@ module fft16 (
 
   assign gain_output_load = inverse_valid_pipe[2];
 
-  // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1.
-  // Its controls are registered as the subband register loads.
+  // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1. The subband value is rotated and negated per
+  // column as it is registered, so that the accumulators are plain adders; a negation's +1 rides as the carry-in.
   logic            stage1_valid;
-  logic            stage1_first;
   logic            stage1_last;
-  logic [3:0][1:0] stage1_rotation;
   logic            next_inverse;
   logic [1:0]      next_n1;
+  logic            next_load;
+  logic [3:0][1:0] next_rotation;
 
   assign next_inverse = inverse_valid_pipe[2];
   assign next_n1 = next_inverse ? inverse_n1_pipe[2] : u_n1;
+  assign next_load = next_inverse || u_load;
+
+  always_comb begin
+    for (int k1 = 0; k1 < 4; k1++) begin
+      next_rotation[k1] = rotation(next_n1, 2'(k1), next_inverse);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= next_inverse || u_load;
+      stage1_valid <= next_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_first <= next_inverse ? (inverse_n1_pipe[2] == 2'd0) : u_first;
     stage1_last <= next_inverse ? (inverse_n1_pipe[2] == 2'd3) : u_last;
+  end
+
+  logic                  term_clk;
+  logic [3:0][15:0]      term_re;
+  logic [3:0][15:0]      term_im;
+  logic [3:0]            term_carry_re;
+  logic [3:0]            term_carry_im;
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  // Register each column's term: the source part by e[0], negated by e[1] (real) or e[0] ^ e[1] (imaginary)
+  always_ff @(posedge term_clk) begin
     for (int k1 = 0; k1 < 4; k1++) begin
-      stage1_rotation[k1] <= rotation(next_n1, 2'(k1), next_inverse);
+      logic [1:0]  e;
+      logic [15:0] source_re;
+      logic [15:0] source_im;
+      logic        negate_re;
+      logic        negate_im;
+      e = next_rotation[k1];
+      source_re = e[0] ? u_im : u_re;
+      source_im = e[0] ? u_re : u_im;
+      negate_re = e[1];
+      negate_im = e[0] ^ e[1];
+      term_re[k1] <= negate_re ? ~source_re : source_re;
+      term_im[k1] <= negate_im ? ~source_im : source_im;
+      term_carry_re[k1] <= negate_re;
+      term_carry_im[k1] <= negate_im;
     end
   end
 
+  // Accumulate; the sums clear as a group finishes, so a group's first term adds to zero
   logic               sum_clk;
   logic               hold_clk;
   logic signed [17:0] sum_re [4];
@@ -167,12 +203,8 @@ module fft16 (
 
   always_comb begin
     for (int k1 = 0; k1 < 4; k1++) begin
-      logic signed [20:0] base_re;
-      logic signed [20:0] base_im;
-      base_re = stage1_first ? 21'sd0 : 21'(sum_re[k1]);
-      base_im = stage1_first ? 21'sd0 : 21'(sum_im[k1]);
-      next_re[k1] = 18'(add_real(base_re, 21'(u_re), 21'(u_im), stage1_rotation[k1]));
-      next_im[k1] = 18'(add_imag(base_im, 21'(u_re), 21'(u_im), stage1_rotation[k1]));
+      next_re[k1] = sum_re[k1] + 18'(signed'(term_re[k1])) + 18'(term_carry_re[k1]);
+      next_im[k1] = sum_im[k1] + 18'(signed'(term_im[k1])) + 18'(term_carry_im[k1]);
     end
   end
 
@@ -183,10 +215,17 @@ module fft16 (
     .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    for (int k1 = 0; k1 < 4; k1++) begin
-      sum_re[k1] <= next_re[k1];
-      sum_im[k1] <= next_im[k1];
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k1 = 0; k1 < 4; k1++) begin
+        sum_re[k1] <= '0;
+        sum_im[k1] <= '0;
+      end
+    end else begin
+      for (int k1 = 0; k1 < 4; k1++) begin
+        sum_re[k1] <= stage1_last ? 18'sd0 : next_re[k1];
+        sum_im[k1] <= stage1_last ? 18'sd0 : next_im[k1];
+      end
     end
   end
 

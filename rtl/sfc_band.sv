@@ -118,7 +118,6 @@ module sfc_band #(
   logic [3:0]         forward_emit_index;
   logic               forward_parity;
   logic               u_load;
-  logic               u_first;
   logic               u_last;
   logic [1:0]         u_n1;
   logic signed [15:0] u_re;
@@ -156,7 +155,6 @@ module sfc_band #(
     .forward_emit_index    (forward_emit_index),
     .forward_parity        (forward_parity),
     .u_load                (u_load),
-    .u_first               (u_first),
     .u_last                (u_last),
     .u_n1                  (u_n1),
     .u_re                  (u_re),
@@ -179,7 +177,6 @@ module sfc_band #(
     .forward_emit_index    (forward_emit_index),
     .forward_parity        (forward_parity),
     .u_load                (u_load),
-    .u_first               (u_first),
     .u_last                (u_last),
     .u_n1                  (u_n1),
     .u_re                  (u_re),
