@@ -52,22 +52,6 @@ module fft16 (
     rotation = inverse ? 2'(-exponent) : exponent;
   endfunction
 
-  // Real part of base + value * (-j)^e
-  function automatic logic signed [20:0] add_real(input logic signed [20:0] base, input logic signed [20:0] value_re,
-                                                  input logic signed [20:0] value_im, input logic [1:0] e);
-    logic signed [20:0] source;
-    source = e[0] ? value_im : value_re;
-    add_real = e[1] ? base - source : base + source;
-  endfunction
-
-  // Imaginary part of base + value * (-j)^e
-  function automatic logic signed [20:0] add_imag(input logic signed [20:0] base, input logic signed [20:0] value_re,
-                                                  input logic signed [20:0] value_im, input logic [1:0] e);
-    logic signed [20:0] source;
-    source = e[0] ? value_re : value_im;
-    add_imag = (e[0] ^ e[1]) ? base - source : base + source;
-  endfunction
-
   // Count the inverse steps
   logic       active;
   logic [5:0] step;
@@ -340,9 +324,9 @@ module fft16 (
   logic [4:0]      op_valid_pipe;
   logic [4:0][1:0] op_kind_pipe;
   logic [4:0][1:0] op_k1_pipe;
-  logic [3:0][1:0] op_n2_pipe;
-  logic [4:0]      op_first_pipe;
-  logic [3:0]      op_inverse_pipe;
+  logic [2:0][1:0] op_n2_pipe;
+  logic [3:0]      op_first_pipe;
+  logic [2:0]      op_inverse_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,9 +339,9 @@ module fft16 (
   always_ff @(posedge clk) begin
     op_kind_pipe <= {op_kind_pipe[3:0], slot_kind};
     op_k1_pipe <= {op_k1_pipe[3:0], slot_k1};
-    op_n2_pipe <= {op_n2_pipe[2:0], slot_n2};
-    op_first_pipe <= {op_first_pipe[3:0], slot_first};
-    op_inverse_pipe <= {op_inverse_pipe[2:0], slot_inverse};
+    op_n2_pipe <= {op_n2_pipe[1:0], slot_n2};
+    op_first_pipe <= {op_first_pipe[2:0], slot_first};
+    op_inverse_pipe <= {op_inverse_pipe[1:0], slot_inverse};
   end
 
   // Sum the two products: Ar C - Ai S' or Ar S' + Ai C; a trivial slot keeps both, each A 2^14.
@@ -381,86 +365,115 @@ module fft16 (
     trivial_im <= product_im[32:14];
   end
 
-  // Round: B = rnd(A T, 15), or A back from A 2^14
-  logic               round_valid;
-  logic [1:0]         round_kind;
-  logic signed [20:0] sum_high;
-  logic signed [18:0] product_rounded;
-
-  logic               b_re_clk;
-  logic               b_im_clk;
-  logic signed [18:0] b_re;
-  logic signed [18:0] b_im;
-
-  assign round_valid = op_valid_pipe[3];
-  assign round_kind = op_kind_pipe[3];
-  assign sum_high = sum_upper + 21'sd1;
-  assign product_rounded = sum_high[19:1];
-
-  clock_gate u_b_re_gate (
-    .clk         (clk),
-    .enable      (round_valid && (round_kind != KIND_IMAG)),
-    .test_enable (scan_en),
-    .gated_clk   (b_re_clk)
-  );
-
-  clock_gate u_b_im_gate (
-    .clk         (clk),
-    .enable      (round_valid && (round_kind != KIND_REAL)),
-    .test_enable (scan_en),
-    .gated_clk   (b_im_clk)
-  );
-
-  always_ff @(posedge b_re_clk) begin
-    if (round_kind == KIND_TRIVIAL) begin
-      b_re <= sum_upper[18:0];
-    end else begin
-      b_re <= product_rounded;
-    end
-  end
-
-  always_ff @(posedge b_im_clk) begin
-    if (round_kind == KIND_TRIVIAL) begin
-      b_im <= trivial_im;
-    end else begin
-      b_im <= product_rounded;
-    end
-  end
-
-  // Rotations and columns of stage 3, one copy per row, taken with the rounding
-  logic [3:0][1:0] update_rotation;
-  logic [3:0][1:0] update_column;
+  // Stage 3 controls for the preparation cycle, one rotation per row
+  logic [3:0][1:0] prepare_rotation;
 
   always_ff @(posedge clk) begin
     for (int k2 = 0; k2 < 4; k2++) begin
-      update_rotation[k2] <= rotation(op_n2_pipe[3], 2'(k2), op_inverse_pipe[3]);
-      update_column[k2] <= op_k1_pipe[3];
+      prepare_rotation[k2] <= rotation(op_n2_pipe[2], 2'(k2), op_inverse_pipe[2]);
+    end
+  end
+
+  // Keep the real slot's sum for the imaginary slot after it
+  logic               prepare_valid;
+  logic [1:0]         prepare_kind;
+  logic [1:0]         prepare_column;
+  logic               prepare_first;
+  logic               held_clk;
+  logic signed [19:0] held_re;
+
+  assign prepare_valid = op_valid_pipe[3];
+  assign prepare_kind = op_kind_pipe[3];
+  assign prepare_column = op_k1_pipe[3];
+  assign prepare_first = op_first_pipe[3];
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (prepare_valid && (prepare_kind == KIND_REAL)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_re <= sum_upper[19:0];
+  end
+
+  // B = rnd(A T, 15) = (s >> 1) + s[0] for the sum s of bits 14 up, or A back from A 2^14 in a trivial slot.
+  // B fits 19 bits, so the rounding bit s[0] can ride as the carry-in of the stage 3 adder.
+  logic signed [18:0] b_re;
+  logic signed [18:0] b_im;
+  logic               round_re;
+  logic               round_im;
+
+  always_comb begin
+    if (prepare_kind == KIND_TRIVIAL) begin
+      b_re = sum_upper[18:0];
+      b_im = trivial_im;
+      round_re = 1'b0;
+      round_im = 1'b0;
+    end else begin
+      b_re = held_re[19:1];
+      b_im = sum_upper[19:1];
+      round_re = held_re[0];
+      round_im = sum_upper[0];
     end
   end
 
   // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2. The first group adds the output's
-  // rounding constant 2 as well, so the outputs need no adder.
-  logic               update_valid;
-  logic [1:0]         update_k1;
-  logic               update_first;
+  // rounding constant 2 as well, so the outputs need no adder. Each row's base and rotated term are
+  // registered a cycle ahead, which leaves a plain adder for the update.
+  logic               prepare_clk;
   logic signed [20:0] z_re [16];
   logic signed [20:0] z_im [16];
+  logic signed [20:0] base_re [4];
+  logic signed [20:0] base_im [4];
+  logic signed [20:0] term3_re [4];
+  logic signed [20:0] term3_im [4];
+  logic [3:0]         carry3_re;
+  logic [3:0]         carry3_im;
+
+  clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (prepare_valid && (prepare_kind != KIND_REAL)),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  // Select by e[0], negate by e[1] (real) or e[0] ^ e[1] (imaginary), as in stage 1
+  always_ff @(posedge prepare_clk) begin
+    for (int k2 = 0; k2 < 4; k2++) begin
+      logic [1:0]         e;
+      logic signed [20:0] source_re;
+      logic signed [20:0] source_im;
+      logic               negate_re;
+      logic               negate_im;
+      e = prepare_rotation[k2];
+      source_re = e[0] ? 21'(b_im) : 21'(b_re);
+      source_im = e[0] ? 21'(b_re) : 21'(b_im);
+      negate_re = e[1];
+      negate_im = e[0] ^ e[1];
+      base_re[k2] <= prepare_first ? 21'sd2 : z_re[{2'(k2), prepare_column}];
+      base_im[k2] <= prepare_first ? 21'sd2 : z_im[{2'(k2), prepare_column}];
+      term3_re[k2] <= negate_re ? ~source_re : source_re;
+      term3_im[k2] <= negate_im ? ~source_im : source_im;
+      carry3_re[k2] <= negate_re ^ (e[0] ? round_im : round_re);
+      carry3_im[k2] <= negate_im ^ (e[0] ? round_re : round_im);
+    end
+  end
+
+  logic               update_valid;
+  logic [1:0]         update_k1;
   logic signed [20:0] z_next_re [4];
   logic signed [20:0] z_next_im [4];
   logic [15:0]        z_load;
 
   assign update_valid = op_valid_pipe[4] && (op_kind_pipe[4] != KIND_REAL);
   assign update_k1 = op_k1_pipe[4];
-  assign update_first = op_first_pipe[4];
 
   always_comb begin
     for (int k2 = 0; k2 < 4; k2++) begin
-      logic signed [20:0] base_re;
-      logic signed [20:0] base_im;
-      base_re = update_first ? 21'sd2 : z_re[{2'(k2), update_column[k2]}];
-      base_im = update_first ? 21'sd2 : z_im[{2'(k2), update_column[k2]}];
-      z_next_re[k2] = add_real(base_re, 21'(b_re), 21'(b_im), update_rotation[k2]);
-      z_next_im[k2] = add_imag(base_im, 21'(b_re), 21'(b_im), update_rotation[k2]);
+      z_next_re[k2] = base_re[k2] + term3_re[k2] + 21'(carry3_re[k2]);
+      z_next_im[k2] = base_im[k2] + term3_im[k2] + 21'(carry3_im[k2]);
     end
     for (int q = 0; q < 16; q++) begin
       z_load[q] = update_valid && (update_k1 == 2'(q));
