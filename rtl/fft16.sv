@@ -501,32 +501,37 @@ module fft16 (
     assign z_im[q] = stored_im;
   end
 
-  // Emission: select one output a cycle ahead
-  logic       inverse_emit_valid;
-  logic [5:0] inverse_emit_step;
-  logic [2:0] inverse_frame;
-  logic       emit_valid_q;
-  logic [3:0] emit_index_q;
-  logic [7:0] emit_addr_q;
+  // Emission: select one output a cycle ahead, one select line per output, so that no select bit drives the whole
+  // output multiplexer
+  logic        inverse_emit_valid;
+  logic [5:0]  inverse_emit_step;
+  logic [2:0]  inverse_frame;
+  logic [3:0]  emit_index;
+  logic        emit_valid_q;
+  logic [15:0] emit_select_q;
+  logic [7:0]  emit_addr_q;
 
   assign inverse_emit_step = step - 6'd31;
   assign inverse_emit_valid = tick && active && (step >= 6'd31);
   assign inverse_frame = band_frame - 3'd2;
+  assign emit_index = inverse_emit_valid ? {inverse_emit_step[1:0], inverse_emit_step[3:2]} : forward_emit_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_valid_q <= 1'b0;
+      emit_select_q <= '0;
     end else begin
       emit_valid_q <= inverse_emit_valid || forward_emit_valid;
+      for (int q = 0; q < 16; q++) begin
+        emit_select_q[q] <= (inverse_emit_valid || forward_emit_valid) && (emit_index == 4'(q));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (inverse_emit_valid) begin
-      emit_index_q <= {inverse_emit_step[1:0], inverse_emit_step[3:2]};
       emit_addr_q <= {{1'b0, inverse_frame} + 4'd4, inverse_emit_step[1:0], inverse_emit_step[3:2]};
     end else begin
-      emit_index_q <= forward_emit_index;
       emit_addr_q <= {3'b110, forward_parity, forward_emit_index};
     end
   end
@@ -540,10 +545,22 @@ module fft16 (
     end
   endfunction
 
+  logic signed [20:0] emit_re;
+  logic signed [20:0] emit_im;
+
+  always_comb begin
+    emit_re = '0;
+    emit_im = '0;
+    for (int q = 0; q < 16; q++) begin
+      emit_re = emit_re | ({21{emit_select_q[q]}} & z_re[q]);
+      emit_im = emit_im | ({21{emit_select_q[q]}} & z_im[q]);
+    end
+  end
+
   // State memory port A: gain output reads and transform output writes
   assign port_valid = read_valid || emit_valid_q;
   assign port_write = emit_valid_q;
   assign port_addr = emit_valid_q ? emit_addr_q : {3'b111, band_frame[0], read_n1, read_n2};
-  assign port_wdata = {round_saturate(z_re[emit_index_q]), round_saturate(z_im[emit_index_q])};
+  assign port_wdata = {round_saturate(emit_re), round_saturate(emit_im)};
 
 endmodule
