@@ -1,0 +1,19 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+flow-01,373f1b2,sfc_band,place,-8.985,-8243.895,-0.465,,,403891,31024,stand-in netlist; setup repair off
+flow-02,373f1b2,retezat_sfc,place,-28.972,-37448.133,-0.381,,,225548,14690,stand-in netlist and partition views; setup repair off
+flow-03,8a27ab5,sfc_band,synth,,,,,,1088946,84760,TAPS 4; 41821 cells without the mapping buffers; RTL of dc13426 with working-tree edits
+flow-04,8a27ab5,sfc_band,place,-7.132,-12959.409,-0.686,,,743193,50076,TAPS 4; setup repair off
+flow-05,8a27ab5,sfc_band,place,-7.447,-11132.476,-0.684,,,719038,49222,TAPS 3; setup repair off; 83856 synthesized
+flow-06,8a27ab5,sfc_band,place,-7.248,-16906.405,-0.679,,,766274,50914,TAPS 5; setup repair off; 85658 synthesized
+flow-07,7001721,sfc_band,place,-2.887,-5777.159,-0.682,,,747030,50197,TAPS 4; setup repair on; reset tree from repair_design at -2.33 ns
+flow-08,8a27ab5,retezat_sfc,synth,,,,,,440182,21168,19770 cells without the mapping buffers
+flow-09,7001721,retezat_sfc,place,-33.623,-145348.622,-0.489,,,574152,27503,partition views of flow-04; setup repair off; scan_en timed on reg_clk too
+flow-10,5da67a1,sfc_band,place,-1.714,-683.860,-0.695,,,762647,49782,control trees; setup repair on; RTL of c4bf63c with working-tree edits
+flow-11,b31656d,sfc_band,synth,,,,,,1033012,82438,clean checkout; 40634 cells without the mapping buffers
+flow-11,b31656d,sfc_band,place,-1.971,-469.671,-0.685,,,760872,49671,clean checkout; setup repair on; utilization 54.1%; hold before the clock tree
+flow-12,b31656d,retezat_sfc,synth,,,,,,449994,22734,clean checkout; 21225 cells without the mapping buffers
+flow-12,b31656d,retezat_sfc,place,-6.057,-4256.255,-0.488,,,622219,29277,partition views of flow-11; scan_en timed in one core cycle in the flow's mode
+flow-13,474a6e8,sfc_band,synth,,,,,,1040180,83115,clean checkout; RTL of a30ba20; 40905 cells without the mapping buffers
+flow-13,474a6e8,sfc_band,place,-1.600,-267.783,-0.693,,,740651,45999,clean checkout; ties shared; control trees; setup repair on; utilization 52.3%; hold before the clock tree
+flow-14,474a6e8,retezat_sfc,synth,,,,,,449994,22734,clean checkout; RTL of a30ba20; 21225 cells without the mapping buffers
+flow-14,474a6e8,retezat_sfc,place,-4.654,-457.796,-0.495,,,601969,26667,partition views of flow-13 (estimates); scan_en at five cycles in the flow's mode; setup repair on
