@@ -35,6 +35,10 @@ with placement blockages and no cells; pins on their edges and layers; eight par
 flops and the top's chains 16 to 18 of 2,007 flops and 19 of 83 flops, each enabled by scan_en and none ending on
 a synchronizer; the 65 band D output nets reach their clamp gates unbuffered; every supply pin is connected.
 
+The pictures runs/sfc_band_place.png and runs/retezat_sfc_place.png were drawn from these two databases by
+``make pictures`` (flow/common/picture.tcl and picture.py): cell outlines, macro obstructions and placement
+blockages, without the grid.
+
 Worst paths
 -----------
 
