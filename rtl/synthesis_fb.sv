@@ -54,9 +54,8 @@ module synthesis_fb (
   assign read_addr = {{1'b0, term_frame} + 4'd4, index};
 
   // Term pipeline from the read request to the accumulator
-  logic [5:0] valid_pipe;
-  logic [4:0] first_pipe;
-  logic [5:0] last_pipe;
+  logic [6:0] valid_pipe;
+  logic [6:0] last_pipe;
   logic [5:0] output_pipe;
   logic [5:0] coef_index_1;
   logic [5:0] coef_index_2;
@@ -64,13 +63,11 @@ module synthesis_fb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
-      first_pipe <= '0;
       last_pipe <= '0;
       output_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[4:0], request};
-      first_pipe <= {first_pipe[3:0], term == 3'd0};
-      last_pipe <= {last_pipe[4:0], term == 3'd7};
+      valid_pipe <= {valid_pipe[5:0], request};
+      last_pipe <= {last_pipe[5:0], term == 3'd7};
       output_pipe <= {output_pipe[4:0], output_valid};
     end
   end
@@ -80,91 +77,161 @@ module synthesis_fb (
     coef_index_2 <= coef_index_1;
   end
 
-  logic signed [15:0] coef_q;
+  // Coefficient, one copy per multiplier to halve its fanout
+  logic               coef_re_clk;
+  logic               coef_im_clk;
+  logic signed [15:0] coef_re;
+  logic signed [15:0] coef_im;
+
+  clock_gate u_coef_re_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (coef_re_clk)
+  );
+
+  clock_gate u_coef_im_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (coef_im_clk)
+  );
+
+  always_ff @(posedge coef_re_clk) begin
+    coef_re <= prototype_coef(coef_index_2);
+  end
+
+  always_ff @(posedge coef_im_clk) begin
+    coef_im <= prototype_coef(coef_index_2);
+  end
+
+  // Partial products of v and h: h in two unsigned parts of 6 and 5 bits and a signed top part of 5
+  logic signed [22:0] low_re;
+  logic signed [22:0] low_im;
+  logic signed [21:0] mid_re;
+  logic signed [21:0] mid_im;
+  logic signed [20:0] high_re;
+  logic signed [20:0] high_im;
 
   always_ff @(posedge clk) begin
-    coef_q <= prototype_coef(coef_index_2);
+    low_re <= $signed(read_data[31:16]) * $signed({1'b0, coef_re[5:0]});
+    low_im <= $signed(read_data[15:0]) * $signed({1'b0, coef_im[5:0]});
+    mid_re <= $signed(read_data[31:16]) * $signed({1'b0, coef_re[10:6]});
+    mid_im <= $signed(read_data[15:0]) * $signed({1'b0, coef_im[10:6]});
+    high_re <= $signed(read_data[31:16]) * $signed(coef_re[15:11]);
+    high_im <= $signed(read_data[15:0]) * $signed(coef_im[15:11]);
   end
 
-  // Products of v and h
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
+  // Product in two halves: the three parts are compressed to a sum and a carry word, then only the low half's
+  // carry chain is resolved, and the high half is added without it. v h stays under 2^29 in magnitude, so the
+  // high half and its carry never wrap.
+  function automatic logic [32:0] split_sum(input logic signed [22:0] low, input logic signed [21:0] mid,
+                                            input logic signed [20:0] high);
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    logic [31:0] sum_word;
+    logic [31:0] carry_word;
+    logic [16:0] low_half;
+    logic [15:0] high_half;
+    x = 32'(low);
+    y = 32'(mid) << 6;
+    z = 32'(high) << 11;
+    sum_word = x ^ y ^ z;
+    carry_word = ((x & y) | (x & z) | (y & z)) << 1;
+    low_half = {1'b0, sum_word[15:0]} + {1'b0, carry_word[15:0]};
+    high_half = sum_word[31:16] + carry_word[31:16];
+    split_sum = {low_half[16], high_half, low_half[15:0]};
+  endfunction
 
-  split_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_multiplier_re (
-    .clk     (clk),
-    .a       (read_data[31:16]),
-    .b       (coef_q),
-    .product (product_re)
-  );
+  logic               product_clk;
+  logic [15:0]        product_low_re;
+  logic [15:0]        product_low_im;
+  logic signed [15:0] product_high_re;
+  logic signed [15:0] product_high_im;
+  logic               product_carry_re;
+  logic               product_carry_im;
 
-  split_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_multiplier_im (
-    .clk     (clk),
-    .a       (read_data[15:0]),
-    .b       (coef_q),
-    .product (product_im)
-  );
-
-  // Exact sum over the eight terms
-  logic               acc_clk;
-  logic signed [34:0] acc_re;
-  logic signed [34:0] acc_im;
-
-  clock_gate u_acc_gate (
+  clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (valid_pipe[4]),
+    .enable      (valid_pipe[3]),
     .test_enable (scan_en),
-    .gated_clk   (acc_clk)
+    .gated_clk   (product_clk)
   );
 
-  always_ff @(posedge acc_clk) begin
-    if (first_pipe[4]) begin
-      acc_re <= 35'(product_re);
-      acc_im <= 35'(product_im);
-    end else begin
-      acc_re <= acc_re + 35'(product_re);
-      acc_im <= acc_im + 35'(product_im);
-    end
+  always_ff @(posedge product_clk) begin
+    {product_carry_re, product_high_re, product_low_re} <= split_sum(low_re, mid_re, high_re);
+    {product_carry_im, product_high_im, product_low_im} <= split_sum(low_im, mid_im, high_im);
   end
 
-  // Round by 14 bits and saturate to 16
-  function automatic logic signed [15:0] round_saturate(input logic signed [34:0] value);
-    logic signed [20:0] rounded;
-    rounded = 21'((value + 35'sd8192) >>> 14);
-    if (rounded > 21'sd32767) begin
-      round_saturate = 16'sd32767;
-    end else if (rounded < -21'sd32768) begin
-      round_saturate = -16'sd32768;
+  // Exact sum over the eight terms, low half first, then the high half with both carries a cycle later; terms
+  // come every other cycle, and the product holds in between. The sums restart at the output's rounding
+  // constant 2^13 once an output is taken.
+  logic               clear;
+  logic               low_clk;
+  logic               high_clk;
+  logic [15:0]        acc_low_re;
+  logic [15:0]        acc_low_im;
+  logic               acc_carry_re;
+  logic               acc_carry_im;
+  logic signed [18:0] acc_high_re;
+  logic signed [18:0] acc_high_im;
+  logic [16:0]        low_sum_re;
+  logic [16:0]        low_sum_im;
+  logic [1:0]         carry_in_re;
+  logic [1:0]         carry_in_im;
+
+  assign clear = valid_pipe[6] && last_pipe[6];
+  assign low_sum_re = {1'b0, acc_low_re} + {1'b0, product_low_re};
+  assign low_sum_im = {1'b0, acc_low_im} + {1'b0, product_low_im};
+  assign carry_in_re = 2'(product_carry_re) + 2'(acc_carry_re);
+  assign carry_in_im = 2'(product_carry_im) + 2'(acc_carry_im);
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[4] || clear),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[5] || clear),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    acc_low_re <= clear ? 16'd8192 : low_sum_re[15:0];
+    acc_low_im <= clear ? 16'd8192 : low_sum_im[15:0];
+    acc_carry_re <= low_sum_re[16];
+    acc_carry_im <= low_sum_im[16];
+  end
+
+  always_ff @(posedge high_clk) begin
+    acc_high_re <= clear ? 19'sd0 : acc_high_re + 19'(product_high_re) + 19'(carry_in_re);
+    acc_high_im <= clear ? 19'sd0 : acc_high_im + 19'(product_high_im) + 19'(carry_in_im);
+  end
+
+  // Round by 14 bits, with the constant already in the sum, and saturate to 16
+  function automatic logic signed [15:0] saturate(input logic signed [18:0] high, input logic [15:0] low);
+    logic [34:0] value;
+    value = {high, low};
+    if ((value[34:29] != 6'b000000) && (value[34:29] != 6'b111111)) begin
+      saturate = value[34] ? -16'sd32768 : 16'sd32767;
     end else begin
-      round_saturate = rounded[15:0];
+      saturate = value[29:14];
     end
   endfunction
 
-  logic               result_load;
-  logic               result_clk;
+  // Two stages towards the east edge; the first one saturates as the high half finishes an output's last term
   logic               result_valid;
-  logic signed [15:0] result_re;
-  logic signed [15:0] result_im;
   logic               pipe_clk;
   logic               pipe_valid;
   logic signed [15:0] pipe_re;
   logic signed [15:0] pipe_im;
   logic               bo_clk;
 
-  assign result_load = valid_pipe[5] && last_pipe[5] && output_pipe[5];
-
-  clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (result_load),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_re <= round_saturate(acc_re);
-    result_im <= round_saturate(acc_im);
-  end
-
-  // Two stages towards the east edge
   clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (result_valid),
@@ -173,8 +240,8 @@ module synthesis_fb (
   );
 
   always_ff @(posedge pipe_clk) begin
-    pipe_re <= result_re;
-    pipe_im <= result_im;
+    pipe_re <= saturate(acc_high_re, acc_low_re);
+    pipe_im <= saturate(acc_high_im, acc_low_im);
   end
 
   clock_gate u_bo_gate (
@@ -200,7 +267,7 @@ module synthesis_fb (
       pipe_valid <= 1'b0;
       bo_valid <= 1'b0;
     end else begin
-      result_valid <= result_load;
+      result_valid <= valid_pipe[5] && last_pipe[5] && output_pipe[5];
       pipe_valid <= result_valid;
       bo_valid <= pipe_valid;
     end
