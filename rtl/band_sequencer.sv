@@ -63,10 +63,12 @@ module band_sequencer (
   assign frame_start = frame_flag & sts_ready;
 
   // Band cycle counter. It reads IDLE in band cycle 0 and between frames, so nothing decodes band cycle 0 from it;
-  // the slot counters are right in band cycle 0 and hold through a lengthened frame.
+  // the slot counters are right in band cycle 0 and hold through a lengthened frame. Whether it has left IDLE is
+  // kept in a flop of its own, so that tick comes straight from flops.
   logic count_clk;
+  logic counting;
 
-  assign tick = frame_start || (band_cycle != IDLE);
+  assign tick = frame_start || counting;
 
   clock_gate u_count_gate (
     .clk         (clk),
@@ -78,14 +80,17 @@ module band_sequencer (
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       band_cycle <= IDLE;
+      counting <= 1'b0;
       slot <= '0;
       slot_cycle <= '0;
     end else if (frame_start) begin
       band_cycle <= 8'd1;
+      counting <= 1'b1;
       slot <= '0;
       slot_cycle <= 5'd1;
     end else begin
       band_cycle <= band_cycle + 8'd1;
+      counting <= (band_cycle + 8'd1) != IDLE;
       if (slot_cycle == 5'd19) begin
         slot_cycle <= '0;
         slot <= slot + 3'd1;

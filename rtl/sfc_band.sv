@@ -204,7 +204,6 @@ module sfc_band #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .tick       (tick),
     .slot       (slot),
     .slot_cycle (slot_cycle),
     .band_frame (band_frame),

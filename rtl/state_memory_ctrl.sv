@@ -149,7 +149,10 @@ module state_memory_ctrl (
   end
 
   // Port B: synthesis reads and sample writes on their fixed cycles, the canceller's traffic in the gaps
-  assign fixed_b = synthesis_read_valid || (sample_valid && tick);
+  logic sample_write;
+
+  assign sample_write = sample_valid && tick;
+  assign fixed_b = synthesis_read_valid || sample_write;
   assign y_issue = y_pending && !fixed_b;
   assign x_issue = x_pending && !fixed_b && !y_pending;
 
@@ -202,9 +205,9 @@ module state_memory_ctrl (
     end
   end
 
-  // Samples are sign-extended to 16 bits
+  // Samples are sign-extended to 16 bits. Reads never write, so the sample write alone picks the data.
   always_ff @(posedge clk) begin
-    if (fixed_b) begin
+    if (sample_write) begin
       mem_b_wdata <= {{2{sample_re[13]}}, sample_re, {2{sample_im[13]}}, sample_im};
     end else begin
       mem_b_wdata <= y_hold;

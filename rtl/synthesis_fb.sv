@@ -4,7 +4,6 @@ module synthesis_fb (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               tick,
   input  logic [2:0]         slot,
   input  logic [4:0]         slot_cycle,
   input  logic [2:0]         band_frame,
@@ -19,11 +18,12 @@ module synthesis_fb (
 
   import sfc_pkg::*;
 
-  // Eight reads on alternate cycles from slot cycle 10, output at slot cycle 12 of the next slot
+  // Eight reads on alternate cycles from slot cycle 10, output at slot cycle 12 of the next slot. The slot cycle
+  // rests at 0 between frames, so the odd cycles need no tick.
   logic       request;
   logic [2:0] term;
 
-  assign request = tick && slot_cycle[0] && ((slot_cycle >= 5'd9) || (slot_cycle <= 5'd3));
+  assign request = slot_cycle[0] && ((slot_cycle >= 5'd9) || (slot_cycle <= 5'd3));
   assign term = (slot_cycle >= 5'd9) ? 3'((slot_cycle - 5'd9) >> 1) : 3'((slot_cycle + 5'd11) >> 1);
 
   // Output j + 1 of data frame F = f - 3, or output 0 of F = f - 2 for j = 7, with n mod 16 = 8 F + 7 + i
