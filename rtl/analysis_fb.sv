@@ -145,30 +145,34 @@ module analysis_fb (
   end
 
   // Multiplier operands: the sample and prototype coefficient, or a twiddle slot's A and factor.
-  // The imaginary slot of a twiddle keeps the A of its real slot.
-  logic               operand_clk;
-  logic signed [17:0] operand_re;
-  logic signed [17:0] operand_im;
+  // The imaginary slot of a twiddle keeps the A of its real slot. A is registered three times, once for each
+  // part of the multiplier, each copy behind a gate of its own so that synthesis keeps the copies apart.
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
   logic signed [15:0] coef;
 
   assign coef = prototype_coef(coef_index_3);
 
-  clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (!(twiddle_load && twiddle_keep)),
-    .test_enable (scan_en),
-    .gated_clk   (operand_clk)
-  );
+  for (genvar copy = 0; copy < 3; copy++) begin : g_operand
+    logic               operand_clk;
+    logic signed [17:0] operand_re;
+    logic signed [17:0] operand_im;
 
-  always_ff @(posedge operand_clk) begin
-    if (twiddle_load) begin
-      operand_re <= twiddle_re;
-      operand_im <= twiddle_im;
-    end else begin
-      operand_re <= 18'(signed'(read_data[31:16]));
-      operand_im <= 18'(signed'(read_data[15:0]));
+    clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (!(twiddle_load && twiddle_keep)),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      if (twiddle_load) begin
+        operand_re <= twiddle_re;
+        operand_im <= twiddle_im;
+      end else begin
+        operand_re <= 18'(signed'(read_data[31:16]));
+        operand_im <= 18'(signed'(read_data[15:0]));
+      end
     end
   end
 
@@ -179,14 +183,18 @@ module analysis_fb (
 
   split_multiplier #(.A_WIDTH(18), .B_WIDTH(16)) u_multiplier_re (
     .clk     (clk),
-    .a       (operand_re),
+    .a_low   (g_operand[0].operand_re),
+    .a_mid   (g_operand[1].operand_re),
+    .a_high  (g_operand[2].operand_re),
     .b       (factor_re),
     .product (product_re)
   );
 
   split_multiplier #(.A_WIDTH(18), .B_WIDTH(16)) u_multiplier_im (
     .clk     (clk),
-    .a       (operand_im),
+    .a_low   (g_operand[0].operand_im),
+    .a_mid   (g_operand[1].operand_im),
+    .a_high  (g_operand[2].operand_im),
     .b       (factor_im),
     .product (product_im)
   );

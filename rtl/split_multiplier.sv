@@ -5,7 +5,9 @@ module split_multiplier #(
   parameter int B_WIDTH = 16
 ) (
   input  logic                                clk,
-  input  logic signed [A_WIDTH-1:0]           a,
+  input  logic signed [A_WIDTH-1:0]           a_low,
+  input  logic signed [A_WIDTH-1:0]           a_mid,
+  input  logic signed [A_WIDTH-1:0]           a_high,
   input  logic signed [B_WIDTH-1:0]           b,
   output logic signed [A_WIDTH+B_WIDTH-1:0]   product
 );
@@ -27,11 +29,12 @@ module split_multiplier #(
   assign b_mid = {1'b0, b[LOW_WIDTH+MID_WIDTH-1:LOW_WIDTH]};
   assign b_high = b[B_WIDTH-1:LOW_WIDTH+MID_WIDTH];
 
-  // Register the three partial products
+  // Register the three partial products, each from its own copy of a, which the caller registers three times to
+  // share out the fanout
   always_ff @(posedge clk) begin
-    low_product <= a * b_low;
-    mid_product <= a * b_mid;
-    high_product <= a * b_high;
+    low_product <= a_low * b_low;
+    mid_product <= a_mid * b_mid;
+    high_product <= a_high * b_high;
   end
 
   // Add them with their weights
