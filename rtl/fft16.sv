@@ -320,35 +320,68 @@ module fft16 (
     end
   end
 
-  // Slot pipeline: multiplier, product, sum, rounding, then stage 3
-  logic [4:0]      op_valid_pipe;
-  logic [4:0][1:0] op_kind_pipe;
-  logic [4:0][1:0] op_k1_pipe;
+  // Slot pipeline: multiplier, product, sum, then stage 3
+  logic [3:0]      op_valid_pipe;
+  logic [3:0][1:0] op_kind_pipe;
+  logic [2:0][1:0] op_k1_pipe;
   logic [2:0][1:0] op_n2_pipe;
-  logic [3:0]      op_first_pipe;
+  logic [2:0]      op_first_pipe;
   logic [2:0]      op_inverse_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid_pipe <= '0;
     end else begin
-      op_valid_pipe <= {op_valid_pipe[3:0], slot_valid};
+      op_valid_pipe <= {op_valid_pipe[2:0], slot_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    op_kind_pipe <= {op_kind_pipe[3:0], slot_kind};
-    op_k1_pipe <= {op_k1_pipe[3:0], slot_k1};
+    op_kind_pipe <= {op_kind_pipe[2:0], slot_kind};
+    op_k1_pipe <= {op_k1_pipe[1:0], slot_k1};
     op_n2_pipe <= {op_n2_pipe[1:0], slot_n2};
-    op_first_pipe <= {op_first_pipe[2:0], slot_first};
+    op_first_pipe <= {op_first_pipe[1:0], slot_first};
     op_inverse_pipe <= {op_inverse_pipe[1:0], slot_inverse};
   end
 
-  // Sum the two products: Ar C - Ai S' or Ar S' + Ai C; a trivial slot keeps both, each A 2^14.
-  // Only the sum's bits from 14 up are kept, which is all the rounding needs.
+  // A trivial slot's B is its A, taken straight from the hold registers in two steps; the multiplier's result of
+  // that slot goes unused. Its stage 3 update then runs two cycles ahead of the other slots' and falls into the
+  // gap that the previous group's last real slot leaves.
+  logic               trivial_clk;
+  logic               trivial_next_clk;
+  logic signed [17:0] trivial_re;
+  logic signed [17:0] trivial_im;
+  logic signed [17:0] trivial_next_re;
+  logic signed [17:0] trivial_next_im;
+
+  clock_gate u_trivial_gate (
+    .clk         (clk),
+    .enable      (slot_valid && (slot_kind == KIND_TRIVIAL)),
+    .test_enable (scan_en),
+    .gated_clk   (trivial_clk)
+  );
+
+  clock_gate u_trivial_next_gate (
+    .clk         (clk),
+    .enable      (op_valid_pipe[0] && (op_kind_pipe[0] == KIND_TRIVIAL)),
+    .test_enable (scan_en),
+    .gated_clk   (trivial_next_clk)
+  );
+
+  always_ff @(posedge trivial_clk) begin
+    trivial_re <= twiddle_re;
+    trivial_im <= twiddle_im;
+  end
+
+  always_ff @(posedge trivial_next_clk) begin
+    trivial_next_re <= trivial_re;
+    trivial_next_im <= trivial_im;
+  end
+
+  // Sum the two products: Ar C - Ai S' or Ar S' + Ai C. Only the sum's bits from 14 up are kept, which is all
+  // the rounding needs. The trivial slots' sums go unused.
   logic signed [34:0] product_sum;
   logic signed [20:0] sum_upper;
-  logic signed [18:0] trivial_im;
 
   always_comb begin
     if (op_kind_pipe[2] == KIND_REAL) begin
@@ -362,34 +395,15 @@ module fft16 (
 
   always_ff @(posedge clk) begin
     sum_upper <= product_sum[34:14];
-    trivial_im <= product_im[32:14];
-  end
-
-  // Stage 3 controls for the preparation cycle, one rotation per row
-  logic [3:0][1:0] prepare_rotation;
-
-  always_ff @(posedge clk) begin
-    for (int k2 = 0; k2 < 4; k2++) begin
-      prepare_rotation[k2] <= rotation(op_n2_pipe[2], 2'(k2), op_inverse_pipe[2]);
-    end
   end
 
   // Keep the real slot's sum for the imaginary slot after it
-  logic               prepare_valid;
-  logic [1:0]         prepare_kind;
-  logic [1:0]         prepare_column;
-  logic               prepare_first;
   logic               held_clk;
   logic signed [19:0] held_re;
 
-  assign prepare_valid = op_valid_pipe[3];
-  assign prepare_kind = op_kind_pipe[3];
-  assign prepare_column = op_k1_pipe[3];
-  assign prepare_first = op_first_pipe[3];
-
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (prepare_valid && (prepare_kind == KIND_REAL)),
+    .enable      (op_valid_pipe[3] && (op_kind_pipe[3] == KIND_REAL)),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -398,7 +412,38 @@ module fft16 (
     held_re <= sum_upper[19:0];
   end
 
-  // B = rnd(A T, 15) = (s >> 1) + s[0] for the sum s of bits 14 up, or A back from A 2^14 in a trivial slot.
+  // Stage 3 controls, registered for the preparation cycle: a trivial slot three cycles after its command, an
+  // imaginary slot five. The two never meet in the schedule.
+  logic            prepare_trivial_next;
+  logic            prepare_imag_next;
+  logic            prepare_valid;
+  logic            prepare_trivial;
+  logic [1:0]      prepare_column;
+  logic            prepare_first;
+  logic [3:0][1:0] prepare_rotation;
+
+  assign prepare_trivial_next = op_valid_pipe[0] && (op_kind_pipe[0] == KIND_TRIVIAL);
+  assign prepare_imag_next = op_valid_pipe[2] && (op_kind_pipe[2] == KIND_IMAG);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_valid <= 1'b0;
+    end else begin
+      prepare_valid <= prepare_trivial_next || prepare_imag_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prepare_trivial <= prepare_trivial_next;
+    prepare_column <= prepare_trivial_next ? op_k1_pipe[0] : op_k1_pipe[2];
+    prepare_first <= prepare_trivial_next ? op_first_pipe[0] : op_first_pipe[2];
+    for (int k2 = 0; k2 < 4; k2++) begin
+      prepare_rotation[k2] <= prepare_trivial_next ? rotation(op_n2_pipe[0], 2'(k2), op_inverse_pipe[0])
+                                                   : rotation(op_n2_pipe[2], 2'(k2), op_inverse_pipe[2]);
+    end
+  end
+
+  // B = rnd(A T, 15) = (s >> 1) + s[0] for the sum s of bits 14 up, or A in a trivial slot.
   // B fits 19 bits, so the rounding bit s[0] can ride as the carry-in of the stage 3 adder.
   logic signed [18:0] b_re;
   logic signed [18:0] b_im;
@@ -406,9 +451,9 @@ module fft16 (
   logic               round_im;
 
   always_comb begin
-    if (prepare_kind == KIND_TRIVIAL) begin
-      b_re = sum_upper[18:0];
-      b_im = trivial_im;
+    if (prepare_trivial) begin
+      b_re = 19'(trivial_next_re);
+      b_im = 19'(trivial_next_im);
       round_re = 1'b0;
       round_im = 1'b0;
     end else begin
@@ -421,7 +466,7 @@ module fft16 (
 
   // Stage 3: Z[k1 + 4 k2] accumulates B[n2][k1] q^(n2 k2) over n2. The first group adds the output's
   // rounding constant 2 as well, so the outputs need no adder. Each row's base and rotated term are
-  // registered a cycle ahead, which leaves a plain adder for the update.
+  // registered a cycle ahead, and the update adds the low 10 bits in one cycle and the high 11 in the next.
   logic               prepare_clk;
   logic signed [20:0] z_re [16];
   logic signed [20:0] z_im [16];
@@ -434,7 +479,7 @@ module fft16 (
 
   clock_gate u_prepare_gate (
     .clk         (clk),
-    .enable      (prepare_valid && (prepare_kind != KIND_REAL)),
+    .enable      (prepare_valid),
     .test_enable (scan_en),
     .gated_clk   (prepare_clk)
   );
@@ -461,22 +506,75 @@ module fft16 (
     end
   end
 
-  logic               update_valid;
-  logic [1:0]         update_k1;
+  // Low half of the update
+  logic               low_valid;
+  logic [1:0]         low_column;
+  logic               low_clk;
+  logic [9:0]         low_re [4];
+  logic [9:0]         low_im [4];
+  logic [3:0]         low_carry_re;
+  logic [3:0]         low_carry_im;
+  logic signed [10:0] base_high_re [4];
+  logic signed [10:0] base_high_im [4];
+  logic signed [10:0] term_high_re [4];
+  logic signed [10:0] term_high_im [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= prepare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_column <= prepare_column;
+  end
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_valid),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    for (int k2 = 0; k2 < 4; k2++) begin
+      {low_carry_re[k2], low_re[k2]} <= {1'b0, base_re[k2][9:0]} + {1'b0, term3_re[k2][9:0]} + 11'(carry3_re[k2]);
+      {low_carry_im[k2], low_im[k2]} <= {1'b0, base_im[k2][9:0]} + {1'b0, term3_im[k2][9:0]} + 11'(carry3_im[k2]);
+      base_high_re[k2] <= base_re[k2][20:10];
+      base_high_im[k2] <= base_im[k2][20:10];
+      term_high_re[k2] <= term3_re[k2][20:10];
+      term_high_im[k2] <= term3_im[k2][20:10];
+    end
+  end
+
+  // High half, and the write into Z
+  logic               high_valid;
+  logic [1:0]         high_column;
   logic signed [20:0] z_next_re [4];
   logic signed [20:0] z_next_im [4];
   logic [15:0]        z_load;
 
-  assign update_valid = op_valid_pipe[4] && (op_kind_pipe[4] != KIND_REAL);
-  assign update_k1 = op_k1_pipe[4];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= low_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high_column <= low_column;
+  end
 
   always_comb begin
     for (int k2 = 0; k2 < 4; k2++) begin
-      z_next_re[k2] = base_re[k2] + term3_re[k2] + 21'(carry3_re[k2]);
-      z_next_im[k2] = base_im[k2] + term3_im[k2] + 21'(carry3_im[k2]);
+      z_next_re[k2] = {base_high_re[k2] + term_high_re[k2] + 11'(low_carry_re[k2]), low_re[k2]};
+      z_next_im[k2] = {base_high_im[k2] + term_high_im[k2] + 11'(low_carry_im[k2]), low_im[k2]};
     end
     for (int q = 0; q < 16; q++) begin
-      z_load[q] = update_valid && (update_k1 == 2'(q));
+      z_load[q] = high_valid && (high_column == 2'(q));
     end
   end
 
