@@ -29,7 +29,7 @@ module analysis_fb (
   output logic               forward_parity,
   output logic               u_load,
   output logic               u_last,
-  output logic [1:0]         u_n1,
+  output logic [1:0]         u_n1_ahead,
   output logic signed [15:0] u_re,
   output logic signed [15:0] u_im
 );
@@ -118,7 +118,7 @@ module analysis_fb (
   logic [5:0]      tap_first_pipe;
   logic [6:0]      tap_last_pipe;
   logic [6:0]      group_last_pipe;
-  logic [6:0][1:0] group_n1_pipe;
+  logic [5:0][1:0] group_n1_pipe;
   logic [5:0]      coef_index_1;
   logic [5:0]      coef_index_2;
   logic [5:0]      coef_index_3;
@@ -141,7 +141,7 @@ module analysis_fb (
     coef_index_1 <= {2'b00, subband} + {tap_index, 4'd0};
     coef_index_2 <= coef_index_1;
     coef_index_3 <= coef_index_2;
-    group_n1_pipe <= {group_n1_pipe[5:0], transform_index[3:2]};
+    group_n1_pipe <= {group_n1_pipe[4:0], transform_index[3:2]};
   end
 
   // Multiplier operands: the sample and prototype coefficient, or a twiddle slot's A and factor.
@@ -235,10 +235,10 @@ module analysis_fb (
   endfunction
 
   // Subband value for the transform engine, or a gain output read for the inverse transform. The engine registers
-  // it, rotated for each of its columns, as the tags below go out.
+  // it, rotated for each of its columns, as the tags below go out; it takes n1 a cycle ahead.
   assign u_load = tap_valid_pipe[6] && tap_last_pipe[6];
   assign u_last = group_last_pipe[6];
-  assign u_n1 = group_n1_pipe[6];
+  assign u_n1_ahead = group_n1_pipe[5];
   assign u_re = gain_output_load ? read_data[31:16] : round_saturate(acc_re);
   assign u_im = gain_output_load ? read_data[15:0] : round_saturate(acc_im);
 

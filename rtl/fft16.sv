@@ -17,7 +17,7 @@ module fft16 (
   input  logic               forward_parity,
   input  logic               u_load,
   input  logic               u_last,
-  input  logic [1:0]         u_n1,
+  input  logic [1:0]         u_n1_ahead,
   input  logic signed [15:0] u_re,
   input  logic signed [15:0] u_im,
   output logic               gain_output_load,
@@ -116,19 +116,10 @@ module fft16 (
   logic            stage1_valid;
   logic            stage1_last;
   logic            next_inverse;
-  logic [1:0]      next_n1;
   logic            next_load;
-  logic [3:0][1:0] next_rotation;
 
   assign next_inverse = inverse_valid_pipe[2];
-  assign next_n1 = next_inverse ? inverse_n1_pipe[2] : u_n1;
   assign next_load = next_inverse || u_load;
-
-  always_comb begin
-    for (int k1 = 0; k1 < 4; k1++) begin
-      next_rotation[k1] = rotation(next_n1, 2'(k1), next_inverse);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,6 +131,21 @@ module fft16 (
 
   always_ff @(posedge clk) begin
     stage1_last <= next_inverse ? (inverse_n1_pipe[2] == 2'd3) : u_last;
+  end
+
+  // Each column's source part and negations for the next term, from the tags a cycle ahead
+  logic [3:0] term_swap;
+  logic [3:0] term_negate_re;
+  logic [3:0] term_negate_im;
+
+  always_ff @(posedge clk) begin
+    for (int k1 = 0; k1 < 4; k1++) begin
+      logic [1:0] e;
+      e = rotation(inverse_valid_pipe[1] ? inverse_n1_pipe[1] : u_n1_ahead, 2'(k1), inverse_valid_pipe[1]);
+      term_swap[k1] <= e[0];
+      term_negate_re[k1] <= e[1];
+      term_negate_im[k1] <= e[0] ^ e[1];
+    end
   end
 
   logic                  term_clk;
@@ -158,20 +164,14 @@ module fft16 (
   // Register each column's term: the source part by e[0], negated by e[1] (real) or e[0] ^ e[1] (imaginary)
   always_ff @(posedge term_clk) begin
     for (int k1 = 0; k1 < 4; k1++) begin
-      logic [1:0]  e;
       logic [15:0] source_re;
       logic [15:0] source_im;
-      logic        negate_re;
-      logic        negate_im;
-      e = next_rotation[k1];
-      source_re = e[0] ? u_im : u_re;
-      source_im = e[0] ? u_re : u_im;
-      negate_re = e[1];
-      negate_im = e[0] ^ e[1];
-      term_re[k1] <= negate_re ? ~source_re : source_re;
-      term_im[k1] <= negate_im ? ~source_im : source_im;
-      term_carry_re[k1] <= negate_re;
-      term_carry_im[k1] <= negate_im;
+      source_re = term_swap[k1] ? u_im : u_re;
+      source_im = term_swap[k1] ? u_re : u_im;
+      term_re[k1] <= term_negate_re[k1] ? ~source_re : source_re;
+      term_im[k1] <= term_negate_im[k1] ? ~source_im : source_im;
+      term_carry_re[k1] <= term_negate_re[k1];
+      term_carry_im[k1] <= term_negate_im[k1];
     end
   end
 

@@ -119,7 +119,7 @@ module sfc_band #(
   logic               forward_parity;
   logic               u_load;
   logic               u_last;
-  logic [1:0]         u_n1;
+  logic [1:0]         u_n1_ahead;
   logic signed [15:0] u_re;
   logic signed [15:0] u_im;
   logic               transform_valid;
@@ -156,7 +156,7 @@ module sfc_band #(
     .forward_parity        (forward_parity),
     .u_load                (u_load),
     .u_last                (u_last),
-    .u_n1                  (u_n1),
+    .u_n1_ahead            (u_n1_ahead),
     .u_re                  (u_re),
     .u_im                  (u_im)
   );
@@ -178,7 +178,7 @@ module sfc_band #(
     .forward_parity        (forward_parity),
     .u_load                (u_load),
     .u_last                (u_last),
-    .u_n1                  (u_n1),
+    .u_n1_ahead            (u_n1_ahead),
     .u_re                  (u_re),
     .u_im                  (u_im),
     .gain_output_load      (gain_output_load),
