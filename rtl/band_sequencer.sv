@@ -40,11 +40,15 @@ module band_sequencer (
     end
   end
 
-  // Clear in cycles 1 to 256, ready from cycle 258
+  // Clear in cycles 1 to 256, ready from cycle 258. The frame start takes its own copy of ready, kept low-active
+  // so that synthesis does not merge it with the port's, which drives a long wire to the east edge.
+  logic ready_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
       sts_ready <= 1'b0;
+      ready_n <= 1'b1;
     end else begin
       if (init_count == 9'd0) begin
         clear_active <= 1'b1;
@@ -53,6 +57,7 @@ module band_sequencer (
       end
       if (init_count == 9'd257) begin
         sts_ready <= 1'b1;
+        ready_n <= 1'b0;
       end
     end
   end
@@ -60,7 +65,7 @@ module band_sequencer (
   assign clear_addr = init_count[7:0] - 8'd1;
 
   // The input flops hold the frame's first sample in band cycle 0
-  assign frame_start = frame_flag & sts_ready;
+  assign frame_start = frame_flag & !ready_n;
 
   // Band cycle counter. It reads IDLE in band cycle 0 and between frames, so nothing decodes band cycle 0 from it;
   // the slot counters are right in band cycle 0 and hold through a lengthened frame. Whether it has left IDLE is
