@@ -17,3 +17,7 @@ flow-13,474a6e8,sfc_band,synth,,,,,,1040180,83115,clean checkout; RTL of a30ba20
 flow-13,474a6e8,sfc_band,place,-1.600,-267.783,-0.693,,,740651,45999,clean checkout; ties shared; control trees; setup repair on; utilization 52.3%; hold before the clock tree
 flow-14,474a6e8,retezat_sfc,synth,,,,,,449994,22734,clean checkout; RTL of a30ba20; 21225 cells without the mapping buffers
 flow-14,474a6e8,retezat_sfc,place,-4.654,-457.796,-0.495,,,601969,26667,partition views of flow-13 (estimates); scan_en at five cycles in the flow's mode; setup repair on
+flow-15,ae0a149,sfc_band,synth,,,,,,1072921,84040,clean checkout; 41166 cells without the mapping buffers
+flow-15,ae0a149,sfc_band,place,-1.566,-21.484,-0.678,,,771060,46791,clean checkout; core sized with growth 1.04; utilization 54.2%; hold before the clock tree
+flow-16,ae0a149,retezat_sfc,synth,,,,,,450173,22729,clean checkout; 21195 cells without the mapping buffers
+flow-16,ae0a149,retezat_sfc,place,-5.310,-382.838,-0.493,,,604407,26676,partition views of flow-15 (estimates); setup repair on
