@@ -114,9 +114,11 @@ set_false_path -hold -from $async_inputs
 
 # Register port crossings
 # The request and the acknowledge cross through two-stage synchronizers, and the address, write data and read data
-# are held stable from before the request until after the acknowledge. Bound every path between the domains to one
-# core period, so that held data settles before the synchronized request can sample it; hold has no meaning there.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+# are held stable from before the request until after the acknowledge. The held request is launched on the same
+# reg_clk edge as the request, which reaches the register file two clk edges later, so bound reg_clk to clk paths
+# to two core periods. The read data waits two reg_clk edges for the acknowledge; bound it to one core period all
+# the same, the tighter figure. Hold has no meaning on either.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
