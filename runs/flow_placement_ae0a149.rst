@@ -38,6 +38,6 @@ target at placement; all the listed paths are inside the RTL.
 
 The held-address group came from the bound on reg_clk to clk paths, one core period, which the held request does
 not need: it is launched on the reg_clk edge that raises the request, and the register file acts on it two clk
-edges after the synchronizer. The bound is now two core periods (commit after f64a509). Timed again on the flow-16
+edges after the synchronizer. The bound is now two core periods. Timed again on the flow-16
 database without new placement, those paths pass, and the worst of the max-delay group is +0.72 ns (scan_en to
 the register port's scan enables); the limiter's -5.31 ns is the only failing group left at the top.
