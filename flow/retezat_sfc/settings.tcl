@@ -49,7 +49,8 @@ set memory_strap_width 2.0
 set memory_strap_pitch 10.0
 set memory_strap_offset 2.0
 
-# Scan: the top's own chains and the clock each shifts on; chains 0 to 15 run through the partitions in the RTL
+# Scan: the top's own chains and the clock each shifts on; chains 0 to 15 run through the partitions in the RTL.
+# The flops of a clock are ordered in a serpentine over bands of scan_band_height um and cut into its chains.
 set scan_chains {16 clk 17 clk 18 clk 19 reg_clk}
 set scan_enable scan_en
 set scan_in_pattern {scan_in[%d]}
