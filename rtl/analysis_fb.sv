@@ -289,11 +289,11 @@ module analysis_fb (
 
   assign forward_twiddle_valid = tick && active && twiddle_valid;
 
-  // Spectrum emission, column by column
+  // Spectrum emission, column by column, announced a cycle ahead of the transform engine's output register
   logic [6:0] emit_step;
 
-  assign emit_step = step - 7'd95;
-  assign forward_emit_valid = tick && active && (step >= 7'd95);
+  assign emit_step = step - 7'd94;
+  assign forward_emit_valid = tick && active && (step >= 7'd94) && (step <= 7'd109);
   assign forward_emit_index = {emit_step[1:0], emit_step[3:2]};
 
 endmodule

@@ -599,39 +599,44 @@ module fft16 (
     assign z_im[q] = stored_im;
   end
 
-  // Emission: select one output a cycle ahead, one select line per output, so that no select bit drives the whole
-  // output multiplexer
+  // Emission: select one output two cycles ahead and register it a cycle ahead of its write, with one select
+  // line per Z entry so that no select bit drives the whole output multiplexer. Every Z entry is final by then.
   logic        inverse_emit_valid;
   logic [5:0]  inverse_emit_step;
   logic [2:0]  inverse_frame;
   logic [3:0]  emit_index;
-  logic        emit_valid_q;
+  logic        emit_ahead_valid;
   logic [15:0] emit_select_q;
+  logic [7:0]  emit_ahead_addr;
+  logic        emit_valid_q;
   logic [7:0]  emit_addr_q;
 
-  assign inverse_emit_step = step - 6'd31;
-  assign inverse_emit_valid = tick && active && (step >= 6'd31);
+  assign inverse_emit_step = step - 6'd30;
+  assign inverse_emit_valid = tick && active && (step >= 6'd30) && (step <= 6'd45);
   assign inverse_frame = band_frame - 3'd2;
   assign emit_index = inverse_emit_valid ? {inverse_emit_step[1:0], inverse_emit_step[3:2]} : forward_emit_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_valid_q <= 1'b0;
+      emit_ahead_valid <= 1'b0;
       emit_select_q <= '0;
+      emit_valid_q <= 1'b0;
     end else begin
-      emit_valid_q <= inverse_emit_valid || forward_emit_valid;
+      emit_ahead_valid <= inverse_emit_valid || forward_emit_valid;
       for (int q = 0; q < 16; q++) begin
         emit_select_q[q] <= (inverse_emit_valid || forward_emit_valid) && (emit_index == 4'(q));
       end
+      emit_valid_q <= emit_ahead_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (inverse_emit_valid) begin
-      emit_addr_q <= {{1'b0, inverse_frame} + 4'd4, inverse_emit_step[1:0], inverse_emit_step[3:2]};
+      emit_ahead_addr <= {{1'b0, inverse_frame} + 4'd4, inverse_emit_step[1:0], inverse_emit_step[3:2]};
     end else begin
-      emit_addr_q <= {3'b110, forward_parity, forward_emit_index};
+      emit_ahead_addr <= {3'b110, forward_parity, forward_emit_index};
     end
+    emit_addr_q <= emit_ahead_addr;
   end
 
   // Output sat16(rnd(Z, 2)), with the rounding constant already in Z
@@ -645,6 +650,8 @@ module fft16 (
 
   logic signed [20:0] emit_re;
   logic signed [20:0] emit_im;
+  logic               emit_clk;
+  logic [31:0]        emit_data_q;
 
   always_comb begin
     emit_re = '0;
@@ -655,10 +662,21 @@ module fft16 (
     end
   end
 
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit_ahead_valid),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    emit_data_q <= {round_saturate(emit_re), round_saturate(emit_im)};
+  end
+
   // State memory port A: gain output reads and transform output writes
   assign port_valid = read_valid || emit_valid_q;
   assign port_write = emit_valid_q;
   assign port_addr = emit_valid_q ? emit_addr_q : {3'b111, band_frame[0], read_n1, read_n2};
-  assign port_wdata = {round_saturate(emit_re), round_saturate(emit_im)};
+  assign port_wdata = emit_data_q;
 
 endmodule
