@@ -321,8 +321,9 @@ subband reads its ``TAPS`` weights at weight-memory cycles 0 to ``TAPS - 1`` of
 the slot. The chain from the last weight read to its write-back is about 18
 cycles, so the updated weights of subband ``k`` are written at cycles 5 to
 ``4 + TAPS`` of slot ``k + 2`` (slots 16 and 17 are slots 0 and 1 of the next
-canceller frame). Weights and references are held in registers until then, so
-about ``2 TAPS`` weights and ``2 TAPS`` references are in flight. Every
+canceller frame). Weights and references are held in registers until then: a weight lives 23
+cycles and a reference 29, so three copies of each tap's weight and reference
+are in flight. Every
 write-back lands long before the next frame reads that subband, and no weight
 address is read between its read and its write-back. With ``TAPS`` = 5 the
 weight memory is busy in every cycle.
@@ -757,8 +758,9 @@ power domain or mixes clocks, and none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The partition is about 2,060 x 650 um, set from its placed area at 54%
-utilization. Its three memories stand in a row along its north edge in R0, with
+The partition's core is 2,064 um wide and as tall as its placed area at 54%
+utilization needs: 903 um in run flow-15 (the plan's 650 um assumed 18,000
+placed cells, against 46,791 placed). Its three memories stand in a row along its north edge in R0, with
 their pins facing south to the logic: filter states at the west, then the
 reference history, then the weights, about 40 um apart (416.64 + 784.48 +
 702.83 um of memory and two gaps fit in 2,060 um). The analysis filterbank and
@@ -770,7 +772,8 @@ west and east edges. The partition routes signals on Metal1 to Metal5. Its grid
 has Metal1 rails, Metal5 straps crossing the memories' Metal4 supply pins, and
 TopMetal1 straps that are its supply pins.
 
-The top is about 2,350 x 2,950 um. The four partitions are stacked with band D
+The top's core is 2,329 um wide and 3,988 um tall in run flow-16 (2,950 um in
+the plan, before the partition grew). The four partitions are stacked with band D
 at the north, 20 um apart, in plain channels that hold no cells. A west column
 about 100 um wide holds the input port registers, band D's input holds and the
 clock root. An east column about 150 um wide holds the output combiner, band D's
@@ -816,11 +819,11 @@ Sizes and margins
      - 54%
      - standard cells and memories over the partition's core
    * - Partition cells
-     - 18,000 as placed
-     - analysis 2,000, transform 3,500, canceller 7,500, gain and powers 1,500, synthesis 2,000, control 1,500
+     - 18,000 as placed (46,791 placed in run flow-15)
+     - analysis 2,000, transform 3,500, canceller 7,500, gain and powers 1,500, synthesis 2,000, control 1,500; the multipliers alone (two 18x16 and two 16x16 real, one complex for the transform, two pools of three 32x16 and 16x16 products in the canceller) take about 22,000 cells in this library, so the plan's figure is not reachable without cutting function
    * - Top's own cells
-     - 11,000 as placed
-     - estimator 5,000, register port and file 3,000, sequencing, ports, clamps and column stages 2,500, power sequencer and resets 500
+     - 11,000 as placed (26,676 placed in run flow-16)
+     - estimator 5,000 (about 12,800 as mapped: 4,500 flops of carrier sums, logarithms, results and captured registers), register port and file 3,000, sequencing, ports, clamps and column stages 2,500, power sequencer and resets 500
    * - Memory read
      - 1.2 ns left
      - 7.142 - 0.2 uncertainty - 5.4 read x 1.05 derate - setup
