@@ -44,63 +44,103 @@ module gain_limiter (
     end
   end
 
-  // Apply the floors and form the isolation
-  logic [11:0]        out_level;
-  logic [11:0]        res_level;
-  logic [11:0]        res_floored;
-  logic               out_present;
+  // Select the carrier's levels and limiter operands
+  logic               e1_valid;
+  logic [3:0]         e1_carrier;
+  logic [11:0]        e1_out_level;
+  logic [11:0]        e1_res_level;
+  logic               e1_present;
+  logic               e1_evaluated;
+  logic               e1_event;
+  logic [7:0]         e1_count;
+  logic signed [11:0] e1_request;
+  logic signed [11:0] e1_gain;
+  logic [11:0]        gain_bank [16];
+  logic [7:0]         count_bank [16];
 
-  assign out_level = used[carrier] ? out_log[12*carrier +: 12] : 12'd0;
-  assign res_level = used[carrier] ? res_log[12*carrier +: 12] : 12'd0;
-  assign out_present = used[carrier] & out_nonzero[carrier];
-  assign res_floored = (res_level > res_floor) ? res_level : res_floor;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+      e1_carrier <= 4'd0;
+      e1_out_level <= 12'd0;
+      e1_res_level <= 12'd0;
+      e1_present <= 1'b0;
+      e1_evaluated <= 1'b0;
+      e1_event <= 1'b0;
+      e1_count <= 8'd0;
+      e1_request <= 12'sd0;
+      e1_gain <= 12'sd0;
+    end else begin
+      e1_valid <= active;
+      e1_carrier <= carrier;
+      e1_out_level <= used[carrier] ? out_log[12*carrier +: 12] : 12'd0;
+      e1_res_level <= used[carrier] ? res_log[12*carrier +: 12] : 12'd0;
+      e1_present <= used[carrier] & out_nonzero[carrier];
+      e1_evaluated <= complete[carrier[3:2]];
+      e1_event <= restart[carrier[3:2]];
+      e1_count <= count_bank[carrier];
+      e1_request <= $signed(req_gain[12*carrier +: 12]);
+      e1_gain <= $signed(gain_bank[carrier]);
+    end
+  end
 
+  // Apply the floors
   logic               e2_valid;
   logic [3:0]         e2_carrier;
-  logic signed [12:0] e2_isolation;
+  logic [11:0]        e2_out_level;
+  logic [11:0]        e2_res_floored;
   logic               e2_qualify;
+  logic               e2_evaluated;
+  logic               e2_event;
+  logic [7:0]         e2_count;
+  logic signed [11:0] e2_request;
+  logic signed [11:0] e2_gain;
+  logic signed [12:0] e2_raised;
+  logic signed [11:0] e2_start_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
       e2_carrier <= 4'd0;
-      e2_isolation <= 13'sd0;
+      e2_out_level <= 12'd0;
+      e2_res_floored <= 12'd0;
       e2_qualify <= 1'b0;
+      e2_evaluated <= 1'b0;
+      e2_event <= 1'b0;
+      e2_count <= 8'd0;
+      e2_request <= 12'sd0;
+      e2_gain <= 12'sd0;
+      e2_raised <= 13'sd0;
+      e2_start_limit <= 12'sd0;
     end else begin
-      e2_valid <= active;
-      e2_carrier <= carrier;
-      e2_isolation <= $signed({1'b0, out_level}) - $signed({1'b0, res_floored});
-      e2_qualify <= out_present & (out_level >= out_floor);
+      e2_valid <= e1_valid;
+      e2_carrier <= e1_carrier;
+      e2_out_level <= e1_out_level;
+      e2_res_floored <= (e1_res_level > res_floor) ? e1_res_level : res_floor;
+      e2_qualify <= e1_present & (e1_out_level >= out_floor);
+      e2_evaluated <= e1_evaluated;
+      e2_event <= e1_event;
+      e2_count <= e1_count;
+      e2_request <= e1_request;
+      e2_gain <= e1_gain;
+      e2_raised <= 13'(e1_gain) + $signed({5'd0, step});
+      e2_start_limit <= ($signed(start_gain) < e1_request) ? $signed(start_gain) : e1_request;
     end
   end
 
-  // Count validity and fetch the limiter operands
-  logic [11:0]        gain_bank [16];
-  logic [7:0]         count_bank [16];
-  logic [1:0]         e2_band;
-  logic               e2_evaluated;
+  // Form the isolation and count validity
   logic               e2_restart;
-  logic [7:0]         count_old;
   logic [7:0]         count_new;
-  logic signed [11:0] request;
-  logic signed [11:0] gain_old;
-  logic signed [11:0] start_limit;
 
-  assign e2_band = e2_carrier[3:2];
-  assign e2_evaluated = complete[e2_band];
-  assign e2_restart = ~e2_evaluated | restart[e2_band] | ~e2_qualify;
-  assign count_old = count_bank[e2_carrier];
-  assign request = $signed(req_gain[12*e2_carrier +: 12]);
-  assign gain_old = $signed(gain_bank[e2_carrier]);
-  assign start_limit = ($signed(start_gain) < request) ? $signed(start_gain) : request;
+  assign e2_restart = ~e2_evaluated | e2_event | ~e2_qualify;
 
   always_comb begin
     if (e2_restart) begin
       count_new = 8'd0;
-    end else if (count_old == 8'd255) begin
+    end else if (e2_count == 8'd255) begin
       count_new = 8'd255;
     end else begin
-      count_new = count_old + 8'd1;
+      count_new = e2_count + 8'd1;
     end
   end
 
@@ -109,8 +149,6 @@ module gain_limiter (
   logic               e3_evaluated;
   logic signed [12:0] e3_isolation;
   logic [7:0]         e3_count;
-  logic               e3_carrier_valid;
-  logic signed [13:0] e3_headroom;
   logic signed [11:0] e3_request;
   logic signed [11:0] e3_gain;
   logic signed [12:0] e3_raised;
@@ -123,8 +161,6 @@ module gain_limiter (
       e3_evaluated <= 1'b0;
       e3_isolation <= 13'sd0;
       e3_count <= 8'd0;
-      e3_carrier_valid <= 1'b0;
-      e3_headroom <= 14'sd0;
       e3_request <= 12'sd0;
       e3_gain <= 12'sd0;
       e3_raised <= 13'sd0;
@@ -133,33 +169,107 @@ module gain_limiter (
       e3_valid <= e2_valid;
       e3_carrier <= e2_carrier;
       e3_evaluated <= e2_evaluated;
-      e3_isolation <= e2_isolation;
+      e3_isolation <= $signed({1'b0, e2_out_level}) - $signed({1'b0, e2_res_floored});
       e3_count <= count_new;
-      e3_carrier_valid <= e2_evaluated & (count_new >= valid_frames);
-      e3_headroom <= 14'(e2_isolation) - $signed({4'd0, margin});
-      e3_request <= request;
-      e3_gain <= gain_old;
-      e3_raised <= 13'(gain_old) + $signed({5'd0, step});
-      e3_start_limit <= start_limit;
+      e3_request <= e2_request;
+      e3_gain <= e2_gain;
+      e3_raised <= e2_raised;
+      e3_start_limit <= e2_start_limit;
+    end
+  end
+
+  // Subtract the margin and judge validity
+  logic               e4_valid;
+  logic [3:0]         e4_carrier;
+  logic               e4_evaluated;
+  logic signed [12:0] e4_isolation;
+  logic [7:0]         e4_count;
+  logic               e4_carrier_valid;
+  logic signed [13:0] e4_headroom;
+  logic signed [11:0] e4_request;
+  logic signed [11:0] e4_gain;
+  logic signed [12:0] e4_raised;
+  logic signed [11:0] e4_start_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e4_valid <= 1'b0;
+      e4_carrier <= 4'd0;
+      e4_evaluated <= 1'b0;
+      e4_isolation <= 13'sd0;
+      e4_count <= 8'd0;
+      e4_carrier_valid <= 1'b0;
+      e4_headroom <= 14'sd0;
+      e4_request <= 12'sd0;
+      e4_gain <= 12'sd0;
+      e4_raised <= 13'sd0;
+      e4_start_limit <= 12'sd0;
+    end else begin
+      e4_valid <= e3_valid;
+      e4_carrier <= e3_carrier;
+      e4_evaluated <= e3_evaluated;
+      e4_isolation <= e3_isolation;
+      e4_count <= e3_count;
+      e4_carrier_valid <= e3_evaluated & (e3_count >= valid_frames);
+      e4_headroom <= 14'(e3_isolation) - $signed({4'd0, margin});
+      e4_request <= e3_request;
+      e4_gain <= e3_gain;
+      e4_raised <= e3_raised;
+      e4_start_limit <= e3_start_limit;
+    end
+  end
+
+  // Take the target
+  logic               e5_valid;
+  logic [3:0]         e5_carrier;
+  logic               e5_evaluated;
+  logic signed [12:0] e5_isolation;
+  logic [7:0]         e5_count;
+  logic               e5_carrier_valid;
+  logic signed [13:0] e5_target;
+  logic signed [11:0] e5_gain;
+  logic signed [12:0] e5_raised;
+  logic signed [11:0] e5_start_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e5_valid <= 1'b0;
+      e5_carrier <= 4'd0;
+      e5_evaluated <= 1'b0;
+      e5_isolation <= 13'sd0;
+      e5_count <= 8'd0;
+      e5_carrier_valid <= 1'b0;
+      e5_target <= 14'sd0;
+      e5_gain <= 12'sd0;
+      e5_raised <= 13'sd0;
+      e5_start_limit <= 12'sd0;
+    end else begin
+      e5_valid <= e4_valid;
+      e5_carrier <= e4_carrier;
+      e5_evaluated <= e4_evaluated;
+      e5_isolation <= e4_isolation;
+      e5_count <= e4_count;
+      e5_carrier_valid <= e4_carrier_valid;
+      e5_target <= (14'(e4_request) < e4_headroom) ? 14'(e4_request) : e4_headroom;
+      e5_gain <= e4_gain;
+      e5_raised <= e4_raised;
+      e5_start_limit <= e4_start_limit;
     end
   end
 
   // Limit the gain
-  logic signed [13:0] target;
   logic signed [13:0] limited;
   logic signed [11:0] gain_new;
 
-  assign target = (14'(e3_request) < e3_headroom) ? 14'(e3_request) : e3_headroom;
-
   always_comb begin
-    if (!e3_carrier_valid) begin
-      limited = 14'(e3_start_limit);
-    end else if (target < 14'(e3_gain)) begin
-      limited = target;
-    end else if (target < 14'(e3_raised)) begin
-      limited = target;
+    if (!e5_carrier_valid) begin
+      limited = 14'(e5_start_limit);
+    end else if (e5_target < 14'(e5_gain)) begin
+      limited = e5_target;
+    end else if (e5_target < 14'(e5_raised)) begin
+      limited = e5_target;
     end else begin
-      limited = 14'(e3_raised);
+      limited = 14'(e5_raised);
     end
     if (limited < -14'sd768) begin
       gain_new = -12'sd768;
@@ -170,31 +280,31 @@ module gain_limiter (
     end
   end
 
-  logic               e4_valid;
-  logic [3:0]         e4_carrier;
-  logic               e4_evaluated;
-  logic [12:0]        e4_isolation;
-  logic [7:0]         e4_count;
-  logic               e4_carrier_valid;
-  logic [11:0]        e4_gain;
+  logic               e6_valid;
+  logic [3:0]         e6_carrier;
+  logic               e6_evaluated;
+  logic [12:0]        e6_isolation;
+  logic [7:0]         e6_count;
+  logic               e6_carrier_valid;
+  logic [11:0]        e6_gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e4_valid <= 1'b0;
-      e4_carrier <= 4'd0;
-      e4_evaluated <= 1'b0;
-      e4_isolation <= 13'd0;
-      e4_count <= 8'd0;
-      e4_carrier_valid <= 1'b0;
-      e4_gain <= 12'd0;
+      e6_valid <= 1'b0;
+      e6_carrier <= 4'd0;
+      e6_evaluated <= 1'b0;
+      e6_isolation <= 13'd0;
+      e6_count <= 8'd0;
+      e6_carrier_valid <= 1'b0;
+      e6_gain <= 12'd0;
     end else begin
-      e4_valid <= e3_valid;
-      e4_carrier <= e3_carrier;
-      e4_evaluated <= e3_evaluated;
-      e4_isolation <= e3_isolation;
-      e4_count <= e3_count;
-      e4_carrier_valid <= e3_carrier_valid;
-      e4_gain <= gain_new;
+      e6_valid <= e5_valid;
+      e6_carrier <= e5_carrier;
+      e6_evaluated <= e5_evaluated;
+      e6_isolation <= e5_isolation;
+      e6_count <= e5_count;
+      e6_carrier_valid <= e5_carrier_valid;
+      e6_gain <= gain_new;
     end
   end
 
@@ -206,27 +316,28 @@ module gain_limiter (
   linear_gain u_linear (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (e4_valid),
-    .in_tag     (e4_carrier),
-    .in_gain    (e4_gain),
+    .in_valid   (e6_valid),
+    .in_tag     (e6_carrier),
+    .in_gain    (e6_gain),
     .out_valid  (linear_valid),
     .out_tag    (linear_tag),
     .out_linear (linear_value)
   );
 
   // Carry the gain to the cycle its linear value is ready
-  logic [11:0] e5_gain;
+  logic [11:0] e7_gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e5_gain <= 12'd0;
+      e7_gain <= 12'd0;
     end else begin
-      e5_gain <= e4_gain;
+      e7_gain <= e6_gain;
     end
   end
 
   // Store the results. A band that was not evaluated keeps its isolation, and
-  // G is stored with lin(G) so that APPLIED_GAIN changes as one word.
+  // G is stored with lin(G) so that APPLIED_GAIN changes as one word. The last
+  // carrier is stored at band cycle 151, ahead of the first send at band cycle 0.
   for (genvar n = 0; n < 16; n++) begin : g_carrier
     logic        state_clk;
     logic        isolation_clk;
@@ -241,14 +352,14 @@ module gain_limiter (
     // still loads the reset values (lin = 256)
     clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (e4_valid & (e4_carrier == 4'(n)) | ~rst_n),
+      .enable      (e6_valid & (e6_carrier == 4'(n)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
     clock_gate u_isolation_gate (
       .clk         (clk),
-      .enable      (e4_valid & e4_evaluated & (e4_carrier == 4'(n)) | ~rst_n),
+      .enable      (e6_valid & e6_evaluated & (e6_carrier == 4'(n)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (isolation_clk)
     );
@@ -265,8 +376,8 @@ module gain_limiter (
         count <= 8'd0;
         carrier_valid <= 1'b0;
       end else begin
-        count <= e4_count;
-        carrier_valid <= e4_carrier_valid;
+        count <= e6_count;
+        carrier_valid <= e6_carrier_valid;
       end
     end
 
@@ -274,7 +385,7 @@ module gain_limiter (
       if (!rst_n) begin
         carrier_isolation <= 13'd0;
       end else begin
-        carrier_isolation <= e4_isolation;
+        carrier_isolation <= e6_isolation;
       end
     end
 
@@ -283,7 +394,7 @@ module gain_limiter (
         gain <= 12'd0;
         linear <= 16'd256;
       end else begin
-        gain <= e5_gain;
+        gain <= e7_gain;
         linear <= linear_value;
       end
     end
