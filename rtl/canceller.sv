@@ -41,40 +41,59 @@ module canceller #(
 
   // Name the slot cycles
   localparam logic [3:0] CYCLE_RESULT = 4'd1;
+  localparam logic [3:0] CYCLE_POWER_FIRST = 4'd3;
   localparam logic [3:0] CYCLE_MERGE = 4'd4;
   localparam logic [3:0] CYCLE_WRITE = 4'd5;
   localparam logic [3:0] CYCLE_RESIDUAL = 4'd5;
-  localparam logic [3:0] CYCLE_GAIN = 4'd5;
-  localparam logic [3:0] CYCLE_SQUARE_FIRST = 4'd6;
-  localparam logic [3:0] CYCLE_SQUARE_SECOND = 4'd7;
+  localparam logic [3:0] CYCLE_CANCEL_OPERAND = 4'd6;
   localparam logic [3:0] CYCLE_SNAPSHOT = 4'd7;
   localparam logic [3:0] CYCLE_OUTPUT = 4'd8;
-  localparam logic [3:0] CYCLE_SQUARE_LAST = 4'd9;
+  localparam logic [3:0] CYCLE_CANCEL_POWER = 4'd8;
+  localparam logic [3:0] CYCLE_POWER_SCALE = 4'd8;
+  localparam logic [3:0] CYCLE_OUTPUT_SQUARE = 4'd9;
 
-  // Size the shared pool: five taps need a fourth multiplier for their squares
-  localparam int POOL_COUNT = (TAPS > 4) ? 4 : 3;
-
-  function automatic logic signed [15:0] saturate16(input logic signed [40:0] value);
-    if (value > 41'sd32767) begin
-      saturate16 = 16'sh7fff;
-    end else if (value < -41'sd32768) begin
-      saturate16 = -16'sh8000;
-    end else begin
-      saturate16 = value[15:0];
+  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
+  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
+    for (int k = 0; k < 6; k++) begin
+      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
     end
   endfunction
 
-  function automatic logic signed [16:0] widen(input logic [15:0] value);
-    widen = {value[15], value};
+  // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
+  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+    block_carries[0] = carry_in;
+    for (int k = 1; k < 6; k++) begin
+      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    end
   endfunction
 
+  // Pick each block's sum by its carry in
+  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
+    for (int k = 0; k < 6; k++) begin
+      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+    end
+  endfunction
+
+  // Find the highest set bit: first the highest non-zero byte, then the bit within it
   function automatic logic [4:0] leading_one(input logic [23:0] value);
-    leading_one = 5'd0;
-    for (int i = 1; i < 24; i++) begin
-      if (value[i]) begin
-        leading_one = 5'(i);
+    logic [1:0] group;
+    logic [7:0] bits;
+    logic [2:0] position;
+    if (value[23:16] != '0) begin
+      group = 2'd2;
+    end else if (value[15:8] != '0) begin
+      group = 2'd1;
+    end else begin
+      group = 2'd0;
+    end
+    bits = value[8*group +: 8];
+    position = 3'd0;
+    for (int i = 1; i < 8; i++) begin
+      if (bits[i]) begin
+        position = 3'(i);
       end
     end
+    leading_one = {group, position};
   endfunction
 
   logic [3:0]  slot_cycle;
@@ -122,6 +141,17 @@ module canceller #(
       slot_cycle <= next_cycle;
       slot <= next_slot;
       running <= next_running;
+    end
+  end
+
+  // Decode the slot cycle one cycle ahead; phase[0] is also set while the counter waits
+  logic [9:0] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 10'd1;
+    end else begin
+      phase <= 10'd1 << next_cycle;
     end
   end
 
@@ -270,6 +300,7 @@ module canceller #(
   // Shift tap registers once per slot
   logic [63:0] weight_estimate [0:TAPS-1];
   logic [63:0] weight_update [0:TAPS-1];
+  logic [31:0] reference_read [0:TAPS-1];
   logic [31:0] reference_estimate [0:TAPS-1];
   logic [31:0] reference_update [0:TAPS-1];
   logic        cleared_estimate;
@@ -309,6 +340,7 @@ module canceller #(
       end
     end
 
+    assign reference_read[t] = reference_read_q;
     assign weight_estimate[t] = weight_estimate_q;
     assign weight_update[t] = weight_update_q;
     assign reference_estimate[t] = reference_estimate_q;
@@ -394,11 +426,10 @@ module canceller #(
     .scan_en         (scan_en),
     .pipeline_enable (active),
     .accumulate      (accumulate),
-    .first_term      (slot_cycle == CYCLE_RESIDUAL),
+    .first_early     (phase[CYCLE_RESIDUAL - 4'd1]),
     .weight          (estimate_weight),
     .reference       (estimate_reference),
     .low_half        (estimate_low),
-    .low_term        (estimate_step[0]),
     .cleared         (cleared_estimate),
     .sum_re          (estimate_re),
     .sum_im          (estimate_im)
@@ -411,21 +442,18 @@ module canceller #(
   logic               bypass_held;
   logic [2:0]         step_held;
   logic               adapt_held;
-  logic [33:0]        reference_power;
   logic [23:0]        power_scaled;
   logic [4:0]         amount;
   logic               adapt_update;
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (active && slot_cycle == CYCLE_SNAPSHOT),
+    .enable      (phase[CYCLE_SNAPSHOT]),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   // Form 6 - sh = msb(P + 1024) - 10 + max(mu, 8) - 8
-  assign power_scaled = reference_power[33:10] + 24'd1;
-
   always_ff @(posedge snapshot_clk) begin
     gain_held <= gain_applied;
     bypass_held <= bypass;
@@ -437,12 +465,22 @@ module canceller #(
 
   // Round the estimate and form the residual
   logic               residual_clk;
+  logic               estimate_fits_re;
+  logic               estimate_fits_im;
   logic               estimate_wrapped_re;
   logic               estimate_wrapped_im;
   logic signed [15:0] cancel_next_re;
   logic signed [15:0] cancel_next_im;
   logic signed [15:0] spectrum_re;
   logic signed [15:0] spectrum_im;
+  logic [16:0]        below_high_re;
+  logic [16:0]        below_high_im;
+  logic signed [15:0] error_high_re;
+  logic signed [15:0] error_high_im;
+  logic signed [15:0] error_low_re;
+  logic signed [15:0] error_low_im;
+  logic [16:0]        difference_re;
+  logic [16:0]        difference_im;
   logic signed [15:0] error_next_re;
   logic signed [15:0] error_next_im;
   logic signed [15:0] cancel_re;
@@ -452,34 +490,86 @@ module canceller #(
 
   clock_gate u_residual_gate (
     .clk         (clk),
-    .enable      (active && slot_cycle == CYCLE_RESIDUAL),
+    .enable      (phase[CYCLE_RESIDUAL]),
     .test_enable (scan_en),
     .gated_clk   (residual_clk)
   );
 
-  // Saturate high where acc + 2^15 wrapped past 2^39 in the accumulator
+  // Saturate rnd(acc, 16), and saturate high where acc + 2^15 wrapped past 2^39
+  assign estimate_fits_re = estimate_re[39:31] == '0 || estimate_re[39:31] == '1;
+  assign estimate_fits_im = estimate_im[39:31] == '0 || estimate_im[39:31] == '1;
   assign estimate_wrapped_re = estimate_re[39] && estimate_re[38:15] == '0;
   assign estimate_wrapped_im = estimate_im[39] && estimate_im[38:15] == '0;
 
   always_comb begin
-    cancel_next_re = saturate16(41'(estimate_re >>> 16));
-    cancel_next_im = saturate16(41'(estimate_im >>> 16));
-    if (estimate_wrapped_re) begin
-      cancel_next_re = 16'sh7fff;
-    end
-    if (estimate_wrapped_im) begin
-      cancel_next_im = 16'sh7fff;
-    end
     if (bypass_held) begin
       cancel_next_re = '0;
+    end else if (estimate_fits_re && !estimate_wrapped_re) begin
+      cancel_next_re = estimate_re[31:16];
+    end else if (estimate_re[39] && !estimate_wrapped_re) begin
+      cancel_next_re = -16'sh8000;
+    end else begin
+      cancel_next_re = 16'sh7fff;
+    end
+    if (bypass_held) begin
       cancel_next_im = '0;
+    end else if (estimate_fits_im && !estimate_wrapped_im) begin
+      cancel_next_im = estimate_im[31:16];
+    end else if (estimate_im[39] && !estimate_wrapped_im) begin
+      cancel_next_im = -16'sh8000;
+    end else begin
+      cancel_next_im = 16'sh7fff;
     end
   end
 
+  // Form e for a saturated c beside the subtraction: sat16(x - 32767) and sat16(x + 32768)
   assign spectrum_re = spectrum_old[31:16];
   assign spectrum_im = spectrum_old[15:0];
-  assign error_next_re = saturate16(41'(spectrum_re) - 41'(cancel_next_re));
-  assign error_next_im = saturate16(41'(spectrum_im) - 41'(cancel_next_im));
+  assign below_high_re = {spectrum_re[15], spectrum_re} - 17'd32767;
+  assign below_high_im = {spectrum_im[15], spectrum_im} - 17'd32767;
+  assign error_high_re = below_high_re[16] == below_high_re[15] ? below_high_re[15:0] : -16'sh8000;
+  assign error_high_im = below_high_im[16] == below_high_im[15] ? below_high_im[15:0] : -16'sh8000;
+  assign error_low_re = spectrum_re[15] ? {1'b0, spectrum_re[14:0]} : 16'sh7fff;
+  assign error_low_im = spectrum_im[15] ? {1'b0, spectrum_im[14:0]} : 16'sh7fff;
+
+  // Subtract the unsaturated c in carry-select blocks. Keep the block sums as nets: mapping would
+  // otherwise fold the carry select back into one ripple chain.
+  (* keep *) logic [53:0] difference_zero_re;
+  (* keep *) logic [53:0] difference_one_re;
+  (* keep *) logic [5:0]  difference_block_re;
+  (* keep *) logic [53:0] difference_zero_im;
+  (* keep *) logic [53:0] difference_one_im;
+  (* keep *) logic [5:0]  difference_block_im;
+
+  assign difference_zero_re = add_blocks(48'({spectrum_re[15], spectrum_re}), 48'(~{estimate_re[31], estimate_re[31:16]}), 1'b0);
+  assign difference_one_re = add_blocks(48'({spectrum_re[15], spectrum_re}), 48'(~{estimate_re[31], estimate_re[31:16]}), 1'b1);
+  assign difference_block_re = block_carries(difference_zero_re, difference_one_re, 1'b1);
+  assign difference_zero_im = add_blocks(48'({spectrum_im[15], spectrum_im}), 48'(~{estimate_im[31], estimate_im[31:16]}), 1'b0);
+  assign difference_one_im = add_blocks(48'({spectrum_im[15], spectrum_im}), 48'(~{estimate_im[31], estimate_im[31:16]}), 1'b1);
+  assign difference_block_im = block_carries(difference_zero_im, difference_one_im, 1'b1);
+  assign difference_re = 17'(pick_blocks(difference_zero_re, difference_one_re, difference_block_re));
+  assign difference_im = 17'(pick_blocks(difference_zero_im, difference_one_im, difference_block_im));
+
+  always_comb begin
+    if (bypass_held) begin
+      error_next_re = spectrum_re;
+    end else if (!estimate_fits_re || estimate_wrapped_re) begin
+      error_next_re = (estimate_re[39] && !estimate_wrapped_re) ? error_low_re : error_high_re;
+    end else if (difference_re[16] == difference_re[15]) begin
+      error_next_re = difference_re[15:0];
+    end else begin
+      error_next_re = {difference_re[16], {15{~difference_re[16]}}};
+    end
+    if (bypass_held) begin
+      error_next_im = spectrum_im;
+    end else if (!estimate_fits_im || estimate_wrapped_im) begin
+      error_next_im = (estimate_im[39] && !estimate_wrapped_im) ? error_low_im : error_high_im;
+    end else if (difference_im[16] == difference_im[15]) begin
+      error_next_im = difference_im[15:0];
+    end else begin
+      error_next_im = {difference_im[16], {15{~difference_im[16]}}};
+    end
+  end
 
   always_ff @(posedge residual_clk) begin
     cancel_re <= cancel_next_re;
@@ -488,21 +578,16 @@ module canceller #(
     error_im <= error_next_im;
   end
 
-  // Share a pool: P = M1 + M2, Q = M1 - M3, R = M3 + M4
-  logic               pool_clk;
-  logic [31:0]        update_reference;
-  logic signed [15:0] update_reference_re;
-  logic signed [15:0] update_reference_im;
-  logic [15:0]        square_item [0:9];
-  logic signed [15:0] output_next_re;
-  logic signed [15:0] output_next_im;
-  logic [16:0]        pool_a [0:3];
-  logic [16:0]        pool_b [0:3];
-  logic [POOL_COUNT*17-1:0] pool_a_packed;
-  logic [POOL_COUNT*17-1:0] pool_b_packed;
-  logic signed [34:0] pool_p;
-  logic signed [34:0] pool_q;
-  logic signed [34:0] pool_r;
+  // Multiply by the gain in carry-save form at slot cycle 6, with the rounding constant of rnd(g e, 8)
+  logic        pool_clk;
+  logic [32:0] gain_sum_re;
+  logic [32:0] gain_carry_re;
+  logic [32:0] gain_sum_im;
+  logic [32:0] gain_carry_im;
+  logic [32:0] gain_product_re;
+  logic [32:0] gain_product_im;
+  logic [15:0] output_next_re;
+  logic [15:0] output_next_im;
 
   clock_gate u_pool_gate (
     .clk         (clk),
@@ -511,127 +596,64 @@ module canceller #(
     .gated_clk   (pool_clk)
   );
 
-  always_comb begin
-    update_reference = '0;
-    for (int t = 0; t < TAPS; t++) begin
-      if (slot_cycle == 4'(t)) begin
-        update_reference = update_reference | reference_update[t];
-      end
-    end
-  end
-
-  assign update_reference_re = update_reference[31:16];
-  assign update_reference_im = update_reference[15:0];
-
-  // List the reference parts to square: rr0, ri0, rr1, ri1, ...
-  for (genvar i = 0; i < 10; i++) begin : g_square
-    if (i < 2 * TAPS) begin : g_used
-      assign square_item[i] = (i % 2 == 0) ? reference_estimate[i / 2][31:16] : reference_estimate[i / 2][15:0];
-    end else begin : g_unused
-      assign square_item[i] = '0;
-    end
-  end
-
-  // Round y at once for the power products
-  assign output_next_re = saturate16((41'(pool_p) + 41'sd128) >>> 8);
-  assign output_next_im = saturate16((41'(pool_r) + 41'sd128) >>> 8);
-
-  // Pick operands by slot cycle, update by default
-  always_comb begin
-    pool_a[0] = 17'(error_re) + 17'(error_im);
-    pool_b[0] = widen(update_reference_re);
-    pool_a[1] = widen(error_im);
-    pool_b[1] = 17'(update_reference_im) - 17'(update_reference_re);
-    pool_a[2] = widen(error_re);
-    pool_b[2] = 17'(update_reference_re) + 17'(update_reference_im);
-    pool_a[3] = '0;
-    pool_b[3] = '0;
-    case (slot_cycle)
-      // Take e straight from the residual logic to keep Y_k at cycle 10k + 19
-      CYCLE_GAIN: begin
-        pool_a[0] = '0;
-        pool_a[1] = {1'b0, gain_held};
-        pool_b[1] = widen(error_next_re);
-        pool_a[2] = {1'b0, gain_held};
-        pool_b[2] = widen(error_next_im);
-      end
-      CYCLE_SQUARE_FIRST, CYCLE_SQUARE_SECOND: begin
-        for (int i = 0; i < POOL_COUNT; i++) begin
-          pool_a[i] = widen(square_item[(slot_cycle == CYCLE_SQUARE_FIRST ? 0 : POOL_COUNT) + i]);
-          pool_b[i] = pool_a[i];
-        end
-      end
-      CYCLE_OUTPUT: begin
-        pool_a[0] = widen(output_next_re);
-        pool_a[1] = widen(output_next_im);
-        pool_a[2] = widen(cancel_re);
-        pool_a[3] = (POOL_COUNT > 3) ? widen(cancel_im) : 17'd0;
-        for (int i = 0; i < 4; i++) begin
-          pool_b[i] = pool_a[i];
-        end
-      end
-      CYCLE_SQUARE_LAST: begin
-        pool_a[0] = widen(square_item[2 * POOL_COUNT]);
-        pool_a[1] = widen(square_item[2 * POOL_COUNT + 1]);
-        pool_a[2] = (POOL_COUNT > 3) ? 17'd0 : widen(cancel_im);
-        for (int i = 0; i < 4; i++) begin
-          pool_b[i] = pool_a[i];
-        end
-      end
-      default: ;
-    endcase
-  end
-
-  for (genvar i = 0; i < POOL_COUNT; i++) begin : g_pool_operand
-    assign pool_a_packed[i*17 +: 17] = pool_a[i];
-    assign pool_b_packed[i*17 +: 17] = pool_b[i];
-  end
+  product_pool #(
+    .COUNT   (1),
+    .A_WIDTH (16),
+    .B_WIDTH (17),
+    .WIDTH   (33),
+    .OFFSET  (64'd128)
+  ) u_gain_re (
+    .clk   (pool_clk),
+    .a     (error_re),
+    .b     ({1'b0, gain_held}),
+    .sum   (gain_sum_re),
+    .carry (gain_carry_re)
+  );
 
   product_pool #(
-    .COUNT   (POOL_COUNT),
-    .A_WIDTH (17),
-    .B_WIDTH (17)
-  ) u_pool (
+    .COUNT   (1),
+    .A_WIDTH (16),
+    .B_WIDTH (17),
+    .WIDTH   (33),
+    .OFFSET  (64'd128)
+  ) u_gain_im (
     .clk   (pool_clk),
-    .a     (pool_a_packed),
-    .b     (pool_b_packed),
-    .sum_p (pool_p),
-    .sum_q (pool_q),
-    .sum_r (pool_r)
+    .a     (error_im),
+    .b     ({1'b0, gain_held}),
+    .sum   (gain_sum_im),
+    .carry (gain_carry_im)
   );
 
-  // Sum the reference squares of slot cycles 6, 7 and 9, one two-input add a cycle
-  logic        partial_clk;
-  logic        power_clk;
-  logic [32:0] power_partial;
+  // Resolve at slot cycle 7 in kept carry-select blocks, and saturate y = sat16((g e + 128) >>> 8) at 8
+  (* keep *) logic [53:0] gain_zero_re;
+  (* keep *) logic [53:0] gain_one_re;
+  (* keep *) logic [5:0]  gain_block_re;
+  (* keep *) logic [53:0] gain_zero_im;
+  (* keep *) logic [53:0] gain_one_im;
+  (* keep *) logic [5:0]  gain_block_im;
 
-  clock_gate u_partial_gate (
-    .clk         (clk),
-    .enable      (active && (slot_cycle == 4'd9 || slot_cycle == 4'd0 || slot_cycle == 4'd2)),
-    .test_enable (scan_en),
-    .gated_clk   (partial_clk)
-  );
+  assign gain_zero_re = add_blocks(48'(gain_sum_re), 48'(gain_carry_re), 1'b0);
+  assign gain_one_re = add_blocks(48'(gain_sum_re), 48'(gain_carry_re), 1'b1);
+  assign gain_block_re = block_carries(gain_zero_re, gain_one_re, 1'b0);
+  assign gain_zero_im = add_blocks(48'(gain_sum_im), 48'(gain_carry_im), 1'b0);
+  assign gain_one_im = add_blocks(48'(gain_sum_im), 48'(gain_carry_im), 1'b1);
+  assign gain_block_im = block_carries(gain_zero_im, gain_one_im, 1'b0);
 
-  clock_gate u_power_gate (
-    .clk         (clk),
-    .enable      (active && (slot_cycle == 4'd0 || slot_cycle == 4'd1 || slot_cycle == 4'd3)),
-    .test_enable (scan_en),
-    .gated_clk   (power_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    if (slot_cycle == 4'd2) begin
-      power_partial <= pool_p[32:0];
-    end else begin
-      power_partial <= pool_p[32:0] + pool_r[32:0];
-    end
+  always_ff @(posedge pool_clk) begin
+    gain_product_re <= 33'(pick_blocks(gain_zero_re, gain_one_re, gain_block_re));
+    gain_product_im <= 33'(pick_blocks(gain_zero_im, gain_one_im, gain_block_im));
   end
 
-  always_ff @(posedge power_clk) begin
-    if (slot_cycle == 4'd0) begin
-      reference_power <= 34'(power_partial);
+  always_comb begin
+    if (gain_product_re[32:23] == '0 || gain_product_re[32:23] == '1) begin
+      output_next_re = gain_product_re[23:8];
     end else begin
-      reference_power <= reference_power + 34'(power_partial);
+      output_next_re = {gain_product_re[32], {15{~gain_product_re[32]}}};
+    end
+    if (gain_product_im[32:23] == '0 || gain_product_im[32:23] == '1) begin
+      output_next_im = gain_product_im[23:8];
+    end else begin
+      output_next_im = {gain_product_im[32], {15{~gain_product_im[32]}}};
     end
   end
 
@@ -640,7 +662,7 @@ module canceller #(
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (active && slot_cycle == CYCLE_OUTPUT && lag_one_valid),
+    .enable      (phase[CYCLE_OUTPUT] && lag_one_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -660,18 +682,152 @@ module canceller #(
       y_valid <= 1'b0;
       y_sub <= 4'd0;
     end else begin
-      y_valid <= active && slot_cycle == CYCLE_OUTPUT && lag_one_valid;
-      if (active && slot_cycle == CYCLE_OUTPUT) begin
+      y_valid <= phase[CYCLE_OUTPUT] && lag_one_valid;
+      if (phase[CYCLE_OUTPUT]) begin
         y_sub <= slot - 4'd1;
       end
     end
   end
 
+  // Square pairs in one pool: the references of this slot's subband at slot cycles 1 to TAPS,
+  // c of the previous one at 7 and its y at 9, each resolved a cycle later
+  logic              operand_clk;
+  logic              result_square_clk;
+  logic              cancel_power_clk;
+  logic [TAPS-1:0]   operand_select;
+  logic              operand_cancel;
+  logic              square_output;
+  logic [31:0]       square_operand;
+  logic [31:0]       square_operand_next;
+  logic [31:0]       square_sum;
+  logic [31:0]       square_carry;
+  logic [31:0]       square_value;
+  logic [31:0]       square_result;
+  logic [31:0]       residual_power;
+
+  // Load the operand from the reference of tap t at slot cycle t and from c at slot cycle 6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_select <= '0;
+      operand_cancel <= 1'b0;
+      square_output <= 1'b0;
+    end else begin
+      for (int t = 0; t < TAPS; t++) begin
+        operand_select[t] <= next_cycle == 4'(t);
+      end
+      operand_cancel <= next_cycle == CYCLE_CANCEL_OPERAND;
+      square_output <= next_cycle == CYCLE_OUTPUT_SQUARE;
+    end
+  end
+
+  always_comb begin
+    square_operand_next = operand_cancel ? {cancel_im, cancel_re} : '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (operand_select[t]) begin
+        square_operand_next = square_operand_next | reference_read[t];
+      end
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (active && (|phase[TAPS-1:0] || phase[CYCLE_CANCEL_OPERAND])),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    square_operand <= square_operand_next;
+  end
+
+  product_pool #(
+    .COUNT   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (1),
+    .WIDTH   (32),
+    .SQUARE  (1'b1)
+  ) u_squares (
+    .clk   (pool_clk),
+    .a     (square_output ? {y_im, y_re} : square_operand),
+    .b     (2'b00),
+    .sum   (square_sum),
+    .carry (square_carry)
+  );
+
+  (* keep *) logic [53:0] square_zero;
+  (* keep *) logic [53:0] square_one;
+  (* keep *) logic [5:0]  square_block;
+
+  assign square_zero = add_blocks(48'(square_sum), 48'(square_carry), 1'b0);
+  assign square_one = add_blocks(48'(square_sum), 48'(square_carry), 1'b1);
+  assign square_block = block_carries(square_zero, square_one, 1'b0);
+  assign square_value = 32'(pick_blocks(square_zero, square_one, square_block));
+
+  // Keep the reference terms and p_out, and p_res apart, which the estimator beats need longer
+  clock_gate u_result_square_gate (
+    .clk         (clk),
+    .enable      ((active && phase[0]) || |phase[TAPS+1:2]),
+    .test_enable (scan_en),
+    .gated_clk   (result_square_clk)
+  );
+
+  clock_gate u_cancel_power_gate (
+    .clk         (clk),
+    .enable      (phase[CYCLE_CANCEL_POWER]),
+    .test_enable (scan_en),
+    .gated_clk   (cancel_power_clk)
+  );
+
+  always_ff @(posedge result_square_clk) begin
+    square_result <= square_value;
+  end
+
+  always_ff @(posedge cancel_power_clk) begin
+    residual_power <= square_value;
+  end
+
+  // Sum the reference terms at slot cycles 3 to TAPS + 2, and take floor(P / 1024) + 1 at 8
+  logic        power_clk;
+  logic        scale_clk;
+  logic [33:0] reference_power;
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (|phase[TAPS+2:CYCLE_POWER_FIRST]),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (phase[CYCLE_POWER_SCALE]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  (* keep *) logic [53:0] power_zero;
+  (* keep *) logic [53:0] power_one;
+  (* keep *) logic [5:0]  power_block;
+
+  assign power_zero = add_blocks(48'(reference_power), 48'(square_result), 1'b0);
+  assign power_one = add_blocks(48'(reference_power), 48'(square_result), 1'b1);
+  assign power_block = block_carries(power_zero, power_one, 1'b0);
+
+  always_ff @(posedge power_clk) begin
+    if (phase[CYCLE_POWER_FIRST]) begin
+      reference_power <= 34'(square_result);
+    end else begin
+      reference_power <= 34'(pick_blocks(power_zero, power_one, power_block));
+    end
+  end
+
+  always_ff @(posedge scale_clk) begin
+    power_scaled <= reference_power[33:10] + 24'd1;
+  end
+
   // Send the estimator beats at slot cycles 2 to 5, two slots on
   logic        result_load;
   logic        result_clk;
-  logic [15:0] output_power_low;
-  logic [31:0] residual_power;
 
   assign result_load = active && slot_cycle >= CYCLE_RESULT && slot_cycle < CYCLE_RESULT + 4'd4 && lag_two_valid;
 
@@ -682,30 +838,17 @@ module canceller #(
     .gated_clk   (result_clk)
   );
 
-  // Add the second part of the residual power, which three multipliers deliver late
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_data <= '0;
-      output_power_low <= '0;
-      residual_power <= '0;
+    end else if (phase[CYCLE_RESULT]) begin
+      est_data <= square_result[31:16];
+    end else if (phase[CYCLE_RESULT + 4'd1]) begin
+      est_data <= square_result[15:0];
+    end else if (phase[CYCLE_RESULT + 4'd2]) begin
+      est_data <= residual_power[31:16];
     end else begin
-      case (slot_cycle)
-        CYCLE_RESULT: begin
-          est_data <= pool_p[31:16];
-          output_power_low <= pool_p[15:0];
-          residual_power <= pool_r[31:0];
-        end
-        CYCLE_RESULT + 4'd1: begin
-          est_data <= output_power_low;
-          residual_power <= residual_power + pool_r[31:0];
-        end
-        CYCLE_RESULT + 4'd2: begin
-          est_data <= residual_power[31:16];
-        end
-        default: begin
-          est_data <= residual_power[15:0];
-        end
-      endcase
+      est_data <= residual_power[15:0];
     end
   end
 
@@ -726,27 +869,37 @@ module canceller #(
   // Update and write back the weights
   logic [TAPS-1:0] update_select;
   logic [TAPS-1:0] update_select_next;
+  logic [TAPS-1:0] reference_select;
   logic [63:0]     update_weight;
+  logic [31:0]     update_reference;
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      update_select_next[t] = next_cycle == CYCLE_MERGE + 4'(t);
+      update_select_next[t] = next_cycle == CYCLE_MERGE - 4'd2 + 4'(t);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_select <= '0;
+      reference_select <= '0;
     end else begin
       update_select <= update_select_next;
+      for (int t = 0; t < TAPS; t++) begin
+        reference_select[t] <= next_cycle == ((t == 0) ? 4'd9 : 4'(t - 1));
+      end
     end
   end
 
   always_comb begin
     update_weight = '0;
+    update_reference = '0;
     for (int t = 0; t < TAPS; t++) begin
       if (update_select[t] && !cleared_update) begin
         update_weight = update_weight | weight_update[t];
+      end
+      if (reference_select[t]) begin
+        update_reference = update_reference | reference_update[t];
       end
     end
   end
@@ -757,8 +910,9 @@ module canceller #(
     .scan_en         (scan_en),
     .pipeline_enable (active),
     .write_enable    (active && slot_cycle >= CYCLE_MERGE && slot_cycle < CYCLE_MERGE + 4'(TAPS) && lag_two_valid),
-    .product_re      (pool_p[32:0]),
-    .product_im      (pool_q[32:0]),
+    .reference       (update_reference),
+    .error_re        (error_re),
+    .error_im        (error_im),
     .amount          (amount),
     .adapt           (adapt_update),
     .weight          (update_weight),

@@ -5,11 +5,10 @@ module canceller_estimate (
   input  logic               scan_en,
   input  logic               pipeline_enable,
   input  logic               accumulate,
-  input  logic               first_term,
+  input  logic               first_early,
   input  logic [63:0]        weight,
   input  logic [31:0]        reference,
   input  logic               low_half,
-  input  logic               low_term,
   input  logic               cleared,
   output logic signed [39:0] sum_re,
   output logic signed [39:0] sum_im
@@ -17,20 +16,21 @@ module canceller_estimate (
 
   logic               pipeline_clk;
   logic               sum_clk;
-  logic signed [16:0] weight_re;
-  logic signed [16:0] weight_im;
-  logic signed [15:0] reference_re;
-  logic signed [15:0] reference_im;
-  logic signed [17:0] weight_sum;
-  logic signed [16:0] reference_difference;
-  logic signed [16:0] reference_sum;
-  logic signed [34:0] product_im;
-  logic signed [34:0] product_re;
-  logic [2:0]         cleared_delayed;
-  logic signed [39:0] term_re;
-  logic signed [39:0] term_im;
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
+  logic [16:0]        weight_re;
+  logic [16:0]        weight_im;
+  logic [33:0]        weight_held;
+  logic [1:0]         low_delayed;
+  logic               first_term;
+  logic [33:0]        sum_part_re;
+  logic [33:0]        carry_part_re;
+  logic [33:0]        sum_part_im;
+  logic [33:0]        carry_part_im;
+  logic [33:0]        product_re;
+  logic [33:0]        product_im;
+  logic [39:0]        term_re;
+  logic [39:0]        term_im;
+  logic [39:0]        rounded_re;
+  logic [39:0]        rounded_im;
 
   clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -46,7 +46,29 @@ module canceller_estimate (
     .gated_clk   (sum_clk)
   );
 
-  // Select the signed high or unsigned low weight half
+  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
+  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
+    for (int k = 0; k < 6; k++) begin
+      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
+    end
+  endfunction
+
+  // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
+  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+    block_carries[0] = carry_in;
+    for (int k = 1; k < 6; k++) begin
+      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    end
+  endfunction
+
+  // Pick each block's sum by its carry in
+  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
+    for (int k = 0; k < 6; k++) begin
+      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+    end
+  endfunction
+
+  // Hold the signed high or unsigned low weight half, zero for cleared weights
   always_comb begin
     if (low_half) begin
       weight_re = {1'b0, weight[47:32]};
@@ -57,54 +79,96 @@ module canceller_estimate (
     end
   end
 
-  assign reference_re = reference[31:16];
-  assign reference_im = reference[15:0];
-
-  // Multiply in three products: re = rr (wr + wi) - wi (rr + ri), im = rr (wr + wi) + wr (ri - rr)
-  assign weight_sum = 18'(weight_re) + 18'(weight_im);
-  assign reference_difference = 17'(reference_im) - 17'(reference_re);
-  assign reference_sum = 17'(reference_re) + 17'(reference_im);
-
-  product_pool #(
-    .COUNT   (3),
-    .A_WIDTH (18),
-    .B_WIDTH (17)
-  ) u_pool (
-    .clk   (pipeline_clk),
-    .a     ({18'(weight_im), 18'(weight_re), weight_sum}),
-    .b     ({reference_sum, reference_difference, 17'(reference_re)}),
-    .sum_p (product_im),
-    .sum_q (product_re),
-    .sum_r ()
-  );
-
-  // Carry the clear flag with the products
   always_ff @(posedge pipeline_clk) begin
-    cleared_delayed <= {cleared_delayed[1:0], cleared};
+    weight_held <= cleared ? 34'd0 : {weight_im, weight_re};
+    low_delayed <= {low_delayed[0], low_half};
+    first_term <= first_early;
   end
 
-  // Scale the high half << 8, the low half >>> 8
-  always_comb begin
-    if (cleared_delayed[2]) begin
-      term_re = '0;
-      term_im = '0;
-    end else if (low_term) begin
-      term_re = 40'(product_re >>> 8);
-      term_im = 40'(product_im >>> 8);
+  // Multiply in carry-save form: re = wr rr - wi ri, im = wr ri + wi rr
+  product_pool #(
+    .COUNT   (2),
+    .A_WIDTH (17),
+    .B_WIDTH (16),
+    .WIDTH   (34),
+    .NEGATE  (4'b0010)
+  ) u_pool_re (
+    .clk   (pipeline_clk),
+    .a     (weight_held),
+    .b     ({reference[15:0], reference[31:16]}),
+    .sum   (sum_part_re),
+    .carry (carry_part_re)
+  );
+
+  product_pool #(
+    .COUNT   (2),
+    .A_WIDTH (17),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_pool_im (
+    .clk   (pipeline_clk),
+    .a     (weight_held),
+    .b     (reference),
+    .sum   (sum_part_im),
+    .carry (carry_part_im)
+  );
+
+  // Resolve the products and scale the high half << 8, the low half >>> 8
+  // Keep the block sums as nets: mapping would otherwise fold the carry select back into one ripple chain.
+  (* keep *) logic [53:0] product_zero_re;
+  (* keep *) logic [53:0] product_one_re;
+  (* keep *) logic [5:0]  product_block_re;
+  (* keep *) logic [53:0] product_zero_im;
+  (* keep *) logic [53:0] product_one_im;
+  (* keep *) logic [5:0]  product_block_im;
+
+  assign product_zero_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b0);
+  assign product_one_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b1);
+  assign product_block_re = block_carries(product_zero_re, product_one_re, 1'b0);
+  assign product_zero_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b0);
+  assign product_one_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b1);
+  assign product_block_im = block_carries(product_zero_im, product_one_im, 1'b0);
+  assign product_re = 34'(pick_blocks(product_zero_re, product_one_re, product_block_re));
+  assign product_im = 34'(pick_blocks(product_zero_im, product_one_im, product_block_im));
+
+  always_ff @(posedge pipeline_clk) begin
+    if (low_delayed[1]) begin
+      term_re <= {{14{product_re[33]}}, product_re[33:8]};
+      term_im <= {{14{product_im[33]}}, product_im[33:8]};
     end else begin
-      term_re = {product_re[31:0], 8'd0};
-      term_im = {product_im[31:0], 8'd0};
+      term_re <= {product_re[31:0], 8'd0};
+      term_im <= {product_im[31:0], 8'd0};
     end
   end
 
-  // Start from 2^15, the rounding constant of rnd(acc, 16), to keep an adder off the residual path
-  assign base_re = first_term ? 40'sd32768 : sum_re;
-  assign base_im = first_term ? 40'sd32768 : sum_im;
+  // Start from 2^15, the rounding constant of rnd(acc, 16), to keep an adder off the residual path.
+  // The first term takes the constant on its own path, so that the select acts at the end.
+  assign rounded_re = term_re + 40'd32768;
+  assign rounded_im = term_im + 40'd32768;
 
-  // Accumulate in 40 wrapping bits
+  // Accumulate in 40 wrapping bits, in carry-select blocks as above
+  (* keep *) logic [53:0] sum_zero_re;
+  (* keep *) logic [53:0] sum_one_re;
+  (* keep *) logic [5:0]  sum_block_re;
+  (* keep *) logic [53:0] sum_zero_im;
+  (* keep *) logic [53:0] sum_one_im;
+  (* keep *) logic [5:0]  sum_block_im;
+
+  assign sum_zero_re = add_blocks(48'(sum_re), 48'(term_re), 1'b0);
+  assign sum_one_re = add_blocks(48'(sum_re), 48'(term_re), 1'b1);
+  assign sum_block_re = block_carries(sum_zero_re, sum_one_re, 1'b0);
+  assign sum_zero_im = add_blocks(48'(sum_im), 48'(term_im), 1'b0);
+  assign sum_one_im = add_blocks(48'(sum_im), 48'(term_im), 1'b1);
+  assign sum_block_im = block_carries(sum_zero_im, sum_one_im, 1'b0);
+
   always_ff @(posedge sum_clk) begin
-    sum_re <= base_re + term_re;
-    sum_im <= base_im + term_im;
+    if (first_term) begin
+      sum_re <= rounded_re;
+      sum_im <= rounded_im;
+    end else begin
+      sum_re <= 40'(pick_blocks(sum_zero_re, sum_one_re, sum_block_re));
+      sum_im <= 40'(pick_blocks(sum_zero_im, sum_one_im, sum_block_im));
+    end
   end
 
 endmodule

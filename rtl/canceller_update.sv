@@ -6,8 +6,9 @@ module canceller_update (
   input  logic               scan_en,
   input  logic               pipeline_enable,
   input  logic               write_enable,
-  input  logic signed [32:0] product_re,
-  input  logic signed [32:0] product_im,
+  input  logic [31:0]        reference,
+  input  logic signed [15:0] error_re,
+  input  logic signed [15:0] error_im,
   input  logic [4:0]         amount,
   input  logic               adapt,
   input  logic [63:0]        weight,
@@ -16,13 +17,20 @@ module canceller_update (
 
   logic               pipeline_clk;
   logic               write_clk;
-  logic signed [38:0] scaled_re;
-  logic signed [38:0] scaled_im;
-  logic signed [38:0] bias;
-  logic signed [38:0] delta_re;
-  logic signed [38:0] delta_im;
-  logic signed [40:0] sum_re;
-  logic signed [40:0] sum_im;
+  logic [31:0]        reference_held;
+  logic [63:0]        weight_held;
+  logic [32:0]        sum_part_re;
+  logic [32:0]        carry_part_re;
+  logic [32:0]        sum_part_im;
+  logic [32:0]        carry_part_im;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+  logic signed [39:0] step_re;
+  logic signed [39:0] step_im;
+  logic [47:0]        sum_re;
+  logic [47:0]        sum_im;
+  logic [40:0]        total_re;
+  logic [40:0]        total_im;
 
   clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -38,40 +46,129 @@ module canceller_update (
     .gated_clk   (write_clk)
   );
 
-  function automatic logic [31:0] saturate32(input logic signed [40:0] value);
-    if (value > 41'sd2147483647) begin
-      saturate32 = 32'h7fff_ffff;
-    end else if (value < -41'sd2147483648) begin
-      saturate32 = 32'h8000_0000;
-    end else begin
-      saturate32 = value[31:0];
+  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
+  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
+    for (int k = 0; k < 6; k++) begin
+      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
     end
   endfunction
 
-  // Step by (v << 6 + 2^(amount-1)) >>> amount, amount = 6 - sh
-  assign scaled_re = {product_re, 6'd0};
-  assign scaled_im = {product_im, 6'd0};
-  assign bias = (amount == 5'd0) ? 39'sd0 : (39'sd1 <<< (amount - 5'd1));
+  // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
+  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+    block_carries[0] = carry_in;
+    for (int k = 1; k < 6; k++) begin
+      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    end
+  endfunction
+
+  // Pick each block's sum by its carry in
+  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
+    for (int k = 0; k < 6; k++) begin
+      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+    end
+  endfunction
+
+  // Saturate bits 40:1 of a sum to 32 bits
+  function automatic logic [31:0] saturate32(input logic [40:0] total);
+    if (total[40:32] == '0 || total[40:32] == '1) begin
+      saturate32 = total[32:1];
+    end else begin
+      saturate32 = {total[40], {31{~total[40]}}};
+    end
+  endfunction
+
+  // Multiply in carry-save form: v = e conj(r), vr = er rr + ei ri, vi = ei rr - er ri
+  always_ff @(posedge pipeline_clk) begin
+    reference_held <= reference;
+  end
+
+  product_pool #(
+    .COUNT   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .WIDTH   (33)
+  ) u_pool_re (
+    .clk   (pipeline_clk),
+    .a     ({reference_held[15:0], reference_held[31:16]}),
+    .b     ({error_im, error_re}),
+    .sum   (sum_part_re),
+    .carry (carry_part_re)
+  );
+
+  product_pool #(
+    .COUNT   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .WIDTH   (33),
+    .NEGATE  (4'b0010)
+  ) u_pool_im (
+    .clk   (pipeline_clk),
+    .a     ({reference_held[15:0], reference_held[31:16]}),
+    .b     ({error_re, error_im}),
+    .sum   (sum_part_im),
+    .carry (carry_part_im)
+  );
+
+  // Resolve the products. Keep the block sums as nets: mapping would otherwise fold the carry select
+  // back into one ripple chain.
+  (* keep *) logic [53:0] product_zero_re;
+  (* keep *) logic [53:0] product_one_re;
+  (* keep *) logic [5:0]  product_block_re;
+  (* keep *) logic [53:0] product_zero_im;
+  (* keep *) logic [53:0] product_one_im;
+  (* keep *) logic [5:0]  product_block_im;
+
+  assign product_zero_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b0);
+  assign product_one_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b1);
+  assign product_block_re = block_carries(product_zero_re, product_one_re, 1'b0);
+  assign product_zero_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b0);
+  assign product_one_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b1);
+  assign product_block_im = block_carries(product_zero_im, product_one_im, 1'b0);
 
   always_ff @(posedge pipeline_clk) begin
+    product_re <= 33'(pick_blocks(product_zero_re, product_one_re, product_block_re));
+    product_im <= 33'(pick_blocks(product_zero_im, product_one_im, product_block_im));
+  end
+
+  // Shift to twice the step: (v << 7) >>> amount, amount = 6 - sh, and take the weight a cycle early
+  always_ff @(posedge pipeline_clk) begin
+    weight_held <= weight;
     if (adapt) begin
-      delta_re <= (scaled_re + bias) >>> amount;
-      delta_im <= (scaled_im + bias) >>> amount;
+      step_re <= signed'({product_re, 7'd0}) >>> amount;
+      step_im <= signed'({product_im, 7'd0}) >>> amount;
     end else begin
-      delta_re <= '0;
-      delta_im <= '0;
+      step_re <= '0;
+      step_im <= '0;
     end
   end
 
-  // Saturate the new weight
-  assign sum_re = 41'(signed'(weight[63:32])) + 41'(delta_re);
-  assign sum_im = 41'(signed'(weight[31:0])) + 41'(delta_im);
+  // Round and add at once, in kept carry-select blocks: w + rnd(v, -sh) = (2w + step + 1) >>> 1
+  (* keep *) logic [53:0] total_zero_re;
+  (* keep *) logic [53:0] total_one_re;
+  (* keep *) logic [5:0]  total_block_re;
+  (* keep *) logic [53:0] total_zero_im;
+  (* keep *) logic [53:0] total_one_im;
+  (* keep *) logic [5:0]  total_block_im;
+
+  assign total_zero_re = add_blocks({7'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {7'd0, 41'(step_re)}, 1'b0);
+  assign total_one_re = add_blocks({7'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {7'd0, 41'(step_re)}, 1'b1);
+  assign total_block_re = block_carries(total_zero_re, total_one_re, 1'b1);
+  assign total_zero_im = add_blocks({7'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {7'd0, 41'(step_im)}, 1'b0);
+  assign total_one_im = add_blocks({7'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {7'd0, 41'(step_im)}, 1'b1);
+  assign total_block_im = block_carries(total_zero_im, total_one_im, 1'b1);
+  assign sum_re = pick_blocks(total_zero_re, total_one_re, total_block_re);
+  assign sum_im = pick_blocks(total_zero_im, total_one_im, total_block_im);
+
+  always_ff @(posedge pipeline_clk) begin
+    total_re <= sum_re[40:0];
+    total_im <= sum_im[40:0];
+  end
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_new <= '0;
     end else begin
-      weight_new <= {saturate32(sum_re), saturate32(sum_im)};
+      weight_new <= {saturate32(total_re), saturate32(total_im)};
     end
   end
 
