@@ -50,7 +50,6 @@ module canceller #(
   localparam logic [3:0] CYCLE_OUTPUT = 4'd8;
   localparam logic [3:0] CYCLE_CANCEL_POWER = 4'd8;
   localparam logic [3:0] CYCLE_POWER_SCALE = 4'd8;
-  localparam logic [3:0] CYCLE_OUTPUT_SQUARE = 4'd9;
 
   // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
   function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
@@ -541,11 +540,11 @@ module canceller #(
   (* keep *) logic [53:0] difference_one_im;
   (* keep *) logic [5:0]  difference_block_im;
 
-  assign difference_zero_re = add_blocks(48'({spectrum_re[15], spectrum_re}), 48'(~{estimate_re[31], estimate_re[31:16]}), 1'b0);
-  assign difference_one_re = add_blocks(48'({spectrum_re[15], spectrum_re}), 48'(~{estimate_re[31], estimate_re[31:16]}), 1'b1);
+  assign difference_zero_re = add_blocks({31'd0, spectrum_re[15], spectrum_re}, {31'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b0);
+  assign difference_one_re = add_blocks({31'd0, spectrum_re[15], spectrum_re}, {31'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b1);
   assign difference_block_re = block_carries(difference_zero_re, difference_one_re, 1'b1);
-  assign difference_zero_im = add_blocks(48'({spectrum_im[15], spectrum_im}), 48'(~{estimate_im[31], estimate_im[31:16]}), 1'b0);
-  assign difference_one_im = add_blocks(48'({spectrum_im[15], spectrum_im}), 48'(~{estimate_im[31], estimate_im[31:16]}), 1'b1);
+  assign difference_zero_im = add_blocks({31'd0, spectrum_im[15], spectrum_im}, {31'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b0);
+  assign difference_one_im = add_blocks({31'd0, spectrum_im[15], spectrum_im}, {31'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b1);
   assign difference_block_im = block_carries(difference_zero_im, difference_one_im, 1'b1);
   assign difference_re = 17'(pick_blocks(difference_zero_re, difference_one_re, difference_block_re));
   assign difference_im = 17'(pick_blocks(difference_zero_im, difference_one_im, difference_block_im));
@@ -696,7 +695,7 @@ module canceller #(
   logic              cancel_power_clk;
   logic [TAPS-1:0]   operand_select;
   logic              operand_cancel;
-  logic              square_output;
+  logic              operand_output;
   logic [31:0]       square_operand;
   logic [31:0]       square_operand_next;
   logic [31:0]       square_sum;
@@ -705,23 +704,26 @@ module canceller #(
   logic [31:0]       square_result;
   logic [31:0]       residual_power;
 
-  // Load the operand from the reference of tap t at slot cycle t and from c at slot cycle 6
+  // Load the operand from the reference of tap t at slot cycle t, from c at 6 and from y at 8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_select <= '0;
       operand_cancel <= 1'b0;
-      square_output <= 1'b0;
+      operand_output <= 1'b0;
     end else begin
       for (int t = 0; t < TAPS; t++) begin
         operand_select[t] <= next_cycle == 4'(t);
       end
       operand_cancel <= next_cycle == CYCLE_CANCEL_OPERAND;
-      square_output <= next_cycle == CYCLE_OUTPUT_SQUARE;
+      operand_output <= next_cycle == CYCLE_OUTPUT;
     end
   end
 
   always_comb begin
     square_operand_next = operand_cancel ? {cancel_im, cancel_re} : '0;
+    if (operand_output) begin
+      square_operand_next = square_operand_next | {output_next_im, output_next_re};
+    end
     for (int t = 0; t < TAPS; t++) begin
       if (operand_select[t]) begin
         square_operand_next = square_operand_next | reference_read[t];
@@ -731,7 +733,7 @@ module canceller #(
 
   clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (active && (|phase[TAPS-1:0] || phase[CYCLE_CANCEL_OPERAND])),
+    .enable      (active && (|phase[TAPS-1:0] || phase[CYCLE_CANCEL_OPERAND] || phase[CYCLE_OUTPUT])),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -748,7 +750,7 @@ module canceller #(
     .SQUARE  (1'b1)
   ) u_squares (
     .clk   (pool_clk),
-    .a     (square_output ? {y_im, y_re} : square_operand),
+    .a     (square_operand),
     .b     (2'b00),
     .sum   (square_sum),
     .carry (square_carry)

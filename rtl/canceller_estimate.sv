@@ -15,6 +15,7 @@ module canceller_estimate (
 );
 
   logic               pipeline_clk;
+  logic               imaginary_clk;
   logic               sum_clk;
   logic [16:0]        weight_re;
   logic [16:0]        weight_im;
@@ -37,6 +38,15 @@ module canceller_estimate (
     .enable      (pipeline_enable),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
+  );
+
+  // Clock the imaginary pool from a gate of its own: synthesis then keeps its digit registers apart
+  // from those of the real pool, and each drives half the rows.
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_clk)
   );
 
   clock_gate u_sum_gate (
@@ -106,7 +116,7 @@ module canceller_estimate (
     .B_WIDTH (16),
     .WIDTH   (34)
   ) u_pool_im (
-    .clk   (pipeline_clk),
+    .clk   (imaginary_clk),
     .a     (weight_held),
     .b     (reference),
     .sum   (sum_part_im),
@@ -154,11 +164,11 @@ module canceller_estimate (
   (* keep *) logic [53:0] sum_one_im;
   (* keep *) logic [5:0]  sum_block_im;
 
-  assign sum_zero_re = add_blocks(48'(sum_re), 48'(term_re), 1'b0);
-  assign sum_one_re = add_blocks(48'(sum_re), 48'(term_re), 1'b1);
+  assign sum_zero_re = add_blocks({8'd0, sum_re}, {8'd0, term_re}, 1'b0);
+  assign sum_one_re = add_blocks({8'd0, sum_re}, {8'd0, term_re}, 1'b1);
   assign sum_block_re = block_carries(sum_zero_re, sum_one_re, 1'b0);
-  assign sum_zero_im = add_blocks(48'(sum_im), 48'(term_im), 1'b0);
-  assign sum_one_im = add_blocks(48'(sum_im), 48'(term_im), 1'b1);
+  assign sum_zero_im = add_blocks({8'd0, sum_im}, {8'd0, term_im}, 1'b0);
+  assign sum_one_im = add_blocks({8'd0, sum_im}, {8'd0, term_im}, 1'b1);
   assign sum_block_im = block_carries(sum_zero_im, sum_one_im, 1'b0);
 
   always_ff @(posedge sum_clk) begin

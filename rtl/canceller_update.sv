@@ -16,6 +16,7 @@ module canceller_update (
 );
 
   logic               pipeline_clk;
+  logic               imaginary_clk;
   logic               write_clk;
   logic [31:0]        reference_held;
   logic [63:0]        weight_held;
@@ -37,6 +38,15 @@ module canceller_update (
     .enable      (pipeline_enable),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
+  );
+
+  // Clock the imaginary pool from a gate of its own: synthesis then keeps its digit registers apart
+  // from those of the real pool, and each drives half the rows.
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_clk)
   );
 
   clock_gate u_write_gate (
@@ -102,7 +112,7 @@ module canceller_update (
     .WIDTH   (33),
     .NEGATE  (4'b0010)
   ) u_pool_im (
-    .clk   (pipeline_clk),
+    .clk   (imaginary_clk),
     .a     ({reference_held[15:0], reference_held[31:16]}),
     .b     ({error_re, error_im}),
     .sum   (sum_part_im),
