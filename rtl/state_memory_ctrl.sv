@@ -126,15 +126,14 @@ module state_memory_ctrl (
   end
 
   // Gain stage outputs: hold one until port B is free
-  logic       y_clk;
-  logic       y_pending;
-  logic [3:0] y_hold_sub;
+  logic        y_clk;
+  logic        y_pending;
+  logic [3:0]  y_hold_sub;
   logic [31:0] y_hold;
-  logic       y_parity;
-  logic       fixed_b;
-  logic       y_issue;
-  logic       x_pending;
-  logic       x_issue;
+  logic        y_parity;
+  logic        y_issue;
+  logic        x_pending;
+  logic        x_issue;
 
   clock_gate u_y_gate (
     .clk         (clk),
@@ -148,20 +147,41 @@ module state_memory_ctrl (
     y_hold_sub <= y_sub;
   end
 
-  // Port B: synthesis reads and sample writes on their fixed cycles, the canceller's traffic in the gaps
-  logic sample_write;
+  // Samples: hold one and write it in the next free cycle, which is two cycles after it arrives, since the
+  // synthesis reads take the odd slot cycles. Every decision of port B then comes from flops next to it.
+  logic        sample_clk;
+  logic        sample_pending;
+  logic [13:0] sample_hold_re;
+  logic [13:0] sample_hold_im;
 
-  assign sample_write = sample_valid && tick;
-  assign fixed_b = synthesis_read_valid || sample_write;
-  assign y_issue = y_pending && !fixed_b;
-  assign x_issue = x_pending && !fixed_b && !y_pending;
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid && tick),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_hold_re <= sample_re;
+    sample_hold_im <= sample_im;
+  end
+
+  // Port B: synthesis reads on their fixed cycles, then samples, gain stage outputs and spectrum fetches
+  assign y_issue = y_pending && !synthesis_read_valid && !sample_pending;
+  assign x_issue = x_pending && !synthesis_read_valid && !sample_pending && !y_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_pending <= 1'b0;
       y_pending <= 1'b0;
       y_parity <= 1'b0;
       x_pending <= 1'b0;
     end else begin
+      if (sample_valid && tick) begin
+        sample_pending <= 1'b1;
+      end else if (!synthesis_read_valid) begin
+        sample_pending <= 1'b0;
+      end
       if (y_valid) begin
         y_pending <= 1'b1;
       end else if (y_issue) begin
@@ -189,13 +209,13 @@ module state_memory_ctrl (
       b_is_x <= 1'b0;
       x_capture <= 1'b0;
     end else begin
-      mem_b_en <= fixed_b || y_pending || x_pending;
-      mem_b_we <= !synthesis_read_valid && (fixed_b || y_pending);
+      mem_b_en <= synthesis_read_valid || sample_pending || y_pending || x_pending;
+      mem_b_we <= !synthesis_read_valid && (sample_pending || y_pending);
       b_is_x <= x_issue;
       x_capture <= b_is_x;
       if (synthesis_read_valid) begin
         mem_b_addr <= synthesis_read_addr;
-      end else if (fixed_b) begin
+      end else if (sample_pending) begin
         mem_b_addr <= {2'b00, band_frame, slot};
       end else if (y_pending) begin
         mem_b_addr <= {3'b111, y_parity, y_hold_sub};
@@ -205,10 +225,10 @@ module state_memory_ctrl (
     end
   end
 
-  // Samples are sign-extended to 16 bits. Reads never write, so the sample write alone picks the data.
+  // Samples are sign-extended to 16 bits
   always_ff @(posedge clk) begin
-    if (sample_write) begin
-      mem_b_wdata <= {{2{sample_re[13]}}, sample_re, {2{sample_im[13]}}, sample_im};
+    if (sample_pending) begin
+      mem_b_wdata <= {{2{sample_hold_re[13]}}, sample_hold_re, {2{sample_hold_im[13]}}, sample_hold_im};
     end else begin
       mem_b_wdata <= y_hold;
     end
