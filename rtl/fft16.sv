@@ -600,13 +600,16 @@ module fft16 (
   end
 
   // Emission: select one output two cycles ahead and register it a cycle ahead of its write, with one select
-  // line per Z entry so that no select bit drives the whole output multiplexer. Every Z entry is final by then.
+  // line per Z entry and part so that no select bit drives much of the output multiplexer; the imaginary part's
+  // lines are low-active, which keeps synthesis from merging them with the real part's. Every Z entry is final
+  // by then. The output is saturated after the register, on its way to the memory.
   logic        inverse_emit_valid;
   logic [5:0]  inverse_emit_step;
   logic [2:0]  inverse_frame;
   logic [3:0]  emit_index;
   logic        emit_ahead_valid;
   logic [15:0] emit_select_q;
+  logic [15:0] emit_select_n;
   logic [7:0]  emit_ahead_addr;
   logic        emit_valid_q;
   logic [7:0]  emit_addr_q;
@@ -620,11 +623,13 @@ module fft16 (
     if (!rst_n) begin
       emit_ahead_valid <= 1'b0;
       emit_select_q <= '0;
+      emit_select_n <= '1;
       emit_valid_q <= 1'b0;
     end else begin
       emit_ahead_valid <= inverse_emit_valid || forward_emit_valid;
       for (int q = 0; q < 16; q++) begin
         emit_select_q[q] <= (inverse_emit_valid || forward_emit_valid) && (emit_index == 4'(q));
+        emit_select_n[q] <= !((inverse_emit_valid || forward_emit_valid) && (emit_index == 4'(q)));
       end
       emit_valid_q <= emit_ahead_valid;
     end
@@ -651,14 +656,15 @@ module fft16 (
   logic signed [20:0] emit_re;
   logic signed [20:0] emit_im;
   logic               emit_clk;
-  logic [31:0]        emit_data_q;
+  logic signed [20:0] emit_re_q;
+  logic signed [20:0] emit_im_q;
 
   always_comb begin
     emit_re = '0;
     emit_im = '0;
     for (int q = 0; q < 16; q++) begin
       emit_re = emit_re | ({21{emit_select_q[q]}} & z_re[q]);
-      emit_im = emit_im | ({21{emit_select_q[q]}} & z_im[q]);
+      emit_im = emit_im | ({21{!emit_select_n[q]}} & z_im[q]);
     end
   end
 
@@ -670,13 +676,14 @@ module fft16 (
   );
 
   always_ff @(posedge emit_clk) begin
-    emit_data_q <= {round_saturate(emit_re), round_saturate(emit_im)};
+    emit_re_q <= emit_re;
+    emit_im_q <= emit_im;
   end
 
   // State memory port A: gain output reads and transform output writes
   assign port_valid = read_valid || emit_valid_q;
   assign port_write = emit_valid_q;
   assign port_addr = emit_valid_q ? emit_addr_q : {3'b111, band_frame[0], read_n1, read_n2};
-  assign port_wdata = emit_data_q;
+  assign port_wdata = {round_saturate(emit_re_q), round_saturate(emit_im_q)};
 
 endmodule
