@@ -105,40 +105,61 @@ module synthesis_fb (
     coef_im <= prototype_coef(coef_index_2);
   end
 
-  // Partial products of v and h: h in two unsigned parts of 6 and 5 bits and a signed top part of 5
-  logic signed [22:0] low_re;
-  logic signed [22:0] low_im;
-  logic signed [21:0] mid_re;
-  logic signed [21:0] mid_im;
-  logic signed [20:0] high_re;
-  logic signed [20:0] high_im;
+  // Carry-save product of v and h: the sixteen rows of v times one bit of h, h's sign row subtracted as an
+  // inverted row with its +1 in a row of its own, compressed by full adders to a sum and a carry word
+  function automatic logic [31:0] row(input logic signed [15:0] v, input logic bit_value, input int shift,
+                                      input logic negative);
+    row = bit_value ? (negative ? 32'(~v) : 32'(v)) << shift : '0;
+  endfunction
+
+  function automatic logic [63:0] full_add(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    full_add = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [63:0] carry_save_product(input logic signed [15:0] v, input logic signed [15:0] h);
+    logic [31:0] words [18];
+    for (int i = 0; i < 16; i++) begin
+      words[i] = row(v, h[i], i, i == 15);
+    end
+    words[16] = 32'(h[15]) << 15;
+    words[17] = '0;
+
+    // 17 words to 12, 12 to 8, 8 to 6, 6 to 4, 4 to 3 and 3 to 2
+    for (int g = 0; g < 6; g++) begin
+      {words[2 * g + 1], words[2 * g]} = full_add(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {words[2 * g + 1], words[2 * g]} = full_add(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {words[2 * g + 1], words[2 * g]} = full_add(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+    end
+    words[4] = words[6];
+    words[5] = words[7];
+    for (int g = 0; g < 2; g++) begin
+      {words[2 * g + 1], words[2 * g]} = full_add(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+    end
+    {words[1], words[0]} = full_add(words[0], words[1], words[2]);
+    words[2] = words[3];
+    {words[1], words[0]} = full_add(words[0], words[1], words[2]);
+    carry_save_product = {words[1], words[0]};
+  endfunction
+
+  logic [31:0] sum_word_re;
+  logic [31:0] sum_word_im;
+  logic [31:0] carry_word_re;
+  logic [31:0] carry_word_im;
 
   always_ff @(posedge clk) begin
-    low_re <= $signed(read_data[31:16]) * $signed({1'b0, coef_re[5:0]});
-    low_im <= $signed(read_data[15:0]) * $signed({1'b0, coef_im[5:0]});
-    mid_re <= $signed(read_data[31:16]) * $signed({1'b0, coef_re[10:6]});
-    mid_im <= $signed(read_data[15:0]) * $signed({1'b0, coef_im[10:6]});
-    high_re <= $signed(read_data[31:16]) * $signed(coef_re[15:11]);
-    high_im <= $signed(read_data[15:0]) * $signed(coef_im[15:11]);
+    {carry_word_re, sum_word_re} <= carry_save_product(signed'(read_data[31:16]), coef_re);
+    {carry_word_im, sum_word_im} <= carry_save_product(signed'(read_data[15:0]), coef_im);
   end
 
-  // Product in two halves: the three parts are compressed to a sum and a carry word, then only the low half's
-  // carry chain is resolved, and the high half is added without it. v h stays under 2^29 in magnitude, so the
-  // high half and its carry never wrap.
-  function automatic logic [32:0] split_sum(input logic signed [22:0] low, input logic signed [21:0] mid,
-                                            input logic signed [20:0] high);
-    logic [31:0] x;
-    logic [31:0] y;
-    logic [31:0] z;
-    logic [31:0] sum_word;
-    logic [31:0] carry_word;
+  // Product in two halves: only the low half's carry chain is resolved, and the high half is added without it.
+  // v h stays within 2^30 in magnitude, so the high half and its carry never wrap.
+  function automatic logic [32:0] split_sum(input logic [31:0] sum_word, input logic [31:0] carry_word);
     logic [16:0] low_half;
     logic [15:0] high_half;
-    x = 32'(low);
-    y = 32'(mid) << 6;
-    z = 32'(high) << 11;
-    sum_word = x ^ y ^ z;
-    carry_word = ((x & y) | (x & z) | (y & z)) << 1;
     low_half = {1'b0, sum_word[15:0]} + {1'b0, carry_word[15:0]};
     high_half = sum_word[31:16] + carry_word[31:16];
     split_sum = {low_half[16], high_half, low_half[15:0]};
@@ -160,8 +181,8 @@ module synthesis_fb (
   );
 
   always_ff @(posedge product_clk) begin
-    {product_carry_re, product_high_re, product_low_re} <= split_sum(low_re, mid_re, high_re);
-    {product_carry_im, product_high_im, product_low_im} <= split_sum(low_im, mid_im, high_im);
+    {product_carry_re, product_high_re, product_low_re} <= split_sum(sum_word_re, carry_word_re);
+    {product_carry_im, product_high_im, product_low_im} <= split_sum(sum_word_im, carry_word_im);
   end
 
   // Exact sum over the eight terms, low half first, then the high half with both carries a cycle later; terms
