@@ -199,7 +199,8 @@ module analysis_fb (
     .product (product_im)
   );
 
-  // Accumulate the four taps of a subband value; 29 bits hold the sum, since the taps' |h| add up to under 2^15
+  // Accumulate the four taps of a subband value; 29 bits hold the sum, since the taps' |h| add up to under 2^15.
+  // The first tap brings the rounding constant 2^13 along, so that rounding by 14 bits is a plain bit select.
   logic               acc_clk;
   logic signed [28:0] acc_re;
   logic signed [28:0] acc_im;
@@ -212,26 +213,13 @@ module analysis_fb (
   );
 
   always_ff @(posedge acc_clk) begin
-    if (tap_first_pipe[5]) begin
-      acc_re <= product_re[28:0];
-      acc_im <= product_im[28:0];
-    end else begin
-      acc_re <= acc_re + product_re[28:0];
-      acc_im <= acc_im + product_im[28:0];
-    end
+    acc_re <= (tap_first_pipe[5] ? 29'sd8192 : acc_re) + product_re[28:0];
+    acc_im <= (tap_first_pipe[5] ? 29'sd8192 : acc_im) + product_im[28:0];
   end
 
-  // Round by 14 bits and saturate to 16
+  // Round by 14 bits and saturate to 16 bits. A 29-bit sum rounds to 15 bits, so it never saturates.
   function automatic logic signed [15:0] round_saturate(input logic signed [28:0] value);
-    logic signed [16:0] rounded;
-    rounded = 17'((value + 29'sd8192) >>> 14);
-    if (rounded > 17'sd32767) begin
-      round_saturate = 16'sd32767;
-    end else if (rounded < -17'sd32768) begin
-      round_saturate = -16'sd32768;
-    end else begin
-      round_saturate = rounded[15:0];
-    end
+    round_saturate = 16'(signed'(value[28:14]));
   endfunction
 
   // Subband value for the transform engine, or a gain output read for the inverse transform. The engine registers
