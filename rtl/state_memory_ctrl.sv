@@ -199,6 +199,7 @@ module state_memory_ctrl (
   end
 
   logic b_is_x;
+  logic x_read;
   logic x_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,12 +208,14 @@ module state_memory_ctrl (
       mem_b_we <= 1'b0;
       mem_b_addr <= '0;
       b_is_x <= 1'b0;
+      x_read <= 1'b0;
       x_capture <= 1'b0;
     end else begin
       mem_b_en <= synthesis_read_valid || sample_pending || y_pending || x_pending;
       mem_b_we <= !synthesis_read_valid && (sample_pending || y_pending);
       b_is_x <= x_issue;
-      x_capture <= b_is_x;
+      x_read <= b_is_x;
+      x_capture <= x_read;
       if (synthesis_read_valid) begin
         mem_b_addr <= synthesis_read_addr;
       end else if (sample_pending) begin
@@ -234,7 +237,8 @@ module state_memory_ctrl (
     end
   end
 
-  // Spectrum value for the canceller, taken as it leaves the memory
+  // Spectrum value for the canceller, taken from the read port's flops, so that the memory's outputs drive only
+  // those
   logic spec_clk;
 
   clock_gate u_spec_gate (
@@ -245,8 +249,8 @@ module state_memory_ctrl (
   );
 
   always_ff @(posedge spec_clk) begin
-    spec_re <= mem_b_rdata[31:16];
-    spec_im <= mem_b_rdata[15:0];
+    spec_re <= port_b_data[31:16];
+    spec_im <= port_b_data[15:0];
   end
 
 endmodule
