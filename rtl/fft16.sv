@@ -93,7 +93,7 @@ module fft16 (
     end
   end
 
-  // Read tags: the data reaches the subband register after three cycles, stage 1 after four
+  // Read tags: the data reaches the column terms after three cycles, stage 1 after four
   logic [2:0]      inverse_valid_pipe;
   logic [2:0][1:0] inverse_n1_pipe;
 
