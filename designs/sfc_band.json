@@ -65,7 +65,17 @@
     "inc": [],
     "instance": "dut.u_band_a",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=rst_core +seed=2",
+      "+test=rst_reg +seed=3",
+      "+test=reg_collide +seed=4",
+      "+test=limiter +seed=5",
+      "+test=slip +seed=6",
+      "+test=integ_read +seed=7",
+      "+test=bandd_cycle +seed=8",
+      "+test=closed_loop +seed=9",
+      "+test=weak_carrier +seed=10",
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
