@@ -31,7 +31,9 @@ module analysis_fb (
   output logic               u_last,
   output logic [1:0]         u_n1_ahead,
   output logic signed [15:0] u_re,
-  output logic signed [15:0] u_im
+  output logic signed [15:0] u_im,
+  output logic               u_round_re,
+  output logic               u_round_im
 );
 
   import sfc_pkg::*;
@@ -199,8 +201,7 @@ module analysis_fb (
     .product (product_im)
   );
 
-  // Accumulate the four taps of a subband value; 29 bits hold the sum, since the taps' |h| add up to under 2^15.
-  // The first tap brings the rounding constant 2^13 along, so that rounding by 14 bits is a plain bit select.
+  // Accumulate the four taps of a subband value; 29 bits hold the sum, since the taps' |h| add up to under 2^15
   logic               acc_clk;
   logic signed [28:0] acc_re;
   logic signed [28:0] acc_im;
@@ -213,22 +214,26 @@ module analysis_fb (
   );
 
   always_ff @(posedge acc_clk) begin
-    acc_re <= (tap_first_pipe[5] ? 29'sd8192 : acc_re) + product_re[28:0];
-    acc_im <= (tap_first_pipe[5] ? 29'sd8192 : acc_im) + product_im[28:0];
+    if (tap_first_pipe[5]) begin
+      acc_re <= product_re[28:0];
+      acc_im <= product_im[28:0];
+    end else begin
+      acc_re <= acc_re + product_re[28:0];
+      acc_im <= acc_im + product_im[28:0];
+    end
   end
-
-  // Round by 14 bits and saturate to 16 bits. A 29-bit sum rounds to 15 bits, so it never saturates.
-  function automatic logic signed [15:0] round_saturate(input logic signed [28:0] value);
-    round_saturate = 16'(signed'(value[28:14]));
-  endfunction
 
   // Subband value for the transform engine, or a gain output read for the inverse transform. The engine registers
   // it, rotated for each of its columns, as the tags below go out; it takes n1 a cycle ahead.
+  // Rounding by 14 bits is (s >> 14) + s[13], and the engine adds s[13] as a carry-in. A 29-bit sum rounds to
+  // 15 bits, so it never saturates.
   assign u_load = tap_valid_pipe[6] && tap_last_pipe[6];
   assign u_last = group_last_pipe[6];
   assign u_n1_ahead = group_n1_pipe[5];
-  assign u_re = gain_output_load ? read_data[31:16] : round_saturate(acc_re);
-  assign u_im = gain_output_load ? read_data[15:0] : round_saturate(acc_im);
+  assign u_re = gain_output_load ? read_data[31:16] : 16'(signed'(acc_re[28:14]));
+  assign u_im = gain_output_load ? read_data[15:0] : 16'(signed'(acc_im[28:14]));
+  assign u_round_re = !gain_output_load && acc_re[13];
+  assign u_round_im = !gain_output_load && acc_im[13];
 
   // Twiddle slots of the forward transform, decoded two cycles ahead
   logic [6:0] twiddle_slot;

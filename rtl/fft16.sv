@@ -20,6 +20,8 @@ module fft16 (
   input  logic [1:0]         u_n1_ahead,
   input  logic signed [15:0] u_re,
   input  logic signed [15:0] u_im,
+  input  logic               u_round_re,
+  input  logic               u_round_im,
   output logic               gain_output_load,
   output logic               twiddle_load,
   output logic               twiddle_keep,
@@ -112,7 +114,8 @@ module fft16 (
   assign gain_output_load = inverse_valid_pipe[2];
 
   // Stage 1: A[n2][k1] accumulates a[4 n1 + n2] q^(n1 k1) over n1. The subband value is rotated and negated per
-  // column as it is registered, so that the accumulators are plain adders; a negation's +1 rides as the carry-in.
+  // column as it is registered, so that the accumulators are plain adders; a negation's +1 and the subband
+  // value's rounding bit ride as the carry-in.
   logic            stage1_valid;
   logic            stage1_last;
   logic            next_inverse;
@@ -170,8 +173,8 @@ module fft16 (
       source_im = term_swap[k1] ? u_re : u_im;
       term_re[k1] <= term_negate_re[k1] ? ~source_re : source_re;
       term_im[k1] <= term_negate_im[k1] ? ~source_im : source_im;
-      term_carry_re[k1] <= term_negate_re[k1];
-      term_carry_im[k1] <= term_negate_im[k1];
+      term_carry_re[k1] <= term_negate_re[k1] ^ (term_swap[k1] ? u_round_im : u_round_re);
+      term_carry_im[k1] <= term_negate_im[k1] ^ (term_swap[k1] ? u_round_re : u_round_im);
     end
   end
 

@@ -122,6 +122,8 @@ module sfc_band #(
   logic [1:0]         u_n1_ahead;
   logic signed [15:0] u_re;
   logic signed [15:0] u_im;
+  logic               u_round_re;
+  logic               u_round_im;
   logic               transform_valid;
   logic               transform_write;
   logic [7:0]         transform_addr;
@@ -158,7 +160,9 @@ module sfc_band #(
     .u_last                (u_last),
     .u_n1_ahead            (u_n1_ahead),
     .u_re                  (u_re),
-    .u_im                  (u_im)
+    .u_im                  (u_im),
+    .u_round_re            (u_round_re),
+    .u_round_im            (u_round_im)
   );
 
   fft16 u_transform (
@@ -181,6 +185,8 @@ module sfc_band #(
     .u_n1_ahead            (u_n1_ahead),
     .u_re                  (u_re),
     .u_im                  (u_im),
+    .u_round_re            (u_round_re),
+    .u_round_im            (u_round_im),
     .gain_output_load      (gain_output_load),
     .twiddle_load          (twiddle_load),
     .twiddle_keep          (twiddle_keep),
