@@ -114,6 +114,10 @@ module canceller #(
   // last two subbands finish in slots 0 and 1 of the next one.
   assign active = running | canc_start;
 
+  // Decode the slot cycle and the last slot one cycle ahead; phase[0] is also set while the counter waits
+  logic [9:0] phase;
+  logic       last_slot;
+
   always_comb begin
     next_cycle = 4'd0;
     next_slot = 4'd0;
@@ -121,11 +125,11 @@ module canceller #(
     if (canc_start) begin
       next_cycle = 4'd1;
       next_running = 1'b1;
-    end else if (running && slot_cycle != 4'd9) begin
+    end else if (running && !phase[9]) begin
       next_cycle = slot_cycle + 4'd1;
       next_slot = slot;
       next_running = 1'b1;
-    end else if (running && slot != 4'd15) begin
+    end else if (running && !last_slot) begin
       next_slot = slot + 4'd1;
       next_running = 1'b1;
     end
@@ -136,21 +140,14 @@ module canceller #(
       slot_cycle <= 4'd0;
       slot <= 4'd0;
       running <= 1'b0;
+      phase <= 10'd1;
+      last_slot <= 1'b0;
     end else begin
       slot_cycle <= next_cycle;
       slot <= next_slot;
       running <= next_running;
-    end
-  end
-
-  // Decode the slot cycle one cycle ahead; phase[0] is also set while the counter waits
-  logic [9:0] phase;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= 10'd1;
-    end else begin
       phase <= 10'd1 << next_cycle;
+      last_slot <= next_slot == 4'd15;
     end
   end
 
@@ -765,7 +762,7 @@ module canceller #(
   assign square_block = block_carries(square_zero, square_one, 1'b0);
   assign square_value = 32'(pick_blocks(square_zero, square_one, square_block));
 
-  // Keep the reference terms and p_out, and p_res apart, which the estimator beats need longer
+  // Hold p_out and the reference terms in one register, p_res in another until its beats
   clock_gate u_result_square_gate (
     .clk         (clk),
     .enable      ((active && phase[0]) || |phase[TAPS+1:2]),
@@ -868,7 +865,7 @@ module canceller #(
     end
   end
 
-  // Update and write back the weights
+  // Update and write back the weights: tap t's reference is taken at slot cycle t - 1, its weight at t + 2
   logic [TAPS-1:0] update_select;
   logic [TAPS-1:0] update_select_next;
   logic [TAPS-1:0] reference_select;

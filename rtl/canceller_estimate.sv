@@ -20,6 +20,7 @@ module canceller_estimate (
   logic [16:0]        weight_re;
   logic [16:0]        weight_im;
   logic [33:0]        weight_held;
+  logic [33:0]        weight_copy;
   logic [1:0]         low_delayed;
   logic               first_term;
   logic [33:0]        sum_part_re;
@@ -40,8 +41,8 @@ module canceller_estimate (
     .gated_clk   (pipeline_clk)
   );
 
-  // Clock the imaginary pool from a gate of its own: synthesis then keeps its digit registers apart
-  // from those of the real pool, and each drives half the rows.
+  // Clock the imaginary pool and its weight copy from a gate of their own: synthesis then keeps these
+  // registers apart from the real pool's, and each drives half the rows.
   clock_gate u_imaginary_gate (
     .clk         (clk),
     .enable      (pipeline_enable),
@@ -95,6 +96,10 @@ module canceller_estimate (
     first_term <= first_early;
   end
 
+  always_ff @(posedge imaginary_clk) begin
+    weight_copy <= cleared ? 34'd0 : {weight_im, weight_re};
+  end
+
   // Multiply in carry-save form: re = wr rr - wi ri, im = wr ri + wi rr
   product_pool #(
     .COUNT   (2),
@@ -117,7 +122,7 @@ module canceller_estimate (
     .WIDTH   (34)
   ) u_pool_im (
     .clk   (imaginary_clk),
-    .a     (weight_held),
+    .a     (weight_copy),
     .b     (reference),
     .sum   (sum_part_im),
     .carry (carry_part_im)

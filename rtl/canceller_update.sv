@@ -19,6 +19,7 @@ module canceller_update (
   logic               imaginary_clk;
   logic               write_clk;
   logic [31:0]        reference_held;
+  logic [31:0]        reference_copy;
   logic [63:0]        weight_held;
   logic [32:0]        sum_part_re;
   logic [32:0]        carry_part_re;
@@ -40,8 +41,8 @@ module canceller_update (
     .gated_clk   (pipeline_clk)
   );
 
-  // Clock the imaginary pool from a gate of its own: synthesis then keeps its digit registers apart
-  // from those of the real pool, and each drives half the rows.
+  // Clock the imaginary pool and its reference copy from a gate of their own: synthesis then keeps these
+  // registers apart from the real pool's, and each drives half the rows.
   clock_gate u_imaginary_gate (
     .clk         (clk),
     .enable      (pipeline_enable),
@@ -92,6 +93,10 @@ module canceller_update (
     reference_held <= reference;
   end
 
+  always_ff @(posedge imaginary_clk) begin
+    reference_copy <= reference;
+  end
+
   product_pool #(
     .COUNT   (2),
     .A_WIDTH (16),
@@ -113,7 +118,7 @@ module canceller_update (
     .NEGATE  (4'b0010)
   ) u_pool_im (
     .clk   (imaginary_clk),
-    .a     ({reference_held[15:0], reference_held[31:16]}),
+    .a     ({reference_copy[15:0], reference_copy[31:16]}),
     .b     ({error_re, error_im}),
     .sum   (sum_part_im),
     .carry (carry_part_im)
