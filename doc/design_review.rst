@@ -71,8 +71,8 @@ from S1 on were added while the specification was written.
    * - R11
      - Adaptation noise in ``|c|^2``: with mu = 1/8 the converged weights fluctuate, so the measured isolation is at most the applied gain plus 12 dB; with a 15 dB margin the cap falls 3 dB below the gain every frame and the gain collapses.
      - high
-     - The step is limited in hardware to ``2^-8``, which puts the noise bound 27 dB above the applied gain, 12 dB above the default margin.
-     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached).
+     - The step is limited in hardware to ``2^-8``, which the plan's estimate put 27 dB above the applied gain. Open: the bench measures about 15 dB, so the fix is not enough; a smaller step limit or time-averaged weights remain to be built.
+     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached): fails, listed in ``tb/pending``.
    * - R12
      - A weak carrier with good isolation never becomes valid, because its residual power rounds to 0 and log 0 means invalid; it stays at 0 dB forever.
      - high

@@ -289,13 +289,17 @@ frame (see Configuration).
    ``delta = v << sh`` for ``sh`` >= 0, else ``rnd(v, -sh)``. The new weight is
    ``sat32(w[t] + delta)``. Without update the weights are kept.
 
-The step size is limited to ``2^-8`` in hardware. With NLMS weights that still
-fluctuate after convergence, the estimate carries adaptation noise of about
-``mu / (2 - mu)`` of the residual's power, so the measured isolation can read no
-higher than about the applied gain plus ``10 log10(2 / mu)``. At ``mu = 2^-8``
-that bound is 27 dB, which stays 12 dB above the default margin of 15 dB, so
-the limiter cannot walk the gain down on adaptation noise. Larger programmed
-steps are taken as ``2^-8``.
+The step size is limited to ``2^-8`` in hardware, and larger programmed steps
+are taken as ``2^-8``. With NLMS weights that still fluctuate after
+convergence, the estimate carries adaptation noise, so the measured isolation
+can read no higher than the applied gain plus a bound set by the step. The
+plan put that bound at ``10 log10(2 / mu)``, 27 dB at ``2^-8``, which would
+leave 12 dB above the default margin of 15 dB. The testbench's closed-loop run
+measures about 15 dB instead (the power-of-two normalization can double the
+effective step, and the references are the band's own gained output), so at the
+default margin the limiter holds the gain where the noise puts it. This case is
+open; a smaller step limit or an isolation estimate from time-averaged weights
+would move the bound up.
 
 A weight clear sets every weight of the band to 0 for the first data frame that
 the clear applies to (the weights read in that frame are taken as 0 and their
