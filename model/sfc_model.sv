@@ -131,13 +131,13 @@ module sfc_model #(parameter int TAPS = 4) ();
   longint gain_sent [4][16];
   longint gain_applied [4][16];
 
-  // Estimator results in flight
-  bit     result_active [4];
-  longint result_base [4];
-  int     result_next [4];
-  longint result_frame [4];
-  longint result_out [4][16];
-  longint result_res [4][16];
+  // Estimator results in flight, two frames a band because they overlap by 17 cycles
+  bit     result_active [4][2];
+  longint result_base [4][2];
+  int     result_next [4][2];
+  longint result_frame [4][2];
+  longint result_out [4][2][16];
+  longint result_res [4][2][16];
 
   // Estimator
   longint integrator [128];
@@ -214,11 +214,22 @@ module sfc_model #(parameter int TAPS = 4) ();
   // ---------------------------------------------------------------------------
   // Arithmetic
 
-  function automatic longint saturate(input longint value, input int bits);
-    longint top;
-    top = (64'sd1 <<< (bits - 1)) - 1;
-    if (value > top) return top;
-    if (value < -top - 1) return -top - 1;
+  // Multiply the bit patterns unsigned to avoid the simulator's signed-multiply
+  // helpers. Every datapath product fits in 50 bits, so the low 64 bits of the
+  // unsigned product are the exact signed result.
+  function automatic longint product(input longint left, input longint right);
+    return $signed($unsigned(left) * $unsigned(right));
+  endfunction
+
+  function automatic longint sat16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic longint sat32(input longint value);
+    if (value > 64'sh7FFF_FFFF) return 64'sh7FFF_FFFF;
+    if (value < -64'sh8000_0000) return -64'sh8000_0000;
     return value;
   endfunction
 
@@ -237,10 +248,11 @@ module sfc_model #(parameter int TAPS = 4) ();
   function automatic int msb(input longint value);
     int position;
     position = 0;
-    while (value > 1) begin
-      value = value >> 1;
-      position++;
-    end
+    for (int width = 32; width > 0; width = width / 2)
+      if ((value >> width) != 0) begin
+        value = value >> width;
+        position += width;
+      end
     return position;
   endfunction
 
@@ -418,8 +430,8 @@ module sfc_model #(parameter int TAPS = 4) ();
     for (int frame = 0; frame < 8; frame++) output_frame[band][frame] = -1;
     band_started[band] = 1'b0;
     clear_pending[band] = 1'b0;
-    result_active[band] = 1'b0;
     for (int parity = 0; parity < 2; parity++) begin
+      result_active[band][parity] = 1'b0;
       taken_frame[parity][band] = -1000;
       taken_count[parity][band] = 0;
     end
@@ -535,62 +547,82 @@ module sfc_model #(parameter int TAPS = 4) ();
   // ---------------------------------------------------------------------------
   // Transform: 16 points as 4 x 4, forward q = -j, inverse q = +j
 
-  task automatic rotate(input longint re_in, input longint im_in, input int exponent, input bit inverse,
-                        output longint re_out, output longint im_out);
-    int power;
-    power = exponent & 3;
-    if (inverse && power[0]) power = 4 - power;
-    case (power)
-      0: begin re_out = re_in;  im_out = im_in;  end
-      1: begin re_out = im_in;  im_out = -re_in; end
-      2: begin re_out = -re_in; im_out = -im_in; end
-      default: begin re_out = -im_in; im_out = re_in; end
-    endcase
+  // Exact 4-point sums y[k] = sum of x[n] q^(n k) over quad_re/quad_im, in place.
+  // With q^2 = -1: y0 = s0 + s1, y2 = s0 - s1, y1 = d0 + q d1, y3 = d0 - q d1.
+  longint quad_re [4];
+  longint quad_im [4];
+
+  task automatic four_point(input bit inverse);
+    longint s0_re;
+    longint s0_im;
+    longint s1_re;
+    longint s1_im;
+    longint d0_re;
+    longint d0_im;
+    longint qd_re;
+    longint qd_im;
+    s0_re = quad_re[0] + quad_re[2];
+    s0_im = quad_im[0] + quad_im[2];
+    s1_re = quad_re[1] + quad_re[3];
+    s1_im = quad_im[1] + quad_im[3];
+    d0_re = quad_re[0] - quad_re[2];
+    d0_im = quad_im[0] - quad_im[2];
+    if (inverse) begin
+      qd_re = quad_im[3] - quad_im[1];
+      qd_im = quad_re[1] - quad_re[3];
+    end else begin
+      qd_re = quad_im[1] - quad_im[3];
+      qd_im = quad_re[3] - quad_re[1];
+    end
+    quad_re[0] = s0_re + s1_re;
+    quad_im[0] = s0_im + s1_im;
+    quad_re[2] = s0_re - s1_re;
+    quad_im[2] = s0_im - s1_im;
+    quad_re[1] = d0_re + qd_re;
+    quad_im[1] = d0_im + qd_im;
+    quad_re[3] = d0_re - qd_re;
+    quad_im[3] = d0_im - qd_im;
   endtask
 
   task automatic transform(input bit inverse);
-    longint sum_re;
-    longint sum_im;
-    longint term_re;
-    longint term_im;
+    longint product_re;
+    longint product_im;
     longint sine;
     int     twiddle;
 
-    // Inner 4-point sums and twiddles
-    for (int n2 = 0; n2 < 4; n2++)
+    // A[n2][k1] over n1, then B = rnd(A T[n2 k1], 15) where n2 k1 != 0
+    for (int n2 = 0; n2 < 4; n2++) begin
+      for (int n1 = 0; n1 < 4; n1++) begin
+        quad_re[n1] = fft_re[4 * n1 + n2];
+        quad_im[n1] = fft_im[4 * n1 + n2];
+      end
+      four_point(inverse);
       for (int k1 = 0; k1 < 4; k1++) begin
-        sum_re = 0;
-        sum_im = 0;
-        for (int n1 = 0; n1 < 4; n1++) begin
-          rotate(fft_re[4 * n1 + n2], fft_im[4 * n1 + n2], n1 * k1, inverse, term_re, term_im);
-          sum_re += term_re;
-          sum_im += term_im;
-        end
         twiddle = n2 * k1;
         if (twiddle != 0) begin
           sine = inverse ? twiddle_s[twiddle] : -twiddle_s[twiddle];
-          term_re = rnd(sum_re * twiddle_c[twiddle] - sum_im * sine, 15);
-          term_im = rnd(sum_re * sine + sum_im * twiddle_c[twiddle], 15);
-          sum_re = term_re;
-          sum_im = term_im;
+          product_re = rnd(product(quad_re[k1], twiddle_c[twiddle]) - product(quad_im[k1], sine), 15);
+          product_im = rnd(product(quad_re[k1], sine) + product(quad_im[k1], twiddle_c[twiddle]), 15);
+          quad_re[k1] = product_re;
+          quad_im[k1] = product_im;
         end
-        stage_re[4 * n2 + k1] = sum_re;
-        stage_im[4 * n2 + k1] = sum_im;
+        stage_re[4 * n2 + k1] = quad_re[k1];
+        stage_im[4 * n2 + k1] = quad_im[k1];
       end
+    end
 
-    // Outer 4-point sums
-    for (int k1 = 0; k1 < 4; k1++)
-      for (int k2 = 0; k2 < 4; k2++) begin
-        sum_re = 0;
-        sum_im = 0;
-        for (int n2 = 0; n2 < 4; n2++) begin
-          rotate(stage_re[4 * n2 + k1], stage_im[4 * n2 + k1], n2 * k2, inverse, term_re, term_im);
-          sum_re += term_re;
-          sum_im += term_im;
-        end
-        fft_re[k1 + 4 * k2] = saturate(rnd(sum_re, 2), 16);
-        fft_im[k1 + 4 * k2] = saturate(rnd(sum_im, 2), 16);
+    // Z[k1 + 4 k2] over n2, output sat16(rnd(Z, 2))
+    for (int k1 = 0; k1 < 4; k1++) begin
+      for (int n2 = 0; n2 < 4; n2++) begin
+        quad_re[n2] = stage_re[4 * n2 + k1];
+        quad_im[n2] = stage_im[4 * n2 + k1];
       end
+      four_point(inverse);
+      for (int k2 = 0; k2 < 4; k2++) begin
+        fft_re[k1 + 4 * k2] = sat16(rnd(quad_re[k2], 2));
+        fft_im[k1 + 4 * k2] = sat16(rnd(quad_im[k2], 2));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -613,12 +645,12 @@ module sfc_model #(parameter int TAPS = 4) ();
         n = 8 * frame + 7 - longint'(tap);
         if (n >= 0) begin
           index = int'((base + n) & 127);
-          sum_re += proto[m + 16 * l] * grid_re[band][index];
-          sum_im += proto[m + 16 * l] * grid_im[band][index];
+          sum_re += product(proto[m + 16 * l], grid_re[band][index]);
+          sum_im += product(proto[m + 16 * l], grid_im[band][index]);
         end
       end
-      stage_re[m] = saturate(rnd(sum_re, 14), 16);
-      stage_im[m] = saturate(rnd(sum_im, 14), 16);
+      stage_re[m] = sat16(rnd(sum_re, 14));
+      stage_im[m] = sat16(rnd(sum_im, 14));
     end
 
     // Reorder a[p] = u[(6 - p + 8 (F mod 2)) mod 16]
@@ -634,7 +666,7 @@ module sfc_model #(parameter int TAPS = 4) ();
     end
   endtask
 
-  task automatic canceller(input int band, input longint frame);
+  task automatic canceller(input int band, input longint frame, input int queue);
     longint mu;
     longint delay;
     bit     adapt;
@@ -676,44 +708,44 @@ module sfc_model #(parameter int TAPS = 4) ();
           ref_re[t] = 0;
           ref_im[t] = 0;
         end
-        ref_power += ref_re[t] * ref_re[t] + ref_im[t] * ref_im[t];
+        ref_power += product(ref_re[t], ref_re[t]) + product(ref_im[t], ref_im[t]);
       end
 
       // Estimate
       acc_re = 0;
       acc_im = 0;
       for (int t = 0; t < TAPS; t++) begin
-        acc_re = wrap40(acc_re + ((weight_re[band][k][t] * ref_re[t] - weight_im[band][k][t] * ref_im[t]) >>> 8));
-        acc_im = wrap40(acc_im + ((weight_re[band][k][t] * ref_im[t] + weight_im[band][k][t] * ref_re[t]) >>> 8));
+        acc_re = wrap40(acc_re + ((product(weight_re[band][k][t], ref_re[t]) - product(weight_im[band][k][t], ref_im[t])) >>> 8));
+        acc_im = wrap40(acc_im + ((product(weight_re[band][k][t], ref_im[t]) + product(weight_im[band][k][t], ref_re[t])) >>> 8));
       end
       if (bypass) begin
         c_re = 0;
         c_im = 0;
       end else begin
-        c_re = saturate(rnd(acc_re, 16), 16);
-        c_im = saturate(rnd(acc_im, 16), 16);
+        c_re = sat16(rnd(acc_re, 16));
+        c_im = sat16(rnd(acc_im, 16));
       end
 
       // Residual and gain stage
-      e_re = saturate(spectrum_re[k] - c_re, 16);
-      e_im = saturate(spectrum_im[k] - c_im, 16);
-      y_re = saturate(rnd(gain_applied[band][k] * e_re, 8), 16);
-      y_im = saturate(rnd(gain_applied[band][k] * e_im, 8), 16);
+      e_re = sat16(spectrum_re[k] - c_re);
+      e_im = sat16(spectrum_im[k] - c_im);
+      y_re = sat16(rnd(product(gain_applied[band][k], e_re), 8));
+      y_im = sat16(rnd(product(gain_applied[band][k], e_im), 8));
       history_re[band][row][k] = y_re;
       history_im[band][row][k] = y_im;
       fft_re[k] = y_re;
       fft_im[k] = y_im;
 
       // Powers for the estimator
-      result_out[band][k] = y_re * y_re + y_im * y_im;
-      result_res[band][k] = c_re * c_re + c_im * c_im;
+      result_out[band][queue][k] = product(y_re, y_re) + product(y_im, y_im);
+      result_res[band][queue][k] = product(c_re, c_re) + product(c_im, c_im);
 
       // NLMS update
       if (adapt && !bypass) begin
         shift = 24 - longint'(msb(ref_power + 1024)) - max_of(mu, 8);
         for (int t = 0; t < TAPS; t++) begin
-          v_re = e_re * ref_re[t] + e_im * ref_im[t];
-          v_im = e_im * ref_re[t] - e_re * ref_im[t];
+          v_re = product(e_re, ref_re[t]) + product(e_im, ref_im[t]);
+          v_im = product(e_im, ref_re[t]) - product(e_re, ref_im[t]);
           if (shift >= 0) begin
             v_re = v_re <<< shift;
             v_im = v_im <<< shift;
@@ -721,8 +753,8 @@ module sfc_model #(parameter int TAPS = 4) ();
             v_re = rnd(v_re, int'(-shift));
             v_im = rnd(v_im, int'(-shift));
           end
-          weight_re[band][k][t] = saturate(weight_re[band][k][t] + v_re, 32);
-          weight_im[band][k][t] = saturate(weight_im[band][k][t] + v_im, 32);
+          weight_re[band][k][t] = sat32(weight_re[band][k][t] + v_re);
+          weight_im[band][k][t] = sat32(weight_im[band][k][t] + v_im);
         end
       end
     end
@@ -749,11 +781,11 @@ module sfc_model #(parameter int TAPS = 4) ();
       sum_im = 0;
       for (int s = 0; s < 8; s++)
         if (frame >= longint'(s)) begin
-          sum_re += proto[i + 8 * s] * synth_re[band][int'((frame - longint'(s)) & 7)][point];
-          sum_im += proto[i + 8 * s] * synth_im[band][int'((frame - longint'(s)) & 7)][point];
+          sum_re += product(proto[i + 8 * s], synth_re[band][int'((frame - longint'(s)) & 7)][point]);
+          sum_im += product(proto[i + 8 * s], synth_im[band][int'((frame - longint'(s)) & 7)][point]);
         end
-      output_re[band][row][i] = saturate(rnd(sum_re, 14), 16);
-      output_im[band][row][i] = saturate(rnd(sum_im, 14), 16);
+      output_re[band][row][i] = sat16(rnd(sum_re, 14));
+      output_im[band][row][i] = sat16(rnd(sum_im, 14));
     end
     output_frame[band][row] = frame;
   endtask
@@ -765,6 +797,7 @@ module sfc_model #(parameter int TAPS = 4) ();
     longint frame;
     bit     running;
     int     entry;
+    int     queue;
 
     cancel_head = (cancel_head + 1) % 4;
     entry = cancel_head;
@@ -790,13 +823,14 @@ module sfc_model #(parameter int TAPS = 4) ();
               weight_re[band][k][t] = 0;
               weight_im[band][k][t] = 0;
             end
+        queue = int'(grid_frame & 1);
         analysis(band, frame);
-        canceller(band, frame);
+        canceller(band, frame, queue);
         synthesis(band, frame);
-        result_active[band] = 1'b1;
-        result_base[band] = cycle;
-        result_next[band] = 0;
-        result_frame[band] = grid_frame - 1;
+        result_active[band][queue] = 1'b1;
+        result_base[band][queue] = cycle;
+        result_next[band][queue] = 0;
+        result_frame[band][queue] = grid_frame - 1;
       end
       clear_pending[band] = 1'b0;
     end
@@ -815,13 +849,17 @@ module sfc_model #(parameter int TAPS = 4) ();
     int     k;
     int     parity;
     int     addr;
+    int     band;
+    int     queue;
 
-    for (int band = 0; band < 4; band++) begin
-      if (!result_active[band]) continue;
-      k = result_next[band];
-      if (cycle != result_base[band] + 10 * k + 27) continue;
-      capture_edge = result_base[band] + 10 * k + 26;
-      frame = result_frame[band];
+    for (int slot_index = 0; slot_index < 8; slot_index++) begin
+      band = slot_index / 2;
+      queue = slot_index % 2;
+      if (!result_active[band][queue]) continue;
+      k = result_next[band][queue];
+      if (cycle != result_base[band][queue] + 10 * k + 27) continue;
+      capture_edge = result_base[band][queue] + 10 * k + 26;
+      frame = result_frame[band][queue];
       parity = int'(frame & 1);
       if (k == 0) begin
         taken_frame[parity][band] = frame;
@@ -831,7 +869,7 @@ module sfc_model #(parameter int TAPS = 4) ();
       if (lane_cut_edge[band] > capture_edge) begin
         for (int half = 0; half < 2; half++) begin
           addr = 2 * (16 * band + k) + half;
-          power = (half == 1) ? result_res[band][k] : result_out[band][k];
+          power = (half == 1) ? result_res[band][queue][k] : result_out[band][queue][k];
           value = integrator_value(integrator[addr]);
           updated = value + (((power <<< 26) - value) >>> leak);
           if (half == 1) taken_res[parity][band][k] = updated >> 16;
@@ -843,8 +881,8 @@ module sfc_model #(parameter int TAPS = 4) ();
         last_update_cycle = cycle;
       end
 
-      result_next[band] = k + 1;
-      if (k == 15) result_active[band] = 1'b0;
+      result_next[band][queue] = k + 1;
+      if (k == 15) result_active[band][queue] = 1'b0;
     end
   endtask
 
