@@ -1,6 +1,6 @@
 // Retezat-SFC reference model
 
-module sfc_model #(parameter int TAPS = 4) ();
+module sfc_model #(parameter int TAPS = 3) ();
 
   import sfc_pkg::*;
 

@@ -1,7 +1,7 @@
 // Band partition
 
 module sfc_band #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
