@@ -51,7 +51,9 @@ module analysis_fb (
   logic [6:0] step;
   logic [2:0] frame;
 
-  // Count the forward steps of one data frame; the count stands still through a lengthened frame
+  // Count the forward steps of one data frame; the count stands still through a lengthened frame, which falls
+  // between steps 20 and 21. The twiddle slots and the emission come from step 26 on, where tick is always high,
+  // so their decodes leave tick out; the tap reads keep it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -280,13 +282,13 @@ module analysis_fb (
     end
   end
 
-  assign forward_twiddle_valid = tick && active && twiddle_valid;
+  assign forward_twiddle_valid = active && twiddle_valid;
 
   // Spectrum emission, column by column, announced a cycle ahead of the transform engine's output register
   logic [6:0] emit_step;
 
   assign emit_step = step - 7'd94;
-  assign forward_emit_valid = tick && active && (step >= 7'd94) && (step <= 7'd109);
+  assign forward_emit_valid = active && (step >= 7'd94) && (step <= 7'd109);
   assign forward_emit_index = {emit_step[1:0], emit_step[3:2]};
 
 endmodule

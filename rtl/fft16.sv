@@ -54,7 +54,8 @@ module fft16 (
     rotation = inverse ? 2'(-exponent) : exponent;
   endfunction
 
-  // Count the inverse steps
+  // Count the inverse steps. They fall in band cycles 91 to 137, where tick is always high, so the decodes below
+  // leave tick out.
   logic       active;
   logic [5:0] step;
 
@@ -79,7 +80,7 @@ module fft16 (
   logic [1:0] read_n2;
 
   always_comb begin
-    read_valid = tick && active;
+    read_valid = active;
     read_n1 = step[1:0];
     read_n2 = step[3:2];
     if (step <= 6'd7) begin
@@ -239,7 +240,7 @@ module fft16 (
   logic [2:0] inverse_offset;
 
   always_comb begin
-    inverse_twiddle_valid = tick && active && (step >= 6'd7) && (step <= 6'd31);
+    inverse_twiddle_valid = active && (step >= 6'd7) && (step <= 6'd31);
     inverse_twiddle_n2 = 2'd0;
     inverse_offset = 3'(step - 6'd7);
     if ((step >= 6'd11) && (step <= 6'd17)) begin
@@ -618,7 +619,7 @@ module fft16 (
   logic [7:0]  emit_addr_q;
 
   assign inverse_emit_step = step - 6'd30;
-  assign inverse_emit_valid = tick && active && (step >= 6'd30) && (step <= 6'd45);
+  assign inverse_emit_valid = active && (step >= 6'd30) && (step <= 6'd45);
   assign inverse_frame = band_frame - 3'd2;
   assign emit_index = inverse_emit_valid ? {inverse_emit_step[1:0], inverse_emit_step[3:2]} : forward_emit_index;
 
