@@ -374,11 +374,13 @@ module canceller #(
 
   // Select tap t's high half at slot cycle 2 + 2t, its low half one cycle later
   logic [TAPS-1:0]    estimate_select;
+  logic [TAPS-1:0]    estimate_high;
+  logic [TAPS-1:0]    estimate_low_half;
   logic               estimate_low;
   logic [TAPS-1:0]    estimate_select_next;
   logic [3:0]         estimate_step_next;
   logic [3:0]         estimate_step;
-  logic [63:0]        estimate_weight;
+  logic [33:0]        estimate_weight;
   logic [31:0]        estimate_reference;
   logic               accumulate;
   logic signed [39:0] estimate_re;
@@ -395,19 +397,29 @@ module canceller #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_select <= '0;
+      estimate_high <= '0;
+      estimate_low_half <= '0;
       estimate_low <= 1'b0;
     end else begin
       estimate_select <= estimate_select_next;
+      estimate_high <= estimate_select_next & {TAPS{~estimate_step_next[0]}};
+      estimate_low_half <= estimate_select_next & {TAPS{estimate_step_next[0]}};
       estimate_low <= estimate_step_next[0];
     end
   end
 
+  // Pick the half as {wi, wr}, the signed high half or the unsigned low one, 17 bits each
   always_comb begin
     estimate_weight = '0;
     estimate_reference = '0;
     for (int t = 0; t < TAPS; t++) begin
+      if (estimate_high[t]) begin
+        estimate_weight = estimate_weight | {weight_estimate[t][31], weight_estimate[t][31:16], weight_estimate[t][63], weight_estimate[t][63:48]};
+      end
+      if (estimate_low_half[t]) begin
+        estimate_weight = estimate_weight | {1'b0, weight_estimate[t][15:0], 1'b0, weight_estimate[t][47:32]};
+      end
       if (estimate_select[t]) begin
-        estimate_weight = estimate_weight | weight_estimate[t];
         estimate_reference = estimate_reference | reference_estimate[t];
       end
     end

@@ -6,7 +6,7 @@ module canceller_estimate (
   input  logic               pipeline_enable,
   input  logic               accumulate,
   input  logic               first_early,
-  input  logic [63:0]        weight,
+  input  logic [33:0]        weight,
   input  logic [31:0]        reference,
   input  logic               low_half,
   input  logic               cleared,
@@ -17,8 +17,6 @@ module canceller_estimate (
   logic               pipeline_clk;
   logic               imaginary_clk;
   logic               sum_clk;
-  logic [16:0]        weight_re;
-  logic [16:0]        weight_im;
   logic [33:0]        weight_held;
   logic [33:0]        weight_copy;
   logic [1:0]         low_delayed;
@@ -79,25 +77,15 @@ module canceller_estimate (
     end
   endfunction
 
-  // Hold the signed high or unsigned low weight half, zero for cleared weights
-  always_comb begin
-    if (low_half) begin
-      weight_re = {1'b0, weight[47:32]};
-      weight_im = {1'b0, weight[15:0]};
-    end else begin
-      weight_re = {weight[63], weight[63:48]};
-      weight_im = {weight[31], weight[31:16]};
-    end
-  end
-
+  // Hold the weight half, zero for cleared weights
   always_ff @(posedge pipeline_clk) begin
-    weight_held <= cleared ? 34'd0 : {weight_im, weight_re};
+    weight_held <= cleared ? 34'd0 : weight;
     low_delayed <= {low_delayed[0], low_half};
     first_term <= first_early;
   end
 
   always_ff @(posedge imaginary_clk) begin
-    weight_copy <= cleared ? 34'd0 : {weight_im, weight_re};
+    weight_copy <= cleared ? 34'd0 : weight;
   end
 
   // Multiply in carry-save form: re = wr rr - wi ri, im = wr ri + wi rr
@@ -157,9 +145,22 @@ module canceller_estimate (
   end
 
   // Start from 2^15, the rounding constant of rnd(acc, 16), to keep an adder off the residual path.
-  // The first term takes the constant on its own path, so that the select acts at the end.
-  assign rounded_re = term_re + 40'd32768;
-  assign rounded_im = term_im + 40'd32768;
+  // The first term takes the constant in kept blocks of its own, so that the select acts at the end.
+  (* keep *) logic [53:0] rounded_zero_re;
+  (* keep *) logic [53:0] rounded_one_re;
+  (* keep *) logic [5:0]  rounded_block_re;
+  (* keep *) logic [53:0] rounded_zero_im;
+  (* keep *) logic [53:0] rounded_one_im;
+  (* keep *) logic [5:0]  rounded_block_im;
+
+  assign rounded_zero_re = add_blocks({8'd0, term_re}, 48'd32768, 1'b0);
+  assign rounded_one_re = add_blocks({8'd0, term_re}, 48'd32768, 1'b1);
+  assign rounded_block_re = block_carries(rounded_zero_re, rounded_one_re, 1'b0);
+  assign rounded_zero_im = add_blocks({8'd0, term_im}, 48'd32768, 1'b0);
+  assign rounded_one_im = add_blocks({8'd0, term_im}, 48'd32768, 1'b1);
+  assign rounded_block_im = block_carries(rounded_zero_im, rounded_one_im, 1'b0);
+  assign rounded_re = 40'(pick_blocks(rounded_zero_re, rounded_one_re, rounded_block_re));
+  assign rounded_im = 40'(pick_blocks(rounded_zero_im, rounded_one_im, rounded_block_im));
 
   // Accumulate in 40 wrapping bits, in carry-select blocks as above
   (* keep *) logic [53:0] sum_zero_re;
