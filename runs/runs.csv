@@ -21,3 +21,11 @@ flow-15,ae0a149,sfc_band,synth,,,,,,1072921,84040,clean checkout; 41166 cells wi
 flow-15,ae0a149,sfc_band,place,-1.566,-21.484,-0.678,,,771060,46791,clean checkout; core sized with growth 1.04; utilization 54.2%; hold before the clock tree
 flow-16,ae0a149,retezat_sfc,synth,,,,,,450173,22729,clean checkout; 21195 cells without the mapping buffers
 flow-16,ae0a149,retezat_sfc,place,-5.310,-382.838,-0.493,,,604407,26676,partition views of flow-15 (estimates); setup repair on
+flow-17,0aeae33,sfc_band,synth,,,,,,1320000,89310,clean worktree; carry-save product pools and pipelined transform and multipliers
+flow-17,0aeae33,sfc_band,place,-0.074,-0.169,-0.690,,,828448,48428,clean worktree; setup repair on; utilization 53.4%; hold before the clock tree
+flow-17,0aeae33,retezat_sfc,synth,,,,,,512000,22673,clean worktree; limiter evaluation pipelined
+flow-17,0aeae33,retezat_sfc,place,-2.433,-229.483,-0.473,,,618494,26545,partition views of flow-17 (estimates); worst paths are band D's clamp and reset controls and test ports across the die
+flow-18,ce61dbd,sfc_band,synth,,,,,,1344702,89442,clean worktree; TAPS 3
+flow-18,ce61dbd,sfc_band,place,-0.008,-0.008,-0.673,,,816690,48306,clean worktree; TAPS 3; core 2064.00 x 956.34 um; utilization 53.5%; hold before the clock tree
+flow-18,ce61dbd,retezat_sfc,synth,,,,,,512451,22673,clean worktree
+flow-18,ce61dbd,retezat_sfc,place,-2.883,-251.396,-0.488,,,619122,26541,partition views of flow-18 (estimates); core 2329.44 x 4199.58 um; worst paths band D clamp and reset controls, log unit, core reset tree
