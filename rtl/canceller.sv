@@ -51,25 +51,25 @@ module canceller #(
   localparam logic [3:0] CYCLE_CANCEL_POWER = 4'd8;
   localparam logic [3:0] CYCLE_POWER_SCALE = 4'd8;
 
-  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
-  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
-    for (int k = 0; k < 6; k++) begin
-      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
+  // Add ten-bit blocks on their own, each with the same carry in: bits 11k to 11k + 10 hold block k
+  function automatic logic [54:0] add_blocks(input logic [49:0] x, input logic [49:0] y, input logic carry_in);
+    for (int k = 0; k < 5; k++) begin
+      add_blocks[11*k +: 11] = 11'(x[10*k +: 10]) + 11'(y[10*k +: 10]) + 11'(carry_in);
     end
   endfunction
 
   // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
-  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+  function automatic logic [4:0] block_carries(input logic [54:0] zero, input logic [54:0] one, input logic carry_in);
     block_carries[0] = carry_in;
-    for (int k = 1; k < 6; k++) begin
-      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    for (int k = 1; k < 5; k++) begin
+      block_carries[k] = zero[11*k - 1] | (one[11*k - 1] & block_carries[k - 1]);
     end
   endfunction
 
   // Pick each block's sum by its carry in
-  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
-    for (int k = 0; k < 6; k++) begin
-      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+  function automatic logic [49:0] pick_blocks(input logic [54:0] zero, input logic [54:0] one, input logic [4:0] carries);
+    for (int k = 0; k < 5; k++) begin
+      pick_blocks[10*k +: 10] = carries[k] ? one[11*k +: 10] : zero[11*k +: 10];
     end
   endfunction
 
@@ -542,18 +542,18 @@ module canceller #(
 
   // Subtract the unsaturated c in carry-select blocks. Keep the block sums as nets: mapping would
   // otherwise fold the carry select back into one ripple chain.
-  (* keep *) logic [53:0] difference_zero_re;
-  (* keep *) logic [53:0] difference_one_re;
-  (* keep *) logic [5:0]  difference_block_re;
-  (* keep *) logic [53:0] difference_zero_im;
-  (* keep *) logic [53:0] difference_one_im;
-  (* keep *) logic [5:0]  difference_block_im;
+  (* keep *) logic [54:0] difference_zero_re;
+  (* keep *) logic [54:0] difference_one_re;
+  (* keep *) logic [4:0]  difference_block_re;
+  (* keep *) logic [54:0] difference_zero_im;
+  (* keep *) logic [54:0] difference_one_im;
+  (* keep *) logic [4:0]  difference_block_im;
 
-  assign difference_zero_re = add_blocks({31'd0, spectrum_re[15], spectrum_re}, {31'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b0);
-  assign difference_one_re = add_blocks({31'd0, spectrum_re[15], spectrum_re}, {31'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b1);
+  assign difference_zero_re = add_blocks({33'd0, spectrum_re[15], spectrum_re}, {33'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b0);
+  assign difference_one_re = add_blocks({33'd0, spectrum_re[15], spectrum_re}, {33'd0, ~estimate_re[31], ~estimate_re[31:16]}, 1'b1);
   assign difference_block_re = block_carries(difference_zero_re, difference_one_re, 1'b1);
-  assign difference_zero_im = add_blocks({31'd0, spectrum_im[15], spectrum_im}, {31'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b0);
-  assign difference_one_im = add_blocks({31'd0, spectrum_im[15], spectrum_im}, {31'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b1);
+  assign difference_zero_im = add_blocks({33'd0, spectrum_im[15], spectrum_im}, {33'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b0);
+  assign difference_one_im = add_blocks({33'd0, spectrum_im[15], spectrum_im}, {33'd0, ~estimate_im[31], ~estimate_im[31:16]}, 1'b1);
   assign difference_block_im = block_carries(difference_zero_im, difference_one_im, 1'b1);
   assign difference_re = 17'(pick_blocks(difference_zero_re, difference_one_re, difference_block_re));
   assign difference_im = 17'(pick_blocks(difference_zero_im, difference_one_im, difference_block_im));
@@ -633,18 +633,18 @@ module canceller #(
   );
 
   // Resolve at slot cycle 7 in kept carry-select blocks, and saturate y = sat16((g e + 128) >>> 8) at 8
-  (* keep *) logic [53:0] gain_zero_re;
-  (* keep *) logic [53:0] gain_one_re;
-  (* keep *) logic [5:0]  gain_block_re;
-  (* keep *) logic [53:0] gain_zero_im;
-  (* keep *) logic [53:0] gain_one_im;
-  (* keep *) logic [5:0]  gain_block_im;
+  (* keep *) logic [54:0] gain_zero_re;
+  (* keep *) logic [54:0] gain_one_re;
+  (* keep *) logic [4:0]  gain_block_re;
+  (* keep *) logic [54:0] gain_zero_im;
+  (* keep *) logic [54:0] gain_one_im;
+  (* keep *) logic [4:0]  gain_block_im;
 
-  assign gain_zero_re = add_blocks(48'(gain_sum_re), 48'(gain_carry_re), 1'b0);
-  assign gain_one_re = add_blocks(48'(gain_sum_re), 48'(gain_carry_re), 1'b1);
+  assign gain_zero_re = add_blocks(50'(gain_sum_re), 50'(gain_carry_re), 1'b0);
+  assign gain_one_re = add_blocks(50'(gain_sum_re), 50'(gain_carry_re), 1'b1);
   assign gain_block_re = block_carries(gain_zero_re, gain_one_re, 1'b0);
-  assign gain_zero_im = add_blocks(48'(gain_sum_im), 48'(gain_carry_im), 1'b0);
-  assign gain_one_im = add_blocks(48'(gain_sum_im), 48'(gain_carry_im), 1'b1);
+  assign gain_zero_im = add_blocks(50'(gain_sum_im), 50'(gain_carry_im), 1'b0);
+  assign gain_one_im = add_blocks(50'(gain_sum_im), 50'(gain_carry_im), 1'b1);
   assign gain_block_im = block_carries(gain_zero_im, gain_one_im, 1'b0);
 
   always_ff @(posedge pool_clk) begin
@@ -765,12 +765,12 @@ module canceller #(
     .carry (square_carry)
   );
 
-  (* keep *) logic [53:0] square_zero;
-  (* keep *) logic [53:0] square_one;
-  (* keep *) logic [5:0]  square_block;
+  (* keep *) logic [54:0] square_zero;
+  (* keep *) logic [54:0] square_one;
+  (* keep *) logic [4:0]  square_block;
 
-  assign square_zero = add_blocks(48'(square_sum), 48'(square_carry), 1'b0);
-  assign square_one = add_blocks(48'(square_sum), 48'(square_carry), 1'b1);
+  assign square_zero = add_blocks(50'(square_sum), 50'(square_carry), 1'b0);
+  assign square_one = add_blocks(50'(square_sum), 50'(square_carry), 1'b1);
   assign square_block = block_carries(square_zero, square_one, 1'b0);
   assign square_value = 32'(pick_blocks(square_zero, square_one, square_block));
 
@@ -816,12 +816,12 @@ module canceller #(
     .gated_clk   (scale_clk)
   );
 
-  (* keep *) logic [53:0] power_zero;
-  (* keep *) logic [53:0] power_one;
-  (* keep *) logic [5:0]  power_block;
+  (* keep *) logic [54:0] power_zero;
+  (* keep *) logic [54:0] power_one;
+  (* keep *) logic [4:0]  power_block;
 
-  assign power_zero = add_blocks(48'(reference_power), 48'(square_result), 1'b0);
-  assign power_one = add_blocks(48'(reference_power), 48'(square_result), 1'b1);
+  assign power_zero = add_blocks(50'(reference_power), 50'(square_result), 1'b0);
+  assign power_one = add_blocks(50'(reference_power), 50'(square_result), 1'b1);
   assign power_block = block_carries(power_zero, power_one, 1'b0);
 
   always_ff @(posedge power_clk) begin

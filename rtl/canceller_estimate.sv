@@ -55,25 +55,25 @@ module canceller_estimate (
     .gated_clk   (sum_clk)
   );
 
-  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
-  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
-    for (int k = 0; k < 6; k++) begin
-      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
+  // Add ten-bit blocks on their own, each with the same carry in: bits 11k to 11k + 10 hold block k
+  function automatic logic [54:0] add_blocks(input logic [49:0] x, input logic [49:0] y, input logic carry_in);
+    for (int k = 0; k < 5; k++) begin
+      add_blocks[11*k +: 11] = 11'(x[10*k +: 10]) + 11'(y[10*k +: 10]) + 11'(carry_in);
     end
   endfunction
 
   // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
-  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+  function automatic logic [4:0] block_carries(input logic [54:0] zero, input logic [54:0] one, input logic carry_in);
     block_carries[0] = carry_in;
-    for (int k = 1; k < 6; k++) begin
-      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    for (int k = 1; k < 5; k++) begin
+      block_carries[k] = zero[11*k - 1] | (one[11*k - 1] & block_carries[k - 1]);
     end
   endfunction
 
   // Pick each block's sum by its carry in
-  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
-    for (int k = 0; k < 6; k++) begin
-      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+  function automatic logic [49:0] pick_blocks(input logic [54:0] zero, input logic [54:0] one, input logic [4:0] carries);
+    for (int k = 0; k < 5; k++) begin
+      pick_blocks[10*k +: 10] = carries[k] ? one[11*k +: 10] : zero[11*k +: 10];
     end
   endfunction
 
@@ -118,18 +118,18 @@ module canceller_estimate (
 
   // Resolve the products and scale the high half << 8, the low half >>> 8
   // Keep the block sums as nets: mapping would otherwise fold the carry select back into one ripple chain.
-  (* keep *) logic [53:0] product_zero_re;
-  (* keep *) logic [53:0] product_one_re;
-  (* keep *) logic [5:0]  product_block_re;
-  (* keep *) logic [53:0] product_zero_im;
-  (* keep *) logic [53:0] product_one_im;
-  (* keep *) logic [5:0]  product_block_im;
+  (* keep *) logic [54:0] product_zero_re;
+  (* keep *) logic [54:0] product_one_re;
+  (* keep *) logic [4:0]  product_block_re;
+  (* keep *) logic [54:0] product_zero_im;
+  (* keep *) logic [54:0] product_one_im;
+  (* keep *) logic [4:0]  product_block_im;
 
-  assign product_zero_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b0);
-  assign product_one_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b1);
+  assign product_zero_re = add_blocks(50'(sum_part_re), 50'(carry_part_re), 1'b0);
+  assign product_one_re = add_blocks(50'(sum_part_re), 50'(carry_part_re), 1'b1);
   assign product_block_re = block_carries(product_zero_re, product_one_re, 1'b0);
-  assign product_zero_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b0);
-  assign product_one_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b1);
+  assign product_zero_im = add_blocks(50'(sum_part_im), 50'(carry_part_im), 1'b0);
+  assign product_one_im = add_blocks(50'(sum_part_im), 50'(carry_part_im), 1'b1);
   assign product_block_im = block_carries(product_zero_im, product_one_im, 1'b0);
   assign product_re = 34'(pick_blocks(product_zero_re, product_one_re, product_block_re));
   assign product_im = 34'(pick_blocks(product_zero_im, product_one_im, product_block_im));
@@ -146,35 +146,35 @@ module canceller_estimate (
 
   // Start from 2^15, the rounding constant of rnd(acc, 16), to keep an adder off the residual path.
   // The first term takes the constant in kept blocks of its own, so that the select acts at the end.
-  (* keep *) logic [53:0] rounded_zero_re;
-  (* keep *) logic [53:0] rounded_one_re;
-  (* keep *) logic [5:0]  rounded_block_re;
-  (* keep *) logic [53:0] rounded_zero_im;
-  (* keep *) logic [53:0] rounded_one_im;
-  (* keep *) logic [5:0]  rounded_block_im;
+  (* keep *) logic [54:0] rounded_zero_re;
+  (* keep *) logic [54:0] rounded_one_re;
+  (* keep *) logic [4:0]  rounded_block_re;
+  (* keep *) logic [54:0] rounded_zero_im;
+  (* keep *) logic [54:0] rounded_one_im;
+  (* keep *) logic [4:0]  rounded_block_im;
 
-  assign rounded_zero_re = add_blocks({8'd0, term_re}, 48'd32768, 1'b0);
-  assign rounded_one_re = add_blocks({8'd0, term_re}, 48'd32768, 1'b1);
+  assign rounded_zero_re = add_blocks({10'd0, term_re}, 50'd32768, 1'b0);
+  assign rounded_one_re = add_blocks({10'd0, term_re}, 50'd32768, 1'b1);
   assign rounded_block_re = block_carries(rounded_zero_re, rounded_one_re, 1'b0);
-  assign rounded_zero_im = add_blocks({8'd0, term_im}, 48'd32768, 1'b0);
-  assign rounded_one_im = add_blocks({8'd0, term_im}, 48'd32768, 1'b1);
+  assign rounded_zero_im = add_blocks({10'd0, term_im}, 50'd32768, 1'b0);
+  assign rounded_one_im = add_blocks({10'd0, term_im}, 50'd32768, 1'b1);
   assign rounded_block_im = block_carries(rounded_zero_im, rounded_one_im, 1'b0);
   assign rounded_re = 40'(pick_blocks(rounded_zero_re, rounded_one_re, rounded_block_re));
   assign rounded_im = 40'(pick_blocks(rounded_zero_im, rounded_one_im, rounded_block_im));
 
   // Accumulate in 40 wrapping bits, in carry-select blocks as above
-  (* keep *) logic [53:0] sum_zero_re;
-  (* keep *) logic [53:0] sum_one_re;
-  (* keep *) logic [5:0]  sum_block_re;
-  (* keep *) logic [53:0] sum_zero_im;
-  (* keep *) logic [53:0] sum_one_im;
-  (* keep *) logic [5:0]  sum_block_im;
+  (* keep *) logic [54:0] sum_zero_re;
+  (* keep *) logic [54:0] sum_one_re;
+  (* keep *) logic [4:0]  sum_block_re;
+  (* keep *) logic [54:0] sum_zero_im;
+  (* keep *) logic [54:0] sum_one_im;
+  (* keep *) logic [4:0]  sum_block_im;
 
-  assign sum_zero_re = add_blocks({8'd0, sum_re}, {8'd0, term_re}, 1'b0);
-  assign sum_one_re = add_blocks({8'd0, sum_re}, {8'd0, term_re}, 1'b1);
+  assign sum_zero_re = add_blocks({10'd0, sum_re}, {10'd0, term_re}, 1'b0);
+  assign sum_one_re = add_blocks({10'd0, sum_re}, {10'd0, term_re}, 1'b1);
   assign sum_block_re = block_carries(sum_zero_re, sum_one_re, 1'b0);
-  assign sum_zero_im = add_blocks({8'd0, sum_im}, {8'd0, term_im}, 1'b0);
-  assign sum_one_im = add_blocks({8'd0, sum_im}, {8'd0, term_im}, 1'b1);
+  assign sum_zero_im = add_blocks({10'd0, sum_im}, {10'd0, term_im}, 1'b0);
+  assign sum_one_im = add_blocks({10'd0, sum_im}, {10'd0, term_im}, 1'b1);
   assign sum_block_im = block_carries(sum_zero_im, sum_one_im, 1'b0);
 
   always_ff @(posedge sum_clk) begin

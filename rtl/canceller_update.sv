@@ -29,8 +29,8 @@ module canceller_update (
   logic signed [32:0] product_im;
   logic signed [39:0] step_re;
   logic signed [39:0] step_im;
-  logic [47:0]        sum_re;
-  logic [47:0]        sum_im;
+  logic [49:0]        sum_re;
+  logic [49:0]        sum_im;
   logic [40:0]        total_re;
   logic [40:0]        total_im;
 
@@ -57,25 +57,25 @@ module canceller_update (
     .gated_clk   (write_clk)
   );
 
-  // Add eight-bit blocks on their own, each with the same carry in: bits 9k to 9k + 8 hold block k
-  function automatic logic [53:0] add_blocks(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
-    for (int k = 0; k < 6; k++) begin
-      add_blocks[9*k +: 9] = 9'(x[8*k +: 8]) + 9'(y[8*k +: 8]) + 9'(carry_in);
+  // Add ten-bit blocks on their own, each with the same carry in: bits 11k to 11k + 10 hold block k
+  function automatic logic [54:0] add_blocks(input logic [49:0] x, input logic [49:0] y, input logic carry_in);
+    for (int k = 0; k < 5; k++) begin
+      add_blocks[11*k +: 11] = 11'(x[10*k +: 10]) + 11'(y[10*k +: 10]) + 11'(carry_in);
     end
   endfunction
 
   // Carry into each block: a block passes its carry in on where its sum with a carry in of one carries out
-  function automatic logic [5:0] block_carries(input logic [53:0] zero, input logic [53:0] one, input logic carry_in);
+  function automatic logic [4:0] block_carries(input logic [54:0] zero, input logic [54:0] one, input logic carry_in);
     block_carries[0] = carry_in;
-    for (int k = 1; k < 6; k++) begin
-      block_carries[k] = zero[9*k - 1] | (one[9*k - 1] & block_carries[k - 1]);
+    for (int k = 1; k < 5; k++) begin
+      block_carries[k] = zero[11*k - 1] | (one[11*k - 1] & block_carries[k - 1]);
     end
   endfunction
 
   // Pick each block's sum by its carry in
-  function automatic logic [47:0] pick_blocks(input logic [53:0] zero, input logic [53:0] one, input logic [5:0] carries);
-    for (int k = 0; k < 6; k++) begin
-      pick_blocks[8*k +: 8] = carries[k] ? one[9*k +: 8] : zero[9*k +: 8];
+  function automatic logic [49:0] pick_blocks(input logic [54:0] zero, input logic [54:0] one, input logic [4:0] carries);
+    for (int k = 0; k < 5; k++) begin
+      pick_blocks[10*k +: 10] = carries[k] ? one[11*k +: 10] : zero[11*k +: 10];
     end
   endfunction
 
@@ -126,18 +126,18 @@ module canceller_update (
 
   // Resolve the products. Keep the block sums as nets: mapping would otherwise fold the carry select
   // back into one ripple chain.
-  (* keep *) logic [53:0] product_zero_re;
-  (* keep *) logic [53:0] product_one_re;
-  (* keep *) logic [5:0]  product_block_re;
-  (* keep *) logic [53:0] product_zero_im;
-  (* keep *) logic [53:0] product_one_im;
-  (* keep *) logic [5:0]  product_block_im;
+  (* keep *) logic [54:0] product_zero_re;
+  (* keep *) logic [54:0] product_one_re;
+  (* keep *) logic [4:0]  product_block_re;
+  (* keep *) logic [54:0] product_zero_im;
+  (* keep *) logic [54:0] product_one_im;
+  (* keep *) logic [4:0]  product_block_im;
 
-  assign product_zero_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b0);
-  assign product_one_re = add_blocks(48'(sum_part_re), 48'(carry_part_re), 1'b1);
+  assign product_zero_re = add_blocks(50'(sum_part_re), 50'(carry_part_re), 1'b0);
+  assign product_one_re = add_blocks(50'(sum_part_re), 50'(carry_part_re), 1'b1);
   assign product_block_re = block_carries(product_zero_re, product_one_re, 1'b0);
-  assign product_zero_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b0);
-  assign product_one_im = add_blocks(48'(sum_part_im), 48'(carry_part_im), 1'b1);
+  assign product_zero_im = add_blocks(50'(sum_part_im), 50'(carry_part_im), 1'b0);
+  assign product_one_im = add_blocks(50'(sum_part_im), 50'(carry_part_im), 1'b1);
   assign product_block_im = block_carries(product_zero_im, product_one_im, 1'b0);
 
   always_ff @(posedge pipeline_clk) begin
@@ -157,19 +157,20 @@ module canceller_update (
     end
   end
 
-  // Round and add at once, in kept carry-select blocks: w + rnd(v, -sh) = (2w + step + 1) >>> 1
-  (* keep *) logic [53:0] total_zero_re;
-  (* keep *) logic [53:0] total_one_re;
-  (* keep *) logic [5:0]  total_block_re;
-  (* keep *) logic [53:0] total_zero_im;
-  (* keep *) logic [53:0] total_one_im;
-  (* keep *) logic [5:0]  total_block_im;
+  // Round and add at once, in kept carry-select blocks: w + rnd(v, -sh) = (2w + step + 1) >>> 1.
+  // The sum is saturated a cycle later.
+  (* keep *) logic [54:0] total_zero_re;
+  (* keep *) logic [54:0] total_one_re;
+  (* keep *) logic [4:0]  total_block_re;
+  (* keep *) logic [54:0] total_zero_im;
+  (* keep *) logic [54:0] total_one_im;
+  (* keep *) logic [4:0]  total_block_im;
 
-  assign total_zero_re = add_blocks({7'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {7'd0, 41'(step_re)}, 1'b0);
-  assign total_one_re = add_blocks({7'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {7'd0, 41'(step_re)}, 1'b1);
+  assign total_zero_re = add_blocks({9'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {9'd0, 41'(step_re)}, 1'b0);
+  assign total_one_re = add_blocks({9'd0, 41'(signed'({weight_held[63:32], 1'b0}))}, {9'd0, 41'(step_re)}, 1'b1);
   assign total_block_re = block_carries(total_zero_re, total_one_re, 1'b1);
-  assign total_zero_im = add_blocks({7'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {7'd0, 41'(step_im)}, 1'b0);
-  assign total_one_im = add_blocks({7'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {7'd0, 41'(step_im)}, 1'b1);
+  assign total_zero_im = add_blocks({9'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {9'd0, 41'(step_im)}, 1'b0);
+  assign total_one_im = add_blocks({9'd0, 41'(signed'({weight_held[31:0], 1'b0}))}, {9'd0, 41'(step_im)}, 1'b1);
   assign total_block_im = block_carries(total_zero_im, total_one_im, 1'b1);
   assign sum_re = pick_blocks(total_zero_re, total_one_re, total_block_re);
   assign sum_im = pick_blocks(total_zero_im, total_one_im, total_block_im);
