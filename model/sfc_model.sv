@@ -143,8 +143,11 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint integrator [128];
   longint taken_frame [2][4];
   int     taken_count [2][4];
-  longint taken_out [2][4][16];
-  longint taken_res [2][4][16];
+  longint taken_sum_out [2][4][4];
+  longint taken_sum_res [2][4][4];
+  longint take_cycle [64];
+  int     take_subband [64];
+  int     take_head;
   longint carrier_gain [16];
   bit     carrier_valid [16];
   longint carrier_count [16];
@@ -210,6 +213,10 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint spectrum_im [16];
   longint carrier_sum_out [16];
   longint carrier_sum_res [16];
+
+  // The outer loops of the frame work carry unroll_disable. Unrolled, the
+  // model grows to about 90,000 lines of C++ under Verilator and the bench
+  // takes minutes to build.
 
   // ---------------------------------------------------------------------------
   // Arithmetic
@@ -412,6 +419,7 @@ module sfc_model #(parameter int TAPS = 3) ();
   // Resets
 
   task automatic clear_band(input int band);
+    /* verilator unroll_disable */
     for (int k = 0; k < 16; k++) begin
       for (int t = 0; t < TAPS; t++) begin
         weight_re[band][k][t] = 0;
@@ -463,6 +471,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     pulse_count = 0;
     mute = 4'b0;
 
+    /* verilator unroll_disable */
     for (int band = 0; band < 4; band++) begin
       clear_band(band);
       band_released[band] = 1'b0;
@@ -483,6 +492,8 @@ module sfc_model #(parameter int TAPS = 3) ();
       req_gain[carrier] = 0;
     end
     last_update_cycle = -NEVER;
+    take_head = 0;
+    for (int entry = 0; entry < 64; entry++) take_cycle[entry] = -NEVER;
 
     leak = 8;
     margin = 240;
@@ -516,6 +527,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     status_value = 0;
 
     // Reset values as read back
+    /* verilator unroll_disable */
     for (int addr = 0; addr < 256; addr++) begin
       log_head[addr] = 0;
       log_count[addr] = 0;
@@ -539,9 +551,14 @@ module sfc_model #(parameter int TAPS = 3) ();
     for (int band = 0; band < 3; band++) begin
       band_released[band] = 1'b1;
       band_ready[band] = cycle + PARTITION_RESET_DELAY + PARTITION_READY;
-      set_status_bit(band, 1'b1, band_ready[band], band_ready[band] + STATUS_SPAN);
     end
-    set_status_bit(5, 1'b1, cycle + INIT_CYCLES, cycle + INIT_CYCLES + 1);
+  endtask
+
+  // Raise the STATUS bits in the cycle they become true
+  task automatic status_events();
+    if (cycle == release_cycle + INIT_CYCLES) set_status_bit(5, 1'b1, cycle, cycle + 1);
+    for (int band = 0; band < 3; band++)
+      if (cycle == band_ready[band]) set_status_bit(band, 1'b1, cycle, cycle + STATUS_SPAN);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -591,6 +608,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     int     twiddle;
 
     // A[n2][k1] over n1, then B = rnd(A T[n2 k1], 15) where n2 k1 != 0
+    /* verilator unroll_disable */
     for (int n2 = 0; n2 < 4; n2++) begin
       for (int n1 = 0; n1 < 4; n1++) begin
         quad_re[n1] = fft_re[4 * n1 + n2];
@@ -612,6 +630,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     end
 
     // Z[k1 + 4 k2] over n2, output sat16(rnd(Z, 2))
+    /* verilator unroll_disable */
     for (int k1 = 0; k1 < 4; k1++) begin
       for (int n2 = 0; n2 < 4; n2++) begin
         quad_re[n2] = stage_re[4 * n2 + k1];
@@ -637,6 +656,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     int     tap;
 
     base = 8 * band_start_frame[band];
+    /* verilator unroll_disable */
     for (int m = 0; m < 16; m++) begin
       sum_re = 0;
       sum_im = 0;
@@ -654,6 +674,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     end
 
     // Reorder a[p] = u[(6 - p + 8 (F mod 2)) mod 16]
+    /* verilator unroll_disable */
     for (int p = 0; p < 16; p++) begin
       index = (6 - p + 8 * int'(frame & 1)) & 15;
       fft_re[p] = stage_re[index];
@@ -696,6 +717,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     if (delay > MAX_DELAY) delay = MAX_DELAY;
     row = int'(frame & 15);
 
+    /* verilator unroll_disable */
     for (int k = 0; k < 16; k++) begin
       // References and their power
       ref_power = 0;
@@ -769,11 +791,13 @@ module sfc_model #(parameter int TAPS = 3) ();
 
     transform(1'b1);
     row = int'(frame & 7);
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       synth_re[band][row][q] = fft_re[q];
       synth_im[band][row][q] = fft_im[q];
     end
 
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) begin
       n = 8 * frame + 7 + longint'(i);
       point = int'(n & 15);
@@ -803,6 +827,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     entry = cancel_head;
     cancel_start[entry] = cycle;
 
+    /* verilator unroll_disable */
     for (int band = 0; band < 4; band++) begin
       frame = grid_frame - 1 - band_start_frame[band];
       running = band_released[band] && band_started[band] && frame >= 0;
@@ -851,7 +876,9 @@ module sfc_model #(parameter int TAPS = 3) ();
     int     addr;
     int     band;
     int     queue;
+    int     carrier;
 
+    /* verilator unroll_disable */
     for (int slot_index = 0; slot_index < 8; slot_index++) begin
       band = slot_index / 2;
       queue = slot_index % 2;
@@ -864,21 +891,30 @@ module sfc_model #(parameter int TAPS = 3) ();
       if (k == 0) begin
         taken_frame[parity][band] = frame;
         taken_count[parity][band] = 0;
+        for (int index = 0; index < 4; index++) begin
+          taken_sum_out[parity][band][index] = 0;
+          taken_sum_res[parity][band][index] = 0;
+        end
       end
 
+      // The carrier sums read the carrier map as each result is taken
       if (lane_cut_edge[band] > capture_edge) begin
+        carrier = int'((carrier_map[band] >> (2 * k)) & 3);
         for (int half = 0; half < 2; half++) begin
           addr = 2 * (16 * band + k) + half;
           power = (half == 1) ? result_res[band][queue][k] : result_out[band][queue][k];
           value = integrator_value(integrator[addr]);
           updated = value + (((power <<< 26) - value) >>> leak);
-          if (half == 1) taken_res[parity][band][k] = updated >> 16;
-          else taken_out[parity][band][k] = updated >> 16;
+          if (half == 1) taken_sum_res[parity][band][carrier] += updated >> 16;
+          else taken_sum_out[parity][band][carrier] += updated >> 16;
           integrator[addr] = integrator_word(updated);
           log_value(ADDR_INTEGRATOR + addr, cycle, cycle + INTEGRATOR_WRITE_SPAN, integrator[addr], bandd_care(band, CARE_ALL));
         end
         taken_count[parity][band]++;
         last_update_cycle = cycle;
+        take_head = (take_head + 1) % 64;
+        take_cycle[take_head] = cycle;
+        take_subband[take_head] = 16 * band + k;
       end
 
       result_next[band][queue] = k + 1;
@@ -915,14 +951,14 @@ module sfc_model #(parameter int TAPS = 3) ();
     end
     for (band = 0; band < 4; band++)
       if (complete[band])
-        for (int k = 0; k < 16; k++) begin
-          carrier = 4 * band + int'((carrier_map[band] >> (2 * k)) & 3);
-          carrier_sum_out[carrier] += taken_out[parity][band][k];
-          carrier_sum_res[carrier] += taken_res[parity][band][k];
+        for (int index = 0; index < 4; index++) begin
+          carrier_sum_out[4 * band + index] = taken_sum_out[parity][band][index];
+          carrier_sum_res[4 * band + index] = taken_sum_res[parity][band][index];
         end
 
     // Isolation, validity and limiter
     start = sign_extend(start_gain, 12);
+    /* verilator unroll_disable */
     for (carrier = 0; carrier < 16; carrier++) begin
       band = carrier / 4;
       out16 = log16(carrier_sum_out[carrier]);
@@ -968,6 +1004,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     band_released[3] = 1'b1;
     band_ready[3] = cycle + PARTITION_READY;
     band_event[3] = 1'b1;
+    /* verilator unroll_disable */
     for (int addr = 96; addr < 128; addr++) begin
       integrator[addr] = 0;
       log_value(ADDR_INTEGRATOR + addr, cycle, cycle + 40, 0, CARE_ALL);
@@ -1190,6 +1227,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     int     output_index;
     longint shown;
     int     row;
+    /* verilator unroll_disable */
     for (int band = 0; band < 4; band++) begin
       if (mute[band] || !band_started[band] || cycle - (T_OUT - 1) >= lane_cut_edge[band]) continue;
       n = 8 * (frame - band_start_frame[band]) + longint'(slot_index);
@@ -1253,6 +1291,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     end
     if (in_reset) reset_release();
 
+    status_events();
     take_results();
     bandd_sequencer(pwr_d_good);
     sample_sequencer(in_valid, in_re, in_im);
@@ -1328,6 +1367,12 @@ module sfc_model #(parameter int TAPS = 3) ();
 
       if (value != previous && capture_inside(lower, last))
         flag_ambiguous($sformatf("limiter register 0x%02h written across its capture", index));
+      if (index >= ADDR_CARRIER_MAP && index < ADDR_CARRIER_MAP + 4)
+        for (int entry = 0; entry < 64; entry++)
+          if (take_cycle[entry] >= lower - INTEGRATOR_WRITE_SPAN && take_cycle[entry] <= last
+              && take_subband[entry] / 16 == index - ADDR_CARRIER_MAP
+              && ((value ^ previous) >> (2 * (take_subband[entry] % 16)) & 3) != 0)
+            flag_ambiguous($sformatf("carrier map 0x%02h changed for a subband whose result was taken during the access", index));
 
       if (index == ADDR_MARGIN) margin = value;
       else if (index == ADDR_START_GAIN) start_gain = value;
