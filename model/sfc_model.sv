@@ -147,7 +147,24 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint taken_sum_res [2][4][4];
   longint take_cycle [64];
   int     take_subband [64];
+  longint take_frame [64];
+  int     take_carrier [64];
+  longint take_out [64];
+  longint take_res [64];
   int     take_head;
+
+  // Results taken during carrier map writes, in the order they were taken
+  localparam int SPLIT_WRITES = 4;
+  localparam int SPLIT_RESULTS = 8;
+  int     split_writes;
+  int     split_band [SPLIT_WRITES];
+  int     split_size [SPLIT_WRITES];
+  longint split_last_frame [SPLIT_WRITES];
+  longint split_frame [SPLIT_WRITES][SPLIT_RESULTS];
+  int     split_from [SPLIT_WRITES][SPLIT_RESULTS];
+  int     split_to [SPLIT_WRITES][SPLIT_RESULTS];
+  longint split_out [SPLIT_WRITES][SPLIT_RESULTS];
+  longint split_res [SPLIT_WRITES][SPLIT_RESULTS];
   longint carrier_gain [16];
   bit     carrier_valid [16];
   longint carrier_count [16];
@@ -213,6 +230,14 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint spectrum_im [16];
   longint carrier_sum_out [16];
   longint carrier_sum_res [16];
+
+  // Evaluation scratch
+  bit     band_complete [4];
+  longint next_count [16];
+  bit     next_valid [16];
+  longint next_gain [16];
+  longint next_iso [16];
+  bit     iso_open [16];
 
   // The outer loops of the frame work carry unroll_disable. Unrolled, the
   // model grows to about 90,000 lines of C++ under Verilator and the bench
@@ -494,6 +519,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     last_update_cycle = -NEVER;
     take_head = 0;
     for (int entry = 0; entry < 64; entry++) take_cycle[entry] = -NEVER;
+    split_writes = 0;
 
     leak = 8;
     margin = 240;
@@ -900,21 +926,28 @@ module sfc_model #(parameter int TAPS = 3) ();
       // The carrier sums read the carrier map as each result is taken
       if (lane_cut_edge[band] > capture_edge) begin
         carrier = int'((carrier_map[band] >> (2 * k)) & 3);
+        take_head = (take_head + 1) % 64;
+        take_cycle[take_head] = cycle;
+        take_subband[take_head] = 16 * band + k;
+        take_frame[take_head] = frame;
+        take_carrier[take_head] = carrier;
         for (int half = 0; half < 2; half++) begin
           addr = 2 * (16 * band + k) + half;
           power = (half == 1) ? result_res[band][queue][k] : result_out[band][queue][k];
           value = integrator_value(integrator[addr]);
           updated = value + (((power <<< 26) - value) >>> leak);
-          if (half == 1) taken_sum_res[parity][band][carrier] += updated >> 16;
-          else taken_sum_out[parity][band][carrier] += updated >> 16;
+          if (half == 1) begin
+            taken_sum_res[parity][band][carrier] += updated >> 16;
+            take_res[take_head] = updated >> 16;
+          end else begin
+            taken_sum_out[parity][band][carrier] += updated >> 16;
+            take_out[take_head] = updated >> 16;
+          end
           integrator[addr] = integrator_word(updated);
           log_value(ADDR_INTEGRATOR + addr, cycle, cycle + INTEGRATOR_WRITE_SPAN, integrator[addr], bandd_care(band, CARE_ALL));
         end
         taken_count[parity][band]++;
         last_update_cycle = cycle;
-        take_head = (take_head + 1) % 64;
-        take_cycle[take_head] = cycle;
-        take_subband[take_head] = 16 * band + k;
       end
 
       result_next[band][queue] = k + 1;
@@ -922,19 +955,42 @@ module sfc_model #(parameter int TAPS = 3) ();
     end
   endtask
 
+  // One carrier's evaluation from its sums, against its state from the previous one
+  task automatic judge_carrier(input int carrier, input longint sum_out, input longint sum_res, input bit complete,
+                               output longint count, output bit valid, output longint gain, output longint iso);
+    longint out16;
+    longint res16;
+    longint target;
+    longint request;
+    longint limited;
+    int     band;
+
+    band = carrier / 4;
+    out16 = log16(sum_out);
+    res16 = max_of(log16(sum_res), res_floor);
+    iso = out16 - res16;
+
+    if (band_event[band] || !complete) count = 0;
+    else if (sum_out > 0 && out16 >= out_floor) count = min_of(carrier_count[carrier] + 1, 255);
+    else count = 0;
+    valid = complete && count >= valid_frames;
+
+    request = sign_extend(req_gain[carrier], 12);
+    if (!valid) begin
+      limited = min_of(sign_extend(start_gain, 12), request);
+    end else begin
+      target = min_of(request, iso - margin);
+      if (target < carrier_gain[carrier]) limited = target;
+      else limited = min_of(target, carrier_gain[carrier] + step_size);
+    end
+    gain = max_of(-768, min_of(767, limited));
+  endtask
+
   // Evaluation E(g) at band cycle 128 of grid frame g + 2
   task automatic evaluate(input longint frame);
-    bit     complete [4];
     int     parity;
     int     carrier;
     int     band;
-    longint out16;
-    longint res16;
-    longint iso;
-    longint target;
-    longint gain;
-    longint request;
-    longint start;
     longint care;
 
     capture_head = (capture_head + 1) % 4;
@@ -942,50 +998,43 @@ module sfc_model #(parameter int TAPS = 3) ();
 
     parity = int'(frame & 1);
     for (band = 0; band < 4; band++)
-      complete[band] = taken_frame[parity][band] == frame && taken_count[parity][band] == 16;
+      band_complete[band] = taken_frame[parity][band] == frame && taken_count[parity][band] == 16;
 
     // Carrier sums
     for (carrier = 0; carrier < 16; carrier++) begin
       carrier_sum_out[carrier] = 0;
       carrier_sum_res[carrier] = 0;
+      iso_open[carrier] = 1'b0;
     end
     for (band = 0; band < 4; band++)
-      if (complete[band])
+      if (band_complete[band])
         for (int index = 0; index < 4; index++) begin
           carrier_sum_out[4 * band + index] = taken_sum_out[parity][band][index];
           carrier_sum_res[4 * band + index] = taken_sum_res[parity][band][index];
         end
 
     // Isolation, validity and limiter
-    start = sign_extend(start_gain, 12);
+    /* verilator unroll_disable */
+    for (carrier = 0; carrier < 16; carrier++)
+      judge_carrier(carrier, carrier_sum_out[carrier], carrier_sum_res[carrier], band_complete[carrier / 4],
+                    next_count[carrier], next_valid[carrier], next_gain[carrier], next_iso[carrier]);
+
+    // Other places of a carrier map write among this frame's results
+    check_map_splits(frame);
+
     /* verilator unroll_disable */
     for (carrier = 0; carrier < 16; carrier++) begin
       band = carrier / 4;
-      out16 = log16(carrier_sum_out[carrier]);
-      res16 = max_of(log16(carrier_sum_res[carrier]), res_floor);
-      iso = out16 - res16;
-
-      if (band_event[band] || !complete[band]) carrier_count[carrier] = 0;
-      else if (carrier_sum_out[carrier] > 0 && out16 >= out_floor) carrier_count[carrier] = min_of(carrier_count[carrier] + 1, 255);
-      else carrier_count[carrier] = 0;
-      carrier_valid[carrier] = complete[band] && carrier_count[carrier] >= valid_frames;
-
-      request = sign_extend(req_gain[carrier], 12);
-      if (!carrier_valid[carrier]) begin
-        gain = min_of(start, request);
-      end else begin
-        target = min_of(request, iso - margin);
-        if (target < carrier_gain[carrier]) gain = target;
-        else gain = min_of(target, carrier_gain[carrier] + step_size);
-      end
-      carrier_gain[carrier] = max_of(-768, min_of(767, gain));
+      carrier_count[carrier] = next_count[carrier];
+      carrier_valid[carrier] = next_valid[carrier];
+      carrier_gain[carrier] = next_gain[carrier];
 
       care = bandd_care(band, CARE_ALL);
       log_value(ADDR_APPLIED_GAIN + carrier, cycle, cycle + RESULT_WRITE_SPAN,
                 (lin_gain(carrier_gain[carrier]) << 16) | (carrier_gain[carrier] & 'hFFF), care);
-      if (!complete[band]) care = care & ~('h1FFF);
+      if (!band_complete[band] || iso_open[carrier]) care = care & ~('h1FFF);
       log_value(ADDR_ISOLATION + carrier, cycle, cycle + RESULT_WRITE_SPAN,
-                (carrier_count[carrier] << 24) | (longint'(carrier_valid[carrier]) << 16) | (iso & 'h1FFF), care);
+                (carrier_count[carrier] << 24) | (longint'(carrier_valid[carrier]) << 16) | (next_iso[carrier] & 'h1FFF), care);
     end
 
     // Gains for the canceller frames of the next grid frame
@@ -994,6 +1043,54 @@ module sfc_model #(parameter int TAPS = 3) ();
       for (int k = 0; k < 16; k++)
         gain_sent[band][k] = lin_gain(carrier_gain[4 * band + int'((carrier_map[band] >> (2 * k)) & 3)]);
     end
+  endtask
+
+  // A carrier map write performed at an unknown cycle among a frame's results
+  // splits them at any of its results. Judge the band's carriers for every
+  // split: a different count, validity or gain is ambiguous, a different iso
+  // only leaves the read-back open.
+  task automatic check_map_splits(input longint frame);
+    longint sum_out [4];
+    longint sum_res [4];
+    longint split_count;
+    bit     split_valid;
+    longint split_gain;
+    longint split_iso;
+    int     band;
+    int     carrier;
+
+    for (int write = 0; write < split_writes; write++) begin
+      band = split_band[write];
+      if (!band_complete[band]) continue;
+      for (int split = 0; split < split_size[write]; split++) begin
+        for (int index = 0; index < 4; index++) begin
+          sum_out[index] = carrier_sum_out[4 * band + index];
+          sum_res[index] = carrier_sum_res[4 * band + index];
+        end
+        for (int result = split; result < split_size[write]; result++)
+          if (split_frame[write][result] == frame) begin
+            sum_out[split_from[write][result]] -= split_out[write][result];
+            sum_res[split_from[write][result]] -= split_res[write][result];
+            sum_out[split_to[write][result]] += split_out[write][result];
+            sum_res[split_to[write][result]] += split_res[write][result];
+          end
+        for (int index = 0; index < 4; index++) begin
+          carrier = 4 * band + index;
+          judge_carrier(carrier, sum_out[index], sum_res[index], 1'b1, split_count, split_valid, split_gain, split_iso);
+          if (split_count != next_count[carrier] || split_valid != next_valid[carrier] || split_gain != next_gain[carrier])
+            flag_ambiguous($sformatf("carrier map write among a frame's results changes carrier %0d's evaluation", carrier));
+          if (split_iso != next_iso[carrier]) iso_open[carrier] = 1'b1;
+        end
+      end
+    end
+
+    // Drop the writes whose results are all evaluated
+    for (int write = 0; write < split_writes; write++)
+      if (split_last_frame[write] <= frame) begin
+        for (int later = write; later + 1 < split_writes; later++) copy_split(later + 1, later);
+        split_writes--;
+        write--;
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1302,6 +1399,54 @@ module sfc_model #(parameter int TAPS = 3) ();
     pwr_d_en_known = cycle > pwr_unknown_until;
   endtask
 
+  task automatic copy_split(input int source, input int target);
+    split_band[target] = split_band[source];
+    split_size[target] = split_size[source];
+    split_last_frame[target] = split_last_frame[source];
+    for (int result = 0; result < SPLIT_RESULTS; result++) begin
+      split_frame[target][result] = split_frame[source][result];
+      split_from[target][result] = split_from[source][result];
+      split_to[target][result] = split_to[source][result];
+      split_out[target][result] = split_out[source][result];
+      split_res[target][result] = split_res[source][result];
+    end
+  endtask
+
+  // Keep the results of the band taken during a carrier map write whose carrier
+  // the write changes; the model has summed them with the old map.
+  task automatic note_map_write(input int band, input longint map, input longint lower, input longint last);
+    int entry;
+    int size;
+    int moved;
+    if (split_writes == SPLIT_WRITES) begin
+      flag_ambiguous("too many carrier map writes among results to follow");
+      return;
+    end
+    size = 0;
+    for (int age = 63; age >= 0; age--) begin
+      entry = (take_head + 64 - age) % 64;
+      if (take_cycle[entry] < lower - INTEGRATOR_WRITE_SPAN || take_cycle[entry] > last) continue;
+      if (take_subband[entry] / 16 != band) continue;
+      moved = int'((map >> (2 * (take_subband[entry] % 16))) & 3);
+      if (moved == take_carrier[entry]) continue;
+      if (size == SPLIT_RESULTS) begin
+        flag_ambiguous("carrier map write spans too many results to follow");
+        return;
+      end
+      split_frame[split_writes][size] = take_frame[entry];
+      split_from[split_writes][size] = take_carrier[entry];
+      split_to[split_writes][size] = moved;
+      split_out[split_writes][size] = take_out[entry];
+      split_res[split_writes][size] = take_res[entry];
+      size++;
+    end
+    if (size == 0) return;
+    split_band[split_writes] = band;
+    split_size[split_writes] = size;
+    split_last_frame[split_writes] = split_frame[split_writes][size - 1];
+    split_writes++;
+  endtask
+
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data, input longint first, input longint last);
     longint lower;
     longint value;
@@ -1367,12 +1512,7 @@ module sfc_model #(parameter int TAPS = 3) ();
 
       if (value != previous && capture_inside(lower, last))
         flag_ambiguous($sformatf("limiter register 0x%02h written across its capture", index));
-      if (index >= ADDR_CARRIER_MAP && index < ADDR_CARRIER_MAP + 4)
-        for (int entry = 0; entry < 64; entry++)
-          if (take_cycle[entry] >= lower - INTEGRATOR_WRITE_SPAN && take_cycle[entry] <= last
-              && take_subband[entry] / 16 == index - ADDR_CARRIER_MAP
-              && ((value ^ previous) >> (2 * (take_subband[entry] % 16)) & 3) != 0)
-            flag_ambiguous($sformatf("carrier map 0x%02h changed for a subband whose result was taken during the access", index));
+      if (index >= ADDR_CARRIER_MAP && index < ADDR_CARRIER_MAP + 4) note_map_write(index - ADDR_CARRIER_MAP, value, lower, last);
 
       if (index == ADDR_MARGIN) margin = value;
       else if (index == ADDR_START_GAIN) start_gain = value;
