@@ -152,6 +152,11 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint take_out [64];
   longint take_res [64];
   int     take_head;
+  longint carrier_gain [16];
+  bit     carrier_valid [16];
+  longint carrier_count [16];
+  bit     band_event [4];
+  longint last_update_cycle;
 
   // Results taken during carrier map writes, in the order they were taken
   localparam int SPLIT_WRITES = 4;
@@ -165,11 +170,6 @@ module sfc_model #(parameter int TAPS = 3) ();
   int     split_to [SPLIT_WRITES][SPLIT_RESULTS];
   longint split_out [SPLIT_WRITES][SPLIT_RESULTS];
   longint split_res [SPLIT_WRITES][SPLIT_RESULTS];
-  longint carrier_gain [16];
-  bit     carrier_valid [16];
-  longint carrier_count [16];
-  bit     band_event [4];
-  longint last_update_cycle;
 
   // Register file
   longint leak;
