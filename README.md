@@ -28,7 +28,7 @@ the top are estimates written from its placed database.
 |---|---|---|---|
 | Latency | at most 84 samples, equal on all bands | 82 samples on every band | bench run workload |
 | Throughput | one sample a band every 20 cycles | 20.00 cycles | bench run workload |
-| Bench runs | every run passes | 9 of 11 pass; closed_loop and registers fail (tb/pending) | tb/run.sh |
+| Bench runs | every run passes | 10 of 11 pass; closed_loop fails (tb/pending) | sign-off bench at commit efbbe4f |
 | Partition cells | 18,000 placed, TAPS 3 to 5 set from the counts | 48,306 placed at TAPS 3 (2.7 times) | flow-18 |
 | Top's own cells | 11,000 placed | 26,541 placed | flow-18 |
 | Partition utilization | 54% | 53.5% | flow-18 |
@@ -61,8 +61,6 @@ Open:
   with the step limited to 2^-8 (the specification's estimate was 27 dB).
   Design and model agree bit for bit; the design needs a smaller step limit or
   an isolation estimate from time-averaged weights.
-- Bench run registers: a fault of the reference model's register log (STATUS
-  ready bits logged early); the design's value is the specified one.
 - sign-off's crossings check on the placed top flags the integrator's register
   read, which uses the register port's held address without qualification by
   the request synchronizer.
