@@ -992,6 +992,10 @@ module sfc_model #(parameter int TAPS = 3) ();
     int     carrier;
     int     band;
     longint care;
+    longint count;
+    bit     valid;
+    longint gain;
+    longint iso;
 
     capture_head = (capture_head + 1) % 4;
     capture_time[capture_head] = cycle;
@@ -1013,11 +1017,17 @@ module sfc_model #(parameter int TAPS = 3) ();
           carrier_sum_res[4 * band + index] = taken_sum_res[parity][band][index];
         end
 
-    // Isolation, validity and limiter
+    // Isolation, validity and limiter. The outputs go through scalars because
+    // Icarus writes a task output bound to an indexed array element elsewhere.
     /* verilator unroll_disable */
-    for (carrier = 0; carrier < 16; carrier++)
+    for (carrier = 0; carrier < 16; carrier++) begin
       judge_carrier(carrier, carrier_sum_out[carrier], carrier_sum_res[carrier], band_complete[carrier / 4],
-                    next_count[carrier], next_valid[carrier], next_gain[carrier], next_iso[carrier]);
+                    count, valid, gain, iso);
+      next_count[carrier] = count;
+      next_valid[carrier] = valid;
+      next_gain[carrier] = gain;
+      next_iso[carrier] = iso;
+    end
 
     // Other places of a carrier map write among this frame's results
     check_map_splits(frame);
