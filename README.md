@@ -17,24 +17,27 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Figures come from commit ce61dbd (run flow-18 in `runs/runs.csv`, a clean
-worktree built with `make top-place NUM_CORES=8 SETUP_REPAIR=1`) and from the
-testbench at the same commit (`tb/run.sh`). Slacks are at the slow corner at
+Layout figures come from commit ce61dbd (run flow-18 in `runs/runs.csv`, a
+clean worktree built with `make top-place NUM_CORES=8 SETUP_REPAIR=1`). Bench
+figures come from sign-off's bench check (`signoff run ... --only
+lock,design,bench`) at commit 67dbe41. The canceller changed once after
+flow-18 (commit 267985a, wider carry-select blocks); that change has not been
+placed in a project run. Slacks are at the slow corner at
 placement, with scan flops, clock gates, 5% derates and 0.2 ns uncertainty,
 ideal clocks and placement parasitics. The partition's timing views used by
 the top are estimates written from its placed database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency | at most 84 samples, equal on all bands | 82 samples on every band | bench run workload |
-| Throughput | one sample a band every 20 cycles | 20.00 cycles | bench run workload |
-| Bench runs | every run passes | 10 of 11 pass; closed_loop fails (tb/pending) | sign-off bench at commit efbbe4f |
+| Latency | at most 84 samples, equal on all bands | 82 samples on every band | bench run workload, 67dbe41 |
+| Throughput | one sample a band every 20 cycles | 20.00 cycles | bench run workload, 67dbe41 |
+| Bench runs | every run passes | 10 of 11 pass; closed_loop fails (tb/pending) | sign-off bench, 67dbe41 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 set from the counts | 48,306 placed at TAPS 3 (2.7 times) | flow-18 |
 | Top's own cells | 11,000 placed | 26,541 placed | flow-18 |
 | Partition utilization | 54% | 53.5% | flow-18 |
 | Partition placed WNS | -0.36 ns or better | -0.008 ns | flow-18 |
 | Top placed WNS | -0.36 ns or better | -2.883 ns (paths below) | flow-18 |
-| Floorplan and scan targets | as planned | 0 misses | tests/check_floorplan.tcl in CI |
+| Floorplan and scan targets | as planned | 0 misses | tests/check_floorplan.tcl in CI at 267985a |
 | Clock trees, routing, GDS, IR, DRC, LVS | signed off at both levels | not run yet | |
 
 Closed: the specification, interface, review table and integration notes; the
