@@ -118,3 +118,6 @@ signoff-early: $(BAND)/4_place.odb $(TOP)/1_synth.v
 
 clean:
 	rm -rf $(BAND) $(TOP)
+
+# Later stages and checks, one fragment each
+include $(sort $(wildcard mk/*.mk))
