@@ -785,7 +785,14 @@ clamps and one pipeline stage for the estimator, gain and configuration buses
 at each band's height, so that no top path is longer than about 1,000 um and
 every band sees the same number of stages. A south strip about 250 um tall
 holds the 64x64 memory right under band A with its pins facing south, and south
-of it the estimator, register port, register file and sequencer.
+of it the estimator, register port and register file. Band D's sequencer is
+placed in a region of the west column at band D's south-west corner, next to
+the band D reset, clock gate, input holds and clamps that it drives. From the
+south strip each of these controls would cross the die twice on its way to band
+D and on to a south pin (the clamp enable reached ``scan_out[15:8]`` 2.9 ns late
+at placement in run flow-18), while its own inputs (``pwr_d_good``, the
+register requests) tolerate the distance: one is asynchronous, the others are
+register-to-register paths of a full cycle.
 
 The top's grid has TopMetal2 straps over everything, joined to the partitions'
 TopMetal1 pins, and TopMetal1 straps over the columns and the south strip. The
