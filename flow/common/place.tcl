@@ -19,6 +19,9 @@ if {[file exists flow/$design/protect.tcl]} {
 
 # Place globally, then share the ties among their placed loads
 global_placement -density $place_density
+if {[file exists flow/$design/relocate.tcl]} {
+  source flow/$design/relocate.tcl
+}
 source flow/common/ties.tcl
 estimate_parasitics -placement
 
@@ -30,9 +33,13 @@ source flow/common/control_trees.tcl
 estimate_parasitics -placement
 buffer_ports
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup; a level with long control nets also caps the wire length
 estimate_parasitics -placement
-repair_design
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 
 # Repair setup unless the run asks for placement alone
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR) ne ""} {

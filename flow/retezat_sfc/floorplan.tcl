@@ -85,24 +85,6 @@ foreach inst [instances_of $block $memories] {
 }
 cut_rows -halo_width_x 0 -halo_width_y $channel
 
-# Keep band D's sequencer in the west column beside band D's south-west corner
-lassign [dict get $partition_boxes $switched_partition] d_x0 d_y0 d_x1 d_y1
-set region [odb::dbRegion_create $block bandd_sequencer]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $d_y0 [expr {$d_x0 - round(2 * $dbu)}] \
-  [expr {$d_y0 + round($sequencer_region_height * $dbu)}]
-set fenced 0
-foreach inst [$block getInsts] {
-  foreach pattern $sequencer_instances {
-    if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
-      incr fenced
-      break
-    }
-  }
-}
-puts "Region: $fenced sequencer cells beside band D"
-
 # Place the pins: lanes at their band's height, clock and shared controls at the middle of the west and east
 # edges, register port, supply control and test on the south edge
 proc microns {value} {

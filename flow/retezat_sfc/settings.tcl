@@ -33,10 +33,9 @@ set lane_outputs {u_band_a {out_a_re* out_a_im*} u_band_b {out_b_re* out_b_im*} 
 set north_pins {}
 set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* pwr_d_good pwr_d_en scan_en test_mode scan_in* scan_out*}
 
-# Band D's sequencer sits in the west column at band D's south-west corner, next to the band D reset, clock gate,
-# holds and clamps that it drives, so that none of them crosses the die twice
+# Band D's sequencer is moved after global placement into the west column at band D's south-west corner, next to
+# the band D reset, clock gate, holds and clamps that it drives, so that none of them crosses the die twice
 set sequencer_instances {u_bandd_sequencer.*}
-set sequencer_region_height 300.0
 
 # Routing
 set min_routing_layer Metal2
@@ -69,7 +68,9 @@ set control_tree_buffer sg13g2_buf_8
 set control_tree_fanout 8
 set control_tree_min_loads 64
 
-# Placement
+# Placement. Wires are capped at 500 um (about 45 ps of wire delay at the placement estimate of 2.07 ohm and
+# 0.17 fF a micron), because the core reset and band D controls span the 4 mm column.
+set max_wire_length 500
 set place_density 0.60
 set setup_margin 0.0
 set setup_repair 1
