@@ -153,7 +153,8 @@ module carrier_sums (
     end
   end
 
-  // Take the logarithm of every new sum
+  // Take the logarithm of every new sum. Its last addition is not registered
+  // in the log unit, so the running registers below capture it.
   logic        log_valid;
   logic [4:0]  log_tag;
   logic        log_nonzero;

@@ -12,26 +12,30 @@ module log_unit (
   output logic [11:0] out_log
 );
 
-  // Find the leading one
-  logic        seen_one;
+  // Mark the leading one. Every bit takes its own OR of the bits above it, so
+  // that the fraction is selected in parallel rather than through a shifter
+  // behind the encoder.
+  logic [45:1] leading;
   logic [5:0]  position;
-  logic [5:0]  lead_zeros;
-  logic [45:0] normalized;
+  logic [5:0]  fraction;
 
   always_comb begin
-    seen_one = 1'b0;
-    position = 6'd0;
-    for (int i = 45; i >= 1; i--) begin
-      if (in_sum[i] & ~seen_one) begin
-        position = position | 6'(i);
-      end
-      seen_one = seen_one | in_sum[i];
+    for (int i = 1; i <= 45; i++) begin
+      leading[i] = in_sum[i] & ~(|(in_sum >> (i + 1)));
     end
   end
 
-  // Take the six bits below it
-  assign lead_zeros = 6'd45 - position;
-  assign normalized = in_sum << lead_zeros;
+  // Encode it and take the six bits below it
+  always_comb begin
+    position = 6'd0;
+    fraction = 6'd0;
+    for (int i = 1; i <= 45; i++) begin
+      if (leading[i]) begin
+        position = position | 6'(i);
+        fraction = fraction | 6'({in_sum, 6'd0} >> i);
+      end
+    end
+  end
 
   logic        stage_valid;
   logic [4:0]  stage_tag;
@@ -51,34 +55,52 @@ module log_unit (
       stage_tag <= in_tag;
       stage_nonzero <= |in_sum;
       stage_position <= position;
-      stage_fraction <= normalized[44:39];
+      stage_fraction <= fraction;
     end
   end
 
-  // Scale L2 = 64 i + LG[f] by 3083 / 4096 with a shift-add tree
-  logic [11:0] log2_value;
-  logic [23:0] product;
+  // Scale L2 = 64 i + LG[f] by 3083 / 4096, as 64 (3083 i) + 3083 LG[f]
+  function automatic logic [64*18-1:0] scaled_fractions();
+    for (int f = 0; f < 64; f++) begin
+      scaled_fractions[18*f +: 18] = 18'(sfc_pkg::log2_fraction(6'(f))) * 18'd3083;
+    end
+  endfunction
 
-  assign log2_value = {stage_position, sfc_pkg::log2_fraction(stage_fraction)};
-  assign product = ({12'd0, log2_value} << 11)
-                 + ({12'd0, log2_value} << 10)
-                 + ({12'd0, log2_value} << 3)
-                 + ({12'd0, log2_value} << 1)
-                 + {12'd0, log2_value}
-                 + 24'd2048;
+  localparam logic [64*18-1:0] FRACTION_TABLE = scaled_fractions();
+
+  logic [17:0] scaled_position;
+  logic [17:0] scaled_fraction;
+  logic [13:0] low_sum;
+  logic [11:0] high_position;
+  logic [5:0]  high_fraction;
+  logic [1:0]  low_carry;
+
+  // Look up both terms and add their low halves, keeping only the carry.
+  // The carry can reach 2.
+  assign scaled_position = 18'(stage_position) * 18'd3083;
+  assign scaled_fraction = FRACTION_TABLE[18*stage_fraction +: 18];
+  assign low_sum = {2'd0, scaled_position[5:0], 6'd0} + {2'd0, scaled_fraction[11:0]} + 14'd2048;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_tag <= 5'd0;
       out_nonzero <= 1'b0;
-      out_log <= 12'd0;
+      high_position <= 12'd0;
+      high_fraction <= 6'd0;
+      low_carry <= 2'd0;
     end else begin
       out_valid <= stage_valid;
       out_tag <= stage_tag;
       out_nonzero <= stage_nonzero;
-      out_log <= product[23:12];
+      high_position <= scaled_position[17:6];
+      high_fraction <= scaled_fraction[17:12];
+      low_carry <= low_sum[13:12];
     end
   end
+
+  // Add the high halves on the way to the caller's registers. out_log is left
+  // unregistered, so the split keeps the unit's latency at two cycles.
+  assign out_log = high_position + {6'd0, high_fraction} + {10'd0, low_carry};
 
 endmodule
