@@ -64,7 +64,9 @@ their off values. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1.
 Everything but the register port's own flops runs on ``clk``. The register port
 (``reg_port``) runs on ``reg_clk`` and crosses to the register file in the
 ``clk`` domain by a synchronized four-phase handshake with held address and
-data. ``pwr_d_good`` is asynchronous and enters through a reset synchronizer.
+data. The ``clk`` domain reads the held values only in cycles that its
+synchronized request enables, and an integrator read takes the address into a
+``clk`` register before the 64x64 memory's command sees it. ``pwr_d_good`` is asynchronous and enters through a reset synchronizer.
 
 
 Number formats

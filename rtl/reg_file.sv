@@ -105,7 +105,6 @@ module reg_file (
   assign read_integrator = access & ~held_we & held_addr[7];
   assign index = held_addr[3:0];
   assign band = held_addr[1:0];
-  assign rd_addr = held_addr[6:0];
 
   // Handshake; an integrator read whose request fell meanwhile ends without an acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,6 +130,20 @@ module reg_file (
       end
     end
   end
+
+  // Take the integrator address into the core's domain with the request. The
+  // integrator samples rd_addr in every cycle, so the held address must never
+  // reach it directly.
+  gated_register #(
+    .WIDTH (7)
+  ) u_rd_addr (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_integrator),
+    .d       (held_addr[6:0]),
+    .q       (rd_addr)
+  );
 
   // Read data, held for the register port
   assign rdata_load = read_register | (rd_req & rd_ack);
