@@ -290,16 +290,33 @@ frame (see Configuration).
    ``sat32(w[t] + delta)``. Without update the weights are kept.
 
 The step size is limited to ``2^-8`` in hardware, and larger programmed steps
-are taken as ``2^-8``. With NLMS weights that still fluctuate after
-convergence, the estimate carries adaptation noise, so the measured isolation
-can read no higher than the applied gain plus a bound set by the step. The
-plan put that bound at ``10 log10(2 / mu)``, 27 dB at ``2^-8``, which would
-leave 12 dB above the default margin of 15 dB. The testbench's closed-loop run
-measures about 15 dB instead (the power-of-two normalization can double the
-effective step, and the references are the band's own gained output), so at the
-default margin the limiter holds the gain where the noise puts it. This case is
-open; a smaller step limit or an isolation estimate from time-averaged weights
-would move the bound up.
+are taken as ``2^-8``. The residual power ``|c|^2`` carries the adaptation noise
+of the weights, so the measured isolation reads no higher than the applied gain
+plus a noise bound. With a steady reference level, NLMS leaves an excess
+residual power of about ``mu_e / 2`` times ``|e|^2``, where the power-of-two
+normalization puts the effective step ``mu_e`` between ``2^-m`` and ``2^(1-m)``.
+The bound is then ``10 log10(2 / mu_e)``, 24 to 27 dB at ``m`` = 8, which
+leaves 9 to 12 dB above the default margin of 15 dB.
+
+The bound is lower while the reference level rises. Weights learned at a lower
+level keep their noise, and because the references are the band's own gained
+output, that noise grows with the applied gain. It decays with the NLMS time
+constant of ``TAPS / mu_e`` frames, 384 to 768 frames at ``TAPS`` = 3 and
+``m`` = 8, and more slowly for references that are correlated from frame to
+frame. The constant 1024 in the normalization limits the step only for
+references below a fixed level, so it protects less at high gain. The limiter
+raises the gain by up to ``STEP`` (1 dB by default) every frame, far faster
+than the weights settle, so after a rise the bound falls by about the rise.
+
+The closed-loop bench run (``closed_loop``, seed 9) shows this. The gain
+reaches 335 (21 dB) at frame 24, the isolation then reads only the margin above
+the gain, and the limiter keeps the gain between 155 and 235 for the rest of
+the run (220, or 13.8 dB, at frame 112). Run for 1400 frames
+(``+frames=1400``), the gain first reaches the requested 480 at frame 1022. A
+smaller step limit lowers the noise, but it slows the canceller by the same
+factor, and the isolation estimate sees only the coupling that the weights have
+learned, so it reads high for that much longer after every restart. This case
+is open.
 
 A weight clear sets every weight of the band to 0 for the first data frame that
 the clear applies to (the weights read in that frame are taken as 0 and their
