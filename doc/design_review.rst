@@ -108,3 +108,8 @@ from S1 on were added while the specification was written.
      - low
      - Processing is fixed at 380 cycles, so the latency is 82 samples against the limit of 84.
      - Bench run ``workload`` prints ``FIGURE latency_samples``.
+   * - S3
+     - The isolation estimate reads high until the weights have learned the coupling. The NLMS time constant at the largest step (384 to 768 frames at ``2^-8``) is longer than the largest ``VALID_FRAMES`` (255), so a carrier can become valid and its gain can rise while the weights still see only part of the coupling. The closed-loop run with a -30 dB coupling and a step of ``2^-12`` oscillated while the isolation read above 45 dB.
+     - high
+     - Open. A validity rule tied to the weights' convergence, or a slower gain rise, remains to be chosen and reviewed.
+     - None yet. The case was found with a modified copy of the reference model outside the repository.
