@@ -83,20 +83,24 @@ set_output_delay {*}$outside_reg_clk -min 0.0 $port_outputs
 set_output_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports pwr_d_en]
 set_output_delay {*}$outside_clk -min 0.0 [get_ports pwr_d_en]
 
-# Scan chains: 0 to 18 shift on clk, 19 on reg_clk
+# Scan chains: 0 to 18 shift on clk, 19 on reg_clk. The tester drives and samples them at half a shift period. In
+# the functional modes and the flow's mode they carry nothing that the board uses (scan_en and test_mode are low), so
+# they get a tenth of the period outside, which keeps every port path timed without holding band D's chain ends to
+# half a core period across the die.
+set scan_port_share [expr {$mode eq "shift" ? 0.5 : 0.1}]
 set clk_chain_inputs {}
 set clk_chain_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_chain_inputs "scan_in\[$chain\]"
   lappend clk_chain_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports $clk_chain_inputs]
+set_input_delay {*}$outside_clk -max [expr {$scan_port_share * $clk_period}] [get_ports $clk_chain_inputs]
 set_input_delay {*}$outside_clk -min 0.0 [get_ports $clk_chain_inputs]
-set_output_delay {*}$outside_clk -max [expr {0.5 * $clk_period}] [get_ports $clk_chain_outputs]
+set_output_delay {*}$outside_clk -max [expr {$scan_port_share * $clk_period}] [get_ports $clk_chain_outputs]
 set_output_delay {*}$outside_clk -min 0.0 [get_ports $clk_chain_outputs]
-set_input_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$outside_reg_clk -max [expr {$scan_port_share * $reg_clk_period}] [get_ports {scan_in[19]}]
 set_input_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$outside_reg_clk -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$outside_reg_clk -max [expr {$scan_port_share * $reg_clk_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$outside_reg_clk -min 0.0 [get_ports {scan_out[19]}]
 
 # Test controls, on clk alone. The register port's flops see them across the clk to reg_clk bound below, so that no

@@ -29,3 +29,7 @@ flow-18,ce61dbd,sfc_band,synth,,,,,,1344702,89442,clean worktree; TAPS 3
 flow-18,ce61dbd,sfc_band,place,-0.008,-0.008,-0.673,,,816690,48306,clean worktree; TAPS 3; core 2064.00 x 956.34 um; utilization 53.5%; hold before the clock tree
 flow-18,ce61dbd,retezat_sfc,synth,,,,,,512451,22673,clean worktree
 flow-18,ce61dbd,retezat_sfc,place,-2.883,-251.396,-0.488,,,619122,26541,partition views of flow-18 (estimates); core 2329.44 x 4199.58 um; worst paths band D clamp and reset controls, log unit, core reset tree
+flow-19,e8f515b,sfc_band,synth,,,,,,1357660,90542,clean worktree; canceller carry-select blocks of 267985a
+flow-19,e8f515b,sfc_band,place,-0.032,-0.032,-0.676,,,816963,48856,clean worktree; TAPS 3; utilization 53.5%; hold before the clock tree
+flow-20,88346a2,retezat_sfc,place,-2.883,-250.913,-0.488,,,619126,26541,partition views of flow-19 (estimates); sequencer region ignored by the global placer (no group); figures equal flow-18
+flow-21,e2273de,retezat_sfc,place,-2.245,-39.843,-0.476,,,658464,28270,sequencer moved beside band D; wires capped at 500 um (core reset now +1.30 ns); log unit split; worst the integrator spread up the east column (-2.25) and band D chain ends (-1.57)

@@ -26,12 +26,26 @@ sdc = ["constraints/retezat_sfc.sdc"]
 name = "shift"
 sdc = ["constraints/retezat_sfc.sdc"]
 
-# Port budgets the locked limits leave open: test ports and the supply switch enable at half the period of their
-# clock in every mode, and the sample and register ports in shift at their functional budgets
+# Port budgets the locked limits leave open: the supply switch enable and the test controls at half the period of
+# their clock in every mode, the chains at half a shift period in shift and at a tenth of the period in the functional
+# modes, where they carry nothing that the board uses, and the sample and register ports in shift at their functional
+# budgets
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "pwr_d_en"]
+name = ["scan_en", "test_mode", "pwr_d_en"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bandd_off"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = ["in_*"]

@@ -20,7 +20,9 @@ set memory_halo 8.0
 # Core: columns, channels and the south strip around the partition stack
 set west_column 100.0
 set east_column 150.0
-set south_strip 250.0
+# The south strip is 400 um tall: at 250 um the estimator (about 460,000 um2 of cells) spilled up the east
+# column and its paths ran 2 to 3 mm (run flow-21)
+set south_strip 400.0
 set channel 20.0
 set core_margin 7.56
 
