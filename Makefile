@@ -67,7 +67,7 @@ $(1)/3_pdn.odb: $(1)/stamps/pdn $(1)/2_floorplan.odb
 
 $(1)/stamps/place: $(1)/stamps/pdn FORCE
 	@$(STAMP) $$@ $(1)/stamps/pdn flow/common/place.tcl flow/common/ties.tcl flow/common/scan_stitch.tcl flow/common/control_trees.tcl \
-	  $(wildcard flow/$(2)/protect.tcl) $(wildcard flow/$(2)/relocate.tcl) \
+	  $(wildcard flow/$(2)/protect.tcl) $(wildcard flow/$(2)/anchors.tcl) \
 	  SETUP_REPAIR=$(SETUP_REPAIR)
 
 $(1)/4_place.odb: $(1)/stamps/place $(1)/3_pdn.odb

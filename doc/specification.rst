@@ -795,17 +795,20 @@ west and east edges. The partition routes signals on Metal1 to Metal5. Its grid
 has Metal1 rails, Metal5 straps crossing the memories' Metal4 supply pins, and
 TopMetal1 straps that are its supply pins.
 
-The top's core is 2,329 um wide and 3,988 um tall in run flow-16 (2,950 um in
+The top's core is 2,329 um wide and 4,350 um tall in run flow-22 (2,950 um in
 the plan, before the partition grew). The four partitions are stacked with band D
 at the north, 20 um apart, in plain channels that hold no cells. A west column
 about 100 um wide holds the input port registers, band D's input holds and the
 clock root. An east column about 150 um wide holds the output combiner, band D's
 clamps and one pipeline stage for the estimator, gain and configuration buses
 at each band's height, so that no top path is longer than about 1,000 um and
-every band sees the same number of stages. A south strip about 250 um tall
+every band sees the same number of stages. A south strip 400 um tall
 holds the 64x64 memory right under band A with its pins facing south, and south
-of it the estimator, register port and register file. Band D's sequencer is
-placed in a region of the west column at band D's south-west corner, next to
+of it the estimator, register port and register file. The column hub, which
+registers the estimator results and the gain and configuration buses between
+the estimator and the four column stages, is placed at the foot of the east
+column, next to the estimator. Band D's sequencer is placed in the west column
+at band D's south-west corner, next to
 the band D reset, clock gate, input holds and clamps that it drives. From the
 south strip each of these controls would cross the die twice on its way to band
 D and on to a south pin (the clamp enable reached ``scan_out[15:8]`` 2.9 ns late

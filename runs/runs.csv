@@ -33,3 +33,4 @@ flow-19,e8f515b,sfc_band,synth,,,,,,1357660,90542,clean worktree; canceller carr
 flow-19,e8f515b,sfc_band,place,-0.032,-0.032,-0.676,,,816963,48856,clean worktree; TAPS 3; utilization 53.5%; hold before the clock tree
 flow-20,88346a2,retezat_sfc,place,-2.883,-250.913,-0.488,,,619126,26541,partition views of flow-19 (estimates); sequencer region ignored by the global placer (no group); figures equal flow-18
 flow-21,e2273de,retezat_sfc,place,-2.245,-39.843,-0.476,,,658464,28270,sequencer moved beside band D; wires capped at 500 um (core reset now +1.30 ns); log unit split; worst the integrator spread up the east column (-2.25) and band D chain ends (-1.57)
+flow-22,3fa702c,retezat_sfc,place,-2.307,-12.293,-0.486,,,650631,28041,south strip 400 um (core 2329 x 4350 um); chains at a tenth of the period in the functional modes; worst the power integrator drawn up the east column by the column hub (-2.31)

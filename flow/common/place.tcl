@@ -18,9 +18,13 @@ if {[file exists flow/$design/protect.tcl]} {
 }
 
 # Place globally, then share the ties among their placed loads
+set anchored {}
+if {[file exists flow/$design/anchors.tcl]} {
+  source flow/$design/anchors.tcl
+}
 global_placement -density $place_density
-if {[file exists flow/$design/relocate.tcl]} {
-  source flow/$design/relocate.tcl
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }
 source flow/common/ties.tcl
 estimate_parasitics -placement
