@@ -58,8 +58,34 @@ module carrier_sums (
     .gated_clk   (sum_clk)
   );
 
+  // Add in four carry-select blocks of 12 bits. Keep the block sums as nets: mapping would otherwise fold them back
+  // into one ripple chain, which missed the cycle by 0.9 ns at placement (run flow-23 at commit 897c87e).
+  (* keep *) logic [51:0] block_zero;
+  (* keep *) logic [51:0] block_one;
+  logic [3:0]  block_carry;
+  logic [47:0] addend_previous;
+  logic [47:0] addend_term;
+  logic [47:0] sum_next;
+
+  assign addend_previous = {2'd0, previous};
+  assign addend_term = {6'd0, term_value};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      block_zero[13*k +: 13] = 13'(addend_previous[12*k +: 12]) + 13'(addend_term[12*k +: 12]);
+      block_one[13*k +: 13] = 13'(addend_previous[12*k +: 12]) + 13'(addend_term[12*k +: 12]) + 13'd1;
+    end
+    block_carry[0] = 1'b0;
+    for (int k = 1; k < 4; k++) begin
+      block_carry[k] = block_zero[13*k - 1] | (block_one[13*k - 1] & block_carry[k - 1]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      sum_next[12*k +: 12] = block_carry[k] ? block_one[13*k +: 12] : block_zero[13*k +: 12];
+    end
+  end
+
   always_ff @(posedge sum_clk) begin
-    sum_q <= previous + {4'd0, term_value};
+    sum_q <= sum_next[45:0];
     sum_index <= term_index;
   end
 
