@@ -76,6 +76,9 @@ module reset_tb;
     .scan_out   (scan_out)
   );
 
+  // Any X or Z bit. Icarus 13 reports $isunknown of a concatenation of hierarchical names wrongly.
+  `define UNKNOWN(signal) ((^(signal)) === 1'bx)
+
   // Probe table, filled once a cycle
   localparam int PROBES = 128;
   string probe_name [PROBES];
@@ -100,57 +103,57 @@ module reset_tb;
 
   // Top outputs
   task automatic probe_top();
-    probe("top", "out_valid", $isunknown(out_valid));
-    probe("top", "reg_ack", $isunknown(reg_ack));
-    probe("top", "pwr_d_en", $isunknown(pwr_d_en));
-    probe("scan", "scan_out", $isunknown(scan_out));
+    probe("top", "out_valid", `UNKNOWN(out_valid));
+    probe("top", "reg_ack", `UNKNOWN(reg_ack));
+    probe("top", "pwr_d_en", `UNKNOWN(pwr_d_en));
+    probe("scan", "scan_out", `UNKNOWN(scan_out));
   endtask
 
   // Sequencer and reset controls inside the top
   task automatic probe_controls();
-    probe("control", "core_rst_n", $isunknown(dut.core_rst_n));
-    probe("control", "band_rst_n", $isunknown(dut.band_rst_n));
-    probe("control", "bandd_clock_en", $isunknown(dut.bandd_clock_en));
-    probe("control", "bandd_clk", $isunknown(dut.bandd_clk));
-    probe("control", "bandd_run", $isunknown(dut.bandd_run));
-    probe("control", "bandd_clamp_release", $isunknown(dut.bandd_clamp_release));
-    probe("control", "bandd_reset_release", $isunknown(dut.bandd_reset_release));
-    probe("control", "bandd_state", $isunknown(dut.bandd_state));
-    probe("control", "bandd_lost", $isunknown(dut.bandd_lost));
-    probe("control", "pwr_d_good_sync", $isunknown(dut.pwr_d_good_sync));
-    probe("control", "core_req", $isunknown(dut.core_req));
-    probe("control", "core_ack", $isunknown(dut.core_ack));
-    probe("control", "grid_locked", $isunknown(dut.grid_locked));
-    probe("control", "grid_running", $isunknown(dut.grid_running));
-    probe("control", "out_slot", $isunknown(dut.out_slot));
-    probe("control", "power_up", $isunknown(dut.power_up));
-    probe("control", "power_down", $isunknown(dut.power_down));
+    probe("control", "core_rst_n", `UNKNOWN(dut.core_rst_n));
+    probe("control", "band_rst_n", `UNKNOWN(dut.band_rst_n));
+    probe("control", "bandd_clock_en", `UNKNOWN(dut.bandd_clock_en));
+    probe("control", "bandd_clk", `UNKNOWN(dut.bandd_clk));
+    probe("control", "bandd_run", `UNKNOWN(dut.bandd_run));
+    probe("control", "bandd_clamp_release", `UNKNOWN(dut.bandd_clamp_release));
+    probe("control", "bandd_reset_release", `UNKNOWN(dut.bandd_reset_release));
+    probe("control", "bandd_state", `UNKNOWN(dut.bandd_state));
+    probe("control", "bandd_lost", `UNKNOWN(dut.bandd_lost));
+    probe("control", "pwr_d_good_sync", `UNKNOWN(dut.pwr_d_good_sync));
+    probe("control", "core_req", `UNKNOWN(dut.core_req));
+    probe("control", "core_ack", `UNKNOWN(dut.core_ack));
+    probe("control", "grid_locked", `UNKNOWN(dut.grid_locked));
+    probe("control", "grid_running", `UNKNOWN(dut.grid_running));
+    probe("control", "out_slot", `UNKNOWN(dut.out_slot));
+    probe("control", "power_up", `UNKNOWN(dut.power_up));
+    probe("control", "power_down", `UNKNOWN(dut.power_down));
   endtask
 
   // Partition boundaries, band D's on the partition's side of the holds and clamps
   `define PROBE_BAND(name, band) \
-    probe(name, "clk", $isunknown(band.clk)); \
-    probe(name, "rst_n", $isunknown(band.rst_n)); \
-    probe(name, "scan_en", $isunknown(band.scan_en)); \
-    probe(name, "test_mode", $isunknown(band.test_mode)); \
-    probe(name, "smp_valid", $isunknown(band.smp_valid)); \
-    probe(name, "smp_frame", $isunknown(band.smp_frame)); \
-    probe(name, "gain_valid", $isunknown(band.gain_valid)); \
-    probe(name, "cfg_valid", $isunknown(band.cfg_valid)); \
-    probe(name, "bo_valid", $isunknown(band.bo_valid)); \
-    probe(name, "est_valid", $isunknown(band.est_valid)); \
-    probe(name, "sts_ready", $isunknown(band.sts_ready)); \
-    probe({name, " scan"}, "scan_out", $isunknown(band.scan_out));
+    probe(name, "clk", `UNKNOWN(band.clk)); \
+    probe(name, "rst_n", `UNKNOWN(band.rst_n)); \
+    probe(name, "scan_en", `UNKNOWN(band.scan_en)); \
+    probe(name, "test_mode", `UNKNOWN(band.test_mode)); \
+    probe(name, "smp_valid", `UNKNOWN(band.smp_valid)); \
+    probe(name, "smp_frame", `UNKNOWN(band.smp_frame)); \
+    probe(name, "gain_valid", `UNKNOWN(band.gain_valid)); \
+    probe(name, "cfg_valid", `UNKNOWN(band.cfg_valid)); \
+    probe(name, "bo_valid", `UNKNOWN(band.bo_valid)); \
+    probe(name, "est_valid", `UNKNOWN(band.est_valid)); \
+    probe(name, "sts_ready", `UNKNOWN(band.sts_ready)); \
+    probe({name, " scan"}, "scan_out", `UNKNOWN(band.scan_out));
 
   task automatic probe_bands();
     `PROBE_BAND("band A", dut.u_band_a)
     `PROBE_BAND("band B", dut.u_band_b)
     `PROBE_BAND("band C", dut.u_band_c)
     `PROBE_BAND("band D", dut.u_band_d)
-    probe("band D top side", "bo_valid", $isunknown(dut.bo_valid[3]));
-    probe("band D top side", "est_valid", $isunknown(dut.band_est_valid[3]));
-    probe("band D top side", "sts_ready", $isunknown(dut.band_sts_ready[3]));
-    probe("band D top side", "scan_out", $isunknown(dut.scan_out[15:8]));
+    probe("band D top side", "bo_valid", `UNKNOWN(dut.bo_valid[3]));
+    probe("band D top side", "est_valid", `UNKNOWN(dut.band_est_valid[3]));
+    probe("band D top side", "sts_ready", `UNKNOWN(dut.band_sts_ready[3]));
+    probe("band D top side", "scan_out", `UNKNOWN(dut.scan_out[15:8]));
   endtask
 
   // Sample every probe at the falling clk edge once the resets have acted
