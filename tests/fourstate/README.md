@@ -77,7 +77,7 @@ and the input check also at every rising edge:
 | bands A to C equal the model in every output slot | whole run |
 | band D equals the model in every output slot, allowing 0 around a power-down request | whole run |
 | `out_valid` and `pwr_d_en` equal the model, as in the main testbench | whole run |
-| no top output is X or Z | from band D's first power-up on |
+| no top output is X or Z | from the reset release on |
 | every input of `u_band_d`, its clock included, reads 0 | while `pwr_d_good` is low |
 | every forced net reads X | while `pwr_d_good` is low |
 | no flop of the top that was known at the snapshot goes X | from the snapshot on |
@@ -105,7 +105,10 @@ expects each run to fail with its own error:
   keep their values while it is off. The flops with a reset are reset by the
   held `rst_n`, but the data flops without one are not made X, so the run does
   not show that the power-up sequence flushes them.
-- The top's gate flops have no clock-to-output delay, so a flop on a gated
-  clock could race a flop on `clk` that drives it directly. The comparison
-  with the model would show such a race as a mismatch.
+- The kit's flop models switch with no delay, and Icarus 13 applies no SDF
+  delay to their edge-sensitive paths (an `IOPATH` on `sg13g2_dfrbpq_1` had no
+  effect). A flop behind a deeper chain of clock buffers or gates can then take
+  the new value of the flop that drives it. On `1_synth.v` no such race shows
+  (no mismatch with the model). On `6_final.v`, with clock trees, a race would
+  show as a mismatch but could not be told from a design fault by this run.
 - Timing is not simulated.
