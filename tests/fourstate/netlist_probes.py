@@ -122,6 +122,9 @@ def main():
                 fail(f"u_band_d output {port} is tied to a constant")
             forced.append((port, bit))
 
+    if not forced:
+        fail(f"no output net of u_band_d to force in {netlist}")
+
     # Output pins of the top's own flip-flops and latches
     state = []
     for cell_type, name, pins_text in cells:
