@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist probes for the band D power run
-
-Writes an include file for tests/fourstate/bandd_power_tb.sv from a flat netlist of retezat_sfc:
-the force and release of every net on an output port of u_band_d, and the output pins of every
-flip-flop and latch of the top's own logic. Any netlist line that cannot be read stops the script.
-"""
+"""Netlist probes for the band D power run"""
 
 import re
 import sys
@@ -76,9 +71,8 @@ def split_bits(expression, declared):
 
 def reference(net):
     # Keep the space that ends an escaped identifier
-    if net.startswith("\\"):
-        base, _, rest = net.partition(" ")
-        return f"dut.{net}" if rest else f"dut.{net} "
+    if net.startswith("\\") and not net.endswith(" "):
+        return f"dut.{net} "
     return f"dut.{net}"
 
 

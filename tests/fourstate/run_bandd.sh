@@ -107,9 +107,8 @@ for name in "${cases[@]}"; do
   log=$out/$name.log
   echo "run: case $name, log in $log"
   start=$SECONDS
-  timeout 3600 vvp -n "$out/bandd_power_tb.vvp" +case="$name" > "$log" 2>&1
-  status=$?
-  cat "$log"
+  timeout 3600 stdbuf -oL vvp -n "$out/bandd_power_tb.vvp" +case="$name" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
   if [ $status -eq 0 ] && grep -qx 'FOURSTATE BANDD PASS' "$log" && ! grep -q 'ERROR\|MISMATCH\|FAIL' "$log"; then
     echo "case $name: PASS in $((SECONDS - start)) s"
   else

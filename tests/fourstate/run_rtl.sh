@@ -67,9 +67,8 @@ fi
 
 # Run; a pass needs the bench's pass line and no error line
 echo "run: vvp, log in $out/reset.log"
-timeout 1200 vvp -n "$out/reset_tb.vvp" > "$out/reset.log" 2>&1
-status=$?
-cat "$out/reset.log"
+timeout 1200 stdbuf -oL vvp -n "$out/reset_tb.vvp" 2>&1 | tee "$out/reset.log"
+status=${PIPESTATUS[0]}
 if [ $status -ne 0 ] || ! grep -qx 'FOURSTATE RTL PASS' "$out/reset.log" || grep -q 'ERROR\|FAIL' "$out/reset.log"; then
   grep -q '^FOURSTATE RTL FAIL' "$out/reset.log" || echo "FOURSTATE RTL FAIL (exit $status, no verdict line)"
   exit 1
