@@ -81,7 +81,7 @@ and the input check also at every rising edge:
 | every input of `u_band_d`, its clock included, reads 0 | while `pwr_d_good` is low |
 | every forced net reads X | while `pwr_d_good` is low |
 | no flop of the top that was known at the snapshot goes X | from the snapshot on |
-| `BANDD_STATUS` reads 0x00 after the request, 0x08 (`LOST`) after the loss, 0x14 after power-up | as read |
+| `BANDD_STATUS` bits 4 to 0 read 0x00 after the request, 0x08 (`LOST`) after the loss, 0x14 after power-up, and every read agrees with the model | as read |
 | band D's lane is nonzero in at least 40 slots in the 12 frames after power-up | end of run |
 | the run ends within 50,000 cycles | end of run |
 
@@ -98,6 +98,32 @@ expects each run to fail with its own error:
 |---|---|---|
 | `tests/cases/fourstate_clamp_bypass.sed` | enable of the clamp on band D's `bo_valid` tied high | `state bit went X: u_output...` |
 | `tests/cases/fourstate_hold_bypass.sed` | release of the hold on band D's `smp_valid` tied high | `band D smp_valid reads 1 while off` |
+
+## Results
+
+These figures come from `make fourstate-rtl fourstate-bandd fourstate-fail-cases`
+at commit 26134ce with Icarus Verilog 13.0. The netlist is `1_synth.v` from
+`make top-synth BUILD=build NUM_CORES=2` at commit e8f515b, whose RTL the later
+commits leave unchanged.
+
+| Run | Cycles | Band D off | Slots equal to the model (A, B, C, D) | Flops watched | Verdict | Time |
+|---|---|---|---|---|---|---|
+| reset (RTL) | 1,200 | | | 73 probes | pass | 19 s (build included) |
+| `request` | 5,702 | 157 + 792 cycles | 265 each | 5,340 of 6,444, none went X | pass | 150 s (run only) |
+| `loss` | 5,709 | 157 + 824 cycles | 266 each | 5,340 of 6,444, none went X | pass | 138 s (run only) |
+
+After power-up, band D matched the model in all 96 slots of the 12 frames, 69
+(`request`) and 70 (`loss`) of them nonzero. `BANDD_STATUS` read 0x00 after
+the request, 0x08 twice after the loss and 0x34 after each power-up. The three
+failing cases failed as expected:
+
+| Case | Errors | First error |
+|---|---|---|
+| `fourstate_pwr_d_en_unreset.sed` | 2 | `pwr_d_en` X from cycle 3 |
+| `fourstate_clamp_bypass.sed` | 5 | cycle 2265, `u_output.g_lane[3].valid_age[0]` went X |
+| `fourstate_hold_bypass.sed` | 94 | cycle 47 (before the first power-up), band D `smp_valid` reads 1 while off |
+
+The `6_final.v` netlist has not been run.
 
 ## Limits
 
