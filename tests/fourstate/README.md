@@ -3,17 +3,17 @@
 These runs use Icarus Verilog, which keeps X and Z where the Verilator
 testbench sees only 0 and 1. Every design flop starts at X, and nothing in the
 design or the kit models is given an initial value. Both runs print their
-progress and end in one verdict line.
+progress and end in one verdict line, and you start them with these targets:
 
 | Command | Run | Verdict line |
 |---|---|---|
 | `make fourstate-rtl` | reset of the top's RTL, 1,200 cycles | `FOURSTATE RTL PASS` |
 | `make fourstate-bandd NETLIST=...` | band D power cycle on the top's netlist, cases `request` and `loss` | `FOURSTATE BANDD PASS` |
-| `make fourstate-fail-cases NETLIST=...` | both checks on their failing cases; passes when both checks fail | |
+| `make fourstate-fail-cases NETLIST=...` | both checks on the three failing cases; passes when each check fails with its expected error | |
 
-`NETLIST` defaults to `build/retezat_sfc/1_synth.v` (`make top-synth`). The
-final netlist `build/retezat_sfc/6_final.v` has the same ports and can be given
-instead. Output goes to `build/fourstate/`.
+`NETLIST` defaults to `build/retezat_sfc/1_synth.v` (`make top-synth`). You
+can give the final netlist `build/retezat_sfc/6_final.v` instead, which has the
+same ports. Output goes to `build/fourstate/`.
 
 ## Reset run
 
@@ -88,8 +88,8 @@ and the input check also at every rising edge:
 Band D is also off, and forced, from the reset until its first power-up. Flops
 that no stimulus has loaded by the snapshot are listed in the log by group and
 are not watched. On `1_synth.v` these are 1,104 of the 1,472 bits of the
-estimator's carrier sums, the 12 carriers to which the default carrier map
-assigns no subband.
+estimator's carrier sums, 12 of its 16 accumulators. This agrees with the
+default carrier map, which assigns every subband to carrier 0 of its band.
 
 Two failing cases edit a copy of the netlist, and `make fourstate-fail-cases`
 expects each run to fail with its own error:
