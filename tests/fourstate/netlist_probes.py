@@ -5,7 +5,7 @@ import re
 import sys
 
 PARTITION_RTL = "rtl/sfc_band.sv"
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl\w+)$")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl[hl]\w+)$")
 STATE_PINS = ("Q", "Q_N")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 NET_BIT = re.compile(r"^(" + IDENTIFIER + r")(?:\s*\[(\d+)(?::(\d+))?\])?$")
