@@ -200,7 +200,7 @@ Registers
      - R
      - [2:0] state, [3] ``LOST``, [4] ``pwr_d_en``, [5] ``pwr_d_good`` synchronized
      - 0
-     - state 0 off, 1 waiting for ``pwr_d_good``, 2 clock on in reset, 3 clearing, 4 on
+     - state 0 off, 1 waiting for ``pwr_d_good``, 2 clock on in reset, 3 clearing, 4 on; every field reads the sequencer one ``clk`` cycle late
    * - 0x06
      - ``LEAK``
      - RW

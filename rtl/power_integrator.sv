@@ -483,15 +483,27 @@ module power_integrator (
   logic [57:0] shifted;
   logic [31:0] u3_word;
 
+  // Find the highest set bit of bits 57 to 26 by halving, not by a 32-stage priority chain
+  logic [31:0] upper;
+  logic [15:0] half;
+  logic [7:0]  quarter;
+  logic [3:0]  eighth;
+  logic [1:0]  sixteenth;
+  logic [4:0]  position;
+
   always_comb begin
-    seen_one = 1'b0;
-    exponent = 6'd0;
-    for (int i = 57; i >= 26; i--) begin
-      if (u3_power[i] & ~seen_one) begin
-        exponent = exponent | 6'(i - 25);
-      end
-      seen_one = seen_one | u3_power[i];
-    end
+    upper = u3_power[57:26];
+    position[4] = |upper[31:16];
+    half = position[4] ? upper[31:16] : upper[15:0];
+    position[3] = |half[15:8];
+    quarter = position[3] ? half[15:8] : half[7:0];
+    position[2] = |quarter[7:4];
+    eighth = position[2] ? quarter[7:4] : quarter[3:0];
+    position[1] = |eighth[3:2];
+    sixteenth = position[1] ? eighth[3:2] : eighth[1:0];
+    position[0] = sixteenth[1];
+    seen_one = |upper;
+    exponent = seen_one ? 6'(position) + 6'd1 : 6'd0;
   end
 
   assign shifted = u3_power >> exponent;

@@ -159,6 +159,17 @@ module reg_file (
     .q       (core_rdata)
   );
 
+  // Take band D's status a cycle late. Its sequencer sits beside band D, about 4 mm from the read multiplexer.
+  logic [5:0] bandd_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bandd_status <= '0;
+    end else begin
+      bandd_status <= {pwr_d_good_sync, pwr_d_en, bandd_lost, bandd_state};
+    end
+  end
+
   // Read multiplexer; unlisted addresses read 0
   always_comb begin
     read_value = '0;
@@ -168,7 +179,7 @@ module reg_file (
           ADDR_ID: read_value = DESIGN_ID;
           ADDR_STATUS: read_value = {26'd0, init_done, grid_locked, band_ready};
           ADDR_MUTE: read_value = {28'd0, mute};
-          ADDR_BANDD_STATUS: read_value = {26'd0, pwr_d_good_sync, pwr_d_en, bandd_lost, bandd_state};
+          ADDR_BANDD_STATUS: read_value = {26'd0, bandd_status};
           ADDR_LEAK: read_value = {28'd0, leak};
           ADDR_MARGIN: read_value = {22'd0, margin};
           ADDR_START_GAIN: read_value = {20'd0, start_gain};

@@ -35,3 +35,4 @@ flow-20,88346a2,retezat_sfc,place,-2.883,-250.913,-0.488,,,619126,26541,partitio
 flow-21,e2273de,retezat_sfc,place,-2.245,-39.843,-0.476,,,658464,28270,sequencer moved beside band D; wires capped at 500 um (core reset now +1.30 ns); log unit split; worst the integrator spread up the east column (-2.25) and band D chain ends (-1.57)
 flow-22,3fa702c,retezat_sfc,place,-2.307,-12.293,-0.486,,,650631,28041,south strip 400 um (core 2329 x 4350 um); chains at a tenth of the period in the functional modes; worst the power integrator drawn up the east column by the column hub (-2.31)
 flow-23,897c87e,retezat_sfc,place,-0.943,-10.085,-0.502,,,649989,28061,sequencer and column hub anchored before global placement; worst the carrier sums' 46-bit accumulator add (-0.94) and the core reset to band D's sequencer (-0.61)
+flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-select carrier sums; worst band D status across the die to the read multiplexer (-1.43), the integrator's 32-stage leading-one chain (-0.92), core reset to the sequencer (-0.60)
