@@ -113,3 +113,8 @@ from S1 on were added while the specification was written.
      - high
      - Open. A validity rule tied to the weights' convergence, or a slower gain rise, remains to be chosen and reviewed.
      - None yet. The case was found with a modified copy of the reference model outside the repository.
+   * - S4
+     - The flow swapped the reset registers (the core and register port reset synchronizers' output flops and the partition reset registers of the input stage) for scan flops and stitched them into the top's chains, so a shift would toggle the asynchronous resets of the chains' own flops and of the partitions.
+     - high
+     - The flow leaves every register that drives an asynchronous reset out of the chains. With ``rst_n`` and ``reg_rst_n`` high these registers hold their released value through shift and capture.
+     - Scan shift simulation of the top's netlist through every chain (``tests/scan_shift``).

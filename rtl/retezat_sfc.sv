@@ -577,9 +577,18 @@ module retezat_sfc (
     .smp_clear           (smp_clear)
   );
 
+  // Band D sequencer, with a reset synchronizer of its own beside it at band D
+  logic bandd_sequencer_rst_n;
+
+  reset_sync u_bandd_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (bandd_sequencer_rst_n)
+  );
+
   bandd_sequencer u_bandd_sequencer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bandd_sequencer_rst_n),
     .test_mode     (test_mode),
     .power_up      (power_up),
     .power_down    (power_down),

@@ -38,7 +38,7 @@ set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack re
 # Registers fixed before global placement: band D's sequencer in the west column at band D's south-west corner, next
 # to the band D reset, clock gate, holds and clamps that it drives, and the column hub at the foot of the east
 # column, next to the estimator
-set anchor_groups {sequencer {u_bandd_sequencer.*} hub {u_column_hub.*}}
+set anchor_groups {sequencer {u_bandd_sequencer.* u_bandd_reset_sync.*} hub {u_column_hub.*}}
 
 # Routing
 set min_routing_layer Metal2
@@ -62,8 +62,10 @@ set scan_chains {16 clk 17 clk 18 clk 19 reg_clk}
 set scan_enable scan_en
 set scan_in_pattern {scan_in[%d]}
 set scan_out_pattern {scan_out[%d]}
-# Keep the synchronizers and the band D sequencer, which holds its state in test mode, out of the chains
-set scan_exclude {*_sync.stage* u_bandd_sequencer.*}
+# Keep the synchronizers, the band D sequencer, which holds its state in test mode, and every register that drives an
+# asynchronous reset out of the chains. A reset register in a chain would reset its own and other chains' flops in
+# the middle of a shift; left out, it holds its released value while rst_n and reg_rst_n are high.
+set scan_exclude {*_sync.stage* u_bandd_sequencer.* *reset_sync.* u_input.partition_rst_n*}
 set scan_band_height 60.0
 
 # Reset and scan enable trees
