@@ -1,0 +1,54 @@
+# Scan shift and band D domain checks
+
+.PHONY: scan-shift-band scan-shift-top domain-audit scan-shift-band-cases domain-audit-case
+
+BAND_ODB ?= $(BAND)/4_place.odb
+TOP_ODB ?= $(TOP)/4_place.odb
+SCAN_WORK := $(BUILD)/scan_shift
+AUDIT_WORK := $(BUILD)/domain_audit
+
+# The audit reads the synthesized top, or a netlist written from AUDIT_ODB (a routed top) when that is given
+AUDIT_ODB ?=
+ifneq ($(AUDIT_ODB),)
+AUDIT_NETLIST := $(AUDIT_WORK)/retezat_sfc.v
+else
+AUDIT_NETLIST ?= $(TOP)/1_synth.v
+endif
+
+# Flush every chain of a placed or final netlist
+scan-shift-band:
+	$(PYTHON) tests/scan_shift/scan_shift.py --level band --odb $(BAND_ODB) --work $(SCAN_WORK)/band \
+	  --threads $(NUM_CORES)
+
+scan-shift-top:
+	$(PYTHON) tests/scan_shift/scan_shift.py --level top --odb $(TOP_ODB) --band-odb $(BAND_ODB) \
+	  --work $(SCAN_WORK)/top --threads $(NUM_CORES)
+
+# Clamps on band D's outputs, holds on its inputs
+domain-audit:
+	mkdir -p $(AUDIT_WORK)
+	$(if $(AUDIT_ODB),DB=$(AUDIT_ODB) NETLIST=$(AUDIT_NETLIST) $(OPENROAD) -log $(AUDIT_WORK)/netlist.log \
+	  tests/scan_shift/write_netlist.tcl)
+	$(PYTHON) tests/domain_audit/domain_audit.py $(AUDIT_NETLIST) --report $(AUDIT_WORK)/report.txt
+
+# Each broken netlist must fail its check with the message given
+define expect_failure
+	@if $(1) > $(2) 2>&1; then echo "FAIL: $(3) passed, see $(2)"; exit 1; fi
+	@grep -qF -- "$(4)" $(2) || { echo "FAIL: $(3) failed without '$(4)', see $(2)"; exit 1; }
+	@echo "pass: $(3) fails as expected"
+endef
+
+scan-shift-band-cases: scan-shift-band
+	mkdir -p $(SCAN_WORK)/cut $(SCAN_WORK)/enable
+	$(PYTHON) tests/cases/break_chain.py $(SCAN_WORK)/band/sfc_band.v $(SCAN_WORK)/cut/sfc_band.v --pin SCD
+	$(call expect_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist $(SCAN_WORK)/cut/sfc_band.v \
+	  --work $(SCAN_WORK)/cut --threads $(NUM_CORES),$(SCAN_WORK)/cut.log,cut link,is tied to 0)
+	$(PYTHON) tests/cases/break_chain.py $(SCAN_WORK)/band/sfc_band.v $(SCAN_WORK)/enable/sfc_band.v --pin SCE \
+	  --index 5000
+	$(call expect_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist \
+	  $(SCAN_WORK)/enable/sfc_band.v --work $(SCAN_WORK)/enable --threads $(NUM_CORES),$(SCAN_WORK)/enable.log,stuck flop,returns its input at no delay)
+
+domain-audit-case:
+	mkdir -p $(AUDIT_WORK)
+	$(PYTHON) tests/cases/bypass_clamp.py $(AUDIT_NETLIST) $(AUDIT_WORK)/bypass.v
+	$(call expect_failure,$(PYTHON) tests/domain_audit/domain_audit.py $(AUDIT_WORK)/bypass.v,$(AUDIT_WORK)/bypass.log,bypassed clamp,without a clamp)

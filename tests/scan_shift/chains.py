@@ -1,0 +1,104 @@
+# Scan chain tracing
+
+import netlist
+
+
+class Tracer:
+    def __init__(self, modules, library):
+        self.modules = modules
+        self.library = library
+        self.graphs = {}
+        self.segments = {}
+
+    def graph(self, name):
+        if name not in self.graphs:
+            graph = netlist.Graph(self.modules[name], self.library)
+            if graph.unknown_pins:
+                pins = " ".join(sorted(set(graph.unknown_pins))[:10])
+                raise netlist.NetlistError(f"{name}: pins without a direction: {pins}")
+            self.graphs[name] = graph
+        return self.graphs[name]
+
+    def is_scan_flop(self, cell):
+        found = self.library.get(cell)
+        return bool(found and found.sequential and "SCD" in found.directions and "SCE" in found.directions)
+
+    def buffer_input(self, cell):
+        found = self.library.get(cell)
+        if not found or found.sequential or len(found.functions) != 1:
+            return None
+        inputs = [pin for pin, direction in found.directions.items() if direction == "input"]
+        function = list(found.functions.values())[0].replace(" ", "")
+        if len(inputs) != 1:
+            return None
+        if function == inputs[0]:
+            return inputs[0], 0
+        if function in (f"!{inputs[0]}", f"!({inputs[0]})"):
+            return inputs[0], 1
+        return None
+
+    # Scan flops of a module and its submodules, by hierarchical name
+    def scan_flops(self, name, prefix=""):
+        found = []
+        for instance in self.modules[name].instances.values():
+            if self.is_scan_flop(instance.cell):
+                found.append(prefix + instance.name)
+            elif instance.cell in self.modules:
+                found += self.scan_flops(instance.cell, prefix + instance.name + "/")
+        return found
+
+    # Walk from an output port bit back to an input port bit: the flops passed, scan_in first, and the inversions
+    def segment(self, name, port_bit):
+        key = (name, port_bit)
+        if key in self.segments:
+            return self.segments[key]
+        graph = self.graph(name)
+        net = graph.find(port_bit)
+        reached = port_bit
+        flops = []
+        inversions = 0
+        seen = set()
+        result = None
+        while result is None:
+            if net in seen:
+                result = (None, f"loop at net {net}")
+                break
+            seen.add(net)
+            driver = graph.driver(net)
+            if driver is None:
+                result = (None, f"{reached} (net {net}) has no driver")
+            elif driver[0] == "const":
+                result = (None, f"{reached} is tied to {driver[1]}")
+            elif driver[0] == "multiple":
+                result = (None, f"{reached} (net {net}) has several drivers")
+            elif driver[0] == "port":
+                result = (driver[1], None)
+            else:
+                instance_name, pin = driver
+                instance = self.modules[name].instances[instance_name]
+                buffer = self.buffer_input(instance.cell)
+                if self.is_scan_flop(instance.cell) and pin == "Q":
+                    flops.append(instance_name)
+                    net = graph.net(instance_name, "SCD")
+                    reached = f"{instance_name}/SCD"
+                elif buffer:
+                    inversions += buffer[1]
+                    net = graph.net(instance_name, buffer[0])
+                    reached = f"{instance_name}/{buffer[0]}"
+                elif instance.cell in self.modules:
+                    start, inner, inner_inversions, problem = self.segment(instance.cell, pin)
+                    if problem:
+                        result = (None, f"inside {instance_name}: {problem}")
+                        break
+                    flops += [f"{instance_name}/{flop}" for flop in reversed(inner)]
+                    inversions += inner_inversions
+                    net = graph.net(instance_name, start)
+                    reached = f"{instance_name}/{start}"
+                else:
+                    result = (None, f"chain passes {instance_name}/{pin} ({instance.cell})")
+                if net is None and result is None:
+                    result = (None, f"open pin before {instance_name}")
+        start, problem = result
+        answer = (start, list(reversed(flops)), inversions % 2, problem)
+        self.segments[key] = answer
+        return answer

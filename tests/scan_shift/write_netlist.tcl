@@ -1,0 +1,4 @@
+# Netlist from a database
+
+read_db $::env(DB)
+write_verilog $::env(NETLIST)
