@@ -87,6 +87,15 @@ class Audit:
         net = self.graph.net(instance, pin)
         return "x" if net is None else self.off_value(net, depth + 1)
 
+    # The data and enable pins of a clamp or hold; placement may have swapped A and B
+    def split(self, instance):
+        found = {pin: self.control(instance, pin) for pin in ("A", "B")}
+        enables = [pin for pin, control in found.items() if control and control[0]]
+        if len(enables) != 1:
+            return "A", "B"
+        enable = enables[0]
+        return ("B" if enable == "A" else "A"), enable
+
     # The sequencer register behind a gate's control pin
     def control(self, instance, pin):
         net = self.graph.net(instance, pin)
@@ -197,11 +206,12 @@ def main():
                 failures.append(f"{arguments.band}/{pin} (net {net}) drives port {load_pin} without a clamp")
                 continue
             cell = top.instances[instance].cell
-            if not CLAMP.match(instance) or not cell.startswith("sg13g2_and2") or load_pin != "A":
+            data, enable_pin = audit.split(instance) if CLAMP.match(instance) else ("A", "B")
+            if not CLAMP.match(instance) or not cell.startswith("sg13g2_and2") or load_pin != data:
                 failures.append(f"{arguments.band}/{pin} (net {net}) reaches {instance}/{load_pin} ({cell}) "
                                 f"without a clamp")
                 continue
-            enable = audit.control(instance, "B")
+            enable = audit.control(instance, enable_pin)
             off = audit.off_value(graph.net(instance, "X"))
             name = enable[0] if enable else "?"
             say(f"{pin:<16} {net:<28} {instance:<36} {name:<16} {off}")
@@ -236,7 +246,7 @@ def main():
         instance = driver[0]
         cell = top.instances[instance].cell
         if HOLD.match(instance) and cell.startswith("sg13g2_and2"):
-            control = audit.control(instance, "B")
+            control = audit.control(instance, audit.split(instance)[1])
             wanted = "run"
         elif CLOCK_GATE.match(instance) and library[cell].clock_gate:
             control = audit.control(instance, "GATE")

@@ -1,14 +1,18 @@
 # Scan chain tracing
 
+import re
+
 import netlist
 
 
 class Tracer:
-    def __init__(self, modules, library):
+    def __init__(self, modules, library, gates=()):
         self.modules = modules
         self.library = library
+        self.gates = [re.compile(pattern) for pattern in gates]
         self.graphs = {}
         self.segments = {}
+        self.passed = {}
 
     def graph(self, name):
         if name not in self.graphs:
@@ -36,6 +40,26 @@ class Tracer:
         if function in (f"!{inputs[0]}", f"!({inputs[0]})"):
             return inputs[0], 1
         return None
+
+    # The input of a hold or clamp that is not its enable; placement may have swapped A and B
+    def data_pin(self, name, instance_name):
+        graph = self.graph(name)
+        enables = []
+        for pin in ("A", "B"):
+            net = graph.net(instance_name, pin)
+            for _ in range(20):
+                driver = graph.driver(net) if net else None
+                if not driver or driver[0] in ("const", "port", "multiple"):
+                    break
+                buffer = self.buffer_input(self.modules[name].instances[driver[0]].cell)
+                if not buffer or buffer[1]:
+                    break
+                net = graph.net(driver[0], buffer[0])
+            if driver and driver[0].startswith("u_bandd_sequencer."):
+                enables.append(pin)
+        if len(enables) != 1:
+            return None
+        return "B" if enables == ["A"] else "A"
 
     # Scan flops of a module and its submodules, by hierarchical name
     def scan_flops(self, name, prefix=""):
@@ -81,6 +105,15 @@ class Tracer:
                     flops.append(instance_name)
                     net = graph.net(instance_name, "SCD")
                     reached = f"{instance_name}/SCD"
+                elif pin == "X" and instance.cell.startswith("sg13g2_and2") and \
+                        any(gate.match(instance_name) for gate in self.gates):
+                    data = self.data_pin(name, instance_name)
+                    if data is None:
+                        result = (None, f"{instance_name} has no input from band D's sequencer")
+                        break
+                    self.passed[instance_name] = name
+                    net = graph.net(instance_name, data)
+                    reached = f"{instance_name}/{data}"
                 elif buffer:
                     inversions += buffer[1]
                     net = graph.net(instance_name, buffer[0])

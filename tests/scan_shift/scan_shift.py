@@ -14,9 +14,11 @@ sys.path.insert(0, here)
 import chains  # noqa: E402
 import netlist  # noqa: E402
 
+# Band D's chains pass its input holds and west clamps, whose other input is 1 once band D is on
 LEVELS = {
-    "band": {"module": "sfc_band", "bench": "band_tb", "chains": 8},
-    "top": {"module": "retezat_sfc", "bench": "top_tb", "chains": 20},
+    "band": {"module": "sfc_band", "bench": "band_tb", "chains": 8, "gates": []},
+    "top": {"module": "retezat_sfc", "bench": "top_tb", "chains": 20,
+            "gates": [r"^u_input\.u_hold_west\.", r"^u_clamp_west\."]},
 }
 
 
@@ -69,7 +71,7 @@ def memory_cells(modules):
 # Trace every chain in the netlist and check that each scan flop is on exactly one
 def trace(modules, library, level, selected, report):
     top = LEVELS[level]["module"]
-    tracer = chains.Tracer(modules, library)
+    tracer = chains.Tracer(modules, library, LEVELS[level]["gates"])
     problems = []
     lengths = {}
     inversions = {}
@@ -90,6 +92,8 @@ def trace(modules, library, level, selected, report):
         report.write(f"chain {chain}: {len(flops)} flops from {start}\n")
         for flop in flops:
             report.write(f"  {flop}\n")
+    if tracer.passed:
+        say(f"trace: chains pass {len(tracer.passed)} band D holds and clamps")
     scan_flops = tracer.scan_flops(top)
     missing = [flop for flop in scan_flops if flop not in members]
     if len(selected) < LEVELS[level]["chains"]:
