@@ -135,3 +135,37 @@ class Tracer:
         answer = (start, list(reversed(flops)), inversions % 2, problem)
         self.segments[key] = answer
         return answer
+
+    # Scan flops that reach an asynchronous reset through logic: the shift would clear registers
+    def reset_sources(self, name):
+        graph = self.graph(name)
+        module = self.modules[name]
+        memo = {}
+
+        def sources(net, depth):
+            if net in memo:
+                return memo[net]
+            memo[net] = set()
+            found = set()
+            driver = graph.driver(net)
+            if driver and driver[0] not in ("const", "port", "multiple") and depth < 40:
+                instance = module.instances[driver[0]]
+                cell = self.library.get(instance.cell)
+                if self.is_scan_flop(instance.cell):
+                    found.add(driver[0])
+                elif cell and not cell.sequential and instance.cell not in self.modules:
+                    for pin, direction in cell.directions.items():
+                        inner = graph.net(driver[0], pin) if direction == "input" else None
+                        if inner:
+                            found |= sources(inner, depth + 1)
+            memo[net] = found
+            return found
+
+        resets = {}
+        for instance in module.instances.values():
+            pin = "RESET_B" if "RESET_B" in instance.pins else "rst_n" if instance.cell in self.modules else None
+            net = graph.net(instance.name, pin) if pin else None
+            if net:
+                for flop in sources(net, 0):
+                    resets.setdefault(flop, []).append(f"{instance.name}/{pin}")
+        return resets

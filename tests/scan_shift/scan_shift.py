@@ -92,6 +92,16 @@ def trace(modules, library, level, selected, report):
         report.write(f"chain {chain}: {len(flops)} flops from {start}\n")
         for flop in flops:
             report.write(f"  {flop}\n")
+    # Async resets must not follow a register that shifts
+    resets = tracer.reset_sources(top)
+    for flop, pins in sorted(resets.items()):
+        chain = members.get(flop, ["none"])[0]
+        shown = ", ".join(pins[:3]) + (f" and {len(pins) - 3} more" if len(pins) > 3 else "")
+        say(f"trace: scan flop {flop} (chain {chain}) drives the reset of {shown}")
+        problems.append(f"scan flop {flop} on chain {chain} drives {len(pins)} asynchronous resets, "
+                        f"so the shift can clear registers")
+    say(f"trace: {len(resets)} scan flops drive an asynchronous reset")
+
     if tracer.passed:
         say(f"trace: chains pass {len(tracer.passed)} band D holds and clamps")
     scan_flops = tracer.scan_flops(top)
@@ -138,6 +148,7 @@ def simulate(work, sources, level, cycles, threads):
     say(f"build: verilator into {objects}")
     start = time.time()
     run(["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", bench, "-Mdir", objects,
+         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "+define+FUNCTIONAL", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique"]
         + sources + [os.path.join(here, bench + ".sv")], os.path.join(work, f"build_{level}.log"))
@@ -159,9 +170,11 @@ def simulate(work, sources, level, cycles, threads):
     say(f"sim: {time.time() - start:.0f} s")
     with open(log) as handle:
         text = handle.read()
-    if process.returncode != 0 or "FAIL" in text or "shift: done" not in text:
-        raise CheckError(f"simulation did not finish its shift (exit {process.returncode}), see {log}")
-    return dump
+    problems = [line[6:] for line in text.splitlines() if line.startswith("FAIL: ")]
+    if process.returncode != 0 or "shift: done" not in text:
+        raise CheckError("; ".join(problems + [f"simulation did not finish its shift (exit {process.returncode}), "
+                                               f"see {log}"]))
+    return dump, problems
 
 
 # Find the delay at which each chain's output repeats its input
@@ -254,8 +267,8 @@ def main():
         # Simulate and compare
         sources = models(work, modules) + paths
         cycles = max(lengths.values()) + arguments.margin
-        dump = simulate(work, sources, level, cycles, arguments.threads)
-        problems += compare(dump, lengths, inversions, selected)
+        dump, found = simulate(work, sources, level, cycles, arguments.threads)
+        problems += compare(dump, lengths, inversions, selected) + found
     except (CheckError, netlist.NetlistError, OSError) as error:
         problems.append(str(error))
 

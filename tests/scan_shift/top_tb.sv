@@ -24,6 +24,7 @@ module top_tb;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
   logic [31:0] status;
+  logic        fell = 1'b0;
   int          cycles;
   string       dump;
   int          file;
@@ -83,6 +84,14 @@ module top_tb;
     $finish;
   endtask
 
+  // Band D must stay powered from the rise of test_mode to the end of the shift
+  task automatic watch(input string when);
+    if (!pwr_d_en && !fell) begin
+      fell = 1'b1;
+      $display("FAIL: pwr_d_en fell %s", when);
+    end
+  endtask
+
   // One four-phase register access
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] read);
@@ -139,8 +148,10 @@ module top_tb;
     // Enter test mode, then shift
     test_mode = 1'b1;
     repeat (4) @(posedge clk);
+    watch("when test_mode rose");
     scan_en = 1'b1;
     repeat (4) @(posedge clk);
+    watch("when scan_en rose");
     @(negedge clk);
     shifting = 1'b1;
     #2;
@@ -155,13 +166,13 @@ module top_tb;
       clk = 1'b1;
       #10;
       clk = 1'b0;
-      if (!pwr_d_en) fail($sformatf("pwr_d_en fell in shift cycle %0d", cycle));
+      watch($sformatf("in shift cycle %0d", cycle));
       if (cycle % 1000 == 0) begin
         $display("shift: cycle %0d", cycle);
       end
     end
     $fclose(file);
-    $display("shift: done, pwr_d_en stayed high");
+    $display("shift: done, pwr_d_en %s", fell ? "fell" : "stayed high");
     $finish;
   end
 
