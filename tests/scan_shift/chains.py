@@ -136,11 +136,33 @@ class Tracer:
         self.segments[key] = answer
         return answer
 
-    # Scan flops that reach an asynchronous reset through logic: the shift would clear registers
+    # Scan flops that reach an asynchronous reset through logic: the shift would clear registers. A reset that
+    # reads 1 with test_mode and scan_en at 1 is bypassed and passes.
     def reset_sources(self, name):
         graph = self.graph(name)
         module = self.modules[name]
         memo = {}
+        values = {}
+
+        def shift_value(net, depth):
+            if net in values:
+                return values[net]
+            values[net] = "x"
+            value = "x"
+            driver = graph.driver(net)
+            if driver and driver[0] == "const":
+                value = driver[1] if driver[1] in "01" else "x"
+            elif driver and driver[0] == "port":
+                value = "1" if driver[1] in ("test_mode", "scan_en") else "x"
+            elif driver and driver[0] != "multiple" and depth < 40:
+                instance = module.instances[driver[0]]
+                cell = self.library.get(instance.cell)
+                if cell and not cell.sequential and driver[1] in cell.functions:
+                    inputs = {pin: shift_value(graph.net(driver[0], pin), depth + 1) if graph.net(driver[0], pin)
+                              else "x" for pin, direction in cell.directions.items() if direction == "input"}
+                    value = netlist.evaluate(cell.functions[driver[1]], inputs)
+            values[net] = value
+            return value
 
         def sources(net, depth):
             if net in memo:
@@ -165,7 +187,7 @@ class Tracer:
         for instance in module.instances.values():
             pin = "RESET_B" if "RESET_B" in instance.pins else "rst_n" if instance.cell in self.modules else None
             net = graph.net(instance.name, pin) if pin else None
-            if net:
+            if net and shift_value(net, 0) != "1":
                 for flop in sources(net, 0):
                     resets.setdefault(flop, []).append(f"{instance.name}/{pin}")
         return resets
