@@ -187,7 +187,7 @@ def main():
     # Outputs: every load is a clamp's data pin, and the clamp is closed while band D is off
     say("")
     say("Band D outputs")
-    say(f"{'pin':<16} {'net':<28} {'clamp':<36} {'enable':<16} {'off'}")
+    say(f"{'pin':<16} {'net':<28} {'clamp':<38} {'enable':<16} {'off'}")
     outputs = 0
     for pin, direction in pins:
         if direction != "output":
@@ -199,7 +199,7 @@ def main():
             continue
         loads = graph.loads.get(net, [])
         if not loads:
-            say(f"{pin:<16} {net:<28} {'(no load)':<36}")
+            say(f"{pin:<16} {net:<28} {'(no load)':<38}")
         for load in loads:
             instance, load_pin = load
             if instance == "port":
@@ -214,7 +214,7 @@ def main():
             enable = audit.control(instance, enable_pin)
             off = audit.off_value(graph.net(instance, "X"))
             name = enable[0] if enable else "?"
-            say(f"{pin:<16} {net:<28} {instance:<36} {name:<16} {off}")
+            say(f"{pin:<16} {net:<28} {instance:<38} {name:<16} {off}")
             if not enable or enable[0] != "clamp_release":
                 failures.append(f"clamp {instance} is enabled by {enable[1] if enable else 'no sequencer register'}, "
                                 f"not the sequencer's clamp_release")
@@ -224,7 +224,7 @@ def main():
     # Inputs: the driver is a hold or the clock gate, and the pin reads 0 while band D is off
     say("")
     say("Band D inputs")
-    say(f"{'pin':<16} {'net':<28} {'gate':<36} {'control':<16} {'off'}  buffers")
+    say(f"{'pin':<16} {'net':<28} {'gate':<38} {'control':<16} {'off'}  buffers")
     inputs = 0
     for pin, direction in pins:
         if direction != "input":
@@ -241,7 +241,7 @@ def main():
             what = {None: "no driver", "const": "a constant", "port": "a port", "multiple": "several drivers"}
             kind = None if driver is None else driver[0]
             failures.append(f"{arguments.band}/{pin} (net {net}) is driven by {what[kind]}, not by a hold")
-            say(f"{pin:<16} {net:<28} {'(' + what[kind] + ')':<36} {'-':<16} {off}  {via}")
+            say(f"{pin:<16} {net:<28} {'(' + what[kind] + ')':<38} {'-':<16} {off}  {via}")
             continue
         instance = driver[0]
         cell = top.instances[instance].cell
@@ -254,10 +254,10 @@ def main():
         else:
             failures.append(f"{arguments.band}/{pin} (net {net}) is driven by {instance} ({cell}), "
                             f"which is neither a hold nor band D's clock gate")
-            say(f"{pin:<16} {net:<28} {instance:<36} {'-':<16} {off}  {via}")
+            say(f"{pin:<16} {net:<28} {instance:<38} {'-':<16} {off}  {via}")
             continue
         name = control[0] if control else "?"
-        say(f"{pin:<16} {net:<28} {instance:<36} {name:<16} {off}  {via}")
+        say(f"{pin:<16} {net:<28} {instance:<38} {name:<16} {off}  {via}")
         if not control or control[0] != wanted:
             failures.append(f"{instance} is controlled by {control[1] if control else 'no sequencer register'}, "
                             f"not the sequencer's {wanted}")
