@@ -35,10 +35,12 @@ set lane_outputs {u_band_a {out_a_re* out_a_im*} u_band_b {out_b_re* out_b_im*} 
 set north_pins {}
 set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* pwr_d_good pwr_d_en scan_en test_mode scan_in* scan_out*}
 
-# Registers fixed before global placement: band D's sequencer in the west column at band D's south-west corner, next
-# to the band D reset, clock gate, holds and clamps that it drives, and the column hub at the foot of the east
-# column, next to the estimator
-set anchor_groups {sequencer {u_bandd_sequencer.* u_bandd_reset_sync.*} hub {u_column_hub.*}}
+# Registers fixed before global placement: band D's sequencer and the register that samples its status in the west
+# column at band D's south-west corner, next to the band D reset, clock gate, holds and clamps that it drives, the
+# column hub at the foot of the east column, next to the estimator, and the core reset synchronizer in the middle of
+# the south strip
+set anchor_groups {sequencer {u_bandd_sequencer.* u_bandd_reset_sync.* u_reg_file.bandd_status*} hub {u_column_hub.*}
+  reset {u_core_reset_sync.*}}
 
 # Routing
 set min_routing_layer Metal2
