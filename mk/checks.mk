@@ -32,7 +32,7 @@ domain-audit:
 	$(PYTHON) tests/domain_audit/domain_audit.py $(AUDIT_NETLIST) --report $(AUDIT_WORK)/report.txt
 
 # Each broken netlist must fail its check with the message given
-define expect_failure
+define expect_check_failure
 	@if $(1) > $(2) 2>&1; then echo "FAIL: $(3) passed, see $(2)"; exit 1; fi
 	@grep -qF -- "$(4)" $(2) || { echo "FAIL: $(3) failed without '$(4)', see $(2)"; exit 1; }
 	@echo "pass: $(3) fails as expected"
@@ -41,14 +41,14 @@ endef
 scan-shift-band-cases: scan-shift-band
 	mkdir -p $(SCAN_WORK)/cut $(SCAN_WORK)/enable
 	$(PYTHON) tests/cases/break_chain.py $(SCAN_WORK)/band/sfc_band.v $(SCAN_WORK)/cut/sfc_band.v --pin SCD
-	$(call expect_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist $(SCAN_WORK)/cut/sfc_band.v \
+	$(call expect_check_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist $(SCAN_WORK)/cut/sfc_band.v \
 	  --work $(SCAN_WORK)/cut --threads $(NUM_CORES),$(SCAN_WORK)/cut.log,cut link,is tied to 0)
 	$(PYTHON) tests/cases/break_chain.py $(SCAN_WORK)/band/sfc_band.v $(SCAN_WORK)/enable/sfc_band.v --pin SCE \
 	  --index 5000
-	$(call expect_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist \
+	$(call expect_check_failure,$(PYTHON) tests/scan_shift/scan_shift.py --level band --netlist \
 	  $(SCAN_WORK)/enable/sfc_band.v --work $(SCAN_WORK)/enable --threads $(NUM_CORES),$(SCAN_WORK)/enable.log,stuck flop,returns its input at no delay)
 
 domain-audit-case:
 	mkdir -p $(AUDIT_WORK)
 	$(PYTHON) tests/cases/bypass_clamp.py $(AUDIT_NETLIST) $(AUDIT_WORK)/bypass.v
-	$(call expect_failure,$(PYTHON) tests/domain_audit/domain_audit.py $(AUDIT_WORK)/bypass.v,$(AUDIT_WORK)/bypass.log,bypassed clamp,without a clamp)
+	$(call expect_check_failure,$(PYTHON) tests/domain_audit/domain_audit.py $(AUDIT_WORK)/bypass.v,$(AUDIT_WORK)/bypass.log,bypassed clamp,without a clamp)
