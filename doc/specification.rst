@@ -690,10 +690,10 @@ Resets
 Both assert asynchronously and are released through a reset synchronizer in
 their own domain. Each partition gets the synchronized core reset; band D gets
 it combined with its sequencer's reset. Band D's sequencer, which is placed
-beside band D, takes ``rst_n`` through a synchronizer of its own there. It can
-leave reset one cycle before or after the rest of the core domain, which no
-request can see, because a power request reaches it through the register port's
-synchronizers several cycles later.
+beside band D, takes the synchronized core reset through one more register
+there, which ``rst_n`` clears at once. It leaves reset one cycle after the rest
+of the core domain, which no request can see, because a power request reaches it
+through the register port's synchronizers several cycles later.
 
 After its reset a partition clears its history and state memories (256 cycles,
 both at once) and marks every weight as cleared, raises ``sts_ready`` and starts

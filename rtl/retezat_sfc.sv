@@ -577,14 +577,18 @@ module retezat_sfc (
     .smp_clear           (smp_clear)
   );
 
-  // Band D sequencer, with a reset synchronizer of its own beside it at band D
+  // Band D sequencer, reset through a third synchronizer stage beside it at band D. The stage is cleared by rst_n
+  // directly and takes the core reset as data, so the 4 mm from the core synchronizer is a register path of a full
+  // cycle rather than a recovery path.
   logic bandd_sequencer_rst_n;
 
-  reset_sync u_bandd_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (bandd_sequencer_rst_n)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bandd_sequencer_rst_n <= 1'b0;
+    end else begin
+      bandd_sequencer_rst_n <= core_rst_n;
+    end
+  end
 
   bandd_sequencer u_bandd_sequencer (
     .clk           (clk),

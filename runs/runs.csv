@@ -37,3 +37,4 @@ flow-22,3fa702c,retezat_sfc,place,-2.307,-12.293,-0.486,,,650631,28041,south str
 flow-23,897c87e,retezat_sfc,place,-0.943,-10.085,-0.502,,,649989,28061,sequencer and column hub anchored before global placement; worst the carrier sums' 46-bit accumulator add (-0.94) and the core reset to band D's sequencer (-0.61)
 flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-select carrier sums; worst band D status across the die to the read multiplexer (-1.43), the integrator's 32-stage leading-one chain (-0.92), core reset to the sequencer (-0.60)
 flow-25,8dea748,retezat_sfc,place,-1.605,-11.982,-0.490,,,650996,28175,status relay and leading one by halving; worst the core reset tree crossing over the partitions from the west edge (-1.60) and band D status across the die (-0.61)
+flow-26,d6a18bd,retezat_sfc,place,-1.026,-7.041,-0.495,,,652043,28270,core reset synchronizer anchored mid south; synthesis merged band D's new synchronizer into the core's (anchored north); worst that reset to the south clock gates (-1.03) and the integrator update's shift and three-term add (-0.87)

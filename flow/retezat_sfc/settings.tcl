@@ -39,7 +39,7 @@ set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack re
 # column at band D's south-west corner, next to the band D reset, clock gate, holds and clamps that it drives, the
 # column hub at the foot of the east column, next to the estimator, and the core reset synchronizer in the middle of
 # the south strip
-set anchor_groups {sequencer {u_bandd_sequencer.* u_bandd_reset_sync.* u_reg_file.bandd_status*} hub {u_column_hub.*}
+set anchor_groups {sequencer {u_bandd_sequencer.* bandd_sequencer_rst_n* u_reg_file.bandd_status*} hub {u_column_hub.*}
   reset {u_core_reset_sync.*}}
 
 # Routing
@@ -67,7 +67,7 @@ set scan_out_pattern {scan_out[%d]}
 # Keep the synchronizers, the band D sequencer, which holds its state in test mode, and every register that drives an
 # asynchronous reset out of the chains. A reset register in a chain would reset its own and other chains' flops in
 # the middle of a shift; left out, it holds its released value while rst_n and reg_rst_n are high.
-set scan_exclude {*_sync.stage* u_bandd_sequencer.* *reset_sync.* u_input.partition_rst_n*}
+set scan_exclude {*_sync.stage* u_bandd_sequencer.* *reset_sync.* u_input.partition_rst_n* bandd_sequencer_rst_n*}
 set scan_band_height 60.0
 
 # Reset and scan enable trees
