@@ -86,7 +86,8 @@
       "+test=bandd_cycle +seed=8",
       "+test=closed_loop +seed=9",
       "+test=weak_carrier +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=relock_tone +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

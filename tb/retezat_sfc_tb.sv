@@ -185,6 +185,8 @@ module retezat_sfc_tb;
   int          noise_peak [4] = '{0, 0, 0, 0};
   int          coupling_shift [4] = '{0, 0, 0, 0};
   int          coupling_delay = 3;
+  int          tone_peak [4] = '{0, 0, 0, 0};
+  int          tone_bin [4] = '{0, 0, 0, 0};
   longint      samples_sent = 0;
   longint      impulse_cycle = -1;
   longint      grid_origin = -1;
@@ -224,12 +226,18 @@ module retezat_sfc_tb;
   endfunction
 
   task automatic emit_sample();
-    int re;
-    int im;
+    int  re;
+    int  im;
+    real angle;
     in_valid = 1'b1;
     for (int b = 0; b < 4; b++) begin
       re = coupled(b, 1'b0);
       im = coupled(b, 1'b1);
+      if (tone_peak[b] > 0) begin
+        angle = 2.0 * 3.14159265358979 * real'(tone_bin[b] * (samples_sent % 16)) / 16.0;
+        re += int'($floor(real'(tone_peak[b]) * $cos(angle) + 0.5));
+        im += int'($floor(real'(tone_peak[b]) * $sin(angle) + 0.5));
+      end
       if (noise_peak[b] > 0) begin
         re += random_range(-noise_peak[b], noise_peak[b] - 1);
         im += random_range(-noise_peak[b], noise_peak[b] - 1);
@@ -562,6 +570,19 @@ module retezat_sfc_tb;
     else if (!(phase >= SAFE_OPEN || phase + FRAME <= latest)) wait_phase(SAFE_OPEN);
     reg_write(addr, data);
     check_window_phase(SAFE_OPEN, SAFE_CLOSE);
+  endtask
+
+  // Place a limiter register write so that it does not span the limiter capture
+  task automatic reg_write_limiter(input logic [7:0] addr, input logic [31:0] data);
+    int phase;
+    int latest;
+    latest = LIMITER_CAPTURE + FRAME - reg_duration_max - 16;
+    phase = phase_next();
+    if (phase >= 0 && phase < SAFE_OPEN) phase += FRAME;
+    if (phase < 0) fail("placed write without a locked grid");
+    else if (phase > latest) wait_phase(SAFE_OPEN);
+    reg_write(addr, data);
+    check_window_phase(SAFE_OPEN, LIMITER_CAPTURE + FRAME - 1);
   endtask
 
   task automatic check_window_phase(input int open, input int close);
@@ -1130,6 +1151,48 @@ module retezat_sfc_tb;
     wait_frames(12);
   endtask
 
+  // Grid relocks at offsets across the window, then a full-scale tone
+  task automatic run_relock_tone();
+    logic [31:0] data;
+    int          offsets [8] = '{1, 3, 13, 10, 19, 5, 11, 2};
+    int          relocks = 0;
+
+    watchdog_cycles = 24000;
+    bring_up(1'b1, 32'd3);
+    reg_write_limiter(ADDR_VALID_FRAMES, 32'd2);
+    reg_write_limiter(ADDR_STEP, 32'd64);
+    for (int n = 0; n < 16; n++) reg_write_limiter(ADDR_REQ_GAIN + 8'(n), 32'd480);
+    reg_write_safe(ADDR_CARRIER_MAP, 32'h1B1B_1B1B);
+    reg_write_safe(ADDR_CARRIER_MAP + 8'd3, 32'hE4E4_E4E4);
+    set_all_bands(CFG_NEAR);
+    noise_on(8192, 3);
+    wait_ready(4'hF);
+    wait_frames(4);
+
+    foreach (offsets[i]) begin
+      wait_phase(random_range(0, FRAME - 1));
+      note($sformatf("in_valid %0d cycles late", offsets[i]));
+      source_period = SLOT + offsets[i];
+      grid_origin += offsets[i];
+      wait_frames(3);
+      relocks++;
+      reg_read_expect(ADDR_SMP_RELOCKS, 32'hFFFF, 32'(relocks), data);
+      for (int n = 0; n < 16; n++) reg_read(ADDR_ISOLATION + 8'(n), data);
+    end
+    expect_counters(0, 0, relocks);
+
+    note("full-scale tones in subbands 3 and 12, with coupling");
+    set_all_bands(CFG_ADAPT);
+    for (int b = 0; b < 4; b++) begin
+      noise_peak[b] = 0;
+      coupling_shift[b] = b < 2 ? 1 : 2;
+      tone_peak[b] = b == 0 ? 8191 : 6000;
+      tone_bin[b] = b % 2 == 0 ? 3 : 12;
+    end
+    wait_frames(16);
+    for (int n = 0; n < 16; n++) reg_read(ADDR_ISOLATION + 8'(n), data);
+  endtask
+
   // Integrator words across core resets
   task automatic run_integ_read();
     logic [31:0] data;
@@ -1313,7 +1376,7 @@ module retezat_sfc_tb;
     if (reached_frame < 0) fail("applied gain never reached the requested gain");
   endtask
 
-  // Register map: reset values, read-back, unlisted addresses and carrier maps
+  // Register map: reset values, read-back, unlisted addresses, start gains, carrier maps and clamped settings
   task automatic run_registers();
     logic [31:0] data;
     logic [7:0]  rw_addr [10] = '{ADDR_MARGIN, ADDR_START_GAIN, ADDR_STEP, ADDR_OUT_FLOOR, ADDR_RES_FLOOR, ADDR_VALID_FRAMES,
@@ -1321,7 +1384,7 @@ module retezat_sfc_tb;
     logic [31:0] rw_value [10] = '{32'hFFFF_FD55, 32'hFFFF_F9C3, 32'hFFFF_FF21, 32'hFFFF_F1E2, 32'hFFFF_F1F0,
                                    32'hFFFF_FF07, 32'h1234_5678, 32'hFFFF_F8F8, 32'hFFFF_FD3B, 32'hFFFF_FFF5};
 
-    watchdog_cycles = 22000;
+    watchdog_cycles = 28000;
     reset_release();
 
     note("reset values of every register");
@@ -1350,8 +1413,12 @@ module retezat_sfc_tb;
     reg_write(ADDR_WEIGHT_CLEAR, 32'hF);
     reg_read_expect(ADDR_WEIGHT_CLEAR, 32'hFFFF_FFFF, 32'h0, data);
 
-    note("four carriers a band with their own requested gains");
     start_traffic(1'b1, 32'd3);
+    wait_ready(4'hF);
+    check_start_limits(100);
+    check_start_limits(1500);
+
+    note("four carriers a band with their own requested gains");
     reg_write_safe(ADDR_MARGIN, 32'd240);
     reg_write_safe(ADDR_START_GAIN, 32'h0);
     reg_write_safe(ADDR_STEP, 32'd32);
@@ -1360,12 +1427,17 @@ module retezat_sfc_tb;
     reg_write_safe(ADDR_VALID_FRAMES, 32'd3);
     reg_write_safe(ADDR_CARRIER_MAP, 32'hFFAA_5500);
     reg_write_safe(ADDR_CARRIER_MAP + 8'd1, 32'h1B1B_1B1B);
-    reg_write_safe(ADDR_CARRIER_MAP + 8'd2, 32'h0000_FFFF);
+    reg_write_safe(ADDR_CARRIER_MAP + 8'd2, 32'h0F5A_A5F0);
     reg_write_safe(ADDR_CARRIER_MAP + 8'd3, 32'hE4E4_E4E4);
     for (int n = 0; n < 16; n++) reg_write_safe(ADDR_REQ_GAIN + 8'(n), 32'((n % 4) * 48 - 48) & 32'hFFF);
-    set_all_bands(CFG_ADAPT);
+    note("settings out of range: mu below 8, d of 0, 14 and 15");
+    reg_write_safe(ADDR_BAND_CFG, 32'h1F3);
+    reg_write_safe(ADDR_BAND_CFG + 8'd1, 32'h105);
+    reg_write_safe(ADDR_BAND_CFG + 8'd2, CFG_ADAPT);
+    reg_write_safe(ADDR_BAND_CFG + 8'd3, 32'h1E8);
+    reg_read_expect(ADDR_BAND_CFG, 32'h3FF, 32'h1F3, data);
     noise_on(4096, 4);
-    wait_ready(4'hF);
+    noise_peak[2] = 1024;
     wait_frames(12);
 
     note("carrier results");
@@ -1373,9 +1445,33 @@ module retezat_sfc_tb;
       reg_read(ADDR_APPLIED_GAIN + 8'(n), data);
       reg_read(ADDR_ISOLATION + 8'(n), data);
     end
+    noise_peak[2] = 6144;
     reg_write_safe(ADDR_OUT_FLOOR, 32'd4000);
     wait_frames(6);
-    for (int n = 0; n < 16; n += 5) reg_read(ADDR_ISOLATION + 8'(n), data);
+    for (int n = 0; n < 16; n++) reg_read(ADDR_ISOLATION + 8'(n), data);
+  endtask
+
+  // Gains of invalid carriers: min(START_GAIN, REQ_GAIN), clamped to -768 .. 767
+  task automatic check_start_limits(input int start_gain);
+    logic [31:0] data;
+    int          request [16] = '{130, 99, 100, 101, -1, 2047, -2048, 228, 356, -100, 612, 0, 767, 768, -769, 700};
+    int          expected;
+
+    note($sformatf("invalid carriers with START_GAIN %0d", start_gain));
+    reg_write_limiter(ADDR_VALID_FRAMES, 32'd255);
+    reg_write_limiter(ADDR_START_GAIN, 32'(start_gain) & 32'hFFF);
+    for (int n = 0; n < 16; n++) reg_write_limiter(ADDR_REQ_GAIN + 8'(n), 32'(request[n]) & 32'hFFF);
+    wait_frames(3);
+    for (int n = 0; n < 16; n++) begin
+      expected = start_gain < request[n] ? start_gain : request[n];
+      if (expected > 767) expected = 767;
+      if (expected < -768) expected = -768;
+      reg_read(ADDR_APPLIED_GAIN + 8'(n), data);
+      if (field12(data) != expected) begin
+        fail($sformatf("carrier %0d applied gain %0d, expected %0d from START_GAIN %0d and REQ_GAIN %0d",
+                       n, field12(data), expected, start_gain, request[n]));
+      end
+    end
   endtask
 
   // Test selection
@@ -1403,6 +1499,7 @@ module retezat_sfc_tb;
       "closed_loop": run_gain_rise(0, 512, 10, 120, 1'b1);
       "weak_carrier": run_gain_rise(1, 61, 10, 90, 1'b0);
       "registers": run_registers();
+      "relock_tone": run_relock_tone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

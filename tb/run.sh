@@ -21,6 +21,7 @@ runs=(
   "+test=closed_loop +seed=9"
   "+test=weak_carrier +seed=10"
   "+test=registers +seed=11"
+  "+test=relock_tone +seed=12"
 )
 
 sources=(
