@@ -750,7 +750,9 @@ module retezat_sfc_tb;
     longint latency [4];
     real    latency_samples;
     real    cycles_per_sample;
-    int     noise_frames = 160;
+    int     noise_frames = 250;
+    int     chunk;
+    logic [31:0] data;
 
     void'($value$plusargs("frames=%d", noise_frames));
     watchdog_cycles = 12000 + longint'(noise_frames) * FRAME;
@@ -785,14 +787,24 @@ module retezat_sfc_tb;
     noise_on(8192, 4);
     wait_frames(12);
     rate_watch = 1'b1;
-    for (int f = 0; f < noise_frames; f += 40) begin
-      wait_frames(40);
-      note($sformatf("noise frame %0d, %0d mismatches", f + 40, mismatches));
+    for (int f = 0; f < noise_frames; f += chunk) begin
+      chunk = noise_frames - f < 40 ? noise_frames - f : 40;
+      wait_frames(chunk);
+      note($sformatf("noise frame %0d, %0d mismatches", f + chunk, mismatches));
     end
     rate_watch = 1'b0;
     cycles_per_sample = real'(rate_last - rate_first) / real'(rate_count - 1);
     for (int b = 0; b < 4; b++) begin
       if (lane_nonzero[b] < noise_frames) fail($sformatf("band %s output stays at 0", band_name[b]));
+    end
+
+    // Check the validity counters once 255 evaluations have passed since the change of bypass
+    if (noise_frames + 12 >= 262) begin
+      for (int b = 0; b < 4; b++) begin
+        reg_read(ADDR_ISOLATION + 8'(4 * b), data);
+        note($sformatf("carrier %0d: valid %0b, validity counter %0d", 4 * b, data[16], data[31:24]));
+        if (data[31:24] != 8'd255 || !data[16]) fail($sformatf("carrier %0d not valid at a counter of 255", 4 * b));
+      end
     end
 
     $display("FIGURE cycles_per_sample %0.2f", cycles_per_sample);
