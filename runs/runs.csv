@@ -38,3 +38,4 @@ flow-23,897c87e,retezat_sfc,place,-0.943,-10.085,-0.502,,,649989,28061,sequencer
 flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-select carrier sums; worst band D status across the die to the read multiplexer (-1.43), the integrator's 32-stage leading-one chain (-0.92), core reset to the sequencer (-0.60)
 flow-25,8dea748,retezat_sfc,place,-1.605,-11.982,-0.490,,,650996,28175,status relay and leading one by halving; worst the core reset tree crossing over the partitions from the west edge (-1.60) and band D status across the die (-0.61)
 flow-26,d6a18bd,retezat_sfc,place,-1.026,-7.041,-0.495,,,652043,28270,core reset synchronizer anchored mid south; synthesis merged band D's new synchronizer into the core's (anchored north); worst that reset to the south clock gates (-1.03) and the integrator update's shift and three-term add (-0.87)
+flow-27,b846373,retezat_sfc,place,-0.148,-0.937,-0.487,,,649898,28200,partition views of flow-19 (estimates); core 2329 x 4347 um; anchors for band D's sequencer and status, the column hub and the core reset synchronizer; carry-select carrier sums and integrator update; target -0.36 met
