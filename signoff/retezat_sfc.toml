@@ -125,7 +125,7 @@ reason = "the held request and the read data are loaded before the request or ac
 
 # Supply taps: VDD at six over bands A to C and the south strip, VDD_D at four over band D, each on a TopMetal2
 # strap of its net. flow/retezat_sfc/power_taps.tcl printed these lines from the power grid of the build at
-# commit ae0a149; print them again whenever the partition's size moves the straps.
+# commit b846373; print them again whenever the partition's size moves the straps.
 [power]
-sources.VDD = [["TopMetal2", 590.04, 507.56], ["TopMetal2", 1754.76, 507.56], ["TopMetal2", 590.04, 1527.56], ["TopMetal2", 1754.76, 1527.56], ["TopMetal2", 590.04, 2547.56], ["TopMetal2", 1754.76, 2547.56]]
-sources.VDD_D = [["TopMetal2", 627.84, 3280.22], ["TopMetal2", 1667.52, 3280.22], ["TopMetal2", 627.84, 3760.22], ["TopMetal2", 1667.52, 3760.22]]
+sources.VDD = [["TopMetal2", 590.04, 567.56], ["TopMetal2", 1754.76, 567.56], ["TopMetal2", 590.04, 1707.56], ["TopMetal2", 1754.76, 1707.56], ["TopMetal2", 590.04, 2787.56], ["TopMetal2", 1754.76, 2787.56]]
+sources.VDD_D = [["TopMetal2", 627.84, 3646.40], ["TopMetal2", 1667.52, 3646.40], ["TopMetal2", 627.84, 4126.40], ["TopMetal2", 1667.52, 4126.40]]
