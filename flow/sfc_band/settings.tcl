@@ -60,3 +60,23 @@ set place_density 0.62
 set setup_margin 0.0
 set setup_repair 1
 set setup_repair_passes 500
+
+# Clock tree: leaves of at most eight sinks, the Liberty fanout limit, which binds clock nets too
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+set cts_buffer_distance 100.0
+# Build the tree of sg13g2_buf_8 below a sg13g2_buf_16 root. Left to itself the builder takes sg13g2_buf_16
+# throughout (1,688 of them, 77,000 um2), for 0.07 ns more skew than with sg13g2_buf_8.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8}
+set cts_setup_margin 0.0
+set hold_margin 0.03
+
+# Global routing: capacity taken off each layer, most on Metal2 and Metal3 to keep detailed routing short
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set route_repair 0
+
+# Fill before detailed routing, without decap cells, which break M1.b in this kit
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

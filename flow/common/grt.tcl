@@ -1,0 +1,48 @@
+# Global routing
+
+set stage_input 5_cts
+set clock_tree_built 1
+source flow/common/stage.tcl
+
+# Take capacity off each layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, keeping the database for a look if any edge overflows
+if {[catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50 -verbose} message]} {
+  write_db $build/5_grt_failed.odb
+  error "global routing overflows: $message"
+}
+estimate_parasitics -global_routing
+write_timing_reports 5_grt_before_repair
+
+# Repair timing on global-route parasitics, if the level asks for it
+if {$route_repair} {
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_grt_repair_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+# Repair antennas with diodes and route the changed nets again
+repair_antennas $antenna_diode -iterations $antenna_iterations
+check_placement -verbose
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+# Fill the rows before detailed routing
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# Report
+write_timing_reports 5_grt
+write_clock_reports 5_grt
+write_summary 5_grt [list overflow 0]
+
+write_guides $build/5_grt.guide
+write_db $build/5_grt.odb
