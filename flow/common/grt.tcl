@@ -4,6 +4,46 @@ set stage_input 5_cts
 set clock_tree_built 1
 source flow/common/stage.tcl
 
+# Put a diode beside each partition input and beside each gate that a partition drives. The partition's abstract has
+# no antenna values, so check_antennas passes nets across its edge that break the rule in the GDS.
+if {[info exists partition_instances]} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $antenna_diode]
+  set guarded 0
+  foreach name $partition_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set beside [list $iterm]
+      } else {
+        set beside {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend beside $load
+          }
+        }
+      }
+      foreach pin $beside {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inst [odb::dbInst_create $block $diode partition_diode_$guarded]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        incr guarded
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  puts "Antennas: $guarded diodes beside the partitions' pins"
+}
+
 # Take capacity off each layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -28,8 +68,9 @@ if {$route_repair} {
   estimate_parasitics -global_routing
 }
 
-# Repair antennas with diodes and route the changed nets again
-repair_antennas $antenna_diode -iterations $antenna_iterations
+# Repair antennas with diodes and route the changed nets again. The margin covers the difference to the detailed
+# routes, after which every repair costs another detailed route.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/5_grt_antennas.rpt
 

@@ -69,3 +69,23 @@ set place_density 0.60
 set setup_margin 0.0
 set setup_repair 1
 set setup_repair_passes 500
+
+# Clock tree: leaves of at most eight sinks, the Liberty fanout limit. The partitions' clock pins are sinks with the
+# insertion delay of their timing views, to which the tree balances the top's own registers.
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+set cts_buffer_distance 100.0
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8}
+set cts_setup_margin 0.0
+set hold_margin 0.03
+
+# Global routing up to TopMetal2, most capacity taken off Metal2 and Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set route_repair 0
+
+# Fill before detailed routing, without decap cells, which break M1.b in this kit
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -76,6 +76,7 @@ set hold_margin 0.03
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
+set antenna_margin 30
 set route_repair 0
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
