@@ -1,0 +1,23 @@
+# Full build and sign-off of both levels
+
+.PHONY: signoff signoff-band signoff-top signoff-scripts
+
+# Partition first, since the top reads its views and GDS
+signoff-band: band-final band-views
+	signoff run signoff/sfc_band.toml -D build=$(BUILD) --out $(BUILD)/signoff/sfc_band -j $(NUM_CORES)
+
+signoff-top: top-final
+	signoff run signoff/retezat_sfc.toml -D build=$(BUILD) --out $(BUILD)/signoff/retezat_sfc -j $(NUM_CORES)
+
+# The project's own checks on the final databases and netlists
+signoff-scripts: top-final
+	$(MAKE) --no-print-directory scan-shift-band BAND_ODB=$(BAND)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift-top BAND_ODB=$(BAND)/6_final.odb TOP_ODB=$(TOP)/6_final.odb
+	$(MAKE) --no-print-directory domain-audit AUDIT_ODB=$(TOP)/6_final.odb
+	$(MAKE) --no-print-directory fourstate-bandd NETLIST=$(TOP)/6_final.v
+	$(MAKE) --no-print-directory flat-timing measure-layout
+	$(MAKE) --no-print-directory ir-maps
+
+# Every level from the committed files to GDS, sign-off at both levels and the project's checks. Sign-off exits 0
+# on SIGNOFF OPEN, when all that fails is listed, and 1 on SIGNOFF FAIL, which stops here; make -k runs the rest.
+signoff: signoff-band signoff-top signoff-scripts
