@@ -79,15 +79,6 @@ $(eval $(call stages,$(BAND),sfc_band,,))
 $(eval $(call synthesis,$(TOP),$(TOP_RTL),retezat_sfc))
 $(eval $(call stages,$(TOP),retezat_sfc,$(BAND)/sfc_band.lef,$(BAND)/stamps/abstract))
 
-# Partition views for the top: LEF and one timing model a corner, each corner in a session of its own
-$(BAND)/stamps/abstract: $(BAND)/stamps/place FORCE
-	@$(STAMP) $@ $(BAND)/stamps/place flow/sfc_band/abstract.tcl
-
-$(BAND)/sfc_band.lef: $(BAND)/stamps/abstract $(BAND)/4_place.odb
-	CORNER=slow LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_slow.log flow/sfc_band/abstract.tcl
-	CORNER=typ LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_typ.log flow/sfc_band/abstract.tcl
-	CORNER=fast LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/5_abstract_fast.log flow/sfc_band/abstract.tcl
-
 # Layout pictures of the placed levels, drawn by KLayout from a DEF
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MEMORY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

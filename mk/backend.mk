@@ -1,16 +1,25 @@
-# Clock tree and routing
+# Clock tree, routing, final database, GDS and views
 
-.PHONY: band-cts band-grt band-route top-cts top-grt top-route
+.PHONY: band-cts band-grt band-route band-final band-views top-cts top-grt top-route top-final
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MEMORY_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+# The memories' GDS holds empty placeholder cells of their bit kit
+EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 band-cts: $(BAND)/5_cts.odb
 band-grt: $(BAND)/5_grt.odb
 band-route: $(BAND)/5_route.odb
+band-final: $(BAND)/6_final.gds
+band-views: $(BAND)/sfc_band.lef
 
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_grt.odb
 top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
 
-# Stages after placement in openroad, one database a stage
+# Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
 define backend
 $(1)/stamps/cts: $(1)/stamps/place FORCE
 	@$(STAMP) $$@ $(1)/stamps/place flow/common/stage.tcl flow/common/cts.tcl
@@ -30,7 +39,38 @@ $(1)/stamps/route: $(1)/stamps/grt FORCE
 $(1)/5_route.odb: $(1)/stamps/route $(1)/5_grt.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_route.log flow/common/route.tcl
 
+$(1)/stamps/final: $(1)/stamps/route FORCE
+	@$(STAMP) $$@ $(1)/stamps/route flow/common/final.tcl
+
+$(1)/6_final.odb: $(1)/stamps/final $(1)/5_route.odb
+	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/6_final.log flow/common/final.tcl
+
+$(1)/stamps/gds: $(1)/stamps/final FORCE
+	@$(STAMP) $$@ $(1)/stamps/final $(3) $(4)
+
+# The technology file names its LEFs relative to the DEF's folder; streamed from elsewhere, the GDS loses its vias
+$(1)/6_final.gds: $(1)/stamps/gds $(1)/6_final.odb $(4)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(4)" -rd seal_file= -rd out_file=$(1)/6_final.tmp.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1 || (tail -20 $(1)/6_final_gds.log; false)
+	mv $(1)/6_final.tmp.gds $$@
 endef
 
-$(eval $(call backend,$(BAND),sfc_band))
-$(eval $(call backend,$(TOP),retezat_sfc))
+BAND_GDS := $(KIT_GDS) $(addprefix $(MEMORY_GDS)/,RM_IHPSG13_2P_256x32_c2_bm_bist.gds RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.gds)
+TOP_GDS := $(KIT_GDS) $(MEMORY_GDS)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(BAND)/6_final.gds
+
+$(eval $(call backend,$(BAND),sfc_band,$(BAND_LEFS),$(BAND_GDS)))
+$(eval $(call backend,$(TOP),retezat_sfc,$(TOP_LEFS),$(TOP_GDS)))
+
+# Partition views for the top from the routed partition: LEF and one timing model a corner, each corner in a
+# session of its own, since with several corners loaded every model gets the slow corner's clock to output
+$(BAND)/stamps/abstract: $(BAND)/stamps/final FORCE
+	@$(STAMP) $@ $(BAND)/stamps/final flow/sfc_band/abstract.tcl
+
+$(BAND)/sfc_band.lef: $(BAND)/stamps/abstract $(BAND)/6_final.odb
+	CORNER=slow LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/6_views_slow.log flow/sfc_band/abstract.tcl
+	CORNER=typ LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/6_views_typ.log flow/sfc_band/abstract.tcl
+	CORNER=fast LEVEL=sfc_band BUILD_DIR=$(BAND) $(OPENROAD) -log $(BAND)/6_views_fast.log flow/sfc_band/abstract.tcl

@@ -4,20 +4,22 @@ source flow/sfc_band/settings.tcl
 set corners [list $::env(CORNER)]
 source flow/common/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/4_place.odb
+read_db $build/6_final.odb
 source $platform_dir/setRC.tcl
 
-# Read the constraints without port drivers, which write_timing_model would add into every arc
+# Read the constraints without port drivers, which write_timing_model would add into every arc, with the tree built
 set ::sdc_for_views 1
+set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
 
-# Write the timing model of this corner, marked as an estimate until the partition is routed
+# Write the timing model of this corner
 set model $build/${design}_$::env(CORNER).lib
 write_timing_model -library_name ${design}_$::env(CORNER) $model.tmp
 set text [exec cat $model.tmp]
 set out [open $model w]
-puts $out "/* Estimate: written from the placed partition with placement parasitics and ideal clocks, before routing. */"
+puts $out "/* Written from the routed partition (6_final.odb) with extracted parasitics and the propagated clock tree. */"
 puts $out $text
 close $out
 file delete $model.tmp
