@@ -39,3 +39,5 @@ flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-sel
 flow-25,8dea748,retezat_sfc,place,-1.605,-11.982,-0.490,,,650996,28175,status relay and leading one by halving; worst the core reset tree crossing over the partitions from the west edge (-1.60) and band D status across the die (-0.61)
 flow-26,d6a18bd,retezat_sfc,place,-1.026,-7.041,-0.495,,,652043,28270,core reset synchronizer anchored mid south; synthesis merged band D's new synchronizer into the core's (anchored north); worst that reset to the south clock gates (-1.03) and the integrator update's shift and three-term add (-0.87)
 flow-27,b846373,retezat_sfc,place,-0.148,-0.937,-0.487,,,649898,28200,partition views of flow-19 (estimates); core 2329 x 4347 um; anchors for band D's sequencer and status, the column hub and the core reset synchronizer; carry-select carrier sums and integrator update; target -0.36 met
+flow-28,4575ab4,retezat_sfc,place,-0.148,-1.592,-0.625,,,,,routed partition views (e29117e); same placement flow as flow-27
+flow-28,4575ab4,retezat_sfc,cts,-8.485,-1803.663,-0.342,,,863388,38706,tree with a sg13g2_buf_8 every 100 um over 4.3 mm: latency 9.96 ns slow and 3614 hold buffers; global route then stopped on a diode at a protected band D net (ODB-0373)

@@ -6,9 +6,14 @@ source flow/common/stage.tcl
 
 # Build the tree
 repair_clock_inverters
+set macro_clustering {}
+if {[info exists cts_macro_cluster_size]} {
+  set macro_clustering [list -macro_clustering_size $cts_macro_cluster_size \
+    -macro_clustering_max_diameter $cts_macro_cluster_diameter]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+  -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets {*}$macro_clustering
 set_propagated_clock [all_clocks]
 
 # Split the loads of any tree net that is still above the fanout limit. Where the H-tree's upper levels have no

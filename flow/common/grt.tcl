@@ -33,7 +33,10 @@ if {[info exists partition_instances]} {
         set inst [odb::dbInst_create $block $diode partition_diode_$guarded]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$inst findITerm A] connect $net
+        $net setDoNotTouch $held
         incr guarded
       }
     }
