@@ -41,3 +41,4 @@ flow-26,d6a18bd,retezat_sfc,place,-1.026,-7.041,-0.495,,,652043,28270,core reset
 flow-27,b846373,retezat_sfc,place,-0.148,-0.937,-0.487,,,649898,28200,partition views of flow-19 (estimates); core 2329 x 4347 um; anchors for band D's sequencer and status, the column hub and the core reset synchronizer; carry-select carrier sums and integrator update; target -0.36 met
 flow-28,4575ab4,retezat_sfc,place,-0.148,-1.592,-0.625,,,,,routed partition views (e29117e); same placement flow as flow-27
 flow-28,4575ab4,retezat_sfc,cts,-8.485,-1803.663,-0.342,,,863388,38706,tree with a sg13g2_buf_8 every 100 um over 4.3 mm: latency 9.96 ns slow and 3614 hold buffers; global route then stopped on a diode at a protected band D net (ODB-0373)
+flow-29,9de6419,retezat_sfc,cts,-6.407,-950.536,-0.910,,,828040,35604,sg13g2_buf_16 every 400 um; balanced to the partitions' insertion delay: 41 delay buffers on the register tree and 3.3 ns of skew (latency 6.5 to 9.7 ns slow)

@@ -11,6 +11,9 @@ if {[info exists cts_macro_cluster_size]} {
   set macro_clustering [list -macro_clustering_size $cts_macro_cluster_size \
     -macro_clustering_max_diameter $cts_macro_cluster_diameter]
 }
+if {[info exists cts_extra_options]} {
+  lappend macro_clustering {*}$cts_extra_options
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets {*}$macro_clustering
