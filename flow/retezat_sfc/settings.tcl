@@ -91,17 +91,12 @@ set cts_root_buffer sg13g2_buf_16
 set cts_setup_margin 0.0
 set hold_margin 0.03
 # The tree spans 4.3 mm. With a sg13g2_buf_8 every 100 um, as in the partition, its trunk alone took 40 buffers and
-# the latency reached 10 ns at the slow corner (run flow-28), so the top's tree uses sg13g2_buf_16 every 250 um. Its
+# the latency reached 10 ns at the slow corner (run flow-28), so the top's tree uses sg13g2_buf_16 every 400 um. Its
 # clock gates are clustered like registers; by default the builder groups four of them over up to 4 mm.
-set cts_buffer_distance 250.0
+set cts_buffer_distance 400.0
 set cts_buffers {sg13g2_buf_16}
 set cts_macro_cluster_size 8
 set cts_macro_cluster_diameter 150.0
-# Leave the partitions' own insertion delay out of the balance. Balanced to it, the register tree took a chain of
-# 41 delay buffers (4 ns) and 3.3 ns of skew among the top's registers (run flow-29). The partition's flops then clock
-# 2.3 ns (slow) and 1.0 ns (fast) after the top's: its outputs keep 3.5 ns of wire in the top, and its inputs get
-# hold repair.
-set cts_extra_options {-no_insertion_delay -balance_levels}
 
 # Global routing up to TopMetal2, most capacity taken off Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
