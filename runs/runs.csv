@@ -28,19 +28,19 @@ flow-17,0aeae33,retezat_sfc,place,-2.433,-229.483,-0.473,,,618494,26545,partitio
 flow-18,ce61dbd,sfc_band,synth,,,,,,1344702,89442,clean worktree; TAPS 3
 flow-18,ce61dbd,sfc_band,place,-0.008,-0.008,-0.673,,,816690,48306,clean worktree; TAPS 3; core 2064.00 x 956.34 um; utilization 53.5%; hold before the clock tree
 flow-18,ce61dbd,retezat_sfc,synth,,,,,,512451,22673,clean worktree
-flow-18,ce61dbd,retezat_sfc,place,-2.883,-251.396,-0.488,,,619122,26541,partition views of flow-18 (estimates); core 2329.44 x 4199.58 um; worst paths band D clamp and reset controls, log unit, core reset tree
+flow-18,ce61dbd,retezat_sfc,place,-2.883,-251.396,-0.488,,,619122,26541,partition views of flow-18 (estimates); core 2329.44 x 4199.58 um; worst paths band D clamp and reset controls; log unit; core reset tree
 flow-19,e8f515b,sfc_band,synth,,,,,,1357660,90542,clean worktree; canceller carry-select blocks of 267985a
 flow-19,e8f515b,sfc_band,place,-0.032,-0.032,-0.676,,,816963,48856,clean worktree; TAPS 3; utilization 53.5%; hold before the clock tree
 flow-20,88346a2,retezat_sfc,place,-2.883,-250.913,-0.488,,,619126,26541,partition views of flow-19 (estimates); sequencer region ignored by the global placer (no group); figures equal flow-18
 flow-21,e2273de,retezat_sfc,place,-2.245,-39.843,-0.476,,,658464,28270,sequencer moved beside band D; wires capped at 500 um (core reset now +1.30 ns); log unit split; worst the integrator spread up the east column (-2.25) and band D chain ends (-1.57)
 flow-22,3fa702c,retezat_sfc,place,-2.307,-12.293,-0.486,,,650631,28041,south strip 400 um (core 2329 x 4350 um); chains at a tenth of the period in the functional modes; worst the power integrator drawn up the east column by the column hub (-2.31)
 flow-23,897c87e,retezat_sfc,place,-0.943,-10.085,-0.502,,,649989,28061,sequencer and column hub anchored before global placement; worst the carrier sums' 46-bit accumulator add (-0.94) and the core reset to band D's sequencer (-0.61)
-flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-select carrier sums; worst band D status across the die to the read multiplexer (-1.43), the integrator's 32-stage leading-one chain (-0.92), core reset to the sequencer (-0.60)
+flow-24,1cf7b6d,retezat_sfc,place,-1.435,-17.016,-0.490,,,652556,28234,carry-select carrier sums; worst band D status across the die to the read multiplexer (-1.43); the integrator's 32-stage leading-one chain (-0.92); core reset to the sequencer (-0.60)
 flow-25,8dea748,retezat_sfc,place,-1.605,-11.982,-0.490,,,650996,28175,status relay and leading one by halving; worst the core reset tree crossing over the partitions from the west edge (-1.60) and band D status across the die (-0.61)
 flow-26,d6a18bd,retezat_sfc,place,-1.026,-7.041,-0.495,,,652043,28270,core reset synchronizer anchored mid south; synthesis merged band D's new synchronizer into the core's (anchored north); worst that reset to the south clock gates (-1.03) and the integrator update's shift and three-term add (-0.87)
-flow-27,b846373,retezat_sfc,place,-0.148,-0.937,-0.487,,,649898,28200,partition views of flow-19 (estimates); core 2329 x 4347 um; anchors for band D's sequencer and status, the column hub and the core reset synchronizer; carry-select carrier sums and integrator update; target -0.36 met
+flow-27,b846373,retezat_sfc,place,-0.148,-0.937,-0.487,,,649898,28200,partition views of flow-19 (estimates); core 2329 x 4347 um; anchors for band D's sequencer and status; the column hub and the core reset synchronizer; carry-select carrier sums and integrator update; target -0.36 met
 flow-28,4575ab4,retezat_sfc,place,-0.148,-1.592,-0.625,,,,,routed partition views (e29117e); same placement flow as flow-27
 flow-28,4575ab4,retezat_sfc,cts,-8.485,-1803.663,-0.342,,,863388,38706,tree with a sg13g2_buf_8 every 100 um over 4.3 mm: latency 9.96 ns slow and 3614 hold buffers; global route then stopped on a diode at a protected band D net (ODB-0373)
 flow-29,9de6419,retezat_sfc,cts,-6.407,-950.536,-0.910,,,828040,35604,sg13g2_buf_16 every 400 um; balanced to the partitions' insertion delay: 41 delay buffers on the register tree and 3.3 ns of skew (latency 6.5 to 9.7 ns slow)
-flow-30,bcb5d56,retezat_sfc,cts,,,,,,,,no insertion delay and level balancing, sg13g2_buf_16 every 250 um: latency 2.9 to 6.4 ns slow (skew 3.45 ns); hold repair stopped on a protected band D net (ODB-0372)
-flow-31,bcb5d56,retezat_sfc,cts,-4.312,,-5.867,,,,,trees built bottom up by location (working-tree edits, script not kept): latency 1.6 to 7.4 ns slow (skew 5.8 ns); stopped after the tree, worse than flow-29
+flow-30,bcb5d56,retezat_sfc,cts,,,,,,,,no insertion delay and level balancing; sg13g2_buf_16 every 250 um: latency 2.9 to 6.4 ns slow (skew 3.45 ns); hold repair stopped on a protected band D net (ODB-0372)
+flow-31,bcb5d56,retezat_sfc,cts,-4.312,,-5.867,,,,,trees built bottom up by location (working-tree edits; script not kept): latency 1.6 to 7.4 ns slow (skew 5.8 ns); stopped after the tree; worse than flow-29
