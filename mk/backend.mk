@@ -22,7 +22,7 @@ top-final: $(TOP)/6_final.gds
 # Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
 define backend
 $(1)/stamps/cts: $(1)/stamps/place FORCE
-	@$(STAMP) $$@ $(1)/stamps/place flow/common/stage.tcl flow/common/cts.tcl
+	@$(STAMP) $$@ $(1)/stamps/place flow/common/stage.tcl flow/common/cts.tcl $(wildcard flow/$(2)/clock_tree.tcl)
 
 $(1)/5_cts.odb: $(1)/stamps/cts $(1)/4_place.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_cts.log flow/common/cts.tcl

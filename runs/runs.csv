@@ -43,4 +43,4 @@ flow-28,4575ab4,retezat_sfc,place,-0.148,-1.592,-0.625,,,,,routed partition view
 flow-28,4575ab4,retezat_sfc,cts,-8.485,-1803.663,-0.342,,,863388,38706,tree with a sg13g2_buf_8 every 100 um over 4.3 mm: latency 9.96 ns slow and 3614 hold buffers; global route then stopped on a diode at a protected band D net (ODB-0373)
 flow-29,9de6419,retezat_sfc,cts,-6.407,-950.536,-0.910,,,828040,35604,sg13g2_buf_16 every 400 um; balanced to the partitions' insertion delay: 41 delay buffers on the register tree and 3.3 ns of skew (latency 6.5 to 9.7 ns slow)
 flow-30,bcb5d56,retezat_sfc,cts,,,,,,,,no insertion delay and level balancing; sg13g2_buf_16 every 250 um: latency 2.9 to 6.4 ns slow (skew 3.45 ns); hold repair stopped on a protected band D net (ODB-0372)
-flow-31,bcb5d56,retezat_sfc,cts,-4.312,,-5.867,,,,,trees built bottom up by location (working-tree edits; script not kept): latency 1.6 to 7.4 ns slow (skew 5.8 ns); stopped after the tree; worse than flow-29
+flow-31,bcb5d56,retezat_sfc,cts,-2.827,-274.818,0.005,,,798920,35079,trees built bottom up by location (working-tree edits of flow/retezat_sfc/clock_tree.tcl); latency 1.6 to 7.4 ns slow before repair; after repair functional paths -1.18 and scan_en to the register port -2.83 (flow mode only)

@@ -14,9 +14,13 @@ if {[info exists cts_macro_cluster_size]} {
 if {[info exists cts_extra_options]} {
   lappend macro_clustering {*}$cts_extra_options
 }
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets {*}$macro_clustering
+if {[file exists flow/$design/clock_tree.tcl]} {
+  source flow/$design/clock_tree.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets {*}$macro_clustering
+}
 set_propagated_clock [all_clocks]
 
 # Split the loads of any tree net that is still above the fanout limit. Where the H-tree's upper levels have no

@@ -83,20 +83,15 @@ set setup_margin 0.0
 set setup_repair 1
 set setup_repair_passes 500
 
-# Clock tree: leaves of at most eight sinks, the Liberty fanout limit. The partitions' clock pins are sinks with the
-# insertion delay of their timing views, to which the tree balances the top's own registers.
+# Clock tree: built bottom up by flow/retezat_sfc/clock_tree.tcl, in groups of at most eight sinks (the Liberty
+# fanout limit) with a sg13g2_buf_16 at each group's centre, and clock wires buffered every 250 um
 set cts_cluster_size 8
 set cts_cluster_diameter 100.0
 set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_16}
+set cts_buffer_distance 250.0
 set cts_setup_margin 0.0
 set hold_margin 0.03
-# The tree spans 4.3 mm. With a sg13g2_buf_8 every 100 um, as in the partition, its trunk alone took 40 buffers and
-# the latency reached 10 ns at the slow corner (run flow-28), so the top's tree uses sg13g2_buf_16 every 400 um. Its
-# clock gates are clustered like registers; by default the builder groups four of them over up to 4 mm.
-set cts_buffer_distance 400.0
-set cts_buffers {sg13g2_buf_16}
-set cts_macro_cluster_size 8
-set cts_macro_cluster_diameter 150.0
 
 # Global routing up to TopMetal2, most capacity taken off Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
