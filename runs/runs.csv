@@ -29,3 +29,8 @@ flow-18,ce61dbd,sfc_band,synth,,,,,,1344702,89442,clean worktree; TAPS 3
 flow-18,ce61dbd,sfc_band,place,-0.008,-0.008,-0.673,,,816690,48306,clean worktree; TAPS 3; core 2064.00 x 956.34 um; utilization 53.5%; hold before the clock tree
 flow-18,ce61dbd,retezat_sfc,synth,,,,,,512451,22673,clean worktree
 flow-18,ce61dbd,retezat_sfc,place,-2.883,-251.396,-0.488,,,619122,26541,partition views of flow-18 (estimates); core 2329.44 x 4199.58 um; worst paths band D clamp and reset controls, log unit, core reset tree
+flow-19,e8f515b,sfc_band,place,-0.032,-0.032,-0.676,,,816963,48856,placed at e8f515b with SETUP_REPAIR=1; ideal clocks; hold before the clock tree
+flow-19,e29117e,sfc_band,cts,-0.069,-0.816,0.011,,,885240,51568,sg13g2_buf_8 tree under a sg13g2_buf_16 root; slow-corner skew 0.654 ns and mean register latency 2.517 ns; 635 hold buffers; placement parasitics
+flow-19,e29117e,sfc_band,grt,-0.252,-2.642,-0.024,0,,885523,51620,global-route parasitics; Metal2 55% and Metal3 46% used; 52 antenna diodes; fill placed
+flow-19,e29117e,sfc_band,route,,,,0,0,885551,51625,detailed routing 34 minutes on 8 threads with pin access, one antenna round 7 more; slacks judged at final
+flow-19,e29117e,sfc_band,final,0.356,0.000,-0.005,0,0,885551,51625,extracted with the platform's nominal rules at both corners; three fast-corner hold misses of 5 ps; utilization 57.0%
