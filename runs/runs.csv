@@ -33,7 +33,7 @@ flow-19,e8f515b,sfc_band,synth,,,,,,1357660,90542,clean worktree; canceller carr
 flow-19,e8f515b,sfc_band,place,-0.032,-0.032,-0.676,,,816963,48856,clean worktree; TAPS 3; utilization 53.5%; hold before the clock tree
 flow-19,e29117e,sfc_band,cts,-0.069,-0.816,0.011,,,885240,51568,sg13g2_buf_8 tree under a sg13g2_buf_16 root; slow-corner skew 0.654 ns and mean register latency 2.517 ns; 635 hold buffers; placement parasitics
 flow-19,e29117e,sfc_band,grt,-0.252,-2.642,-0.024,0,,885523,51620,global-route parasitics; Metal2 55% and Metal3 46% used; 52 antenna diodes; fill placed
-flow-19,e29117e,sfc_band,route,,,,0,0,885551,51625,detailed routing 34 minutes on 8 threads with pin access, one antenna round 7 more; slacks judged at final
+flow-19,e29117e,sfc_band,route,,,,0,0,885551,51625,detailed routing 34 minutes on 8 threads with pin access; one antenna round 7 more; slacks judged at final
 flow-19,e29117e,sfc_band,final,0.356,0.000,-0.005,0,0,885551,51625,extracted with the platform's nominal rules at both corners; three fast-corner hold misses of 5 ps; utilization 57.0%
 flow-20,88346a2,retezat_sfc,place,-2.883,-250.913,-0.488,,,619126,26541,partition views of flow-19 (estimates); sequencer region ignored by the global placer (no group); figures equal flow-18
 flow-21,e2273de,retezat_sfc,place,-2.245,-39.843,-0.476,,,658464,28270,sequencer moved beside band D; wires capped at 500 um (core reset now +1.30 ns); log unit split; worst the integrator spread up the east column (-2.25) and band D chain ends (-1.57)
