@@ -50,3 +50,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin before the power grid and stitches the eight chains by location after global placement; the RTL only declares the ports and ties scan_out low"
+
+# Inputs without loads
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[4]", "cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]",
+  "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "test_mode"]
+reason = "a configuration beat carries 16 data bits, of which every setting of the partition uses bits 3 to 0; test_mode is a port of the partition's test interface that no logic inside needs, since the partition has no reset or clock bypass"
