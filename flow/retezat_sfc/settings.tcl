@@ -93,8 +93,10 @@ set cts_buffer_distance 250.0
 set cts_setup_margin 0.0
 set hold_margin 0.03
 
-# Global routing up to TopMetal2, most capacity taken off Metal2 and Metal3
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# Global routing up to TopMetal2. Over the partitions only TopMetal2 is free, so the columns and the south strip
+# carry every other wire: with the partition's adjustments (0.65 on Metal2, 0.5 on Metal3) the top overflowed by
+# 6,710 edges after 50 rounds (run flow-32), so less capacity is taken off here.
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
