@@ -122,7 +122,9 @@ write_abstract_lef with occupied layers bloated.
 Sign-off
 --------
 
-``signoff run signoff/sfc_band.toml --out build/so_band -j 8 -D build=build`` judged this build. Placement, grid,
+``signoff run signoff/sfc_band.toml --out build/so_band -j 8 -D build=build`` judged this build in 51 minutes
+and ended in ``SIGNOFF FAIL``. Its own figures were setup_slack_ns 0.038, hold_slack_ns -0.01485,
+wire_length_um 2.3646e+06 and power_mw 57.643 on the bench's workload. Placement, grid,
 macros, routing (no marker, open or short), antenna, LVS, IR, parasitics, corners, clocks, sdc, constrained,
 exceptions, power, equiv and rtl passed. The misses that come from the layout:
 
@@ -148,8 +150,12 @@ channels between the memories end on the site grid right at the memory's edge (1
 micron or more, or trimming the rails there, is the likely fix. Neither was tried, and the floorplan was not
 changed in this run.
 
-The other misses are not the layout's: structure lists 13 unread cfg_data inputs, and bench, gatesim, coverage
-and mutants fail on the closed_loop run that tb/pending already lists.
+Setup holds at sign-off by 0.038 ns, against 0.356 ns with the flow's nominal extraction, so the slow
+corner's larger RC takes most of the margin as well.
+
+The other misses are not the layout's: structure lists 13 unread cfg_data inputs, bench, gatesim, coverage and
+mutants fail on the closed_loop run that tb/pending already lists, and record finds no row for sfc_band in
+runs/signoff.csv.
 
 For the top
 -----------

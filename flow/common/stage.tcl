@@ -1,6 +1,11 @@
 # Stage start
 
-source flow/$::env(LEVEL)/settings.tcl
+# Read the level's settings, or those that SETTINGS names in their place
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+} else {
+  source flow/$::env(LEVEL)/settings.tcl
+}
 source flow/common/libraries.tcl
 source flow/common/procs.tcl
 set build $::env(BUILD_DIR)
