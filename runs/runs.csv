@@ -49,3 +49,4 @@ flow-29,9de6419,retezat_sfc,cts,-6.407,-950.536,-0.910,,,828040,35604,sg13g2_buf
 flow-30,bcb5d56,retezat_sfc,cts,,,,,,,,no insertion delay and level balancing; sg13g2_buf_16 every 250 um: latency 2.9 to 6.4 ns slow (skew 3.45 ns); hold repair stopped on a protected band D net (ODB-0372)
 flow-31,bcb5d56,retezat_sfc,cts,-2.827,-274.818,0.005,,,798920,35079,trees built bottom up by location (working-tree edits of flow/retezat_sfc/clock_tree.tcl); latency 1.6 to 7.4 ns slow before repair; after repair functional paths -1.18 and scan_en to the register port -2.83 (flow mode only)
 flow-32,7575865,retezat_sfc,grt,,,,6710,,,,bottom-up clock tree of flow-31 (5_cts.odb kept); 596 diodes beside the partitions' pins; global route overflowed by 6710 edges after 50 rounds with adjustments of 0.65 on Metal2 and 0.5 on Metal3
+flow-33,fdaa9e6,retezat_sfc,grt,,,,7,,,,adjustments 0.3 on Metal2 and 0.25 on Metal3: overflow down to 7 edges (Metal2 1 and Metal4 6) in the east column at y 994 to 1008 um after 50 rounds

@@ -52,11 +52,27 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, keeping the database for a look if any edge overflows
-if {[catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50 -verbose} message]} {
+# Route, keeping the database for a look if any edge overflows. A level that allows a few overflowing edges leaves
+# them to the detailed router and records their count.
+set congestion_options {}
+if {[info exists route_allowed_overflow] && $route_allowed_overflow > 0} {
+  set congestion_options -allow_congestion
+}
+if {[catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50 -verbose \
+    {*}$congestion_options} message]} {
   write_db $build/5_grt_failed.odb
   error "global routing overflows: $message"
 }
+set overflow_edges 0
+if {[file exists $reports/5_grt_congestion.rpt]} {
+  set overflow_edges [regexp -all -line {^violation type:} [exec cat $reports/5_grt_congestion.rpt]]
+}
+if {$congestion_options ne "" && $overflow_edges > $route_allowed_overflow} {
+  write_db $build/5_grt_failed.odb
+  error "global routing leaves $overflow_edges congested edges, more than the $route_allowed_overflow allowed"
+}
+puts "Global route: $overflow_edges congested edges"
+
 estimate_parasitics -global_routing
 write_timing_reports 5_grt_before_repair
 
@@ -86,7 +102,7 @@ estimate_parasitics -global_routing
 # Report
 write_timing_reports 5_grt
 write_clock_reports 5_grt
-write_summary 5_grt [list overflow 0]
+write_summary 5_grt [list overflow $overflow_edges]
 
 write_guides $build/5_grt.guide
 write_db $build/5_grt.odb

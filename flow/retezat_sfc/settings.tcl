@@ -97,6 +97,9 @@ set hold_margin 0.03
 # carry every other wire: with the partition's adjustments (0.65 on Metal2, 0.5 on Metal3) the top overflowed by
 # 6,710 edges after 50 rounds (run flow-32), so less capacity is taken off here.
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# With these the global router left 7 edges of overflow on Metal2 and Metal4 in the east column at band A's height
+# after 50 rounds (run flow-33). They go to the detailed router, which must end with no marker.
+set route_allowed_overflow 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
