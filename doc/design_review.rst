@@ -72,7 +72,7 @@ from S1 on were added while the specification was written.
      - Adaptation noise in ``|c|^2``: with mu = 1/8 the converged weights fluctuate, so the measured isolation is at most the applied gain plus 12 dB; with a 15 dB margin the cap falls 3 dB below the gain every frame and the gain collapses.
      - high
      - The step is limited in hardware to ``2^-8``, which puts the noise bound 24 to 27 dB above the applied gain while the reference level is steady. Open: weights learned at a lower gain keep their noise for the NLMS time constant (384 to 768 frames at ``2^-8``), and the gain rises 1 dB a frame, so after a rise the bound falls by about the rise. The bench reads the 15 dB margin and holds the gain near 13.8 dB. A smaller step limit at the top is not taken, because it lengthens by the same factor the time in which the isolation estimate cannot see coupling, on which the defence of R1 rests.
-     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached): fails, listed in ``tb/pending``.
+     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached): fails, listed in ``signoff/pending``.
    * - R12
      - A weak carrier with good isolation never becomes valid, because its residual power rounds to 0 and log 0 means invalid; it stays at 0 dB forever.
      - high

@@ -154,7 +154,7 @@ Setup holds at sign-off by 0.038 ns, against 0.356 ns with the flow's nominal ex
 corner's larger RC takes most of the margin as well.
 
 The other misses are not the layout's: structure lists 13 unread cfg_data inputs, bench, gatesim, coverage and
-mutants fail on the closed_loop run that tb/pending already lists, and record finds no row for sfc_band in
+mutants fail on the closed_loop run that signoff/pending already lists, and record finds no row for sfc_band in
 runs/signoff.csv.
 
 For the top
