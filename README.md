@@ -9,7 +9,7 @@ estimator that caps each carrier's gain at isolation minus a margin, the
 register port and the power sequencer of band D, whose supply the board
 switches off. The design uses 13 SRAMs of the kit.
 
-![Top placed, band D at the north (run flow-16, commit ae0a149)](runs/retezat_sfc_place.png)
+![Top placed, band D at the north (run flow-27, commit b846373)](runs/retezat_sfc_place.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
@@ -17,71 +17,89 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Layout figures come from commit ce61dbd (run flow-18 in `runs/runs.csv`, a
-clean worktree built with `make top-place NUM_CORES=8 SETUP_REPAIR=1`). Bench
-figures come from sign-off's bench check (`signoff run ... --only
-lock,design,bench`) at commit 67dbe41. The canceller changed once after
-flow-18 (commit 267985a, wider carry-select blocks); that change has not been
-placed in a project run. Slacks are at the slow corner at
-placement, with scan flops, clock gates, 5% derates and 0.2 ns uncertainty,
-ideal clocks and placement parasitics. The partition's timing views used by
-the top are estimates written from its placed database.
+Nothing is signed off: `signoff run` ends in SIGNOFF FAIL or OPEN at both
+levels, with every open item in `signoff/pending`. The table gives each figure
+with the run (`runs/runs.csv`) and commit that made it. Placement slacks are at
+the slow corner with ideal clocks, placement parasitics, 5% derates and 0.2 ns
+uncertainty; routed slacks are sign-off's, with its own extraction at each
+corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency | at most 84 samples, equal on all bands | 82 samples on every band | bench run workload, 67dbe41 |
-| Throughput | one sample a band every 20 cycles | 20.00 cycles | bench run workload, 67dbe41 |
-| Bench runs | every run passes | 10 of 11 pass; closed_loop fails (tb/pending) | sign-off bench, 67dbe41 |
-| Partition cells | 18,000 placed, TAPS 3 to 5 set from the counts | 48,306 placed at TAPS 3 (2.7 times) | flow-18 |
-| Top's own cells | 11,000 placed | 26,541 placed | flow-18 |
-| Partition utilization | 54% | 53.5% | flow-18 |
-| Partition placed WNS | -0.36 ns or better | -0.008 ns | flow-18 |
-| Top placed WNS | -0.36 ns or better | -2.883 ns (paths below) | flow-18 |
-| Floorplan and scan targets | as planned | 0 misses | tests/check_floorplan.tcl in CI at 267985a |
-| Clock trees, routing, GDS, IR, DRC, LVS | signed off at both levels | not run yet | |
+| Latency | at most 84 samples, equal on all bands | 82 samples on every band | sign-off bench in CI, commit cceaedc |
+| Throughput | one sample a band every 20 cycles | 20.00 cycles | sign-off bench in CI, commit cceaedc |
+| Bench runs | every run passes | 11 of 12; closed_loop fails (listed) | sign-off bench in CI, commit cceaedc |
+| Gate-level bench | every run on both netlists | 11 of 12 on the partition's synthesized and final netlists from four starts; closed_loop fails as in RTL | partition sign-off, flow-19 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | stop at closed_loop; without it 98.4%/96.7% and 27, 17 (partition), 99.2%/97.6% and 28, 16 (top) | commit a95ea4c, configs without closed_loop (not committed) |
+| Partition cells | 18,000 placed, TAPS 3 to 5 | 48,856 placed at TAPS 3 (2.7 times), 51,625 routed | flow-19 |
+| Top's own cells | 11,000 placed | 28,200 placed | flow-27 |
+| Partition utilization | 54% | 53.5% placed, 57.0% routed | flow-19 |
+| Partition placed WNS | -0.36 ns or better | -0.032 ns | flow-19, e8f515b |
+| Top placed WNS | -0.36 ns or better | -0.148 ns | flow-27, b846373 |
+| Partition routed setup / hold | met at every corner | +0.038 ns / -0.015 ns (6 endpoints) | partition sign-off, flow-19, e29117e |
+| Partition DRC, LVS, antenna, IR | clean, drop within the limit | 68 M1.b markers; LVS, antenna clean; IR 0.09% | partition sign-off, flow-19, e29117e |
+| Top clock tree, routing, GDS | signed off | in progress (below) | flow-31 to flow-33 |
 
-Closed: the specification, interface, review table and integration notes; the
-reference model; the full RTL at full size (four partitions, 13 SRAMs); the
-self-checking testbench; constraints for every mode; the flow through placement
-of both levels on their designed floorplans; CI (`make ci`).
+Closed:
+
+- The specification, interface, review table and integration notes; the
+  reference model; the full RTL at full size (four partitions, 13 SRAMs); the
+  self-checking testbench (12 runs, 16 s on Verilator).
+- Constraints for every mode; the flow through placement of both levels on
+  their designed floorplans, and the top's placed setup within 5% of the period
+  (`runs/placement_top_b846373.rst`).
+- The partition from placement to GDS and its views for each corner, each
+  written in a session of its own (`runs/flow_backend_partition.rst`).
+- The project's own checks, each with a failing case: the floorplan and scan
+  targets, the log unit's proof, the band D domain audit, the four-state runs
+  in Icarus (control signals after reset on the RTL, band D's power cycle and
+  supply loss on the synthesized top), the scan flush of the placed partition.
+  All run in CI (`make ci`, 23 checks, 31 minutes at commit cceaedc).
+- RTL freeze at commit b846373: the RTL and model have not changed since. A
+  later RTL change needs a reason from a report, a review or a failing test,
+  named in its commit.
 
 Open:
 
-- The top misses placed setup by 2.88 ns (flow-18, `runs/placement_ce61dbd.rst`):
-  band D's clamp enable to the band D scan outputs (-2.88 ns) and band D's
-  reset (-2.08 ns), both from the sequencer in the south strip to band D at the
-  north edge; the log unit's last stage (-1.95 ns); the top's core reset tree
-  (-1.06 ns). The fixes are a relay flop of the sequencer at band D, one more
-  log stage and a reset buffer tree by location; none is built yet.
+- Bench run closed_loop (review rows R11 and S3): the applied gain settles near
+  13.8 dB against the 30 dB requested. Weights learned while the gain rises keep
+  their noise for the NLMS time constant (384 to 768 frames at the largest step),
+  so the isolation estimate reads the 15 dB margin above the gain. Design and
+  model agree bit for bit. No fix has been proved: a smaller step limit at the
+  top lets the gain reach 30 dB but lengthens the time in which the estimate
+  cannot see coupling, and a -30 dB coupling then oscillated. Coverage, mutants
+  and gate-level sign-off stop at this run.
+- The partition's sign-off misses (flow-19): fast-corner hold by 0.015 ns at 6
+  endpoints, slow-corner slew on 13 pins, and 68 Metal1 spacing markers where
+  standard-cell rows end beside two memories. An ECO stage on the routed
+  database is being written for them.
+- The top's clock tree: the tree builder's H-tree over the 4.3 mm die left the
+  top 6.4 ns short after repair (flow-29), and a tree built bottom up by
+  location leaves -1.18 ns on the functional paths and -2.83 ns on scan_en into
+  the register port in the flow's own mode (flow-31). The partitions clock their
+  flops 2.3 ns (slow) after their clock pin, which the tree balances.
+- The top's global route leaves 7 congested edges in the east column at band
+  A's height (flow-33), left to the detailed router.
+- Not run yet on the top: detailed routing, GDS, sign-off, flat timing, IR maps,
+  the scan flush of the final top, the four-state band D run on the final
+  netlist, the domain audit of the routed netlist.
 - The partition places 2.7 times the planned 18,000 cells and the top's own
-  logic 2.4 times the planned 11,000. The multipliers alone take about 22,000
-  cells of the partition in this library, so the plan's figures are not
-  reachable without cutting function; the partition's core is therefore 2,064 x
-  about 920 um instead of 2,060 x 650, and the top about 3,990 um tall instead
-  of 2,950.
-- Bench run closed_loop: the applied gain settles near 13.6 dB against 30 dB
-  requested, because the adaptation noise reads about 15 dB above the gain
-  with the step limited to 2^-8 (the specification's estimate was 27 dB).
-  Design and model agree bit for bit; the design needs a smaller step limit or
-  an isolation estimate from time-averaged weights.
-- sign-off's crossings check on the placed top flags the integrator's register
-  read, which uses the register port's held address without qualification by
-  the request synchronizer.
-- Not built yet: clock trees, routing, GDS, the partition's final views, scan
-  shift simulation, four-state netlist simulations, domain audit, IR maps,
-  coverage and mutants in CI, RTL freeze. No `signoff run` has been made on a
-  routed database, so nothing is signed off.
-- The UPF (`upf/retezat_sfc.upf`) has not been read by any tool yet.
-
+  logic 2.6 times the planned 11,000; the multipliers alone take about 22,000
+  cells of the partition in this library. The top's core is 2,329 x 4,347 um
+  against 2,350 x 2,950 in the plan.
+- The UPF is read by no tool here: OpenROAD's UPF reader has no supply ports,
+  supply sets or power states. The flow builds the two domains from the
+  partition's supply pins instead.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run` (sign-off's lock, design and bench checks at both levels, the partition's flow through placement, the early sign-off runs, the floorplan check) |
+| `make ci` | the test command: runs `.ci/run` (sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement, the early sign-off runs and the project's own checks) |
 | `tb/run.sh` | builds the testbench in Verilator and runs every run |
 | `make band-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level, one database a stage under `build/` |
-| `make band-abstract` | the partition's LEF and Liberty views (from its placed database) |
+| `make band-final band-views`, `make top-final` | clock tree, global and detailed routing, final database and GDS of each level, and the partition's views |
+| `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks on the final databases |
 | `make pictures` | layout pictures into `runs/` |
 | `python3 scripts/gen_constants.py rtl/sfc_pkg.sv` | regenerates the filterbank and estimator constants |
 
@@ -103,10 +121,11 @@ signs the design off.
 | `model/` | bit-exact reference model in SystemVerilog |
 | `tb/` | self-checking top-level testbench and its simulation models of two kit cells |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | ORFS synthesis settings and the project's own floorplan, power grid, scan and placement stages |
+| `flow/` | ORFS synthesis settings and the project's own stages from floorplan to GDS |
+| `mk/` | make rules of the later stages and checks |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
 | `upf/` | power intent |
-| `tests/` | the floorplan check and its failing case |
+| `tests/` | the project's own checks (floorplan, log unit proof, domain audit, four-state runs, scan flush, flat timing, layout measurements) and their cases |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, design review, integration notes |
