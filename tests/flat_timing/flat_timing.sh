@@ -1,0 +1,127 @@
+#!/usr/bin/env bash
+# Flat timing across the hierarchy
+set -u
+
+usage() {
+  cat <<'EOF'
+usage: flat_timing.sh --top-netlist V --band-netlist V --top-spef SPEF --band-spef SPEF --out DIR
+                      [--modes "func bandd_off shift"] [--corners "slow fast"] [--threads N]
+A SPEF path may hold {corner}, which is replaced by slow or fast.
+EOF
+  exit 2
+}
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+modes="func bandd_off shift"
+corners="slow fast"
+threads=2
+instances="u_band_a u_band_b u_band_c u_band_d"
+sdc="$root/constraints/retezat_sfc.sdc"
+top_netlist= band_netlist= top_spef= band_spef= out=
+
+# Read the arguments
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --top-netlist) top_netlist=$2; shift 2 ;;
+    --band-netlist) band_netlist=$2; shift 2 ;;
+    --top-spef) top_spef=$2; shift 2 ;;
+    --band-spef) band_spef=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --modes) modes=$2; shift 2 ;;
+    --corners) corners=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    *) usage ;;
+  esac
+done
+for value in "$top_netlist" "$band_netlist" "$top_spef" "$band_spef" "$out"; do
+  [ -n "$value" ] || usage
+done
+
+fail() {
+  echo "flat_timing: FAIL $*" >&2
+  exit 1
+}
+
+# Check every input before the first session
+for corner in $corners; do
+  case "$corner" in slow|fast) ;; *) fail "unknown corner $corner" ;; esac
+  for file in "$top_netlist" "$band_netlist" "${top_spef//\{corner\}/$corner}" "${band_spef//\{corner\}/$corner}"; do
+    [ -s "$file" ] || fail "missing or empty file $file"
+  done
+done
+for mode in $modes; do
+  case "$mode" in func|bandd_off|shift) ;; *) fail "unknown mode $mode" ;; esac
+done
+command -v sta > /dev/null || fail "sta is not on the PATH"
+
+mkdir -p "$out"
+table="$out/flat_timing.txt"
+failed=0
+
+# One session for each mode and corner, so that no corner shares a session with another
+rows=()
+for mode in $modes; do
+  for corner in $corners; do
+    run="$out/$mode/$corner"
+    rm -rf "$run"
+    mkdir -p "$run"
+    echo "flat_timing: $mode at $corner"
+    start=$(date +%s)
+    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_netlist FLAT_BAND_NETLIST=$band_netlist \
+      FLAT_TOP_SPEF=${top_spef//\{corner\}/$corner} FLAT_BAND_SPEF=${band_spef//\{corner\}/$corner} \
+      FLAT_INSTANCES="$instances" FLAT_OUT=$run FLAT_SDC=$sdc \
+      sta -no_init -no_splash -threads "$threads" -exit "$here/flat_timing.tcl" > "$run/sta.log" 2>&1
+    status=$?
+    grep '^flat_timing:' "$run/sta.log" | sed 's/^/  /'
+
+    # A session counts only if it finished and wrote every figure
+    summary="$run/summary.txt"
+    if [ $status -ne 0 ] || ! grep -q '^flat_timing: done$' "$run/sta.log"; then
+      echo "flat_timing: FAIL $mode at $corner, exit $status (see $run/sta.log)" >&2
+      grep -E '^(Error|\[ERROR)' "$run/sta.log" | head -5 >&2
+      failed=1
+      rows+=("| $mode | $corner | failed | failed | see $run/sta.log |")
+      continue
+    fi
+    errors=$(grep -cE '^(Error|\[ERROR)' "$run/sta.log")
+    if [ "$errors" -ne 0 ]; then
+      echo "flat_timing: FAIL $mode at $corner printed $errors errors (see $run/sta.log)" >&2
+      failed=1
+    fi
+    value() {
+      local line
+      line=$(grep "^$1 " "$summary") || { echo "flat_timing: FAIL $summary has no $1" >&2; return 1; }
+      echo "${line#* }"
+    }
+    if ! setup=$(value setup_wns_ns) || ! setup_tns=$(value setup_tns_ns) || ! hold=$(value hold_wns_ns) \
+      || ! hold_tns=$(value hold_tns_ns) || ! setup_end=$(value setup_endpoint) || ! hold_end=$(value hold_endpoint) \
+      || ! setup_start=$(value setup_startpoint) || ! hold_start=$(value hold_startpoint); then
+      failed=1
+      continue
+    fi
+    rows+=("| $mode | $corner | $setup ($setup_tns) | $hold ($hold_tns) | $setup_start -> $setup_end | $hold_start -> $hold_end |")
+    echo "flat_timing: $mode at $corner took $(( $(date +%s) - start )) s"
+  done
+done
+
+# Table of the runs
+{
+  echo "Flat timing of retezat_sfc over sfc_band"
+  echo
+  echo "top netlist: $top_netlist"
+  echo "band netlist: $band_netlist"
+  echo "top SPEF: $top_spef"
+  echo "band SPEF: $band_spef"
+  echo
+  echo "| Mode | Corner | Setup WNS (TNS) ns | Hold WNS (TNS) ns | Worst setup path | Worst hold path |"
+  echo "|---|---|---|---|---|---|"
+  printf '%s\n' "${rows[@]}"
+} > "$table"
+cat "$table"
+
+if [ $failed -ne 0 ]; then
+  echo "flat_timing: FAIL, see above" >&2
+  exit 1
+fi
+echo "flat_timing: every mode and corner ran"
