@@ -1,0 +1,66 @@
+# Flat timing across the hierarchy
+
+The top is timed here with the partition's own netlist in place of its timing model. OpenSTA reads the top's
+final netlist and the partition's final netlist, links the four copies (`u_band_a` to `u_band_d`) as
+hierarchical instances of `sfc_band`, reads the top's SPEF and the partition's SPEF once for each instance
+(`read_spef -path u_band_a ...`), and then reads `constraints/retezat_sfc.sdc` with propagated clocks. The
+partition's own SDC is not read, so every path inside a partition is timed on the top's clocks, uncertainty and
+derates. Each mode (`func`, `bandd_off`, `shift`) and each corner (`slow`, `fast`) runs in a session of its own.
+
+## Running it
+
+After both levels have reached their final stage, run:
+
+    make flat-timing BUILD=build NUM_CORES=2
+
+The results are written to `build/measure/flat_timing/`. The table `flat_timing.txt` holds the setup and hold
+WNS and TNS of every mode and corner, with the worst path's start and end points. Each session's folder
+(`MODE/CORNER/`) holds its log, the worst paths (`setup.rpt`, `hold.rpt`), the 50 worst endpoints, the clock
+latency and skew, and the parasitic annotation report.
+
+The inputs default to the flow's final files and can be given as make variables:
+
+| Variable | Default |
+|---|---|
+| `FLAT_TOP_NETLIST` | `BUILD/retezat_sfc/6_final.v` |
+| `FLAT_BAND_NETLIST` | `BUILD/sfc_band/6_final.v` |
+| `FLAT_TOP_SPEF` | `BUILD/retezat_sfc/6_final.spef` |
+| `FLAT_BAND_SPEF` | `BUILD/sfc_band/6_final.spef` |
+| `FLAT_MODES` | `func bandd_off shift` |
+| `FLAT_CORNERS` | `slow fast` |
+
+A SPEF path may contain `{corner}`, which is replaced by `slow` or `fast`, so that the extraction at each
+corner can be used. The flow's final stage writes one nominal SPEF for both corners.
+
+A database that has no netlist yet can be written out with `write_netlist.tcl`:
+
+    DB=build/sfc_band/6_final.odb NETLIST=build/measure/sfc_band.v \
+      openroad -exit -no_init -threads 2 tests/flat_timing/write_netlist.tcl
+
+With `SPEF=file` it also writes a placement estimate of the wires, which is useful only to try the run before
+routing. Antenna diodes are kept in this netlist, fill and decap cells are left out.
+
+## What stops a run
+
+The run fails, with a message that names the cause, when:
+
+- a netlist or SPEF is missing or empty, or a mode or corner is unknown,
+- the link leaves a black box, or an instance is not an `sfc_band` with cells in it,
+- the SPEF reader names an object that is not in the netlist, other than an antenna diode that the final
+  netlist leaves out (the diode's pin capacitance is then missing),
+- a driver with a load has no parasitics or only part of them (`report_parasitic_annotation`); drivers with no
+  load are counted and left out,
+- the SDC names an object that does not exist or prints a warning,
+- a session ends without its figures.
+
+`make flat-timing-case` runs the `func` mode at `slow` with `tests/cases/flat_timing_band_prefixed.spef` as
+the partition's SPEF. Its nets are named from the top (`u_band_a/clk`), as in a SPEF written for the flat
+design, so under `-path u_band_a` they resolve to `u_band_a/u_band_a/clk` and are not found. The target passes
+only when the run stops with that message.
+
+## Notes
+
+The port budgets count from the mean clock arrival, which `at_mean_arrival` takes over the registers of the
+session. In the flat run these include the partitions' registers, and, since `sta` has no database to tell
+macros apart, the memories' clock pins too. The top's own sign-off sees the partitions by their Liberty views
+and leaves macros out, so port slacks differ slightly between the two.
