@@ -1,6 +1,6 @@
 # Flat timing, layout measurements and IR maps of the final levels
 
-.PHONY: flat-timing flat-timing-case measure-layout ir-maps
+.PHONY: flat-timing flat-timing-case measure-layout ir-maps ir-maps-case
 
 MEASURE := $(BUILD)/measure
 FINAL ?= 6_final
@@ -41,9 +41,23 @@ measure-layout:
 	DB=$(TOP)/$(FINAL).odb OUT=$(MEASURE)/layout_retezat_sfc.md SPEF='$(MEASURE_TOP_SPEF)' PARTITION_LIBS=$(BAND) \
 	  PARTITION_TABLE=$(MEASURE)/layout_sfc_band.md $(OPENROAD) -log $(MEASURE)/layout_retezat_sfc.log tests/measure_layout.tcl
 
-# IR maps from sign-off's ir check, one picture a supply net; IR_RUN is the folder of a signoff run
-IR_RUN ?= $(BUILD)/signoff/sfc_band
-IR_DEF ?= $(BAND)/$(FINAL).def
+# IR maps from sign-off's ir check, one picture a supply net; IR_RUN is the --out folder of that signoff run
+IR_LEVEL ?= sfc_band
+IR_RUN ?= $(BUILD)/signoff/$(IR_LEVEL)
+IR_DEF ?= $(BUILD)/$(IR_LEVEL)/$(FINAL).def
+IR_NETS_sfc_band := VDD VSS
+IR_NETS_retezat_sfc := VDD VDD_D VSS
+IR_NETS ?= $(IR_NETS_$(IR_LEVEL))
 
 ir-maps:
-	$(PYTHON) tests/ir_maps.py --run $(IR_RUN) --def $(IR_DEF) --out $(MEASURE)/ir_maps
+	$(PYTHON) tests/ir_maps.py --run $(IR_RUN) --def $(IR_DEF) --nets '$(IR_NETS)' --out $(MEASURE)/ir_$(IR_LEVEL)
+
+# An empty and a header-only voltage file must each stop the maps
+ir-maps-case:
+	@mkdir -p $(MEASURE)
+	@for net in VDD VSS; do \
+	  if $(PYTHON) tests/ir_maps.py --run tests/cases/ir_maps_empty_run --die 0,0,100,100 --nets $$net \
+	    --supply $$net=1.2 --out $(MEASURE)/ir_maps_case > $(MEASURE)/ir_maps_case_$$net.log 2>&1; then \
+	    echo "ir-maps-case: $$net was drawn from an empty file"; exit 1; fi; \
+	  grep -H 'FAIL' $(MEASURE)/ir_maps_case_$$net.log; \
+	done

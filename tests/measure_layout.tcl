@@ -186,7 +186,8 @@ progress "[llength $channels] channels between macros"
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   foreach corner $corners {
-    set path [string map [list "{corner}" $corner] $::env(SPEF)]
+    set pvt [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set path [string map [list "{corner}" $corner "{pvt}" $pvt] $::env(SPEF)]
     if {![file readable $path]} {
       fail "missing SPEF $path"
     }

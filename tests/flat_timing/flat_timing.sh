@@ -6,7 +6,8 @@ usage() {
   cat <<'EOF'
 usage: flat_timing.sh --top-netlist V --band-netlist V --top-spef SPEF --band-spef SPEF --out DIR
                       [--modes "func bandd_off shift"] [--corners "slow fast"] [--threads N]
-A SPEF path may hold {corner}, which is replaced by slow or fast.
+A SPEF path may hold {corner}, replaced by slow or fast, or {pvt}, replaced by the corner's
+cell library conditions (slow_1p08V_125C or fast_1p32V_m40C), as sign-off names its extractions.
 EOF
   exit 2
 }
@@ -43,10 +44,18 @@ fail() {
   exit 1
 }
 
+# Put the corner into a SPEF path
+corner_path() {
+  local pvt
+  case "$2" in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac
+  local path=${1//\{corner\}/$2}
+  echo "${path//\{pvt\}/$pvt}"
+}
+
 # Check every input before the first session
 for corner in $corners; do
   case "$corner" in slow|fast) ;; *) fail "unknown corner $corner" ;; esac
-  for file in "$top_netlist" "$band_netlist" "${top_spef//\{corner\}/$corner}" "${band_spef//\{corner\}/$corner}"; do
+  for file in "$top_netlist" "$band_netlist" "$(corner_path "$top_spef" "$corner")" "$(corner_path "$band_spef" "$corner")"; do
     [ -s "$file" ] || fail "missing or empty file $file"
   done
 done
@@ -69,7 +78,7 @@ for mode in $modes; do
     echo "flat_timing: $mode at $corner"
     start=$(date +%s)
     SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_netlist FLAT_BAND_NETLIST=$band_netlist \
-      FLAT_TOP_SPEF=${top_spef//\{corner\}/$corner} FLAT_BAND_SPEF=${band_spef//\{corner\}/$corner} \
+      FLAT_TOP_SPEF=$(corner_path "$top_spef" "$corner") FLAT_BAND_SPEF=$(corner_path "$band_spef" "$corner") \
       FLAT_INSTANCES="$instances" FLAT_OUT=$run FLAT_SDC=$sdc \
       sta -no_init -no_splash -threads "$threads" -exit "$here/flat_timing.tcl" > "$run/sta.log" 2>&1
     status=$?

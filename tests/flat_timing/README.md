@@ -29,8 +29,10 @@ The inputs default to the flow's final files and can be given as make variables:
 | `FLAT_MODES` | `func bandd_off shift` |
 | `FLAT_CORNERS` | `slow fast` |
 
-A SPEF path may contain `{corner}`, which is replaced by `slow` or `fast`, so that the extraction at each
-corner can be used. The flow's final stage writes one nominal SPEF for both corners.
+The flow's final stage writes one nominal SPEF for both corners. To use an extraction for each corner, put
+`{corner}` (replaced by `slow` or `fast`) or `{pvt}` (replaced by `slow_1p08V_125C` or `fast_1p32V_m40C`) into
+the path. Sign-off names its extractions in the second way, for example
+`build/signoff/sfc_band/parasitics/{pvt}.spef`.
 
 A database that has no netlist yet can be written out with `write_netlist.tcl`:
 
