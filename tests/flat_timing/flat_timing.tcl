@@ -51,29 +51,25 @@ proc wire_loads {pin} {
   return $count
 }
 
-# Libraries of the corner
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set memory_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cell_libraries {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
-set memory_suffixes {slow slow_1p08V_125C.lib fast fast_1p32V_m55C.lib}
-set memories {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist}
-if {![dict exists $cell_libraries $corner]} {
+# Libraries of the corner, read by the flow's own list. In sta the thread count is an sta command.
+if {$corner ni {slow fast}} {
   fail "unknown corner $corner (slow or fast)"
 }
-set libraries [list $platform_lib/[dict get $cell_libraries $corner]]
-foreach name $memories {
-  lappend libraries $memory_lib/${name}_[dict get $memory_suffixes $corner]
-}
-foreach path [concat $libraries [list $top_netlist $band_netlist $top_spef $band_spef $sdc_file]] {
+foreach path [list $top_netlist $band_netlist $top_spef $band_spef $sdc_file] {
   if {![file readable $path]} {
     fail "missing file $path"
   }
 }
-foreach path $libraries {
-  read_liberty $path
+proc set_thread_count {count} {
+  sta::set_thread_count $count
 }
-progress "read [llength $libraries] libraries for corner $corner"
+set ::env(NUM_CORES) [sta::thread_count]
+set memories {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist}
+set block_libraries {}
+set corners [list $corner]
+source [file dirname [info script]]/../../flow/common/libraries.tcl
+progress "read the cell library and [llength $memories] memories for corner $corner"
 
 # Link the top over the partition's netlist, with no black boxes
 read_verilog $band_netlist
