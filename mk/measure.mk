@@ -19,16 +19,24 @@ flat-timing:
 	  --top-spef '$(FLAT_TOP_SPEF)' --band-spef '$(FLAT_BAND_SPEF)' --modes '$(FLAT_MODES)' \
 	  --corners '$(FLAT_CORNERS)' --threads $(NUM_CORES) --out $(MEASURE)/flat_timing
 
-# The partition's SPEF with its nets named from the top (u_band_a/...) must stop the run
+# Two partition SPEFs that must stop the run: one with its nets named from the top (u_band_a/...), which the
+# reader can't find, and one that holds only three port nets, so nearly every driver stays unannotated
+FLAT_CASES := prefixed:net+u_band_a/clk+not+found partial:loaded+drivers+without+full+parasitics
+
 flat-timing-case:
 	@mkdir -p $(MEASURE)
-	@if tests/flat_timing/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --band-netlist $(FLAT_BAND_NETLIST) \
-	  --top-spef '$(FLAT_TOP_SPEF)' --band-spef tests/cases/flat_timing_band_prefixed.spef --modes func \
-	  --corners slow --threads $(NUM_CORES) --out $(MEASURE)/flat_timing_case > $(MEASURE)/flat_timing_case.log 2>&1; \
-	then echo "flat-timing-case: the prefixed SPEF was accepted"; false; \
-	elif grep -q 'FAIL read_spef: .*net u_band_a/clk not found' $(MEASURE)/flat_timing_case.log; \
-	then echo "flat-timing-case: failed as it should"; \
-	else echo "flat-timing-case: failed for another reason"; tail -5 $(MEASURE)/flat_timing_case.log; false; fi
+	@for item in $(FLAT_CASES); do \
+	  name=$${item%%:*}; expected=$$(echo $${item#*:} | tr + ' '); log=$(MEASURE)/flat_timing_case_$$name.log; \
+	  if tests/flat_timing/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --band-netlist $(FLAT_BAND_NETLIST) \
+	    --top-spef '$(FLAT_TOP_SPEF)' --band-spef tests/cases/flat_timing_band_$$name.spef --modes func \
+	    --corners slow --threads $(NUM_CORES) --out $(MEASURE)/flat_timing_case_$$name > $$log 2>&1; then \
+	    echo "flat-timing-case: $$name was accepted"; exit 1; \
+	  elif grep -q "FAIL.*$$expected" $$log; then \
+	    echo "flat-timing-case: $$name failed as it should: $$(grep -m1 'flat_timing: FAIL' $$log | cut -c1-150)"; \
+	  else \
+	    echo "flat-timing-case: $$name failed for another reason"; tail -5 $$log; exit 1; \
+	  fi; \
+	done
 
 # Layout figures of each level; the top's chain lengths add the partition's
 MEASURE_BAND_SPEF ?= $(BAND)/$(FINAL).spef

@@ -55,10 +55,13 @@ The run fails, with a message that names the cause, when:
 - the SDC names an object that does not exist or prints a warning,
 - a session ends without its figures.
 
-`make flat-timing-case` runs the `func` mode at `slow` with `tests/cases/flat_timing_band_prefixed.spef` as
-the partition's SPEF. Its nets are named from the top (`u_band_a/clk`), as in a SPEF written for the flat
-design, so under `-path u_band_a` they resolve to `u_band_a/u_band_a/clk` and are not found. The target passes
-only when the run stops with that message.
+`make flat-timing-case` runs the `func` mode at `slow` twice, each time with a bad partition SPEF from
+`tests/cases/`, and passes only when each run stops with the expected message:
+
+| Case | Fault | Expected stop |
+|---|---|---|
+| `flat_timing_band_prefixed.spef` | nets named from the top (`u_band_a/clk`), as in a SPEF of the flat design, so under `-path u_band_a` they are not found | `net u_band_a/clk not found` |
+| `flat_timing_band_partial.spef` | only the nets of three ports | `loaded drivers without full parasitics` |
 
 ## Notes
 
