@@ -251,6 +251,22 @@ foreach clock [all_clocks] {
 }
 progress "clock latency and skew measured"
 
+# Flag a clock whose port drives its sinks directly, as before clock tree synthesis; its latency is then that of
+# one unbuffered net
+set tree_notes {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pins [llength [[$bterm getNet] getITerms]]
+    if {$pins > 64} {
+      lappend tree_notes "Clock [get_name $clock] has no tree: port [$bterm getName] drives $pins pins directly."
+    }
+  }
+}
+
 # Clock arrival at each partition's clock pin
 set pin_rows {}
 foreach inst $macros {
@@ -439,6 +455,12 @@ puts $out ""
 puts $out "Latency is the rising edge's source and network latency at the registers; spread is max less min. The skew"
 puts $out "columns are report_clock_skew's worst setup and hold figures, with uncertainty and CRPR."
 puts $out ""
+foreach note $tree_notes {
+  puts $out $note
+}
+if {[llength $tree_notes] > 0} {
+  puts $out ""
+}
 puts $out "| Clock | Corner | Min latency (ns) | Max latency (ns) | Spread (ns) | Setup skew (ns) | Hold skew (ns) |"
 puts $out "|---|---|---|---|---|---|---|"
 foreach row $clock_rows {
