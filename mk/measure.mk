@@ -6,7 +6,7 @@ MEASURE := $(BUILD)/measure
 FINAL ?= 6_final
 
 # Flat timing: the top over four copies of the partition, each mode and corner in a session of its own.
-# The SPEF paths may hold {corner}, for sign-off's extraction at each corner.
+# The SPEF paths may hold {corner} or {pvt}, for sign-off's extraction at each corner.
 FLAT_TOP_NETLIST ?= $(TOP)/$(FINAL).v
 FLAT_BAND_NETLIST ?= $(BAND)/$(FINAL).v
 FLAT_TOP_SPEF ?= $(TOP)/$(FINAL).spef
@@ -60,12 +60,19 @@ IR_NETS ?= $(IR_NETS_$(IR_LEVEL))
 ir-maps:
 	$(PYTHON) tests/ir_maps.py --run $(IR_RUN) --def $(IR_DEF) --nets '$(IR_NETS)' --out $(MEASURE)/ir_$(IR_LEVEL)
 
-# An empty and a header-only voltage file must each stop the maps
+# An empty and a header-only voltage file must each stop the maps with their own message
+IR_CASES := VDD:is+empty VSS:has+a+header+and+no+rows
+
 ir-maps-case:
 	@mkdir -p $(MEASURE)
-	@for net in VDD VSS; do \
+	@for item in $(IR_CASES); do \
+	  net=$${item%%:*}; expected=$$(echo $${item#*:} | tr + ' '); log=$(MEASURE)/ir_maps_case_$$net.log; \
 	  if $(PYTHON) tests/ir_maps.py --run tests/cases/ir_maps_empty_run --die 0,0,100,100 --nets $$net \
-	    --supply $$net=1.2 --out $(MEASURE)/ir_maps_case > $(MEASURE)/ir_maps_case_$$net.log 2>&1; then \
-	    echo "ir-maps-case: $$net was drawn from an empty file"; exit 1; fi; \
-	  grep -H 'FAIL' $(MEASURE)/ir_maps_case_$$net.log; \
+	    --supply $$net=1.2 --out $(MEASURE)/ir_maps_case > $$log 2>&1; then \
+	    echo "ir-maps-case: $$net was drawn from an empty file"; exit 1; \
+	  elif grep -q "FAIL.*$$expected" $$log; then \
+	    echo "ir-maps-case: $$net failed as it should: $$(grep -m1 FAIL $$log)"; \
+	  else \
+	    echo "ir-maps-case: $$net failed for another reason"; tail -5 $$log; exit 1; \
+	  fi; \
 	done
