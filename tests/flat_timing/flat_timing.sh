@@ -70,6 +70,7 @@ failed=0
 
 # One session for each mode and corner, so that no corner shares a session with another
 rows=()
+inside_rows=()
 for mode in $modes; do
   for corner in $corners; do
     run="$out/$mode/$corner"
@@ -110,6 +111,15 @@ for mode in $modes; do
       continue
     fi
     rows+=("| $mode | $corner | $setup ($setup_tns) | $hold ($hold_tns) | $setup_start -> $setup_end | $hold_start -> $hold_end |")
+    inside="| $mode | $corner |"
+    for instance in $instances; do
+      if ! inside_setup=$(value "setup_inside_${instance}_ns") || ! inside_hold=$(value "hold_inside_${instance}_ns"); then
+        failed=1
+        continue 2
+      fi
+      inside="$inside $inside_setup / $inside_hold |"
+    done
+    inside_rows+=("$inside")
     echo "flat_timing: $mode at $corner took $(( $(date +%s) - start )) s"
   done
 done
@@ -126,6 +136,18 @@ done
   echo "| Mode | Corner | Setup WNS (TNS) ns | Hold WNS (TNS) ns | Worst setup path | Worst hold path |"
   echo "|---|---|---|---|---|---|"
   printf '%s\n' "${rows[@]}"
+  echo
+  echo "Worst setup / hold slack (ns) of register-to-register paths inside each partition"
+  echo
+  header="| Mode | Corner |"
+  rule="|---|---|"
+  for instance in $instances; do
+    header="$header $instance |"
+    rule="$rule---|"
+  done
+  echo "$header"
+  echo "$rule"
+  [ ${#inside_rows[@]} -eq 0 ] || printf '%s\n' "${inside_rows[@]}"
 } > "$table"
 cat "$table"
 

@@ -196,6 +196,29 @@ foreach {kind side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 50 -sort_by_slack -format end > $out_dir/${kind}_endpoints.rpt
   progress "$kind WNS [format %.3f $worst] ns, TNS [format %.3f $total] ns, worst $startpoint -> $endpoint"
 }
+
+# Paths from register to register inside each partition, which compare with the partition's own sign-off
+set clock_pins {}
+set data_pins {}
+foreach {list_name option} {clock_pins -clock_pins data_pins -data_pins} {
+  foreach pin [all_registers -edge_triggered $option] {
+    set name [get_full_name $pin]
+    dict lappend $list_name [lindex [split $name /] 0] $pin
+  }
+}
+foreach instance $instances {
+  if {![dict exists $clock_pins $instance] || ![dict exists $data_pins $instance]} {
+    fail "no registers found inside $instance"
+  }
+  set launch [dict get $clock_pins $instance]
+  set capture [dict get $data_pins $instance]
+  foreach {kind side} {setup max hold min} {
+    set paths [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $summary "${kind}_inside_${instance}_ns $slack"
+    progress "$kind inside $instance: $slack ns"
+  }
+}
 close $summary
 
 # Clock latency and skew of the flat tree

@@ -14,7 +14,10 @@ After both levels have reached their final stage, run:
     make flat-timing BUILD=build NUM_CORES=2
 
 The results are written to `build/measure/flat_timing/`. The table `flat_timing.txt` holds the setup and hold
-WNS and TNS of every mode and corner, with the worst path's start and end points. Each session's folder
+WNS and TNS of every mode and corner, with the worst path's start and end points. A second table gives the worst
+setup and hold slack of the register-to-register paths inside each partition, which you can compare with the
+partition's own sign-off, since the clock latency up to the partition's clock pin is common to both ends of
+such a path. Each session's folder
 (`MODE/CORNER/`) holds its log, the worst paths (`setup.rpt`, `hold.rpt`), the 50 worst endpoints, the clock
 latency and skew, and the parasitic annotation report.
 
