@@ -216,6 +216,12 @@ foreach instance $instances {
     set paths [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
     puts $summary "${kind}_inside_${instance}_ns $slack"
+    if {[llength $paths]} {
+      sta::set_report_path_format full_clock_expanded
+      sta::redirect_file_begin $out_dir/${kind}_inside_$instance.rpt
+      sta::report_path_ends $paths
+      sta::redirect_file_end
+    }
     progress "$kind inside $instance: $slack ns"
   }
 }
