@@ -61,7 +61,8 @@ chains, 2,112, 2,113, 2,113 and 81 flops at 11:48 and 2,117, 2,118, 2,118 and
 | partition, link cut in chain 3 | chain 3 broken at `u_canceller.u_squares.sum[0]`, 797 flops on no chain | chain 3 never repeats its input | fails as expected |
 | partition, one SCE tied low | 8 | chain 0 never repeats its input | fails as expected |
 | synthesized top (e8f515b) with four placed partitions, chains 0 to 15 only | 2,388 and 7 x 2,391 flops on chains 0 to 7, 796 and 7 x 797 on 8 to 15 | every chain out after exactly its length | pass (that netlist has no chains 16 to 19) |
-| placed top, 11:48 and 12:29 | 20, all 31,919 (11:48) and 31,934 (12:29) scan flops, 3 scan flops drive resets | only chain 0 repeats its input, `pwr_d_en` falls when `scan_en` rises | fail, listed in `pending` |
+| placed top, 11:48 and 12:29 | 20, all 31,919 (11:48) and 31,934 (12:29) scan flops, 3 scan flops drive resets | only chain 0 repeats its input, `pwr_d_en` falls when `scan_en` rises | fail (before the flow left reset registers out of the chains) |
+| placed top of run flow-28 (commit 4575ab4) with the routed partition of flow-19 | 20: 2,388 and 7 x 2,391 flops on chains 0 to 7, 796 and 7 x 797 on 8 to 15, 3 x 2,119 on 16 to 18, 80 on 19 | every chain out after exactly its length, `pwr_d_en` stays high | pass |
 | placed top of 11:48 through `reset_bypass.py` | 20, all 31,919 scan flops, no reset follows a shifting register | every chain out after exactly its length, `pwr_d_en` stays high | pass |
 
 The placed top fails because three registers that drive resets are on chains:
