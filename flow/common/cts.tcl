@@ -99,6 +99,7 @@ estimate_parasitics -placement
 # Repair setup, then hold with a small margin at both corners
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
+global_connect
 
 # Legalize the repair's cells
 detailed_placement
