@@ -1,0 +1,85 @@
+Clock tree and global routing of the top (flow-28 to flow-33)
+==============================================================
+
+The top was placed again with the routed partition's views (flow-28, commit
+4575ab4): -0.148 ns of setup, as with the estimated views. The partition's clock
+pin carries its tree as clock-tree-path arcs, 1.83 to 2.33 ns at the slow corner.
+The later stages ran with ``make top-final`` on that placement, each from the
+database of the stage before.
+
+Clock tree
+----------
+
+The tree builder's H-tree spans the whole 2,329 x 4,347 um core, but the top's
+sinks lie only in the two columns and the south strip. Its branch points fall
+over the partitions, where no buffer can stand, and long wires then reach the
+sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Latency, slow (ns)
+     - After repair
+   * - flow-28
+     - builder, sg13g2_buf_8 every 100 um, balanced to the partitions
+     - 9.96 (mean)
+     - WNS -8.49 ns, 3,614 hold buffers
+   * - flow-29
+     - builder, sg13g2_buf_16 every 400 um, balanced to the partitions
+     - 6.5 to 9.7 (41 delay buffers on the register tree)
+     - WNS -6.41 ns
+   * - flow-30
+     - builder, no balance to the partitions, levels balanced
+     - 2.9 to 6.4
+     - stopped in hold repair on a protected band D net (ODB-0372)
+   * - flow-31
+     - bottom up by location (``flow/retezat_sfc/clock_tree.tcl``)
+     - 1.6 to 7.4 before repair
+     - functional WNS -1.18 ns, scan_en to the register port -2.83 ns
+
+The bottom-up tree splits each clock net's sinks by location into groups of at
+most eight, with a sg13g2_buf_16 at each group's centre, level by level, and
+buffers clock wires every 250 um. Its skew before repair is larger, but its
+short leaves let repair bring the functional paths to -1.18 ns. The worst are
+the carrier sums' read of ``sum_q`` into the log unit and the limiter's carrier
+select. The scan_en paths exist only in the flow's own mode, where scan_en is
+left free; sign-off's modes hold it at 0 or 1.
+
+Global routing
+--------------
+
+Over the partitions only TopMetal2 is free, so the columns and the south strip
+carry every other wire. With the partition's adjustments (0.65 on Metal2, 0.5
+on Metal3) global routing overflowed by 6,710 edges after 50 rounds (flow-32).
+With 0.3 and 0.25 it left 7 edges, each over by one track, all in the east
+column at 994 to 1008 um, where the carrier sums' logic reaches up beside band
+A (flow-33)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          378228        144369           38.17%             0 /  1 /  1
+  Metal3          480198        147481           30.71%             0 /  0 /  0
+  Metal4          488564         97778           20.01%             0 /  1 /  6
+  Metal5          578741         25442            4.40%             0 /  0 /  0
+  TopMetal1        76375          4136            5.42%             0 /  0 /  0
+  TopMetal2        36204             0            0.00%             0 /  0 /  0
+
+  violation type: Vertical congestion
+    comment: capacity:19 usage:20 overflow:1
+    bbox = (2232.0000, 1000.8000) - (2239.2000, 1008.0000)
+
+The stage now leaves up to 20 such edges to the detailed router and records
+their count. A wider east column, or the carrier sums held in the south strip,
+would remove them; neither was tried. Antenna repair at global route found 150
+violations and inserted 166 jumpers and 14 diodes, and its incremental reroutes
+took most of the stage.
+
+Sign-off on the clock tree database
+-----------------------------------
+
+``signoff run signoff/retezat_sfc.toml -D final=5_cts`` with the checks that
+need no routing passed size, equiv, rtl, structure, crossings, placement and
+macros. Grid failed on 10,578 supply pins of the tree stage's repair cells,
+which the stage did not connect (fixed since). The timing checks need routed
+nets and did not run.
