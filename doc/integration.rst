@@ -49,6 +49,20 @@ Clocks and resets
 resets may assert at any time and are released inside the block through its own
 synchronizers. Keep ``scan_en`` and ``test_mode`` low in functional use.
 
+Scan
+----
+
+The 20 chains shift at up to 25 MHz: chains 0 to 7 run through bands A, B and C
+in series (about 2,390 flops each), chains 8 to 15 through band D (797), chains
+16 to 18 through the top's ``clk`` registers (2,119) and chain 19 through its
+``reg_clk`` registers (80), in the placed top of run flow-28. The chain ports
+are timed at half the shift period outside in shift mode and at a tenth of the
+core period in the functional modes, where they carry nothing that the board
+uses. Band D's chains shift only with band D powered up: power it up through
+``BANDD_CTRL`` in functional mode, then raise ``test_mode``, which holds the
+sequencer. The reset registers are not on any chain and hold their released
+value while ``rst_n`` and ``reg_rst_n`` are high.
+
 Programming
 -----------
 
