@@ -83,3 +83,31 @@ need no routing passed size, equiv, rtl, structure, crossings, placement and
 macros. Grid failed on 10,578 supply pins of the tree stage's repair cells,
 which the stage did not connect (fixed since). The timing checks need routed
 nets and did not run.
+
+Antenna repair at global route (flow-34)
+----------------------------------------
+
+With up to 20 congested edges allowed, the initial route left 7. Antenna repair
+then found 150 violations, inserted 166 jumpers and 14 diodes, and rerouted the
+changed nets incrementally, which cannot leave congestion: after 70 minutes it
+stopped::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the top has no global-route database yet. Removing the 7 edges (a wider east
+column, or the carrier sums held in the south strip), or repairing antennas only
+after detailed routing, as the partition does for its last round, are the next
+steps. Neither was run.
+
+Partition ECO (flow-35)
+-----------------------
+
+An ECO stage on the partition's routed database (on a side branch, not kept on
+main) shortened the standard-cell rows beside the memories by 0.96 um with their
+Metal1 rail ends cut back, for the 68 M1.b markers, and repaired slew with a 20%
+margin and hold with 0.06 ns. The router ended with no marker and no antenna
+violation, and hold read +0.060 ns. But repair_design split the fanout of
+``u_canceller.update_select[0]``, which only its antenna diodes raised, over
+sg13g2_buf_1 buffers while the changed nets had no parasitics, and the final
+stage read -1.233 ns of setup. The stage is not in the flow. Sign-off did not
+judge its result, so the M1.b fix is unconfirmed.

@@ -50,3 +50,5 @@ flow-30,bcb5d56,retezat_sfc,cts,,,,,,,,no insertion delay and level balancing; s
 flow-31,bcb5d56,retezat_sfc,cts,-2.827,-274.818,0.005,,,798920,35079,trees built bottom up by location (working-tree edits of flow/retezat_sfc/clock_tree.tcl); latency 1.6 to 7.4 ns slow before repair; after repair functional paths -1.18 and scan_en to the register port -2.83 (flow mode only)
 flow-32,7575865,retezat_sfc,grt,,,,6710,,,,bottom-up clock tree of flow-31 (5_cts.odb kept); 596 diodes beside the partitions' pins; global route overflowed by 6710 edges after 50 rounds with adjustments of 0.65 on Metal2 and 0.5 on Metal3
 flow-33,fdaa9e6,retezat_sfc,grt,,,,7,,,,adjustments 0.3 on Metal2 and 0.25 on Metal3: overflow down to 7 edges (Metal2 1 and Metal4 6) in the east column at y 994 to 1008 um after 50 rounds
+flow-34,3080a63,retezat_sfc,grt,,,,7,,,,adjustments 0.3/0.25 with up to 20 congested edges allowed: initial route left 7; antenna repair found 150 violations and inserted 166 jumpers and 14 diodes; its incremental reroutes ran 70 minutes and stopped on GRT-0232 (congestion too high)
+flow-35,6270cae,sfc_band,eco,0.352,,0.060,,0,888049,51792,ECO stage on the routed partition of flow-19 (commit of a side branch; the stage was not kept on main): rows beside memories shortened 0.96 um with rail ends cut; 16 slew buffers and 143 hold buffers; after the final stage setup fell to -1.233 ns (fanout buffers on u_canceller.update_select without parasitics)
