@@ -38,7 +38,9 @@ corner.
 | Top placed WNS | -0.36 ns or better | -0.148 ns | flow-27, b846373 |
 | Partition routed setup / hold | met at every corner | +0.038 ns / -0.015 ns (6 endpoints) | partition sign-off, flow-19, e29117e |
 | Partition DRC, LVS, antenna, IR | clean, drop within the limit | 68 M1.b markers; LVS, antenna clean; IR 0.09% | partition sign-off, flow-19, e29117e |
-| Top clock tree, routing, GDS | signed off | in progress (below) | flow-31 to flow-33 |
+| Top clock tree | signed off | built bottom up: functional WNS -1.18 ns after repair | flow-31 |
+| Top routing, GDS | signed off | global route stops on congestion in antenna repair; no detailed route, GDS or full sign-off | flow-34 |
+| Top sign-off on the clock tree database | | size, equiv, rtl, structure, crossings, placement, macros pass; grid failed on unconnected repair cells (fixed since) | `runs/flow_backend_top.rst` |
 
 Closed:
 
@@ -72,14 +74,20 @@ Open:
 - The partition's sign-off misses (flow-19): fast-corner hold by 0.015 ns at 6
   endpoints, slow-corner slew on 13 pins, and 68 Metal1 spacing markers where
   standard-cell rows end beside two memories. An ECO stage on the routed
-  database is being written for them.
+  database repaired hold and slew and shortened the rows, but its fanout repair
+  broke setup (-1.233 ns), so it was not kept (flow-35).
 - The top's clock tree: the tree builder's H-tree over the 4.3 mm die left the
   top 6.4 ns short after repair (flow-29), and a tree built bottom up by
   location leaves -1.18 ns on the functional paths and -2.83 ns on scan_en into
   the register port in the flow's own mode (flow-31). The partitions clock their
   flops 2.3 ns (slow) after their clock pin, which the tree balances.
 - The top's global route leaves 7 congested edges in the east column at band
-  A's height (flow-33), left to the detailed router.
+  A's height (flow-33), where the carrier sums' logic reaches up beside band A.
+  Antenna repair at global route then reroutes incrementally, which cannot
+  leave congestion, and stops on GRT-0232 after 70 minutes (flow-34). A wider
+  east column or the carrier sums held in the south strip would remove the
+  congestion; neither was run. The congestion report is in
+  `runs/flow_backend_top.rst`.
 - Not run yet on the top: detailed routing, GDS, sign-off, flat timing, IR maps,
   the scan flush of the final top, the four-state band D run on the final
   netlist, the domain audit of the routed netlist.
