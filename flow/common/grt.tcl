@@ -88,9 +88,14 @@ if {$route_repair} {
 }
 
 # Repair antennas with diodes and route the changed nets again. The margin covers the difference to the detailed
-# routes, after which every repair costs another detailed route.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
+# routes, after which every repair costs another detailed route. A level that sets grt_antenna_repair to 0 repairs
+# only after detailed routing: an incremental global reroute cannot leave congestion that the first route allowed.
+if {![info exists grt_antenna_repair] || $grt_antenna_repair} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+} else {
+  puts "Antennas: repair left to the detailed routing stage"
+}
 check_antennas -report_file $reports/5_grt_antennas.rpt
 
 # Fill the rows before detailed routing

@@ -103,6 +103,9 @@ set route_allowed_overflow 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
+# Antenna repair at global route found 150 violations and its incremental reroutes, which cannot leave the allowed
+# congestion, stopped on GRT-0232 after 70 minutes (run flow-34): the top repairs after detailed routing only.
+set grt_antenna_repair 0
 set route_repair 0
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
