@@ -42,6 +42,20 @@ proc output_net {block iterm} {
   return $net
 }
 
+# Whether a flop's reset pin is driven by a reset net rather than a tie
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -89,6 +103,21 @@ dict for {root chains} $chains_by_clock {
     set members [lrange $ordered $start [expr {$end - 1}]]
     set start $end
 
+    # End the chain on a flop with a reset, so that scan_out is known after reset and not only once data has
+    # passed. The last such flop in the order moves to the end.
+    if {[info exists scan_end_on_reset] && $scan_end_on_reset} {
+      for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+        if {[has_reset [lindex $members $last]]} {
+          break
+        }
+      }
+      if {$last < 0} {
+        error "chain $chain holds no flop with a reset to end on"
+      }
+      set flop [lindex $members $last]
+      set members [linsert [lreplace $members $last $last] end $flop]
+    }
+
     # Link scan_in, the flops and scan_out
     set in_port [$block findBTerm [format $scan_in_pattern $chain]]
     set previous [$in_port getNet]
@@ -105,7 +134,7 @@ dict for {root chains} $chains_by_clock {
     set old [$out_port getNet]
     $out_port disconnect
     $out_port connect $previous
-    puts "Scan: chain $chain has [llength $members] flops"
+    puts "Scan: chain $chain has [llength $members] flops, ending on [[lindex $members end] getName]"
 
     # Remove the tie that held scan_out low, once it drives nothing
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {

@@ -69,6 +69,9 @@ set scan_out_pattern {scan_out[%d]}
 # the middle of a shift; left out, it holds its released value while rst_n and reg_rst_n are high.
 set scan_exclude {*_sync.stage* u_bandd_sequencer.* *reset_sync.* u_input.partition_rst_n* bandd_sequencer_rst_n*}
 set scan_band_height 60.0
+# Each chain ends on a flop with a reset: chains 16, 17 and 19 ended on datapath and held write data registers,
+# which left scan_out unknown after reset in the four-state run on the routed netlist
+set scan_end_on_reset 1
 
 # Reset and scan enable trees
 set control_tree_buffer sg13g2_buf_8

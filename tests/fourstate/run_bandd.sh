@@ -69,6 +69,20 @@ if ! grep -q '^module sfc_band_rtl ' "$out/sfc_band_rtl.sv"; then
   echo "FOURSTATE BANDD FAIL"
   exit 1
 fi
+# Give the kit's flops and latches a Q delay of 50 ps in a copy of its models. Behind a clock tree of zero-delay
+# buffers, a flop that changes Q in the same time step as a later-clocked flop samples it passes the new value on.
+cells=$out/sg13g2_stdcell_qdelay.v
+sed -e 's/^\([[:space:]]*\)buf (Q, int_fwire_IQ);/\1buf #0.05 (Q, int_fwire_IQ);/' \
+  -e 's/^\([[:space:]]*\)not (int_fwire_IQN, int_fwire_IQ);/\1not #0.05 (int_fwire_IQN, int_fwire_IQ);/' \
+  "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v > "$cells"
+delayed=$(grep -c 'buf #0.05 (Q, int_fwire_IQ);' "$cells")
+if [ "$delayed" -lt 14 ]; then
+  echo "only $delayed flop and latch outputs of the kit's models got a Q delay"
+  echo "FOURSTATE BANDD FAIL"
+  exit 1
+fi
+echo "models: Q delay on $delayed flops and latches"
+
 rtl=(rtl/sfc_pkg.sv "$out/sfc_band_rtl.sv" tests/fourstate/sfc_band_shell.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/sfc_pkg.sv ] || [ "$file" = rtl/sfc_band.sv ] && continue
@@ -79,7 +93,7 @@ done
 sources=(
   "${rtl[@]}"
   "$netlist"
-  "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  "$cells"
   "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v
   "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
