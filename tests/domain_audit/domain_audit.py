@@ -189,6 +189,7 @@ def main():
     say("Band D outputs")
     say(f"{'pin':<16} {'net':<28} {'clamp':<38} {'enable':<16} {'off'}")
     outputs = 0
+    diodes = 0
     for pin, direction in pins:
         if direction != "output":
             continue
@@ -206,6 +207,12 @@ def main():
                 failures.append(f"{arguments.band}/{pin} (net {net}) drives port {load_pin} without a clamp")
                 continue
             cell = top.instances[instance].cell
+
+            # Accept antenna diodes, which have no gate for a floating net to leak through
+            if cell.startswith("sg13g2_antennanp"):
+                diodes += 1
+                say(f"{pin:<16} {net:<28} {instance:<38} {'(diode)':<16} -")
+                continue
             data, enable_pin = audit.split(instance) if CLAMP.match(instance) else ("A", "B")
             if not CLAMP.match(instance) or not cell.startswith("sg13g2_and2") or load_pin != data:
                 failures.append(f"{arguments.band}/{pin} (net {net}) reaches {instance}/{load_pin} ({cell}) "
@@ -266,7 +273,8 @@ def main():
 
     # Totals
     say("")
-    say(f"audit: {outputs} output and {inputs} input pins of {arguments.band} checked")
+    say(f"audit: {outputs} output and {inputs} input pins of {arguments.band} checked, {diodes} antenna diodes "
+        f"on its outputs")
     if outputs == 0 or inputs == 0:
         failures.append(f"no crossing found on one side of {arguments.band}")
     for failure in failures:
