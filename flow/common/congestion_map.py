@@ -360,6 +360,25 @@ def blocked_share(shapes, name, x_edges, y_edges):
     return counts / np.outer(np.diff(y_cuts), np.diff(x_cuts))
 
 
+def group_cells(selected):
+    """Selected gcells joined when within two gcells of each other, largest group first"""
+    left = {tuple(cell) for cell in np.argwhere(selected)}
+    groups = []
+    while left:
+        pending = [left.pop()]
+        group = []
+        while pending:
+            row, column = pending.pop()
+            group.append((row, column))
+            for near in [(row + dy, column + dx) for dy in range(-2, 3) for dx in range(-2, 3)]:
+                if near in left:
+                    left.remove(near)
+                    pending.append(near)
+        groups.append(np.array(group))
+    groups.sort(key=len, reverse=True)
+    return groups
+
+
 def colours(ratio):
     painted = np.stack([np.interp(ratio, STOPS, RAMP[:, channel]) for channel in range(3)], axis=-1)
     painted[ratio > 1.0 + 1e-9] = OVER
@@ -598,7 +617,20 @@ def main():
 
     drawn = ratios["cover"] if arguments.demand == "cover" else gcell_edges_ratio
     worst = drawn[routed].max(axis=0)
-    demand = cover
+    worst_layer = np.array(routed)[drawn[routed].argmax(axis=0)]
+
+    # Group the drawn gcells over 90% and over 100%
+    for threshold, shown in ((0.9, 8), (1.0 + 1e-9, 20)):
+        groups = group_cells(worst > threshold)
+        say(f"{arguments.demand}: {sum(len(group) for group in groups)} drawn gcells over "
+            f"{threshold * 100:.0f}% in {len(groups)} groups")
+        for group in groups[:shown]:
+            layers = sorted({names[worst_layer[row, column]] for row, column in group}, key=names.index)
+            finite = [worst[row, column] for row, column in group if np.isfinite(worst[row, column])]
+            say(f"{arguments.demand}: {len(group):5d} gcells in x {x_edges[group[:, 1].min()] / dbu:.1f} to "
+                f"{x_edges[group[:, 1].max() + 1] / dbu:.1f} um, y {y_edges[group[:, 0].min()] / dbu:.1f} to "
+                f"{y_edges[group[:, 0].max() + 1] / dbu:.1f} um, worst {max(finite, default=np.inf):.2f} on "
+                + " ".join(layers))
 
     # Map, north up, each pixel showing its gcell's worst layer
     width = arguments.width
@@ -609,7 +641,7 @@ def main():
     pixel_x = cell_index((die[0] + (np.arange(width) + 0.5) / scale).astype(np.int64), x_edges, False)
     pixel_y = cell_index((die[3] - (np.arange(height) + 0.5) / scale).astype(np.int64), y_edges, False)
     values = worst[np.ix_(pixel_y, pixel_x)]
-    used = demand[routed].sum(axis=0)[np.ix_(pixel_y, pixel_x)] > 0
+    used = cover[routed].sum(axis=0)[np.ix_(pixel_y, pixel_x)] > 0
     area = image[margin:margin + height, margin:margin + width]
     area[used] = colours(np.where(np.isfinite(values[used]), values[used], 0.0))
     area[np.isinf(values)] = BLOCKED
