@@ -608,11 +608,11 @@ def main():
             for edge_row, edge_column, side in neighbours:
                 use = sum(crossing[index, edge_row, edge_column] for index in along)
                 room = sum(edge_capacity[index, edge_row, edge_column] for index in along)
-                sides.append(f"{side} edge {use:.0f}/{room:.0f}")
-            say(f"report gcell ({box[0]:.1f}, {box[1]:.1f}) um, {direction.lower()} on layer {layer}: "
-                f"{direction.lower()} layers together " + ", ".join(sides) + ", cover " +
-                " ".join(f"{names[index]} {cover[index, row, column]:.0f}/{capacity[index, row, column]:.1f}"
-                         for index in along))
+                layers = " ".join(f"{names[index]} {crossing[index, edge_row, edge_column]:.0f}/"
+                                  f"{edge_capacity[index, edge_row, edge_column]:.0f}" for index in along)
+                sides.append(f"{side} edge {use:.0f}/{room:.0f} ({layers})")
+            say(f"report gcell ({box[0]:.1f}, {box[1]:.1f}) um, {direction.lower()} on layer {layer}, demand/capacity "
+                + ", ".join(sides))
         say(f"{len(marked)} congested gcells in {arguments.report}")
 
     drawn = ratios["cover"] if arguments.demand == "cover" else gcell_edges_ratio
@@ -685,7 +685,7 @@ def main():
         draw_text(image, line, margin, top + 36 + 20 * number, 2)
 
     text = {"Title": f"Guide demand ({arguments.demand}) over track capacity, worst layer, {size / dbu:g} um gcells",
-            "Source": f"{arguments.guide} {arguments.run}".strip(),
+            "Source": f"{Path(arguments.guide).parent.name}/{Path(arguments.guide).name} {arguments.run}".strip(),
             "Software": "flow/common/congestion_map.py"}
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     write_png(arguments.out, image, text)
