@@ -392,7 +392,8 @@ def draw_text(image, text, left, top, scale=2, colour=(0, 0, 0)):
         for row, bits in enumerate(glyph.split()):
             for column, bit in enumerate(bits):
                 if bit == "1":
-                    image[top + row * scale:top + (row + 1) * scale, x + column * scale:x + (column + 1) * scale] = colour
+                    y0, x0 = top + row * scale, x + column * scale
+                    image[y0:y0 + scale, x0:x0 + scale] = colour
         x += 6 * scale
     return x
 
@@ -560,8 +561,8 @@ def main():
     for kind, use, room, ratio in (("cover", cover, capacity, ratios["cover"]),
                                    ("edges", crossing, edge_capacity, ratios["edges"])):
         unit = "gcells" if kind == "cover" else "edges"
-        say(f"{kind}: layer       boxes  demand  capacity  {unit} used  max ratio  at (um)             >90%  =100%  >100%  "
-            "no capacity")
+        say(f"{kind}: layer       boxes  demand  capacity  {unit} used  max ratio  at (um)             "
+            ">90%  =100%  >100%  no capacity")
         for index, name in enumerate(names):
             on_layer = int((boxes[:, 1] == index).sum())
             if index not in routed:
@@ -572,7 +573,8 @@ def main():
             finite = np.where(np.isfinite(ratio[index]), ratio[index], 0.0)
             spot = np.unravel_index(np.argmax(finite), finite.shape)
             where = f"({x_edges[spot[1]] / dbu:.1f}, {y_edges[spot[0]] / dbu:.1f})"
-            say(f"{kind}: {name:10s} {on_layer:6d}  {int(use[index].sum()):6d}  {room[index].sum():8.0f}  {int((use[index] > 0).sum()):11d}  {finite.max():9.2f}  "
+            say(f"{kind}: {name:10s} {on_layer:6d}  {int(use[index].sum()):6d}  {room[index].sum():8.0f}  "
+                f"{int((use[index] > 0).sum()):11d}  {finite.max():9.2f}  "
                 f"{where:18s} {int((ratio[index] > 0.9).sum()):5d}  {int(np.isclose(ratio[index], 1.0).sum()):5d}  "
                 f"{int((ratio[index] > 1.0 + 1e-9).sum()):5d}  "
                 f"{int(np.isinf(ratio[index]).sum()):5d}")
