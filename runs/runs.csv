@@ -52,3 +52,4 @@ flow-32,7575865,retezat_sfc,grt,,,,6710,,,,bottom-up clock tree of flow-31 (5_ct
 flow-33,fdaa9e6,retezat_sfc,grt,,,,7,,,,adjustments 0.3 on Metal2 and 0.25 on Metal3: overflow down to 7 edges (Metal2 1 and Metal4 6) in the east column at y 994 to 1008 um after 50 rounds
 flow-34,3080a63,retezat_sfc,grt,,,,7,,,,adjustments 0.3/0.25 with up to 20 congested edges allowed: initial route left 7; antenna repair found 150 violations and inserted 166 jumpers and 14 diodes; its incremental reroutes ran 70 minutes and stopped on GRT-0232 (congestion too high)
 flow-35,6270cae,sfc_band,eco,0.352,,0.060,,0,888049,51792,ECO stage on the routed partition of flow-19 (commit of a side branch; the stage was not kept on main): rows beside memories shortened 0.96 um with rail ends cut; 16 slew buffers and 143 hold buffers; after the final stage setup fell to -1.233 ns (fanout buffers on u_canceller.update_select without parasitics)
+flow-36,a6d752b,retezat_sfc,grt,-2.546,-303.787,-0.857,7,,802164,35675,clock tree of flow-31 (5_cts.odb kept; make -o for the stages before); antenna repair left to detailed routing; 7 congested edges in the east column as in flow-33; worst scan_en to the register port (flow mode only) then sum_q to the log unit -2.08

@@ -151,3 +151,33 @@ proc pin_location {pin} {
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Remove the buffers that repair_timing strings in chains on a path (rebuffer cells driving or driven by another),
+# and return how many went. An empty list would make remove_buffers strip every buffer, the clock tree too.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set chained 0
+    foreach iterm [concat [[$input getNet] getITerms] [[$output getNet] getITerms]] {
+      if {[$iterm getInst] ne $inst && [string match rebuffer* [[$iterm getInst] getName]] &&
+          ([$iterm isOutputSignal] || [$iterm getNet] eq [$output getNet])} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

@@ -19,7 +19,9 @@ set memory_halo 8.0
 
 # Core: columns, channels and the south strip around the partition stack
 set west_column 100.0
-set east_column 150.0
+# The east column is 200 um: at 150 um the global route left 7 overflowing edges there at band A's height, where the
+# estimator's logic spills up beside the column's buses (run flow-36, runs/retezat_sfc_congestion.png)
+set east_column 200.0
 # The south strip is 400 um tall: at 250 um the estimator (about 460,000 um2 of cells) spilled up the east
 # column and its paths ran 2 to 3 mm (run flow-21)
 set south_strip 400.0
