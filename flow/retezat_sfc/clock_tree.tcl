@@ -357,7 +357,7 @@ estimate_parasitics -placement
 # finishes the remainder.
 proc tree_output {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master]} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
     return [[$inst findITerm X] getNet]
   }
   if {[string match sg13g2_slgcp_* $master]} {
@@ -394,23 +394,30 @@ proc latest {iterm} {
 proc pad {iterm target shift} {
   set inst [$iterm getInst]
   set net [tree_output $inst]
-  set early [expr {$target - [latest $iterm] - $shift}]
-  if {$early > $::cts_pad_least + ($net eq "" ? $::cts_pad_register : 0.0)} {
+  set early [expr {$target - [latest $iterm] - $shift - $::cts_pad_least}]
+  if {$net eq ""} {
+    set early [expr {$early - $::cts_pad_register}]
+  }
+  set cells {}
+  set added 0.0
+  set smallest [lindex $::cts_pad_cells end]
+  foreach {name delay} $::cts_pad_cells {
+    while {$added + $delay + ($delay > $smallest ? $smallest : 0.0) <= $early} {
+      lappend cells $name
+      set added [expr {$added + $delay}]
+    }
+  }
+  if {[llength $cells]} {
     set input [$iterm getNet]
     $iterm disconnect
     lassign [pin_location $iterm] x y
-    set added 0.0
-    foreach {name delay} $::cts_pad_cells {
-      set master [[ord::get_db] findMaster $name]
-      while {$added + $delay <= $early - $::cts_pad_least} {
-        set cell [new_buffer $master clkpad_$::pad_count $x $y]
-        [$cell findITerm A] connect $input
-        set input [odb::dbNet_create $::block clkpad_$::pad_count]
-        $input setSigType CLOCK
-        [$cell findITerm X] connect $input
-        set added [expr {$added + $delay}]
-        incr ::pad_count
-      }
+    foreach name $cells {
+      set cell [new_buffer [[ord::get_db] findMaster $name] clkpad_$::pad_count $x $y]
+      [$cell findITerm A] connect $input
+      set input [odb::dbNet_create $::block clkpad_$::pad_count]
+      $input setSigType CLOCK
+      [$cell findITerm X] connect $input
+      incr ::pad_count
     }
     $iterm connect $input
     set shift [expr {$shift + $added + $::cts_pad_least}]
