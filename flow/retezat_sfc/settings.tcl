@@ -99,6 +99,9 @@ set cts_tile_length 300.0
 set cts_pad_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_buf_2 0.10}
 set cts_pad_least 0.04
 set cts_pad_register 0.15
+# A clock gate cell (sg13g2_slgcp_1) drives at most this many registers itself, within 150 um, and a tree buffer
+# otherwise: with eight, register clock pins saw 0.30 ns of slew at the slow corner.
+set cts_gate_fanout 3
 set cts_setup_margin 0.0
 set hold_margin 0.03
 
