@@ -391,18 +391,6 @@ proc latest {iterm} {
   return $late
 }
 
-# Send a long pad out along the side and back from a tree buffer beside the pin, one tree buffer every
-# cts_repeater_distance, so that it scales across corners like the trunks it balances. A chain of cells alone left
-# the fast corner's register latency spread over 0.84 ns against 0.23 at the slow corner.
-proc meander_offset {x y} {
-  set step [um $::cts_repeater_distance]
-  set core [$::block getCoreArea]
-  if {$x < $::west_edge || $x > $::east_edge} {
-    return [list 0 [expr {$y + $step < [$core yMax] ? $step : -$step}]]
-  }
-  return [list [expr {$x + $step < $::east_edge ? $step : -$step}] 0]
-}
-
 proc pad {iterm target shift} {
   set inst [$iterm getInst]
   set net [tree_output $inst]
@@ -410,31 +398,21 @@ proc pad {iterm target shift} {
   if {$net eq ""} {
     set early [expr {$early - $::cts_pad_register}]
   }
-  lassign [pin_location $iterm] x y
-  set sites {}
+  set cells {}
   set added 0.0
   set smallest [lindex $::cts_pad_cells end]
-  set wires [expr {2 * int(($early - $smallest - $::cts_pad_least) / (2 * $::cts_meander_delay))}]
-  if {$wires > 0} {
-    lassign [meander_offset $x $y] dx dy
-    for {set stage 0} {$stage <= $wires} {incr stage} {
-      set far [expr {$stage % 2}]
-      lappend sites [list $::tree_master [expr {$x + $far * $dx}] [expr {$y + $far * $dy}]]
-    }
-    set added [expr {$wires * $::cts_meander_delay + $::cts_pad_least}]
-  }
   foreach {name delay} $::cts_pad_cells {
-    while {$added + $delay <= $early} {
-      lappend sites [list [[ord::get_db] findMaster $name] $x $y]
+    while {$added + $delay + ($delay > $smallest ? $smallest : 0.0) <= $early} {
+      lappend cells $name
       set added [expr {$added + $delay}]
     }
   }
-  if {[llength $sites]} {
+  if {[llength $cells]} {
     set input [$iterm getNet]
     $iterm disconnect
-    foreach site $sites {
-      lassign $site master x y
-      set cell [new_buffer $master clkpad_$::pad_count $x $y]
+    lassign [pin_location $iterm] x y
+    foreach name $cells {
+      set cell [new_buffer [[ord::get_db] findMaster $name] clkpad_$::pad_count $x $y]
       [$cell findITerm A] connect $input
       set input [odb::dbNet_create $::block clkpad_$::pad_count]
       $input setSigType CLOCK

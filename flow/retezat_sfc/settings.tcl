@@ -86,16 +86,17 @@ set setup_repair_passes 500
 # Clock tree: built by flow/retezat_sfc/clock_tree.tcl. Sinks are grouped in eights (the Liberty fanout limit) with a
 # sg13g2_buf_16 at each group's centre, and trunks and spines carry a sg13g2_buf_16 every 600 um, where a chain of
 # them was fastest per millimetre at the placement estimate (0.42 ns/mm, against 0.56 at 250 um). Early branches are
-# then padded, first by a meander of such stages (about cts_meander_delay each at the slow corner) and then by pad
-# cells, whose delays in a chain are given beside them. A chain's last cell, which drives a tree buffer, adds about
-# cts_pad_least more. A single register is padded only when it is early by more than cts_pad_register as well.
+# then padded with the pad cells, whose slow-corner delays in a chain are given beside them. A chain's last cell,
+# which drives a tree buffer, adds about cts_pad_least more. A single register is padded only when it is early by
+# more than cts_pad_register as well.
 set cts_cluster_size 8
+set cts_cluster_diameter 100.0
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_16}
+set cts_buffer_distance 250.0
 set cts_repeater_distance 600.0
 set cts_tile_length 300.0
-set cts_meander_delay 0.28
-set cts_pad_cells {sg13g2_buf_2 0.10}
+set cts_pad_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_buf_2 0.10}
 set cts_pad_least 0.04
 set cts_pad_register 0.15
 # A clock gate cell (sg13g2_slgcp_1) drives at most this many registers itself, within 150 um, and a tree buffer
