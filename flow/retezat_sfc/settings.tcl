@@ -90,10 +90,8 @@ set setup_repair_passes 500
 # which drives a tree buffer, adds about cts_pad_least more. A single register is padded only when it is early by
 # more than cts_pad_register as well.
 set cts_cluster_size 8
-set cts_cluster_diameter 100.0
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_16}
-set cts_buffer_distance 250.0
 set cts_repeater_distance 600.0
 set cts_tile_length 300.0
 set cts_pad_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_buf_2 0.10}
