@@ -144,6 +144,49 @@ proc spine {prefix roots axis fixed entry} {
   return [$buffer findITerm A]
 }
 
+# Feed a side's tiles from a tree that halves the side about its entry point, level by level, with wires of equal
+# length on both halves, so that every tile is reached at the same time at every corner. Wires longer than
+# cts_repeater_distance get repeaters. Return the input of the buffer at the entry point.
+proc halving_tree {prefix roots axis fixed centre {half ""}} {
+  if {$half eq ""} {
+    set half 0
+    foreach root $roots {
+      set half [expr {max($half, abs([lindex [pin_location $root] $axis] - $centre))}]
+    }
+  }
+  set point [expr {$axis ? [list $fixed $centre] : [list $centre $fixed]}]
+  set buffer [new_buffer $::tree_master $prefix {*}$point]
+  incr ::tree_count
+  if {$half <= [um $::cts_tile_length] / 2} {
+    drive $buffer [tap_loads $roots $prefix]
+    return [$buffer findITerm A]
+  }
+  set quarter [expr {$half / 2}]
+  set loads {}
+  foreach side {-1 1} name {low high} {
+    set part {}
+    foreach root $roots {
+      set position [lindex [pin_location $root] $axis]
+      if {($position < $centre) == ($side < 0)} {
+        lappend part $root
+      }
+    }
+    if {![llength $part]} {
+      continue
+    }
+    set child_centre [expr {$centre + $side * $quarter}]
+    set child [halving_tree ${prefix}_$name $part $axis $fixed $child_centre $quarter]
+    if {$quarter > [um $::cts_repeater_distance]} {
+      set from [expr {$axis ? [list $fixed $centre] : [list $centre $fixed]}]
+      set to [expr {$axis ? [list $fixed $child_centre] : [list $child_centre $fixed]}]
+      set child [repeated_path ${prefix}_${name}_wire [list {*}[microns $from] {*}[microns $to]] [list $child]]
+    }
+    lappend loads $child
+  }
+  drive $buffer $loads
+  return [$buffer findITerm A]
+}
+
 # Keep a spine buffer's fanout within the limit
 proc tap_loads {loads prefix} {
   if {[llength $loads] <= $::cts_cluster_size} {
@@ -291,10 +334,10 @@ foreach box $partition_boxes {
     set crossing_y $gap
   }
 }
-set heads [list [spine clkwest [dict get $side_roots west] 1 [um $column_x] [um $port_y]]]
-set entry [spine clkeast [dict get $side_roots east] 1 [um $east_x] [um $crossing_y]]
+set heads [list [halving_tree clkwest [dict get $side_roots west] 1 [um $column_x] [um $port_y]]]
+set entry [halving_tree clkeast [dict get $side_roots east] 1 [um $east_x] [um $crossing_y]]
 lappend heads [repeated_path clktrunk_east [list $column_x $port_y $column_x $crossing_y $east_x $crossing_y] [list $entry]]
-set entry [spine clksouth [dict get $side_roots south] 0 [um $strip_y] [um $strip_middle]]
+set entry [halving_tree clksouth [dict get $side_roots south] 0 [um $strip_y] [um $strip_middle]]
 lappend heads [repeated_path clktrunk_south [list $column_x $port_y $column_x $strip_y $strip_middle $strip_y] [list $entry]]
 foreach pin [dict get $sinks partitions] {
   set name [[$pin getInst] getName]
