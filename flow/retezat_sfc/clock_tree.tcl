@@ -108,8 +108,8 @@ proc repeated_path {prefix points loads} {
   return [lindex $loads 0]
 }
 
-# Feed a side's tiles from a spine of tree buffers, cts_repeater_distance apart, that runs both ways from the entry
-# point along the side. Each spine buffer drives the next one outwards and the tiles nearest to it. Return the
+# Feed the given inputs from a spine of tree buffers, cts_repeater_distance apart, that runs both ways from the entry
+# point along the side. Each spine buffer drives the next one outwards and the inputs nearest to it. Return the
 # entry buffer's input.
 proc spine {prefix roots axis fixed entry} {
   set step [um $::cts_repeater_distance]
@@ -118,7 +118,10 @@ proc spine {prefix roots axis fixed entry} {
     set position [lindex [pin_location $root] $axis]
     dict lappend taps [expr {round(($position - $entry) / double($step))}] $root
   }
-  set indices [lsort -integer [dict keys [dict set taps 0 [concat [expr {[dict exists $taps 0] ? [dict get $taps 0] : {}}]]]]]
+  if {![dict exists $taps 0]} {
+    dict set taps 0 {}
+  }
+  set indices [lsort -integer [dict keys $taps]]
   set first [lindex $indices 0]
   set last [lindex $indices end]
   set outer [dict create]
@@ -236,7 +239,8 @@ set band_a_box [[$block findInst u_band_a] getBBox]
 set west_edge [$band_a_box xMin]
 set east_edge [$band_a_box xMax]
 set strip_top [$band_a_box yMin]
-set sinks [dict create west {} east {} south {} partitions {}]
+set sinks [dict create partitions {}]
+set groups [dict create]
 foreach pin [clock_sinks $clock_net] {
   $pin disconnect
   set inst [$pin getInst]
@@ -253,7 +257,6 @@ foreach pin [clock_sinks $clock_net] {
     set side south
   }
   set kind [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "gates" : "registers"}]
-  dict lappend sinks $side $pin
   dict lappend groups $side,$kind $pin
 }
 
@@ -380,8 +383,7 @@ foreach kind {gates registers} {
     lappend roots {*}[group_tree $pins clkreg_$kind]
   }
 }
-set reg_root [group_tree $roots clkreg]
-dict set sinks reg_root $reg_root
+set reg_root [lindex [group_tree $roots clkreg] 0]
 set port_box [[$block findBTerm reg_clk] getBBox]
 lassign [microns [pin_point $reg_root]] x y
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
@@ -472,7 +474,7 @@ proc pad {iterm target shift} {
   }
 }
 
-set roots [list [$root findITerm A] [dict get $sinks reg_root]]
+set roots [list [$root findITerm A] $reg_root]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set targets {}
@@ -493,8 +495,6 @@ foreach round {1 2 3} {
   }
   puts "Clock tree: balancing round $round, $pad_count pad cells, targets [format {%.3f %.3f} {*}$targets] ns, latest $reached ns"
 }
-detailed_placement
-estimate_parasitics -placement
 
 # Report the registers' slow-corner latency for each clock, and each partition pin's arrival with its insertion delay
 set out [open $reports/5_cts_balance.rpt w]
