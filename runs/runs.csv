@@ -53,5 +53,6 @@ flow-33,fdaa9e6,retezat_sfc,grt,,,,7,,,,adjustments 0.3 on Metal2 and 0.25 on Me
 flow-34,3080a63,retezat_sfc,grt,,,,7,,,,adjustments 0.3/0.25 with up to 20 congested edges allowed: initial route left 7; antenna repair found 150 violations and inserted 166 jumpers and 14 diodes; its incremental reroutes ran 70 minutes and stopped on GRT-0232 (congestion too high)
 flow-35,6270cae,sfc_band,eco,0.352,,0.060,,0,888049,51792,ECO stage on the routed partition of flow-19 (commit of a side branch; the stage was not kept on main): rows beside memories shortened 0.96 um with rail ends cut; 16 slew buffers and 143 hold buffers; after the final stage setup fell to -1.233 ns (fanout buffers on u_canceller.update_select without parasitics)
 flow-38,05dcad6,retezat_sfc,cts,-2.362,-199.343,0.003,,,742523,31608,trunks from a buffer at the port and spines along the columns and the strip with a sg13g2_buf_16 every 600 um; early branches padded to the latest register with partition pins counted at their 2.08 ns insertion delay: latency 3.52 (early) to 4.63 ns slow before repair; after repair functional paths -0.72 (sum_q to the log unit) and scan_en to the register port -2.36 (flow mode only); 828 hold buffers
-flow-39,34a0414,retezat_sfc,cts,-2.452,-212.388,-0.016,,,747126,32074,flow-38 with single early registers padded and clock gates driving at most three registers themselves: clk registers 4.37 to 4.60 ns slow before repair and partition pins plus insertion 4.45 to 4.56; after repair functional -0.73 ns (TNS -13.05) and scan_en to the register port -2.45 (flow mode only); 881 hold buffers; kept
+flow-39,34a0414,retezat_sfc,cts,-2.452,-212.388,-0.016,,,747126,32074,flow-38 with single early registers padded and clock gates driving at most three registers themselves: clk registers 4.37 to 4.60 ns slow before repair and partition pins plus insertion 4.45 to 4.56; after repair functional -0.73 ns (TNS -13.05) and scan_en to the register port -2.45 (flow mode only); 881 hold buffers
 flow-40,d089f58,retezat_sfc,cts,-2.496,-224.069,-0.057,,,767718,32574,flow-39 with long pads as meanders of sg13g2_buf_16 every 600 um: fast-corner spread 0.84 to 0.48 ns at the estimate but slow 4.31 to 4.66 ns; 1231 hold buffers and functional -1.00 ns (TNS -20.99); not kept
+flow-41,40610ea,retezat_sfc,cts,-2.545,-218.364,0.017,,,750730,32196,flow-39 with each side's tiles fed by a tree that halves the side with equal wires in place of a spine: clk registers 4.44 to 4.74 ns slow and 1.94 to 2.89 fast before repair and partition pins plus insertion 4.55 to 4.65; after repair functional -0.68 ns (TNS -11.33) and scan_en to the register port -2.55 (flow mode only); 1035 hold buffers; kept
