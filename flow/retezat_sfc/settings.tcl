@@ -84,8 +84,9 @@ set setup_repair 1
 set setup_repair_passes 500
 
 # Clock tree: built by flow/retezat_sfc/clock_tree.tcl. Sinks are grouped in eights (the Liberty fanout limit) with a
-# sg13g2_buf_16 at each group's centre, and trunks and spines carry a sg13g2_buf_16 every 600 um, where a chain of
-# them was fastest per millimetre at the placement estimate (0.42 ns/mm, against 0.56 at 250 um). Early branches are
+# sg13g2_buf_16 at each group's centre. Trunks, spines and longer tree wires carry a sg13g2_buf_16 every 600 um, where
+# a chain of them was fastest per millimetre at the placement estimate (0.42 ns/mm, against 0.56 at 250 um). Tiles
+# of cts_tile_length along each side get trees of their own, fed by a tree that halves the side. Early branches are
 # then padded with the pad cells, whose slow-corner delays in a chain are given beside them. A chain's last cell,
 # which drives a tree buffer, adds about cts_pad_least more. A single register is padded only when it is early by
 # more than cts_pad_register as well.
