@@ -227,8 +227,9 @@ What went unchecked
 - Global routing, routing and sign-off were not run on this tree. The trunks
   and halving trees add clock wires in the columns, where flow-33 left its
   overflow.
-- The typical corner's clock pin slew, which sign-off limits to 150 ps, was not
-  read.
+- The typical corner's clock pin slew, which sign-off limits to 150 ps, was read
+  only at the placement estimate, in a session on the flow-41 database with the
+  typical libraries alone: at most 0.116 ns (``u_band_b/clk``).
 - The scan_en paths into the register port (-2.55 ns) count from the mean clk
   arrival, 4.3 ns, while the register port clock's registers sit at 0.9 ns.
   Sign-off's modes hold scan_en, so they do not count there.
