@@ -1,36 +1,18 @@
 # Detailed routing
 
 set stage_input 5_grt
-set resumed [info exists ::env(ROUTE_FROM)]
-if {$resumed} {
-  set stage_input $::env(ROUTE_FROM)
-}
 set clock_tree_built 1
 source flow/common/stage.tcl
-if {!$resumed && ![grt::have_routes]} {
+if {![grt::have_routes]} {
   error "$build/$stage_input.odb holds no global routes"
 }
 
-# Route, unless the stage takes up a database of its own that stopped after detailed routing (ROUTE_FROM, in the
-# build folder), which then goes straight to antenna repair. Diodes that the failed repair left unconnected go.
-if {$resumed} {
-  set open_diodes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $antenna_diode && [[$inst findITerm A] getNet] eq "NULL"} {
-      lappend open_diodes $inst
-    }
-  }
-  foreach inst $open_diodes {
-    odb::dbInst_destroy $inst
-  }
-  puts "Route: taken up from $stage_input.odb, [llength $open_diodes] unconnected diodes removed"
-} else {
-  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-}
+# Route
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Repair antennas that the routed wires still break, and route the changed nets again. The rows are filled, so the
 # fill is taken out for the diodes and put back before routing. Diodes may join the nets kept free of buffers, so
-# their dont_touch is lifted for the repair.
+# dont_touch is lifted for the repair.
 set round 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $round < $antenna_iterations} {
   if {[catch {
