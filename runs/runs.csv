@@ -57,3 +57,5 @@ flow-38,05dcad6,retezat_sfc,cts,-2.362,-199.343,0.003,,,742523,31608,trunks from
 flow-39,34a0414,retezat_sfc,cts,-2.452,-212.388,-0.016,,,747126,32074,flow-38 with single early registers padded and clock gates driving at most three registers themselves: clk registers 4.37 to 4.60 ns slow before repair and partition pins plus insertion 4.45 to 4.56; after repair functional -0.73 ns (TNS -13.05) and scan_en to the register port -2.45 (flow mode only); 881 hold buffers
 flow-40,d089f58,retezat_sfc,cts,-2.496,-224.069,-0.057,,,767718,32574,flow-39 with long pads as meanders of sg13g2_buf_16 every 600 um: fast-corner spread 0.84 to 0.48 ns at the estimate but slow 4.31 to 4.66 ns; 1231 hold buffers and functional -1.00 ns (TNS -20.99); not kept
 flow-41,40610ea,retezat_sfc,cts,-2.545,-218.364,0.017,,,750730,32196,flow-39 with each side's tiles fed by a tree that halves the side with equal wires in place of a spine: clk registers 4.44 to 4.74 ns slow and 1.94 to 2.89 fast before repair and partition pins plus insertion 4.55 to 4.65; after repair functional -0.68 ns (TNS -11.33) and scan_en to the register port -2.55 (flow mode only); 1035 hold buffers; kept
+flow-42,5097858,retezat_sfc,place,-0.364,-3.380,-0.623,,,650969,28221,east column 200 um (core 2379 x 4347 um); chains end on reset flops; 122 rebuffer chain buffers removed after repair and setup repaired again without buffering; worst the integrator update from leak_q and band D's sequencer count (-0.36 each)
+flow-42,5097858,retezat_sfc,cts,-2.465,-213.090,-0.122,,,749002,31841,balanced tree of flow-41 on the flow-42 placement; latency 4.14 ns slow mean; 295 rebuffer chain buffers removed; functional worst the integrator update leak_q to u3_power (-0.90) with south launch and east capture; scan_en to the register port -2.47 (flow mode only)
