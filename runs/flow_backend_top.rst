@@ -111,3 +111,67 @@ violation, and hold read +0.060 ns. But repair_design split the fanout of
 sg13g2_buf_1 buffers while the changed nets had no parasitics, and the final
 stage read -1.233 ns of setup. The stage is not in the flow. Sign-off did not
 judge its result, so the M1.b fix is unconfirmed.
+
+Routing without antenna repair at global route (flow-36)
+--------------------------------------------------------
+
+The top now leaves antenna repair to the detailed routing stage
+(``grt_antenna_repair`` 0 in its settings). Flow-36 took the clock tree of
+flow-31 through global routing (7 congested edges in the east column, as in
+flow-33, 17 minutes on 8 threads) and detailed routing, which converged to no
+marker after 80 minutes::
+
+  [INFO DRT-0199]   Number of violations = 22495.     (initial pass, 19 minutes)
+  [INFO DRT-0199]   Number of violations = 9030.      (first optimization)
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 05:01:54, elapsed time = 01:20:18
+
+Antenna repair then stopped on a diode for a band D output net, which the flow
+keeps free of buffers with dont_touch::
+
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net bandd_est_data\[13\]
+
+The route stage now lifts dont_touch around repair_antennas and restores it.
+A diode is no buffer, and the domain audit accepts diodes on those nets (below).
+Flow-36 was not routed again, since the next placement (flow-42) replaced it.
+
+The congestion map of flow-36's global route is ``runs/retezat_sfc_congestion.png``
+(``runs/flow_congestion_map.rst``). The east column is above 90% of its tracks
+from the south strip up to band B, where the estimator's logic spills beside
+the column's buses.
+
+Checks on the clock tree netlist
+--------------------------------
+
+The netlist of flow-36's global-route database was run through two of the
+project's checks ahead of the final netlist:
+
+* The four-state band D run in Icarus lost bits of band A and 46 state bits
+  went unknown. The kit's flop models have no delay, so behind a clock tree of
+  zero-delay buffers a flop sampled a neighbour's new output in the same time
+  step. The run now compiles a copy of the kit's models with a 50 ps delay on
+  every flop and latch output (14 models). Band A to D then matched the model,
+  and no state bit went unknown. The run on the synthesized netlist and its
+  three failing cases behave as before.
+* The same run reported ``scan_out`` unknown on chains 16, 17 and 19 for the
+  whole run, since they ended on registers without a reset (estimator terms,
+  an accumulator word and the held write data). The top's chains now end on
+  the last flop with a reset in their order (``scan_end_on_reset``).
+* The domain audit found one antenna diode beside each of band D's 65 output
+  pins, placed at global route, and failed on them. A diode has no gate for a
+  floating net to leak through, so the audit now lists diodes and accepts them;
+  the bypassed-clamp case still fails.
+
+Wider east column and balanced tree (flow-42)
+---------------------------------------------
+
+Flow-42 placed the top again with a 200 um east column (core 2,379 x 4,347 um),
+chains ending on reset flops and the rebuffer chains of placement repair taken
+out (122 buffers; the integrator update went from -0.54 to -0.26 ns on the
+database with them removed and repaired again without buffering). Placement read
+-0.364 ns, the integrator update and band D's sequencer count at -0.36 ns each.
+The balanced tree of flow-41 then gave a mean slow latency of 4.14 ns, and
+after repair the functional paths stood at -0.90 ns, the integrator update from
+``leak_q`` launched on the south trunk and captured on the east trunk. The
+trunks share only the root buffer, so the 5% derates apply to about 4 ns of
+clock path on each side.
