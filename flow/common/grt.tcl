@@ -55,6 +55,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Route, keeping the database for a look if any edge overflows. A level that allows a few overflowing edges leaves
 # them to the detailed router and records their count.
 set congestion_options {}
+file delete -force $reports/5_grt_congestion.rpt
 if {[info exists route_allowed_overflow] && $route_allowed_overflow > 0} {
   set congestion_options -allow_congestion
 }
