@@ -135,7 +135,7 @@ The route stage now lifts dont_touch around repair_antennas and restores it.
 A diode is no buffer, and the domain audit accepts diodes on those nets (below).
 Flow-36 was not routed again, since the next placement (flow-42) replaced it.
 
-The congestion map of flow-36's global route is ``runs/retezat_sfc_congestion.png``
+The congestion map of flow-36's global route is ``runs/retezat_sfc_congestion_flow36.png``
 (``runs/flow_congestion_map.rst``). The east column is above 90% of its tracks
 from the south strip up to band B, where the estimator's logic spills beside
 the column's buses.

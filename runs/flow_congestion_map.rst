@@ -1,7 +1,7 @@
 Congestion map of the top's global route (flow-36)
 ===================================================
 
-The picture ``runs/retezat_sfc_congestion.png`` shows the global route of the
+The picture ``runs/retezat_sfc_congestion_flow36.png`` shows the global route of the
 top from run flow-36. Each 7.2 um gcell is coloured by the routing layer whose
 guide demand is highest against its capacity, from pale blue at 0 through blue
 at 50%, yellow at 75% and orange at 90% to red at 100%. Gcells over 100% are
@@ -230,3 +230,20 @@ What the map does not show
 - Direction. A gcell shows the worse of its two edges in the preferred
   direction, so one full edge colours two gcells.
 - The detailed route, which must still end with no marker.
+
+Flow-42
+-------
+
+With the east column widened to 200 um (flow-42), global routing ended with no
+overflowing edge on any layer after six extra iterations::
+
+  Metal2          418182        152114           36.38%             0 /  0 /  0
+  Metal3          531610        138823           26.11%             0 /  0 /  0
+  Metal4          540628         95394           17.65%             0 /  0 /  0
+  Total          2257100        412589           18.28%             0 /  0 /  0
+
+``runs/retezat_sfc_congestion.png`` is now the map of flow-42, and the map of
+flow-36 is kept as ``runs/retezat_sfc_congestion_flow36.png``. The estimator
+still fills the east column from the south strip up to band B. The map's 111
+gcells over 100% lie on Metal3 beside the partitions' east and west edges,
+where, as above, its own capacity is too low and the router reports nothing.

@@ -59,3 +59,4 @@ flow-40,d089f58,retezat_sfc,cts,-2.496,-224.069,-0.057,,,767718,32574,flow-39 wi
 flow-41,40610ea,retezat_sfc,cts,-2.545,-218.364,0.017,,,750730,32196,flow-39 with each side's tiles fed by a tree that halves the side with equal wires in place of a spine: clk registers 4.44 to 4.74 ns slow and 1.94 to 2.89 fast before repair and partition pins plus insertion 4.55 to 4.65; after repair functional -0.68 ns (TNS -11.33) and scan_en to the register port -2.55 (flow mode only); 1035 hold buffers; kept
 flow-42,5097858,retezat_sfc,place,-0.364,-3.380,-0.623,,,650969,28221,east column 200 um (core 2379 x 4347 um); chains end on reset flops; 122 rebuffer chain buffers removed after repair and setup repaired again without buffering; worst the integrator update from leak_q and band D's sequencer count (-0.36 each)
 flow-42,5097858,retezat_sfc,cts,-2.465,-213.090,-0.122,,,749002,31841,balanced tree of flow-41 on the flow-42 placement; latency 4.14 ns slow mean; 295 rebuffer chain buffers removed; functional worst the integrator update leak_q to u3_power (-0.90) with south launch and east capture; scan_en to the register port -2.47 (flow mode only)
+flow-42,aebe835,retezat_sfc,grt,-2.328,-323.019,-0.346,0,,752225,32433,592 diodes beside the partitions' pins; no overflowing edge after 6 extra iterations (the summary's 7 came from a stale report of flow-36 copied into the build; the stage now deletes it); antenna repair left to detailed routing
