@@ -1,6 +1,6 @@
 # Clock tree, routing, final database, GDS and views
 
-.PHONY: band-cts band-grt band-route band-final band-views top-cts top-grt top-route top-final
+.PHONY: band-cts band-grt band-route band-eco band-final band-views top-cts top-grt top-route top-eco top-final
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -11,15 +11,17 @@ EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_e
 band-cts: $(BAND)/5_cts.odb
 band-grt: $(BAND)/5_grt.odb
 band-route: $(BAND)/5_route.odb
+band-eco: $(BAND)/5_eco.odb
 band-final: $(BAND)/6_final.gds
 band-views: $(BAND)/sfc_band.lef
 
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.gds
 
-# Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
+# Stages after placement in openroad, one database a stage, with an ECO between routing and the final stage; the GDS by KLayout from the final DEF
 define backend
 $(1)/stamps/cts: $(1)/stamps/place FORCE
 	@$(STAMP) $$@ $(1)/stamps/place flow/common/stage.tcl flow/common/cts.tcl $(wildcard flow/$(2)/clock_tree.tcl)
@@ -39,10 +41,16 @@ $(1)/stamps/route: $(1)/stamps/grt FORCE
 $(1)/5_route.odb: $(1)/stamps/route $(1)/5_grt.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_route.log flow/common/route.tcl
 
-$(1)/stamps/final: $(1)/stamps/route FORCE
-	@$(STAMP) $$@ $(1)/stamps/route flow/common/final.tcl
+$(1)/stamps/eco: $(1)/stamps/route FORCE
+	@$(STAMP) $$@ $(1)/stamps/route flow/common/eco.tcl
 
-$(1)/6_final.odb: $(1)/stamps/final $(1)/5_route.odb
+$(1)/5_eco.odb: $(1)/stamps/eco $(1)/5_route.odb
+	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_eco.log flow/common/eco.tcl
+
+$(1)/stamps/final: $(1)/stamps/eco FORCE
+	@$(STAMP) $$@ $(1)/stamps/eco flow/common/final.tcl
+
+$(1)/6_final.odb: $(1)/stamps/final $(1)/5_eco.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/6_final.log flow/common/final.tcl
 
 $(1)/stamps/gds: $(1)/stamps/final FORCE

@@ -1,6 +1,6 @@
 # Final database, extraction and reports
 
-set stage_input 5_route
+set stage_input 5_eco
 set clock_tree_built 1
 source flow/common/stage.tcl
 
