@@ -217,12 +217,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route the nets on a memory pin or a port again as well. Their wires end off the track grid at the pin, and the
+# router stops on such a wire when it reads it back (DRT-1010, first seen on net8709 at the weight memory).
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+      break
+    }
+  }
+  if {$edge} {
+    dict set touched [$net getName] $net
+    incr edge_nets
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again"
+puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again ($edge_nets for a memory pin\
+  or a port alone)"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
