@@ -160,12 +160,20 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $shortened] rows shortened at [llength $cuts] memory edges in [dict size $groups] channels,\
   [llength $removed] rail ends cut back, [llength $displaced] cells to move"
 
-# Read extracted parasitics at both corners. The platform's rules are nominal, and sign-off scales them by about
-# 1.12 and 0.88 for its slow and fast corners, which the margins below cover.
+# Extract the routed database in a session of its own. Extraction drops the router's patches from the database it
+# runs on, and the router then found 364,638 markers in it.
+set extract_script $build/5_eco_extract.tcl
+set out [open $extract_script w]
+puts $out "read_db $build/$stage_input.odb"
+puts $out "define_process_corner -ext_model_index 0 nominal"
+puts $out "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $out "write_spef $build/5_eco_before.spef"
+close $out
+exec openroad -exit -no_init -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
+
+# Read the parasitics at both corners. The platform's rules are nominal, and sign-off scales them by about 1.12 and
+# 0.88 for its slow and fast corners, which the margins below cover.
 global_route -start_incremental
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_eco_before.spef
 foreach corner $corners {
   read_spef -corner $corner $build/5_eco_before.spef
 }
@@ -219,7 +227,7 @@ foreach inst [$block getInsts] {
 }
 
 # Route the nets on a memory pin or a port again as well. Their wires end off the track grid at the pin, and the
-# router stops on such a wire when it reads it back (DRT-1010, first seen on net8709 at the weight memory).
+# router stopped on one when it read it back (DRT-1010 on net8709 at the weight memory).
 set edge_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
