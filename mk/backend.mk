@@ -21,7 +21,7 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.gds
 
-# Stages after placement in openroad, one database a stage, with an ECO between routing and the final stage; the GDS by KLayout from the final DEF
+# Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
 define backend
 $(1)/stamps/cts: $(1)/stamps/place FORCE
 	@$(STAMP) $$@ $(1)/stamps/place flow/common/stage.tcl flow/common/cts.tcl $(wildcard flow/$(2)/clock_tree.tcl)
@@ -44,8 +44,12 @@ $(1)/5_route.odb: $(1)/stamps/route $(1)/5_grt.odb
 $(1)/stamps/eco: $(1)/stamps/route FORCE
 	@$(STAMP) $$@ $(1)/stamps/route flow/common/eco.tcl
 
+# The ECO repairs on sign-off's own extraction of the routed database
 $(1)/5_eco.odb: $(1)/stamps/eco $(1)/5_route.odb
-	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_eco.log flow/common/eco.tcl
+	signoff run signoff/$(2).toml --only parasitics --out $(1)/eco_signoff -D build=$(BUILD) -D final=5_route \
+	  -j $(NUM_CORES) > $(1)/5_eco_signoff.log 2>&1 || (tail -20 $(1)/5_eco_signoff.log; false)
+	LEVEL=$(2) BUILD_DIR=$(1) ECO_PARASITICS=$(1)/eco_signoff/parasitics $(OPENROAD) -log $(1)/5_eco.log \
+	  flow/common/eco.tcl
 
 $(1)/stamps/final: $(1)/stamps/eco FORCE
 	@$(STAMP) $$@ $(1)/stamps/eco flow/common/final.tcl

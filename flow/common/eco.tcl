@@ -3,7 +3,7 @@
 set stage_input 5_route
 set clock_tree_built 1
 source flow/common/stage.tcl
-foreach name {eco_hold_margin eco_setup_margin eco_slew_margin eco_memory_clearance} {
+foreach name {eco_max_slew eco_slew_buffer eco_hold_margin eco_setup_margin eco_memory_clearance} {
   if {![info exists $name]} {
     error "the settings of $design give no $name"
   }
@@ -160,31 +160,89 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $shortened] rows shortened at [llength $cuts] memory edges in [dict size $groups] channels,\
   [llength $removed] rail ends cut back, [llength $displaced] cells to move"
 
-# Extract the routed database in a session of its own. Extraction drops the router's patches from the database it
-# runs on, and the router then found 364,638 markers in it.
-set extract_script $build/5_eco_extract.tcl
-set out [open $extract_script w]
-puts $out "read_db $build/$stage_input.odb"
-puts $out "define_process_corner -ext_model_index 0 nominal"
-puts $out "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-puts $out "write_spef $build/5_eco_before.spef"
-close $out
-exec openroad -exit -no_init -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
-
-# Read the parasitics at both corners. The platform's rules are nominal, and sign-off scales them by about 1.12 and
-# 0.88 for its slow and fast corners, which the margins below cover.
+# Read sign-off's extraction of the routed partition, one SPEF a corner, which the make rule has signoff write into
+# ECO_PARASITICS. Its slow and fast corners scale the wire capacitance, so the flow's own nominal extraction
+# missed most of sign-off's slew and hold misses. Nets that the repairs add or change get placement estimates.
+set parasitics $::env(ECO_PARASITICS)
 global_route -start_incremental
+estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/5_eco_before.spef
+  set files [glob -nocomplain $parasitics/${corner}_*.spef]
+  if {[llength $files] != 1} {
+    error "expected one SPEF for the $corner corner in $parasitics, found [llength $files]"
+  }
+  read_spef -corner $corner [lindex $files 0]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -violators > $reports/5_eco_before_electrical.rpt
+report_check_types -max_slew -violators -corner slow -no_line_splits > $reports/5_eco_before_electrical.rpt
 
-# Repair slew, then hold. Hold buffers must leave setup slack of eco_setup_margin at the nominal extraction, which
-# sign-off's slow corner takes away.
-repair_design -slew_margin $eco_slew_margin
+# Return each net with a pin over the slew limit at the slow corner, with its driving cell
+proc slew_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner slow -no_line_splits
+  set report [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "cannot read the slew report line '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "the slew report names $name, which is no pin of a cell"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "the net [$net getName] over the slew limit is driven by no cell"
+    }
+    dict set nets [$net getName] $driver
+  }
+  return $nets
+}
+
+# Buffer each net over eco_max_slew at its driver. Most such drivers are gates made in one size only (o21ai_1,
+# nand4_1) with 800 um of wire to a register. repair_design is not used here, because it also splits every net that
+# antenna diodes take over the Liberty fanout limit of 8, which sign-off doesn't count.
+set_max_transition $eco_max_slew [current_design]
+set slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [slew_violations]
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name driver} $nets {
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $eco_slew_buffer -net [sta::find_net $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_ -net_name eco_slew_net_
+    incr slew_buffers
+  }
+  puts "ECO: slew round $round, $slew_buffers buffers"
+}
+set left [dict size [slew_violations]]
+if {$left > 0} {
+  error "$left nets stay over the slew target of $eco_max_slew ns after three rounds of buffering"
+}
+
+# Repair hold. Hold buffers must leave eco_setup_margin of setup slack at sign-off's slow corner.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Stop if the repairs cost setup
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO: after repair, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+if {$setup_slack < 0} {
+  write_db $build/5_eco_failed.odb
+  error "setup slack after the repairs is [format %.3f $setup_slack] ns"
+}
 
 # Place the new and changed cells, holding every other cell where it is
 set moving [dict create]
@@ -226,32 +284,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route the nets on a memory pin or a port again as well. Their wires end off the track grid at the pin, and the
-# router stopped on one when it read it back (DRT-1010 on net8709 at the weight memory).
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set edge 1
-      break
-    }
-  }
-  if {$edge} {
-    dict set touched [$net getName] $net
-    incr edge_nets
-  }
-}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again ($edge_nets for a memory pin\
-  or a port alone)"
+puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
@@ -285,7 +323,7 @@ if {$listed != $markers} {
 }
 set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
 
-# Report, with slacks from the extraction before the ECO and estimates on the changed nets
+# Report on sign-off's extraction from before the ECO, with estimates on the changed nets
 write_timing_reports 5_eco
 write_summary 5_eco [list drc $markers antenna_nets $antennas antenna_rounds $round rows_shortened [llength $shortened] \
   rail_ends_cut [llength $removed] cells_changed $changed nets_rerouted [dict size $touched]]

@@ -82,10 +82,11 @@ set route_repair 0
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO after routing. Sign-off's corners scale the nominal extraction by about 1.12 and 0.88, which cost 0.32 ns of
-# setup, 0.01 ns of hold and 11% of slew on the routed partition, so hold and slew are repaired with margin and
-# hold buffers keep setup_margin of nominal setup slack. Rows beside a memory end eco_memory_clearance um short.
-set eco_hold_margin 0.06
-set eco_setup_margin 0.32
-set eco_slew_margin 20
+# ECO after routing, timed on sign-off's extraction of the routed partition. Nets are buffered down to 85% of the
+# slow Liberty's slew limit of 2.507 ns, since their rerouted wires are only estimated, and hold is repaired to
+# 0.05 ns. Hold buffers must leave 0.1 ns of setup slack. Rows beside a memory end eco_memory_clearance um short.
+set eco_max_slew 2.13
+set eco_slew_buffer sg13g2_buf_4
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
 set eco_memory_clearance 1.0
