@@ -52,3 +52,5 @@ flow-32,7575865,retezat_sfc,grt,,,,6710,,,,bottom-up clock tree of flow-31 (5_ct
 flow-33,fdaa9e6,retezat_sfc,grt,,,,7,,,,adjustments 0.3 on Metal2 and 0.25 on Metal3: overflow down to 7 edges (Metal2 1 and Metal4 6) in the east column at y 994 to 1008 um after 50 rounds
 flow-34,3080a63,retezat_sfc,grt,,,,7,,,,adjustments 0.3/0.25 with up to 20 congested edges allowed: initial route left 7; antenna repair found 150 violations and inserted 166 jumpers and 14 diodes; its incremental reroutes ran 70 minutes and stopped on GRT-0232 (congestion too high)
 flow-35,6270cae,sfc_band,eco,0.352,,0.060,,0,888049,51792,ECO stage on the routed partition of flow-19 (commit of a side branch; the stage was not kept on main): rows beside memories shortened 0.96 um with rail ends cut; 16 slew buffers and 143 hold buffers; after the final stage setup fell to -1.233 ns (fanout buffers on u_canceller.update_select without parasitics)
+flow-37,77ec7cf,sfc_band,eco,0.172,0.000,0.051,,0,887461,51745,ECO on flow-19's 5_route.odb timed on sign-off's own extraction (signoff --only parasitics); rows cut 0.96 um short of the memories with 208 rail ends; 15 sg13g2_buf_4 at the drivers of nets over 2.13 ns slew and 103 hold buffers at a 0.05 ns margin; no fanout repair; 236 nets routed again; one antenna round (2 diodes); slacks on sign-off's extraction with placement estimates on changed nets
+flow-37,77ec7cf,sfc_band,final,0.356,0.000,0.043,,0,887461,51745,nominal extraction; sign-off of this build: setup +0.156 ns and hold +0.044 ns; no slew miss; 0 DRC markers (the 68 M1.b gone); routing lvs antenna placement power and ir pass; 58.84 mW
