@@ -60,3 +60,5 @@ flow-41,40610ea,retezat_sfc,cts,-2.545,-218.364,0.017,,,750730,32196,flow-39 wit
 flow-42,5097858,retezat_sfc,place,-0.364,-3.380,-0.623,,,650969,28221,east column 200 um (core 2379 x 4347 um); chains end on reset flops; 122 rebuffer chain buffers removed after repair and setup repaired again without buffering; worst the integrator update from leak_q and band D's sequencer count (-0.36 each)
 flow-42,5097858,retezat_sfc,cts,-2.465,-213.090,-0.122,,,749002,31841,balanced tree of flow-41 on the flow-42 placement; latency 4.14 ns slow mean; 295 rebuffer chain buffers removed; functional worst the integrator update leak_q to u3_power (-0.90) with south launch and east capture; scan_en to the register port -2.47 (flow mode only)
 flow-42,aebe835,retezat_sfc,grt,-2.328,-323.019,-0.346,0,,752225,32433,592 diodes beside the partitions' pins; no overflowing edge after 6 extra iterations (the summary's 7 came from a stale report of flow-36 copied into the build; the stage now deletes it); antenna repair left to detailed routing
+flow-37,77ec7cf,sfc_band,eco,0.172,0.000,0.051,,0,887461,51745,ECO on flow-19's 5_route.odb timed on sign-off's own extraction (signoff --only parasitics); rows cut 0.96 um short of the memories with 208 rail ends; 15 sg13g2_buf_4 at the drivers of nets over 2.13 ns slew and 103 hold buffers at a 0.05 ns margin; no fanout repair; 236 nets routed again; one antenna round (2 diodes); slacks on sign-off's extraction with placement estimates on changed nets
+flow-37,77ec7cf,sfc_band,final,0.356,0.000,0.043,,0,887461,51745,nominal extraction; sign-off of this build: setup +0.156 ns and hold +0.044 ns; no slew miss; 0 DRC markers (the 68 M1.b gone); routing lvs antenna placement power and ir pass; 58.84 mW

@@ -126,3 +126,11 @@ set route_repair 0
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO after routing, timed on sign-off's extraction of the routed top, with the partition's margins. The 64x64
+# memory's halo keeps the rows 8 um from it, so no row is shortened.
+set eco_max_slew 2.13
+set eco_slew_buffer sg13g2_buf_4
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
+set eco_memory_clearance 1.0

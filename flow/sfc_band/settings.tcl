@@ -81,3 +81,12 @@ set route_repair 0
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO after routing, timed on sign-off's extraction of the routed partition. Nets are buffered down to 85% of the
+# slow Liberty's slew limit of 2.507 ns, since their rerouted wires are only estimated, and hold is repaired to
+# 0.05 ns. Hold buffers must leave 0.1 ns of setup slack. Rows beside a memory end eco_memory_clearance um short.
+set eco_max_slew 2.13
+set eco_slew_buffer sg13g2_buf_4
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
+set eco_memory_clearance 1.0

@@ -1,0 +1,333 @@
+# Routed ECO
+
+set stage_input 5_route
+set clock_tree_built 1
+source flow/common/stage.tcl
+foreach name {eco_max_slew eco_slew_buffer eco_hold_margin eco_setup_margin eco_memory_clearance} {
+  if {![info exists $name]} {
+    error "the settings of $design give no $name"
+  }
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Note where every cell stands, to find the cells that the ECO moves or changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+
+# Find the row ends beside a memory. The floorplan cuts the rows with no horizontal halo, so the followpin rails
+# end 0.11 to 0.17 um from the memories' own Metal1 and break M1.b. Each such row is shortened by whole sites to
+# leave eco_memory_clearance um, and the rails are cut back with it.
+set clearance [expr {round($eco_memory_clearance * $dbu)}]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_boxes [$inst getBBox]
+  }
+}
+set cuts {}
+set shortened {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set start [$box xMin]
+  set end [$box xMax]
+  foreach memory $memory_boxes {
+    if {[$box yMax] <= [$memory yMin] || [$box yMin] >= [$memory yMax]} {
+      continue
+    }
+    if {$start >= [$memory xMax] && $start - [$memory xMax] < $clearance} {
+      set sites [expr {int(ceil(double([$memory xMax] + $clearance - $start) / $site_width))}]
+      lappend cuts [list $start [expr {$start + $sites * $site_width}] [$box yMin] [$box yMax] west]
+      set start [expr {$start + $sites * $site_width}]
+    }
+    if {$end <= [$memory xMin] && [$memory xMin] - $end < $clearance} {
+      set sites [expr {int(ceil(double($end + $clearance - [$memory xMin]) / $site_width))}]
+      lappend cuts [list [expr {$end - $sites * $site_width}] $end [$box yMin] [$box yMax] east]
+      set end [expr {$end - $sites * $site_width}]
+    }
+  }
+  if {$start != [$box xMin] || $end != [$box xMax]} {
+    lappend shortened [list $row $start $end]
+  }
+}
+
+# Shorten the rows
+foreach item $shortened {
+  lassign $item row start end
+  set site [$row getSite]
+  set name [$row getName]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start $origin_y $orient $direction \
+    [expr {($end - $start) / [$site getWidth]}] $spacing
+}
+
+# Group the cut ends by their x range, which every row of a channel shares
+set groups [dict create]
+foreach cut $cuts {
+  lassign $cut x1 x2 y1 y2 side
+  dict lappend groups [list $x1 $x2 $side] [list $y1 $y2]
+}
+proc cut_rows_at {groups xMin xMax yMin yMax} {
+  set ranges {}
+  dict for {range spans} $groups {
+    lassign $range x1 x2
+    if {$xMax <= $x1 || $xMin >= $x2} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span y1 y2
+      if {$yMax >= $y1 && $yMin <= $y2} {
+        lappend ranges $range
+        break
+      }
+    }
+  }
+  return $ranges
+}
+
+# Cut the Metal1 rails that end in a cut row end back to the shortened row. Rails that run on past the cut, as
+# below a memory, are left whole.
+set removed {}
+set vias {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set ranges [cut_rows_at $groups [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      if {$ranges eq {}} {
+        continue
+      }
+      if {[$box isVia]} {
+        lappend vias [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set xMin [$box xMin]
+      set xMax [$box xMax]
+      foreach range $ranges {
+        lassign $range x1 x2 side
+        if {$side eq "west" && $xMin >= $x1 && $xMin < $x2} {
+          lappend removed [list $xMin [$box yMin] [expr {min($xMax, $x2)}] [$box yMax]]
+          set xMin $x2
+        } elseif {$side eq "east" && $xMax > $x1 && $xMax <= $x2} {
+          lappend removed [list [expr {max($xMin, $x1)}] [$box yMin] $xMax [$box yMax]]
+          set xMax $x1
+        }
+      }
+      if {$xMin == [$box xMin] && $xMax == [$box xMax]} {
+        continue
+      }
+      if {$xMax > $xMin} {
+        odb::dbSBox_create $swire [$box getTechLayer] $xMin [$box yMin] $xMax [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
+# Stop if a via stood on a removed piece of rail
+foreach via $vias {
+  lassign $via name vx1 vy1 vx2 vy2
+  foreach piece $removed {
+    lassign $piece x1 y1 x2 y2
+    if {$vx2 > $x1 && $vx1 < $x2 && $vy2 > $y1 && $vy1 < $y2} {
+      error "via of $name at $vx1 $vy1 stood on a rail end cut for a memory"
+    }
+  }
+}
+
+# Free the cells that stood in the cut ends, for detailed placement to move
+set displaced {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] &&
+      [cut_rows_at $groups [expr {[$box xMin] + 1}] [expr {[$box xMax] - 1}] [expr {[$box yMin] + 1}] [expr {[$box yMax] - 1}]] ne {}} {
+    lappend displaced [$inst getName]
+  }
+}
+puts "ECO: [llength $shortened] rows shortened at [llength $cuts] memory edges in [dict size $groups] channels,\
+  [llength $removed] rail ends cut back, [llength $displaced] cells to move"
+
+# Read sign-off's extraction of the routed partition, one SPEF a corner, which the make rule has signoff write into
+# ECO_PARASITICS. Its slow and fast corners scale the wire capacitance, so the flow's own nominal extraction
+# missed most of sign-off's slew and hold misses. Nets that the repairs add or change get placement estimates.
+set parasitics $::env(ECO_PARASITICS)
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+  set files [glob -nocomplain $parasitics/${corner}_*.spef]
+  if {[llength $files] != 1} {
+    error "expected one SPEF for the $corner corner in $parasitics, found [llength $files]"
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -violators -corner slow -no_line_splits > $reports/5_eco_before_electrical.rpt
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+# Return each net with a pin over the slew limit at the slow corner, with its driving cell
+proc slew_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner slow -no_line_splits
+  set report [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "cannot read the slew report line '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "the slew report names $name, which is no pin of a cell"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "the net [$net getName] over the slew limit is driven by no cell"
+    }
+    dict set nets [$net getName] $driver
+  }
+  return $nets
+}
+
+# Buffer each net over eco_max_slew at its driver. Most such drivers are gates made in one size only (o21ai_1,
+# nand4_1) with 800 um of wire to a register. repair_design is not used here, because it also splits every net that
+# antenna diodes take over the Liberty fanout limit of 8, which sign-off doesn't count.
+set_max_transition $eco_max_slew [current_design]
+set slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [slew_violations]
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name driver} $nets {
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $eco_slew_buffer -net [sta::find_net $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_ -net_name eco_slew_net_
+    incr slew_buffers
+  }
+  puts "ECO: slew round $round, $slew_buffers buffers"
+}
+set left [dict size [slew_violations]]
+if {$left > 0} {
+  error "$left nets stay over the slew target of $eco_max_slew ns after three rounds of buffering"
+}
+
+# Repair hold. Hold buffers must leave eco_setup_margin of setup slack at sign-off's slow corner.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Stop if the repairs cost setup: slack must stay positive, or where it was already negative, no worse
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO: after repair, setup [format %.3f $setup_slack] ns (before [format %.3f $setup_before]),\
+  hold [format %.3f $hold_slack] ns"
+if {$setup_slack < min(0.0, $setup_before)} {
+  write_db $build/5_eco_failed.odb
+  error "setup slack after the repairs is [format %.3f $setup_slack] ns"
+}
+
+# Place the new and changed cells, holding every other cell where it is
+set moving [dict create]
+foreach name $displaced {
+  dict set moving $name 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $name] || ![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a new, moved or changed cell, for the router to route again
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# Route
+detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Repair antennas as the route stage does, with the rows empty of fill
+set round 0
+while {[check_antennas -report_file $reports/5_eco_antennas.rpt] && $round < $antenna_iterations} {
+  if {[catch {
+    repair_antennas $antenna_diode
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  } message]} {
+    write_db $build/5_eco_failed.odb
+    error "antenna repair after the ECO failed: $message"
+  }
+  incr round
+}
+
+# Count the router's markers, and stop if its report disagrees
+set markers [detailed_route_num_drvs]
+set listed 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+  set listed [regexp -all -line {^\s*violation type:} [exec cat $reports/5_eco_drc.rpt]]
+}
+if {$listed != $markers} {
+  write_db $build/5_eco_failed.odb
+  error "the router counts $markers markers, $reports/5_eco_drc.rpt lists $listed"
+}
+set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
+
+# Report on sign-off's extraction from before the ECO, with estimates on the changed nets
+write_timing_reports 5_eco
+write_summary 5_eco [list drc $markers antenna_nets $antennas antenna_rounds $round rows_shortened [llength $shortened] \
+  rail_ends_cut [llength $removed] cells_changed $changed nets_rerouted [dict size $touched]]
+
+write_db $build/5_eco.odb
