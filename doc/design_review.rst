@@ -36,8 +36,8 @@ from S1 on were added while the specification was written.
    * - R4
      - The east column is too narrow for the buses: at least 424 wires against about 374 tracks in 150 um.
      - high
-     - Estimator results in four 16-bit beats, gain and configuration buses shared with a valid per band, scan ports on the partitions' west edges; about 280 signal wires now.
-     - Top global route with no overflow in the columns, congestion map committed (not run yet).
+     - Estimator results in four 16-bit beats, gain and configuration buses shared with a valid per band, scan ports on the partitions' west edges; about 280 signal wires now. The estimator's logic still spills into the column beside band A, where a 150 um column left 7 edges over capacity (run flow-36), so the column is 200 um wide.
+     - Top global route with no overflowing edge (run flow-42); congestion maps ``runs/retezat_sfc_congestion.png`` and, for 150 um, ``runs/retezat_sfc_congestion_flow36.png``.
    * - R5
      - At TAPS = 5 the last weight is read in slot cycle 8 and its update is ready about cycle 18, so it cannot be written back in its own slot.
      - medium
