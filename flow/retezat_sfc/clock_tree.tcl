@@ -459,7 +459,7 @@ proc pad {iterm target shift} {
     foreach name $cells {
       set cell [new_buffer [[ord::get_db] findMaster $name] clkpad_$::pad_count $x $y]
       [$cell findITerm A] connect $input
-      set input [odb::dbNet_create $::block clkpad_$::pad_count]
+      set input [odb::dbNet_create $::block clkpad_${::pad_count}_net]
       $input setSigType CLOCK
       [$cell findITerm X] connect $input
       incr ::pad_count
