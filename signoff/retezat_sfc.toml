@@ -123,9 +123,9 @@ scheme = "qualified"
 from = ["u_reg_port.held_we*", "u_reg_port.held_addr*", "u_reg_port.held_wdata*", "u_reg_file.u_rdata.q*"]
 reason = "the held request and the read data are loaded before the request or acknowledge that announces them and stay stable until the handshake completes"
 
-# Supply taps: VDD at six over bands A to C and the south strip, VDD_D at four over band D, each on a TopMetal2
-# strap of its net. flow/retezat_sfc/power_taps.tcl printed these lines from the power grid with the 200 um east
-# column (commit baca6e6); print them again whenever the floorplan moves the straps.
+# Supply taps: VDD at six over the south strip and bands B and C, VDD_D at four over band D, each on a TopMetal2
+# strap of its net. flow/retezat_sfc/power_taps.tcl printed these lines from the power grid of run flow-42 (200 um
+# east column); print them again whenever the floorplan moves the straps.
 [power]
-sources.VDD = [["TopMetal2", 602.52, 567.56], ["TopMetal2", 1792.20, 567.56], ["TopMetal2", 602.52, 1707.56], ["TopMetal2", 1792.20, 1707.56], ["TopMetal2", 602.52, 2787.56], ["TopMetal2", 1792.20, 2787.56]]
+sources.VDD = [["TopMetal2", 602.52, 207.56], ["TopMetal2", 1792.20, 207.56], ["TopMetal2", 602.52, 1707.56], ["TopMetal2", 1792.20, 1707.56], ["TopMetal2", 602.52, 2787.56], ["TopMetal2", 1792.20, 2787.56]]
 sources.VDD_D = [["TopMetal2", 627.84, 3646.40], ["TopMetal2", 1667.52, 3646.40], ["TopMetal2", 627.84, 4126.40], ["TopMetal2", 1667.52, 4126.40]]

@@ -1,7 +1,7 @@
 # Supply taps
 
 # Print the taps of VDD and VDD_D as power.sources lines for signoff/retezat_sfc.toml. VDD enters at six taps, two
-# columns by three rows over bands A to C and the south strip; VDD_D at four, two by two over band D. Each tap is
+# columns by three rows over the south strip and bands B and C; VDD_D at four, two by two over band D. Each tap is
 # moved onto the nearest TopMetal2 strap of its net.
 source flow/retezat_sfc/settings.tcl
 read_db $::env(DB)
@@ -45,11 +45,13 @@ proc tap {net x y} {
 set width [$core dx]
 set always_on_top [[[$block findInst [lindex $partition_instances end-1]] getBBox] yMax]
 set always_on_height [expr {$always_on_top - [$core yMin]}]
+# One row of VDD taps over the middle of the south strip, which draws most of the top's current, and two over bands
+# B and C. With all three rows over bands A to C the strip's south-east corner dropped 1.48% (run flow-42).
 set points {}
-foreach row {1 3 5} {
+foreach y [list [expr {[$core yMin] + round($south_strip * $dbu / 2)}] [expr {[$core yMin] + $always_on_height / 2}] \
+    [expr {[$core yMin] + 5 * $always_on_height / 6}]] {
   foreach column {1 3} {
-    lappend points [tap [$block findNet VDD] [expr {[$core xMin] + $column * $width / 4}] \
-      [expr {[$core yMin] + $row * $always_on_height / 6}]]
+    lappend points [tap [$block findNet VDD] [expr {[$core xMin] + $column * $width / 4}] $y]
   }
 }
 puts "sources.VDD = \[[join $points {, }]\]"
