@@ -27,12 +27,12 @@ from S1 on were added while the specification was written.
      - ``pwr_d_good`` falls without a request. The plan clamped two or three cycles later through a synchronizer and left band D's clock, inputs and reset driven.
      - high
      - Raw ``pwr_d_good`` acts through a reset synchronizer on the sequencer's output flops: clamps, holds, reset, clock stop and ``pwr_d_en`` low at once, ``LOST`` set, recovery only by a requested power-up.
-     - Bench run ``bandd_cycle``; four-state run of the final netlist with ``pwr_d_good`` dropped (not built yet).
+     - Bench run ``bandd_cycle``; four-state run of the final top netlist with ``pwr_d_good`` dropped (run flow-42): band D's inputs read 0 and ``LOST`` is set, and the run fails only on ``scan_out[17]`` unknown after reset.
    * - R3
      - Scan shift moves band D's power controls, because the sequencer's flops would take chain data at every shift clock.
      - high
      - Sequencer flops are non-scan and hold while ``test_mode`` is 1; band D's clock gate test enable is combined with the power state; band D's chains are shifted with band D powered up.
-     - Scan shift simulation through every chain with the controls checked constant (not built yet).
+     - Scan flush of the final top through all 20 chains with band D powered and ``pwr_d_en`` held (run flow-42, ``tests/scan_shift``).
    * - R4
      - The east column is too narrow for the buses: at least 424 wires against about 374 tracks in 150 um.
      - high
@@ -57,7 +57,7 @@ from S1 on were added while the specification was written.
      - A read pending through a core reset is served before the integrator words are cleared and returns old or unknown data.
      - medium
      - ``reg_ack`` stays low until the integrator clear is done.
-     - Bench run ``integ_read``; four-state reset check (not built yet).
+     - Bench run ``integ_read``; four-state reset run of the RTL in CI (``tests/fourstate/run_rtl.sh``).
    * - R9
      - The 64x64 memory's supply pins are Metal4 stripes and the top grid had only TopMetal1 and TopMetal2.
      - medium
