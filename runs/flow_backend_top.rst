@@ -175,3 +175,35 @@ after repair the functional paths stood at -0.90 ns, the integrator update from
 ``leak_q`` launched on the south trunk and captured on the east trunk. The
 trunks share only the root buffer, so the 5% derates apply to about 4 ns of
 clock path on each side.
+
+Routing, ECO and final stage (flow-42)
+--------------------------------------
+
+Global routing of flow-42 ended with no overflowing edge after six extra
+iterations (the stage's summary counted 7 from a stale report of flow-36 that
+had been copied into the build; the stage now deletes the report first).
+Detailed routing took 50 minutes on 8 threads to no marker, and four antenna
+rounds (205, 25, 4 and 1 diodes) left no violation.
+
+The make rule of the ECO stage has sign-off extract the routed database first.
+On flow-42 that extraction left 947 loaded nets without parasitics: the
+balancing pass of the clock tree had given each pad buffer's output net the
+buffer's own name (``clkpad_N``), and a net and an instance of one name do not
+survive the netlist that sign-off reads. The 1,140 such nets of ``5_route.odb``
+were renamed ``clkpad_N_net`` by a one-off script, which changes no geometry,
+and ``flow/retezat_sfc/clock_tree.tcl`` now names them so itself. The ECO and
+final stages then ran with ``make -o`` on every earlier stage, since the top's
+settings had gained the ECO's margins.
+
+The ECO on sign-off's extraction::
+
+  ECO: 2095 rows shortened at 2095 memory edges in 4 channels, 2105 rail ends cut back, 982 cells to move
+  ECO: slew round 1, 3 buffers
+  [INFO RSZ-0046] Found 261 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 232 hold buffers.
+  ECO: after repair, setup -1.669 ns (before -1.669), hold 0.050 ns
+
+The rows it shortened end beside the partitions, which the stage treats like
+the memories. Sign-off's drc judges whether that was needed; the top's rows
+ended against the partitions with no halo. Hold at sign-off passes at every
+corner after the ECO, and setup stays at -1.90 ns (``runs/signoff_top_flow42.rst``).
