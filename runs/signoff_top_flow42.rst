@@ -73,9 +73,9 @@ The levels check found no run of the partition's own on the GDS that the top
 reads, since the partition's recording run named its build folder by an
 absolute path; the partition was judged again with ``-D build=build``.
 
-Part B, drc and lvs (4 threads)::
-
-SIGNOFF_B
+Part B, drc and lvs (4 threads), started at the same time as part A, had not
+ended after 45 minutes when work on this run stopped, so the top's layout
+was not judged by either.
 
 Project checks on the final netlist
 -----------------------------------
@@ -97,7 +97,7 @@ Project checks on the final netlist
      - fail: bands A to D match the model on every slot (265 each), no watched state bit goes unknown, band D's inputs read 0 while off, but scan_out[17] is unknown for 630 cycles after reset
    * - Flat timing, three modes at two corners
      - ``tests/flat_timing/flat_timing.sh`` on both levels' sign-off netlists and SPEFs
-     - FLAT
+     - every mode and corner ran (``runs/flat_timing_flow42.txt``): setup -1.902 ns in func and bandd_off at the slow corner, hold -0.065 ns at the slow corner on out_d_re[15], +0.009 ns at the fast corner; +0.156 / +0.044 ns inside the partitions
 
 Chain 17 ends on ``u_estimator.u_sums.u_log.stage_position[3]``, a flop with a
 reset that loads the log unit's result each cycle. The carrier sums it reads
