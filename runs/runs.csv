@@ -63,5 +63,5 @@ flow-42,aebe835,retezat_sfc,grt,-2.328,-323.019,-0.346,0,,752225,32433,592 diode
 flow-37,77ec7cf,sfc_band,eco,0.172,0.000,0.051,,0,887461,51745,ECO on flow-19's 5_route.odb timed on sign-off's own extraction (signoff --only parasitics); rows cut 0.96 um short of the memories with 208 rail ends; 15 sg13g2_buf_4 at the drivers of nets over 2.13 ns slew and 103 hold buffers at a 0.05 ns margin; no fanout repair; 236 nets routed again; one antenna round (2 diodes); slacks on sign-off's extraction with placement estimates on changed nets
 flow-37,77ec7cf,sfc_band,final,0.356,0.000,0.043,,0,887461,51745,nominal extraction; sign-off of this build: setup +0.156 ns and hold +0.044 ns; no slew miss; 0 DRC markers (the 68 M1.b gone); routing lvs antenna placement power and ir pass; 58.84 mW
 flow-42,aebe835,retezat_sfc,route,-1.931,-153.303,-0.664,0,0,753504,32668,detailed routing 50 minutes on 8 threads to no marker; four antenna rounds (205 then 25 then 4 then 1 diodes) to none; global-route parasitics; scan_en paths included
-flow-42,4732546,retezat_sfc,eco,-1.669,-227.801,0.050,,0,757619,32955,on sign-off's extraction after 1140 clock pad nets were renamed by hand (they shared their buffers' names and had no parasitics); 232 hold buffers and 3 slew buffers; rows beside the partitions cut back 1 um at 2095 ends; one antenna round
+flow-42,4732546,retezat_sfc,eco,-1.669,-227.801,0.050,,0,757619,32955,on sign-off's extraction after 1140 clock pad nets were renamed by a one-off script (they shared their buffers' names and had no parasitics); 232 hold buffers and 3 slew buffers; rows beside the partitions cut back 1 um at 2095 ends; one antenna round
 flow-42,4732546,retezat_sfc,final,-1.540,-175.864,-0.005,,0,757619,32955,flow's nominal extraction; functional and scan paths together; GDS with the partition of flow-37

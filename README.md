@@ -47,7 +47,7 @@ are sign-off's, with its own extraction at each corner.
 | Top other checks | pass | design, size, structure, placement, equiv, antenna, grid, crossings, parasitics, macros, corners, power, rtl, constrained, clocks, exceptions, sdc, routing pass | top sign-off, flow-42, 4732546 |
 
 The top's sign-off ran on a build that took the stages before its ECO as they
-stood (`make -o`), with 1,140 clock pad nets renamed by hand before the ECO
+stood (`make -o`), with 1,140 clock pad nets renamed by a one-off script before the ECO
 (`runs/flow_backend_top.rst`). The committed flow now names those nets itself.
 
 Closed:
