@@ -4,7 +4,7 @@ ECO of the routed partition
 Run flow-37 took the routed partition of flow-19 (``5_route.odb``, commit e29117e) through the ECO stage
 ``flow/common/eco.tcl`` at commit 77ec7cf, with ``make band-eco band-final band-views NUM_CORES=4`` in a build
 that holds copies of flow-19's databases. The ECO settings appended to ``flow/sfc_band/settings.tcl`` change the
-floorplan stamp, so the stamps from the floorplan to routing were written again by hand with ``flow/stamp.sh``
+floorplan stamp, so the stamps from the floorplan to routing were written again directly with ``flow/stamp.sh``
 and the databases touched in stage order. Nothing before the ECO was rebuilt.
 
 Cause

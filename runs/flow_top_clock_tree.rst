@@ -235,6 +235,6 @@ What went unchecked
   Sign-off's modes hold scan_en, so they do not count there.
 - The database in the build folder is that of flow-41. The script was tidied
   afterwards (commit 561c67a), and a session with it built the same tree and the
-  same balance report. The stage stamps were refreshed by hand with
+  same balance report. The stage stamps were refreshed directly with
   ``flow/stamp.sh`` after the clock tree settings changed, instead of rebuilding
   from the floorplan.

@@ -122,7 +122,7 @@ def trace(modules, library, level, selected, report):
     return lengths, inversions, problems
 
 
-# Cell models: the kit's Liberty through yosys, the clock gates by hand, the memories' own models
+# Cell models: the kit's Liberty through yosys, the clock gates written out, the memories' own models
 def models(work, modules):
     liberty = kit_path("sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
     cells = os.path.join(work, "cells.v")
