@@ -66,7 +66,7 @@ Closed:
 - The top's clock tree, balanced by `flow/retezat_sfc/clock_tree.tcl`: registers
   within 0.30 ns at the placement estimate (`runs/flow_top_clock_tree.rst`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
-  checks, 37 minutes on 3 cores at commit 4732546): the floorplan and scan
+  checks, 29 minutes on 4 cores at commit 4732546): the floorplan and scan
   targets, the log unit's proof, the band D domain audit, the four-state runs
   in Icarus, the scan flush of the placed partition, the congestion map's
   failures.
