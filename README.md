@@ -19,7 +19,8 @@ for chip integration in `doc/integration.rst`.
 
 Nothing is signed off. The partition ends in SIGNOFF OPEN, with only the items
 of the failing closed_loop run open. The top ends in SIGNOFF FAIL on setup,
-capacitance and slew, and the gate-level bench (below). Every open sign-off item is in
+capacitance and slew, the gate-level bench, and the levels check, which found
+no run of the partition's own on the GDS it reads (below). Every open sign-off item is in
 `signoff/pending`. The table gives each figure with the run (`runs/runs.csv`)
 and commit that made it. Placement slacks are at the slow corner with ideal
 clocks, placement parasitics, 5% derates and 0.2 ns uncertainty. Routed slacks
