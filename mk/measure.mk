@@ -25,10 +25,11 @@ FLAT_CASES := prefixed:net+u_band_a/clk+not+found partial:loaded+drivers+without
 
 flat-timing-case:
 	@mkdir -p $(MEASURE)
+	@$(PYTHON) tests/cases/flat_timing_band_cases.py $(MEASURE)/flat_timing_cases
 	@for item in $(FLAT_CASES); do \
 	  name=$${item%%:*}; expected=$$(echo $${item#*:} | tr + ' '); log=$(MEASURE)/flat_timing_case_$$name.log; \
 	  if tests/flat_timing/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --band-netlist $(FLAT_BAND_NETLIST) \
-	    --top-spef '$(FLAT_TOP_SPEF)' --band-spef tests/cases/flat_timing_band_$$name.spef --modes func \
+	    --top-spef '$(FLAT_TOP_SPEF)' --band-spef $(MEASURE)/flat_timing_cases/flat_timing_band_$$name.spef --modes func \
 	    --corners slow --threads $(NUM_CORES) --out $(MEASURE)/flat_timing_case_$$name > $$log 2>&1; then \
 	    echo "flat-timing-case: $$name was accepted"; exit 1; \
 	  elif grep -q "FAIL.*$$expected" $$log; then \

@@ -58,8 +58,9 @@ The run fails, with a message that names the cause, when:
 - the SDC names an object that does not exist or prints a warning,
 - a session ends without its figures.
 
-`make flat-timing-case` runs the `func` mode at `slow` twice, each time with a bad partition SPEF written for the case in
-`tests/cases/`, and passes only when each run stops with the expected message:
+`make flat-timing-case` runs the `func` mode at `slow` twice, each time with a bad partition SPEF that
+`tests/cases/flat_timing_band_cases.py` writes into the build folder, and passes only when each run stops with the
+expected message:
 
 | Case | Fault | Expected stop |
 |---|---|---|
