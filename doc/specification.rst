@@ -558,15 +558,22 @@ Limiter
 ~~~~~~~
 
 The applied gain ``G`` of each carrier (dB16, signed, reset ``START_GAIN``) is
-set once per evaluation:
+set once per evaluation. Each carrier also keeps a rise counter ``R`` (0 to 15,
+reset 0), the number of evaluations since its gain last rose.
 
 * invalid: ``G = min(START_GAIN, REQ_GAIN[n])``;
-* valid: ``T = min(REQ_GAIN[n], iso - MARGIN)``; if ``T < G`` then ``G = T``,
-  else ``G = min(T, G + STEP)``;
-* then ``G`` is clamped to -768 to 767 (-48 dB to +48 dB).
+* valid: ``T = min(REQ_GAIN[n], iso - MARGIN)``. If ``T < G``, then ``G = T``.
+  Otherwise, if ``R`` = 15 and ``iso - MARGIN >= G + 3 STEP``, then
+  ``G = min(T, G + STEP)``. Otherwise ``G`` is kept;
+* then ``G`` is clamped to -768 to 767 (-48 dB to +48 dB);
+* ``R`` restarts at 0 when the validity counter restarts or when the clamped
+  new ``G`` of a valid carrier is above the old one. Otherwise it counts up to
+  15 and stays there.
 
-So the gain falls at once and rises by at most ``STEP`` a frame, and is never
-above isolation minus margin once the carrier is valid.
+So the gain falls at once, rises by at most ``STEP`` in any 16 evaluations and
+only while isolation minus margin stays two steps above the raised gain, and is
+never above isolation minus margin once the carrier is valid. The reasons and
+the time that the gain takes to rise are given under Gain rise below.
 
 The linear gain is ``lin(G)``: ``q = (G * 5443) >>> 13`` (log2 in 1/64 units),
 ``i = q >>> 6``, ``f = q & 63``, ``X = EXP[f] = round(32768 * 2^(f/64))``, and
