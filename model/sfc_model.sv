@@ -155,6 +155,7 @@ module sfc_model #(parameter int TAPS = 3) ();
   longint carrier_gain [16];
   bit     carrier_valid [16];
   longint carrier_count [16];
+  longint carrier_rise [16];
   bit     band_event [4];
   longint last_update_cycle;
 
@@ -234,6 +235,7 @@ module sfc_model #(parameter int TAPS = 3) ();
   // Evaluation scratch
   bit     band_complete [4];
   longint next_count [16];
+  longint next_rise [16];
   bit     next_valid [16];
   longint next_gain [16];
   longint next_iso [16];
@@ -514,6 +516,7 @@ module sfc_model #(parameter int TAPS = 3) ();
       carrier_gain[carrier] = 0;
       carrier_valid[carrier] = 1'b0;
       carrier_count[carrier] = 0;
+      carrier_rise[carrier] = 0;
       req_gain[carrier] = 0;
     end
     last_update_cycle = -NEVER;
@@ -957,7 +960,8 @@ module sfc_model #(parameter int TAPS = 3) ();
 
   // One carrier's evaluation from its sums, against its state from the previous one
   task automatic judge_carrier(input int carrier, input longint sum_out, input longint sum_res, input bit complete,
-                               output longint count, output bit valid, output longint gain, output longint iso);
+                               output longint count, output bit valid, output longint gain, output longint iso,
+                               output longint rise);
     longint out16;
     longint res16;
     longint target;
@@ -981,9 +985,15 @@ module sfc_model #(parameter int TAPS = 3) ();
     end else begin
       target = min_of(request, iso - margin);
       if (target < carrier_gain[carrier]) limited = target;
-      else limited = min_of(target, carrier_gain[carrier] + step_size);
+      else if (carrier_rise[carrier] == 15 && iso - margin >= carrier_gain[carrier] + 3 * step_size)
+        limited = min_of(target, carrier_gain[carrier] + step_size);
+      else limited = carrier_gain[carrier];
     end
     gain = max_of(-768, min_of(767, limited));
+
+    // Rise counter: evaluations since the last rise, at most 15
+    if (count == 0 || (valid && gain > carrier_gain[carrier])) rise = 0;
+    else rise = min_of(carrier_rise[carrier] + 1, 15);
   endtask
 
   // Evaluation E(g) at band cycle 128 of grid frame g + 2
@@ -996,6 +1006,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     bit     valid;
     longint gain;
     longint iso;
+    longint rise;
 
     capture_head = (capture_head + 1) % 4;
     capture_time[capture_head] = cycle;
@@ -1022,8 +1033,9 @@ module sfc_model #(parameter int TAPS = 3) ();
     /* verilator unroll_disable */
     for (carrier = 0; carrier < 16; carrier++) begin
       judge_carrier(carrier, carrier_sum_out[carrier], carrier_sum_res[carrier], band_complete[carrier / 4],
-                    count, valid, gain, iso);
+                    count, valid, gain, iso, rise);
       next_count[carrier] = count;
+      next_rise[carrier] = rise;
       next_valid[carrier] = valid;
       next_gain[carrier] = gain;
       next_iso[carrier] = iso;
@@ -1036,6 +1048,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     for (carrier = 0; carrier < 16; carrier++) begin
       band = carrier / 4;
       carrier_count[carrier] = next_count[carrier];
+      carrier_rise[carrier] = next_rise[carrier];
       carrier_valid[carrier] = next_valid[carrier];
       carrier_gain[carrier] = next_gain[carrier];
 
@@ -1066,6 +1079,7 @@ module sfc_model #(parameter int TAPS = 3) ();
     bit     split_valid;
     longint split_gain;
     longint split_iso;
+    longint split_rise;
     int     band;
     int     carrier;
 
@@ -1086,7 +1100,8 @@ module sfc_model #(parameter int TAPS = 3) ();
           end
         for (int index = 0; index < 4; index++) begin
           carrier = 4 * band + index;
-          judge_carrier(carrier, sum_out[index], sum_res[index], 1'b1, split_count, split_valid, split_gain, split_iso);
+          judge_carrier(carrier, sum_out[index], sum_res[index], 1'b1, split_count, split_valid, split_gain, split_iso,
+                        split_rise);
           if (split_count != next_count[carrier] || split_valid != next_valid[carrier] || split_gain != next_gain[carrier])
             flag_ambiguous($sformatf("carrier map write among a frame's results changes carrier %0d's evaluation", carrier));
           if (split_iso != next_iso[carrier]) iso_open[carrier] = 1'b1;

@@ -53,10 +53,12 @@ module gain_limiter (
   logic               e1_evaluated;
   logic               e1_event;
   logic [7:0]         e1_count;
+  logic [3:0]         e1_rise;
   logic signed [11:0] e1_request;
   logic signed [11:0] e1_gain;
   logic [11:0]        gain_bank [16];
   logic [7:0]         count_bank [16];
+  logic [3:0]         rise_bank [16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,6 +70,7 @@ module gain_limiter (
       e1_evaluated <= 1'b0;
       e1_event <= 1'b0;
       e1_count <= 8'd0;
+      e1_rise <= 4'd0;
       e1_request <= 12'sd0;
       e1_gain <= 12'sd0;
     end else begin
@@ -79,6 +82,7 @@ module gain_limiter (
       e1_evaluated <= complete[carrier[3:2]];
       e1_event <= restart[carrier[3:2]];
       e1_count <= count_bank[carrier];
+      e1_rise <= rise_bank[carrier];
       e1_request <= $signed(req_gain[12*carrier +: 12]);
       e1_gain <= $signed(gain_bank[carrier]);
     end
@@ -96,6 +100,8 @@ module gain_limiter (
   logic signed [11:0] e2_request;
   logic signed [11:0] e2_gain;
   logic signed [12:0] e2_raised;
+  logic signed [13:0] e2_room_needed;
+  logic [3:0]         e2_rise;
   logic signed [11:0] e2_start_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,6 +117,8 @@ module gain_limiter (
       e2_request <= 12'sd0;
       e2_gain <= 12'sd0;
       e2_raised <= 13'sd0;
+      e2_room_needed <= 14'sd0;
+      e2_rise <= 4'd0;
       e2_start_limit <= 12'sd0;
     end else begin
       e2_valid <= e1_valid;
@@ -124,6 +132,8 @@ module gain_limiter (
       e2_request <= e1_request;
       e2_gain <= e1_gain;
       e2_raised <= 13'(e1_gain) + $signed({5'd0, step});
+      e2_room_needed <= 14'(e1_gain) + $signed({4'd0, step, 1'b0}) + $signed({6'd0, step});
+      e2_rise <= e1_rise;
       e2_start_limit <= ($signed(start_gain) < e1_request) ? $signed(start_gain) : e1_request;
     end
   end
@@ -152,6 +162,8 @@ module gain_limiter (
   logic signed [11:0] e3_request;
   logic signed [11:0] e3_gain;
   logic signed [12:0] e3_raised;
+  logic signed [13:0] e3_room_needed;
+  logic [3:0]         e3_rise;
   logic signed [11:0] e3_start_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +176,8 @@ module gain_limiter (
       e3_request <= 12'sd0;
       e3_gain <= 12'sd0;
       e3_raised <= 13'sd0;
+      e3_room_needed <= 14'sd0;
+      e3_rise <= 4'd0;
       e3_start_limit <= 12'sd0;
     end else begin
       e3_valid <= e2_valid;
@@ -174,6 +188,8 @@ module gain_limiter (
       e3_request <= e2_request;
       e3_gain <= e2_gain;
       e3_raised <= e2_raised;
+      e3_room_needed <= e2_room_needed;
+      e3_rise <= e2_rise;
       e3_start_limit <= e2_start_limit;
     end
   end
@@ -189,6 +205,8 @@ module gain_limiter (
   logic signed [11:0] e4_request;
   logic signed [11:0] e4_gain;
   logic signed [12:0] e4_raised;
+  logic signed [13:0] e4_room_needed;
+  logic [3:0]         e4_rise;
   logic signed [11:0] e4_start_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,6 +221,8 @@ module gain_limiter (
       e4_request <= 12'sd0;
       e4_gain <= 12'sd0;
       e4_raised <= 13'sd0;
+      e4_room_needed <= 14'sd0;
+      e4_rise <= 4'd0;
       e4_start_limit <= 12'sd0;
     end else begin
       e4_valid <= e3_valid;
@@ -215,6 +235,8 @@ module gain_limiter (
       e4_request <= e3_request;
       e4_gain <= e3_gain;
       e4_raised <= e3_raised;
+      e4_room_needed <= e3_room_needed;
+      e4_rise <= e3_rise;
       e4_start_limit <= e3_start_limit;
     end
   end
@@ -229,6 +251,8 @@ module gain_limiter (
   logic signed [13:0] e5_target;
   logic signed [11:0] e5_gain;
   logic signed [12:0] e5_raised;
+  logic               e5_rise_allowed;
+  logic [3:0]         e5_rise;
   logic signed [11:0] e5_start_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,6 +266,8 @@ module gain_limiter (
       e5_target <= 14'sd0;
       e5_gain <= 12'sd0;
       e5_raised <= 13'sd0;
+      e5_rise_allowed <= 1'b0;
+      e5_rise <= 4'd0;
       e5_start_limit <= 12'sd0;
     end else begin
       e5_valid <= e4_valid;
@@ -253,6 +279,8 @@ module gain_limiter (
       e5_target <= (14'(e4_request) < e4_headroom) ? 14'(e4_request) : e4_headroom;
       e5_gain <= e4_gain;
       e5_raised <= e4_raised;
+      e5_rise_allowed <= (e4_rise == 4'd15) & (e4_headroom >= e4_room_needed);
+      e5_rise <= e4_rise;
       e5_start_limit <= e4_start_limit;
     end
   end
@@ -266,6 +294,8 @@ module gain_limiter (
       limited = 14'(e5_start_limit);
     end else if (e5_target < 14'(e5_gain)) begin
       limited = e5_target;
+    end else if (!e5_rise_allowed) begin
+      limited = 14'(e5_gain);
     end else if (e5_target < 14'(e5_raised)) begin
       limited = e5_target;
     end else begin
@@ -280,11 +310,25 @@ module gain_limiter (
     end
   end
 
+  // Count the evaluations since the last rise
+  logic [3:0] rise_new;
+
+  always_comb begin
+    if (e5_count == 8'd0 || (e5_carrier_valid && gain_new > e5_gain)) begin
+      rise_new = 4'd0;
+    end else if (e5_rise == 4'd15) begin
+      rise_new = 4'd15;
+    end else begin
+      rise_new = e5_rise + 4'd1;
+    end
+  end
+
   logic               e6_valid;
   logic [3:0]         e6_carrier;
   logic               e6_evaluated;
   logic [12:0]        e6_isolation;
   logic [7:0]         e6_count;
+  logic [3:0]         e6_rise;
   logic               e6_carrier_valid;
   logic [11:0]        e6_gain;
 
@@ -295,6 +339,7 @@ module gain_limiter (
       e6_evaluated <= 1'b0;
       e6_isolation <= 13'd0;
       e6_count <= 8'd0;
+      e6_rise <= 4'd0;
       e6_carrier_valid <= 1'b0;
       e6_gain <= 12'd0;
     end else begin
@@ -303,6 +348,7 @@ module gain_limiter (
       e6_evaluated <= e5_evaluated;
       e6_isolation <= e5_isolation;
       e6_count <= e5_count;
+      e6_rise <= rise_new;
       e6_carrier_valid <= e5_carrier_valid;
       e6_gain <= gain_new;
     end
@@ -344,6 +390,7 @@ module gain_limiter (
     logic        linear_clk;
     logic [11:0] gain;
     logic [7:0]  count;
+    logic [3:0]  rise;
     logic        carrier_valid;
     logic [12:0] carrier_isolation;
     logic [15:0] linear;
@@ -374,9 +421,11 @@ module gain_limiter (
     always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= 8'd0;
+        rise <= 4'd0;
         carrier_valid <= 1'b0;
       end else begin
         count <= e6_count;
+        rise <= e6_rise;
         carrier_valid <= e6_carrier_valid;
       end
     end
@@ -401,6 +450,7 @@ module gain_limiter (
 
     assign gain_bank[n] = gain;
     assign count_bank[n] = count;
+    assign rise_bank[n] = rise;
     assign applied_gain[12*n +: 12] = gain;
     assign valid_count[8*n +: 8] = count;
     assign valid[n] = carrier_valid;

@@ -206,6 +206,7 @@ module retezat_sfc_tb;
   longint      rate_last = -1;
   longint      rate_count = 0;
   longint      lane_nonzero [4] = '{0, 0, 0, 0};
+  longint      lane_full_scale [4] = '{0, 0, 0, 0};
   bit          lane_d_off_check = 1'b0;
 
   // Board supply of band D
@@ -315,6 +316,8 @@ module retezat_sfc_tb;
       out_history_re[b][out_count & 15] = int'($signed(out_re[b]));
       out_history_im[b][out_count & 15] = int'($signed(out_im[b]));
       if (out_re[b] != 0 || out_im[b] != 0) lane_nonzero[b]++;
+      if (out_re[b] == 16'h7FFF || out_re[b] == 16'h8000 || out_im[b] == 16'h7FFF || out_im[b] == 16'h8000)
+        lane_full_scale[b]++;
       if (latency_watch) begin
         power = longint'($signed(out_re[b])) * longint'($signed(out_re[b]))
               + longint'($signed(out_im[b])) * longint'($signed(out_im[b]));
@@ -1341,51 +1344,129 @@ module retezat_sfc_tb;
     wait_frames(6);
   endtask
 
-  // Applied gain rising to the requested gain and holding there
-  task automatic run_gain_rise(input int band, input int peak, input int shift, input int max_frames, input bit hold);
+  // Applied gain of one carrier rising to its requested gain
+  task automatic run_gain_rise(input int band, input int peak, input int shift, input int request, input int max_frames);
     logic [31:0] data;
     logic [31:0] iso;
     int          carrier;
     int          g;
-    int          reached_frame = -1;
+    longint      ready_cycle;
+    longint      frame = 0;
+    bit          power_noted = 1'b0;
     real         power;
     real         linear;
 
     void'($value$plusargs("frames=%d", max_frames));
     carrier = 4 * band;
-    watchdog_cycles = 6000 + longint'(max_frames) * FRAME;
+    watchdog_cycles = 6000 + longint'(max_frames) * 200;
     bring_up(1'b0, 32'd4);
-    reg_write_safe(ADDR_REQ_GAIN + 8'(carrier), 32'd480);
+    reg_write_safe(ADDR_REQ_GAIN + 8'(carrier), 32'(request));
     reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
     reg_write_safe(ADDR_BAND_CFG + 8'(band), CFG_ADAPT);
     noise_peak[band] = peak;
     coupling_shift[band] = shift;
     wait_ready(4'h7);
+    ready_cycle = model.cycle;
 
-    for (int f = 0; f < max_frames; f += 2) begin
+    g = 0;
+    while (g != request && frame < max_frames) begin
       wait_frames(2);
+      frame = (model.cycle - ready_cycle) / FRAME;
       reg_read(ADDR_APPLIED_GAIN + 8'(carrier), data);
       g = field12(data);
-      if (f % 8 == 0) begin
-        reg_read(ADDR_ISOLATION + 8'(carrier), iso);
-        note($sformatf("frame %0d: applied gain %0d, isolation %0d", f, g, field13(iso)));
-      end
-      if (f == 16) begin
+      reg_read(ADDR_ISOLATION + 8'(carrier), iso);
+      note($sformatf("frame %0d: applied gain %0d, isolation %0d", frame, g, field13(iso)));
+      if (!power_noted && frame >= 16) begin
+        power_noted = 1'b1;
         linear = real'(data[31:16]) / 256.0;
         reg_read(ADDR_INTEGRATOR + 8'(2 * (16 * band + 5)), data);
         power = real'(data[25:0]) * (2.0 ** real'(data[31:26])) / (2.0 ** 26) / (linear * linear);
         note($sformatf("subband 5 power ahead of the gain stage about %0.0f LSB^2", power));
       end
-      if (reached_frame < 0 && g == 480) begin
-        reached_frame = f;
-        note($sformatf("requested gain reached at frame %0d", f));
-        if (!hold) break;
-      end else if (reached_frame >= 0 && g != 480) begin
-        fail($sformatf("applied gain left the requested gain: %0d at frame %0d", g, f));
-      end
-      if (reached_frame >= 0 && f - reached_frame >= 24) break;
     end
-    if (reached_frame < 0) fail("applied gain never reached the requested gain");
+    if (g != request) fail($sformatf("applied gain never reached the requested %0d", request));
+    else $display("FIGURE frames_to_requested_gain %0d", frame);
+  endtask
+
+  // Closed loop from reset on three bands at once. Band A (coupling -60 dB)
+  // must reach its requested gain and hold it, band C (a weak carrier) must
+  // reach it, and band B (coupling -30 dB) must stay under the coupling's own
+  // isolation minus MARGIN in every frame without ringing up to full scale.
+  task automatic run_closed_loop(input int max_frames);
+    localparam int REQUEST = 480;
+    logic [31:0] data;
+    logic [31:0] iso;
+    int          peak [3] = '{512, 512, 61};
+    int          shift [3] = '{10, 5, 10};
+    int          g [3];
+    int          cap;
+    int          highest = -768;
+    longint      highest_frame = -1;
+    longint      reached [3] = '{-1, -1, -1};
+    longint      ready_cycle;
+    longint      frame = 0;
+    bit          limited = 1'b0;
+
+    void'($value$plusargs("frames=%d", max_frames));
+    watchdog_cycles = 6000 + longint'(max_frames) * 200;
+    cap = int'($floor(16.0 * 20.0 * $log10(2.0 ** real'(shift[1])) + 0.5)) - 240;
+    bring_up(1'b0, 32'd4);
+    reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
+    for (int b = 0; b < 3; b++) begin
+      reg_write_safe(ADDR_REQ_GAIN + 8'(4 * b), 32'(REQUEST));
+      reg_write_safe(ADDR_BAND_CFG + 8'(b), CFG_ADAPT);
+      noise_peak[b] = peak[b];
+      coupling_shift[b] = shift[b];
+    end
+    wait_ready(4'h7);
+    ready_cycle = model.cycle;
+    note($sformatf("band B coupling 2^-%0d, gain cap from the coupling %0d", shift[1], cap));
+
+    while (frame < max_frames && !(reached[0] >= 0 && frame - reached[0] >= 24 && reached[2] >= 0)) begin
+      wait_frames(2);
+      frame = (model.cycle - ready_cycle) / FRAME;
+      for (int b = 0; b < 3; b++) begin
+        reg_read(ADDR_APPLIED_GAIN + 8'(4 * b), data);
+        g[b] = field12(data);
+      end
+
+      // Band A reaches the request and holds it
+      if (reached[0] < 0 && g[0] == REQUEST) begin
+        reached[0] = frame;
+        note($sformatf("band A reached the requested gain at frame %0d", frame));
+      end else if (reached[0] >= 0 && g[0] != REQUEST) begin
+        fail($sformatf("band A applied gain left the requested gain: %0d at frame %0d", g[0], frame));
+      end
+
+      // Band C reaches the request
+      if (reached[2] < 0 && g[2] == REQUEST) begin
+        reached[2] = frame;
+        note($sformatf("band C reached the requested gain at frame %0d", frame));
+      end
+
+      // Band B stays under the coupling's cap
+      if (g[1] > highest) begin
+        highest = g[1];
+        highest_frame = frame;
+      end
+      if (g[1] > cap) fail($sformatf("band B applied gain %0d above the coupling's cap %0d at frame %0d", g[1], cap, frame));
+
+      if (frame % 64 < 2) begin
+        reg_read(ADDR_ISOLATION + 8'(4), iso);
+        if (iso[16] && field13(iso) - 240 < REQUEST) limited = 1'b1;
+        note($sformatf("frame %0d: applied gains %0d %0d %0d, band B isolation %0d", frame, g[0], g[1], g[2],
+                       field13(iso)));
+      end
+      if (errors > 20) break;
+    end
+
+    if (reached[0] < 0) fail("band A applied gain never reached the requested gain");
+    if (reached[2] < 0) fail("band C applied gain never reached the requested gain");
+    if (lane_full_scale[1] != 0) fail($sformatf("band B output reached full scale %0d times", lane_full_scale[1]));
+    if (!limited) fail("band B carrier never limited by its isolation");
+    $display("FIGURE band_a_frames_to_requested_gain %0d", reached[0]);
+    $display("FIGURE band_c_frames_to_requested_gain %0d", reached[2]);
+    $display("FIGURE band_b_highest_gain %0d at_frame %0d cap %0d", highest, highest_frame, cap);
   endtask
 
   // Register map: reset values, read-back, unlisted addresses, start gains, carrier maps and clamped settings
@@ -1508,8 +1589,8 @@ module retezat_sfc_tb;
       "slip": run_slip();
       "integ_read": run_integ_read();
       "bandd_cycle": run_bandd_cycle();
-      "closed_loop": run_gain_rise(0, 512, 10, 120, 1'b1);
-      "weak_carrier": run_gain_rise(1, 61, 10, 90, 1'b0);
+      "closed_loop": run_closed_loop(3200);
+      "weak_carrier": run_gain_rise(1, 61, 10, 96, 300);
       "registers": run_registers();
       "relock_tone": run_relock_tone();
       default: fail($sformatf("unknown test %s", test_name));

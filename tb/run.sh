@@ -40,7 +40,7 @@ sources=(
 
 echo "build: verilator into $build"
 mkdir -p "$build"
-if ! verilator --binary --timing -j 3 --top-module retezat_sfc_tb -Mdir "$build" \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-3}" --top-module retezat_sfc_tb -Mdir "$build" \
     +define+FUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
