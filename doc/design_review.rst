@@ -71,8 +71,8 @@ from S1 on were added while the specification was written.
    * - R11
      - Adaptation noise in ``|c|^2``: with mu = 1/8 the converged weights fluctuate, so the measured isolation is at most the applied gain plus 12 dB; with a 15 dB margin the cap falls 3 dB below the gain every frame and the gain collapses.
      - high
-     - The step is limited in hardware to ``2^-8``, which puts the noise bound 24 to 27 dB above the applied gain while the reference level is steady. Open: weights learned at a lower gain keep their noise for the NLMS time constant (384 to 768 frames at ``2^-8``), and the gain rises 1 dB a frame, so after a rise the bound falls by about the rise. The bench reads the 15 dB margin and holds the gain near 13.8 dB. A smaller step limit at the top is not taken, because it lengthens by the same factor the time in which the isolation estimate cannot see coupling, on which the defence of R1 rests.
-     - Bench run ``closed_loop`` (simulated coupling, requested gain must be reached): fails, listed in ``signoff/pending``.
+     - The step is limited in hardware to ``2^-8``, which puts the noise bound 24 to 27 dB above the applied gain while the reference level is steady. Weights learned at a lower gain keep their noise for the NLMS time constant (384 to 768 frames at ``2^-8``), so a valid carrier's gain rises by at most ``STEP`` once in 16 evaluations, and only while isolation minus margin stays two steps above the raised gain. The gain then takes about 1,900 to 2,700 frames from 0 dB to 30 dB and holds it. A smaller step limit at the top is not taken, because it lengthens by the same factor the time in which the isolation estimate cannot see coupling, on which the defence of R1 rests.
+     - Bench run ``closed_loop``, band A (-60 dB coupling): 30 dB reached at frame 2,130 and held.
    * - R12
      - A weak carrier with good isolation never becomes valid, because its residual power rounds to 0 and log 0 means invalid; it stays at 0 dB forever.
      - high
@@ -111,8 +111,8 @@ from S1 on were added while the specification was written.
    * - S3
      - The isolation estimate reads high until the weights have learned the coupling. The NLMS time constant at the largest step (384 to 768 frames at ``2^-8``) is longer than the largest ``VALID_FRAMES`` (255), so a carrier can become valid and its gain can rise while the weights still see only part of the coupling. The closed-loop run with a -30 dB coupling and a step of ``2^-12`` oscillated while the isolation read above 45 dB.
      - high
-     - Open. A validity rule tied to the weights' convergence, or a slower gain rise, remains to be chosen and reviewed.
-     - None yet. The case was found with a modified copy of the reference model outside the repository.
+     - The rise rule of R11 also bounds the reading's error from the reference delay (references up to 15 frames old) to one ``STEP`` and slows the climb while the weights learn. A -30 dB coupling stays 2.1 to 4.1 dB under its isolation minus margin, and -24 dB at most 1 dB over it, with ``VALID_FRAMES`` = 4. A stronger coupling needs a larger ``VALID_FRAMES`` (255 kept -18 dB under its cap) and a ``START_GAIN`` under its cap. A validity rule that waits until the isolation reading stops falling was tried in the model and not taken: at -30 dB the reading falls about 30 dB in the first 40 frames and then drifts down only about 6 dB over 300 frames, so such a rule passed after about 60 to 150 frames, while the weights were still learning the coupling.
+     - Bench run ``closed_loop``, band B (-30 dB coupling): highest gain 176 against a cap of 242, no full-scale output. It fails with the former rule (``tests/cases/limiter_rise_every_frame.patch``). Couplings of -24 to -6 dB in the reference model's loop (``tb/loop_model.sh``).
    * - S4
      - The flow swapped the reset registers (the core and register port reset synchronizers' output flops and the partition reset registers of the input stage) for scan flops and stitched them into the top's chains, so a shift would toggle the asynchronous resets of the chains' own flops and of the partitions.
      - high

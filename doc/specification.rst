@@ -307,18 +307,7 @@ constant of ``TAPS / mu_e`` frames, 384 to 768 frames at ``TAPS`` = 3 and
 ``m`` = 8, and more slowly for references that are correlated from frame to
 frame. The constant 1024 in the normalization limits the step only for
 references below a fixed level, so it protects less at high gain. The limiter
-raises the gain by up to ``STEP`` (1 dB by default) every frame, far faster
-than the weights settle, so after a rise the bound falls by about the rise.
-
-The closed-loop bench run (``closed_loop``, seed 9) shows this. The gain
-reaches 335 (21 dB) at frame 24, the isolation then reads only the margin above
-the gain, and the limiter keeps the gain between 155 and 235 for the rest of
-the run (220, or 13.8 dB, at frame 112). Run for 1400 frames
-(``+frames=1400``), the gain first reaches the requested 480 at frame 1022. A
-smaller step limit lowers the noise, but it slows the canceller by the same
-factor, and the isolation estimate sees only the coupling that the weights have
-learned, so it reads high for that much longer after every restart. This case
-is open.
+therefore raises the gain slowly (see Gain rise).
 
 A weight clear sets every weight of the band to 0 for the first data frame that
 the clear applies to (the weights read in that frame are taken as 0 and their
@@ -588,6 +577,96 @@ applied from the canceller frame that starts at band cycle 96 of grid frame
 frame ``g + 2``. The top sends every band's 16 gains in
 every frame, also for bands that are not running, so a band always starts with
 its carriers' start gains.
+
+Gain rise
+~~~~~~~~~
+
+The isolation reading follows the weights behind ``|c|^2``, and three effects
+make it differ from the coupling while the gain moves. The rise rule of the
+limiter bounds the first, keeps the gain clear of the second and slows the
+climb through the third.
+
+Reference delay. The estimate ``c`` of data frame ``F`` is formed from the
+references ``Y(F - d - t)``, which are ``d`` to ``d + TAPS - 1`` frames old, at
+most 15 frames because ``d`` is at most ``16 - TAPS``. While the gain rises,
+``|y|^2`` follows the new gain and ``|c|^2`` the gain of up to 15 frames
+earlier, so the isolation reads high by the rise over that span, 10 to 12 dB
+at 1 dB a frame and ``d`` = 10. Under the former rule, in which a valid carrier
+rose by ``STEP`` in every evaluation, a -30 dB coupling read up to 12.4 dB high
+(model, seed 1: isolation 681 against 482 at frame 34) and the gain reached 441
+(27.6 dB), where isolation minus margin allows 242 (15.1 dB). With at most one
+rise in 16 evaluations, every reference in ``c`` was formed at a gain at most
+one ``STEP`` below the applied gain, so the reading is high by at most
+``STEP``.
+
+Adaptation noise. After a rise the isolation reads about 24 to 27 dB above the
+gain at which the weights last settled (see Canceller), and the gain can rise
+only as fast as that noise decays. A gain held right at isolation minus margin
+is pulled down by the reading's spread from frame to frame, and so it may never
+hold the requested gain. The room of two steps that a rise must leave keeps the
+gain clear of the cap, so that once the gain has reached ``REQ_GAIN`` it stays
+there. The cost is time: from 0 dB to 30 dB the gain takes about 1,900 to
+2,700 frames (2.2 to 3.1 ms) at ``m`` = 8, ``TAPS`` = 3 and ``LEAK`` = 4.
+
+Unlearned coupling. For a time after a restart the weights hold only part of
+the coupling, so the isolation reads high. The rise rule lets the gain climb one
+step in 16 evaluations during that time. With the ``VALID_FRAMES`` of 4 that
+the bench uses, a coupling of -30 dB or weaker stays under its cap and -24 dB
+comes within 1 dB of it. With ``VALID_FRAMES`` = 255, -18 dB stays under its
+cap. Stronger coupling also needs a ``START_GAIN`` below isolation minus
+margin, because an invalid carrier runs at ``START_GAIN``.
+
+The closed-loop bench run (``closed_loop``, seed 9, commit 6cc3712) runs three
+bands from reset with ``REQ_GAIN`` = 480 (30 dB), ``VALID_FRAMES`` = 4, ``LEAK``
+= 4 and ``mu`` = 8. Frames count from ``sts_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Input
+     - Coupling (its isolation minus margin)
+     - Result
+   * - A
+     - noise, peak 512
+     - -60.2 dB (723)
+     - 480 reached at frame 2,130 and held
+   * - B
+     - noise, peak 512
+     - -30.1 dB (242)
+     - highest gain 176 (11.0 dB), isolation read 422 to 459 against 482, no full-scale output
+   * - C
+     - noise, peak 61 (weak carrier)
+     - -60.2 dB (723)
+     - 480 reached at frame 1,675
+
+The reference model alone in the same loop (``tb/loop_model.sh``, band A, noise
+peak 512, ``VALID_FRAMES`` = 4, seeds 1 to 8, 3,000 frames) compares the rule
+with the former one, in which a valid carrier rose by ``STEP`` in every
+evaluation. The gain figures are the highest gain minus the coupling's
+isolation minus margin, in dB16, over the eight seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coupling
+     - Former rule
+     - Rise rule
+   * - -60.2 dB
+     - 480 reached at frames 945 to 1,504, held on 1 seed of 8
+     - 480 reached at frames 1,908 to 2,731, held on 8 of 8
+   * - -30.1 dB
+     - +126 to +200
+     - -66 to -34
+   * - -24.1 dB
+     - +224 to +301, full-scale output on 1 seed
+     - -33 to +15
+   * - -18.1 dB
+     - +334 to +431, full-scale output on 8 seeds
+     - +47 to +79 (-33 to -17 with ``VALID_FRAMES`` = 255, seeds 1 and 2)
+   * - -12.0 dB and -6.0 dB
+     - full-scale output on 8 seeds
+     - +127 to +208 (``START_GAIN`` = 0 alone is +47 and +144), no full-scale output
 
 Register capture
 ~~~~~~~~~~~~~~~~
