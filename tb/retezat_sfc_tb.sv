@@ -1466,7 +1466,9 @@ module retezat_sfc_tb;
     if (!limited) fail("band B carrier never limited by its isolation");
     $display("FIGURE band_a_frames_to_requested_gain %0d", reached[0]);
     $display("FIGURE band_c_frames_to_requested_gain %0d", reached[2]);
-    $display("FIGURE band_b_highest_gain %0d at_frame %0d cap %0d", highest, highest_frame, cap);
+    note($sformatf("band B highest gain %0d at frame %0d, cap %0d", highest, highest_frame, cap));
+    $display("FIGURE band_b_highest_gain %0d", highest);
+    $display("FIGURE band_b_gain_cap %0d", cap);
   endtask
 
   // Register map: reset values, read-back, unlisted addresses, start gains, carrier maps and clamped settings
