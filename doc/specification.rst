@@ -618,7 +618,8 @@ margin, because an invalid carrier runs at ``START_GAIN``.
 
 The closed-loop bench run (``closed_loop``, seed 9, commit 6cc3712) runs three
 bands from reset with ``REQ_GAIN`` = 480 (30 dB), ``VALID_FRAMES`` = 4, ``LEAK``
-= 4 and ``mu`` = 8. Frames count from ``sts_ready``.
+= 4 and ``mu`` = 8. Frames count from the bench's read of ``STATUS`` that shows
+the bands ready.
 
 .. list-table::
    :header-rows: 1
