@@ -12,29 +12,41 @@ module log_unit (
   output logic [11:0] out_log
 );
 
-  // Mark the leading one. Every bit takes its own OR of the bits above it, so
-  // that the fraction is selected in parallel rather than through a shifter
-  // behind the encoder.
+  // Mark the leading one. A Kogge-Stone prefix gives every bit the OR of the
+  // bits above it in six levels. Every level is kept, because ABC's area
+  // recovery otherwise folds the prefix back into a ripple chain about 25
+  // gates deep wherever the path looks short of the module's deepest one.
+  localparam int LEVELS = 6;
+
+  (* keep *) logic [LEVELS:0][44:0] above;
   logic [45:1] leading;
   logic [5:0]  position;
   logic [5:0]  fraction;
 
-  always_comb begin
-    for (int i = 1; i <= 45; i++) begin
-      leading[i] = in_sum[i] & ~(|(in_sum >> (i + 1)));
+  assign above[0] = in_sum[45:1];
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
+    for (genvar bit_index = 0; bit_index < 45; bit_index++) begin : g_bit
+      if (bit_index + (1 << level) < 45) begin : g_merge
+        assign above[level + 1][bit_index] = above[level][bit_index] | above[level][bit_index + (1 << level)];
+      end else begin : g_pass
+        assign above[level + 1][bit_index] = above[level][bit_index];
+      end
     end
   end
 
-  // Encode it and take the six bits below it
-  always_comb begin
-    position = 6'd0;
-    fraction = 6'd0;
+  assign leading = {in_sum[45], in_sum[44:1] & ~above[LEVELS][44:1]};
+
+  // Select the position and the six bits below the leading one
+  function automatic logic [45:1] index_mask(int out_bit);
     for (int i = 1; i <= 45; i++) begin
-      if (leading[i]) begin
-        position = position | 6'(i);
-        fraction = fraction | 6'({in_sum, 6'd0} >> i);
-      end
+      index_mask[i] = 1'(i >> out_bit);
     end
+  endfunction
+
+  for (genvar out_bit = 0; out_bit < 6; out_bit++) begin : g_select
+    assign position[out_bit] = |(leading & index_mask(out_bit));
+    assign fraction[out_bit] = |(leading & 45'({in_sum, 6'd0} >> (out_bit + 1)));
   end
 
   logic        stage_valid;
