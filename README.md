@@ -95,8 +95,9 @@ Open:
 - The top's setup: -1.902 ns at the slow corner on 191 endpoints, worst from the
   carrier sums' sum_q into the log unit. The trunks of the balanced tree share
   only the root buffer, so the 5% derates apply to about 4 ns of clock path on
-  each side of a path between the south strip and the east column, and the
-  log unit's first stage is a long chain of small gates.
+  each side of a path between the south strip and the east column. The log
+  unit's first stage, a long chain of small gates in that run, is now a
+  six-level prefix (runs/log_unit_prefix.rst) that has not been placed.
 - The top's electrical misses: two pins in the log unit over the slew limit, and
   five outputs of the 64x64 memory that drive wires to the integrator logic over
   the memory's 64 fF limit. The ECO buffers slew only.
