@@ -62,9 +62,30 @@ through the 32-entry read of the accumulator, and it does not pass through the l
 after. The difference comes from how ABC mapped the read multiplexer. In the partition the net is driven by
 the power integrator and buffered at placement, so the estimate overstates this path.
 
+Top synthesis
+-------------
+
+``make top-synth NUM_CORES=2`` was run on commit b29b28c and, with ``BUILD=build/before_top`` and
+``TOP_RTL`` naming the ``rtl/log_unit.sv`` of aebc9fd instead, on the old unit. The kept ``above`` nets are
+in the new netlist. Both netlists were timed in OpenSTA with the slow Liberty, a 7.142 ns ideal clock, the
+5% late cell derate and no uncertainty, with the partitions read as empty modules made from the ports of
+``rtl/sfc_band.sv``. These are estimates as well (ideal wires).
+
+==============================================  ===========  ===========
+top netlist, ideal wires                        aebc9fd      b29b28c
+==============================================  ===========  ===========
+arrival into ``u_log.stage_fraction`` (ns)      4.684        3.198
+arrival into ``u_log.stage_position`` (ns)      4.530        3.002
+``nor2`` and ``inv`` cells on the worst path    28           12
+cells                                           23,375       23,694
+area (um2)                                      524,632      526,967
+==============================================  ===========  ===========
+
+The path into ``stage_fraction`` now starts with a ``buf_1`` on ``sum_q[45]`` (0.35 ns) and then passes five
+``nor2``/``inv`` pairs of the prefix and four levels of selection.
+
 Not checked
 -----------
 
-The partition and the top were not synthesized or placed with the new unit, so whether the kept prefix
-survives the ORFS synthesis script (``synth``, ``extract_fa``, ``abc`` with the same area script) was seen
-only in ``scripts/module_timing.sh``. Sign-off was not run.
+The top was not placed or routed with the new unit, so the routed slack of flow-42's worst path is not
+known. Sign-off was not run.
