@@ -2,10 +2,11 @@ Log unit first stage as a parallel prefix
 =========================================
 
 The routed top of flow-42 has its worst setup path (-1.902 ns at the slow corner) from
-``u_estimator.u_sums.sum_q[42]`` through about 25 alternating ``nor2`` and ``inv`` levels into
-``u_log.stage_fraction[2]``. The first stage gave every bit its own OR of the bits above it and collected the
-position and fraction with a running OR, and synthesis shared all of it into one ripple chain. The latency
-stays at two cycles (see ``log_unit_split.rst``), so only the depth of the first stage can change.
+``u_estimator.u_sums.sum_q[42]`` into ``u_log.stage_fraction[2]`` (``flat_timing_flow42.txt``). The first
+stage gave every bit its own OR of the bits above it and collected the position and fraction with a running
+OR, and synthesis shared all of it into one ripple chain (28 ``nor2`` and ``inv`` cells on the worst path in
+the top synthesis below). The latency stays at two cycles (see ``log_unit_split.rst``), so only the depth of
+the first stage can change.
 
 The first stage now computes the OR of the bits above every bit with a Kogge-Stone prefix of six levels
 (``above`` in ``rtl/log_unit.sv``). Every position bit and every fraction bit is a single reduction OR of the
@@ -88,4 +89,5 @@ Not checked
 -----------
 
 The top was not placed or routed with the new unit, so the routed slack of flow-42's worst path is not
-known. Sign-off was not run.
+known, nor whether the two pins of flow-42's sign-off over the slew limit (on ``stage_fraction[2]``) are
+gone. Sign-off was not run.
