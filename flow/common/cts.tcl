@@ -96,19 +96,24 @@ read_sdc_strict constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold with a small margin at both corners, then setup again by sizing alone. The rebuffer chains
-# that the setup repair strings on side paths come out first, and a hold buffer at a shared driver can delay a
-# setup path, which the last pass recovers without new buffers.
+# Repair setup, then hold with a small margin at both corners. With rebuffer_cleanup, the rebuffer chains that the
+# setup repair strings on side paths come out first, and setup is repaired again by sizing after the hold repair,
+# since a hold buffer at a shared driver can delay a setup path.
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes
-set removed [remove_rebuffer_chains]
-puts "Repair: $removed buffers removed from rebuffer chains"
-if {$removed > 0} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering
+set cleanup [expr {[info exists rebuffer_cleanup] && $rebuffer_cleanup}]
+if {$cleanup} {
+  set removed [remove_rebuffer_chains]
+  puts "Repair: $removed buffers removed from rebuffer chains"
+  if {$removed > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering \
-  -skip_buffer_removal
+if {$cleanup} {
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering \
+    -skip_buffer_removal
+}
 global_connect
 
 # Legalize the repair's cells

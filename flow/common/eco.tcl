@@ -233,6 +233,63 @@ if {$left > 0} {
   error "$left nets stay over the slew target of $eco_max_slew ns after three rounds of buffering"
 }
 
+# Buffer each output over its capacitance limit next to its pin. The 64x64 memory's outputs at the top drive up to
+# 90 fF of wire and loads against their 64 fF limit.
+proc capacitance_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators -corner slow -no_line_splits
+  set report [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "cannot read the capacitance report line '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "the capacitance report names $name, which is no pin of a cell"
+    }
+    lappend drivers [sta::sta_to_db_pin $pin]
+  }
+  return $drivers
+}
+
+if {[info exists eco_capacitance_buffer]} {
+  set capacitance_buffers 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [capacitance_violations]
+    if {[llength $drivers] == 0} {
+      break
+    }
+    foreach iterm $drivers {
+      set box [$iterm getBBox]
+      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      insert_buffer -buffer_cell $eco_capacitance_buffer -net [sta::find_net [[$iterm getNet] getName]] \
+        -location [list $x $y] -buffer_name eco_load_ -net_name eco_load_net_
+      incr capacitance_buffers
+    }
+    puts "ECO: capacitance round $round, $capacitance_buffers buffers"
+  }
+  set left [llength [capacitance_violations]]
+  if {$left > 0} {
+    error "$left pins stay over their capacitance limit after three rounds of buffering"
+  }
+}
+
+# Repair setup where the settings ask for it. Sign-off holds scan_en constant in every mode, so paths from the
+# port are cut here, or the repair would spend its passes on scan enable paths that no mode times. Pin swaps and
+# buffer removal, remove_buffers too, stop the incremental global route on routed nets (GRT-0703), so the repair
+# only sizes and buffers.
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+  set_false_path -from [get_ports $scan_enable]
+  repair_timing -setup -setup_margin $eco_setup_target -max_passes $setup_repair_passes -skip_pin_swap \
+    -skip_buffer_removal -skip_gate_cloning
+  puts "ECO: setup repair to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+}
+
 # Repair hold. Hold buffers must leave eco_setup_margin of setup slack at sign-off's slow corner.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 

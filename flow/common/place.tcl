@@ -54,11 +54,13 @@ if {$setup_repair} {
 
   # Take out the rebuffer chains that the repair strings on side paths, and repair again without buffering. At the
   # top, 122 such buffers held the integrator's update at -0.54 ns; without them it read -0.26 ns.
-  set removed [remove_rebuffer_chains]
-  puts "Repair: $removed buffers removed from rebuffer chains"
-  if {$removed > 0} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -skip_buffering
+  if {[info exists rebuffer_cleanup] && $rebuffer_cleanup} {
+    set removed [remove_rebuffer_chains]
+    puts "Repair: $removed buffers removed from rebuffer chains"
+    if {$removed > 0} {
+      estimate_parasitics -placement
+      repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -skip_buffering
+    }
   }
 }
 global_connect

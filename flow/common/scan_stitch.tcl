@@ -133,6 +133,19 @@ dict for {root chains} $chains_by_clock {
     set out_port [$block findBTerm [format $scan_out_pattern $chain]]
     set old [$out_port getNet]
     $out_port disconnect
+
+    # Gate scan_out with the scan enable, so that it stays low in mission mode. The last flop can load datapath
+    # values that no reset defines, which would leave the port unknown after reset.
+    if {[info exists scan_out_gate]} {
+      set last [lindex $members end]
+      set gate [odb::dbInst_create $block [[$block getDataBase] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+      $gate setLocation {*}[$last getLocation]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $enable_net
+      set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
+      [$gate findITerm X] connect $previous
+    }
     $out_port connect $previous
     puts "Scan: chain $chain has [llength $members] flops, ending on [[lindex $members end] getName]"
 

@@ -74,6 +74,10 @@ set scan_band_height 60.0
 # Each chain ends on a flop with a reset: chains 16, 17 and 19 ended on datapath and held write data registers,
 # which left scan_out unknown after reset in the four-state run on the routed netlist
 set scan_end_on_reset 1
+# An AND gate with scan_en then holds each scan_out low in mission mode: chain 17 still ended on a reset flop that
+# loads unreset datapath values, and scan_out[17] was unknown for 630 cycles after reset in the four-state run on
+# the final netlist of flow-42
+set scan_out_gate sg13g2_and2_1
 
 # Reset and scan enable trees
 set control_tree_buffer sg13g2_buf_8
@@ -87,6 +91,9 @@ set place_density 0.60
 set setup_margin 0.0
 set setup_repair 1
 set setup_repair_passes 500
+# Remove the rebuffer chains after setup repair at placement and clock tree, and repair once more by sizing after
+# the hold repair. The partition of flow-37 was built without these steps.
+set rebuffer_cleanup 1
 
 # Clock tree: built by flow/retezat_sfc/clock_tree.tcl. Sinks are grouped in eights (the Liberty fanout limit) with a
 # sg13g2_buf_16 at each group's centre. Trunks, spines and longer tree wires carry a sg13g2_buf_16 every 600 um, where
@@ -134,3 +141,9 @@ set eco_slew_buffer sg13g2_buf_4
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 set eco_memory_clearance 1.0
+# The ECO also buffers pins over their capacitance limit and repairs setup. The routed top of flow-42 kept two
+# gates made in one size (nand4_1) on 144 fF of wire into the log unit, 2.2 ns of a -1.90 ns path, and the 64x64
+# memory drove up to 90 fF against 64.
+set eco_capacitance_buffer sg13g2_buf_4
+set eco_setup_repair 1
+set eco_setup_target 0.05

@@ -6,10 +6,11 @@ import netlist
 
 
 class Tracer:
-    def __init__(self, modules, library, gates=()):
+    def __init__(self, modules, library, gates=(), port_gates=()):
         self.modules = modules
         self.library = library
         self.gates = [re.compile(pattern) for pattern in gates]
+        self.port_gates = [(re.compile(pattern), port) for pattern, port in port_gates]
         self.graphs = {}
         self.segments = {}
         self.passed = {}
@@ -42,7 +43,7 @@ class Tracer:
         return None
 
     # The input of a hold or clamp that is not its enable; placement may have swapped A and B
-    def data_pin(self, name, instance_name):
+    def data_pin(self, name, instance_name, enable_port=None):
         graph = self.graph(name)
         enables = []
         for pin in ("A", "B"):
@@ -55,7 +56,9 @@ class Tracer:
                 if not buffer or buffer[1]:
                     break
                 net = graph.net(driver[0], buffer[0])
-            if driver and driver[0].startswith("u_bandd_sequencer."):
+            if enable_port is None and driver and driver[0].startswith("u_bandd_sequencer."):
+                enables.append(pin)
+            if enable_port is not None and driver and driver[0] == "port" and driver[1] == enable_port:
                 enables.append(pin)
         if len(enables) != 1:
             return None
@@ -110,6 +113,16 @@ class Tracer:
                     data = self.data_pin(name, instance_name)
                     if data is None:
                         result = (None, f"{instance_name} has no input from band D's sequencer")
+                        break
+                    self.passed[instance_name] = name
+                    net = graph.net(instance_name, data)
+                    reached = f"{instance_name}/{data}"
+                elif pin == "X" and instance.cell.startswith("sg13g2_and2") and \
+                        any(gate.match(instance_name) for gate, _ in self.port_gates):
+                    port = next(port for gate, port in self.port_gates if gate.match(instance_name))
+                    data = self.data_pin(name, instance_name, port)
+                    if data is None:
+                        result = (None, f"{instance_name} has no input from port {port}")
                         break
                     self.passed[instance_name] = name
                     net = graph.net(instance_name, data)

@@ -14,11 +14,13 @@ sys.path.insert(0, here)
 import chains  # noqa: E402
 import netlist  # noqa: E402
 
-# Band D's chains pass its input holds and west clamps, whose other input is 1 once band D is on
+# Band D's chains pass its input holds and west clamps, whose other input is 1 once band D is on. The top's scan_out
+# gates pass a chain while scan_en is 1.
 LEVELS = {
-    "band": {"module": "sfc_band", "bench": "band_tb", "chains": 8, "gates": []},
+    "band": {"module": "sfc_band", "bench": "band_tb", "chains": 8, "gates": [], "port_gates": []},
     "top": {"module": "retezat_sfc", "bench": "top_tb", "chains": 20,
-            "gates": [r"^u_input\.u_hold_west\.", r"^u_clamp_west\."]},
+            "gates": [r"^u_input\.u_hold_west\.", r"^u_clamp_west\."],
+            "port_gates": [(r"^scan_out_gate_", "scan_en")]},
 }
 
 
@@ -71,7 +73,7 @@ def memory_cells(modules):
 # Trace every chain in the netlist and check that each scan flop is on exactly one
 def trace(modules, library, level, selected, report):
     top = LEVELS[level]["module"]
-    tracer = chains.Tracer(modules, library, LEVELS[level]["gates"])
+    tracer = chains.Tracer(modules, library, LEVELS[level]["gates"], LEVELS[level]["port_gates"])
     problems = []
     lengths = {}
     inversions = {}
@@ -103,7 +105,7 @@ def trace(modules, library, level, selected, report):
     say(f"trace: {len(resets)} scan flops drive an asynchronous reset")
 
     if tracer.passed:
-        say(f"trace: chains pass {len(tracer.passed)} band D holds and clamps")
+        say(f"trace: chains pass {len(tracer.passed)} AND gates (band D holds and clamps, scan_out gates)")
     scan_flops = tracer.scan_flops(top)
     missing = [flop for flop in scan_flops if flop not in members]
     if len(selected) < LEVELS[level]["chains"]:
