@@ -43,6 +43,10 @@ if {$mode in {func bandd_off}} {
   # shift cycles at 25 MHz, so give their paths the five core cycles of a shift period, not one.
   set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+  # The register port's flops and scan_out[19] take them across the clk to reg_clk bound below, which would
+  # override the multicycle with one core period. Give those paths the same five core periods.
+  set_max_delay -ignore_clock_latency [expr {5 * $clk_period}] -from [get_ports {scan_en test_mode}] \
+    -to [get_clocks reg_clk]
 }
 
 # Band D off
