@@ -96,12 +96,11 @@ read_sdc_strict constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold with a small margin at both corners. With rebuffer_cleanup, the rebuffer chains that the
+# Repair setup, then hold with a small margin at both corners. Where the settings ask, the rebuffer chains that the
 # setup repair strings on side paths come out first, and setup is repaired again by sizing after the hold repair,
 # since a hold buffer at a shared driver can delay a setup path.
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes
-set cleanup [expr {[info exists rebuffer_cleanup] && $rebuffer_cleanup}]
-if {$cleanup} {
+if {[info exists rebuffer_cleanup] && "cts" in $rebuffer_cleanup} {
   set removed [remove_rebuffer_chains]
   puts "Repair: $removed buffers removed from rebuffer chains"
   if {$removed > 0} {
@@ -110,7 +109,7 @@ if {$cleanup} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin
-if {$cleanup} {
+if {[info exists resize_after_hold] && $resize_after_hold} {
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering \
     -skip_buffer_removal
 }

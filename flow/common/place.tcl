@@ -54,7 +54,7 @@ if {$setup_repair} {
 
   # Take out the rebuffer chains that the repair strings on side paths, and repair again without buffering. At the
   # top, 122 such buffers held the integrator's update at -0.54 ns; without them it read -0.26 ns.
-  if {[info exists rebuffer_cleanup] && $rebuffer_cleanup} {
+  if {[info exists rebuffer_cleanup] && "place" in $rebuffer_cleanup} {
     set removed [remove_rebuffer_chains]
     puts "Repair: $removed buffers removed from rebuffer chains"
     if {$removed > 0} {

@@ -91,9 +91,12 @@ set place_density 0.60
 set setup_margin 0.0
 set setup_repair 1
 set setup_repair_passes 500
-# Remove the rebuffer chains after setup repair at placement and clock tree, and repair once more by sizing after
-# the hold repair. The partition of flow-37 was built without these steps.
-set rebuffer_cleanup 1
+# Remove the rebuffer chains after setup repair at placement, and repair once more by sizing after the hold repair
+# at the clock tree. The partition of flow-37 was built without these steps. Removed at the clock tree as well, the
+# chains took the band D sequencer's paths to the configuration sender from -0.57 to -2.15 ns, since they carried
+# its 5 mm of wire.
+set rebuffer_cleanup {place}
+set resize_after_hold 1
 
 # Clock tree: built by flow/retezat_sfc/clock_tree.tcl. Sinks are grouped in eights (the Liberty fanout limit) with a
 # sg13g2_buf_16 at each group's centre. Trunks, spines and longer tree wires carry a sg13g2_buf_16 every 600 um, where
