@@ -38,6 +38,7 @@ module retezat_sfc_tb;
   // Grid timing in clk cycles from the capture of a frame's first sample
   localparam int SLOT = 20;
   localparam int FRAME = 160;
+  localparam int BAND_CYCLE_0 = 22;
   localparam int CANCELLER_START = 118;
   localparam int LIMITER_CAPTURE = 150;
   localparam int LATENCY_CYCLES = 82 * SLOT;
@@ -828,7 +829,9 @@ module retezat_sfc_tb;
     wait_ready(4'hF);
     wait_frames(5);
 
-    wait_cycles(random_range(0, FRAME - 1));
+    // Assert the reset in band cycle 159, where the partitions step their frame counters. A partition that
+    // kept that band cycle through the reset would step them in every cycle until its next frame.
+    wait_phase((BAND_CYCLE_0 + FRAME - 1) % FRAME);
     core_reset_assert();
     wait_cycles(random_range(6, 40));
     core_reset_release();
