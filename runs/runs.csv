@@ -65,3 +65,9 @@ flow-37,77ec7cf,sfc_band,final,0.356,0.000,0.043,,0,887461,51745,nominal extract
 flow-42,aebe835,retezat_sfc,route,-1.931,-153.303,-0.664,0,0,753504,32668,detailed routing 50 minutes on 8 threads to no marker; four antenna rounds (205 then 25 then 4 then 1 diodes) to none; global-route parasitics; scan_en paths included
 flow-42,4732546,retezat_sfc,eco,-1.669,-227.801,0.050,,0,757619,32955,on sign-off's extraction after 1140 clock pad nets were renamed by a one-off script (they shared their buffers' names and had no parasitics); 232 hold buffers and 3 slew buffers; rows beside the partitions cut back 1 um at 2095 ends; one antenna round
 flow-42,4732546,retezat_sfc,final,-1.540,-175.864,-0.005,,0,757619,32955,flow's nominal extraction; functional and scan paths together; GDS with the partition of flow-37
+flow-43,7332bf4,retezat_sfc,place,-1.134,-8.222,-0.611,,,665232,28954,limiter rise rule and log unit prefix in the RTL; scan_out gated with scan_en; rebuffer chains removed (145); -0.178 before legalization which moved cells up to 1041 um; worst band D sequencer run to the configuration sender
+flow-43,7d4f10a,retezat_sfc,cts,-1.054,-8.638,0.007,,,761204,32677,rebuffer chains kept at the tree (removing 195 took the sequencer paths from -0.57 to -2.15 in a first attempt); 803 hold buffers; floorplan to placement kept by make -o
+flow-43,7d4f10a,retezat_sfc,grt,-1.835,-100.059,-0.355,0,,764427,33269,no overflow; worst integrator u3_power into the carrier sums
+flow-43,7d4f10a,retezat_sfc,route,-1.703,-49.226,-0.879,0,0,765570,33479,detailed routing about 65 minutes on 8 threads to no marker; four antenna rounds (147 then 5 then 4 then 2 nets) to none
+flow-43,7d4f10a,retezat_sfc,eco,-1.270,-21.221,0.050,,0,773076,34085,on sign-off's extraction of the route (-2.006 there); setup repair by sizing and buffering (383 buffers and 308 resized) with scan_en paths cut; 3 capacitance buffers at the 64x64 memory; 141 hold buffers; 1785 cells changed and 2797 nets routed again to no marker; two antenna rounds
+flow-43,7d4f10a,retezat_sfc,final,-2.657,-123.836,-0.418,,0,773076,34085,flow's nominal extraction after the ECO's reroute; worst integrator leak_q into u3_power; GDS with the partition of flow-37

@@ -9,7 +9,7 @@ estimator that caps each carrier's gain at isolation minus a margin, the
 register port and the power sequencer of band D, whose supply the board
 switches off. The design uses 13 SRAMs of the kit.
 
-![Top after routing, band D at the north, cells and fill only (run flow-42)](runs/retezat_sfc_final.png)
+![Top after routing, band D at the north, cells and fill only (run flow-43)](runs/retezat_sfc_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
@@ -17,101 +17,106 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Nothing is signed off. The partition ends in SIGNOFF OPEN, with only the items
-of the failing closed_loop run open. The top ends in SIGNOFF FAIL on setup,
-capacitance and slew, the gate-level bench, and the levels check, which found
-no run of the partition's own on the GDS it reads (below). Every open sign-off item is in
-`signoff/pending`. The table gives each figure with the run (`runs/runs.csv`)
-and commit that made it. Placement slacks are at the slow corner with ideal
-clocks, placement parasitics, 5% derates and 0.2 ns uncertainty. Routed slacks
-are sign-off's, with its own extraction at each corner.
+The partition is signed off: `signoff run signoff/sfc_band.toml` ended in
+SIGNOFF PASS on the partition of flow-37, with 28 checks passing, at commit
+7354701 (`runs/signoff_sfc_band_flow37.txt`). The top is not signed off. On
+flow-43, the top implemented again with the current RTL, its sign-off fails on
+setup and hold, the port registers' clock skew and one clock pin's slew, IR
+drop, one memory output's load and the gate-level runs of the synthesized
+netlist (below). Every open sign-off item is in `signoff/pending`. The table
+gives each figure with the run (`runs/runs.csv`) and commit that made it.
+Placement slacks are at the slow corner with ideal clocks, placement
+parasitics, 5% derates and 0.2 ns uncertainty. Routed slacks are sign-off's,
+with its own extraction at each corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency | at most 84 samples, equal on all bands | 82 samples on every band | partition sign-off, flow-37, commit 4a70d72 |
-| Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, flow-37, commit 4a70d72 |
-| Bench runs | every run passes | 11 of 12; closed_loop fails (listed) | both levels' sign-off, flow-37 and flow-42 |
-| Gate-level bench | every run on both netlists | partition: 11 of 12 on its synthesized and final netlists, closed_loop fails as in RTL; top: 11 runs fail from one random start (seed2) on the synthesized netlist, closed_loop from every start; the final netlist was not simulated | partition sign-off, flow-37; top sign-off, flow-42 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | stop at closed_loop; without it 98.4%/96.7% and 27, 17 (partition), 99.2%/97.6% and 28, 16 (top) | commit a95ea4c, configs without closed_loop (not committed) |
+| Latency | at most 84 samples, equal on all bands | 82 samples on every band | partition sign-off, 7354701 |
+| Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, 7354701 |
+| Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | both levels' sign-off, 7354701 |
+| Gate-level bench | every run on both netlists | partition: every run on both netlists from three random starts and all ones; top: the final netlist passes every run from every start, the synthesized netlist fails every run from two random starts (`runs/gatesim_reset_edge.rst`) | partition sign-off, 7354701; top sign-off, flow-43 |
+| Coverage | 90% of lines and branches | partition 97.9% and 94.9%, top 98.9% and 96.8% | partition sign-off, 7354701; top, 5be0ddf |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 28 and 16 (`runs/mutant_survivors.rst`) | partition sign-off, 7354701; top sign-off, flow-43 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 | 48,856 placed at TAPS 3 (2.7 times), 51,745 final | flow-19, flow-37 |
-| Top's own cells | 11,000 placed | 28,221 placed, 32,955 final | flow-42 |
+| Top's own cells | 11,000 placed | 28,954 placed, 34,085 final | flow-43 |
 | Partition utilization | 54% | 53.5% placed, 57.0% routed | flow-19 |
 | Partition placed WNS | -0.36 ns or better | -0.032 ns | flow-19, e8f515b |
-| Top placed WNS | -0.36 ns or better | -0.364 ns | flow-42, 5097858 |
-| Partition routed setup / hold | met at every corner | +0.156 ns / +0.044 ns | partition sign-off, flow-37, 4a70d72 |
-| Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.088%; 58.8 mW | partition sign-off, flow-37, 4a70d72 |
-| Top global route | no overflow in the columns | no overflowing edge (`runs/retezat_sfc_congestion.png`) | flow-42, aebe835 |
-| Top routed setup / hold | met at every corner | setup -1.902 ns (191 endpoints, sum_q to the log unit); hold met | top sign-off, flow-42, 4732546 |
-| Top electrical | within the Liberty limits | slew 2.572 ns on 2 pins (limit 2.507); 5 memory outputs at up to 90.5 fF (limit 64) | top sign-off, flow-42, 4732546 |
-| Top IR drop | at most 1.0% | 0.56% with VDD taps over the south strip (1.48% with all taps over bands A to C) | top sign-off, flow-42, 4cddaef |
-| Top DRC, LVS | clean | not judged: the run of both on flow-42 had not ended when work stopped | top sign-off, flow-42 |
-| Top other checks | pass | design, size, structure, placement, equiv, antenna, grid, crossings, parasitics, macros, corners, power, rtl, constrained, clocks, exceptions, sdc, routing pass | top sign-off, flow-42, 4732546 |
+| Top placed WNS | -0.36 ns or better | -1.134 ns, band D's sequencer to the configuration sender (-0.178 ns before legalization) | flow-43, 7332bf4 |
+| Partition routed setup / hold | met at every corner | +0.156 ns / +0.044 ns | partition sign-off, 7354701 |
+| Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.088%; 58.8 mW | partition sign-off, 7354701 |
+| Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-43, 7d4f10a |
+| Top routed setup / hold | met at every corner | setup -2.987 ns (137 endpoints), hold -0.431 ns (81 endpoints), output setup -0.054 ns, output hold -0.113 ns | top sign-off, flow-43 |
+| Top electrical | within the Liberty limits | one memory output at 65.8 fF (limit 64); no slew miss | top sign-off, flow-43 |
+| Top clocks | sign-off's skew and slew limits | port register skew 0.634 ns (limit 0.5); clock slew 187 ps at one pin at the typical corner (limit 150) | top sign-off, flow-43 |
+| Top IR drop | at most 1.0% | 2.37% (28.5 mV) with each partition's 58.8 mW counted | top sign-off, flow-43 |
+| Top LVS | clean | clean | top sign-off, flow-43 |
+| Top DRC | clean | not judged yet: the run had not ended when this table was written | top sign-off, flow-43 |
+| Top other checks | pass | lock, design, size, structure, placement, equiv, antenna, grid, bench, coverage, crossings, parasitics, macros, corners, power, rtl, constrained, exceptions, sdc, routing, levels, mutants pass | top sign-off, flow-43 |
 
-The top's sign-off ran on a build that took the stages before its ECO as they
-stood (`make -o`), with 1,140 clock pad nets renamed by a one-off script before the ECO
-(`runs/flow_backend_top.rst`). The committed flow now names those nets itself.
+The top's sign-off ran in three parts, each with its own `--out`, on one build
+(`runs/signoff_top_flow43.rst`). The floorplan, power grid and placement of
+flow-43 were kept with `make -o` when a clock tree setting changed, since the
+change touched no step before the tree.
 
 Closed:
 
 - The specification, interface, review table and integration notes; the
   reference model; the full RTL at full size (four partitions, 13 SRAMs); the
-  self-checking testbench (12 runs, 16 s on Verilator).
+  self-checking testbench (12 runs, 36.5 s with `tb/run.sh`; sign-off's bench
+  check read 41 to 47 s on a loaded machine, over its 40 s note).
+- The closed-loop gain (review rows R11 and S3): the limiter raises a carrier's
+  gain at most once in 16 evaluations, with three steps of room under its cap.
 - Constraints for every mode; the flow of both levels from synthesis to GDS,
   one database a stage, with scripted ECO stages on the routed databases.
-- The partition's layout misses of flow-19 (hold, slew, Metal1 spacing beside
-  the memories), closed by the ECO on sign-off's extraction (flow-37,
-  `runs/flow_eco_partition.rst`). The partition's figures are recorded in
-  `runs/signoff.csv`.
+- The partition: SIGNOFF PASS (above), with the ECO of flow-37 on sign-off's
+  extraction (`runs/flow_eco_partition.rst`).
 - The top's global route without overflow (review row R4): the east column is
-  200 um wide (flow-42).
-- The top's clock tree, balanced by `flow/retezat_sfc/clock_tree.tcl`: registers
-  within 0.30 ns at the placement estimate (`runs/flow_top_clock_tree.rst`).
+  200 um wide.
+- The top's clock tree, balanced by `flow/retezat_sfc/clock_tree.tcl`
+  (`runs/flow_top_clock_tree.rst`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
-  checks, 29 minutes on 4 cores at commit 4732546): the floorplan and scan
-  targets, the log unit's proof, the band D domain audit, the four-state runs
-  in Icarus, the scan flush of the placed partition, the congestion map's
-  failures.
-- On the final top (flow-42): the domain audit of the routed netlist passes (65
-  clamped outputs with one antenna diode each, 84 held inputs), and the scan
-  flush of every chain passes with band D powered and pwr_d_en held
-  (`runs/signoff_top_flow42.rst`). Flat timing across the hierarchy, from both
-  levels' sign-off netlists and extraction in three modes at two corners
-  (`runs/flat_timing_flow42.txt`), reads the same -1.902 ns of setup as the
-  top's sign-off, +0.156 / +0.044 ns inside the partitions, and -0.065 ns of
-  slow-corner hold at the output port out_d_re[15], which sign-off's port
-  budgets pass.
-- RTL freeze at commit b846373: the RTL and model have not changed since. A
-  later RTL change needs a reason from a report, a review or a failing test,
-  named in its commit.
+  checks, 62 minutes on 3 cores beside other runs at commit 7354701): the
+  floorplan and scan targets, the log unit's proof, the band D domain audit, the
+  four-state runs in Icarus, the scan flush of the placed partition, the
+  congestion map's failures. Coverage and mutants of both levels run in CI.
+- On the final top (flow-43): the top's scan_out ports are gated with scan_en,
+  the scan flush passes on all 20 chains with band D powered and pwr_d_en held,
+  and the domain audit of the routed netlist passes. The four-state band D run
+  on the final netlist passes both cases (power-down in mid-workload and supply
+  loss), with scan_out now known after reset.
+- RTL freeze at commit b846373. Changes since, each with its reason: the
+  limiter's rise rule (failing bench run closed_loop, review rows R11 and S3,
+  commit 6cc3712), the log unit's prefix first stage (top sign-off's worst path
+  on flow-42, commit b29b28c).
 
 Open:
 
-- Bench run closed_loop (review rows R11 and S3): the applied gain settles near
-  13.8 dB against the 30 dB requested. Weights learned while the gain rises keep
-  their noise for the NLMS time constant (384 to 768 frames at the largest step),
-  so the isolation estimate reads the 15 dB margin above the gain. Design and
-  model agree bit for bit. Coverage, mutants and gate-level sign-off stop at this
-  run.
-- The top's setup: -1.902 ns at the slow corner on 191 endpoints, worst from the
-  carrier sums' sum_q into the log unit. The trunks of the balanced tree share
-  only the root buffer, so the 5% derates apply to about 4 ns of clock path on
-  each side of a path between the south strip and the east column. The log
-  unit's first stage, a long chain of small gates in that run, is now a
-  six-level prefix (runs/log_unit_prefix.rst) that has not been placed.
-- The top's electrical misses: two pins in the log unit over the slew limit, and
-  five outputs of the 64x64 memory that drive wires to the integrator logic over
-  the memory's 64 fF limit. The ECO buffers slew only.
-- The four-state band D run on the final top netlist: bands A to D match the
-  model, no state bit goes unknown, every input of band D reads 0 while it is
-  off and LOST is set on supply loss, but scan_out[17] is unknown for 630 cycles
-  after reset in both cases, so the run fails. Chain 17 ends on a flop with a
-  reset in the log unit, which loads unknown data from the unreset carrier sums
-  until the first sums are valid. Ending the chains on a flop with a reset is
-  not enough; gating scan_out with scan_en would be.
-- The top's gate-level bench fails from one of its four random starts (seed2)
-  on every run: band A's first outputs read (-2166, -783) where the model gives
-  zeros. A register without a reset on band A's path is the likely cause; it
-  was not traced.
+- The top's setup: -2.987 ns on flow-43. The worst paths run from the power
+  integrator into itself and into the carrier sums, through a chain of 44
+  sg13g2_buf_1 rebuffer cells (5.4 ns) that the clock tree stage's repair left.
+  Removing the 195 chained rebuffer cells at the tree took band D's sequencer
+  paths to the configuration sender from -0.57 to -2.15 ns, since those cells
+  also carried 5 mm of wire, so the removal needs a repair with buffering after
+  it. The ECO's setup repair cannot remove buffers on a routed database
+  (GRT-0703). Placement reaches -1.134 ns on the sequencer paths, whose shared
+  logic is placed 5 mm from the sequencer (`runs/flow_top_flow43.rst`).
+- The top's hold: -0.431 ns on 81 endpoints, worst into scan data pins of the
+  integrator, after the ECO routed 2,797 nets again on hold timed with placement
+  estimates for the changed nets.
+- The port registers' clock skew (0.634 ns) and one clock pin's slew.
+- The top's IR drop of 2.37%: the first analysis that counts each partition's
+  58.8 mW. Six VDD taps over bands A to C, or over the south strip and bands A
+  and C, read 2.11% and 2.33%, so the top's grid needs more metal, not only other
+  taps.
+- The gate-level runs of the top's synthesized netlist from random starts:
+  partition flops on gated clocks keep their start values when a band's reset
+  starts low without an edge. The fix (the partition's clock gates open during
+  reset) is on the branch `gsim` and needs the partition implemented again
+  (`runs/gatesim_reset_edge.rst`).
+- A clean `make signoff` from an empty build has not been run. The partition of
+  flow-37 was built before the rebuffer clean-up, which is now a top setting,
+  so its code path is unchanged; its build stamps were renewed by hand after
+  changes to shared scripts.
 - The partition places 2.7 times the planned 18,000 cells and the top's own
   logic 2.6 times the planned 11,000; the multipliers alone take about 22,000
   cells of the partition in this library. The top's core is 2,379 x 4,347 um
