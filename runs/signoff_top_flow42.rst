@@ -53,9 +53,13 @@ The failing items::
 
 With the VDD taps over the south strip, the ir check passes (``--only ir``):
 worst drop 6.76 mV (0.56%) against 17.7 mV (1.48%) with every tap over bands A
-to C. The maps are ``runs/ir/retezat_sfc_VDD.png``, ``_VSS.png`` and
-``_VDD_D.png``. The top's own analysis sees only band D's supply pin on VDD_D;
-the drop inside the partitions is the partition's (0.088%).
+to C. The maps of this run were committed as ``runs/ir/retezat_sfc_VDD.png``,
+``_VSS.png`` and ``_VDD_D.png`` at commit 4cddaef and have since been replaced by
+those of flow-43. The top's own analysis sees only band D's supply pin on VDD_D;
+the drop inside the partitions is the partition's (0.088%). Flow-43's analysis
+notes that each partition counts with the 58.76 mW of its own sign-off run and
+reads 2.37%. Whether this run's analysis counted that power was not recorded; its
+levels check found no run of the partition's own on the GDS (below).
 
 Part C, mutants, gatesim and levels (4 threads)::
 

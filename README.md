@@ -48,7 +48,7 @@ with its own extraction at each corner.
 | Top routed setup / hold | met at every corner | setup -2.987 ns (137 endpoints), hold -0.431 ns (81 endpoints), output setup -0.054 ns, output hold -0.113 ns | top sign-off, flow-43 |
 | Top electrical | within the Liberty limits | one memory output at 65.8 fF (limit 64); no slew miss | top sign-off, flow-43 |
 | Top clocks | sign-off's skew and slew limits | port register skew 0.634 ns (limit 0.5); clock slew 187 ps at one pin at the typical corner (limit 150) | top sign-off, flow-43 |
-| Top IR drop | at most 1.0% | 2.37% (28.5 mV) with each partition's 58.8 mW counted | top sign-off, flow-43 |
+| Top IR drop | at most 1.0% | 2.37% (28.5 mV), each partition counted at its own 58.8 mW | top sign-off, flow-43 |
 | Top LVS | clean | clean | top sign-off, flow-43 |
 | Top DRC | clean | not judged yet: the run had not ended when this table was written | top sign-off, flow-43 |
 | Top other checks | pass | lock, design, size, structure, placement, equiv, antenna, grid, bench, coverage, crossings, parasitics, macros, corners, power, rtl, constrained, exceptions, sdc, routing, levels, mutants pass | top sign-off, flow-43 |
@@ -104,8 +104,9 @@ Open:
   integrator, after the ECO routed 2,797 nets again on hold timed with placement
   estimates for the changed nets.
 - The port registers' clock skew (0.634 ns) and one clock pin's slew.
-- The top's IR drop of 2.37%: the first analysis that counts each partition's
-  58.8 mW. Six VDD taps over bands A to C, or over the south strip and bands A
+- The top's IR drop of 2.37%, with each partition counted at the 58.8 mW of
+  its own sign-off run (flow-42 read 0.56%; whether its analysis counted that
+  power was not recorded). Six VDD taps over bands A to C, or over the south strip and bands A
   and C, read 2.11% and 2.33%, so the top's grid needs more metal, not only other
   taps.
 - The gate-level runs of the top's synthesized netlist from random starts:
