@@ -27,17 +27,17 @@ from S1 on were added while the specification was written.
      - ``pwr_d_good`` falls without a request. The plan clamped two or three cycles later through a synchronizer and left band D's clock, inputs and reset driven.
      - high
      - Raw ``pwr_d_good`` acts through a reset synchronizer on the sequencer's output flops: clamps, holds, reset, clock stop and ``pwr_d_en`` low at once, ``LOST`` set, recovery only by a requested power-up.
-     - Bench run ``bandd_cycle``; four-state run of the final top netlist with ``pwr_d_good`` dropped (run flow-42): band D's inputs read 0 and ``LOST`` is set, and the run fails only on ``scan_out[17]`` unknown after reset.
+     - Bench run ``bandd_cycle``; four-state run of the final top netlist with ``pwr_d_good`` dropped (run flow-43): band D's inputs read 0, ``LOST`` is set and the run passes. On flow-42 it failed only on ``scan_out[17]`` unknown after reset, and the top's scan_out ports are now gated with scan_en.
    * - R3
      - Scan shift moves band D's power controls, because the sequencer's flops would take chain data at every shift clock.
      - high
      - Sequencer flops are non-scan and hold while ``test_mode`` is 1; band D's clock gate test enable is combined with the power state; band D's chains are shifted with band D powered up.
-     - Scan flush of the final top through all 20 chains with band D powered and ``pwr_d_en`` held (run flow-42, ``tests/scan_shift``).
+     - Scan flush of the final top through all 20 chains with band D powered and ``pwr_d_en`` held (runs flow-42 and flow-43, ``tests/scan_shift``).
    * - R4
      - The east column is too narrow for the buses: at least 424 wires against about 374 tracks in 150 um.
      - high
      - Estimator results in four 16-bit beats, gain and configuration buses shared with a valid per band, scan ports on the partitions' west edges; about 280 signal wires now. The estimator's logic still spills into the column beside band A, where a 150 um column left 7 edges over capacity (run flow-36), so the column is 200 um wide.
-     - Top global route with no overflowing edge (run flow-42); congestion maps ``runs/retezat_sfc_congestion.png`` and, for 150 um, ``runs/retezat_sfc_congestion_flow36.png``.
+     - Top global route with no overflow (runs flow-42 and flow-43); congestion maps ``runs/retezat_sfc_congestion.png`` (flow-43) and, for 150 um, ``runs/retezat_sfc_congestion_flow36.png``.
    * - R5
      - At TAPS = 5 the last weight is read in slot cycle 8 and its update is ready about cycle 18, so it cannot be written back in its own slot.
      - medium
@@ -118,3 +118,8 @@ from S1 on were added while the specification was written.
      - high
      - The flow leaves every register that drives an asynchronous reset out of the chains. With ``rst_n`` and ``reg_rst_n`` high these registers hold their released value through shift and capture.
      - Scan shift simulation of the top's netlist through every chain (``tests/scan_shift``).
+   * - S5
+     - Partition flops with an asynchronous reset on a gated clock keep their start values in simulation when a band's ``rst_n`` starts low with no edge and the gate is closed during reset, so a gate-level run from a random start reads nonzero band outputs where the model gives 0. The reset is level-sensitive in silicon, so this is a simulation effect, but sign-off's gate-level runs from random starts fail on it.
+     - low
+     - Open every clock gate of the partition that clocks such flops while ``rst_n`` is low. The change is on the branch ``gsim`` and needs the partition implemented again, so it is not in the RTL yet.
+     - Sign-off's gatesim on the top's synthesized netlist (runs flow-42 and flow-43) and RTL runs from ``+verilator+rand+reset+2`` seeds 1 to 40 (``runs/gatesim_reset_edge.rst``).
