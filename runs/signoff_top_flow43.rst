@@ -72,3 +72,36 @@ The failing items of part A (the text of each open row is left out)::
   fail slew/bandd_off/typ_1p20V_25C: 186.94 ps (at most 150), u_estimator.u_sums.sum_q[32]$_DFF_P_/CLK; 1 of 6559 pins over
   fail slew/shift/typ_1p20V_25C: 186.94 ps (at most 150), u_estimator.u_sums.sum_q[32]$_DFF_P_/CLK; 1 of 6591 pins over
   fail pending/*: nothing fails under the pending row retezat_sfc:levels: remove the row
+
+The levels check failed in part A only because ``signoff/pending`` still held the row for flow-42's miss. With the
+row removed, a run of ``--only levels,ir,clocks,electrical,slack,gatesim`` passed levels and left the other five
+OPEN, each on its row of ``signoff/pending``. Part B's drc had not ended when this record was written.
+
+Two other rows of the six VDD taps were tried with the ir check alone, on copies of the configuration that were not
+kept: over bands A, B and C, 2.11% (worst at the east column's foot); over the south strip and bands A and C, 2.33%.
+The top's grid, not the taps' place, sets the drop once the partitions' power is counted.
+
+Project checks on the final netlist
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan flush (``make scan-shift-top``)
+     - PASS: all 20 chains return their input after the traced length (2,388 to 2,391 cycles through bands A to
+       D, 796 and 797 through the shorter partition chains, 2,160 and 2,161 on the top's clk chains, 80 on
+       reg_clk), with band D powered and pwr_d_en held; the trace passes the scan_out gates while scan_en is 1
+   * - Domain audit (``make domain-audit``)
+     - PASS: 65 outputs and 84 inputs of u_band_d checked, one antenna diode on each output
+   * - Four-state band D (``make fourstate-bandd``)
+     - PASS in both cases (power-down on request in mid-workload, and pwr_d_good lost), scan_out known after reset
+   * - Flat timing (``make flat-timing``, ``runs/flat_timing_flow43.txt``)
+     - setup -2.987 ns at the slow corner, as sign-off; hold -0.623 ns at out_d_re[0] against the SDC's port budget
+       (sign-off's output hold reads -0.113 ns there); +0.156 / +0.159 ns inside the partitions at the slow corner
+   * - IR maps (``make ir-maps``, ``runs/ir/``)
+     - VDD worst 28.5 mV at band A's east edge, VDD_D 4.7 mV, VSS 3.6 mV
+   * - Layout (``make measure-layout``, ``runs/measure/layout_retezat_sfc_flow43.md``)
+     - core 2,379 x 4,347 um; cells 86.1% with macros; clk latency 2.87 to 4.38 ns at the slow corner (spread
+       1.51 ns, 1.11 on flow-42)
