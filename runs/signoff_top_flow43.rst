@@ -90,9 +90,9 @@ Project checks on the final netlist
    * - Check
      - Result
    * - Scan flush (``make scan-shift-top``)
-     - PASS: all 20 chains return their input after the traced length (2,388 to 2,391 cycles through bands A to
-       D, 796 and 797 through the shorter partition chains, 2,160 and 2,161 on the top's clk chains, 80 on
-       reg_clk), with band D powered and pwr_d_en held; the trace passes the scan_out gates while scan_en is 1
+     - PASS: every chain returns its input after its traced length (chains 0 to 7 after 2,388 to 2,391 cycles,
+       8 to 15 after 796 and 797, 16 to 18 after 2,160 and 2,161, 19 after 80), with band D powered and pwr_d_en
+       held; the trace passes the scan_out gates while scan_en is 1
    * - Domain audit (``make domain-audit``)
      - PASS: 65 outputs and 84 inputs of u_band_d checked, one antenna diode on each output
    * - Four-state band D (``make fourstate-bandd``)
