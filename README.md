@@ -35,7 +35,7 @@ with its own extraction at each corner.
 | Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, 7354701 |
 | Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | both levels' sign-off, 7354701 |
 | Gate-level bench | every run on both netlists | partition: every run on both netlists from three random starts and all ones; top: the final netlist passes every run from every start, the synthesized netlist fails every run from two random starts (`runs/gatesim_reset_edge.rst`) | partition sign-off, 7354701; top sign-off, flow-43 |
-| Coverage | 90% of lines and branches | partition 97.9% and 94.9%, top 98.9% and 96.8% | partition sign-off, 7354701; top, 5be0ddf |
+| Coverage | 90% of lines and branches | partition 97.9% and 94.9%, top 98.9% and 96.8% | partition sign-off, 7354701; top sign-off, flow-43 |
 | Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 28 and 16 (`runs/mutant_survivors.rst`) | partition sign-off, 7354701; top sign-off, flow-43 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 | 48,856 placed at TAPS 3 (2.7 times), 51,745 final | flow-19, flow-37 |
 | Top's own cells | 11,000 placed | 28,954 placed, 34,085 final | flow-43 |
