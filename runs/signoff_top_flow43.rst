@@ -47,6 +47,7 @@ Part C, gatesim and mutants (4 threads)::
 Part B, drc and lvs (6 threads)::
 
   PASS  lvs          11 of 11 items passed, 938 s
+  PASS  drc          3 of 3 items passed, 2647 s
 
 The failing items of part A (the text of each open row is left out)::
 
@@ -73,9 +74,9 @@ The failing items of part A (the text of each open row is left out)::
   fail slew/shift/typ_1p20V_25C: 186.94 ps (at most 150), u_estimator.u_sums.sum_q[32]$_DFF_P_/CLK; 1 of 6591 pins over
   fail pending/*: nothing fails under the pending row retezat_sfc:levels: remove the row
 
-The levels check failed in part A only because ``signoff/pending`` still held the row for flow-42's miss. With the
+In all, 24 checks pass: the 20 of part A, levels, lvs, drc and mutants. The levels check failed in part A only because ``signoff/pending`` still held the row for flow-42's miss. With the
 row removed, a run of ``--only levels,ir,clocks,electrical,slack,gatesim`` passed levels and left the other five
-OPEN, each on its row of ``signoff/pending``. Part B's drc had not ended when this record was written.
+OPEN, each on its row of ``signoff/pending``.
 
 Two other rows of the six VDD taps were tried with the ir check alone, on copies of the configuration that were not
 kept: over bands A, B and C, 2.11% (worst at the east column's foot); over the south strip and bands A and C, 2.33%.

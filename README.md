@@ -49,8 +49,8 @@ with its own extraction at each corner.
 | Top electrical | within the Liberty limits | one memory output at 65.8 fF (limit 64); no slew miss | top sign-off, flow-43 |
 | Top clocks | sign-off's skew and slew limits | port register skew 0.634 ns (limit 0.5); clock slew 187 ps at one pin at the typical corner (limit 150) | top sign-off, flow-43 |
 | Top IR drop | at most 1.0% | 2.37% (28.5 mV), each partition counted at its own 58.8 mW | top sign-off, flow-43 |
-| Top LVS | clean | clean | top sign-off, flow-43 |
-| Top DRC | clean | not judged yet: the run had not ended when this table was written | top sign-off, flow-43 |
+| Top LVS | clean | clean (the partition and the memory as black boxes) | top sign-off, flow-43 |
+| Top DRC | clean | clean (44 minutes on 6 threads) | top sign-off, flow-43 |
 | Top other checks | pass | lock, design, size, structure, placement, equiv, antenna, grid, bench, coverage, crossings, parasitics, macros, corners, power, rtl, constrained, exceptions, sdc, routing, levels, mutants pass | top sign-off, flow-43 |
 
 The top's sign-off ran in three parts, each with its own `--out`, on one build
@@ -70,6 +70,9 @@ Closed:
   one database a stage, with scripted ECO stages on the routed databases.
 - The partition: SIGNOFF PASS (above), with the ECO of flow-37 on sign-off's
   extraction (`runs/flow_eco_partition.rst`).
+- The top's layout on flow-43: sign-off's drc and lvs pass, with antenna,
+  routing, grid, equiv and levels (the partition's own sign-off found on the GDS
+  that the top reads).
 - The top's global route without overflow (review row R4): the east column is
   200 um wide.
 - The top's clock tree, balanced by `flow/retezat_sfc/clock_tree.tcl`
