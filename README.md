@@ -78,7 +78,8 @@ Closed:
 - The top's clock tree, balanced by `flow/retezat_sfc/clock_tree.tcl`
   (`runs/flow_top_clock_tree.rst`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
-  checks, 62 minutes on 3 cores beside other runs at commit 7354701): the
+  checks, 46 minutes on 4 cores beside other runs, from a fresh clone with an
+  empty HOME at commit 0870c94): the
   floorplan and scan targets, the log unit's proof, the band D domain audit, the
   four-state runs in Icarus, the scan flush of the placed partition, the
   congestion map's failures. Coverage and mutants of both levels run in CI.
