@@ -106,3 +106,18 @@ Project checks on the final netlist
    * - Layout (``make measure-layout``, ``runs/measure/layout_retezat_sfc_flow43.md``)
      - core 2,379 x 4,347 um; cells 86.1% with macros; clk latency 2.87 to 4.38 ns at the slow corner (spread
        1.51 ns, 1.11 on flow-42)
+
+Stricter antenna deck
+---------------------
+
+Sign-off's antenna check cannot see the partitions' inputs, whose abstract carries no gate area, and the kit's
+antenna deck passes a gate that a higher metal joins to a diode. A copy of the kit's antenna deck that counts every
+diode over 0.16 um2 at every metal (made under /tmp by a sed of the kit's ``antenna.drc``, not kept) was run on
+flow-43's GDS with KLayout (40 minutes, one thread). It marked two places:
+
+* ratio 270 against 200 on Metal5 to TopMetal2 at (2175.98, 1786.1) and (2175.98, 1788.0) um, two gates at band B's
+  east edge, where the partition's inputs are;
+* ratio 200.3 on Metal2 to TopMetal2 at (2349.3 to 2349.8, 3323.5 to 3325.1) um in the east column at band C's
+  height, within the 220 that may stand.
+
+The first is a weakness that sign-off does not report. The net was not traced to its pin, and no repair was run.

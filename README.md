@@ -108,6 +108,10 @@ Open:
   integrator, after the ECO routed 2,797 nets again on hold timed with placement
   estimates for the changed nets.
 - The port registers' clock skew (0.634 ns) and one clock pin's slew.
+- A stricter copy of the kit's antenna deck, which sign-off does not run, marks
+  two gates at band B's east edge with a ratio of 270 against 200 on flow-43's
+  GDS (`runs/signoff_top_flow43.rst`). Sign-off's antenna check passes, since
+  the partition's abstract has no gate area.
 - The top's IR drop of 2.37%, with each partition counted at the 58.8 mW of
   its own sign-off run (flow-42 read 0.56%; whether its analysis counted that
   power was not recorded). Six VDD taps over bands A to C, or over the south strip and bands A
