@@ -28,8 +28,8 @@ Fix
 ---
 
 The fix is to open every clock gate in the partition that clocks an async-reset
-flop while ``rst_n`` is low. It is kept on the branch ``gsim`` of this
-repository (commit 7badde5) and is not in the RTL of main, because the
+flop while ``rst_n`` is low. It is kept as ``runs/gatesim_reset_edge.patch``
+(``git apply``; commit 7badde5 of the branch ``gsim``) and is not in the RTL of main, because the
 partition would have to be implemented again. The partition of flow-37, which
 the top reads, was built without it. This is the same rule that the top already uses in the
 output combiner, the register port and the limiter. These gates are changed:

@@ -120,7 +120,7 @@ Open:
 - The gate-level runs of the top's synthesized netlist from random starts:
   partition flops on gated clocks keep their start values when a band's reset
   starts low without an edge. The fix (the partition's clock gates open during
-  reset) is on the branch `gsim` and needs the partition implemented again
+  reset) is kept as `runs/gatesim_reset_edge.patch` and needs the partition implemented again
   (`runs/gatesim_reset_edge.rst`).
 - A clean `make signoff` from an empty build has not been run. The partition of
   flow-37 was built before the rebuffer clean-up, which is now a top setting,
