@@ -54,7 +54,10 @@ with its own extraction at each corner.
 | Top other checks | pass | lock, design, size, structure, placement, equiv, antenna, grid, bench, coverage, crossings, parasitics, macros, corners, power, rtl, constrained, exceptions, sdc, routing, levels, mutants pass | top sign-off, flow-43 |
 
 The top's sign-off ran in three parts, each with its own `--out`, on one build
-(`runs/signoff_top_flow43.rst`). The floorplan, power grid and placement of
+(`runs/signoff_top_flow43.rst`): flow-43, placed at commit 7332bf4 and taken from
+the clock tree to GDS at 7d4f10a, judged at commit 92579b0, with the failing
+checks run again against the renewed `signoff/pending` at 1e79f87. Every
+"top sign-off, flow-43" figure in the table comes from these runs. The floorplan, power grid and placement of
 flow-43 were kept with `make -o` when a clock tree setting changed, since the
 change touched no step before the tree.
 
