@@ -20,11 +20,13 @@ remove_fillers
 
 # Find the row ends beside a memory. The floorplan cuts the rows with no horizontal halo, so the followpin rails
 # end 0.11 to 0.17 um from the memories' own Metal1 and break M1.b. Each such row is shortened by whole sites to
-# leave eco_memory_clearance um, and the rails are cut back with it.
+# leave eco_memory_clearance um, and the rails are cut back with it. Only the memories count: the partition's own
+# Metal1 stays 7.34 um inside its edge (its GDS of flow-44), and cutting the top's rows at the partitions moved 1,143
+# cells on flow-45, whose detailed routing then converged slowly.
 set clearance [expr {round($eco_memory_clearance * $dbu)}]
 set memory_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $memories [[$inst getMaster] getName]] >= 0} {
     lappend memory_boxes [$inst getBBox]
   }
 }
