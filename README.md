@@ -17,23 +17,24 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels were implemented again in this build from synthesis, in an empty
-build folder: the partition as run flow-44 and the top on it as run flow-45
+Both levels were implemented from synthesis in one build folder: the
+partition as run flow-44 and the top on it as run flow-45
 (`runs/flow_partition_flow44.rst`, `runs/flow_top_flow45.rst`). The partition's
 sign-off ends in SIGNOFF OPEN with 27 checks passing and one open item, the
 top's share of the period on the partition's `rst_n` (30% against the 60% of
 `signoff/sfc_band.toml`), at commit e1bbe7f
-(`runs/signoff_sfc_band_flow44.txt`). The partition of flow-37 had passed every
-check, but its gate-level runs from random starts failed at the top; the fix
-opens its clock gates during reset, and their enables then need more of the
-period than 40%. The top of flow-45 was routed with no marker, and sign-off's checks of that
-routed database (`runs/signoff_top_flow45_route.rst`, commit 1207e2b) pass the
-clocks (port skew and clock slew) and IR (VDD 0.62% against 1%), and miss
-setup by 1.999 ns, hold by 0.364 ns and the slew and load limits at 11 pins,
-all before the ECO that is to repair them. The ECO's detailed routing did not
-finish in this build, so the top has no final database, GDS or full sign-off
-run from flow-45; its last full sign-off is that of flow-43
-(`runs/signoff_top_flow43.rst`).
+(`runs/signoff_sfc_band_flow44.txt`). The top of flow-45 was routed with no
+marker. A full `signoff run` of the top judged the final stage run on that
+routed database without the ECO, in a scratch build, at commit b38b1fb
+(`runs/signoff_top_flow45.rst`): SIGNOFF FAIL with 25 checks passing, among
+them lvs, clocks, IR (VDD 0.62% against 1%), power (283.4 mW), equiv, crossings
+and mutants; the final netlist passes all 12 gate-level runs from random
+starts; setup misses by 1.999 ns, hold by 0.364 ns and the slew and load limits
+at 11 pins, which the ECO repairs; and drc finds 8 M1.b markers at the west edge
+of the 64x64 memory, where the ECO cuts the rows back. The ECO's detailed
+routing now converges (commit b6cf89c, rows are cut only beside the memories);
+its routed result after its antenna repair, the final stage, the GDS and
+sign-off's judgement of them are not part of this commit.
 Every open sign-off item is in `signoff/pending`.
 The table gives each figure with the run (`runs/runs.csv`) and commit that
 made it. Placement slacks are at the slow corner with ideal clocks, placement
@@ -45,7 +46,7 @@ with its own extraction at each corner.
 | Latency | at most 84 samples, equal on all bands | 82 samples on every band | partition sign-off, flow-44 |
 | Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, flow-44 |
 | Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | partition sign-off, flow-44 |
-| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: the synthesized netlist passes all 12 runs from seed1 to seed3 and all ones; the final netlist was not built | partition sign-off, flow-44; top sign-off checks, flow-45 |
+| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: 24 of 24 runs, the synthesized and the final netlist each from seed1 to seed3 and all ones | partition sign-off, flow-44; top sign-off, flow-45 without the ECO |
 | Coverage | 90% of lines and branches | partition 97.9% and 94.9%; top 98.9% and 96.8% on flow-43, and CI's run at dac61b6 passes both bars | partition sign-off, flow-44; top sign-off, flow-43 |
 | Mutants | 26 of 30 and 14 of 20 | partition 27 and 17; top 28 and 16 on flow-43, and CI's run at dac61b6 passes both bars (`runs/mutant_survivors.rst`) | partition sign-off, flow-44; top sign-off, flow-43 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 | 48,960 placed at TAPS 3 (2.7 times), 51,833 final | flow-44 |
@@ -56,11 +57,11 @@ with its own extraction at each corner.
 | Partition routed setup / hold | met at every corner | +0.161 ns / +0.050 ns | partition sign-off, flow-44 |
 | Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.13%; 59.5 mW | partition sign-off, flow-44 |
 | Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-45, aacb98a |
-| Top routed setup / hold | met at every corner | before the ECO: setup -1.999 ns (341 endpoints, the integrator's renormalization), hold -0.364 ns (38 endpoints, input ports into the port registers), output setup -0.022 ns at pwr_d_en | top sign-off checks, flow-45 route |
-| Top electrical | within the Liberty limits | before the ECO: 9 slew misses (worst 3.013 ns against 2.507) and two memory outputs over 64 fF (worst 68.5 fF) | top sign-off checks, flow-45 route |
-| Top clocks | sign-off's skew and slew limits | pass (flow-43: port skew 0.634 ns, clock slew 187 ps) | top sign-off checks, flow-45 route |
-| Top IR drop | at most 1.0% | VDD 0.62%, VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); `runs/ir/` | top sign-off checks, flow-45 route |
-| Top DRC, LVS, other checks | clean; pass | not run on flow-45; on flow-43 drc, lvs and 22 other checks passed | top sign-off, flow-43 |
+| Top routed setup / hold | met at every corner | without the ECO: setup -1.999 ns (341 endpoints, the integrator's renormalization), hold -0.364 ns (38 endpoints, input ports into the port registers), output setup -0.022 ns at pwr_d_en; flat timing across the hierarchy agrees (`runs/flat_timing_flow45_route.txt`) | top sign-off, flow-45 without the ECO |
+| Top electrical | within the Liberty limits | without the ECO: 9 slew misses (worst 3.013 ns against 2.507) and two memory outputs over 64 fF (worst 68.5 fF) | top sign-off, flow-45 without the ECO |
+| Top clocks | sign-off's skew and slew limits | pass; clk latency 3.09 to 4.28 ns at the slow corner (`runs/measure/layout_retezat_sfc_flow45_route.md`) | top sign-off, flow-45 without the ECO |
+| Top IR drop | at most 1.0% | VDD 0.62%, VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); `runs/ir/` | top sign-off, flow-45 without the ECO |
+| Top DRC, LVS, other checks | clean; pass | LVS, antenna, routing and 18 other checks pass; drc: 8 M1.b markers beside the 64x64 memory, which the ECO cuts back | top sign-off, flow-45 without the ECO |
 
 The partition's sign-off ran as one `signoff run` with `--record`. On the
 top, the checks of the routed database ran in three parts, each with its own
@@ -121,30 +122,36 @@ Open:
   the 30 clock gate enables that `rst_n` now drives miss by 0.99 ns at 60% (flow
   extraction of flow-44). A register inside the partition that keeps the
   internal reset one cycle longer and opens the gates from its own output would
-  take `rst_n` off those paths; it was not built.
-- The top's ECO, final stage, GDS and full sign-off on flow-45. The ECO's
-  repairs took setup from -1.999 to -0.479 ns and hold to +0.050 ns in its own
-  view, and its detailed router then spent over 25 minutes on one core in its
-  set-up, where the route stage's runs took seconds; this build ended there
-  (`runs/flow_top_flow45.rst`). Its new step, which takes out grid via stacks
-  on rail ends cut beside a memory, and the 2,095 rows it shortened at block
-  edges are the first suspects.
+  take `rst_n` off those paths, but static timing still follows its clear
+  pin's arc to the gates, so that needs a false path from `rst_n` through that
+  register with a proof; it was not built.
+- The top's ECO on flow-45. Cutting the rows beside the partitions as well as
+  the memory moved 1,143 cells, and its detailed routing still had 594
+  markers after ten iterations, all in one 200 um window of the east column
+  beside band A. With rows cut only beside the memory (commit b6cf89c) the same
+  repairs (setup -1.999 to -0.479 ns and hold +0.050 ns in its own view) change
+  859 cells and 1,454 nets, and detailed routing reached no marker after 21
+  iterations; its antenna repair, final stage and sign-off are not part of this
+  commit (`runs/flow_top_flow45.rst`).
 - The top's setup: the integrator's renormalization (`u3_power` into `word_q`)
-  and update paths read -1.999 ns on the routed database before the ECO, on 341
-  endpoints. The ECO's view of -0.479 ns is not judged yet.
-- The top's hold at the input ports into the port registers (-0.364 ns at the
-  slow corner before the ECO), and 11 slew and load misses before the ECO.
+  reads -1.999 ns without the ECO, on 341 endpoints, and -0.479 ns in the ECO's
+  own view; the top's hold at the input ports into the port registers (-0.364
+  ns at the slow corner without the ECO) and 11 slew and load misses.
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
-  marked two gates at band B's east edge at a ratio of 270 against 200 on
-  flow-43's GDS; it was not run on flow-45, which has no GDS.
+  marked two gates of the partition of flow-44 at cumulative ratios of 217.8
+  and 204.5 against 200 (at (373.5, 880.5) and (51.2, 832.2) um in its GDS);
+  on flow-43's top GDS it had marked two gates at band B's east edge at 270.
+  It was not run on a GDS of flow-45's top.
 - With the clock gates open during reset, a missing reset on a gated register
   whose next state in reset is its reset value no longer shows in any run
   (partition mutant 96, `runs/mutant_survivors.rst`).
 - `make signoff` was not run in one piece. This build ran its targets one by
   one from an empty folder: the partition to its views and GDS, its sign-off,
   the top to GDS, the top's sign-off in parts and the project's scripts. Build
-  stamps were written again by hand three times after changes that the earlier
-  stages do not take (`runs/flow_partition_flow44.rst`, `runs/flow_top_flow45.rst`).
+  stamps were written again by hand four times after changes that the earlier
+  stages do not take, the last after the ECO's row rule changed (commit b6cf89c),
+  which no partition stage takes (`runs/flow_partition_flow44.rst`,
+  `runs/flow_top_flow45.rst`).
 - The partition places 2.7 times the planned 18,000 cells and the top's own
   logic 2.6 times the planned 11,000; the multipliers alone take about 22,000
   cells of the partition in this library. The top's core is 2,379 x 4,347 um
