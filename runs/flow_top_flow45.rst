@@ -117,10 +117,16 @@ Stages
      - +0.050
      - 
      - the ECO's own view after its repairs, on sign-off's extraction of the route (-1.999 ns and -0.405 ns there);
-       1,994 cells changed and 3,177 nets to route again; its detailed routing did not finish in this build
+       859 cells changed and 1,454 nets routed again to no marker, one antenna round (5 nets) to none; rows cut
+       only beside the memory (commit b6cf89c)
+   * - final
+     - -2.553
+     - -0.004
+     - 34,245
+     - the flow's own nominal extraction (OpenROAD's rcx); sign-off's figures are in ``runs/signoff_top_flow45.rst``
 
 Figures are the flow's own, at the slow corner, with placement or global-route parasitics, except the ECO's.
-Synthesis ran at commit b10bdf5, the floorplan to detailed routing at aacb98a and the ECO at 1207e2b
+Synthesis ran at commit b10bdf5, the floorplan to detailed routing at aacb98a and the ECO and the final stage at b6cf89c
 (``runs/runs.csv``).
 
 The ECO
@@ -128,15 +134,39 @@ The ECO
 
 The ECO's first run stopped on a via stack of a VSS TopMetal1 strap that stood on a rail end cut beside the 64x64
 memory, at (2185.48, 388.60); the denser straps put it there. The ECO now takes such stacks out with their rail ends
-(commit 1207e2b; 6 on this top, none on the partition). Its second run shortened 2,095 rows at block edges and
-moved 1,143 cells out of the cut ends, which the run of flow-43 reported in no such number; this was not looked
-into. Its setup repair took the slow corner from -1.999 to -0.479 ns in its own view, and hold ended at +0.050 ns.
-Its detailed router had then spent 25 minutes on one core building its shape query after Metal3, where the route
-stage's runs had passed in seconds, and it had not finished when this build ended. Whether the stacks taken out
-or the shortened rows cause this is open.
+(commit 1207e2b; 6 on this top, none on the partition).
 
-The flow's stamps were written again by hand before this run: the ECO's script changed after the partition and the
-top had been built up to routing, which made the stamps of every later stage differ, although the partition's ECO
-takes no stack out and nothing else changed for it. ``make -t`` then touched the databases up to routing.
+Its second run shortened 2,095 rows, at the partitions' edges as well as the memory's, and moved 1,143 cells out of
+the cut ends. That run's router was stopped in its set-up after 25 minutes when the build ended. Run again in a
+scratch folder from the same routed database (commit b38b1fb, 8 threads), the router left its set-up in under five
+minutes, so that stop was not reproduced; its detailed routing then went 18,845, 7,734, 7,134, 3,074, 2,249, 1,535,
+1,197, 964, 747, 733 and 594 markers over iterations 0 to 10, each later iteration on about one core, and every
+marker of iteration 10 lay in one 200 um window of the east column beside band A's east edge (x 2,200 to 2,300 um,
+y 800 to 1,000 um), where the ECO's moved and new cells sat among the clock buffers. That run was stopped at 484
+markers after 11 iterations.
+
+The partition's own Metal1 stays 7.34 um inside its edge (its GDS of flow-44), so the top's rails may end against
+it, and only the memories need the cut. The ECO now cuts rows only beside the blocks named in the level's
+``memories`` (commit b6cf89c); the partition, whose blocks are all memories, is not affected. Run in a second scratch
+folder on 7 threads, beside the first, with this rule, the ECO's run cut 35 rows at the 64x64 memory, moved no cell
+and reached the same repairs::
+
+  ECO: 35 rows shortened at 35 memory edges in 2 channels, 36 rail ends cut back, 0 cells to move
+  ECO: setup repair to -0.479 ns
+  ECO: after repair, setup -0.479 ns (before -1.999), hold 0.050 ns
+  ECO: 859 cells new, moved or changed, 1454 nets to route again
+
+Its detailed routing went 5,579, 2,428, 2,236, 443, ... 12, 6 and 2 markers to none after 21 iterations (about two
+hours), and one antenna round (5 nets) left no violation. Both scratch runs were ``flow/common/eco.tcl`` with one
+added ``write_db`` of the placed and globally routed ECO before detailed routing; the second run's databases and
+reports were copied into the build folder as the ECO stage's result, and the final stage and the GDS ran from them
+with the make rules' commands.
+
+The flow's stamps were written again by hand before and after these runs: the ECO's script changed after the
+partition and the top had been built up to routing, which made the stamps of every later stage differ, although
+neither change alters the partition's ECO. ``make -t`` then touched the databases up to the ECO. While the stamps were
+renewed, make ran the partition's views again from the same final database (views written at 22:17 to 22:18) and the
+top's floorplan, grid and placement again; the placement's figures came out equal to flow-45's (-0.334 ns, -2.418 ns
+in all, -0.674 ns of hold, 28,988 cells, 666,396 um2), and the later stages were not run again.
 
 Sign-off's checks of the routed database are in ``runs/signoff_top_flow45_route.rst``.

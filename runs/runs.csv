@@ -81,4 +81,6 @@ flow-45,aacb98a,retezat_sfc,place,-0.334,-2.418,-0.674,,,666396,28988,run flag r
 flow-45,aacb98a,retezat_sfc,cts,-0.576,-3.520,-0.003,,,768099,32803,138 rebuffer cells removed at the tree and long wires buffered again; mean clk latency 4.141 ns slow
 flow-45,aacb98a,retezat_sfc,grt,-0.966,-74.031,-0.396,0,,771321,33395,no overflow with two-cut via stacks under the 6 um TopMetal1 straps (42 edges with strap-wide stacks in the first attempt)
 flow-45,aacb98a,retezat_sfc,route,-0.919,-28.642,-0.885,0,0,772481,33608,detailed routing about 2 hours on 8 threads with two antenna rounds (137 then 8 nets) to no marker; sign-off's extraction of this database: setup -1.999 ns and hold -0.364 ns; port skew and clock slew pass; VDD drop 0.62%
-flow-45,1207e2b,retezat_sfc,eco,,,,,,,,on sign-off's extraction: -1.999 ns to -0.479 ns in the ECO's own view and hold +0.050 ns; 1994 cells changed and 3177 nets to route again; its detailed routing had not left its set-up after 25 minutes and did not finish in this build
+flow-45,1207e2b,retezat_sfc,eco,,,,,,,,stopped: rows cut beside the partitions too (2095 rows and 1143 cells moved); 1994 cells changed and 3177 nets to route again; rerun in scratch: 594 markers after ten iterations in one 200 um window of the east column; stopped
+flow-45,b6cf89c,retezat_sfc,eco,-0.479,-15.585,0.050,,0,781662,34245,scratch run copied into the build: rows cut only beside the 64x64 memory (35 rows and no cell moved); 859 cells changed and 1454 nets routed again to no marker after 21 iterations (about two hours on 7 threads); one antenna round (5 nets); slacks in the ECO's view on sign-off's extraction of the route
+flow-45,b6cf89c,retezat_sfc,final,-2.553,-57.267,-0.004,,0,781662,34245,flow's own extraction; sign-off: setup -2.922 ns through two rebuffer chains of the ECO's repair (17 and 25 buf_1) and hold met at every corner; electrical and gatesim pass

@@ -8,7 +8,9 @@ Two top databases of flow-45 were judged by ``signoff run`` (signoff 1.6d), each
   (the make rule's KLayout stream-out) ran in a scratch folder beside the build, with the partition of flow-44,
   commit b38b1fb. This gives the routed top of flow-45 a GDS and a full sign-off run while its ECO was routing.
   Setup, hold and the electrical misses are those that the ECO repairs.
-* **Final stage after the ECO** (the flow's ``6_final``): see the second part.
+* **Final stage after the ECO** (the flow's ``6_final``, commit b6cf89c): two ``--only`` runs side by side, one for
+  drc and one for the other checks of the layout (bench, coverage, mutants and rtl judge the RTL, which did not
+  change, and were left out). See the second part.
 
 Full run on the final stage without the ECO
 -------------------------------------------
@@ -39,3 +41,51 @@ structural check pass, and the DRC misses are the eight M1.b markers at the west
 (x = 1402.59 um), where the rows end beside the memory: the ECO cuts exactly those rows back (``flow/common/eco.tcl``),
 so a final stage without it shows them. The ``record`` item asks for a run with ``--record`` on the flow's final
 database.
+
+Checks of the final database after the ECO
+------------------------------------------
+
+``signoff run signoff/retezat_sfc.toml -D build=build --out build/signoff/retezat_sfc --only lock,design,size,placement,
+structure,antenna,crossings,grid,equiv,macros,parasitics,electrical,slack,corners,routing,gatesim,exceptions,
+constrained,clocks,sdc,power,ir,lvs,levels,goals -j 8`` and ``--only drc -j 3`` with its own ``--out``, commit b6cf89c::
+
+  PASS  lock, design, size, placement, structure, antenna, grid, equiv, crossings, macros, parasitics, corners,
+        exceptions, clocks, constrained, sdc, gatesim (24 of 24), routing, power (283.72 mW), ir, lvs
+  FAIL  electrical   28 of 29 items passed
+          fail pending/*: nothing fails under the pending row retezat_sfc:electrical: remove the row
+  OPEN  slack        61 of 63 items passed
+          setup/func/slow: -2.9224 ns, u_estimator.u_integrator.u3_power[57] to word_q[23]; 285 of 13723 endpoints miss,
+          by 117.5 ns in all
+          setup/bandd_off/slow: -2.9224 ns; 268 of 13550 endpoints miss, by 93.17 ns in all
+  OPEN  levels       0 of 1 items passed (the partition's run is OPEN on its rst_n budget)
+  ERROR goals        0 of 2 items passed: this run measured no bench figure, since bench was left out (the full
+        run without the ECO passes goals)
+  hold slack +0.0055 ns at the worst corner; IR: VDD 7.48 mV (0.62%), VDD_D 1.96 mV, VSS 3.81 mV
+  (``runs/ir/retezat_sfc_*.png``, ``make ir-maps IR_LEVEL=retezat_sfc``)
+
+The drc run (``--only drc``) had not ended when this record was written; the pending row ``retezat_sfc:drc`` keeps
+the eight M1.b markers of the final stage without the ECO until it does.
+
+The project's own checks on the final database after the ECO (commit b6cf89c):
+
+* domain audit of the final netlist (``make domain-audit AUDIT_ODB=build/retezat_sfc/6_final.odb``): PASS, 65 output
+  and 84 input pins of ``u_band_d`` checked;
+* scan flush of all 20 chains of the final top over the final partition of flow-44 (``make scan-shift-top``): PASS;
+* four-state band D runs on the final netlist, power-down on request and supply loss (``make fourstate-bandd
+  NETLIST=build/retezat_sfc/6_final.v``): PASS in both cases;
+* layout figures (``make measure-layout``, ``runs/measure/layout_retezat_sfc_flow45.md``): 34,240 cells of
+  781,662 um2, 35.3% of the core outside the macros, channels of 20 um, clk latency 3.09 to 4.28 ns at the slow
+  corner;
+* IR maps (``make ir-maps IR_LEVEL=retezat_sfc IR_RUN=build/signoff/retezat_sfc``, ``runs/ir/``);
+* flat timing across the hierarchy from both levels' sign-off netlists and extraction (``make flat-timing``):
+  had not ended when this record was written; ``runs/flat_timing_flow45_route.txt`` holds the same check on the
+  final stage without the ECO.
+
+The ECO repaired every hold, slew and load miss: hold passes at every corner in every mode, and the electrical
+row was removed. Its setup repair made the worst path worse. In its own view, on sign-off's extraction of the
+route with placement estimates on the nets it changed, it read -0.479 ns; routed, the worst path runs through two
+chains of 17 and 25 ``sg13g2_buf_1`` (``rebuffer9561`` to ``rebuffer9577`` and ``rebuffer9491`` to
+``rebuffer9515``) between the integrator's comparison gates, 2.1 and 4.1 ns of the 9.3 ns from ``u3_power[57]`` to
+``word_q[23]``. These are the chains that the clock tree stage removes after its own repair
+(``rebuffer_cleanup``); the ECO's repair does not remove them. The next ECO should repair setup by sizing only, or
+remove such chains after its repair as the clock tree stage does.

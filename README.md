@@ -9,7 +9,7 @@ estimator that caps each carrier's gain at isolation minus a margin, the
 register port and the power sequencer of band D, whose supply the board
 switches off. The design uses 13 SRAMs of the kit.
 
-![Top after detailed routing, band D at the north, cells and fill only (run flow-45, before the ECO)](runs/retezat_sfc_route.png)
+![Top final database, band D at the north, cells and fill only (run flow-45, after the ECO)](runs/retezat_sfc_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
@@ -32,9 +32,13 @@ and mutants; the final netlist passes all 12 gate-level runs from random
 starts; setup misses by 1.999 ns, hold by 0.364 ns and the slew and load limits
 at 11 pins, which the ECO repairs; and drc finds 8 M1.b markers at the west edge
 of the 64x64 memory, where the ECO cuts the rows back. The ECO's detailed
-routing now converges (commit b6cf89c, rows are cut only beside the memories);
-its routed result after its antenna repair, the final stage, the GDS and
-sign-off's judgement of them are not part of this commit.
+routing now converges (commit b6cf89c, rows are cut only beside the memories),
+and the flow's final database and GDS of the top come from it. Sign-off's
+checks of that final database (`--only` runs, commit b6cf89c) pass hold at
+every corner, the electrical limits, the gate-level runs of the final netlist
+and lvs, IR (VDD 0.62%), power (283.7 mW), clocks, equiv and routing; setup misses by 2.922 ns, through two chains of 17 and 25
+`sg13g2_buf_1` that the ECO's own setup repair strung on the integrator's
+renormalization path.
 Every open sign-off item is in `signoff/pending`.
 The table gives each figure with the run (`runs/runs.csv`) and commit that
 made it. Placement slacks are at the slow corner with ideal clocks, placement
@@ -46,7 +50,7 @@ with its own extraction at each corner.
 | Latency | at most 84 samples, equal on all bands | 82 samples on every band | partition sign-off, flow-44 |
 | Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, flow-44 |
 | Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | partition sign-off, flow-44 |
-| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: 24 of 24 runs, the synthesized and the final netlist each from seed1 to seed3 and all ones | partition sign-off, flow-44; top sign-off, flow-45 without the ECO |
+| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: 24 of 24 items, the synthesized and the final netlist (after the ECO) each from seed1 to seed3 and all ones | partition sign-off, flow-44; top sign-off checks, flow-45 final |
 | Coverage | 90% of lines and branches | partition 97.9% and 94.9%; top 98.9% and 96.8% on flow-43, and CI's run at dac61b6 passes both bars | partition sign-off, flow-44; top sign-off, flow-43 |
 | Mutants | 26 of 30 and 14 of 20 | partition 27 and 17; top 28 and 16 on flow-43, and CI's run at dac61b6 passes both bars (`runs/mutant_survivors.rst`) | partition sign-off, flow-44; top sign-off, flow-43 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 | 48,960 placed at TAPS 3 (2.7 times), 51,833 final | flow-44 |
@@ -57,10 +61,10 @@ with its own extraction at each corner.
 | Partition routed setup / hold | met at every corner | +0.161 ns / +0.050 ns | partition sign-off, flow-44 |
 | Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.13%; 59.5 mW | partition sign-off, flow-44 |
 | Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-45, aacb98a |
-| Top routed setup / hold | met at every corner | without the ECO: setup -1.999 ns (341 endpoints, the integrator's renormalization), hold -0.364 ns (38 endpoints, input ports into the port registers), output setup -0.022 ns at pwr_d_en; flat timing across the hierarchy agrees (`runs/flat_timing_flow45_route.txt`) | top sign-off, flow-45 without the ECO |
-| Top electrical | within the Liberty limits | without the ECO: 9 slew misses (worst 3.013 ns against 2.507) and two memory outputs over 64 fF (worst 68.5 fF) | top sign-off, flow-45 without the ECO |
+| Top routed setup / hold | met at every corner | after the ECO: setup -2.922 ns (285 endpoints; two rebuffer chains of the ECO on the integrator's renormalization), hold met at every corner; without the ECO: setup -1.999 ns, hold -0.364 ns, and flat timing agrees (`runs/flat_timing_flow45_route.txt`) | top sign-off checks, flow-45 final; flow-45 without the ECO |
+| Top electrical | within the Liberty limits | pass after the ECO (without it: 9 slew misses, worst 3.013 ns against 2.507, and two memory outputs over 64 fF) | top sign-off checks, flow-45 final |
 | Top clocks | sign-off's skew and slew limits | pass; clk latency 3.09 to 4.28 ns at the slow corner (`runs/measure/layout_retezat_sfc_flow45_route.md`) | top sign-off, flow-45 without the ECO |
-| Top IR drop | at most 1.0% | VDD 0.62%, VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); `runs/ir/` | top sign-off, flow-45 without the ECO |
+| Top IR drop | at most 1.0% | VDD 0.62% (7.48 mV), VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); maps in `runs/ir/` | top sign-off checks, flow-45 final |
 | Top DRC, LVS, other checks | clean; pass | LVS, antenna, routing and 18 other checks pass; drc: 8 M1.b markers beside the 64x64 memory, which the ECO cuts back | top sign-off, flow-45 without the ECO |
 
 The partition's sign-off ran as one `signoff run` with `--record`. On the
@@ -99,6 +103,11 @@ Closed:
   of the placed partition, the congestion map's failures. Coverage and mutants
   of both levels run in CI.
 - The scan flush of the final partition of flow-44 passes on all 8 chains.
+- On the final top of flow-45 after the ECO (commit b6cf89c,
+  `runs/signoff_top_flow45.rst`): sign-off's hold at every corner,
+  electrical, gatesim of both netlists, lvs, IR, power, clocks, equiv,
+  crossings and routing pass; the domain audit, the scan flush of all 20
+  chains and both four-state band D runs pass on its netlist.
 - On the routed top of flow-45: sign-off's clocks and IR checks pass (the
   stronger grid: TopMetal1 straps of 6 um every 37.8 um with two-cut via
   stacks, TopMetal2 straps of 16 um); the domain audit, the scan flush of all
@@ -125,18 +134,19 @@ Open:
   take `rst_n` off those paths, but static timing still follows its clear
   pin's arc to the gates, so that needs a false path from `rst_n` through that
   register with a proof; it was not built.
-- The top's ECO on flow-45. Cutting the rows beside the partitions as well as
-  the memory moved 1,143 cells, and its detailed routing still had 594
-  markers after ten iterations, all in one 200 um window of the east column
-  beside band A. With rows cut only beside the memory (commit b6cf89c) the same
-  repairs (setup -1.999 to -0.479 ns and hold +0.050 ns in its own view) change
-  859 cells and 1,454 nets, and detailed routing reached no marker after 21
-  iterations; its antenna repair, final stage and sign-off are not part of this
-  commit (`runs/flow_top_flow45.rst`).
-- The top's setup: the integrator's renormalization (`u3_power` into `word_q`)
-  reads -1.999 ns without the ECO, on 341 endpoints, and -0.479 ns in the ECO's
-  own view; the top's hold at the input ports into the port registers (-0.364
-  ns at the slow corner without the ECO) and 11 slew and load misses.
+- The top's setup: -2.922 ns after the ECO on 285 endpoints of the
+  integrator. The ECO's setup repair read -0.479 ns in its own view (placement
+  estimates on the nets it changed) and strung two chains of 17 and 25
+  `sg13g2_buf_1` on the worst path, 6.2 ns of its 9.3 ns once routed
+  (`runs/signoff_top_flow45.rst`). The clock tree stage already removes such
+  chains after its repair; the ECO does not yet, nor does it repair by sizing
+  alone. Without the ECO the same path read -1.999 ns.
+- The top's ECO moved cells beside the partitions until commit b6cf89c: with
+  rows cut there too, its detailed routing still had 594 markers after ten
+  iterations in one 200 um window of the east column; with rows cut only beside
+  the memory it reached no marker after 21 iterations (about two hours on 7
+  threads). It ran in a scratch folder and its result was copied into the build
+  (`runs/flow_top_flow45.rst`).
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
   marked two gates of the partition of flow-44 at cumulative ratios of 217.8
   and 204.5 against 200 (at (373.5, 880.5) and (51.2, 832.2) um in its GDS);
