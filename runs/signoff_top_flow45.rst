@@ -78,8 +78,11 @@ The project's own checks on the final database after the ECO (commit b6cf89c):
   corner;
 * IR maps (``make ir-maps IR_LEVEL=retezat_sfc IR_RUN=build/signoff/retezat_sfc``, ``runs/ir/``);
 * flat timing across the hierarchy from both levels' sign-off netlists and extraction (``make flat-timing``):
-  had not ended when this record was written; ``runs/flat_timing_flow45_route.txt`` holds the same check on the
-  final stage without the ECO.
+  ``runs/flat_timing_flow45.txt``. Setup agrees with sign-off (-2.922 ns, same path); inside the partitions the
+  register paths keep +0.161 ns of setup and +0.05 ns of hold. Flat timing reads hold -0.372 ns at the slow corner
+  from ``u_output.g_lane[3].port_re[15]`` to the output ``out_d_re[15]``, which sign-off's hold check of the same
+  database passes (worst +0.0055 ns); the cause of the difference, likely the output ports' hold budgets, was not
+  traced.
 
 The ECO repaired every hold, slew and load miss: hold passes at every corner in every mode, and the electrical
 row was removed. Its setup repair made the worst path worse. In its own view, on sign-off's extraction of the

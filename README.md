@@ -61,7 +61,7 @@ with its own extraction at each corner.
 | Partition routed setup / hold | met at every corner | +0.161 ns / +0.050 ns | partition sign-off, flow-44 |
 | Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.13%; 59.5 mW | partition sign-off, flow-44 |
 | Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-45, aacb98a |
-| Top routed setup / hold | met at every corner | after the ECO: setup -2.922 ns (285 endpoints; two rebuffer chains of the ECO on the integrator's renormalization), hold met at every corner; without the ECO: setup -1.999 ns, hold -0.364 ns, and flat timing agrees (`runs/flat_timing_flow45_route.txt`) | top sign-off checks, flow-45 final; flow-45 without the ECO |
+| Top routed setup / hold | met at every corner | after the ECO: setup -2.922 ns (285 endpoints; two rebuffer chains of the ECO on the integrator's renormalization), hold met at every corner (+0.0055 ns); flat timing agrees on setup and reads hold -0.372 ns at the output out_d_re[15], not traced (`runs/flat_timing_flow45.txt`); without the ECO: setup -1.999 ns, hold -0.364 ns | top sign-off checks, flow-45 final; flow-45 without the ECO |
 | Top electrical | within the Liberty limits | pass after the ECO (without it: 9 slew misses, worst 3.013 ns against 2.507, and two memory outputs over 64 fF) | top sign-off checks, flow-45 final |
 | Top clocks | sign-off's skew and slew limits | pass; clk latency 3.09 to 4.28 ns at the slow corner (`runs/measure/layout_retezat_sfc_flow45_route.md`) | top sign-off, flow-45 without the ECO |
 | Top IR drop | at most 1.0% | VDD 0.62% (7.48 mV), VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); maps in `runs/ir/` | top sign-off checks, flow-45 final |
@@ -141,6 +141,9 @@ Open:
   (`runs/signoff_top_flow45.rst`). The clock tree stage already removes such
   chains after its repair; the ECO does not yet, nor does it repair by sizing
   alone. Without the ECO the same path read -1.999 ns.
+- Flat timing across the hierarchy reads hold -0.372 ns at the slow corner
+  into the output `out_d_re[15]` of the final top, which sign-off's hold check
+  passes; the difference was not traced (`runs/flat_timing_flow45.txt`).
 - The top's ECO moved cells beside the partitions until commit b6cf89c: with
   rows cut there too, its detailed routing still had 594 markers after ten
   iterations in one 200 um window of the east column; with rows cut only beside
