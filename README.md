@@ -98,7 +98,8 @@ Closed:
   (`runs/flow_top_clock_tree.rst`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
   checks, 44 minutes with NUM_CORES=12, from a fresh clone with an empty
-  HOME at commit dac61b6): the floorplan and scan targets, the log unit's
+  HOME at commit dac61b6, and again 24 of 24 with NUM_CORES=4 at commit
+  91ab795): the floorplan and scan targets, the log unit's
   proof, the band D domain audit, the four-state runs in Icarus, the scan flush
   of the placed partition, the congestion map's failures. Coverage and mutants
   of both levels run in CI.
