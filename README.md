@@ -50,7 +50,7 @@ with its own extraction at each corner.
 | Latency | at most 84 samples, equal on all bands | 82 samples on every band | partition sign-off, flow-44 |
 | Throughput | one sample a band every 20 cycles | 20.00 cycles | partition sign-off, flow-44 |
 | Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | partition sign-off, flow-44 |
-| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: 24 of 24 items, the synthesized and the final netlist (after the ECO) each from seed1 to seed3 and all ones | partition sign-off, flow-44; top sign-off checks, flow-45 final |
+| Gate-level bench | every run on both netlists | partition: 24 of 24 items, both netlists from three random starts and all ones; top: 24 of 24 items, the synthesized and the final netlist (after the ECO) each from seed1 to seed3 and all ones | partition sign-off, flow-44; top sign-off checks, flow-45 final, b6cf89c |
 | Coverage | 90% of lines and branches | partition 97.9% and 94.9%; top 98.9% and 96.8% on flow-43, and CI's run at dac61b6 passes both bars | partition sign-off, flow-44; top sign-off, flow-43 |
 | Mutants | 26 of 30 and 14 of 20 | partition 27 and 17; top 28 and 16 on flow-43, and CI's run at dac61b6 passes both bars (`runs/mutant_survivors.rst`) | partition sign-off, flow-44; top sign-off, flow-43 |
 | Partition cells | 18,000 placed, TAPS 3 to 5 | 48,960 placed at TAPS 3 (2.7 times), 51,833 final | flow-44 |
@@ -61,11 +61,11 @@ with its own extraction at each corner.
 | Partition routed setup / hold | met at every corner | +0.161 ns / +0.050 ns | partition sign-off, flow-44 |
 | Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.13%; 59.5 mW | partition sign-off, flow-44 |
 | Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-45, aacb98a |
-| Top routed setup / hold | met at every corner | after the ECO: setup -2.922 ns (285 endpoints; two rebuffer chains of the ECO on the integrator's renormalization), hold met at every corner (+0.0055 ns); flat timing agrees on setup and reads hold -0.372 ns at the output out_d_re[15], not traced (`runs/flat_timing_flow45.txt`); without the ECO: setup -1.999 ns, hold -0.364 ns | top sign-off checks, flow-45 final; flow-45 without the ECO |
-| Top electrical | within the Liberty limits | pass after the ECO (without it: 9 slew misses, worst 3.013 ns against 2.507, and two memory outputs over 64 fF) | top sign-off checks, flow-45 final |
-| Top clocks | sign-off's skew and slew limits | pass; clk latency 3.09 to 4.28 ns at the slow corner (`runs/measure/layout_retezat_sfc_flow45_route.md`) | top sign-off, flow-45 without the ECO |
-| Top IR drop | at most 1.0% | VDD 0.62% (7.48 mV), VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); maps in `runs/ir/` | top sign-off checks, flow-45 final |
-| Top DRC, LVS, other checks | clean; pass | LVS, antenna, routing and 18 other checks pass; drc: 8 M1.b markers beside the 64x64 memory, which the ECO cuts back | top sign-off, flow-45 without the ECO |
+| Top routed setup / hold | met at every corner | after the ECO: setup -2.922 ns (285 endpoints; two rebuffer chains of the ECO on the integrator's renormalization), hold met at every corner (+0.0055 ns); flat timing agrees on setup and reads hold -0.372 ns at the output out_d_re[15], not traced (`runs/flat_timing_flow45.txt`); without the ECO: setup -1.999 ns, hold -0.364 ns | top sign-off checks, flow-45 final, b6cf89c; flow-45 without the ECO, b38b1fb |
+| Top electrical | within the Liberty limits | pass after the ECO (without it: 9 slew misses, worst 3.013 ns against 2.507, and two memory outputs over 64 fF) | top sign-off checks, flow-45 final, b6cf89c |
+| Top clocks | sign-off's skew and slew limits | pass; clk latency 3.09 to 4.28 ns at the slow corner (`runs/measure/layout_retezat_sfc_flow45_route.md`) | top sign-off, flow-45 without the ECO, b38b1fb |
+| Top IR drop | at most 1.0% | VDD 0.62% (7.48 mV), VDD_D 0.16%, VSS 0.32% (flow-43: 2.37%); maps in `runs/ir/` | top sign-off checks, flow-45 final, b6cf89c |
+| Top DRC, LVS, other checks | clean; pass | after the ECO: lvs, antenna, routing and 18 other checks pass, drc had not ended at this commit; without the ECO: drc finds 8 M1.b markers beside the 64x64 memory, which the ECO cuts back | top sign-off checks, flow-45 final, b6cf89c; top sign-off, flow-45 without the ECO, b38b1fb |
 
 The partition's sign-off ran as one `signoff run` with `--record`. On the
 top, the checks of the routed database ran in three parts, each with its own
