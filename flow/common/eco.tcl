@@ -293,19 +293,86 @@ if {[info exists eco_capacitance_buffer]} {
   buffer_capacitance
 }
 
+# Return the nets on failing setup paths whose driver's output slew at the slow corner is over the given slew, with
+# the driver's output pin, leaving out nets driven by buffers and inverters, which the repair by sizing takes up
+proc slow_drivers {slew target} {
+  global eco_max_slew
+  set_max_transition $slew [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner slow -no_line_splits
+  set report [utl::teeStringEnd]
+  set_max_transition $eco_max_slew [current_design]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "cannot read the slew report line '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "the slew report names $name, which is no pin of a cell"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      # The cell is found once for each corner's library
+      set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$driver eq "NULL" || $cell eq ""} {
+        error "cannot find the driver of [$net getName] for timing"
+      }
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        continue
+      }
+      if {[get_property $driver slack_max] < $target} {
+        dict set nets [$net getName] $iterm
+      }
+    }
+  }
+  return $nets
+}
+
 # Repair setup where the settings ask for it. Sign-off holds scan_en constant in every mode, so paths from the
 # port are cut here, or the repair would spend its passes on scan enable paths that no mode times. Pin swaps and
-# buffer removal, remove_buffers too, stop the incremental global route on routed nets (GRT-0703), so the repair
-# only sizes and buffers.
+# buffer removal, remove_buffers too, stop the incremental global route on routed nets (GRT-0703).
 # Registers are not sized, since a register of another size moves its clock pin and its clock net is then routed
 # again, which the ECO's view of the clock tree doesn't see. On flow-43 the ECO routed 2,797 nets again, and sign-off
 # read hold at -0.431 ns at the slow corner where the ECO's own view read +0.050; the cause was not traced.
+# The repair only sizes. Its buffering strung two chains of 17 and 25 sg13g2_buf_1 on one path of flow-45's top, each
+# buffer at 0.09 ns in the ECO's view, where their nets had no wire yet, and 0.10 to 0.27 ns once routed: sign-off
+# read -2.922 ns after the ECO where its view read -0.479. Instead, each net on a failing path whose driver's slew is
+# over eco_setup_slew gets eco_slew_buffer at its driver first. Most such drivers are registers, which the ECO doesn't
+# size, or gates made in one size only (o21ai_1, nand4_1, a221oi_1) on long wires: on flow-45 one nand3_1 drove
+# 155 fF at 2.1 ns of slew into word_q[2].
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
   set_false_path -from [get_ports $scan_enable]
+  set driver_buffers 0
+  if {[info exists eco_setup_slew]} {
+    for {set round 1} {$round <= 2} {incr round} {
+      set nets [slow_drivers $eco_setup_slew $eco_setup_target]
+      if {[dict size $nets] == 0} {
+        break
+      }
+      dict for {name iterm} $nets {
+        set box [$iterm getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        insert_buffer -buffer_cell $eco_slew_buffer -net [sta::find_net $name] -location [list $x $y] \
+          -buffer_name eco_drive_ -net_name eco_drive_net_
+        incr driver_buffers
+      }
+      puts "ECO: driver round $round, $driver_buffers buffers, setup\
+        [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+    }
+  }
   set registers [all_registers -cells]
   set_dont_touch $registers
   repair_timing -setup -setup_margin $eco_setup_target -max_passes $setup_repair_passes -skip_pin_swap \
-    -skip_buffer_removal -skip_gate_cloning
+    -skip_buffer_removal -skip_gate_cloning -skip_buffering
   unset_dont_touch $registers
   puts "ECO: setup repair to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 }

@@ -161,3 +161,8 @@ set eco_memory_clearance 1.0
 set eco_capacitance_buffer sg13g2_buf_4
 set eco_setup_repair 1
 set eco_setup_target 0.05
+# Before the repair by sizing, nets on failing paths whose driver is no buffer or inverter and whose slew is over
+# eco_setup_slew get a buffer at the driver. On flow-45's route, 138 such nets at 0.5 ns took the ECO's view from
+# -1.999 to -0.706 ns, and sizing then to -0.189; at 0.8 ns, 44 nets and -0.497 after sizing (trial runs of the
+# ECO's repairs, not kept).
+set eco_setup_slew 0.5
