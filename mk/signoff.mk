@@ -2,12 +2,17 @@
 
 .PHONY: signoff signoff-band signoff-top signoff-scripts
 
+# Further options of signoff run, such as --record to renew the levels' rows of runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 # Partition first, since the top reads its views and GDS
 signoff-band: band-final band-views
-	signoff run signoff/sfc_band.toml -D build=$(BUILD) --out $(BUILD)/signoff/sfc_band -j $(NUM_CORES)
+	signoff run signoff/sfc_band.toml -D build=$(BUILD) --out $(BUILD)/signoff/sfc_band -j $(NUM_CORES) \
+	  $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	signoff run signoff/retezat_sfc.toml -D build=$(BUILD) --out $(BUILD)/signoff/retezat_sfc -j $(NUM_CORES)
+	signoff run signoff/retezat_sfc.toml -D build=$(BUILD) --out $(BUILD)/signoff/retezat_sfc -j $(NUM_CORES) \
+	  $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final databases and netlists
 signoff-scripts: top-final

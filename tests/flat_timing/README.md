@@ -72,4 +72,10 @@ expected message:
 The port budgets count from the mean clock arrival, which `at_mean_arrival` takes over the registers of the
 session. In the flat run these include the partitions' registers, and, since `sta` has no database to tell
 macros apart, the memories' clock pins too. The top's own sign-off sees the partitions by their Liberty views
-and leaves macros out, so port slacks differ slightly between the two.
+and leaves macros out, so port slacks differ between the two. On the final top of flow-45 after its first ECO
+(commit b6cf89c) the flat run's reference register for `clk` was
+`u_band_d/u_canceller.u_estimate.sum_im[14]$_DFF_P_` at 3.91 ns at the slow corner, and the top's sign-off took
+`u_estimator.u_sums.res_log[132]$_DFF_PN0_` at 3.44 ns. The hold path from `u_output.g_lane[3].port_re[15]` into
+the output `out_d_re[15]` arrives at 3.58 ns in both, so it read -0.372 ns here and +0.095 ns at sign-off
+(`hold.rpt` of each run). Output hold slacks of the flat run are therefore 0.47 ns lower than sign-off's by the
+choice of reference alone.
