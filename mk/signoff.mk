@@ -1,6 +1,6 @@
 # Full build and sign-off of both levels
 
-.PHONY: signoff signoff-band signoff-top signoff-scripts
+.PHONY: signoff signoff-band signoff-top signoff-scripts signoff-readouts
 
 # Further options of signoff run, such as --record to renew the levels' rows of runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -20,9 +20,19 @@ signoff-scripts: top-final
 	$(MAKE) --no-print-directory scan-shift-top BAND_ODB=$(BAND)/6_final.odb TOP_ODB=$(TOP)/6_final.odb
 	$(MAKE) --no-print-directory domain-audit AUDIT_ODB=$(TOP)/6_final.odb
 	$(MAKE) --no-print-directory fourstate-bandd NETLIST=$(TOP)/6_final.v
-	$(MAKE) --no-print-directory flat-timing measure-layout
-	$(MAKE) --no-print-directory ir-maps
+
+# Flat timing on sign-off's netlists and extraction at each corner, the layout figures on that extraction, and the
+# IR maps of both levels from sign-off's ir check, so these follow both sign-off runs
+SIGNED := $(BUILD)/signoff
+signoff-readouts: signoff-band signoff-top
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(SIGNED)/retezat_sfc/layout/final.v \
+	  FLAT_BAND_NETLIST=$(SIGNED)/sfc_band/layout/final.v FLAT_TOP_SPEF='$(SIGNED)/retezat_sfc/parasitics/{pvt}.spef' \
+	  FLAT_BAND_SPEF='$(SIGNED)/sfc_band/parasitics/{pvt}.spef'
+	$(MAKE) --no-print-directory measure-layout MEASURE_TOP_SPEF='$(SIGNED)/retezat_sfc/parasitics/{pvt}.spef' \
+	  MEASURE_BAND_SPEF='$(SIGNED)/sfc_band/parasitics/{pvt}.spef'
+	$(MAKE) --no-print-directory ir-maps IR_LEVEL=sfc_band
+	$(MAKE) --no-print-directory ir-maps IR_LEVEL=retezat_sfc
 
 # Every level from the committed files to GDS, sign-off at both levels and the project's checks. Sign-off exits 0
 # on SIGNOFF OPEN, when all that fails is listed, and 1 on SIGNOFF FAIL, which stops here; make -k runs the rest.
-signoff: signoff-band signoff-top signoff-scripts
+signoff: signoff-band signoff-top signoff-scripts signoff-readouts

@@ -124,10 +124,22 @@ Stages
      - -0.004
      - 34,245
      - the flow's own nominal extraction (OpenROAD's rcx); sign-off's figures are in ``runs/signoff_top_flow45.rst``
+   * - eco (second)
+     - -0.189
+     - +0.050
+     - 34,032
+     - commit f17f1b5: setup repaired by sizing only, after 138 buffers at the slow drivers of failing paths; 550
+       cells changed and 1,092 nets routed again to no marker in 55 minutes on 8 threads, one antenna round (9 nets,
+       15 diodes) to none
+   * - final (second)
+     - -0.231
+     - +0.035
+     - 34,032
+     - the flow's own nominal extraction; this is the flow's final database from here on
 
 Figures are the flow's own, at the slow corner, with placement or global-route parasitics, except the ECO's.
-Synthesis ran at commit b10bdf5, the floorplan to detailed routing at aacb98a and the ECO and the final stage at b6cf89c
-(``runs/runs.csv``).
+Synthesis ran at commit b10bdf5, the floorplan to detailed routing at aacb98a, the first ECO and its final stage at
+b6cf89c, and the second ECO and its final stage at f17f1b5 (``runs/runs.csv``).
 
 The ECO
 -------
@@ -170,3 +182,76 @@ top's floorplan, grid and placement again; the placement's figures came out equa
 in all, -0.674 ns of hold, 28,988 cells, 666,396 um2), and the later stages were not run again.
 
 Sign-off's checks of the routed database are in ``runs/signoff_top_flow45_route.rst``.
+
+The second ECO
+--------------
+
+Sign-off's setup of the final top after the first ECO was -2.922 ns through two chains of 17 and 25
+``sg13g2_buf_1`` that the ECO's own setup repair (``repair_timing`` with its buffering moves) had strung between
+the integrator's comparison gates. In the ECO's view each of those buffers cost 0.09 ns, since their new nets had
+no wire yet; routed, they cost 0.10 to 0.27 ns each, 6.2 ns of the 9.3 ns path.
+
+Without the ECO the worst paths were slow drivers on long wires: one ``sg13g2_nand3_1``, made in one size only,
+drove 155 fF at 2.1 ns of slew into ``word_q[2]`` (1.69 ns of delay), and an ``sg13g2_a221oi_1`` drove 112 fF into
+``u_sums.previous[3]``. The ECO now repairs setup in two steps (commit f17f1b5, ``flow/common/eco.tcl``): every net
+on a failing path whose driver is no buffer or inverter and whose slew at the slow corner is over ``eco_setup_slew``
+gets ``eco_slew_buffer`` at the driver's output pin, and ``repair_timing`` then only sizes (``-skip_buffering``).
+Registers are still not sized.
+
+Trial runs of the ECO's repairs alone on the routed database (to the repaired netlist, not placed or routed; not
+kept), each on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco_setup_slew
+     - Driver buffers
+     - Setup after buffering (ns)
+     - After sizing (ns)
+   * - 0.4 ns
+     - 211
+     - -0.706
+     - -0.183
+   * - 0.5 ns
+     - 138
+     - -0.706
+     - -0.189
+   * - 0.8 ns
+     - 44
+     - -0.774
+     - -0.497
+   * - 0.5 ns, gate cloning allowed
+     - 138
+     - -0.706
+     - -0.189
+
+The top's settings take 0.5 ns. In the ECO's view the worst path after the repairs runs from
+``u_estimator.u_integrator.sample_shift_q[0]`` into ``u3_power[49]`` through 38 cells (gates and fanout buffers) on short wires, the
+integrator's leak shift, which neither buffering nor sizing shortens.
+
+The second ECO ran from the same routed database in the build folder, with the make rule's command (its sign-off
+extraction of the route was unchanged), on 8 threads::
+
+  ECO: 35 rows shortened at 35 memory edges in 2 channels, 36 rail ends cut back, 0 cells to move
+  ECO: slew round 1, 2 buffers
+  ECO: capacitance round 1, 2 buffers
+  ECO: driver round 1, 138 buffers, setup -0.706 ns
+  ECO: setup repair to -0.189 ns
+  ECO: after repair, setup -0.189 ns (before -1.999), hold 0.050 ns
+  ECO: 550 cells new, moved or changed, 1092 nets to route again
+
+Detailed routing went 3,470, 1,206, 1,033, 175, 140, 115 and 19 markers to none after 8 iterations; one antenna
+round (9 nets, 15 diodes) was routed to none. The whole stage took 55 minutes. The final stage and the GDS then ran
+as ``make top-final`` (3.7 minutes).
+
+Build stamps. The ECO's script and the top's settings changed after both levels were built, so the stamps of every
+stage of the top, and of the partition's ECO and later stages, no longer matched, although neither change alters
+the partition or the top before its ECO. The stamps were written again (``make`` of the stamp files alone) and
+``make -t band-final band-views top-eco`` marked the databases current. Two slips happened on the way and are
+recorded here. A second ``make -t`` of the partition alone left its LEF newer than the top's floorplan, so a
+``make`` run to check the result ran the top's floorplan and grid again (the same as before: 25,101 instances,
+1,150 rows) and began its placement, which was stopped before it wrote a database; the top's placement log in the
+build folder was lost, and its figures stand in the table above. A check run with ``PYTHON=false`` emptied the RTL
+lists, so make ran the partition's synthesis, which stopped at once and wrote no netlist but removed its work folder
+and wrote over its log; the synthesized netlist the later stages read was not touched. Afterwards a ``make`` run with a shell that
+executes only stamp updates listed no other recipe for the partition's views and GDS and the top's ECO.

@@ -84,3 +84,5 @@ flow-45,aacb98a,retezat_sfc,route,-0.919,-28.642,-0.885,0,0,772481,33608,detaile
 flow-45,1207e2b,retezat_sfc,eco,,,,,,,,stopped: rows cut beside the partitions too (2095 rows and 1143 cells moved); 1994 cells changed and 3177 nets to route again; rerun in scratch: 594 markers after ten iterations in one 200 um window of the east column; stopped
 flow-45,b6cf89c,retezat_sfc,eco,-0.479,-15.585,0.050,,0,781662,34245,scratch run copied into the build: rows cut only beside the 64x64 memory (35 rows and no cell moved); 859 cells changed and 1454 nets routed again to no marker after 21 iterations (about two hours on 7 threads); one antenna round (5 nets); slacks in the ECO's view on sign-off's extraction of the route
 flow-45,b6cf89c,retezat_sfc,final,-2.553,-57.267,-0.004,,0,781662,34245,flow's own extraction; sign-off: setup -2.922 ns through two rebuffer chains of the ECO's repair (17 and 25 buf_1) and hold met at every corner; electrical and gatesim pass
+flow-45,f17f1b5,retezat_sfc,eco,-0.189,-1.527,0.050,,0,779942,34032,second ECO from the same route: setup repaired by sizing only after 138 buffers at slow drivers of failing paths (eco_setup_slew 0.5 ns); 550 cells changed and 1092 nets routed again to no marker after 8 iterations; one antenna round (9 nets) to none; 55 minutes on 8 threads; slacks in the ECO's view on sign-off's extraction of the route
+flow-45,f17f1b5,retezat_sfc,final,-0.231,-2.421,0.035,,0,779942,34032,flow's own extraction; sign-off: setup -0.461 ns on 62 endpoints (leak_q into u3_power); hold; electrical; drc; lvs; gatesim pass

@@ -1,16 +1,88 @@
 Sign-off of the top of flow-45
 ==============================
 
-Two top databases of flow-45 were judged by ``signoff run`` (signoff 1.6d), each run with its own ``--out``:
+Three top databases of flow-45 were judged by ``signoff run`` (signoff 1.6d), each run with its own ``--out``:
 
+* **Final stage after the second ECO** (the flow's ``6_final`` from here on; the ECO of commit f17f1b5, which
+  repairs setup by sizing after buffering slow drivers): one full run with ``--record``, at commit bd96c94. See the
+  first part.
 * **Final stage on the routed database, without the ECO** (scratch build, not the flow's product). The final stage
   (``flow/common/final.tcl`` with its input stage set to ``5_route``: fill, extraction, DEF, netlist) and the GDS
   (the make rule's KLayout stream-out) ran in a scratch folder beside the build, with the partition of flow-44,
   commit b38b1fb. This gives the routed top of flow-45 a GDS and a full sign-off run while its ECO was routing.
   Setup, hold and the electrical misses are those that the ECO repairs.
-* **Final stage after the ECO** (the flow's ``6_final``, commit b6cf89c): two ``--only`` runs side by side, one for
-  drc and one for the other checks of the layout (bench, coverage, mutants and rtl judge the RTL, which did not
-  change, and were left out). See the second part.
+* **Final stage after the first ECO** (commit b6cf89c, replaced by the second ECO's): ``--only`` runs, one for drc
+  and one for the other checks of the layout (bench, coverage, mutants and rtl judge the RTL, which did not
+  change, and were left out). See the last part.
+
+Full run on the final stage after the second ECO
+------------------------------------------------
+
+``make signoff-top SIGNOFF_FLAGS=--record NUM_CORES=9``, that is ``signoff run signoff/retezat_sfc.toml -D build=build
+--out build/signoff/retezat_sfc -j 9 --record``, at commit bd96c94, 3,741 s (drc the longest), after the partition's
+own full run with ``--record`` (``make signoff-band``, SIGNOFF OPEN on its ``sdc`` item alone, 27 checks passing,
+figures equal to its run of flow-44)::
+
+  PASS  lock, size, design, placement, structure, grid, antenna, equiv, bench, crossings, parasitics, electrical,
+        corners, coverage, macros, exceptions, clocks, constrained, sdc, routing, gatesim (24 of 24), power, rtl,
+        ir, lvs, mutants, drc, goals
+  OPEN  slack        61 of 63 items passed
+          setup/func/slow: -0.46127 ns, u_estimator.u_integrator.leak_q[2] to u3_power[49]; 62 of 13723 endpoints
+          miss, by 12.24 ns in all
+          setup/bandd_off/slow: -0.46127 ns, the same path; 62 of 13550 endpoints miss
+  OPEN  levels       0 of 1 items passed (the partition's run is OPEN on its rst_n budget)
+  FAIL  record       0 of 1 items passed: nothing fails under the pending row retezat_sfc:record: remove the row
+        (20 figures were written to runs/signoff.csv)
+  SIGNOFF FAIL retezat_sfc (not signed off): 28 passed; failed: record; open: slack, levels
+
+The only failed item is the pending row that asked for this run; it was removed, so the same run now ends in
+SIGNOFF OPEN on slack and levels. Figures of the run (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, slow corner, func and bandd_off
+     - -0.461 ns (first ECO: -2.922; no ECO: -1.999)
+   * - setup, typical and fast corners
+     - +1.549 and +2.138 ns in func
+   * - hold, worst corner
+     - +0.029 ns (fast corner, shift), +0.075 ns at the slow corner
+   * - electrical (slew, capacitance, fanout)
+     - every item passes
+   * - drc
+     - no marker (the partitions and the memory are black boxes; the partition's own run passes drc)
+   * - power
+     - 283.6 mW, of which 241.9 mW in the macros (each partition at 59.51 mW of its own run)
+   * - IR drop
+     - VDD 7.46 mV (0.62%), VDD_D 1.96 mV (0.16%), VSS 3.81 mV (0.32%), against 1%
+   * - clocks
+     - clk arrival 3.62 ns at the slow corner, skew 0.82 ns, port skew 0.45 ns, clock slew 133 ps
+   * - coverage, mutants
+     - 98.9% of lines, 96.8% of branches; 93.3% of all mutants and 80.0% of control mutants caught
+   * - cells, area
+     - 34,027 placed cells of 779,942 um2; 86.1% of the core with the macros; 3.10 m of wire
+
+The worst path starts at ``leak_q[2]`` (the registered leak setting), whose output drives 126 fF and a fanout tree
+of six cells (``buf_1``, ``buf_2``, ``inv_2``, ``buf_4``, ``buf_2``) for 2.0 ns before the first gate of the leak
+shift ``u2_power >> leak_q``; then the carry-save adder and the 12-bit carry-select blocks into ``u3_power[49]``, 38
+cells on short wires. The 62 failing endpoints are all ``u3_power`` bits of the integrator. The ECO's own view read
+-0.189 ns on the same path with placement estimates on the nets it changed.
+
+The project's own checks on this database (``make signoff-scripts NUM_CORES=4``, 16 minutes, and the flat timing and
+IR maps from this run's netlist, extraction and IR results):
+
+* scan flush of the partition's 8 chains (6,375 scan flops) and of all 20 chains of the top over the final partition
+  (32,081 scan flops): PASS;
+* domain audit of the final netlist: PASS;
+* four-state band D runs on the final netlist, power-down on request and supply loss: PASS in both cases;
+* layout figures (``runs/measure/layout_retezat_sfc_flow45.md``);
+* flat timing across the hierarchy (``runs/flat_timing_flow45.txt``);
+* IR maps (``runs/ir/``);
+* a stricter copy of the kit's antenna deck (``signoff help closing``), which sign-off does not run, on the top's
+  GDS: it marks the same two gates inside the partition as on the partition's own GDS (cumulative ratios 217.8 and
+  204.5 against 200, at (373.5, 880.5) and (51.2, 832.2) um in the partition) and nothing in the top's own wiring.
 
 Full run on the final stage without the ECO
 -------------------------------------------
@@ -42,8 +114,8 @@ structural check pass, and the DRC misses are the eight M1.b markers at the west
 so a final stage without it shows them. The ``record`` item asks for a run with ``--record`` on the flow's final
 database.
 
-Checks of the final database after the ECO
-------------------------------------------
+Checks of the final database after the first ECO
+------------------------------------------------
 
 ``signoff run signoff/retezat_sfc.toml -D build=build --out build/signoff/retezat_sfc --only lock,design,size,placement,
 structure,antenna,crossings,grid,equiv,macros,parasitics,electrical,slack,corners,routing,gatesim,exceptions,

@@ -1,4 +1,4 @@
-# Layout of retezat_sfc (run flow-45, final database after the ECO)
+# Layout of retezat_sfc (run flow-45, final database after the second ECO)
 
 Database build/retezat_sfc/6_final.odb, mode func, parasitics: SPEF build/signoff/retezat_sfc/parasitics/{pvt}.spef.
 
@@ -9,10 +9,10 @@ Database build/retezat_sfc/6_final.odb, mode func, parasitics: SPEF build/signof
 | Die area (um2) | 10446056 |
 | Core area (um2) | 10343078 |
 | Macros | 5, 8130549 um2 |
-| Cells (no fill or decap) | 34240, 781662 um2 |
-| Fill and decap (um2) | 1249721 |
+| Cells (no fill or decap) | 34027, 779942 um2 |
+| Fill and decap (um2) | 1251441 |
 | Utilization, cells over core less macros | 35.3% |
-| Utilization, cells and macros over core | 86.2% |
+| Utilization, cells and macros over core | 86.1% |
 
 ## Channels
 
@@ -38,9 +38,9 @@ columns are report_clock_skew's worst setup and hold figures, with uncertainty a
 
 | Clock | Corner | Min latency (ns) | Max latency (ns) | Spread (ns) | Setup skew (ns) | Hold skew (ns) |
 |---|---|---|---|---|---|---|
-| clk | slow | 3.093 | 4.279 | 1.186 | 3.096 | 2.305 |
-| clk | fast | 1.438 | 1.848 | 0.410 | 1.441 | 0.959 |
-| reg_clk | slow | 1.050 | 1.382 | 0.332 | 1.148 | 0.739 |
+| clk | slow | 3.093 | 4.278 | 1.185 | 3.092 | 2.302 |
+| clk | fast | 1.438 | 1.848 | 0.410 | 1.441 | 0.958 |
+| reg_clk | slow | 1.049 | 1.382 | 0.333 | 1.148 | 0.739 |
 | reg_clk | fast | 0.457 | 0.569 | 0.112 | 0.600 | 0.282 |
 
 | Partition clock pin | Clock | Corner | Min arrival (ns) | Max arrival (ns) |
