@@ -78,7 +78,10 @@ IR maps from this run's netlist, extraction and IR results):
 * domain audit of the final netlist: PASS;
 * four-state band D runs on the final netlist, power-down on request and supply loss: PASS in both cases;
 * layout figures (``runs/measure/layout_retezat_sfc_flow45.md``);
-* flat timing across the hierarchy (``runs/flat_timing_flow45.txt``);
+* flat timing across the hierarchy (``runs/flat_timing_flow45.txt``): setup -0.461 ns on the same path as
+  sign-off's, +0.161 ns of setup and +0.05 ns of hold on the register paths inside the partitions; output hold
+  -0.372 ns into ``out_d_re[15]``, 0.47 ns below sign-off's figure by the reference register of the port budgets
+  (``tests/flat_timing/README.md``);
 * IR maps (``runs/ir/``);
 * a stricter copy of the kit's antenna deck (``signoff help closing``), which sign-off does not run, on the top's
   GDS: it marks the same two gates inside the partition as on the partition's own GDS (cumulative ratios 217.8 and

@@ -61,7 +61,7 @@ with its own extraction at each corner.
 | Partition routed setup / hold | met at every corner | +0.161 ns / +0.050 ns | partition sign-off, flow-44, bd96c94 |
 | Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.13%; 59.5 mW | partition sign-off, flow-44, bd96c94 |
 | Top global route | no overflow in the columns | no overflow (`runs/retezat_sfc_congestion.png`) | flow-45, aacb98a |
-| Top routed setup / hold | met at every corner | setup -0.461 ns at the slow corner (62 endpoints, 12.24 ns in all; +1.549 ns typical, +2.138 ns fast), hold +0.029 ns; the first ECO read -2.922 ns and no ECO -1.999 ns; flat timing: see `runs/flat_timing_flow45.txt` | top sign-off, flow-45 after the second ECO, bd96c94 |
+| Top routed setup / hold | met at every corner | setup -0.461 ns at the slow corner (62 endpoints, 12.24 ns in all; +1.549 ns typical, +2.138 ns fast), hold +0.029 ns; the first ECO read -2.922 ns and no ECO -1.999 ns; flat timing across the hierarchy agrees on setup (-0.461 ns, same path), keeps +0.161 ns / +0.05 ns inside the partitions, and reads output hold 0.47 ns lower by its reference register (`runs/flat_timing_flow45.txt`) | top sign-off, flow-45 after the second ECO, bd96c94 |
 | Top electrical | within the Liberty limits | pass | top sign-off, bd96c94 |
 | Top clocks | sign-off's skew and slew limits | pass; clk arrival 3.62 ns at the slow corner, skew 0.82 ns, port skew 0.45 ns, clock slew 133 ps | top sign-off, bd96c94 |
 | Top IR drop | at most 1.0% | VDD 0.62% (7.46 mV), VDD_D 0.16%, VSS 0.32%; maps in `runs/ir/` | top sign-off, bd96c94 |
@@ -148,7 +148,9 @@ Open:
   marks two gates inside the partition at cumulative ratios of 217.8 and 204.5
   against 200 (at (373.5, 880.5) and (51.2, 832.2) um in the partition), on
   the partition's GDS and on the top's GDS of flow-45 alike; the top's own
-  wiring has no marker there.
+  wiring has no marker there. `signoff help closing` (ihp-sg13g2) says that
+  with this deck a ratio up to 220 may stand; both are listed here all the
+  same.
 - With the clock gates open during reset, a missing reset on a gated register
   whose next state in reset is its reset value no longer shows in any run
   (partition mutant 96, `runs/mutant_survivors.rst`).
