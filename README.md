@@ -132,9 +132,17 @@ Open:
   of six cells for 2.0 ns before the first gate of the leak shift, and goes on
   through the carry-save adder and carry-select blocks, 38 cells on short
   wires. Sizing and driver buffering in the ECO reach no further (-0.189 ns in
-  its own view); this needs an RTL change in the integrator (copies of
-  `leak_q` for the shifter, or the leak shift a stage earlier) and the top
-  built again from synthesis.
+  its own view); this needs an RTL change in the integrator and the top
+  built again from synthesis. A first such change, on the branch
+  `integrator-select-copies` (not merged), registers the shifts' selects once
+  for each 12-bit block of the update, each copy behind a clock gate of its
+  own; the bench passes all 12 runs with the same figures, and a trial top
+  build on it read -0.064 ns at placement, -0.227 ns after the clock tree and
+  -0.843 ns at global route (-107.5 ns in all), against -0.334, -0.576 and
+  -0.966 ns (-74.0 ns) on flow-45. At global route the worst path moves to
+  the memory word's expansion (`token3_valid` into `u2_power`), and many
+  integrator paths lie near -0.7 ns, so the change alone is not expected to
+  close the top.
 - The partition's `rst_n` budget: its SDC gives the top 30% of the period on
   `rst_n`, against the 60% that `signoff/sfc_band.toml` holds every port to, since
   the 30 clock gate enables that `rst_n` now drives miss by 0.99 ns at 60% (flow
