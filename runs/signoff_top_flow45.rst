@@ -138,8 +138,10 @@ constrained,clocks,sdc,power,ir,lvs,levels,goals -j 8`` and ``--only drc -j 3`` 
   hold slack +0.0055 ns at the worst corner; IR: VDD 7.48 mV (0.62%), VDD_D 1.96 mV, VSS 3.81 mV
   (``runs/ir/retezat_sfc_*.png``, ``make ir-maps IR_LEVEL=retezat_sfc``)
 
-The drc run (``--only drc``) had not ended when this record was written; the pending row ``retezat_sfc:drc`` keeps
-the eight M1.b markers of the final stage without the ECO until it does.
+The first drc run (``--only drc``) was stopped with the working session before it ended. Run again on the same GDS
+(``--only drc -j 3`` with its own ``--out``, 3,124 s), drc passed 3 of its 4 items: no marker, the M1.b markers of
+the final stage without the ECO gone with the cut rows, and the only failure was the pending row
+``retezat_sfc:drc`` that nothing failed under any more, which was then removed (commit bd96c94).
 
 The project's own checks on the final database after the ECO (commit b6cf89c):
 
@@ -156,8 +158,8 @@ The project's own checks on the final database after the ECO (commit b6cf89c):
   ``runs/flat_timing_flow45.txt``. Setup agrees with sign-off (-2.922 ns, same path); inside the partitions the
   register paths keep +0.161 ns of setup and +0.05 ns of hold. Flat timing reads hold -0.372 ns at the slow corner
   from ``u_output.g_lane[3].port_re[15]`` to the output ``out_d_re[15]``, which sign-off's hold check of the same
-  database passes (worst +0.0055 ns); the cause of the difference, likely the output ports' hold budgets, was not
-  traced.
+  database passes (worst +0.0055 ns). Traced later: flat timing takes a register inside band D 0.47 ns later as the
+  reference of the port budgets (``tests/flat_timing/README.md``, Notes); the path's arrival is the same in both.
 
 The ECO repaired every hold, slew and load miss: hold passes at every corner in every mode, and the electrical
 row was removed. Its setup repair made the worst path worse. In its own view, on sign-off's extraction of the
@@ -165,5 +167,5 @@ route with placement estimates on the nets it changed, it read -0.479 ns; routed
 chains of 17 and 25 ``sg13g2_buf_1`` (``rebuffer9561`` to ``rebuffer9577`` and ``rebuffer9491`` to
 ``rebuffer9515``) between the integrator's comparison gates, 2.1 and 4.1 ns of the 9.3 ns from ``u3_power[57]`` to
 ``word_q[23]``. These are the chains that the clock tree stage removes after its own repair
-(``rebuffer_cleanup``); the ECO's repair does not remove them. The next ECO should repair setup by sizing only, or
-remove such chains after its repair as the clock tree stage does.
+(``rebuffer_cleanup``); the ECO's repair did not remove them. The second ECO repairs setup by sizing only, after
+buffering slow drivers (first part).
