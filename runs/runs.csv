@@ -86,3 +86,9 @@ flow-45,b6cf89c,retezat_sfc,eco,-0.479,-15.585,0.050,,0,781662,34245,scratch run
 flow-45,b6cf89c,retezat_sfc,final,-2.553,-57.267,-0.004,,0,781662,34245,flow's own extraction; sign-off: setup -2.922 ns through two rebuffer chains of the ECO's repair (17 and 25 buf_1) and hold met at every corner; electrical and gatesim pass
 flow-45,f17f1b5,retezat_sfc,eco,-0.189,-1.527,0.050,,0,779942,34032,second ECO from the same route: setup repaired by sizing only after 138 buffers at slow drivers of failing paths (eco_setup_slew 0.5 ns); 550 cells changed and 1092 nets routed again to no marker after 8 iterations; one antenna round (9 nets) to none; 55 minutes on 8 threads; slacks in the ECO's view on sign-off's extraction of the route
 flow-45,f17f1b5,retezat_sfc,final,-0.231,-2.421,0.035,,0,779942,34032,flow's own extraction; sign-off: setup -0.461 ns on 62 endpoints (leak_q into u3_power); hold; electrical; drc; lvs; gatesim pass
+flow-45-eco-trial-0.4,f17f1b5,retezat_sfc,eco-repair,-0.183,,0.050,,,,34090,repairs of the ECO alone on flow-45's route (not placed or routed; not kept); eco_setup_slew 0.4 ns: 211 driver buffers then sizing; ECO's view on sign-off's extraction of the route
+flow-45-eco-trial-0.5,f17f1b5,retezat_sfc,eco-repair,-0.189,,0.050,,,,34017,as above with eco_setup_slew 0.5 ns: 138 driver buffers then sizing; chosen for the top's settings (gate cloning allowed: same result)
+flow-45-eco-trial-0.8,f17f1b5,retezat_sfc,eco-repair,-0.497,,0.050,,,,33923,as above with eco_setup_slew 0.8 ns: 44 driver buffers then sizing
+trial-select-copies,7418ece,retezat_sfc,place,-0.064,-0.742,-0.676,,,676842,29985,branch integrator-select-copies (not merged): the integrator's shift selects copied for each 12-bit block; trial top build in a build folder of its own on the partition of flow-44 (flow-45: -0.334)
+trial-select-copies,7418ece,retezat_sfc,cts,-0.227,-1.334,-0.025,,,779510,33921,worst g_select[1].sample_shift_copy[0] into u3_power[43] (flow-45: -0.576)
+trial-select-copies,7418ece,retezat_sfc,grt,-0.843,-107.525,-0.272,0,,782732,34513,worst token3_valid into u2_power[28] (the memory word's expansion); many integrator paths near -0.7 ns (flow-45: -0.966 and -74.0 in all); not routed

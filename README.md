@@ -127,7 +127,8 @@ Closed:
 
 Open:
 
-- The top's setup: -0.461 ns at the slow corner on 62 `u3_power` endpoints.
+- The top's setup: -0.461 ns at the slow corner on 62 `u3_power` endpoints
+  (top sign-off of flow-45 after the second ECO, commit bd96c94).
   The worst path starts at `leak_q[2]`, which drives 126 fF and a fanout tree
   of six cells for 2.0 ns before the first gate of the leak shift, and goes on
   through the carry-save adder and carry-select blocks, 38 cells on short
@@ -142,11 +143,12 @@ Open:
   -0.966 ns (-74.0 ns) on flow-45. At global route the worst path moves to
   the memory word's expansion (`token3_valid` into `u2_power`), and many
   integrator paths lie near -0.7 ns, so the change alone is not expected to
-  close the top.
+  close the top (rows `trial-select-copies` of `runs/runs.csv`, commit
+  7418ece).
 - The partition's `rst_n` budget: its SDC gives the top 30% of the period on
   `rst_n`, against the 60% that `signoff/sfc_band.toml` holds every port to, since
   the 30 clock gate enables that `rst_n` now drives miss by 0.99 ns at 60% (flow
-  extraction of flow-44). A register inside the partition that keeps the
+  extraction of flow-44, commit 7eb1be6). A register inside the partition that keeps the
   internal reset one cycle longer and opens the gates from its own output would
   take `rst_n` off those paths, but static timing still follows its clear
   pin's arc to the gates, so that needs a false path from `rst_n` through that
@@ -155,13 +157,15 @@ Open:
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
   marks two gates inside the partition at cumulative ratios of 217.8 and 204.5
   against 200 (at (373.5, 880.5) and (51.2, 832.2) um in the partition), on
-  the partition's GDS and on the top's GDS of flow-45 alike; the top's own
+  the partition's GDS of flow-44 and on the top's GDS of flow-45 after the
+  second ECO (built at commit f17f1b5) alike; the top's own
   wiring has no marker there. `signoff help closing` (ihp-sg13g2) says that
   with this deck a ratio up to 220 may stand; both are listed here all the
   same.
 - With the clock gates open during reset, a missing reset on a gated register
   whose next state in reset is its reset value no longer shows in any run
-  (partition mutant 96, `runs/mutant_survivors.rst`).
+  (partition mutant 96, `runs/mutant_survivors.rst`; a survivor again in the
+  partition's sign-off at bd96c94).
 - `make signoff` was not run in one piece from an empty folder, which takes
   longer than a working session here (the top's detailed routing alone about
   two hours, its ECO one). The targets ran one by one in one build folder: the
@@ -172,8 +176,8 @@ Open:
   again by hand five times after changes that the earlier stages do not take,
   the last after the ECO's setup repair and the top's settings changed (commit
   f17f1b5), as recorded in `runs/flow_top_flow45.rst`.
-- The partition places 2.7 times the planned 18,000 cells and the top's own
-  logic 2.6 times the planned 11,000; the multipliers alone take about 22,000
+- The partition places 2.7 times the planned 18,000 cells (flow-44) and the
+  top's own logic 2.6 times the planned 11,000 (flow-45); the multipliers alone take about 22,000
   cells of the partition in this library. The top's core is 2,379 x 4,347 um
   against 2,350 x 2,950 in the plan.
 - The UPF is read by no tool here: OpenROAD's UPF reader has no supply ports,
