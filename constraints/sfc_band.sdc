@@ -61,12 +61,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports {gain_valid gain_sub[*] gain_val
 set_output_delay {*}$outside -max $budget [get_ports {bo_valid bo_re[*] bo_im[*] est_valid est_sub[*] est_beat[*] est_data[*] sts_ready}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bo_valid bo_re[*] bo_im[*] est_valid est_sub[*] est_beat[*] est_data[*] sts_ready}]
 
-# Reset, already synchronized to clk by the top, which gets 30% of the period on it: the partition's reset reaches
-# 1,186 reset pins and, since every clock gate of an async-reset register opens during reset, the enables of 30
-# clock gates, whose clock comes about 1.1 ns before the registers'. At 60%, the gates' enables missed by 1.59 ns
-# after the tree. At the top the pin, on the west edge, is driven by one register (u_input.partition_rst_n) in the
-# west column.
-set_input_delay {*}$outside -max [expr {0.3 * $period}] [get_ports rst_n]
+# Reset, already synchronized to clk by the top, at the same budget: inside, it reaches only the reset stage
+# (local_rst_n), whose output resets the partition's logic and opens its clock gates a cycle later
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan chains and test controls

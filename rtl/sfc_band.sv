@@ -32,6 +32,22 @@ module sfc_band #(
   // The flow stitches the chains
   assign scan_out = '0;
 
+  // Reset stage. The top's reset register drives rst_n, already synchronized to clk. Inside, the reset reaches about
+  // 1,200 reset pins and the enables of the clock gates that open during reset, whose clock comes about 1.1 ns before
+  // the registers'. This register takes the port alone, so that the top can use 60% of the period on it, and gives
+  // the partition's logic its reset a cycle later on a path of a whole period. It asserts with rst_n and releases on
+  // the first clock edge after it. It stays out of the scan chains: in shift, rst_n holds it at 1, and shifting it
+  // would reset the partition.
+  logic local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_rst_n <= 1'b0;
+    end else begin
+      local_rst_n <= 1'b1;
+    end
+  end
+
   // Input flops
   logic        smp_valid_q;
   logic        smp_frame_q;
@@ -44,8 +60,8 @@ module sfc_band #(
   logic [3:0]  cfg_addr_q;
   logic [15:0] cfg_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       smp_valid_q <= 1'b0;
       smp_frame_q <= 1'b0;
       gain_valid_q <= 1'b0;
@@ -80,7 +96,7 @@ module sfc_band #(
 
   band_sequencer u_sequencer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .frame_flag   (smp_frame_q),
     .clear_active (clear_active),
@@ -131,7 +147,7 @@ module sfc_band #(
 
   analysis_fb u_analysis (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (local_rst_n),
     .scan_en               (scan_en),
     .tick                  (tick),
     .band_cycle            (band_cycle),
@@ -167,7 +183,7 @@ module sfc_band #(
 
   fft16 u_transform (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (local_rst_n),
     .scan_en               (scan_en),
     .tick                  (tick),
     .band_cycle            (band_cycle),
@@ -208,7 +224,7 @@ module sfc_band #(
 
   synthesis_fb u_synthesis (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .scan_en    (scan_en),
     .slot       (slot),
     .slot_cycle (slot_cycle),
@@ -244,7 +260,7 @@ module sfc_band #(
 
   state_memory_ctrl u_state_ports (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (local_rst_n),
     .scan_en              (scan_en),
     .tick                 (tick),
     .band_cycle           (band_cycle),
@@ -314,7 +330,7 @@ module sfc_band #(
 
   canceller #(.TAPS(TAPS)) u_canceller (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .clear_active (clear_active),
     .clear_addr   (clear_addr),

@@ -47,7 +47,8 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk}
 set scan_enable scan_en
 set scan_in_pattern {scan_in[%d]}
 set scan_out_pattern {scan_out[%d]}
-set scan_exclude {}
+# The partition's reset stage stays a plain flop: shifting it would reset the partition
+set scan_exclude {local_rst_n*}
 set scan_band_height 60.0
 
 # Reset and scan enable trees
