@@ -21,6 +21,11 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.gds
 
+# ECO rounds: the top's first round leaves setup misses that its view, with estimates on the changed nets, doesn't
+# show (flow-45: -0.189 ns in the ECO's view, -0.461 ns at sign-off). A second round on that database's own
+# extraction read -0.298 ns in its view before routing (trial on flow-45's ECO database).
+ECO_ROUNDS_retezat_sfc := 2
+
 # Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
 define backend
 $(1)/stamps/cts: $(1)/stamps/place FORCE
@@ -42,14 +47,25 @@ $(1)/5_route.odb: $(1)/stamps/route $(1)/5_grt.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/5_route.log flow/common/route.tcl
 
 $(1)/stamps/eco: $(1)/stamps/route FORCE
-	@$(STAMP) $$@ $(1)/stamps/route flow/common/eco.tcl
+	@$(STAMP) $$@ $(1)/stamps/route flow/common/eco.tcl $(if $(ECO_ROUNDS_$(2)),ECO_ROUNDS=$(ECO_ROUNDS_$(2)))
 
-# The ECO repairs on sign-off's own extraction of the routed database
+# The ECO repairs on sign-off's own extraction of the routed database. A level with ECO_ROUNDS_<level> = 2 gets a
+# second round on sign-off's extraction of the first round's routed database (5_eco_1), since the first round
+# sees the nets that it adds or changes only by placement estimates.
 $(1)/5_eco.odb: $(1)/stamps/eco $(1)/5_route.odb
 	signoff run signoff/$(2).toml --only parasitics --out $(1)/eco_signoff -D build=$(BUILD) -D final=5_route \
 	  -j $(NUM_CORES) > $(1)/5_eco_signoff.log 2>&1 || (tail -20 $(1)/5_eco_signoff.log; false)
+ifeq ($(ECO_ROUNDS_$(2)),2)
+	LEVEL=$(2) BUILD_DIR=$(1) ECO_PARASITICS=$(1)/eco_signoff/parasitics ECO_OUTPUT=5_eco_1 $(OPENROAD) \
+	  -log $(1)/5_eco_1.log flow/common/eco.tcl
+	signoff run signoff/$(2).toml --only parasitics --out $(1)/eco_signoff_2 -D build=$(BUILD) -D final=5_eco_1 \
+	  -j $(NUM_CORES) > $(1)/5_eco_signoff_2.log 2>&1 || (tail -20 $(1)/5_eco_signoff_2.log; false)
+	LEVEL=$(2) BUILD_DIR=$(1) ECO_PARASITICS=$(1)/eco_signoff_2/parasitics ECO_INPUT=5_eco_1 $(OPENROAD) \
+	  -log $(1)/5_eco.log flow/common/eco.tcl
+else
 	LEVEL=$(2) BUILD_DIR=$(1) ECO_PARASITICS=$(1)/eco_signoff/parasitics $(OPENROAD) -log $(1)/5_eco.log \
 	  flow/common/eco.tcl
+endif
 
 $(1)/stamps/final: $(1)/stamps/eco FORCE
 	@$(STAMP) $$@ $(1)/stamps/eco flow/common/final.tcl

@@ -1,6 +1,8 @@
-# Routed ECO
+# Routed ECO, one round: from the database that ECO_INPUT names (5_route unless set) to the one that ECO_OUTPUT names
+# (5_eco unless set), on sign-off's extraction of the input in ECO_PARASITICS
 
-set stage_input 5_route
+set stage_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
 set clock_tree_built 1
 source flow/common/stage.tcl
 foreach name {eco_max_slew eco_slew_buffer eco_hold_margin eco_setup_margin eco_memory_clearance} {
@@ -183,7 +185,7 @@ foreach corner $corners {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -violators -corner slow -no_line_splits > $reports/5_eco_before_electrical.rpt
+report_check_types -max_slew -violators -corner slow -no_line_splits > $reports/${stage_output}_before_electrical.rpt
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 # Return each net with a pin over the slew limit at the slow corner, with its driving cell
@@ -392,7 +394,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO: after repair, setup [format %.3f $setup_slack] ns (before [format %.3f $setup_before]),\
   hold [format %.3f $hold_slack] ns"
 if {$setup_slack < min(0.0, $setup_before)} {
-  write_db $build/5_eco_failed.odb
+  write_db $build/${stage_output}_failed.odb
   error "setup slack after the repairs is [format %.3f $setup_slack] ns"
 }
 
@@ -443,21 +445,21 @@ foreach net [dict values $touched] {
 }
 puts "ECO: $changed cells new, moved or changed, [dict size $touched] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage_output}_congestion.rpt
 
 # Route
-detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/${stage_output}_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Repair antennas as the route stage does, with the rows empty of fill
 set round 0
-while {[check_antennas -report_file $reports/5_eco_antennas.rpt] && $round < $antenna_iterations} {
+while {[check_antennas -report_file $reports/${stage_output}_antennas.rpt] && $round < $antenna_iterations} {
   if {[catch {
     repair_antennas $antenna_diode
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${stage_output}_drc.rpt -verbose 1
   } message]} {
-    write_db $build/5_eco_failed.odb
+    write_db $build/${stage_output}_failed.odb
     error "antenna repair after the ECO failed: $message"
   }
   incr round
@@ -466,18 +468,18 @@ while {[check_antennas -report_file $reports/5_eco_antennas.rpt] && $round < $an
 # Count the router's markers, and stop if its report disagrees
 set markers [detailed_route_num_drvs]
 set listed 0
-if {[file exists $reports/5_eco_drc.rpt]} {
-  set listed [regexp -all -line {^\s*violation type:} [exec cat $reports/5_eco_drc.rpt]]
+if {[file exists $reports/${stage_output}_drc.rpt]} {
+  set listed [regexp -all -line {^\s*violation type:} [exec cat $reports/${stage_output}_drc.rpt]]
 }
 if {$listed != $markers} {
-  write_db $build/5_eco_failed.odb
-  error "the router counts $markers markers, $reports/5_eco_drc.rpt lists $listed"
+  write_db $build/${stage_output}_failed.odb
+  error "the router counts $markers markers, $reports/${stage_output}_drc.rpt lists $listed"
 }
-set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
+set antennas [check_antennas -report_file $reports/${stage_output}_antennas.rpt]
 
 # Report on sign-off's extraction from before the ECO, with estimates on the changed nets
-write_timing_reports 5_eco
-write_summary 5_eco [list drc $markers antenna_nets $antennas antenna_rounds $round rows_shortened [llength $shortened] \
+write_timing_reports $stage_output
+write_summary $stage_output [list drc $markers antenna_nets $antennas antenna_rounds $round rows_shortened [llength $shortened] \
   rail_ends_cut [llength $removed] cells_changed $changed nets_rerouted [dict size $touched]]
 
-write_db $build/5_eco.odb
+write_db $build/$stage_output.odb
