@@ -121,5 +121,5 @@ from S1 on were added while the specification was written.
    * - S5
      - Partition flops with an asynchronous reset on a gated clock keep their start values in simulation when a band's ``rst_n`` starts low with no edge and the gate is closed during reset, so a gate-level run from a random start reads nonzero band outputs where the model gives 0. The reset is level-sensitive in silicon, so this is a simulation effect, but sign-off's gate-level runs from random starts fail on it.
      - low
-     - Every clock gate of the partition that clocks such flops opens while ``rst_n`` is low (commit 2b9504e). The gates' enables then hang on the reset, whose clock comes about 1.1 ns before the registers', so the top's share of the period on the partition's ``rst_n`` went from 60% to 30% (commit 7eb1be6).
+     - Every clock gate of the partition that clocks such flops opens while ``rst_n`` is low (commit 2b9504e). The gates' enables then hang on the reset, whose clock comes about 1.1 ns before the registers', so the top's share of the period on the partition's ``rst_n`` went from 60% to 30% (commit 7eb1be6). Since commit 694dc86 ``rst_n`` reaches only a reset stage register inside the partition (``local_rst_n``), whose output resets the partition and opens the gates a cycle later on a path of a whole period, and the top has 60% again.
      - Sign-off's gatesim: the top's synthesized netlist failed from random starts on flow-42 and flow-43, and passes all 12 runs from seed1 to seed3 and all ones on flow-45; the partition's netlists of flow-44 pass 24 of 24 items. RTL runs from ``+verilator+rand+reset+2`` seeds 1 to 40 (``runs/gatesim_reset_edge.rst``).

@@ -782,6 +782,11 @@ there, which ``rst_n`` clears at once. It leaves reset one cycle after the rest
 of the core domain, which no request can see, because a power request reaches it
 through the register port's synchronizers several cycles later.
 
+Inside each partition, ``rst_n`` reaches one register alone (``local_rst_n``),
+which it clears at once and which releases the partition's own reset one cycle
+after ``rst_n``. This gives the top 60% of the period on the partition's
+``rst_n``, like every other partition port.
+
 After its reset a partition clears its history and state memories (256 cycles,
 both at once) and marks every weight as cleared, raises ``sts_ready`` and starts
 data frame 0 at the next ``smp_frame``. It takes no gain or configuration beat
@@ -981,8 +986,8 @@ high.
      - each running partition's ``rst_n`` high
      - 3
    * - partition ``rst_n`` high (its cycle 0)
-     - memory clearing in its cycles 1 to 256, ``sts_ready`` high
-     - 258
+     - its reset stage released in cycle 1, memory clearing in its cycles 2 to 257, ``sts_ready`` high
+     - 259
    * - ``sts_ready`` high
      - data frame 0 starts at the first ``smp_frame`` held in that cycle or later
      -
