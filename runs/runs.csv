@@ -93,3 +93,4 @@ trial-select-copies,7418ece,retezat_sfc,place,-0.064,-0.742,-0.676,,,676842,2998
 trial-select-copies,7418ece,retezat_sfc,cts,-0.227,-1.334,-0.025,,,779510,33921,worst g_select[1].sample_shift_copy[0] into u3_power[43] (flow-45: -0.576)
 trial-select-copies,7418ece,retezat_sfc,grt,-0.843,-107.525,-0.272,0,,782732,34513,worst token3_valid into u2_power[28] (the memory word's expansion); many integrator paths near -0.7 ns (flow-45: -0.966 and -74.0 in all); not routed
 flow-45-eco-round2-trial,3bd17e7,retezat_sfc,eco-repair,-0.298,,0.050,,,,34044,repairs of a second ECO round alone on flow-45's final ECO database (not placed or routed; not kept) on sign-off's extraction of that database (-0.461 ns before): 57 cells sized; worst then u3_power[49] into word_q[10] (renormalization) through one-size cells o21ai_1 and a22oi_1 at 0.46 to 0.48 ns of slew
+flow-45-eco-round2-trial-0.4,3bd17e7,retezat_sfc,eco-repair,-0.231,,0.050,,,,34077,as flow-45-eco-round2-trial with eco_setup_slew 0.4 ns: 33 driver buffers then sizing; worst then sample_shift_q[0] into u3_power[49]

@@ -163,6 +163,8 @@ set eco_setup_repair 1
 set eco_setup_target 0.05
 # Before the repair by sizing, nets on failing paths whose driver is no buffer or inverter and whose slew is over
 # eco_setup_slew get a buffer at the driver. On flow-45's route, 138 such nets at 0.5 ns took the ECO's view from
-# -1.999 to -0.706 ns, and sizing then to -0.189; at 0.8 ns, 44 nets and -0.497 after sizing (trial runs of the
-# ECO's repairs, not kept).
-set eco_setup_slew 0.5
+# -1.999 to -0.706 ns, and sizing then to -0.189; at 0.8 ns, 44 nets and -0.497 after sizing; at 0.4 ns, 211 nets
+# and -0.183 (trial runs of the ECO's repairs, not kept). A second round on the first round's routed database of
+# flow-45 read -0.298 ns at 0.5 ns, where one-size cells (o21ai_1, a22oi_1) at 0.46 to 0.48 ns of slew were left,
+# and -0.231 at 0.4 ns with 33 more buffers.
+set eco_setup_slew 0.4
