@@ -417,21 +417,14 @@ module power_integrator (
     u2_sample <= u1_sample;
   end
 
-  // Register the leak shift, with the sample's shift 26 - L and the mask of the bits below 2^L decoded from it a
-  // cycle ahead, since the decode on the update path missed the cycle by 1.6 ns at global route (the top's run of
-  // commit 9be6c56 with provisional partition views)
-  logic [3:0]  leak_q;
-  logic [4:0]  sample_shift_q;
+  // Register the mask of the bits below 2^L decoded from the leak a cycle ahead, since the decode on the update path
+  // missed the cycle by 1.6 ns at global route (the top's run of commit 9be6c56 with provisional partition views)
   logic [57:0] low_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      leak_q <= 4'd8;
-      sample_shift_q <= 5'd18;
       low_mask <= 58'hff;
     end else begin
-      leak_q <= leak;
-      sample_shift_q <= 5'd26 - {1'b0, leak};
       low_mask <= ~({58{1'b1}} << leak);
     end
   end
@@ -443,8 +436,42 @@ module power_integrator (
   logic        low_bits;
   logic [57:0] u2_next;
 
-  assign scaled_sample = {26'd0, u2_sample} << sample_shift_q;
-  assign leak_part = u2_power >> leak_q;
+  // The shifts' selects, the leak L and the sample's shift 26 - L, are registered once for each 12-bit block of the
+  // update (the top block holds bits 48 to 57), each copy behind a gate of its own so that synthesis keeps the copies
+  // apart. One register a select bit drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's
+  // worst path at sign-off (-0.461 ns, flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power
+  // and sample, so in every cycle in which u3_power loads it holds what the single register held: the leak of one
+  // cycle before.
+  localparam int BLOCKS = 5;
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_select
+    localparam int LOW = 12 * k;
+    localparam int WIDTH = k == BLOCKS - 1 ? 58 - 12 * k : 12;
+
+    logic [3:0]  leak_copy;
+    logic [4:0]  sample_shift_copy;
+    logic        copy_clk;
+    logic [57:0] block_sample;
+    logic [57:0] block_leak;
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (u1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      leak_copy <= leak;
+      sample_shift_copy <= 5'd26 - {1'b0, leak};
+    end
+
+    assign block_sample = {26'd0, u2_sample} << sample_shift_copy;
+    assign block_leak = u2_power >> leak_copy;
+    assign scaled_sample[LOW +: WIDTH] = block_sample[LOW +: WIDTH];
+    assign leak_part[LOW +: WIDTH] = block_leak[LOW +: WIDTH];
+  end
+
   assign low_bits = |(u2_power & low_mask);
 
   // Sum P + s + ~(P >> L) + ~low, which equals the update modulo 2^58, in carry-save form and then in five
