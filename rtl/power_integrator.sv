@@ -358,15 +358,21 @@ module power_integrator (
   logic        u1_valid;
   logic        u1_residual;
   logic [5:0]  u1_addr;
-  logic [31:0] u1_word;
   logic [57:0] u1_power;
   logic [31:0] u1_sample;
 
   assign u1_valid = token2_valid | token3_valid;
   assign u1_residual = token3_valid;
   assign u1_addr = token3_valid ? token3_addr : token2_addr;
-  assign u1_word = token3_valid ? memory_q[31:0] : memory_q[63:32];
-  assign u1_power = {32'd0, u1_word[25:0]} << u1_word[31:26];
+  // Expand both halves and then choose, so that token3_valid drives only the last multiplexer and not the
+  // shifter's selects: at global route of the trial top build of commit 7418ece the worst path ran from token3_valid
+  // through the half's exponent into u2_power (-0.843 ns)
+  logic [57:0] output_expanded;
+  logic [57:0] residual_expanded;
+
+  assign output_expanded = {32'd0, memory_q[57:32]} << memory_q[63:58];
+  assign residual_expanded = {32'd0, memory_q[25:0]} << memory_q[31:26];
+  assign u1_power = token3_valid ? residual_expanded : output_expanded;
 
   // Look up the carrier once for both halves
   logic [1:0]  u1_carrier;
@@ -388,7 +394,7 @@ module power_integrator (
   logic        u2_residual;
   logic [5:0]  u2_addr;
   logic [57:0] u2_power;
-  logic [31:0] u2_sample;
+  logic [57:0] u2_scaled;
   logic        u2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -412,9 +418,16 @@ module power_integrator (
     .gated_clk   (u2_clk)
   );
 
+  // Scale the sample a stage ahead, by 26 - L from the leak of this cycle, which the single select register of the
+  // update held in the next cycle: the shift by its selects on the update path was the next worst path at global
+  // route of the trial top build of commit 7418ece (-0.82 ns into u3_power[45])
+  logic [57:0] u1_scaled;
+
+  assign u1_scaled = {26'd0, u1_sample} << (5'd26 - {1'b0, leak});
+
   always_ff @(posedge u2_clk) begin
     u2_power <= u1_power;
-    u2_sample <= u1_sample;
+    u2_scaled <= u1_scaled;
   end
 
   // Register the mask of the bits below 2^L decoded from the leak a cycle ahead, since the decode on the update path
@@ -433,15 +446,16 @@ module power_integrator (
   // P + (((p << 26) - P) >>> L) because p << 26 has no bits below 2^L.
   logic [57:0] scaled_sample;
   logic [57:0] leak_part;
+
+  assign scaled_sample = u2_scaled;
   logic        low_bits;
   logic [57:0] u2_next;
 
-  // The shifts' selects, the leak L and the sample's shift 26 - L, are registered once for each 12-bit block of the
-  // update (the top block holds bits 48 to 57), each copy behind a gate of its own so that synthesis keeps the copies
-  // apart. One register a select bit drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's
-  // worst path at sign-off (-0.461 ns, flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power
-  // and sample, so in every cycle in which u3_power loads it holds what the single register held: the leak of one
-  // cycle before.
+  // The leak shift's select L is registered once for each 12-bit block of the update (the top block holds bits 48
+  // to 57), each copy behind a gate of its own so that synthesis keeps the copies apart. One register a select bit
+  // drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's worst path at sign-off (-0.461 ns,
+  // flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power, so in every cycle in which
+  // u3_power loads it holds what the single register held: the leak of one cycle before.
   localparam int BLOCKS = 5;
 
   for (genvar k = 0; k < BLOCKS; k++) begin : g_select
@@ -449,9 +463,7 @@ module power_integrator (
     localparam int WIDTH = k == BLOCKS - 1 ? 58 - 12 * k : 12;
 
     logic [3:0]  leak_copy;
-    logic [4:0]  sample_shift_copy;
     logic        copy_clk;
-    logic [57:0] block_sample;
     logic [57:0] block_leak;
 
     clock_gate u_select_gate (
@@ -463,12 +475,9 @@ module power_integrator (
 
     always_ff @(posedge copy_clk) begin
       leak_copy <= leak;
-      sample_shift_copy <= 5'd26 - {1'b0, leak};
     end
 
-    assign block_sample = {26'd0, u2_sample} << sample_shift_copy;
     assign block_leak = u2_power >> leak_copy;
-    assign scaled_sample[LOW +: WIDTH] = block_sample[LOW +: WIDTH];
     assign leak_part[LOW +: WIDTH] = block_leak[LOW +: WIDTH];
   end
 
