@@ -27,6 +27,7 @@
     "rtl/log_unit.sv",
     "rtl/output_combiner.sv",
     "rtl/power_integrator.sv",
+    "rtl/prefix_adder.sv",
     "rtl/product_pool.sv",
     "rtl/reg_file.sv",
     "rtl/reg_port.sv",

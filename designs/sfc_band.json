@@ -52,6 +52,7 @@
       "rtl/log_unit.sv",
       "rtl/output_combiner.sv",
       "rtl/power_integrator.sv",
+      "rtl/prefix_adder.sv",
       "rtl/reg_file.sv",
       "rtl/reg_port.sv",
       "rtl/reset_sync.sv",

@@ -483,38 +483,24 @@ module power_integrator (
 
   assign low_bits = |(u2_power & low_mask);
 
-  // Sum P + s + ~(P >> L) + ~low, which equals the update modulo 2^58, in carry-save form and then in five
-  // carry-select blocks of 12 bits. Keep the block sums as nets: mapping would otherwise fold them back into ripple
-  // chains, which missed the cycle by 0.9 ns at placement (run flow-26 at commit d6a18bd).
+  // Sum P + s + ~(P >> L) + ~low, which equals the update modulo 2^58, in carry-save form and then in a parallel
+  // prefix adder (six levels) with ~low as its carry-in. The five 12-bit carry-select blocks that it replaces were
+  // mapped as ripple chains, 1.8 ns of the worst path at global route of the trial top build of commit 7640c13
+  // (-0.747 ns, g_select[0].leak_copy[0] into u3_power[47]).
   logic [57:0] save_sum;
   logic [57:0] save_carry;
-  logic [59:0] addend_sum;
-  logic [59:0] addend_carry;
-  (* keep *) logic [64:0] block_zero;
-  (* keep *) logic [64:0] block_one;
-  logic [4:0]  block_carry;
-  logic [59:0] update_sum;
 
   assign save_sum = u2_power ^ scaled_sample ^ ~leak_part;
   assign save_carry = (u2_power & scaled_sample) | (u2_power & ~leak_part) | (scaled_sample & ~leak_part);
-  assign addend_sum = {2'd0, save_sum};
-  assign addend_carry = {2'd0, save_carry[56:0], 1'b0};
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      block_zero[13*k +: 13] = 13'(addend_sum[12*k +: 12]) + 13'(addend_carry[12*k +: 12]);
-      block_one[13*k +: 13] = 13'(addend_sum[12*k +: 12]) + 13'(addend_carry[12*k +: 12]) + 13'd1;
-    end
-    block_carry[0] = ~low_bits;
-    for (int k = 1; k < 5; k++) begin
-      block_carry[k] = block_zero[13*k - 1] | (block_one[13*k - 1] & block_carry[k - 1]);
-    end
-    for (int k = 0; k < 5; k++) begin
-      update_sum[12*k +: 12] = block_carry[k] ? block_one[13*k +: 12] : block_zero[13*k +: 12];
-    end
-  end
-
-  assign u2_next = update_sum[57:0];
+  prefix_adder #(
+    .WIDTH (58)
+  ) u_update_adder (
+    .a        (save_sum),
+    .b        ({save_carry[56:0], 1'b0}),
+    .carry_in (~low_bits),
+    .sum      (u2_next)
+  );
 
   // Let the carrier sums read their accumulator a stage ahead
   assign next_valid = u2_valid;
