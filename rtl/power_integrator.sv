@@ -394,7 +394,7 @@ module power_integrator (
   logic        u2_residual;
   logic [5:0]  u2_addr;
   logic [57:0] u2_power;
-  logic [57:0] u2_scaled;
+  logic [31:0] u2_sample;
   logic        u2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,16 +418,9 @@ module power_integrator (
     .gated_clk   (u2_clk)
   );
 
-  // Scale the sample a stage ahead, by 26 - L from the leak of this cycle, which the single select register of the
-  // update held in the next cycle: the shift by its selects on the update path was the next worst path at global
-  // route of the trial top build of commit 7418ece (-0.82 ns into u3_power[45])
-  logic [57:0] u1_scaled;
-
-  assign u1_scaled = {26'd0, u1_sample} << (5'd26 - {1'b0, leak});
-
   always_ff @(posedge u2_clk) begin
     u2_power <= u1_power;
-    u2_scaled <= u1_scaled;
+    u2_sample <= u1_sample;
   end
 
   // Register the mask of the bits below 2^L decoded from the leak a cycle ahead, since the decode on the update path
@@ -446,16 +439,16 @@ module power_integrator (
   // P + (((p << 26) - P) >>> L) because p << 26 has no bits below 2^L.
   logic [57:0] scaled_sample;
   logic [57:0] leak_part;
-
-  assign scaled_sample = u2_scaled;
   logic        low_bits;
   logic [57:0] u2_next;
 
-  // The leak shift's select L is registered once for each 12-bit block of the update (the top block holds bits 48
-  // to 57), each copy behind a gate of its own so that synthesis keeps the copies apart. One register a select bit
-  // drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's worst path at sign-off (-0.461 ns,
-  // flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power, so in every cycle in which
-  // u3_power loads it holds what the single register held: the leak of one cycle before.
+  // The shifts' selects, the leak L and the sample's shift 26 - L, are registered once for each 12-bit block of the
+  // update (the top block holds bits 48 to 57), each copy behind a gate of its own so that synthesis keeps the copies
+  // apart. One register a select bit drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's
+  // worst path at sign-off (-0.461 ns, flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power
+  // and sample, so in every cycle in which u3_power loads it holds what the single register held: the leak of one
+  // cycle before. (Scaling the sample a stage ahead instead put the leak register of the register file on a path of
+  // its own into the shift, -0.64 ns at global route of the trial top build of commit 4b6260e.)
   localparam int BLOCKS = 5;
 
   for (genvar k = 0; k < BLOCKS; k++) begin : g_select
@@ -463,7 +456,9 @@ module power_integrator (
     localparam int WIDTH = k == BLOCKS - 1 ? 58 - 12 * k : 12;
 
     logic [3:0]  leak_copy;
+    logic [4:0]  sample_shift_copy;
     logic        copy_clk;
+    logic [57:0] block_sample;
     logic [57:0] block_leak;
 
     clock_gate u_select_gate (
@@ -475,9 +470,12 @@ module power_integrator (
 
     always_ff @(posedge copy_clk) begin
       leak_copy <= leak;
+      sample_shift_copy <= 5'd26 - {1'b0, leak};
     end
 
+    assign block_sample = {26'd0, u2_sample} << sample_shift_copy;
     assign block_leak = u2_power >> leak_copy;
+    assign scaled_sample[LOW +: WIDTH] = block_sample[LOW +: WIDTH];
     assign leak_part[LOW +: WIDTH] = block_leak[LOW +: WIDTH];
   end
 
@@ -540,7 +538,7 @@ module power_integrator (
   // Renormalize by truncation
   logic        seen_one;
   logic [5:0]  exponent;
-  logic [57:0] shifted;
+  logic [25:0] shifted;
   logic [31:0] u3_word;
 
   // Find the highest set bit of bits 57 to 26 by halving, not by a 32-stage priority chain
@@ -566,9 +564,24 @@ module power_integrator (
     exponent = seen_one ? 6'(position) + 6'd1 : 6'd0;
   end
 
-  // Shift by the position and one more, so that the shifter's selects don't wait for the exponent's increment
-  assign shifted = seen_one ? (u3_power >> 1) >> position : u3_power;
-  assign u3_word = {exponent, shifted[25:0]};
+  // Shift by the position and one more, so that the shifter's selects don't wait for the exponent's increment. The
+  // shift runs in stages from the largest, each on the position bit that the halving finds first, so that the word
+  // moves while the lower position bits are still found: at global route of the trial top build of commit 4b6260e
+  // the renormalization was the worst path (-1.153 ns, u3_power[57] into word_q). Keep the stages as nets, so that
+  // mapping keeps their order.
+  (* keep *) logic [40:0] shift_16;
+  (* keep *) logic [32:0] shift_8;
+  (* keep *) logic [28:0] shift_4;
+  (* keep *) logic [26:0] shift_2;
+  logic [25:0] shift_1;
+
+  assign shift_16 = position[4] ? u3_power[57:17] : u3_power[41:1];
+  assign shift_8 = position[3] ? shift_16[40:8] : shift_16[32:0];
+  assign shift_4 = position[2] ? shift_8[32:4] : shift_8[28:0];
+  assign shift_2 = position[1] ? shift_4[28:2] : shift_4[26:0];
+  assign shift_1 = position[0] ? shift_2[26:1] : shift_2[25:0];
+  assign shifted = seen_one ? shift_1 : u3_power[25:0];
+  assign u3_word = {exponent, shifted};
 
   logic word_clk;
   logic word_is_output;
