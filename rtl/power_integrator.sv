@@ -358,15 +358,21 @@ module power_integrator (
   logic        u1_valid;
   logic        u1_residual;
   logic [5:0]  u1_addr;
-  logic [31:0] u1_word;
   logic [57:0] u1_power;
   logic [31:0] u1_sample;
 
   assign u1_valid = token2_valid | token3_valid;
   assign u1_residual = token3_valid;
   assign u1_addr = token3_valid ? token3_addr : token2_addr;
-  assign u1_word = token3_valid ? memory_q[31:0] : memory_q[63:32];
-  assign u1_power = {32'd0, u1_word[25:0]} << u1_word[31:26];
+  // Expand both halves and then choose, so that token3_valid drives only the last multiplexer and not the
+  // shifter's selects: at global route of the trial top build of commit 7418ece the worst path ran from token3_valid
+  // through the half's exponent into u2_power (-0.843 ns)
+  logic [57:0] output_expanded;
+  logic [57:0] residual_expanded;
+
+  assign output_expanded = {32'd0, memory_q[57:32]} << memory_q[63:58];
+  assign residual_expanded = {32'd0, memory_q[25:0]} << memory_q[31:26];
+  assign u1_power = token3_valid ? residual_expanded : output_expanded;
 
   // Look up the carrier once for both halves
   logic [1:0]  u1_carrier;
@@ -417,21 +423,14 @@ module power_integrator (
     u2_sample <= u1_sample;
   end
 
-  // Register the leak shift, with the sample's shift 26 - L and the mask of the bits below 2^L decoded from it a
-  // cycle ahead, since the decode on the update path missed the cycle by 1.6 ns at global route (the top's run of
-  // commit 9be6c56 with provisional partition views)
-  logic [3:0]  leak_q;
-  logic [4:0]  sample_shift_q;
+  // Register the mask of the bits below 2^L decoded from the leak a cycle ahead, since the decode on the update path
+  // missed the cycle by 1.6 ns at global route (the top's run of commit 9be6c56 with provisional partition views)
   logic [57:0] low_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      leak_q <= 4'd8;
-      sample_shift_q <= 5'd18;
       low_mask <= 58'hff;
     end else begin
-      leak_q <= leak;
-      sample_shift_q <= 5'd26 - {1'b0, leak};
       low_mask <= ~({58{1'b1}} << leak);
     end
   end
@@ -443,42 +442,63 @@ module power_integrator (
   logic        low_bits;
   logic [57:0] u2_next;
 
-  assign scaled_sample = {26'd0, u2_sample} << sample_shift_q;
-  assign leak_part = u2_power >> leak_q;
+  // The shifts' selects, the leak L and the sample's shift 26 - L, are registered once for each 12-bit block of the
+  // update (the top block holds bits 48 to 57), each copy behind a gate of its own so that synthesis keeps the copies
+  // apart. One register a select bit drove 58 multiplexers through a fanout tree of six cells, 2.0 ns of the top's
+  // worst path at sign-off (-0.461 ns, flow-45 after its second ECO). A copy loads on u1_valid, with the stage's power
+  // and sample, so in every cycle in which u3_power loads it holds what the single register held: the leak of one
+  // cycle before. (Scaling the sample a stage ahead instead put the leak register of the register file on a path of
+  // its own into the shift, -0.64 ns at global route of the trial top build of commit 4b6260e.)
+  localparam int BLOCKS = 5;
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_select
+    localparam int LOW = 12 * k;
+    localparam int WIDTH = k == BLOCKS - 1 ? 58 - 12 * k : 12;
+
+    logic [3:0]  leak_copy;
+    logic [4:0]  sample_shift_copy;
+    logic        copy_clk;
+    logic [57:0] block_sample;
+    logic [57:0] block_leak;
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (u1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      leak_copy <= leak;
+      sample_shift_copy <= 5'd26 - {1'b0, leak};
+    end
+
+    assign block_sample = {26'd0, u2_sample} << sample_shift_copy;
+    assign block_leak = u2_power >> leak_copy;
+    assign scaled_sample[LOW +: WIDTH] = block_sample[LOW +: WIDTH];
+    assign leak_part[LOW +: WIDTH] = block_leak[LOW +: WIDTH];
+  end
+
   assign low_bits = |(u2_power & low_mask);
 
-  // Sum P + s + ~(P >> L) + ~low, which equals the update modulo 2^58, in carry-save form and then in five
-  // carry-select blocks of 12 bits. Keep the block sums as nets: mapping would otherwise fold them back into ripple
-  // chains, which missed the cycle by 0.9 ns at placement (run flow-26 at commit d6a18bd).
+  // Sum P + s + ~(P >> L) + ~low, which equals the update modulo 2^58, in carry-save form and then in a parallel
+  // prefix adder (six levels) with ~low as its carry-in. The five 12-bit carry-select blocks that it replaces were
+  // mapped as ripple chains, 1.8 ns of the worst path at global route of the trial top build of commit 7640c13
+  // (-0.747 ns, g_select[0].leak_copy[0] into u3_power[47]).
   logic [57:0] save_sum;
   logic [57:0] save_carry;
-  logic [59:0] addend_sum;
-  logic [59:0] addend_carry;
-  (* keep *) logic [64:0] block_zero;
-  (* keep *) logic [64:0] block_one;
-  logic [4:0]  block_carry;
-  logic [59:0] update_sum;
 
   assign save_sum = u2_power ^ scaled_sample ^ ~leak_part;
   assign save_carry = (u2_power & scaled_sample) | (u2_power & ~leak_part) | (scaled_sample & ~leak_part);
-  assign addend_sum = {2'd0, save_sum};
-  assign addend_carry = {2'd0, save_carry[56:0], 1'b0};
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      block_zero[13*k +: 13] = 13'(addend_sum[12*k +: 12]) + 13'(addend_carry[12*k +: 12]);
-      block_one[13*k +: 13] = 13'(addend_sum[12*k +: 12]) + 13'(addend_carry[12*k +: 12]) + 13'd1;
-    end
-    block_carry[0] = ~low_bits;
-    for (int k = 1; k < 5; k++) begin
-      block_carry[k] = block_zero[13*k - 1] | (block_one[13*k - 1] & block_carry[k - 1]);
-    end
-    for (int k = 0; k < 5; k++) begin
-      update_sum[12*k +: 12] = block_carry[k] ? block_one[13*k +: 12] : block_zero[13*k +: 12];
-    end
-  end
-
-  assign u2_next = update_sum[57:0];
+  prefix_adder #(
+    .WIDTH (58)
+  ) u_update_adder (
+    .a        (save_sum),
+    .b        ({save_carry[56:0], 1'b0}),
+    .carry_in (~low_bits),
+    .sum      (u2_next)
+  );
 
   // Let the carrier sums read their accumulator a stage ahead
   assign next_valid = u2_valid;
@@ -518,7 +538,7 @@ module power_integrator (
   // Renormalize by truncation
   logic        seen_one;
   logic [5:0]  exponent;
-  logic [57:0] shifted;
+  logic [25:0] shifted;
   logic [31:0] u3_word;
 
   // Find the highest set bit of bits 57 to 26 by halving, not by a 32-stage priority chain
@@ -544,9 +564,24 @@ module power_integrator (
     exponent = seen_one ? 6'(position) + 6'd1 : 6'd0;
   end
 
-  // Shift by the position and one more, so that the shifter's selects don't wait for the exponent's increment
-  assign shifted = seen_one ? (u3_power >> 1) >> position : u3_power;
-  assign u3_word = {exponent, shifted[25:0]};
+  // Shift by the position and one more, so that the shifter's selects don't wait for the exponent's increment. The
+  // shift runs in stages from the largest, each on the position bit that the halving finds first, so that the word
+  // moves while the lower position bits are still found: at global route of the trial top build of commit 4b6260e
+  // the renormalization was the worst path (-1.153 ns, u3_power[57] into word_q). Keep the stages as nets, so that
+  // mapping keeps their order.
+  (* keep *) logic [40:0] shift_16;
+  (* keep *) logic [32:0] shift_8;
+  (* keep *) logic [28:0] shift_4;
+  (* keep *) logic [26:0] shift_2;
+  logic [25:0] shift_1;
+
+  assign shift_16 = position[4] ? u3_power[57:17] : u3_power[41:1];
+  assign shift_8 = position[3] ? shift_16[40:8] : shift_16[32:0];
+  assign shift_4 = position[2] ? shift_8[32:4] : shift_8[28:0];
+  assign shift_2 = position[1] ? shift_4[28:2] : shift_4[26:0];
+  assign shift_1 = position[0] ? shift_2[26:1] : shift_2[25:0];
+  assign shifted = seen_one ? shift_1 : u3_power[25:0];
+  assign u3_word = {exponent, shifted};
 
   logic word_clk;
   logic word_is_output;
