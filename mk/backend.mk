@@ -23,8 +23,10 @@ top-final: $(TOP)/6_final.gds
 
 # ECO rounds: the top's first round leaves setup misses that its view, with estimates on the changed nets, doesn't
 # show (flow-45: -0.189 ns in the ECO's view, -0.461 ns at sign-off). A second round on that database's own
-# extraction read -0.298 ns in its view before routing (trial on flow-45's ECO database).
+# extraction read -0.298 ns in its view before routing (trial on flow-45's ECO database). The partition repairs
+# setup in its ECO too, in the same two rounds.
 ECO_ROUNDS_retezat_sfc := 2
+ECO_ROUNDS_sfc_band := 2
 
 # Stages after placement in openroad, one database a stage; the GDS by KLayout from the final DEF
 define backend
