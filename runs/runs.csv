@@ -94,3 +94,14 @@ trial-select-copies,7418ece,retezat_sfc,cts,-0.227,-1.334,-0.025,,,779510,33921,
 trial-select-copies,7418ece,retezat_sfc,grt,-0.843,-107.525,-0.272,0,,782732,34513,worst token3_valid into u2_power[28] (the memory word's expansion); many integrator paths near -0.7 ns (flow-45: -0.966 and -74.0 in all); not routed
 flow-45-eco-round2-trial,3bd17e7,retezat_sfc,eco-repair,-0.298,,0.050,,,,34044,repairs of a second ECO round alone on flow-45's final ECO database (not placed or routed; not kept) on sign-off's extraction of that database (-0.461 ns before): 57 cells sized; worst then u3_power[49] into word_q[10] (renormalization) through one-size cells o21ai_1 and a22oi_1 at 0.46 to 0.48 ns of slew
 flow-45-eco-round2-trial-0.4,3bd17e7,retezat_sfc,eco-repair,-0.231,,0.050,,,,34077,as flow-45-eco-round2-trial with eco_setup_slew 0.4 ns: 33 driver buffers then sizing; worst then sample_shift_q[0] into u3_power[49]
+trial-7640c13,7640c13,retezat_sfc,place,-0.10,,,,,,,integrator select copies with both halves of the memory word expanded before the choice and the sample scaled a stage ahead; trial top build on the partition of flow-44 (figure from the worst-path list to two decimals; summary overwritten by the next trial)
+trial-7640c13,7640c13,retezat_sfc,cts,-0.314,,,,,,,worst u2_carrier[1] into u_sums.previous[14]
+trial-7640c13,7640c13,retezat_sfc,grt,-0.747,-99.463,-0.163,0,,783643,34103,worst g_select[0].leak_copy[0] into u3_power[47]: 1.8 ns in the ripple chain of a 12-bit carry-select block
+trial-4b6260e,4b6260e,retezat_sfc,place,-0.221,-0.488,-0.675,,,,,as trial-7640c13 with the update's sum in a parallel prefix adder; worst u3_power[55] into word_q[18] (renormalization)
+trial-4b6260e,4b6260e,retezat_sfc,cts,-0.883,-9.975,0.008,,,,,worst u3_power[57] into word_q[14]
+trial-4b6260e,4b6260e,retezat_sfc,grt,-1.153,-80.405,-0.403,0,,,,worst u3_power[57] into word_q (renormalization); then u_limiter e5_gain into e6_rise and u_reg_file.leak into the sample shift a stage ahead (-0.64); the update's paths off the worst list
+trial-bfe936c,bfe936c,retezat_sfc,place,-0.055,-0.297,-0.672,,,676568,30223,as trial-4b6260e with the renormalization shifted in stages from the largest and the sample shift back at the update with its select copies (the merged integrator); worst u_estimator.send_sub[0] into gain_val[7]
+trial-bfe936c,bfe936c,retezat_sfc,cts,-0.290,-0.290,-0.002,,,779483,34113,
+trial-bfe936c,bfe936c,retezat_sfc,grt,-0.794,-97.301,-0.463,0,,782705,34705,worst u_limiter.u_linear.octave_q into g_carrier linear (-0.79); u3_power into u_sums.sum_q (-0.78); u_config_sender setting_mark into cfg_data (-0.74); u2_carrier into u_sums.previous (-0.62); integrator update and renormalization off the worst list; not routed
+flow-46,694dc86,sfc_band,grt,-0.579,-22.182,-0.034,0,,,51639,partition with its reset stage from an empty build folder (make signoff; ECO script of 3bd17e7); worst u_canceller.spectrum_old[16] into error_re[11] (flow-44: -0.365)
+flow-46,694dc86,sfc_band,route,-0.885,,-0.070,,0,,51647,sign-off's extraction of the route in the ECO's view (flow's own: -0.362 ns); the ECO then had no setup repair for the partition, so the build was stopped in its ECO and started again from the floorplan as flow-47 with setup repair in two ECO rounds
