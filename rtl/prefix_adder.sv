@@ -12,32 +12,33 @@ module prefix_adder #(
   localparam int LEVELS = $clog2(WIDTH);
 
   // Generate and propagate of each bit, with the carry-in folded into bit 0's generate, then one level for each
-  // doubling of the span. Each level is kept as nets, so that mapping doesn't fold the levels back into a ripple
-  // chain.
-  logic [WIDTH-1:0] half_sum;
-  (* keep *) logic [LEVELS:0][WIDTH-1:0] prefix_g;
-  (* keep *) logic [LEVELS:0][WIDTH-1:0] prefix_p;
+  // doubling of the span, level l in bits l * WIDTH and up. Each level is kept as nets, so that mapping doesn't fold
+  // the levels back into a ripple chain.
+  wire [WIDTH-1:0] half_sum;
+  (* keep *) wire [(LEVELS + 1) * WIDTH - 1:0] prefix_g;
+  (* keep *) wire [(LEVELS + 1) * WIDTH - 1:0] prefix_p;
 
   assign half_sum = a ^ b;
+  assign prefix_g[WIDTH-1:0] = {a[WIDTH-1:1] & b[WIDTH-1:1], (a[0] & b[0]) | (half_sum[0] & carry_in)};
+  assign prefix_p[WIDTH-1:0] = half_sum;
 
-  always_comb begin
-    prefix_g[0] = a & b;
-    prefix_g[0][0] = (a[0] & b[0]) | (half_sum[0] & carry_in);
-    prefix_p[0] = half_sum;
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (i >= (1 << level)) begin
-          prefix_g[level + 1][i] = prefix_g[level][i] | (prefix_p[level][i] & prefix_g[level][i - (1 << level)]);
-          prefix_p[level + 1][i] = prefix_p[level][i] & prefix_p[level][i - (1 << level)];
-        end else begin
-          prefix_g[level + 1][i] = prefix_g[level][i];
-          prefix_p[level + 1][i] = prefix_p[level][i];
-        end
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int SPAN = 1 << level;
+    localparam int BELOW = level * WIDTH;
+    localparam int ABOVE = (level + 1) * WIDTH;
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      if (i >= SPAN) begin : g_combine
+        assign prefix_g[ABOVE + i] = prefix_g[BELOW + i] | (prefix_p[BELOW + i] & prefix_g[BELOW + i - SPAN]);
+        assign prefix_p[ABOVE + i] = prefix_p[BELOW + i] & prefix_p[BELOW + i - SPAN];
+      end else begin : g_pass
+        assign prefix_g[ABOVE + i] = prefix_g[BELOW + i];
+        assign prefix_p[ABOVE + i] = prefix_p[BELOW + i];
       end
     end
   end
 
   // Bit i takes the carry of the group below it
-  assign sum = half_sum ^ {prefix_g[LEVELS][WIDTH-2:0], carry_in};
+  assign sum = half_sum ^ {prefix_g[LEVELS * WIDTH +: WIDTH - 1], carry_in};
 
 endmodule
