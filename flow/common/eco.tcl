@@ -205,7 +205,17 @@ proc slew_violations {} {
     if {$pin eq "NULL"} {
       error "the slew report names $name, which is no pin of a cell"
     }
-    set net [sta::sta_to_db_net [$pin net]]
+    # A port's pin has no net in the timer: take the net of the port by its name
+    set sta_net [$pin net]
+    if {$sta_net eq "NULL"} {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "the slew report names $name, which has no net"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [sta::sta_to_db_net $sta_net]
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -316,7 +326,17 @@ proc slow_drivers {slew target} {
     if {$pin eq "NULL"} {
       error "the slew report names $name, which is no pin of a cell"
     }
-    set net [sta::sta_to_db_net [$pin net]]
+    # A port's pin has no net in the timer: take the net of the port by its name
+    set sta_net [$pin net]
+    if {$sta_net eq "NULL"} {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "the slew report names $name, which has no net"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [sta::sta_to_db_net $sta_net]
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
