@@ -198,7 +198,8 @@ proc slew_violations {} {
     if {![string match "*VIOLATED*" $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    # A slack that rounds to zero is printed without its minus sign
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
       error "cannot read the slew report line '$line'"
     }
     set pin [sta::find_pin $name]
@@ -264,7 +265,7 @@ proc capacitance_violations {} {
     if {![string match "*VIOLATED*" $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
       error "cannot read the capacitance report line '$line'"
     }
     set pin [sta::find_pin $name]
@@ -319,7 +320,8 @@ proc slow_drivers {slew target} {
     if {![string match "*VIOLATED*" $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    # A slack that rounds to zero is printed without its minus sign
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
       error "cannot read the slew report line '$line'"
     }
     set pin [sta::find_pin $name]
