@@ -105,3 +105,4 @@ trial-bfe936c,bfe936c,retezat_sfc,cts,-0.290,-0.290,-0.002,,,779483,34113,
 trial-bfe936c,bfe936c,retezat_sfc,grt,-0.794,-97.301,-0.463,0,,782705,34705,worst u_limiter.u_linear.octave_q into g_carrier linear (-0.79); u3_power into u_sums.sum_q (-0.78); u_config_sender setting_mark into cfg_data (-0.74); u2_carrier into u_sums.previous (-0.62); integrator update and renormalization off the worst list; not routed
 flow-46,694dc86,sfc_band,grt,-0.579,-22.182,-0.034,0,,,51639,partition with its reset stage from an empty build folder (make signoff; ECO script of 3bd17e7); worst u_canceller.spectrum_old[16] into error_re[11] (flow-44: -0.365)
 flow-46,694dc86,sfc_band,route,-0.885,,-0.070,,0,,51647,sign-off's extraction of the route in the ECO's view (flow's own: -0.362 ns); the ECO then had no setup repair for the partition, so the build was stopped in its ECO and started again from the floorplan as flow-47 with setup repair in two ECO rounds
+flow-47,62d870f,sfc_band,grt,-0.579,-22.182,-0.034,0,,,51639,as flow-46 from the floorplan on with setup repair in two ECO rounds (stages to routing on 7 threads, the same figures as flow-46); its first ECO round stopped on the slow-driver search twice (fixed in ddd74ac and 9076f76) and was started again on 12 threads; not finished

@@ -17,6 +17,37 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
+Since the sign-off runs below (flow-44 and flow-45, commit bd96c94) the RTL
+changed at both levels, each change with its reason in its commit, and no
+level of the current RTL has been routed or signed off yet:
+
+- the partition's reset stage (commit 694dc86): `rst_n` reaches one register,
+  `local_rst_n`, whose output resets the partition and opens its clock gates a
+  cycle later, so the partition's SDC now gives the top the 60% of
+  `signoff/sfc_band.toml` on `rst_n` and its pending rows were removed;
+  `sts_ready` rises 259 cycles after the partition's `rst_n` (was 258);
+- the integrator (merge commit 5989e16): the shifts' selects copied for each
+  12-bit block, both halves of the memory word expanded before the choice, the
+  update's sum in a parallel prefix adder (`rtl/prefix_adder.sv`, proved by
+  `tests/check_prefix_adder.sh` in CI), and the renormalization shifted in
+  stages from the largest. Trial top builds on the partition of flow-44 read
+  -0.794 ns at global route (flow-45: -0.966 ns), with the update and
+  renormalization off the worst list (rows `trial-*` of `runs/runs.csv`);
+- the ECO repairs setup at both levels in two rounds, the second on sign-off's
+  extraction of the first round's routed database (commits 3bd17e7, 62d870f),
+  with driver buffering from 0.4 ns of slew (59e4d16). On flow-45's ECO
+  database a second round's repairs read -0.231 ns in the ECO's view, from
+  -0.461 ns at sign-off (row `flow-45-eco-round2-trial-0.4`).
+
+`make signoff` was started from an empty build folder. The partition of that
+build (run flow-47, partition stages to routing on 7 threads) reached its ECO;
+the first ECO round stopped twice on the slow-driver search (a port's pin and a
+slack printed as 0.00), both fixed (commits ddd74ac and 9076f76), and the
+partition's ECO was started again on 12 threads. The earlier build flow-46
+routed the same partition to -0.885 ns on sign-off's extraction without setup
+repair in its ECO. The top of the current RTL has not been placed in that
+build. All figures below are of flow-44 and flow-45.
+
 Both levels were implemented from synthesis in one build folder: the
 partition as run flow-44 and the top on it as run flow-45
 (`runs/flow_partition_flow44.rst`, `runs/flow_top_flow45.rst`). The top's
@@ -109,7 +140,7 @@ Closed:
   sign-off because its reference register for the port budgets lies inside
   band D (`tests/flat_timing/README.md`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
-  checks): 24 of 24 from a fresh clone with an empty HOME at commit bd96c94
+  checks at that commit, 26 now with the prefix adder proof and its failing case): 24 of 24 from a fresh clone with an empty HOME at commit bd96c94
   (NUM_CORES=6, 48 minutes), as before at dac61b6 and 91ab795: the floorplan
   and scan targets, the log unit's proof, the band D domain audit, the
   four-state runs in Icarus, the scan flush of the placed partition, the
@@ -144,16 +175,13 @@ Open:
   the memory word's expansion (`token3_valid` into `u2_power`), and many
   integrator paths lie near -0.7 ns, so the change alone is not expected to
   close the top (rows `trial-select-copies` of `runs/runs.csv`, commit
-  7418ece).
-- The partition's `rst_n` budget: its SDC gives the top 30% of the period on
-  `rst_n`, against the 60% that `signoff/sfc_band.toml` holds every port to, since
-  the 30 clock gate enables that `rst_n` now drives miss by 0.99 ns at 60% (flow
-  extraction of flow-44, commit 7eb1be6). A register inside the partition that keeps the
-  internal reset one cycle longer and opens the gates from its own output would
-  take `rst_n` off those paths, but static timing still follows its clear
-  pin's arc to the gates, so that needs a false path from `rst_n` through that
-  register with a proof; it was not built. The top's `levels` item stays open
-  with it.
+  7418ece). The merged integrator changes and the two ECO rounds (above) are
+  not yet routed.
+- The partition's `rst_n` budget is met in the RTL and SDC since commit
+  694dc86 (static timing takes no arc through a register's clear pin, so
+  `rst_n` reaches only the reset stage's recovery check: +2.31 ns at placement
+  of flow-47); the partition with it is not yet signed off, and the top's
+  `levels` item stays open until it is.
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
   marks two gates inside the partition at cumulative ratios of 217.8 and 204.5
   against 200 (at (373.5, 880.5) and (51.2, 832.2) um in the partition), on
@@ -220,6 +248,6 @@ signs the design off.
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
 | `upf/` | power intent |
-| `tests/` | the project's own checks (floorplan, log unit proof, domain audit, four-state runs, scan flush, flat timing, layout measurements) and their cases |
+| `tests/` | the project's own checks (floorplan, log unit proof, prefix adder proof, domain audit, four-state runs, scan flush, flat timing, layout measurements) and their cases |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, design review, integration notes |
