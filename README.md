@@ -140,7 +140,7 @@ Closed:
   sign-off because its reference register for the port budgets lies inside
   band D (`tests/flat_timing/README.md`).
 - The project's own checks, each with a failing case, in CI (`make ci`, 24
-  checks at that commit, 26 now with the prefix adder proof and its failing case): 24 of 24 from a fresh clone with an empty HOME at commit bd96c94
+  checks at that commit, 26 now with the prefix adder proof and its failing case; 26 of 26 from a fresh clone with an empty HOME at commit 106f179, NUM_CORES=12): 24 of 24 from a fresh clone with an empty HOME at commit bd96c94
   (NUM_CORES=6, 48 minutes), as before at dac61b6 and 91ab795: the floorplan
   and scan targets, the log unit's proof, the band D domain audit, the
   four-state runs in Icarus, the scan flush of the placed partition, the
