@@ -1,6 +1,6 @@
 # Full build and sign-off of both levels
 
-.PHONY: signoff signoff-band signoff-top signoff-scripts signoff-readouts
+.PHONY: signoff signoff-band signoff-top signoff-scripts signoff-readouts signoff-antennas
 
 # Further options of signoff run, such as --record to renew the levels' rows of runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -34,6 +34,10 @@ signoff-readouts: signoff-band signoff-top
 	$(MAKE) --no-print-directory ir-maps IR_LEVEL=sfc_band
 	$(MAKE) --no-print-directory ir-maps IR_LEVEL=retezat_sfc
 
+# The stricter antenna deck on both levels' GDS, which sign-off does not run
+signoff-antennas: band-final top-final
+	$(MAKE) --no-print-directory antenna-strict
+
 # Every level from the committed files to GDS, sign-off at both levels and the project's checks. Sign-off exits 0
 # on SIGNOFF OPEN, when all that fails is listed, and 1 on SIGNOFF FAIL, which stops here; make -k runs the rest.
-signoff: signoff-band signoff-top signoff-scripts signoff-readouts
+signoff: signoff-band signoff-top signoff-scripts signoff-readouts signoff-antennas
