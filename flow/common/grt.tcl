@@ -47,6 +47,44 @@ if {[info exists partition_instances]} {
   puts "Antennas: $guarded diodes beside the partitions' pins"
 }
 
+# Put a diode beside each input port that is no clock source, inside the level, so that the wires of whoever joins
+# the pin reach a diode through the pin's own layer. At the top, the diode that guarded band A's input gain_val[5]
+# stood 42 um from the pin and joined the net only through Metal5, so the top's Metal4 piece and the partition's
+# wires on Metal1 to Metal4 (cumulative ratio 247.3 on the hold buffer's gate, against 200) reached no diode in the
+# stricter antenna deck (top GDS of flow-51). The partition's own checks cannot see the wires the top adds.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_diode]
+set core [$block getCoreArea]
+set guarded 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [lsearch -exact $clock_sources [$bterm getName]] >= 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode port_diode_$guarded]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+  incr guarded
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "Antennas: $guarded diodes beside the input ports"
+
 # Take capacity off each layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
