@@ -29,8 +29,21 @@ Views
    * - Netlists, databases, GDS
      - ``build/<level>/``
 
-The partition's timing views are written from its placed database until the
-partition is routed, so they are estimates.
+The partition's timing views are written from its routed database with
+extracted parasitics and the propagated clock tree, one corner a session.
+
+Antenna protection
+------------------
+
+Every input port of the block that is no clock source has an
+``sg13g2_antennanp`` diode beside its pin, inside the block, and so has every
+input of the partition ``sfc_band``, so that the wires that join the pin from
+outside reach a diode within the block's own routing.
+The block's abstract carries no antenna values, so a chip-level antenna repair
+does not see the gates behind the pins; check the chip's GDS with a deck that
+counts a diode only where a wire at or below the level in question joins it
+(``tests/antenna_strict``). The clock inputs ``clk`` and ``reg_clk`` have no
+diode: protect their nets at the chip.
 
 Supplies and power-up
 ---------------------

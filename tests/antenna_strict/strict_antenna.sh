@@ -22,6 +22,9 @@ done
 fail() { echo "strict_antenna: FAIL: $*"; exit 1; }
 [ -n "$gds" ] && [ -n "$top" ] && [ -n "$out" ] || fail "--gds, --top and --out are required"
 [ -f "$gds" ] || fail "no GDS at $gds"
+# The deck writes no report to a relative path, so both paths are made absolute
+gds=$(realpath "$gds")
+out=$(realpath -m "$out")
 command -v klayout > /dev/null || fail "klayout is not on the PATH"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -48,5 +51,6 @@ if ! timeout "$timeout" klayout -b -r "$out/strict.drc" -rd input="$gds" -rd top
   fail "klayout stopped or timed out after $((SECONDS - start)) s (log $out/antenna.log)"
 fi
 grep -q "Executing rule Ant.i" "$out/antenna.log" || fail "the deck did not reach its last rule (log $out/antenna.log)"
+[ -s "$out/antenna.lyrdb" ] || fail "the deck wrote no report at $out/antenna.lyrdb"
 echo "strict_antenna: deck ran in $((SECONDS - start)) s"
 python3 "$here/summary.py" "$out/antenna.lyrdb" --limit "$limit" --out "$out/summary.txt"
