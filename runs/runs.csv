@@ -134,3 +134,19 @@ flow-51,86d82ef,retezat_sfc,route,-0.595,-17.399,-0.571,,0,774560,34153,sign-off
 flow-51,86d82ef,retezat_sfc,eco-1,0.062,0.000,0.052,,0,780600,34553,
 flow-51,86d82ef,retezat_sfc,eco,0.051,0.000,0.050,,0,780729,34559,second round on sign-off's extraction of the first round's database (-0.094 ns there)
 flow-51,86d82ef,retezat_sfc,signoff,0.047,,0.050,,0,780729,34554,"SIGNOFF PASS (30 checks; runs/signoff_top_flow51.txt): drc clean, setup +0.047 ns slow, hold +0.050 ns, IR VDD 0.61%, 285.3 mW, gatesim 24 of 24, clocks (skew 0.48 ns, port skew 0.23 ns), levels on flow-48's PASS"
+trial-port-diodes,8891174,sfc_band,eco,0.082,0.000,0.051,,0,890462,51787,"flow-48's placement and tree with a diode beside each of the 83 non-clock inputs (grt.tcl, then uncommitted), 5 threads; global route -0.512 ns against flow-48's -0.579; same final DEF as flow-52"
+trial-port-diodes,8891174,retezat_sfc,eco,0.051,0.000,0.050,,0,781261,34688,"top on the trial partition, 5 threads, 180 port diodes; same final netlist and DEF as flow-52; the stricter antenna deck at 5 threads marked no gate on its GDS"
+flow-52,8891174,sfc_band,place,-0.030,-0.048,-0.683,,,819468,48823,"make -k signoff NUM_CORES=10 SIGNOFF_FLAGS=--record from an empty build folder, 23:40 to 02:26 (165 min); placement and tree as flow-48"
+flow-52,8891174,sfc_band,cts,-0.003,-0.003,0.016,,,888577,51578,
+flow-52,8891174,sfc_band,grt,-0.512,-19.937,-0.036,0,,889317,51714,83 diodes beside the input ports
+flow-52,8891174,sfc_band,route,-0.512,-19.937,-0.036,,0,889317,51714,global-route parasitics; no antenna net
+flow-52,8891174,sfc_band,eco-1,0.100,0.000,0.050,,0,890446,51786,first ECO round on sign-off's extraction of the route
+flow-52,8891174,sfc_band,eco,0.082,0.000,0.051,,0,890462,51787,second ECO round: 1 cell changed
+flow-52,8891174,sfc_band,signoff,0.083,,0.046,,0,890462,51787,"SIGNOFF PASS (28 checks; runs/signoff_sfc_band_flow52.txt): setup +0.083 ns slow, hold +0.046 ns, IR 0.10%, 59.8 mW, coverage 97.9/95.0, mutants 96.7%/90.0%; stricter antenna deck: no gate marked"
+flow-52,8891174,retezat_sfc,place,-0.686,-6.486,-0.616,,,678165,30222,top on flow-52's partition
+flow-52,8891174,retezat_sfc,cts,-0.656,-5.704,0.010,,,769948,33322,
+flow-52,8891174,retezat_sfc,grt,-0.840,-78.871,-0.194,0,,774166,34097,"180 diodes beside the input ports, 595 beside the partitions' pins; u2_carrier into u_sums.previous as before"
+flow-52,8891174,retezat_sfc,route,-0.698,-24.650,-0.642,,0,775250,34296,3 antenna rounds
+flow-52,8891174,retezat_sfc,eco-1,0.053,0.000,0.052,,0,781204,34687,
+flow-52,8891174,retezat_sfc,eco,0.051,0.000,0.050,,0,781261,34688,
+flow-52,8891174,retezat_sfc,signoff,0.016,,0.050,,0,781261,34683,"SIGNOFF PASS (30 checks; runs/signoff_top_flow52.txt): setup +0.016 ns slow, hold +0.050 ns, drc clean, IR VDD 0.61%, 285.5 mW, clocks (skew 0.41 ns, port skew 0.21 ns, slew 100 ps); flat timing func slow -0.016 ns (runs/flat_timing_flow52.txt); stricter antenna deck at 14 threads: 2 gates at 200.4 and 200.1, within 220"

@@ -9,7 +9,7 @@ estimator that caps each carrier's gain at isolation minus a margin, the
 register port and the power sequencer of band D, whose supply the board
 switches off. The design uses 13 SRAMs of the kit.
 
-![Top final database, band D at the north, cells and fill only (run flow-51, after the second ECO)](runs/retezat_sfc_final.png)
+![Top final database, band D at the north, cells and fill only (run flow-52)](runs/retezat_sfc_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
@@ -17,54 +17,36 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-State after commit 0061c0e, the last change to the flow and the checks. Both
-levels of the current RTL were built from an empty build folder, with the make
-rules of `make signoff` and no stamp written by hand
-(`runs/flow_build_flow48_49.rst`):
+State after commit 20f01c2, the last change to the flow and the checks.
+Figures come from run flow-52: `make -k signoff NUM_CORES=10
+SIGNOFF_FLAGS=--record` at commit 8891174, from an empty build folder, in one
+piece (165 minutes; `runs/flow_build_flow52.rst`). Commit 20f01c2 changes only
+the stricter antenna check's script after that run, and the integration notes.
 
-- **Partition: signed off.** Run flow-48 ends in `SIGNOFF PASS` (29 checks,
-  `runs/signoff_sfc_band_flow48.txt`): setup +0.051 ns at the slow corner,
-  hold +0.047 ns at the fast corner, drc, lvs, IR and gatesim all pass. A
-  second build, `make signoff` from another empty folder (run flow-50, commit
-  27b474d, 8 threads), gave the same final netlist and the same sign-off
-  figures, again `SIGNOFF PASS`. Its top was stopped at detailed routing to
-  free the cores for the grid repair below.
-- **Top: signed off.** Run flow-51 ends in `SIGNOFF PASS` (30 checks,
-  `runs/signoff_top_flow51.txt`), among them levels (the partition's run
-  above), slack at every mode and corner (setup +0.047 ns, hold +0.050 ns),
+- **Partition: signed off.** `SIGNOFF PASS` (28 checks,
+  `runs/signoff_sfc_band_flow52.txt`): setup +0.083 ns at the slow corner,
+  hold +0.046 ns, drc, lvs, IR and gatesim all pass.
+- **Top: signed off.** `SIGNOFF PASS` (30 checks,
+  `runs/signoff_top_flow52.txt`), among them levels (the partition's run
+  above), slack at every mode and corner (setup +0.016 ns, hold +0.050 ns),
   drc, lvs, IR, gatesim, clocks, electrical, power, coverage and mutants.
-  Flow-51 is flow-49 with the grid repaired. Flow-49's sign-off
-  (`runs/signoff_top_flow49.txt`) failed only drc: 28 TM1.b markers of the
-  top's grid in the channel between band C and band D.
+- **The project's checks** in the same run: the scan flush of the
+  partition's 8 chains and the top's 20, the domain audit of the routed top,
+  the four-state band D runs on the final top netlist, flat timing, layout
+  figures and IR maps, all committed under `runs/`. The last target, the
+  stricter antenna check, failed in the run because its deck wrote no report
+  to the relative path that make gave it; with the script repaired (commit
+  20f01c2) it passes on flow-52's GDS of both levels.
 
-Both levels end in `SIGNOFF PASS`, on the partition of flow-48 and the top of
-flow-51 in one build folder (`build/signoff/*/report.json` of those runs;
-figures in `runs/signoff.csv`).
+Flow change since flow-48 and flow-51 (commit 8891174): a diode beside each
+input port that is no clock source, inside each level, before global routing
+(83 in the partition, 180 in the top). On flow-51's top GDS the stricter
+antenna deck had marked the hold buffer behind band A's `gain_val[5]` at a
+cumulative ratio of 247.3: the top's diode for that pin stood 42 um away and
+joined the net only through Metal5. Flow-52's top passes that deck.
 
-Flow changes since the sign-off runs of flow-44 and flow-45, each with its
-reason in its commit:
-
-- The top's clock nets route on Metal4 and above and are estimated at
-  Metal4's resistance and capacitance (commit 3a0341d). The east trunk is
-  one wire of about 2.2 mm across the channel between the partitions. It
-  read 1.2 ns at the placement estimate that balances the tree, but 0.4 or
-  1.0 ns at global route, by the layers the router chose. The registers'
-  arrivals at global route then spread from 2.0 to 4.7 ns. With the change
-  they lie within 3.3 to 3.7 ns, and flow-49's tree within 3.17 to 3.40 ns
-  at the placement estimate.
-- The top's grid no longer leaves TopMetal1 pieces in the channels between
-  stacked partitions (commit 86d82ef). This is the drc repair for flow-49.
-- `make signoff` runs the top's sign-off after the partition's, whose run the
-  top's levels and lvs checks read (commit 27b474d).
-- The top's VDD_D taps moved with the partition's height (+11.34 um). They
-  were printed again by `flow/retezat_sfc/power_taps.tcl`.
-- The scan flush follows scan_en's repeater chains to any depth. There are
-  more than 20 buffers on the routed top (commit f2dba67).
-
-The ECO's two rounds, with setup repair at both levels, took sign-off's
-extraction of the routed partition from -0.885 ns to +0.051 ns. For the
-routed top they took it from -1.346 ns to -0.094 ns after the first round,
-and to +0.046 ns at sign-off after the second.
+Flow-48 (partition, commit 3a0341d) and flow-51 (top, commit 86d82ef) were
+the previous `SIGNOFF PASS` runs, at setup +0.051 ns and +0.047 ns.
 
 The table gives each figure with the run (`runs/runs.csv`) and commit that
 made it. Placement slacks are at the slow corner with ideal clocks, placement
@@ -73,35 +55,26 @@ with its own extraction at each corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency | at most 84 samples, equal on all bands | 82 samples on every band | sign-off of both levels, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Throughput | one sample a band every 20 cycles | 20.00 cycles | sign-off of both levels, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | sign-off of both levels, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Gate-level bench | every run on both netlists | 24 of 24 items at each level: both netlists from three random starts and all ones | sign-off, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Coverage | 90% of lines and branches | partition 97.9% and 95.0%; top 98.9% and 96.8% | sign-off, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 18 (96.7%, 90.0%); top 28 and 16 (93.3%, 80.0%) (`runs/mutant_survivors.rst`) | sign-off, flow-48 (3a0341d) and flow-51 (86d82ef) |
-| Partition cells | 18,000 placed, TAPS 3 to 5 | 48,823 placed at TAPS 3 (2.7 times), 51,726 final | flow-48, 7b10467 |
-| Top's own cells | 11,000 placed | 30,222 placed, 34,554 final | flow-51, 86d82ef |
-| Partition utilization | 54% | 53.4% placed, 57.0% routed | flow-48, 7b10467 |
-| Partition placed WNS | -0.36 ns or better | -0.030 ns | flow-48, 7b10467 |
-| Top placed WNS | -0.36 ns or better | -0.686 ns, u2_carrier into u_sums.previous (the accumulator's 32-way read); closed by the ECO | flow-51, 86d82ef |
-| Partition routed setup / hold | met at every corner | +0.051 ns / +0.047 ns; typical +1.389 ns, fast +1.852 ns | partition sign-off, flow-48, 3a0341d |
-| Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.10% (1.20 mV); 59.7 mW; the stricter antenna deck marks no gate | partition sign-off, flow-48, 3a0341d |
-| Top global route | no overflow in the columns | no overflow reported by the router; the map's edge estimate has 119 gcells over 100% on Metal3 in the east column (`runs/retezat_sfc_congestion.png`) | flow-49, 3a0341d |
-| Top routed setup / hold | met at every corner | +0.047 ns / +0.050 ns (typical +1.385 ns, fast +2.086 ns); flat timing across the hierarchy (`runs/flat_timing_flow51.txt`) flat timing agrees on setup (+0.047 ns, send_sub into gain_val) and reads +0.031 ns of hold at out_d_im[0] by its reference register | top sign-off, flow-51, 86d82ef |
-| Top electrical | within the Liberty limits | pass | top sign-off, flow-51, 86d82ef |
-| Top clocks | sign-off's skew and slew limits | pass; clk latency 3.04 ns at the slow corner, skew 0.48 ns, port skew 0.23 ns, clock slew 107 ps | top sign-off, flow-51, 86d82ef |
-| Top IR drop | at most 1.0% | VDD 0.61% (7.31 mV), VDD_D 0.16% (1.97 mV), VSS 0.25% (3.00 mV); maps in `runs/ir/` | top sign-off, flow-51, 86d82ef |
-| Top power | | 285.3 mW | top sign-off, flow-51, 86d82ef |
-| Top DRC, LVS | clean | clean (flow-49: 28 TM1.b markers of the grid, repaired in commit 86d82ef) | top sign-off, flow-51, 86d82ef |
-
-The project's own checks ran on the final databases of flow-48 and flow-51
-(`make signoff-scripts`, and the read-outs' make targets on the two sign-off
-runs): the scan flush of the partition's 8 chains and of all 20 chains of the
-top (2,178 cycles on the longest), the domain audit of the routed top (65
-outputs and 84 inputs of band D), the four-state band D runs on the final top
-netlist, the layout figures (`runs/measure/layout_retezat_sfc_flow51.md`),
-flat timing (`runs/flat_timing_flow51.txt`) and the IR maps (`runs/ir/`). They
-passed on flow-49 as well.
+| Latency | at most 84 samples, equal on all bands | 82 samples on every band | sign-off of both levels, flow-52 (8891174) |
+| Throughput | one sample a band every 20 cycles | 20.00 cycles | sign-off of both levels, flow-52 (8891174) |
+| Bench runs | every run passes | 12 of 12; in closed_loop band A reaches 30 dB at frame 2,130 and band C at 1,675, and band B (-30 dB coupling) peaks at 176 under its cap of 242 | sign-off of both levels, flow-52 (8891174) |
+| Gate-level bench | every run on both netlists | 24 of 24 items at each level: both netlists from three random starts and all ones | sign-off, flow-52 (8891174) |
+| Coverage | 90% of lines and branches | partition 97.9% and 95.0%; top 98.9% and 96.8% | sign-off, flow-52 (8891174) |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 18 (96.7%, 90.0%); top 28 and 16 (93.3%, 80.0%) (`runs/mutant_survivors.rst`) | sign-off, flow-52 (8891174) |
+| Partition cells | 18,000 placed, TAPS 3 to 5 | 48,823 placed at TAPS 3 (2.7 times), 51,784 final | flow-52, 8891174 |
+| Top's own cells | 11,000 placed | 30,222 placed, 34,683 final | flow-52, 8891174 |
+| Partition utilization | 54% | 53.4% placed, 57.0% routed | flow-52, 8891174 |
+| Partition placed WNS | -0.36 ns or better | -0.030 ns | flow-52, 8891174 |
+| Top placed WNS | -0.36 ns or better | -0.686 ns, u2_carrier into u_sums.previous (the accumulator's 32-way read); closed by the ECO | flow-52, 8891174 |
+| Partition routed setup / hold | met at every corner | +0.083 ns / +0.046 ns | partition sign-off, flow-52, 8891174 |
+| Partition DRC, LVS, antenna, IR, power | clean; drop within the limit | clean; IR 0.10% (1.21 mV); 59.8 mW; the stricter antenna deck marks no gate | partition sign-off and `make antenna-strict`, flow-52, 8891174 and 20f01c2 |
+| Top global route | no overflow in the columns | no overflow reported by the router | flow-52, 8891174; congestion map of flow-49 (`runs/retezat_sfc_congestion.png`) |
+| Top routed setup / hold | met at every corner | +0.016 ns / +0.050 ns; flat timing across the hierarchy (`runs/flat_timing_flow52.txt`) reads -0.016 ns of setup in func at the slow corner on a scan data pin (Open, below) and +0.018 ns of hold at out_d_im[0] by its reference register | top sign-off, flow-52, 8891174 |
+| Top electrical | within the Liberty limits | pass | top sign-off, flow-52, 8891174 |
+| Top clocks | sign-off's skew and slew limits | pass; clk latency 3.02 ns at the slow corner, skew 0.41 ns, port skew 0.21 ns, clock slew 100 ps | top sign-off, flow-52, 8891174 |
+| Top IR drop | at most 1.0% | VDD 0.61% (7.33 mV), VDD_D 0.16% (1.97 mV), VSS 0.25% (2.99 mV); maps in `runs/ir/` | top sign-off, flow-52, 8891174 |
+| Top power | | 285.5 mW | top sign-off, flow-52, 8891174 |
+| Top DRC, LVS, antenna | clean | clean; the stricter antenna deck marks two gate polygons at 200.4 and 200.1, under the allowance of 220 | top sign-off and `make antenna-strict`, flow-52, 8891174 and 20f01c2 |
 
 Closed:
 
@@ -113,31 +86,30 @@ Closed:
 - Constraints for every mode; the flow of both levels from synthesis to GDS,
   one database a stage, with two scripted ECO rounds at each level on
   sign-off's extraction of the routed database.
-- The partition: `SIGNOFF PASS` (flow-48), and the same figures again from
-  `make signoff` in an empty folder (flow-50). Its `rst_n` budget (60% of the
-  period to the top) is met since the reset stage of commit 694dc86. Static
-  timing takes no arc through a register's clear pin, so `rst_n` reaches only
-  the reset stage's recovery check.
-- The top: `SIGNOFF PASS` (flow-51). Its setup is +0.047 ns at sign-off (flow-45: -0.461 ns),
-  after the integrator changes of merge 5989e16, the clock tree on upper
-  metal and the ECO's setup repair.
+- `make signoff` in one piece from an empty build folder (flow-52): both
+  levels to GDS, `SIGNOFF PASS` at both, the project's checks and read-outs.
+- The stricter antenna deck of `signoff help closing`, which sign-off does not
+  run: now a project check (`make antenna-strict`, in `make signoff`; its cases
+  in CI). Flow-51's top gate at 247.3 is gone with the port diodes.
+- The partition's `rst_n` budget (60% of the period to the top), met since the
+  reset stage of commit 694dc86. Static timing takes no arc through a
+  register's clear pin, so `rst_n` reaches only the reset stage's recovery
+  check.
 - The random-start gate-level miss (review row S5): the partition's clock gates
   open during reset (commit 2b9504e), and the gate-level runs of both levels
   from random starts pass on both netlists.
-- The top's global route without overflow (review row R4), flow-49 and flow-51.
-- The stricter antenna deck of `signoff help closing` (not run by sign-off):
-  no marker on the partition's GDS of flow-48, where flow-44 had two gates at
-  ratios of 217.8 and 204.5. On the top's GDS it marks two gates (Open, below).
+- The top's global route without overflow (review row R4), flow-49 to flow-52.
 - The output hold figure of flat timing: it reads less than sign-off because
   its reference register for the port budgets lies inside band D
   (`tests/flat_timing/README.md`).
-- The project's own checks, each with a failing case, in CI (`make ci`, 26
-  checks): 26 of 26 from a fresh clone with an empty HOME at commit 9b34984
-  (NUM_CORES=6, 35 minutes) and at commits 86d82ef (NUM_CORES=4) and 5f362b0 (NUM_CORES=14, 23 minutes). They cover the floorplan and scan targets,
-  the log unit's and the prefix adder's proofs, the band D domain audit, the
-  four-state runs in Icarus, the scan flush of the placed partition and the
-  congestion map's failures. Coverage and mutants of both levels also run in
-  CI.
+- The project's own checks, each with a failing case, in CI (`make ci`, 27
+  checks). They cover the floorplan and scan targets, the log unit's and the
+  prefix adder's proofs, the band D domain audit, the four-state runs in
+  Icarus, the scan flush of the placed partition, the congestion map's
+  failures and the stricter antenna check's cases. Coverage and mutants of
+  both levels also run in CI. Before the stricter antenna check was added,
+  26 of 26 passed from a fresh clone with an empty HOME at commit 5f362b0
+  (NUM_CORES=14, 23 minutes).
 - RTL freeze at commit b846373. Changes since, each with its reason in its
   commit: the limiter's rise rule (failing bench run closed_loop, commit
   6cc3712); the log unit's prefix first stage (top sign-off's worst path on
@@ -156,30 +128,28 @@ Closed:
 
 Open:
 
-- A stricter copy of the kit's antenna deck (`signoff help closing`; sign-off
-  does not run it) marks two gates on the top's GDS of flow-49 and of flow-51 alike, each without
-  a diode on its net: one inside band A at (2176.0, 804.3) um at a cumulative
-  ratio of 247.3 (Metal4 alone 195.0), and one in the east column at
-  (2306.8, 1781.5) um at 200.2, against the limit of 200. `signoff help
-  closing` lets a ratio up to 220 stand with this deck, so the first is a
-  fault by that reading and the second is listed all the same.
-- `make signoff` has not run in one piece through the top. Run flow-50 (`make
-  signoff` from an empty folder, commit 27b474d) signed the partition off with
-  flow-48's figures, and its top was stopped at detailed routing. Flow-49 and
-  flow-51 were built and signed with the same make rules, one target at a
-  time, in one build folder. On this machine a build from an empty folder takes
-  about 1 hour 45 minutes: the partition 36 minutes on 12 threads, the top 61
-  minutes on 8. The sign-off runs take about 20 minutes for the partition and
-  25 for the top.
+- Flat timing reads -0.016 ns of setup in func mode at the slow corner
+  (flow-52), where sign-off, timing the partition by its views, passes. The
+  path runs from the sequencer's `run` register through an input hold and the
+  top's repeaters into band D's `scan_in[7]`, whose input buffer
+  (`sg13g2_buf_1`) drives 0.29 pF to the chain head's scan data pin `SCD` at
+  1.85 ns of slew. The flop selects `SCD` only while `scan_en` is 1, and in
+  shift mode the path has 14.0 ns of slack; that is a reading, not a proof,
+  and no exception was written. In flow-48 the partition's ECO had buffered
+  that input; in flow-52 it did not.
+- The top's setup margin at sign-off is +0.016 ns (flow-51: +0.047 ns); the
+  ECO sizes to +0.05 ns in its own view. The worst paths before the ECO are
+  in the isolation estimator: the integrator's `u2_carrier` into the
+  accumulator's `previous` read, and the limiter's linear gain. They miss by
+  up to 0.84 ns at global route.
+- The stricter antenna deck read the top's GDS differently at two thread
+  counts: no gate at 5 threads on the trial build, two gate polygons at 200.4
+  and 200.1 at 14 threads on flow-52, from the same DEF. The cause was not
+  found; the higher reading stands in the table.
 - With the clock gates open during reset, a missing reset on a gated register
   whose next state in reset is its reset value no longer shows in any run
   (partition mutant 96, `runs/mutant_survivors.rst`). It survives again in
-  the partition's sign-off of flow-48, with mutants 13 and 109.
-- The top's setup margin is thin: the ECO sizes to +0.05 ns. Its worst paths
-  after the ECO are in the isolation estimator: `send_sub` into `gain_val`,
-  the limiter's linear gain (`octave_q` into the 16 carriers' `linear`) and
-  the integrator's update. Before the ECO they miss by up to 0.64 ns at
-  global route.
+  the partition's sign-off of flow-52, with mutants 13 and 109.
 - The partition places 2.7 times the planned 18,000 cells and the top's own
   logic 2.7 times the planned 11,000; the multipliers alone take about 22,000
   cells of the partition in this library. The top's core is 2,379 x 4,362 um
@@ -197,8 +167,9 @@ Open:
 | `make band-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level, one database a stage under `build/` |
 | `make band-final band-views`, `make top-final` | clock tree, global and detailed routing, the ECO on sign-off's extraction, final database and GDS of each level, and the partition's views |
 | `make congestion-map`, `make ir-maps`, `make flat-timing` | pictures of the global route's congestion and of sign-off's IR drop, and flat timing across the hierarchy |
-| `make signoff` | both levels to GDS, `signoff run` at each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), the project's own checks on the final databases, and flat timing, layout figures and IR maps from sign-off's results |
-| `make pictures`, `make pictures-final` | layout pictures of the placed and of the final databases into `runs/` (now of flow-48 and flow-51) |
+| `make antenna-strict` | the stricter antenna deck on both levels' GDS (`tests/antenna_strict`) |
+| `make signoff` | both levels to GDS, `signoff run` at each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), the project's own checks on the final databases, flat timing, layout figures and IR maps from sign-off's results, and the stricter antenna check |
+| `make pictures`, `make pictures-final` | layout pictures of the placed and of the final databases into `runs/` (final pictures now of flow-52, placement pictures of flow-48 and flow-51, which flow-52 shares) |
 | `python3 scripts/gen_constants.py rtl/sfc_pkg.sv` | regenerates the filterbank and estimator constants |
 
 `build/` is a link to a cache folder and is never committed. Stages are redone
@@ -224,6 +195,6 @@ signs the design off.
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
 | `upf/` | power intent |
-| `tests/` | the project's own checks (floorplan, log unit proof, prefix adder proof, domain audit, four-state runs, scan flush, flat timing, layout measurements) and their cases |
+| `tests/` | the project's own checks (floorplan, log unit proof, prefix adder proof, domain audit, four-state runs, scan flush, flat timing, layout measurements, stricter antenna check) and their cases |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, design review, integration notes |
