@@ -107,9 +107,8 @@ Closed:
   prefix adder's proofs, the band D domain audit, the four-state runs in
   Icarus, the scan flush of the placed partition, the congestion map's
   failures and the stricter antenna check's cases. Coverage and mutants of
-  both levels also run in CI. Before the stricter antenna check was added,
-  26 of 26 passed from a fresh clone with an empty HOME at commit 5f362b0
-  (NUM_CORES=14, 23 minutes).
+  both levels also run in CI: 27 of 27 from a fresh clone with an empty HOME
+  at commit be6a65e (NUM_CORES=14, 22 minutes).
 - RTL freeze at commit b846373. Changes since, each with its reason in its
   commit: the limiter's rise rule (failing bench run closed_loop, commit
   6cc3712); the log unit's prefix first stage (top sign-off's worst path on
