@@ -80,7 +80,8 @@ Closed:
 
 - The specification, interface, review table and integration notes; the
   reference model; the full RTL at full size (four partitions, 13 SRAMs); the
-  self-checking testbench (12 runs, 33 to 40 s with `tb/run.sh`).
+  self-checking testbench (12 runs with `tb/run.sh`; 12 of 12 pass in sign-off's
+  bench check of flow-52).
 - The closed-loop gain (review rows R11 and S3): the limiter raises a carrier's
   gain at most once in 16 evaluations, with three steps of room under its cap.
 - Constraints for every mode; the flow of both levels from synthesis to GDS,
@@ -140,7 +141,7 @@ Open:
   ECO sizes to +0.05 ns in its own view. The worst paths before the ECO are
   in the isolation estimator: the integrator's `u2_carrier` into the
   accumulator's `previous` read, and the limiter's linear gain. They miss by
-  up to 0.84 ns at global route.
+  up to 0.84 ns at flow-52's global route (8891174).
 - The stricter antenna deck read the top's GDS differently at two thread
   counts: no gate at 5 threads on the trial build, two gate polygons at 200.4
   and 200.1 at 14 threads on flow-52, from the same DEF. The cause was not
