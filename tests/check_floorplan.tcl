@@ -52,7 +52,9 @@ set targets [dict create \
 set target [dict get $targets $level]
 
 puts "Settings of $settings"
-expect {$max_routing_layer eq [dict get $target max_layer]} "signals route up to $max_routing_layer"
+set tech [[ord::get_db] getTech]
+expect {[[$tech findLayer $max_routing_layer] getRoutingLevel] <= [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]} \
+  "signals route up to $max_routing_layer, at most [dict get $target max_layer]"
 expect {$memory_orientation eq "R0"} "memories are placed $memory_orientation"
 expect {$memory_pin_side eq "south"} "memory pins face $memory_pin_side"
 expect {[lsort -integer [dict keys $scan_chains]] eq [dict get $target chains]} "scan chains [dict keys $scan_chains]"
@@ -256,7 +258,7 @@ expect {[llength $wrong_side] == 0} "$placed_pins signal pins on their edges [lr
 expect {[llength $wrong_layer] == 0} "signal pins on their layers [lrange $wrong_layer 0 4]"
 
 # Routing layers of any signal wire already drawn
-set top_level [[[[ord::get_db] getTech] findLayer [dict get $target max_layer]] getRoutingLevel]
+set top_level [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel]
 set high 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -268,7 +270,7 @@ foreach net [$block getNets] {
     }
   }
 }
-expect {$high == 0} "no signal wire above [dict get $target max_layer]"
+expect {$high == 0} "no signal wire above $max_routing_layer"
 
 # Scan chains: trace each from its scan_in port through the flops' scan inputs to its scan_out port, looking
 # through the buffers that repair inserts

@@ -51,7 +51,11 @@ set anchor_groups {sequencer {u_bandd_sequencer.* bandd_sequencer_rst_n* u_reg_f
 # Routing
 set min_routing_layer Metal2
 set clock_min_routing_layer Metal4
-set max_routing_layer TopMetal2
+# Signals stop at TopMetal1. TopMetal2 holds the 16 um supply straps, and the router's rules lack the deck's
+# TM2.bR (5.0 um beside a line wider than 2.5 um over a parallel run of 50 um): on flow-53 two of the seven signal
+# nets that the router put on TopMetal2 ran 5.0 um or less beside a strap in the south strip. Over the partitions
+# only TopMetal2 was free, but no signal of flow-53 crossed a partition.
+set max_routing_layer TopMetal1
 
 # Power grid
 set rail_width 0.44
@@ -139,10 +143,10 @@ set cts_gate_reach 40.0
 set cts_setup_margin 0.0
 set hold_margin 0.03
 
-# Global routing up to TopMetal2. Over the partitions only TopMetal2 is free, so the columns and the south strip
-# carry every other wire: with the partition's adjustments (0.65 on Metal2, 0.5 on Metal3) the top overflowed by
-# 6,710 edges after 50 rounds (run flow-32), so less capacity is taken off here.
-set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# Global routing up to TopMetal1, so the columns and the south strip carry every wire: with the partition's
+# adjustments (0.65 on Metal2, 0.5 on Metal3) the top overflowed by 6,710 edges after 50 rounds (run flow-32), so
+# less capacity is taken off here.
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 # With these the global router left 7 edges of overflow on Metal2 and Metal4 in the east column at band A's height
 # after 50 rounds (run flow-33). They go to the detailed router, which must end with no marker.
 set route_allowed_overflow 20
