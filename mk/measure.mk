@@ -13,14 +13,21 @@ FLAT_TOP_SPEF ?= $(TOP)/$(FINAL).spef
 FLAT_BAND_SPEF ?= $(BAND)/$(FINAL).spef
 FLAT_MODES ?= func bandd_off shift
 FLAT_CORNERS ?= slow fast
+# The constraints: by default the committed SDC; after sign-off, the SDC that the top's sign-off wrote for each mode
+# and corner (with {mode} and {pvt} in the path), in its units, so that the port budgets count from the same
+# reference register as sign-off's
+FLAT_SDC ?=
+FLAT_SDC_UNITS ?=
+FLAT_SDC_ARGS = $(if $(FLAT_SDC),--sdc '$(FLAT_SDC)') $(if $(FLAT_SDC_UNITS),--sdc-units '$(FLAT_SDC_UNITS)')
 
 flat-timing:
 	tests/flat_timing/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --band-netlist $(FLAT_BAND_NETLIST) \
 	  --top-spef '$(FLAT_TOP_SPEF)' --band-spef '$(FLAT_BAND_SPEF)' --modes '$(FLAT_MODES)' \
-	  --corners '$(FLAT_CORNERS)' --threads $(NUM_CORES) --out $(MEASURE)/flat_timing
+	  --corners '$(FLAT_CORNERS)' --threads $(NUM_CORES) $(FLAT_SDC_ARGS) --out $(MEASURE)/flat_timing
 
 # Two partition SPEFs that must stop the run: one with its nets named from the top (u_band_a/...), which the
-# reader can't find, and one that holds only three port nets, so nearly every driver stays unannotated
+# reader can't find, and one that holds only three port nets, so nearly every driver stays unannotated. With FLAT_SDC
+# set, a third run reads that SDC without its units, so that its 10 fF port loads become 10 pF, and must stop.
 FLAT_CASES := prefixed:net+u_band_a/clk+not+found partial:loaded+drivers+without+full+parasitics
 
 flat-timing-case:
@@ -38,6 +45,18 @@ flat-timing-case:
 	    echo "flat-timing-case: $$name failed for another reason"; tail -5 $$log; exit 1; \
 	  fi; \
 	done
+	@if [ -n "$(FLAT_SDC)" ]; then \
+	  log=$(MEASURE)/flat_timing_case_units.log; \
+	  if tests/flat_timing/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --band-netlist $(FLAT_BAND_NETLIST) \
+	    --top-spef '$(FLAT_TOP_SPEF)' --band-spef '$(FLAT_BAND_SPEF)' --modes func --corners slow \
+	    --threads $(NUM_CORES) --sdc '$(FLAT_SDC)' --out $(MEASURE)/flat_timing_case_units > $$log 2>&1; then \
+	    echo "flat-timing-case: units: sign-off's SDC read in the library's units was accepted"; exit 1; \
+	  elif grep -q "FAIL.*the SDC's units are not those read" $$log; then \
+	    echo "flat-timing-case: units failed as it should: $$(grep -m1 'flat_timing: FAIL' $$log | cut -c1-150)"; \
+	  else \
+	    echo "flat-timing-case: units failed for another reason"; tail -5 $$log; exit 1; \
+	  fi; \
+	fi
 
 # Layout figures of each level; the top's chain lengths add the partition's
 MEASURE_BAND_SPEF ?= $(BAND)/$(FINAL).spef

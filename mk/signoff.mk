@@ -26,13 +26,15 @@ signoff-scripts: top-final
 	$(MAKE) --no-print-directory floorplan-check-case
 	$(MAKE) --no-print-directory upf-check-cases
 
-# Flat timing on sign-off's netlists and extraction at each corner, the layout figures on that extraction, and the
-# IR maps of both levels from sign-off's ir check, so these follow both sign-off runs
+# Flat timing on sign-off's netlists, extraction and written constraints at each corner, with its failing cases,
+# the layout figures on that extraction, and the IR maps of both levels from sign-off's ir check, so these follow
+# both sign-off runs
 SIGNED := $(BUILD)/signoff
 signoff-readouts: signoff-band signoff-top
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(SIGNED)/retezat_sfc/layout/final.v \
+	$(MAKE) --no-print-directory flat-timing flat-timing-case FLAT_TOP_NETLIST=$(SIGNED)/retezat_sfc/layout/final.v \
 	  FLAT_BAND_NETLIST=$(SIGNED)/sfc_band/layout/final.v FLAT_TOP_SPEF='$(SIGNED)/retezat_sfc/parasitics/{pvt}.spef' \
-	  FLAT_BAND_SPEF='$(SIGNED)/sfc_band/parasitics/{pvt}.spef'
+	  FLAT_BAND_SPEF='$(SIGNED)/sfc_band/parasitics/{pvt}.spef' \
+	  FLAT_SDC='$(SIGNED)/retezat_sfc/timing/{mode}/{pvt}/effective.sdc' FLAT_SDC_UNITS='ns fF kohm'
 	$(MAKE) --no-print-directory measure-layout MEASURE_TOP_SPEF='$(SIGNED)/retezat_sfc/parasitics/{pvt}.spef' \
 	  MEASURE_BAND_SPEF='$(SIGNED)/sfc_band/parasitics/{pvt}.spef'
 	$(MAKE) --no-print-directory ir-maps IR_LEVEL=sfc_band

@@ -5,9 +5,12 @@ set -u
 usage() {
   cat <<'EOF'
 usage: flat_timing.sh --top-netlist V --band-netlist V --top-spef SPEF --band-spef SPEF --out DIR
-                      [--modes "func bandd_off shift"] [--corners "slow fast"] [--threads N]
+                      [--modes "func bandd_off shift"] [--corners "slow fast"] [--threads N] [--sdc SDC [--sdc-units "ns fF kohm"]]
 A SPEF path may hold {corner}, replaced by slow or fast, or {pvt}, replaced by the corner's
 cell library conditions (slow_1p08V_125C or fast_1p32V_m40C), as sign-off names its extractions.
+The SDC path (default: constraints/retezat_sfc.sdc) may hold these and {mode}, for the constraints
+that the top's sign-off wrote for each mode and corner. --sdc-units gives the time, capacitance and
+resistance units of such a written SDC (sign-off writes in ns, fF and kohm).
 EOF
   exit 2
 }
@@ -19,6 +22,7 @@ corners="slow fast"
 threads=2
 instances="u_band_a u_band_b u_band_c u_band_d"
 sdc="$root/constraints/retezat_sfc.sdc"
+sdc_units=
 top_netlist= band_netlist= top_spef= band_spef= out=
 
 # Read the arguments
@@ -32,6 +36,8 @@ while [ $# -gt 0 ]; do
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
+    --sdc-units) sdc_units=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -49,6 +55,7 @@ corner_path() {
   local pvt
   case "$2" in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac
   local path=${1//\{corner\}/$2}
+  path=${path//\{mode\}/${3:-}}
   echo "${path//\{pvt\}/$pvt}"
 }
 
@@ -61,6 +68,9 @@ for corner in $corners; do
 done
 for mode in $modes; do
   case "$mode" in func|bandd_off|shift) ;; *) fail "unknown mode $mode" ;; esac
+  for corner in $corners; do
+    [ -s "$(corner_path "$sdc" "$corner" "$mode")" ] || fail "missing or empty file $(corner_path "$sdc" "$corner" "$mode")"
+  done
 done
 command -v sta > /dev/null || fail "sta is not on the PATH"
 
@@ -80,7 +90,7 @@ for mode in $modes; do
     start=$(date +%s)
     SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_netlist FLAT_BAND_NETLIST=$band_netlist \
       FLAT_TOP_SPEF=$(corner_path "$top_spef" "$corner") FLAT_BAND_SPEF=$(corner_path "$band_spef" "$corner") \
-      FLAT_INSTANCES="$instances" FLAT_OUT=$run FLAT_SDC=$sdc \
+      FLAT_INSTANCES="$instances" FLAT_OUT=$run FLAT_SDC=$(corner_path "$sdc" "$corner" "$mode") FLAT_SDC_UNITS="$sdc_units" \
       sta -no_init -no_splash -threads "$threads" -exit "$here/flat_timing.tcl" > "$run/sta.log" 2>&1
     status=$?
     grep '^flat_timing:' "$run/sta.log" | sed 's/^/  /'
@@ -132,6 +142,7 @@ done
   echo "band netlist: $band_netlist"
   echo "top SPEF: $top_spef"
   echo "band SPEF: $band_spef"
+  echo "constraints: $sdc${sdc_units:+ (units $sdc_units)}"
   echo
   echo "| Mode | Corner | Setup WNS (TNS) ns | Hold WNS (TNS) ns | Worst setup path | Worst hold path |"
   echo "|---|---|---|---|---|---|"

@@ -158,11 +158,21 @@ if {[llength $loaded] > 0} {
 }
 progress "every loaded driver annotated ($unannotated unannotated, $unloaded of them unloaded; $partial partial)"
 
-# Constraints of the mode, with propagated clocks
+# Constraints of the mode, with propagated clocks. An SDC that sign-off wrote is in its own units, which are set
+# for the reading only.
 set ::clock_tree_built 1
+set sdc_units $::env(FLAT_SDC_UNITS)
+if {$sdc_units ne ""} {
+  if {[llength $sdc_units] != 3} {
+    fail "SDC units '$sdc_units' are not three units of time, capacitance and resistance"
+  }
+  lassign $sdc_units time_unit cap_unit res_unit
+  set_cmd_units -time $time_unit -capacitance $cap_unit -resistance $res_unit
+}
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $sdc_file} message]
 set sdc_text [sta::redirect_string_end]
+set_cmd_units -time ns -capacitance pF -resistance kohm
 puts -nonewline $sdc_text
 if {$sdc_failed} {
   fail "read_sdc: $message"
@@ -171,7 +181,20 @@ if {[regexp -line {^.*(not found|Warning).*$} $sdc_text line]} {
   fail "read_sdc: $line"
 }
 set_propagated_clock [all_clocks]
-progress "read $sdc_file in mode $mode"
+
+# The loads on the outputs, as a check of the units read: sign-off's limit on a port's load is 10 fF
+set heaviest 0.0
+foreach port [all_outputs] {
+  set load [sta::port_ext_pin_cap $port max]
+  if {$load > $heaviest} {
+    set heaviest $load
+    set heaviest_port [get_full_name $port]
+  }
+}
+if {$heaviest == 0.0 || $heaviest > 0.1e-12} {
+  fail "output load [format %.4g $heaviest] F on [expr {[info exists heaviest_port] ? $heaviest_port : {no port}}]: the SDC's units are not those read"
+}
+progress "read $sdc_file in mode $mode; heaviest output load [format %.1f [expr {$heaviest * 1e15}]] fF on $heaviest_port"
 
 # Slack and the worst path of each kind
 set summary [open $out_dir/summary.txt w]

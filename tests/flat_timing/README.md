@@ -31,6 +31,8 @@ The inputs default to the flow's final files and can be given as make variables:
 | `FLAT_BAND_SPEF` | `BUILD/sfc_band/6_final.spef` |
 | `FLAT_MODES` | `func bandd_off shift` |
 | `FLAT_CORNERS` | `slow fast` |
+| `FLAT_SDC` | empty: `constraints/retezat_sfc.sdc`; may hold `{mode}`, `{corner}` and `{pvt}` |
+| `FLAT_SDC_UNITS` | empty: the libraries' units (ns, pF, kohm) |
 
 The flow's final stage writes one nominal SPEF for both corners. To use an extraction for each corner, put
 `{corner}` (replaced by `slow` or `fast`) or `{pvt}` (replaced by `slow_1p08V_125C` or `fast_1p32V_m40C`) into
@@ -66,6 +68,7 @@ expected message:
 |---|---|---|
 | `flat_timing_band_prefixed.spef` | nets named from the top (`u_band_a/clk`), as in a SPEF of the flat design, so under `-path u_band_a` they are not found | `net u_band_a/clk not found` |
 | `flat_timing_band_partial.spef` | only the nets of three ports | `loaded drivers without full parasitics` |
+| sign-off's `effective.sdc` read without `FLAT_SDC_UNITS` (with `FLAT_SDC` set only) | port loads of 10 pF | `the SDC's units are not those read` |
 
 ## Notes
 
@@ -79,3 +82,17 @@ and leaves macros out, so port slacks differ between the two. On the final top o
 the output `out_d_re[15]` arrives at 3.58 ns in both, so it read -0.372 ns here and +0.095 ns at sign-off
 (`hold.rpt` of each run). Output hold slacks of the flat run are therefore 0.47 ns lower than sign-off's by the
 choice of reference alone.
+
+`make signoff` therefore reads, in each mode and corner, the constraints that the top's sign-off wrote
+(`build/signoff/retezat_sfc/timing/MODE/PVT/effective.sdc`, with `FLAT_SDC_UNITS='ns fF kohm'`, the units that
+sign-off writes in). These hold the same clocks, exceptions, case analysis and budgets as the committed SDC, with
+the reference register resolved as in the top's sign-off, so the port slacks count from the same register in both
+runs and the flat run differs from sign-off only by the partitions' netlists and extraction in place of their
+timing views. On flow-53 (commit 993ebcc), the committed SDC gave -0.024 ns of hold at `out_d_im[10]` in `func` at
+the slow corner, referred to a register inside band D; sign-off's constraints refer it to
+`u_input.slot_im[45]$_DFF_P_` and give +0.074 ns of hold over the whole design
+(`runs/flat_timing_flow53_signoff_sdc.txt`).
+
+After reading the constraints the run takes the heaviest load on an output port and stops unless it lies above
+zero and at most 0.1 pF: sign-off's load is 10 fF, and an SDC read in the wrong units makes it 10 pF.
+`make flat-timing-case` with `FLAT_SDC` set reads that SDC without its units, and must stop so.
