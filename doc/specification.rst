@@ -993,7 +993,10 @@ value) and the configuration bus (4-bit address, 4-bit data).
 The top's 244 signal pins on the west and east edges are on Metal3, each
 sample lane at its band's height and ``clk``, ``rst_n``, ``in_valid`` and
 ``out_valid`` between bands B and C. The 121 pins on the south edge are on
-Metal2. Signals route on Metal2 to TopMetal2, and clock nets from Metal4 up.
+Metal2. Signals route on Metal2 to TopMetal1, and clock nets from Metal4 to
+TopMetal1. TopMetal2 carries only the supply straps: the router lacks the deck's
+rule TM2.bR on the space beside a strap, and flow-53, which let signals onto
+TopMetal2, left two markers there.
 
 The grid has TopMetal2 straps 16 um wide every 60 um over everything, joined
 to the partitions' TopMetal1 pins, and TopMetal1 straps 6 um wide every

@@ -257,20 +257,26 @@ foreach bterm [$block getBTerms] {
 expect {[llength $wrong_side] == 0} "$placed_pins signal pins on their edges [lrange $wrong_side 0 4]"
 expect {[llength $wrong_layer] == 0} "signal pins on their layers [lrange $wrong_layer 0 4]"
 
-# Routing layers of any signal wire already drawn
+# Routing layers of any signal wire already drawn (none at placement; a routed database has them)
 set top_level [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel]
-set high 0
+set high_nets {}
+set wired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high
+  incr wired
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_nets [$net getName]
+      break
     }
   }
 }
-expect {$high == 0} "no signal wire above $max_routing_layer"
+expect {[llength $high_nets] == 0} "no signal wire above $max_routing_layer ($wired nets with wires) [lrange $high_nets 0 4]"
 
 # Scan chains: trace each from its scan_in port through the flops' scan inputs to its scan_out port, looking
 # through the buffers that repair inserts
