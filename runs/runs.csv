@@ -186,3 +186,7 @@ flow-53,993ebcc,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks
 flow-53,993ebcc,retezat_sfc,signoff,0.089,,0.025,,2,,34081,"SIGNOFF FAIL on drc alone (29 of 30 checks pass; runs/signoff_top_flow53.txt): TM2.bR 2 markers; setup +0.089 ns slow, hold +0.025 ns fast, IR VDD 0.67%, 294.2 mW over the noise window; stricter antenna deck 16 gate polygons at 200.2 to 201.6, within 220"
 trial-53,665197d,retezat_sfc,place,-0.422,,,,,,,"new partition views and stitch, flow-52's estimator RTL; stopped during detailed routing for flow-53"
 trial-53,665197d,retezat_sfc,grt,-1.278,-60.597,,0,,,,"worst path u3_power[57] into word_q; the partition of this trial equals flow-53's"
+trial-54,250c9eb,retezat_sfc,place,-0.375,-2.229,-0.727,,,,,"flow-53's build folder with the top rebuilt from its floorplan, signals up to TopMetal1; worst path u_bandd_sequencer.run into u_band_d/scan_in[5]"
+trial-54,250c9eb,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,"signals up to TopMetal1"
+trial-54,250c9eb,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
+trial-54,7e237e2,retezat_sfc,signoff,0.070,,0.013,,0,,,"SIGNOFF PASS (30 checks; lock not applicable outside the project tree): drc clean with no signal on TopMetal2; IR VDD 0.67%, 294.2 mW"
