@@ -75,7 +75,9 @@ $(1)/stamps/final: $(1)/stamps/eco FORCE
 $(1)/6_final.odb: $(1)/stamps/final $(1)/5_eco.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/6_final.log flow/common/final.tcl
 
-$(1)/stamps/gds: $(1)/stamps/final FORCE
+# The stamp hashes the LEFs and GDS that the stream reads, the partition's among them, so they must exist before it is
+# written: hashed while missing, they changed the top's stamp later and the GDS was streamed again after sign-off
+$(1)/stamps/gds: $(1)/stamps/final $(3) $(4) FORCE
 	@$(STAMP) $$@ $(1)/stamps/final $(3) $(4)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from elsewhere, the GDS loses its vias
