@@ -8,8 +8,9 @@ south strip with the isolation estimator, its memory and the register port.
 Band D is on its own supply (VDD_D), which the board switches. This note tells
 you what the chip needs around the block. Ports and registers are in the
 Retezat-SFC interface, the function and floorplan in the Retezat-SFC
-specification. Figures name the run that made them. Run flow-52 is
-``make signoff`` at commit 8891174, and the release run will replace its figures.
+specification. Figures name the run that made them. Run release-1.0 is
+``make signoff`` at commit 7e237e2 from an empty build folder, and both levels
+end in SIGNOFF PASS there.
 
 
 Outline and pins
@@ -19,45 +20,45 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value (run flow-52)
+     - Value (run release-1.0)
    * - Die
      - 2,394.72 x 4,377.24 um (10,482,264 um2), origin at the south-west corner
    * - Core
-     - 2,379.36 x 4,362.12 um, 7.56 um inside the die on every side
+     - 2,379.36 x 4,362.12 um, 7.68 um inside the die on the west and east sides and 7.56 um on the south and north
    * - Routing inside the block
-     - Metal1 to TopMetal2, with the grid's TopMetal2 straps over the whole block
+     - signals on Metal2 to TopMetal1, Metal1 for the rails, TopMetal2 only for the grid's straps over the whole block
    * - Signal pins, west and east edges
-     - 244 on Metal3
+     - 244 on Metal3 (115 west, 129 east)
    * - Signal pins, south edge
-     - 121 on Metal2, between x = 1.9 and 1,244.2 um
+     - 121 on Metal2, between x = 100.8 and 2,095.7 um
    * - Supply pins
      - VDD, VDD_D and VSS on the TopMetal2 straps
    * - North edge
      - no pins
 
 Each sample lane enters on the west edge and leaves on the east edge at its
-band's height, within about 25 um of each other:
+band's height, within about 27 um of each other:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - y (um), run flow-52
+     - y (um), run release-1.0
    * - ``in_a_*``, ``out_a_*``
-     - 1,360.8 to 1,386.8
+     - 1,356.6 to 1,383.5
    * - ``in_b_*``, ``out_b_*``
      - 2,175.6 to 2,201.6
    * - ``rst_n``, ``in_valid``, ``clk`` (west), ``out_valid`` (east)
-     - 2,332.7 to 2,452.0
+     - 2,329.3 to 2,448.6
    * - ``in_c_*``, ``out_c_*``
-     - 2,403.2 to 2,429.3
+     - 2,399.0 to 2,425.1
    * - ``in_d_*``, ``out_d_*``
-     - 3,397.8 to 3,423.8
+     - 3,394.4 to 3,420.5
 
 The register port, ``pwr_d_en``, ``pwr_d_good``, ``scan_en``, ``test_mode`` and
 the scan chains are on the south edge. Pin positions follow the floorplan
-script (``flow/retezat_sfc/floorplan.tcl``). Take them from the LEF of the
-release run, not from this table.
+script (``flow/retezat_sfc/floorplan.tcl``). Take them from the hand-off's
+LEF (``lef/retezat_sfc.lef``), not from this table.
 
 
 Supplies
@@ -78,17 +79,19 @@ these taps, which sign-off's IR analysis uses as ideal sources:
    * - VDD
      - (602.52, 207.56), (1,792.20, 207.56) over the south strip; (602.52, 1,707.56), (1,792.20, 1,707.56) over band B; (602.52, 2,787.56), (1,792.20, 2,787.56) over band C
    * - VDD_D
-     - (627.84, 3,657.74), (1,667.52, 3,657.74), (627.84, 4,137.74), (1,667.52, 4,137.74) over band D
+     - (627.84, 3,653.96), (1,667.52, 3,653.96), (627.84, 4,133.96), (1,667.52, 4,133.96) over band D
    * - VSS
      - every VSS strap (236 pin shapes)
 
 The list is ``power.sources`` in ``signoff/retezat_sfc.toml``, printed by
-``flow/retezat_sfc/power_taps.tcl`` from the final database. With these taps,
-sign-off of run flow-52 reads a static drop of 0.61% on VDD (7.33 mV),
-0.16% on VDD_D (1.97 mV) and 0.25% on VSS (2.99 mV) against a limit of 1.0%,
-and 285.5 mW at the typical corner on the bench's workload run (activity
-without cell delays, so glitch power is left out). The maps are in
-``runs/ir/``.
+``flow/retezat_sfc/power_taps.tcl`` from the power grid. Every tap lies on a
+TopMetal2 strap of its net in the final database of run release-1.0. With these
+taps, sign-off of run release-1.0 reads a static drop of 0.67% on VDD
+(8.05 mV), 0.17% on VDD_D (2.04 mV) and 0.33% on VSS (3.95 mV) against a limit
+of 1.0%. It reads 294.2 mW at the typical corner over the noise window of the
+bench's workload run (49.6 to 335.3 us), each partition counted with the
+61.7 mW of its own sign-off. The activity comes from a run without cell delays,
+so glitch power is left out. The maps are in the hand-off's ``ir/`` folder.
 
 VDD must be up before VDD_D. Switch VDD_D on only after ``pwr_d_en`` has
 risen and off only after it has fallen. A fall of VDD_D at any other time is
@@ -146,7 +149,7 @@ The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
 isolation mapped onto the clamps). No tool of the flow reads it: the flow
 builds the two domains from the partition's supply pins, and
 ``make domain-audit`` checks the routed netlist for a clamp on every band D
-output and a hold on every band D input (passed on run flow-52).
+output and a hold on every band D input (passed on run release-1.0).
 
 
 Clocks
@@ -164,26 +167,27 @@ pin on the west (``clk``) or south (``reg_clk``) edge.
      - Insertion delay, slow / typical / fast (ns)
    * - ``clk``
      - the top's registers, mean arrival
-     - 3.016 / 1.954 / 1.356
+     - 3.139 / 2.032 / 1.407
    * - ``clk``
      - the top's registers, range
-     - 2.654 to 3.361 slow, 1.204 to 1.565 fast
+     - 2.648 to 3.507 slow, 1.205 to 1.657 fast
    * - ``clk``
      - partition clock pins ``u_band_a/clk`` to ``u_band_d/clk``
-     - 0.976 to 1.212 slow, 0.432 to 0.533 fast
+     - 1.059 to 1.259 slow, 0.469 to 0.555 fast
    * - ``clk``
-     - registers inside a partition (pin arrival plus the partition's 1.993 to 2.738 ns)
-     - about 3.0 to 3.9 slow (estimate)
+     - registers inside a partition (pin arrival plus the partition's 2.000 to 2.670 ns)
+     - about 3.1 to 3.9 slow (estimate)
    * - ``reg_clk``
      - the register port's registers, mean arrival
-     - 1.047 / 0.669 / 0.456
+     - 1.099 / 0.701 / 0.478
    * - ``reg_clk``
      - range
-     - 0.969 to 1.174 slow, 0.413 to 0.508 fast
+     - 0.996 to 1.327 slow, 0.423 to 0.552 fast
 
-Mean arrivals are sign-off's, ranges are ``runs/measure/layout_*_flow52.md``,
-both of run flow-52. The port registers lie within 0.21 ns of the mean at the
-slow corner.
+Mean arrivals are sign-off's in mode ``func``, ranges are those of ``make
+measure-layout`` on sign-off's extraction, both of run release-1.0. At the slow
+corner the ``clk`` port registers lie within 0.352 ns of the mean and the
+``reg_clk`` ones within 0.165 ns.
 
 The port budgets below count from the mean arrival of the clock at the block's
 registers, as sign-off times them. Give the chip's registers on these ports
@@ -260,7 +264,7 @@ chain. They hold their released value in shift as long as ``rst_n`` and
 Scan
 ----
 
-The block has 20 chains. Counts are those of run flow-52's final database:
+The block has 20 chains. Counts are those of run release-1.0's final database:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +284,7 @@ The block has 20 chains. Counts are those of run flow-52's final database:
    * - 16 to 18
      - the top's ``clk`` registers
      - ``clk``
-     - 2,178
+     - 2,203 (chains 16 and 17), 2,204
    * - 19
      - the top's ``reg_clk`` registers
      - ``reg_clk``
@@ -294,7 +298,7 @@ functional mode, then raise ``test_mode``. While band D is off, its scan inputs
 are held at 0 and ``scan_out[15:8]`` read 0. An AND gate with ``scan_en`` holds
 ``scan_out[19:16]`` at 0 in functional use. Keep ``scan_en`` and ``test_mode``
 low in functional use. ``make scan-shift-top`` flushes every chain on the final
-netlist (passed on run flow-52).
+netlist (passed on run release-1.0).
 
 
 Antenna protection
@@ -302,7 +306,7 @@ Antenna protection
 
 Every input port of the block that is no clock source has an
 ``sg13g2_antennanp`` diode beside its pin, inside the block (180 in run
-flow-52), so the wires that join the pin from outside reach a diode within the
+release-1.0), so the wires that join the pin from outside reach a diode within the
 block's own routing. The partition does the same for its own inputs (83), and
 the top adds a diode beside the partitions' pins (595). The clock inputs
 ``clk`` and ``reg_clk`` have no diode: protect their nets at the chip.
@@ -310,9 +314,9 @@ the top adds a diode beside the partitions' pins (595). The clock inputs
 The block's abstract carries no antenna values, so a chip-level antenna repair
 does not see the gates behind the pins. Check the chip's GDS with a deck that
 counts a diode only where a wire at or below the layer in question joins it
-(``make antenna-strict``, ``tests/antenna_strict``). On the block's GDS of run
-flow-52 that deck marks no gate in the partition and two gate polygons of the
-top at ratios of 200.4 and 200.1, under the allowance of 220.
+(``make antenna-strict``, ``tests/antenna_strict``). On both levels' GDS of run
+release-1.0 that deck marks no gate polygon against its cumulative ratio limit
+of 220.
 
 
 Views
@@ -345,13 +349,16 @@ gives the content and the target that makes each view.
    * - SPEF, one a corner
      - ``retezat_sfc``, ``sfc_band``
      - sign-off's extraction in ``make signoff``
-   * - SDC, one a mode
-     - ``func``, ``bandd_off`` and ``shift`` (partition ``func`` and ``shift``)
+   * - SDC as committed, one a level
+     - ``retezat_sfc``, ``sfc_band``
      - ``constraints/``
+   * - SDC as sign-off's timer held it, one a mode and corner
+     - ``func``, ``bandd_off`` and ``shift`` (partition ``func`` and ``shift``)
+     - sign-off's timing in ``make signoff``
    * - UPF
      - ``retezat_sfc``
      - ``upf/retezat_sfc.upf``
-   * - IR drop maps
+   * - IR drop maps, with a table of the worst drops
      - VDD, VDD_D and VSS (partition VDD and VSS)
      - ``make ir-maps``
    * - Domain audit report
@@ -365,6 +372,14 @@ The partition's timing views are written from its routed database with
 extracted parasitics and the propagated clock tree, one corner a session. The
 RTL (``rtl/``, file list in ``designs/retezat_sfc.json``) and the constraints
 stay in the repository.
+
+In run release-1.0 the read-back refused the top's GDS alone. The
+``picture-layout`` step of ``make signoff`` remade ``retezat_sfc/6_final.gds``
+from the final DEF after sign-off had read it, so the hand-off's copy is not
+the file that sign-off checked. Every other stage passed, and each level's worst setup
+and hold slack read back from the hand-off views within 1 ps of sign-off's in
+every mode and corner. Take the top's GDS from a hand-off whose read-back
+passes.
 
 
 Programming
