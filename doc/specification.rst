@@ -880,11 +880,11 @@ power domain or mixes clocks, and none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The figures of this section come from run flow-52 (commit 8891174), read from
-the final databases by ``make measure-layout``
-(``runs/measure/layout_sfc_band_flow52.md`` and
-``runs/measure/layout_retezat_sfc_flow52.md``). Positions are distances from
-the core's edges. Both dies add a margin of 7.56 um to the core on every side.
+The figures of this section come from run release-1.0 (commit 7e237e2), read
+from the final databases by ``make measure-layout`` inside ``make signoff``
+(``build/measure/layout_sfc_band.md`` and ``build/measure/layout_retezat_sfc.md``).
+Positions are distances from the core's edges. Both dies add 7.68 um to the
+core on the west and east sides and 7.56 um on the south and north.
 
 Partition
 ~~~~~~~~~
@@ -918,7 +918,7 @@ Placement is blocked under the whole row and 8 um south of each memory.
      - 784.48 x 118.78
      - 1,239.47 (40.05 from the east edge)
 
-Placement is left to the tools. In the final database of flow-52 the
+Placement is left to the tools. In the final database of run release-1.0 the
 registers of the analysis filterbank and the transform engine lie in the west
 third, under the filter-state memory and near the sample input, and the
 canceller's in the east half, under the history and weight memories and near
@@ -938,8 +938,8 @@ The top's core is 2,379.36 x 4,362.12 um and its die 2,394.72 x 4,377.24 um.
 The plan's core of 2,350 x 2,950 um was drawn before the partition grew. The four
 partitions are stacked unmirrored with band D at the north, in channels that
 hold no cells. The stack's foot is rounded down to the 3.78 um row grid, so band
-D's north edge lies 0.48 um inside the core's north edge (run flow-53), and the
-south strip is 400.68 um tall.
+D's north edge lies 0.48 um inside the core's north edge, and the south strip
+is 400.68 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -951,13 +951,13 @@ south strip is 400.68 um tall.
    * - East column (partitions to the east edge)
      - 199.68 wide
    * - South strip (band A to the south edge)
-     - 400.68 tall (flow-53)
+     - 400.68 tall
    * - ``u_band_a`` to ``u_band_d``, south edges
-     - 400.68, 1,395.92, 2,391.16 and 3,386.40 (flow-53)
+     - 400.68, 1,395.92, 2,391.16 and 3,386.40
    * - Channels between the bands
      - 20.00
    * - 64x64 memory (``RM_IHPSG13_1P_64x64_c2_bm_bist``)
-     - 784.48 x 64.36, 1,394.88 from the west edge and 200.00 from the east, 320.04 above the south edge, 20.06 under band A
+     - 784.48 x 64.36, 1,394.88 from the west edge and 200.00 from the east, 316.26 above the south edge, 20.06 under band A
 
 The west column holds the input port registers, band D's input holds and the
 clock root. The east column holds the output combiner, band D's clamps and one
@@ -992,8 +992,8 @@ value) and the configuration bus (4-bit address, 4-bit data).
 
 The top's 244 signal pins on the west and east edges are on Metal3, each
 sample lane at its band's height and ``clk``, ``rst_n``, ``in_valid`` and
-``out_valid`` between bands B and C. The 121 pins on the south edge are on
-Metal2. Signals route on Metal2 to TopMetal1, and clock nets from Metal4 to
+``out_valid`` around the channel between bands B and C. The 121 pins on the
+south edge are on Metal2. Signals route on Metal2 to TopMetal1, and clock nets from Metal4 to
 TopMetal1. TopMetal2 carries only the supply straps: the router lacks the deck's
 rule TM2.bR on the space beside a strap, and flow-53, which let signals onto
 TopMetal2, left two markers there.
@@ -1019,7 +1019,7 @@ by ``flow/retezat_sfc/clock_tree.tcl`` from ``sg13g2_buf_16``, with early
 branches padded, and it reaches the four partition clock pins and the top's own
 registers. Band D's clock passes the top's clock gate. Latency below is the
 rising edge's source and network latency at the registers of that level, on
-sign-off's extraction of run flow-52.
+sign-off's extraction of run release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -1030,42 +1030,43 @@ sign-off's extraction of run flow-52.
      - Fast corner (ns)
    * - Partition
      - ``clk``
-     - 1.993 to 2.738 (spread 0.745)
-     - 0.848 to 1.173 (spread 0.325)
+     - 2.000 to 2.670 (spread 0.670)
+     - 0.856 to 1.146 (spread 0.290)
    * - Top
      - ``clk``
-     - 2.654 to 3.361 (spread 0.707)
-     - 1.204 to 1.565 (spread 0.361)
+     - 2.648 to 3.507 (spread 0.859)
+     - 1.205 to 1.657 (spread 0.452)
    * - Top
      - ``reg_clk``
-     - 0.969 to 1.174 (spread 0.205)
-     - 0.413 to 0.508 (spread 0.095)
+     - 0.996 to 1.327 (spread 0.331)
+     - 0.423 to 0.552 (spread 0.129)
 
-.. list-table:: Arrival of ``clk`` at the partition clock pins, run flow-52
+.. list-table:: Arrival of ``clk`` at the partition clock pins, run release-1.0
    :header-rows: 1
 
    * - Pin
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``u_band_a/clk``
-     - 1.015 to 1.122
-     - 0.453 to 0.500
+     - 1.094 to 1.209
+     - 0.481 to 0.532
    * - ``u_band_b/clk``
-     - 0.976 to 1.079
-     - 0.432 to 0.477
+     - 1.071 to 1.184
+     - 0.469 to 0.518
    * - ``u_band_c/clk``
-     - 1.097 to 1.212
-     - 0.482 to 0.533
+     - 1.139 to 1.259
+     - 0.502 to 0.555
    * - ``u_band_d/clk``
-     - 0.986 to 1.089
-     - 0.444 to 0.490
+     - 1.059 to 1.171
+     - 0.474 to 0.523
 
-A register inside a partition thus sees ``clk`` about 3.0 to 3.9 ns after the
-top's pin at the slow corner, the sum of the pin's arrival and the partition's
-own latency (an estimate, because the partition's figure was read with its own
-clock pin as the source). Sign-off of flow-52 reads a ``clk`` latency of 3.02 ns at the slow
-corner with 0.41 ns of skew and 0.21 ns of port skew at the top, and 2.36 ns,
-0.51 ns and 0.23 ns in the partition.
+``make clock-report-top`` reads the same pin arrivals. A register inside a
+partition thus sees ``clk`` about 3.1 to 3.9 ns after the top's pin at the slow
+corner, the sum of the pin's arrival and the partition's own latency (an
+estimate, because the partition's figure was read with its own clock pin as the
+source). Sign-off of run release-1.0 reads a ``clk`` latency of 3.14 ns at the
+slow corner with 0.55 ns of skew and 0.35 ns of port skew at the top, and
+2.32 ns, 0.44 ns and 0.22 ns in the partition.
 
 
 Sizes and margins
@@ -1143,33 +1144,33 @@ aside) under 1.5 times the locked figures of 36,000 for the partition and
    * - Cells after the flow's synthesis
      -
      - 90,466 (43,362 without buffers and ties)
-     - 25,198 (23,191)
-     - ``1_synth_stat.txt`` and sign-off, flow-52
+     - 24,818 (22,906)
+     - ``1_synth_stat.txt`` and sign-off, release-1.0
    * - Flops
      -
      - 6,376
-     - 6,643
-     - sign-off, flow-52
+     - 6,719
+     - sign-off, release-1.0
    * - Cells placed
      - 18,000 and 11,000
-     - 48,823
-     - 30,222
-     - placement, flow-52
+     - 48,845
+     - 29,792
+     - placement, release-1.0
    * - Cells in the final database (no fill or decap)
      -
-     - 51,784
-     - 34,683
-     - ``runs/measure/layout_*_flow52.md``
+     - 51,792
+     - 34,013
+     - ``make measure-layout``, release-1.0
    * - Utilization, cells and macros over the core
      - 54% (partition)
      - 53.4% placed, 57.0% final
      - 86.2% final
-     - placement and ``runs/measure/layout_*_flow52.md``
+     - placement and ``make measure-layout``, release-1.0
    * - Die area (um2)
      -
      - 2,027,875 (goal 2,040,000)
      - 10,482,264 (goal 10,500,000)
-     - ``runs/measure/layout_*_flow52.md``
+     - ``make measure-layout`` and sign-off, release-1.0
 
 The counts differ by stage for these reasons:
 
@@ -1179,7 +1180,7 @@ The counts differ by stage for these reasons:
   at about the same cell count.
 * The flow maps the flattened design with ABC's area script and a 7,142 ps
   delay target on the slow Liberty. That mapping adds 47,093 buffers to the
-  partition and 2,004 to the top, and its logic cells number 18% and 30% more
+  partition and 1,910 to the top, and its logic cells number 18% and 28% more
   than the typical-corner mapping without a target.
 * The floorplan stage removes the mapping's buffers, gives each tie load a
   tie of its own and swaps every flop for its scan twin. Placement shares the
