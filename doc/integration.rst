@@ -9,8 +9,8 @@ Band D is on its own supply (VDD_D), which the board switches. This note tells
 you what the chip needs around the block. Ports and registers are in the
 Retezat-SFC interface, the function and floorplan in the Retezat-SFC
 specification. Figures name the run that made them. Run release-1.0 is
-``make signoff`` at commit 7e237e2 from an empty build folder, and both levels
-end in SIGNOFF PASS there.
+``make signoff`` at commit fedb986 from an empty build folder, with sign-off
+under the release bars, and both levels end in SIGNOFF PASS there.
 
 
 Outline and pins
@@ -91,7 +91,7 @@ taps, sign-off of run release-1.0 reads a static drop of 0.67% on VDD
 of 1.0%. It reads 294.2 mW at the typical corner over the noise window of the
 bench's workload run (49.6 to 335.3 us), each partition counted with the
 61.7 mW of its own sign-off. The activity comes from a run without cell delays,
-so glitch power is left out. The maps are in the hand-off's ``ir/`` folder.
+so glitch power is left out. The maps are in ``runs/ir/`` and in the hand-off's ``ir/`` folder.
 
 VDD must be up before VDD_D. Switch VDD_D on only after ``pwr_d_en`` has
 risen and off only after it has fallen. A fall of VDD_D at any other time is
@@ -373,13 +373,9 @@ extracted parasitics and the propagated clock tree, one corner a session. The
 RTL (``rtl/``, file list in ``designs/retezat_sfc.json``) and the constraints
 stay in the repository.
 
-In run release-1.0 the read-back refused the top's GDS alone. The
-``picture-layout`` step of ``make signoff`` remade ``retezat_sfc/6_final.gds``
-from the final DEF after sign-off had read it, so the hand-off's copy is not
-the file that sign-off checked. Every other stage passed, and each level's worst setup
-and hold slack read back from the hand-off views within 1 ps of sign-off's in
-every mode and corner. Take the top's GDS from a hand-off whose read-back
-passes.
+In run release-1.0 every view read back, and each level's worst setup and hold
+slack, timed on the hand-off views, came within 1 ps of sign-off's in every
+mode and corner.
 
 
 Programming

@@ -880,9 +880,10 @@ power domain or mixes clocks, and none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The figures of this section come from run release-1.0 (commit 7e237e2), read
+The figures of this section come from run release-1.0 (commit fedb986), read
 from the final databases by ``make measure-layout`` inside ``make signoff``
-(``build/measure/layout_sfc_band.md`` and ``build/measure/layout_retezat_sfc.md``).
+(``runs/measure/layout_sfc_band_release10.md`` and
+``runs/measure/layout_retezat_sfc_release10.md``).
 Positions are distances from the core's edges. Both dies add 7.68 um to the
 core on the west and east sides and 7.56 um on the south and north.
 

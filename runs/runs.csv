@@ -190,3 +190,11 @@ trial-54,250c9eb,retezat_sfc,place,-0.375,-2.229,-0.727,,,,,"flow-53's build fol
 trial-54,250c9eb,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,"signals up to TopMetal1"
 trial-54,250c9eb,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
 trial-54,7e237e2,retezat_sfc,signoff,0.070,,0.013,,0,,,"SIGNOFF PASS (30 checks; lock not applicable outside the project tree): drc clean with no signal on TopMetal2; IR VDD 0.67%, 294.2 mW"
+flow-54,7e237e2,sfc_band,place,-0.015,-0.038,-0.692,,,,48845,"first release attempt from an empty build folder; the partition's views equal flow-53's byte for byte"
+flow-54,7e237e2,sfc_band,grt,-0.614,-18.640,-0.015,0,,,,
+flow-54,7e237e2,sfc_band,route,-0.485,-10.238,-0.128,,0,,,"before the ECO; ECO rounds changed 116 and 5 cells"
+flow-54,7e237e2,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks), and SIGNOFF PASS under signoff run --release (30 checks)"
+flow-54,7e237e2,retezat_sfc,place,-0.375,-2.229,-0.727,,,,29792,"equal to trial-54"
+flow-54,7e237e2,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,
+flow-54,7e237e2,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
+flow-54,7e237e2,retezat_sfc,signoff,0.070,,0.013,,0,,34013,"SIGNOFF PASS (30 checks), and SIGNOFF PASS under signoff run --release (31 checks); make signoff then failed in the hand-off check: the top's GDS was streamed again after sign-off, because its stamp had hashed the partition's LEF and GDS before they existed (fixed in fedb986); not taken as the release"
