@@ -261,3 +261,27 @@ database and the rest of sign-off (slack at every corner on sign-off's extractio
 clocks, electrical, DRC, LVS, IR), the four-state runs and the scan flush. The partition was not rebuilt, since none
 of its files changed. The partition views were flow-52's.
 
+
+
+Release build
+-------------
+
+Flow-54 and release-1.0 place the top at -0.375 ns (TNS -2.229 ns), 15 ps outside the target, and global-route it
+at -0.241 ns. Routing alone reaches +0.141 ns before the ECO. Every placed path below -0.10 ns starts at band D's
+sequencer register ``run``, which drives the holds on band D's inputs in the west column as well as the
+sequencer's own next-state logic (``reports/4_place_worst.rpt``)::
+
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[5] (sfc_band)                           -0.38
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sg13g2_dfrbpq_1) u_bandd_sequencer.armed$_DFFE_PN0P_/D             -0.31
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[7] (sfc_band)                           -0.31
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[6] (sfc_band)                           -0.28
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sg13g2_dfrbpq_2) u_bandd_sequencer.pwr_d_en$_DFFE_PN0P_/D          -0.21
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[3] (sfc_band)                           -0.18
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[4] (sfc_band)                           -0.13
+    u_bandd_sequencer.run$_DFFE_PN0P_/Q (sg13g2_dfrbpq_1) u_bandd_sequencer.stepping_down$_DFFE_PN0P_/D     -0.13
+
+In trial-select-i the same family read +0.64 ns with 2,062 um of wire: the repeater chain that placement builds for
+``run`` along band D's west edge carries the sequencer's own loads at its far end. The estimator paths, the
+subject of the three attempts above, lie above -0.10 ns. A copy of ``run`` for the holds would change the isolation
+control that the power-intent check and the domain audit hold to one signal, so it was not tried under the RTL
+freeze. The placed target stays open.
