@@ -280,8 +280,9 @@ sequencer's own next-state logic (``reports/4_place_worst.rpt``)::
     u_bandd_sequencer.run$_DFFE_PN0P_/Q (sfc_band) u_band_d/scan_in[4] (sfc_band)                           -0.13
     u_bandd_sequencer.run$_DFFE_PN0P_/Q (sg13g2_dfrbpq_1) u_bandd_sequencer.stepping_down$_DFFE_PN0P_/D     -0.13
 
-In trial-select-i the same family read +0.64 ns with 2,062 um of wire: the repeater chain that placement builds for
-``run`` along band D's west edge carries the sequencer's own loads at its far end. The estimator paths, the
+In trial-select-i the path from ``run`` to ``armed`` read +0.64 ns with 2,062 um of wire between two registers of
+the sequencer. This reads as the sequencer's own loads hanging at the far end of the repeater chain that placement
+builds for ``run`` along band D's west edge; the chain's topology was not traced. The estimator paths, the
 subject of the three attempts above, lie above -0.10 ns. A copy of ``run`` for the holds would change the isolation
 control that the power-intent check and the domain audit hold to one signal, so it was not tried under the RTL
 freeze. The placed target stays open.
