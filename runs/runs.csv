@@ -198,3 +198,8 @@ flow-54,7e237e2,retezat_sfc,place,-0.375,-2.229,-0.727,,,,29792,"equal to trial-
 flow-54,7e237e2,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,
 flow-54,7e237e2,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
 flow-54,7e237e2,retezat_sfc,signoff,0.070,,0.013,,0,,34013,"SIGNOFF PASS (30 checks), and SIGNOFF PASS under signoff run --release (31 checks); make signoff then failed in the hand-off check: the top's GDS was streamed again after sign-off, because its stamp had hashed the partition's LEF and GDS before they existed (fixed in fedb986); not taken as the release"
+release-1.0,fedb986,sfc_band,signoff,0.067,,0.049,,0,,51792,"release build from an empty folder in one piece (166 min); SIGNOFF PASS under the release bars (30 checks); figures equal flow-54's"
+release-1.0,fedb986,retezat_sfc,place,-0.375,-2.229,-0.727,,,,29792,
+release-1.0,fedb986,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,
+release-1.0,fedb986,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
+release-1.0,fedb986,retezat_sfc,signoff,0.070,,0.013,,0,,34013,"SIGNOFF PASS under the release bars (31 checks); flat timing setup +0.067 ns, hold +0.013 ns; acceptance, UPF check, hand-off read-back and stricter antenna deck pass"
