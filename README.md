@@ -18,7 +18,7 @@ for chip integration in `doc/integration.rst`.
 **Release 1.0** is commit fedb986 (`doc/release_1.0.rst`). Its figures come from run release-1.0: `make -j2 -k
 signoff NUM_CORES=7 SIGNOFF_FLAGS=--release RUN=release-1.0` in a fresh clone with an empty build folder, in one
 piece (`runs/flow_build_release10.rst`). Both levels end in `SIGNOFF PASS` under the release bars. Later commits
-change only records and documents.
+add `scripts/record_run.py` and change only records and documents.
 
 Placement and global-route slacks are the stages' own, at the slow corner with 5% derates and 0.2 ns
 uncertainty. Routed slacks are sign-off's, with its own extraction at each corner.
