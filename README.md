@@ -25,22 +25,22 @@ uncertainty. Routed slacks are sign-off's, with its own extraction at each corne
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band; 20.00 cycles | sign-off of both levels |
-| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off |
-| Coverage | 90% of lines and branches | partition 97.9% and 95.0%; top 98.9% and 96.8% | sign-off |
-| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off |
-| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals |
-| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages |
-| Top's own cells | 11,000 placed | 29,792 placed, 34,013 final | flow stages |
-| Top placed / global route WNS | -0.36 ns or better | -0.375 ns / -0.241 ns (Open at placement) | flow stages |
-| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off |
-| Top setup / hold | met, setup at least +0.05 ns | +0.070 ns / +0.013 ns in every mode | top sign-off |
-| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.013 ns | `runs/flat_timing_release10.txt` |
-| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.67%, VDD_D 0.17%, VSS 0.33%; worst sum 0.94% | sign-off and `make acceptance-ir` |
-| Power | | partition 61.7 mW, top 294.2 mW, over the workload's noise window | sign-off |
-| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict` |
-| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.14 ns, skew 0.55 ns, port skew 0.35 ns | top sign-off |
-| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.859 ns at the slow corner (Open) | `runs/measure/layout_*_release10.md` |
+| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band; 20.00 cycles | sign-off of both levels, release-1.0 (fedb986) |
+| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off, release-1.0 (fedb986) |
+| Coverage | 90% of lines and branches | partition 97.9% and 95.0%; top 98.9% and 96.8% | sign-off, release-1.0 (fedb986) |
+| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off, release-1.0 (fedb986) |
+| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals, release-1.0 (fedb986) |
+| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages, release-1.0 (fedb986) |
+| Top's own cells | 11,000 placed | 29,792 placed, 34,013 final | flow stages, release-1.0 (fedb986) |
+| Top placed / global route WNS | -0.36 ns or better | -0.375 ns / -0.241 ns (Open at placement) | flow stages, release-1.0 (fedb986) |
+| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off, release-1.0 (fedb986) |
+| Top setup / hold | met, setup at least +0.05 ns | +0.070 ns / +0.013 ns in every mode | top sign-off, release-1.0 (fedb986) |
+| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.013 ns | `runs/flat_timing_release10.txt`, release-1.0 (fedb986) |
+| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.67%, VDD_D 0.17%, VSS 0.33%; worst sum 0.94% | sign-off and `make acceptance-ir`, release-1.0 (fedb986) |
+| Power | | partition 61.7 mW, top 294.2 mW, over the workload's noise window | sign-off, release-1.0 (fedb986) |
+| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict`, release-1.0 (fedb986) |
+| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.14 ns, skew 0.55 ns, port skew 0.35 ns | top sign-off, release-1.0 (fedb986) |
+| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.859 ns at the slow corner (Open) | `runs/measure/layout_*_release10.md`, release-1.0 (fedb986) |
 
 Every figure in the table is from run release-1.0 at fedb986.
 
@@ -52,8 +52,8 @@ Closed for release 1.0:
   TopMetal2 straps (trial-54 and release-1.0).
 - Flat timing reads the constraints that the top's sign-off wrote, so its port budgets count from sign-off's
   reference register, and passes in every mode and corner (`tests/flat_timing/README.md`).
-- The top's setup before the ECO: routed at +0.141 ns, and the ECO changes 378 and 3 cells
-  (`runs/timing_top_closure.rst`).
+- The top's setup before the ECO: routed at +0.141 ns, and the ECO changes 378 and 3 cells (release-1.0 at
+  fedb986, `runs/timing_top_closure.rst`).
 - The hand-off views, read back, and `signoff run --release` at both levels, in `make signoff`.
 - The acceptance checks and the power-intent check pass on the release build. Each has been seen to fail on its
   cases.
@@ -62,13 +62,13 @@ Closed for release 1.0:
 
 Open:
 
-- Top placed WNS -0.375 ns, 15 ps outside -0.36 ns, on the band D sequencer's `run` into band D's upper scan
+- Top placed WNS -0.375 ns (release-1.0 at fedb986), 15 ps outside -0.36 ns, on the band D sequencer's `run` into band D's upper scan
   inputs. Three estimator fixes and the margin trials are in `runs/timing_top_closure.rst`.
-- The clock spread is explained but not reduced (`runs/clock_trees_flow52.rst`, where the 5% derates make 0.21
-  and 0.28 ns of it).
-- Mutant survivors: top 4, 20, 94, 102 and 107; partition 13 and 109 and top 95 are caught only by the extra bench,
+- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.859 ns at the top in release-1.0
+  at fedb986. In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
+- Mutant survivors in release-1.0 at fedb986: top 4, 20, 94, 102 and 107; partition 13 and 109 and top 95 are caught only by the extra bench,
   which does not count at a release.
-- Cell counts are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads the UPF; the
+- Cell counts of release-1.0 are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads the UPF; the
   power-intent check stands in.
 
 ## Using the repository
