@@ -58,7 +58,7 @@ Closed for release 1.0:
 - The acceptance checks and the power-intent check pass on the release build. Each has been seen to fail on its
   cases.
 - CI: 27 of 27 from a fresh clone with an empty HOME at e12f6e3, the release commit with the record script added
-  (NUM_CORES=3, 38 minutes).
+  (NUM_CORES=3, 38 minutes), and at cbc6199 with the release records (NUM_CORES=14, 24 minutes).
 
 Open:
 
