@@ -43,7 +43,9 @@ module bandd_sequencer (
     .q     (good_sync)
   );
 
-  // Force every output off at once when the supply drops while band D runs
+  // Force every output off at once when the supply drops while the loss path is armed. The loss reset's output
+  // also records the loss, disarms the path and bars a power-up request, so that the three agree with the output
+  // flops that it clears.
   reset_sync u_loss_sync (
     .clk       (clk),
     .rst_in_n  (pwr_d_good | ~armed),
@@ -75,6 +77,8 @@ module bandd_sequencer (
         pwr_d_en <= power_up;
       end else if (!clock_en) begin
         clock_en <= good_sync;
+      end else if (!armed & !good_sync) begin
+        clock_en <= 1'b0;
       end else if (!run) begin
         run <= count == CLOCK_CYCLES;
       end else if (!clamp_release) begin
@@ -83,7 +87,9 @@ module bandd_sequencer (
     end
   end
 
-  // Step counter, power-down progress, loss detection and status
+  // Step counter, power-down progress, loss record and status. Step 2 starts on the synchronizer's view of the
+  // sample at t; the loss path arms two cycles later, once that view has shown the samples at t + 1 and t + 2 high.
+  // Until then a low view returns the sequencer to step 1 with pwr_d_en high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -99,14 +105,18 @@ module bandd_sequencer (
           armed <= 1'b0;
         end
       end else if (!pwr_d_en) begin
-        if (power_up) begin
+        if (power_up & loss_n) begin
           lost <= 1'b0;
         end
       end else if (!clock_en) begin
         count <= '0;
-        armed <= good_sync;
+      end else if (!armed & !good_sync) begin
+        count <= '0;
       end else if (!run) begin
         count <= count + 9'd1;
+        if (count == 9'd1) begin
+          armed <= 1'b1;
+        end
         if (count == CLOCK_CYCLES) begin
           count <= '0;
           reset_release <= 1'b1;
@@ -114,7 +124,7 @@ module bandd_sequencer (
       end else if (!clamp_release) begin
         count <= count + 9'd1;
       end
-      if (armed & ~good_sync) begin
+      if (!loss_n) begin
         armed <= 1'b0;
         lost <= 1'b1;
       end

@@ -17,6 +17,8 @@ module input_stage (
   input  logic        issue,
   input  logic        issue_frame,
   input  logic        issue_kept,
+  input  logic        issue_port,
+  input  logic        late_open,
 
   // band D hold release and its chains
   input  logic        bandd_run,
@@ -40,6 +42,9 @@ module input_stage (
   logic [3:0]  slot_valid;
   logic [3:0]  slot_frame;
   logic [3:0]  partition_rst_n;
+  logic        late_pass;
+  logic [55:0] lane_re;
+  logic [55:0] lane_im;
 
   // Port registers at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,10 +78,11 @@ module input_stage (
       window_im <= port_im[14*b +: 14];
     end
 
-    // Present it for one slot, or zero for an empty window
+    // Present it for one slot, or zero for an empty window; a sample taken in window cycle 20 comes from the port
+    // register
     always_ff @(posedge clk) begin
-      slot_re[14*b +: 14] <= window_re & {14{issue_kept}};
-      slot_im[14*b +: 14] <= window_im & {14{issue_kept}};
+      slot_re[14*b +: 14] <= issue_port ? port_re[14*b +: 14] : window_re & {14{issue_kept}};
+      slot_im[14*b +: 14] <= issue_port ? port_im[14*b +: 14] : window_im & {14{issue_kept}};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -92,19 +98,25 @@ module input_stage (
     end
   end
 
+  // A sample taken in window cycle 21 of a lengthened window, whose slot registers hold zero, reaches the
+  // partition ports from the port register
+  assign late_pass = late_open & in_valid_q;
+  assign lane_re = slot_re | (port_re & {56{late_pass}});
+  assign lane_im = slot_im | (port_im & {56{late_pass}});
+
   // Bands A to C
   assign band_rst_n[2:0] = partition_rst_n[2:0];
   assign smp_valid[2:0] = slot_valid[2:0];
   assign smp_frame[2:0] = slot_frame[2:0];
-  assign smp_re[41:0] = slot_re[41:0];
-  assign smp_im[41:0] = slot_im[41:0];
+  assign smp_re[41:0] = lane_re[41:0];
+  assign smp_im[41:0] = lane_im[41:0];
 
   // Band D: reset is the core reset and the sequencer's, both through the hold
   input_hold #(
     .WIDTH (41)
   ) u_hold_west (
     .release_hold (bandd_run),
-    .data_in      ({partition_rst_n[3], slot_valid[3], slot_frame[3], slot_re[55:42], slot_im[55:42],
+    .data_in      ({partition_rst_n[3], slot_valid[3], slot_frame[3], lane_re[55:42], lane_im[55:42],
                     bandd_scan_in, scan_en, test_mode}),
     .data_out     ({band_rst_n[3], smp_valid[3], smp_frame[3], smp_re[55:42], smp_im[55:42],
                     bandd_scan_in_held, bandd_scan_en_held, bandd_test_mode_held})

@@ -72,9 +72,9 @@ module output_combiner (
     end
 
     // Load the port once per slot. Take the sample only if the band presented it exactly six cycles
-    // before out_valid, because after a relock the band's samples miss the old slots and must read 0.
-    // A muted band reads 0 too. The gate also opens during reset, so that a simulation whose reset
-    // starts low without an edge clears the port.
+    // before out_valid, so that a band that is not started, in reset or off reads 0. A muted band
+    // reads 0 too. The gate also opens during reset, so that a simulation whose reset starts low
+    // without an edge clears the port.
     clock_gate u_port_gate (
       .clk         (clk),
       .enable      (out_load | ~rst_n),

@@ -16,6 +16,7 @@ module reg_port (
   // core side
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        core_reset_n,
   output logic        core_req,
   output logic        held_we,
   output logic [7:0]  held_addr,
@@ -25,6 +26,8 @@ module reg_port (
 );
 
   logic       rst_n;
+  logic       core_reset_reg_n;
+  logic       ack_sync_rst_n;
   logic       req_in;
   logic [1:0] settle;
   logic       busy;
@@ -41,6 +44,17 @@ module reg_port (
     .rst_out_n (rst_n)
   );
 
+  // The core reset in this domain, from the core's reset pin. It clears the acknowledge synchronizer at once, together
+  // with core_ack, so that an acknowledge that was crossing when the core reset came completes nothing: the access
+  // stays busy, and the synchronizer shows core_ack afresh once the reset has ended here.
+  reset_sync u_core_reset_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (core_reset_reg_n)
+  );
+
+  assign ack_sync_rst_n = rst_n & core_reset_reg_n;
+
   // Crossings
   sync_2ff u_req_sync (
     .clk   (clk),
@@ -51,7 +65,7 @@ module reg_port (
 
   sync_2ff u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (rst_n),
+    .rst_n (ack_sync_rst_n),
     .d     (core_ack),
     .q     (ack_sync)
   );

@@ -56,6 +56,8 @@ module retezat_sfc (
   logic        issue;
   logic        issue_frame;
   logic        issue_kept;
+  logic        issue_port;
+  logic        late_open;
   logic        grid_locked;
   logic        grid_running;
   logic [7:0]  band_cycle;
@@ -198,6 +200,8 @@ module retezat_sfc (
     .issue                (issue),
     .issue_frame          (issue_frame),
     .issue_kept           (issue_kept),
+    .issue_port           (issue_port),
+    .late_open            (late_open),
     .bandd_run            (bandd_run),
     .bandd_scan_in        (scan_in[15:8]),
     .band_rst_n           (band_rst_n),
@@ -219,6 +223,8 @@ module retezat_sfc (
     .issue        (issue),
     .issue_frame  (issue_frame),
     .issue_kept   (issue_kept),
+    .issue_port   (issue_port),
+    .late_open    (late_open),
     .grid_locked  (grid_locked),
     .grid_running (grid_running),
     .band_cycle   (band_cycle),
@@ -519,6 +525,7 @@ module retezat_sfc (
     .reg_rdata  (reg_rdata),
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .core_reset_n (rst_n),
     .core_req   (core_req),
     .held_we    (held_we),
     .held_addr  (held_addr),

@@ -13,6 +13,8 @@ module sample_sequencer (
   output logic        issue,
   output logic        issue_frame,
   output logic        issue_kept,
+  output logic        issue_port,
+  output logic        late_open,
 
   // partition frame timing
   output logic        grid_locked,
@@ -59,6 +61,7 @@ module sample_sequencer (
   logic              window_base_end;
   logic              window_close;
   logic              frame_end;
+  logic              take_last;
   logic              empty_window;
   logic              pending_now;
   logic [4:0]        pending_offset_now;
@@ -66,13 +69,14 @@ module sample_sequencer (
   logic              out_due;
   logic [8:0]        out_reload;
 
-  // Take the first sample of a window's 20 cycles; a sample before the lock starts the grid
+  // Take the first sample of a window up to its window cycle 21, the last from which it reaches the partitions at
+  // window cycle 22; only a window that a relock lengthens has cycles 20 and 21. A sample before the lock starts the
+  // grid.
   always_comb begin
-    take = in_valid_q & ~taken & (window_cycle < 6'd20);
+    take = in_valid_q & ~taken & (window_cycle < 6'd22);
     drop = in_valid_q & ~take & grid_locked;
     window_base_end = grid_locked & (window_cycle == 6'd19);
     frame_end = window_base_end & (slot == 3'd7);
-    empty_window = window_base_end & ~taken & ~in_valid_q;
   end
 
   // Include a sample taken in this cycle in the pending relock
@@ -85,6 +89,9 @@ module sample_sequencer (
     end
     relock = frame_end & pending_now;
     window_close = grid_locked & (window_cycle == window_last) & ~relock;
+    // The last cycle that can take the window's sample: cycle 19, or in a lengthened window cycle 21 or its end
+    take_last = grid_locked & ((window_close & (window_cycle < 6'd22)) | (window_cycle == 6'd21));
+    empty_window = take_last & ~taken & ~in_valid_q;
   end
 
   // Step the input grid; a relock lengthens the last window of the frame, so the next frame starts p cycles later
@@ -154,17 +161,23 @@ module sample_sequencer (
     end
   end
 
-  // Issue the window's sample at its window cycle 20, which a lengthened window also has
+  // Issue the window's sample at its window cycle 20, which a lengthened window also has. A sample taken in that
+  // cycle goes to the lanes from the port register (issue_port); one taken in window cycle 21, while late_open is
+  // set, goes from the port register straight to the partition ports.
+  assign issue_port = take & (window_cycle == 6'd20);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue <= 1'b0;
       issue_frame <= 1'b0;
       issue_kept <= 1'b0;
+      late_open <= 1'b0;
       frame_at_port <= 1'b0;
     end else begin
       issue <= window_base_end;
       issue_frame <= window_base_end & (slot == 3'd0);
       issue_kept <= taken | in_valid_q;
+      late_open <= grid_locked & (window_cycle == 6'd20) & (window_last > 6'd20) & ~taken & ~in_valid_q;
       frame_at_port <= issue_frame;
     end
   end
@@ -182,12 +195,14 @@ module sample_sequencer (
     end
   end
 
-  // Replay the window starts 380 cycles later, frame extensions included
+  // Replay the window starts 380 cycles later. A relock at the end of grid frame g moves the partitions' band frames
+  // from frame g + 1 on, whose first output is that of window 8 g - 9 (slot 7 of frame g - 2): the gap before that
+  // slot takes the extension, which is recorded 17 cycles before it is read here.
   always_comb begin
     out_due = out_running & (out_wait == '0);
     out_reload = 9'd19;
-    if (out_slot_index == 3'd7) begin
-      out_reload = 9'd19 + 9'(extension[out_frame + 2'd1]);
+    if (out_slot_index == 3'd6) begin
+      out_reload = 9'd19 + 9'(extension[out_frame + 2'd3]);
     end
   end
 
