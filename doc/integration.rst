@@ -142,7 +142,11 @@ holds, reset, clock and ``pwr_d_en`` all go to their off values at once,
 through a reset synchronizer that asserts asynchronously, and
 ``BANDD_STATUS.LOST`` is set within three cycles. Band D comes back only through a
 new power-up request, which also clears ``LOST``. A fall during step 1 only
-prolongs the wait. On a three-operator install, leave ``pwr_d_good`` low:
+prolongs the wait. The loss path arms 2 cycles into step 2: if the synchronizer
+shows ``pwr_d_good`` low in those 2 cycles, the sequencer goes back to step 1
+with ``pwr_d_en`` high, after band D's clock has run for one or two cycles with
+its reset asserted. A fall in the first cycle of step 2 is a loss and acts
+when the path arms. On a three-operator install, leave ``pwr_d_good`` low:
 band D stays off, and a ``POWER_UP`` only raises ``pwr_d_en`` and waits.
 
 The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
@@ -395,4 +399,5 @@ Give ``in_valid`` once every 20 cycles, on all four lanes at once. The block
 tolerates a one-sample slip, a missing and a doubled sample (counted in
 ``SMP_*``). A change of phase takes effect at the next frame boundary. The
 output appears 82 samples later on every lane, with ``out_valid`` once every
-20 cycles.
+20 cycles. At a change of phase by ``p`` cycles, 17 consecutive output slots
+come ``p`` cycles late, and the slots after them follow the new phase.

@@ -388,8 +388,8 @@ sample counters, which ``SMP_CLEAR`` clears.
      - ignored, because the power-down ends within 4 cycles, far sooner than the next write can arrive
    * - ``POWER_DOWN`` while band D is powering up
      - the sequence runs down from the step it had reached
-   * - ``POWER_UP`` while a loss of ``pwr_d_good`` is being taken, before ``LOST`` reads 1
-     - ignored, so write it again
+   * - ``POWER_UP`` while a loss of ``pwr_d_good`` is being taken, from the fall until 2 cycles after ``LOST`` is set
+     - ignored, and ``LOST`` stays 1, so write it again
    * - Band D register writes (``BAND_CFG_D``, ``WEIGHT_CLEAR`` bit 3) while band D is off
      - stored. ``BAND_CFG_D`` is sent at the next power-up, and a weight clear is dropped because band D's weights start cleared
    * - A setting for band D sent as its holds close

@@ -159,6 +159,11 @@ the west pins).
   new frame starts at window cycle ``p`` of the old grid. The relock is counted
   (``SMP_RELOCKS``). An off-grid sample that is followed by an on-grid sample
   clears the pending state.
+* A lengthened window takes its sample up to window cycle 21, the last from
+  which the sample still reaches the partitions at window cycle 22. A sample
+  later in a lengthened window comes after the window's delivery: it is
+  dropped and counted (``SMP_DROPPED``), and the window is processed as empty
+  and counted (``SMP_EMPTY``) if no sample came by window cycle 21.
 * The window's sample reaches the partitions at band cycle ``20 j`` of its
   frame. From the input port register capturing a sample at window cycle 0 to
   the partition's input flops holding it is exactly 22 cycles (``T_IN``).
@@ -706,7 +711,9 @@ after the frame's last sample, one canceller frame of 160 cycles with its 20
 cycles of pipeline, the inverse transform and the first synthesis product. 
 The specification's limit is 84 samples, so 2 samples are left as margin. The
 latency is the same on every band and in every run, because every band uses
-the same slots, frames and fixed schedule.
+the same slots, frames and fixed schedule. A relock of ``p`` cycles (at most
+19) delays the outputs of the 17 slots around it by ``p`` cycles on every band
+(see Cycle timing at the ports), which keeps them below 83 samples.
 
 The testbench measures it with a single non-zero input sample on a band in
 bypass at unity gain: the output sample of largest magnitude comes exactly
@@ -803,7 +810,13 @@ carrier is invalid. The register port domain keeps running. A request that is
 pending or arrives during the core reset waits: ``reg_ack`` stays low until the
 core reset has ended and the integrator words are cleared, and the request is
 then served as if it had arrived then. A read of an integrator word in the first
-cycle after the core reset ends therefore returns 0.
+cycle after the core reset ends therefore returns 0. This holds for an access
+that the core has already served as well, while its acknowledge crosses to
+``reg_clk``: the core reset, taken into ``reg_clk`` through a reset
+synchronizer, clears the acknowledge synchronizer together with the core's
+acknowledge, so the access completes only on the core's next acknowledge. A
+write met so is performed again after the integrator clear, with the same
+address and data.
 
 A register port reset alone (``reg_rst_n``) resets the ``reg_clk`` domain's
 control flops, but not the held address, write data and write flag, which have
@@ -848,12 +861,26 @@ Power-down, after a write of 1 to ``BANDD_CTRL.POWER_DOWN``, runs in reverse on
 consecutive cycles: clamps, then input holds and reset, then clock stop, then
 ``pwr_d_en`` low.
 
-If ``pwr_d_good`` falls while ``pwr_d_en`` is high and the sequencer is past
-step 2, it acts through a reset synchronizer (asynchronous assertion) on the
-sequencer's output flops: the clamps close, the input holds and band D's reset
-assert, the clock stops and ``pwr_d_en`` falls in the same cycle, and
-``BANDD_STATUS.LOST`` is set. Band D then comes back only through a new
-power-up request, which also clears ``LOST``.
+Step 2 starts at ``t + 2``, where ``t`` is the clock edge at which the first
+synchronizer stage samples ``pwr_d_good`` high, and band D's clock runs from
+``t + 3``. The loss path arms at ``t + 4``, once the synchronizer has shown the
+first stage's samples at ``t + 1`` and ``t + 2`` high. If either is low, the
+sequencer returns to step 1 at ``t + 3`` or ``t + 4`` with ``pwr_d_en`` high,
+after one or two band D clock cycles with its reset asserted, and waits for
+``pwr_d_good`` again. A pulse of ``pwr_d_good`` that the first stage samples
+high fewer than three times in a row therefore only prolongs the wait.
+
+Once armed, a fall of ``pwr_d_good``, however short, acts through a reset
+synchronizer (asynchronous assertion) on the sequencer's output flops: the
+clamps close, the input holds and band D's reset assert, the clock stops and
+``pwr_d_en`` falls in the same cycle. The same reset's output sets
+``BANDD_STATUS.LOST`` and disarms the path at the next clock edge, or at the
+edge after it when the fall comes close to an edge, so ``LOST`` reads 1 within
+three cycles. A fall that the first stage first samples low at ``t + 3`` or
+later is thus a loss, and one first sampled low at ``t + 3`` acts when the path
+arms at ``t + 4``. While the loss reset is asserted, from the fall until two cycles
+after ``LOST`` is set, a power-up request is ignored. Band D then comes back
+only through a new power-up request, which also clears ``LOST``.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
@@ -1312,7 +1339,15 @@ high.
 register captured window cycle 0 of that slot's window, whether or not a sample
 arrived in the window. A lane shows 0 while its band is muted, not started, in
 reset or off, and while its band has not yet produced ``y_out`` for that slot.
-After a relock the output slots follow the new grid, 380 cycles later.
+
+A relock of ``p`` cycles at the end of grid frame ``g`` moves the partitions'
+band frames by ``p`` cycles from grid frame ``g + 1`` on, and the output slots
+move with them. Windows are numbered ``8 g' + j`` for slot ``j`` of grid frame
+``g'``. The slots of the 17 windows ``8 g - 9`` to ``8 g + 7`` come ``380 + p``
+cycles after window cycle 0 of their window, and from window ``8 g + 8`` on the
+slots are again 380 cycles after the new grid's windows. The gap between the
+slots of windows ``8 g - 10`` and ``8 g - 9`` is therefore ``20 + p`` cycles.
+Every output that a band makes reaches its lane.
 
 The register port's timing is not cycle exact, because the handshake crosses
 clock domains. A write is performed in the core at some cycle between the

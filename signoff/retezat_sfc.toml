@@ -108,7 +108,7 @@ reason = "the flow swaps the top's flops for their scan twins and stitches chain
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each reset asserts at once and is released through a two-stage reset synchronizer in its own domain"
+reason = "each reset asserts at once and is released through a two-stage reset synchronizer in its own domain; rst_n also through one in reg_clk, whose output clears the register port's acknowledge synchronizer"
 
 # Band D supply status
 [[crossing]]
@@ -120,7 +120,7 @@ reason = "the sequencer samples the board's supply status through a two-stage sy
 [[crossing]]
 scheme = "reset"
 from = ["pwr_d_good"]
-reason = "a supply loss while band D runs clears the sequencer's output registers at once through the loss reset synchronizer"
+reason = "a supply loss while the loss path is armed clears the sequencer's output registers at once through the loss reset synchronizer. The synchronizer's output also reaches the sequencer's LOST, armed and power-up acceptance flops as data; this reconvergence settles in one or two cycles to the off state with LOST set, however the first edge resolves"
 
 # Register port handshake
 [[crossing]]
