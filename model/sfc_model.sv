@@ -16,6 +16,7 @@ module sfc_model #(parameter int TAPS = 3) ();
   localparam longint T_IN = 22;
   localparam longint T_OUT = 6;
   localparam longint OUT_LATENCY = 380;
+  localparam longint LATEST_SAMPLE = 21;
   localparam longint CANCEL_OFFSET = T_IN + 96;
   localparam longint CAPTURE_OFFSET = T_IN + 128;
   localparam longint OUTPUT_OFFSET = T_IN + 12 + T_OUT;
@@ -1225,6 +1226,14 @@ module sfc_model #(parameter int TAPS = 3) ();
   // ---------------------------------------------------------------------------
   // Sample sequencer
 
+  task automatic delay_pulses(input longint first_window, input longint delay);
+    int entry;
+    for (int index = 0; index < pulse_count; index++) begin
+      entry = (pulse_head + index) % 32;
+      if (8 * pulse_frame[entry] + longint'(pulse_slot[entry]) >= first_window) pulse_time[entry] += delay;
+    end
+  endtask
+
   task automatic push_pulse();
     int entry;
     entry = (pulse_head + pulse_count) % 32;
@@ -1241,8 +1250,6 @@ module sfc_model #(parameter int TAPS = 3) ();
       window_im[band] = sign_extend(longint'(in_im[14 * band +: 14]), 14);
     end
 
-    if (offset >= 20)
-      flag_ambiguous("first sample of a lengthened window arrived after its delivery cycle");
     if (offset == 0) begin
       relock_pending = 1'b0;
     end else if (last_offset_valid && last_offset == offset) begin
@@ -1257,16 +1264,21 @@ module sfc_model #(parameter int TAPS = 3) ();
     gap_since_last = 1'b0;
   endtask
 
+  // Last window cycle whose sample still reaches the partitions in time
+  function automatic longint delivery_offset();
+    longint length;
+    length = window_length;
+    if (slot == 7 && window_length == 20 && relock_pending) length = 20 + relock_offset;
+    return min_of(LATEST_SAMPLE, length - 1);
+  endfunction
+
   task automatic close_window();
     int index;
-    if (!window_taken) begin
-      counter_event(0, cycle - 1, COUNTER_SPAN);
-      gap_since_last = 1'b1;
+    if (!window_taken)
       for (int band = 0; band < 4; band++) begin
         window_re[band] = 0;
         window_im[band] = 0;
       end
-    end
     index = int'((8 * grid_frame + longint'(slot)) & 127);
     for (int band = 0; band < 4; band++) begin
       grid_re[band][index] = window_re[band];
@@ -1306,18 +1318,27 @@ module sfc_model #(parameter int TAPS = 3) ();
       return;
     end
 
-    // A pending relock lengthens the last window of the frame
+    // A pending relock lengthens the last window of the frame and delays the
+    // output slots of the windows whose band frames it moves
     if (slot == 7 && window_length == 20 && cycle == window_start + 20 && relock_pending) begin
       window_length = 20 + relock_offset;
       counter_event(2, cycle, relock_offset + COUNTER_SPAN);
       relock_pending = 1'b0;
       last_offset_valid = 1'b0;
+      delay_pulses(8 * grid_frame - 9, relock_offset);
     end
     if (cycle == window_start + window_length) close_window();
 
+    // Take the window's first sample up to its delivery, drop the rest
     if (in_valid === 1'b1) begin
-      if (!window_taken) accept_sample(cycle - window_start, in_re, in_im);
+      if (!window_taken && cycle - window_start <= delivery_offset()) accept_sample(cycle - window_start, in_re, in_im);
       else counter_event(1, cycle, COUNTER_SPAN);
+    end
+
+    // Count an empty window at its delivery
+    if (!window_taken && cycle == window_start + delivery_offset()) begin
+      counter_event(0, cycle, COUNTER_SPAN);
+      gap_since_last = 1'b1;
     end
   endtask
 
