@@ -198,11 +198,18 @@ module retezat_sfc_tb;
   longint      samples_sent = 0;
   longint      impulse_cycle = -1;
   longint      grid_origin = -1;
+  int          source_gaps [$];
 
   // Output history for the coupling path
   int          out_history_re [4][16];
   int          out_history_im [4][16];
   int          out_count = 0;
+
+  // Recent input captures and output slots, for the relock checks
+  localparam int HISTORY = 64;
+  longint      capture_cycle [HISTORY];
+  longint      slot_cycle [HISTORY];
+  logic [3:0]  slot_shown [HISTORY];
 
   // Output observation
   bit          latency_watch = 1'b0;
@@ -261,6 +268,7 @@ module retezat_sfc_tb;
       impulse_next = 1'b0;
       impulse_cycle = model.cycle + 1;
     end
+    capture_cycle[samples_sent % HISTORY] = model.cycle + 1;
     samples_sent++;
   endtask
 
@@ -318,7 +326,9 @@ module retezat_sfc_tb;
   task automatic observe_outputs();
     longint power;
     if (out_valid !== 1'b1) return;
+    slot_cycle[out_count % HISTORY] = model.cycle;
     for (int b = 0; b < 4; b++) begin
+      slot_shown[out_count % HISTORY][b] = out_re[b] != 0 || out_im[b] != 0;
       out_history_re[b][out_count & 15] = int'($signed(out_re[b]));
       out_history_im[b][out_count & 15] = int'($signed(out_im[b]));
       if (out_re[b] != 0 || out_im[b] != 0) lane_nonzero[b]++;
@@ -367,7 +377,7 @@ module retezat_sfc_tb;
     source_count++;
     if (source_count >= source_period) begin
       source_count = 0;
-      source_period = SLOT;
+      source_period = source_gaps.size() > 0 ? source_gaps.pop_front() : SLOT;
     end
   endtask
 
@@ -1287,20 +1297,107 @@ module retezat_sfc_tb;
     note($sformatf("counters: empty %0d dropped %0d relocks %0d", empty, dropped, relocks));
   endtask
 
+  // Check the output slots around a relock of p cycles, after the source left the grid at old_origin in cycle
+  // shift. The new grid starts p cycles after the end of the frame of the second accepted off-grid sample (cycle
+  // N), and the slots of the 17 windows ahead of it come p cycles late, at N + 40 to N + 360, each showing every
+  // running band.
+  task automatic check_relock_slots(input longint old_origin, input longint shift, input int p, input logic [3:0] bands);
+    longint boundary;
+    longint cycle;
+    longint phase;
+    longint window;
+    longint last_window;
+    longint expected [$];
+    longint seen [$];
+    int     off_grid;
+    int     unshown [4];
+    int     index;
+
+    // Find the new grid from the captures
+    boundary = -1;
+    while (boundary < 0) begin
+      @(negedge clk);
+      if (model.cycle > shift + 2 * FRAME) begin
+        fail($sformatf("relock of %0d cycles: no two off-grid samples after cycle %0d", p, shift));
+        return;
+      end
+      last_window = -1;
+      off_grid = 0;
+      for (longint n = samples_sent > HISTORY ? samples_sent - HISTORY : 0; n < samples_sent && boundary < 0; n++) begin
+        cycle = capture_cycle[n % HISTORY];
+        phase = ((cycle - old_origin) % FRAME + FRAME) % FRAME;
+        window = cycle - phase % SLOT;
+        if (window == last_window) continue;
+        last_window = window;
+        if (cycle > shift && phase % SLOT != 0) off_grid++;
+        if (off_grid == 2) boundary = cycle - phase + FRAME + p;
+      end
+    end
+
+    // Wait for the slots of the new grid's first windows
+    while (model.cycle < boundary + 420) @(negedge clk);
+
+    // List the slots from N - 100 to N + 400
+    for (cycle = boundary + SLOT - p; cycle >= boundary - 100; cycle -= SLOT) expected.push_front(cycle);
+    for (cycle = boundary + 40; cycle <= boundary + 400; cycle += SLOT) expected.push_back(cycle);
+    for (int b = 0; b < 4; b++) unshown[b] = 0;
+    for (longint n = out_count > HISTORY ? out_count - HISTORY : 0; n < out_count; n++) begin
+      cycle = slot_cycle[n % HISTORY];
+      if (cycle < boundary - 100 || cycle > boundary + 400) continue;
+      seen.push_back(cycle);
+      if (cycle >= boundary + 40 && cycle <= boundary + 360)
+        for (int b = 0; b < 4; b++)
+          if (bands[b] && !slot_shown[n % HISTORY][b]) unshown[b]++;
+    end
+
+    index = 0;
+    while (index < expected.size() && index < seen.size() && expected[index] == seen[index]) index++;
+    if (index < expected.size() || index < seen.size()) begin
+      fail($sformatf("relock of %0d cycles, new grid from cycle %0d: out_valid at cycle %0d, expected at cycle %0d",
+                     p, boundary, index < seen.size() ? seen[index] : -1, index < expected.size() ? expected[index] : -1));
+    end
+    for (int b = 0; b < 4; b++)
+      if (unshown[b] > 0)
+        fail($sformatf("relock of %0d cycles: band %s lane shows 0 in %0d slots from cycle %0d to %0d", p,
+                       band_name[b], unshown[b], boundary + 40, boundary + 360));
+    note($sformatf("relock of %0d cycles, new grid from cycle %0d: %0d slots checked", p, boundary, seen.size()));
+  endtask
+
+  // Relock whose lengthened window takes its sample at window cycle late
+  task automatic late_in_lengthened_window(input int p, input int late, input logic [3:0] bands);
+    longint origin;
+    longint shift;
+    wait_phase(FRAME - 10);
+    origin = grid_origin;
+    shift = model.cycle;
+    note($sformatf("slots 4 to 6 at window cycle %0d, then a sample at window cycle %0d of the lengthened window",
+                   p, late));
+    source_gaps = '{SLOT, SLOT, SLOT, SLOT + p, SLOT, SLOT, SLOT + late - p, SLOT + p - late};
+    grid_origin += p;
+    check_relock_slots(origin, shift, p, bands);
+  endtask
+
   task automatic run_slip();
+    longint origin;
+    longint shift;
+
     watchdog_cycles = 16000;
     bring_up(1'b0, 32'd4);
     set_all_bands(CFG_ADAPT);
     noise_on(8192, 4);
     wait_ready(4'h7);
-    wait_frames(3);
+
+    // Let the outputs grow past their start-up ramp, because the relock checks count lanes that show 0
+    wait_cycles(LATENCY_CYCLES);
     expect_counters(0, 0, 0);
 
     wait_phase(random_range(0, FRAME - 1));
     note("in_valid one cycle late");
+    origin = grid_origin;
+    shift = model.cycle;
     source_period = SLOT + 1;
     grid_origin += 1;
-    wait_frames(4);
+    check_relock_slots(origin, shift, 1, 4'h7);
     expect_counters(0, 0, 1);
 
     wait_phase(random_range(0, FRAME - 1));
@@ -1317,10 +1414,21 @@ module retezat_sfc_tb;
 
     wait_phase(random_range(0, FRAME - 1));
     note("in_valid one cycle early");
+    origin = grid_origin;
+    shift = model.cycle;
     source_period = SLOT - 1;
     grid_origin += SLOT - 1;
-    wait_frames(4);
+    check_relock_slots(origin, shift, SLOT - 1, 4'h7);
     expect_counters(1, 2, 2);
+
+    late_in_lengthened_window(5, 20, 4'h7);
+    expect_counters(1, 2, 3);
+    late_in_lengthened_window(2, 21, 4'h7);
+    expect_counters(1, 2, 4);
+    late_in_lengthened_window(1, 20, 4'h7);
+    expect_counters(1, 2, 5);
+    late_in_lengthened_window(5, 22, 4'h7);
+    expect_counters(2, 3, 6);
     wait_frames(12);
   endtask
 
@@ -1329,6 +1437,8 @@ module retezat_sfc_tb;
     logic [31:0] data;
     int          offsets [8] = '{1, 3, 13, 10, 19, 5, 11, 2};
     int          relocks = 0;
+    longint      origin;
+    longint      shift;
 
     watchdog_cycles = 24000;
     bring_up(1'b1, 32'd3);
@@ -1340,14 +1450,18 @@ module retezat_sfc_tb;
     set_all_bands(CFG_NEAR);
     noise_on(8192, 3);
     wait_ready(4'hF);
-    wait_frames(4);
+
+    // Let the outputs grow past their start-up ramp, because the relock checks count lanes that show 0
+    wait_cycles(LATENCY_CYCLES);
 
     foreach (offsets[i]) begin
       wait_phase(random_range(0, FRAME - 1));
       note($sformatf("in_valid %0d cycles late", offsets[i]));
+      origin = grid_origin;
+      shift = model.cycle;
       source_period = SLOT + offsets[i];
       grid_origin += offsets[i];
-      wait_frames(3);
+      check_relock_slots(origin, shift, offsets[i], 4'hF);
       relocks++;
       reg_read_expect(ADDR_SMP_RELOCKS, 32'hFFFF, 32'(relocks), data);
       for (int n = 0; n < 16; n++) reg_read(ADDR_ISOLATION + 8'(n), data);
