@@ -43,12 +43,12 @@ module bandd_sequencer (
     .q     (good_sync)
   );
 
-  // Force every output off at once when the supply drops while the loss path is armed. The loss reset's output
-  // also records the loss, disarms the path and bars a power-up request, so that the three agree with the output
-  // flops that it clears.
+  // Force every output off at once when the supply drops while the loss path is armed, at the pin or in the
+  // synchronizer's view, which still holds samples from before the arming. The loss reset's output also records the
+  // loss, disarms the path and bars a power-up request, so that the three agree with the output flops that it clears.
   reset_sync u_loss_sync (
     .clk       (clk),
-    .rst_in_n  (pwr_d_good | ~armed),
+    .rst_in_n  ((pwr_d_good & good_sync) | ~armed),
     .rst_out_n (loss_n)
   );
 
