@@ -23,7 +23,6 @@ module sfc_model #(parameter int TAPS = 3) ();
   localparam longint PARTITION_READY = 259;
   localparam longint INIT_CYCLES = 64;
   localparam longint CONFIG_LEAD = 64;
-  localparam longint BANDD_CLOCK_DELAY = 3;
   localparam longint BANDD_RESET_CYCLES = 16;
   localparam longint BANDD_CLEAR_CYCLES = 512;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
@@ -202,9 +201,11 @@ module sfc_model #(parameter int TAPS = 3) ();
   // Band D sequencer
   int     bandd_state;
   bit     bandd_lost;
-  bit     bandd_good_seen;
-  longint bandd_good_cycle;
+  bit     bandd_armed;
+  longint bandd_clock_edge;
   longint bandd_loss_cycle;
+  bit     good_stage1;
+  bit     good_stage2;
   longint good_last_high;
   bit     good_previous;
   bit     good_synced;
@@ -549,7 +550,7 @@ module sfc_model #(parameter int TAPS = 3) ();
 
     bandd_state = BANDD_OFF;
     bandd_lost = 1'b0;
-    bandd_good_seen = 1'b0;
+    bandd_armed = 1'b0;
     bandd_loss_cycle = -NEVER;
     pwr_unknown_until = -NEVER;
     bandd_wild_until = -NEVER;
@@ -1135,11 +1136,27 @@ module sfc_model #(parameter int TAPS = 3) ();
 
   task automatic bandd_stop(input longint cut_edge);
     bandd_state = BANDD_OFF;
+    bandd_armed = 1'b0;
     band_released[3] = 1'b0;
     lane_cut_edge[3] = min_of(lane_cut_edge[3], cut_edge);
   endtask
 
-  task automatic bandd_sequencer(input logic good);
+  // The loss reset clears the sequencer's outputs at once and records the loss
+  task automatic bandd_loss();
+    bandd_lost = 1'b1;
+    bandd_loss_cycle = cycle;
+    bandd_stop(cycle);
+    log_bandd_status(cycle, cycle + 3, CARE_ALL);
+    set_status_bit(3, 1'b0, cycle, cycle + STATUS_SPAN);
+  endtask
+
+  // Steps 1 and 2 and the loss path follow the sequencer's flops, so a change
+  // reads back from the next cycle. Steps 3 and 4 are taken in the cycle that
+  // BANDD_STATUS shows them.
+  task automatic bandd_sequencer(input logic good, input logic good_low);
+    logic seen;
+    logic previous;
+
     // Synchronized pwr_d_good as read back
     if (good !== good_previous) begin
       good_synced = good;
@@ -1149,36 +1166,43 @@ module sfc_model #(parameter int TAPS = 3) ();
     good_previous = good;
     if (good) good_last_high = cycle;
 
-    if (bandd_state >= BANDD_CLOCK && !good) begin
-      // Unexpected loss acts asynchronously on the sequencer's outputs
-      bandd_lost = 1'b1;
-      bandd_loss_cycle = cycle;
-      bandd_stop(cycle);
-      log_bandd_status(cycle, cycle + 3, CARE_ALL);
-      set_status_bit(3, 1'b0, cycle, cycle + STATUS_SPAN);
+    // Shift the two-stage synchronizer; the sequencer sees the sample of two edges ago
+    seen = good_stage2;
+    previous = good_stage1;
+    good_stage2 = good_stage1;
+    good_stage1 = good;
+
+    // Armed since the last edge, a low pwr_d_good of any length is a loss
+    if (bandd_armed && good_low) begin
+      bandd_loss();
       return;
     end
 
     case (bandd_state)
-      BANDD_WAIT: begin
-        if (!bandd_good_seen && good) begin
-          bandd_good_seen = 1'b1;
-          bandd_good_cycle = cycle;
-        end else if (bandd_good_seen && !good)
-          flag_ambiguous("pwr_d_good fell before band D's clock started");
-        if (bandd_good_seen && cycle == bandd_good_cycle + BANDD_CLOCK_DELAY) begin
+      BANDD_WAIT:
+        if (seen) begin
           bandd_state = BANDD_CLOCK;
-          log_bandd_status(cycle, cycle + 3, CARE_ALL);
+          bandd_clock_edge = cycle;
+          log_bandd_status(cycle + 1, cycle + 3, CARE_ALL);
         end
-      end
       BANDD_CLOCK:
-        if (cycle == bandd_good_cycle + BANDD_CLOCK_DELAY + BANDD_RESET_CYCLES) begin
+        if (!bandd_armed) begin
+          if (!seen) begin
+            // Back to step 1 after one or two clock cycles in reset
+            bandd_state = BANDD_WAIT;
+            log_bandd_status(cycle + 1, cycle + 3, CARE_ALL);
+          end else if (cycle == bandd_clock_edge + 2) begin
+            // Arm; a low sample since step 2 began acts at once
+            bandd_armed = 1'b1;
+            if (!previous || !good) bandd_loss();
+          end
+        end else if (cycle == bandd_clock_edge + 1 + BANDD_RESET_CYCLES) begin
           bandd_state = BANDD_CLEARING;
           bandd_release();
           log_bandd_status(cycle, cycle + 3, CARE_ALL);
         end
       BANDD_CLEARING:
-        if (cycle == bandd_good_cycle + BANDD_CLOCK_DELAY + BANDD_RESET_CYCLES + BANDD_CLEAR_CYCLES) begin
+        if (cycle == bandd_clock_edge + 1 + BANDD_RESET_CYCLES + BANDD_CLEAR_CYCLES) begin
           bandd_state = BANDD_ON;
           lane_cut_edge[3] = NEVER;
           log_bandd_status(cycle, cycle + 3, CARE_ALL);
@@ -1211,12 +1235,14 @@ module sfc_model #(parameter int TAPS = 3) ();
       pwr_unknown_until = last + 5;
       log_bandd_status(lower, last + 6, loss_in_window ? (CARE_ALL & ~('h8)) : CARE_ALL);
       set_status_bit(3, 1'b0, lower, last + STATUS_SPAN);
+    end else if (request[0] && loss_in_window) begin
+      // The request is ignored while the loss reset is asserted, and taken after it
+      flag_ambiguous("POWER_UP written while a loss of pwr_d_good was taken");
     end else if (request[0] && bandd_state == BANDD_OFF) begin
       if (good_last_high >= lower)
         flag_ambiguous("pwr_d_good high during a POWER_UP access, band D start cannot be determined");
       bandd_state = BANDD_WAIT;
       bandd_lost = 1'b0;
-      bandd_good_seen = 1'b0;
       pwr_unknown_until = last + 5;
       log_bandd_status(lower, last + 1, CARE_ALL);
     end
@@ -1395,7 +1421,8 @@ module sfc_model #(parameter int TAPS = 3) ();
   task automatic step(input logic rst_n, input logic in_valid,
                       input logic [55:0] in_re,
                       input logic [55:0] in_im,
-                      input logic pwr_d_good);
+                      input logic pwr_d_good,
+                      input logic pwr_d_good_low);
     if (!tables_loaded) load_tables();
     cycle = cycle + 1;
     out_valid = 1'b0;
@@ -1406,6 +1433,8 @@ module sfc_model #(parameter int TAPS = 3) ();
       if (!in_reset) core_reset();
       good_previous = pwr_d_good;
       good_synced = pwr_d_good;
+      good_stage1 = 1'b0;
+      good_stage2 = 1'b0;
       if (pwr_d_good) good_last_high = cycle;
       pwr_d_en = 1'b0;
       pwr_d_en_known = 1'b1;
@@ -1415,7 +1444,7 @@ module sfc_model #(parameter int TAPS = 3) ();
 
     status_events();
     take_results();
-    bandd_sequencer(pwr_d_good);
+    bandd_sequencer(pwr_d_good, pwr_d_good_low);
     sample_sequencer(in_valid, in_re, in_im);
     frame_events();
     output_register();

@@ -128,9 +128,15 @@ module retezat_sfc_tb;
 
   sfc_model model ();
 
-  // Step the model with the inputs as the design samples them
+  // Step the model with the inputs as the design samples them. The model also
+  // learns of a pwr_d_good drop between two edges, which only the loss path sees.
+  bit good_low = 1'b0;
+
+  always @(negedge pwr_d_good) good_low = 1'b1;
+
   always @(posedge clk) begin
-    model.step(rst_n, in_valid, in_re, in_im, pwr_d_good);
+    model.step(rst_n, in_valid, in_re, in_im, pwr_d_good, good_low || pwr_d_good !== 1'b1);
+    good_low = pwr_d_good !== 1'b1;
   end
 
   // Run state
@@ -220,6 +226,7 @@ module retezat_sfc_tb;
   int          supply_up_delay = 37;
   int          supply_down_delay = 5;
   bit          supply_fault = 1'b0;
+  bit          supply_manual = 1'b0;
   int          en_high_cycles = 0;
   int          en_low_cycles = 0;
 
@@ -349,6 +356,7 @@ module retezat_sfc_tb;
       en_low_cycles++;
       en_high_cycles = 0;
     end
+    if (supply_manual) return;
     if (supply_fault) pwr_d_good = 1'b0;
     else if (en_high_cycles >= supply_up_delay) pwr_d_good = 1'b1;
     else if (en_low_cycles >= supply_down_delay) pwr_d_good = 1'b0;
@@ -670,9 +678,13 @@ module retezat_sfc_tb;
   endtask
 
   task automatic band_d_power_up();
+    reg_write(ADDR_BANDD_CTRL, 32'h1);
+    wait_band_d_on();
+  endtask
+
+  task automatic wait_band_d_on();
     logic [31:0] status;
     int guard = 0;
-    reg_write(ADDR_BANDD_CTRL, 32'h1);
     do begin
       wait_cycles(60);
       reg_read(ADDR_BANDD_STATUS, status);
@@ -1018,7 +1030,8 @@ module retezat_sfc_tb;
     end
   endtask
 
-  // Register port reset alone in mid-traffic, with a write in flight
+  // Register port reset alone in mid-traffic, with a write in flight, then core resets while an access's
+  // acknowledge crosses to reg_clk
   task automatic run_rst_reg();
     logic [31:0] data;
     logic [31:0] old_value;
@@ -1032,8 +1045,15 @@ module retezat_sfc_tb;
     int          targets [5] = '{1, 2, 3, 5, 6};
     int          post_targets [5] = '{7, 9, 10, 11, 13};
     bit          ok;
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] value;
+    longint      access_first;
+    longint      release_cycle;
+    int          reset_at;
+    int          reset_cycles;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 22000;
     bring_up(1'b1, 32'd4);
     reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
     set_all_bands(CFG_ADAPT);
@@ -1095,6 +1115,42 @@ module retezat_sfc_tb;
     for (int a = ADDR_MARGIN; a <= ADDR_VALID_FRAMES; a++) reg_read(8'(a), data);
     for (int n = 0; n < 16; n++) reg_read(ADDR_REQ_GAIN + 8'(n), data);
     wait_frames(2);
+
+    // The core acknowledges about 14 cycles after reg_req rises, and reg_ack follows about 17 cycles later
+    note("core reset while an acknowledge crosses to reg_clk");
+    source_on = 1'b0;
+    wait_frames(1);
+    for (int i = 0; i < 34; i++) begin
+      write = i % 2 == 1;
+      addr = write ? ADDR_MARGIN : ADDR_ID;
+      value = write ? 32'(300 + i) : 32'd0;
+      reset_at = 14 + i / 2;
+      reset_cycles = 1 + i / 2 % 4;
+
+      // Start from an idle port, well after the last core reset's clear
+      wait_cycles(80);
+      reg_raise(write, addr, value);
+      access_first = reg_first;
+      while (model.cycle < access_first + reset_at - 2) @(negedge clk);
+      core_reset_assert();
+      if (reg_ack !== 1'b0) fail("reg_ack already high when the core reset came");
+      wait_cycles(reset_cycles - 1);
+      core_reset_release();
+      release_cycle = model.cycle;
+      reg_wait_ack(data);
+      note($sformatf("%s of 0x%02h: core reset %0d cycles after reg_req for %0d cycles, acknowledged %0d cycles after the release",
+                     write ? "write" : "read", addr, reset_at, reset_cycles, reg_last - release_cycle));
+      if (reg_last - release_cycle < 64) fail("access acknowledged before the integrator words were cleared");
+      if (write) begin
+        model_write(addr, value, access_first, reg_last);
+      end else begin
+        if (data !== 32'h5346_4301) fail($sformatf("ID read 0x%08h across a core reset", data));
+        model_read_ok(addr, data, access_first, reg_last, ok);
+        if (!ok) fail("read of ID disagrees with the model");
+      end
+      reg_lower();
+      if (write) reg_read_expect(ADDR_MARGIN, 32'h3FF, value, data);
+    end
   endtask
 
   // Requests that meet updates and rule boundaries
@@ -1432,12 +1488,38 @@ module retezat_sfc_tb;
     if (zero_words > 8) fail("integrator words stay at 0 under traffic");
   endtask
 
-  // Band D power cycle, a stored setting, an unexpected loss and request collisions
+  // Drop pwr_d_good for width ns from 1.5 ns after the clk edge of cycle drop_cycle, then hold it high as a board whose
+  // supply stays up would
+  task automatic supply_drop(input longint drop_cycle, input real width);
+    while (model.cycle < drop_cycle - 1) @(negedge clk);
+    @(posedge clk);
+    #1.5;
+    if (pwr_d_good !== 1'b1) fail("pwr_d_good low before its short drop");
+    en_hold_until = model.cycle;
+    supply_manual = 1'b1;
+    pwr_d_good = 1'b0;
+    #(width);
+    if (pwr_d_en !== 1'b0) fail($sformatf("pwr_d_en still high %0.1f ns into a drop of pwr_d_good", width));
+    pwr_d_good = 1'b1;
+    note($sformatf("pwr_d_good low for %0.1f ns after the edge of cycle %0d", width, drop_cycle));
+  endtask
+
+  // Band D power cycle, a stored setting, unexpected losses, short drops and rises of pwr_d_good, and request
+  // collisions
   task automatic run_bandd_cycle();
     logic [31:0] data;
+    logic [31:0] status;
     longint      nonzero_before;
+    longint      drop_edge;
+    longint      write_first;
+    longint      write_last;
+    longint      status_first;
+    longint      status_last;
+    int          drop_step [5] = '{-1, -1, 4, 9, 200};
+    real         drop_width [5] = '{0.5, 4.5, 2.0, 3.0, 1.0};
+    bit          ok;
 
-    watchdog_cycles = 26000;
+    watchdog_cycles = 40000;
     bring_up(1'b1, 32'd4);
     reg_write_safe(ADDR_VALID_FRAMES, 32'd4);
     set_all_bands(CFG_ADAPT);
@@ -1500,6 +1582,95 @@ module retezat_sfc_tb;
     band_d_power_up();
     reg_read_expect(ADDR_BANDD_STATUS, 32'h1F, 32'h14, data);
     wait_frames(6);
+
+    // Steps counted from the edge that first samples pwr_d_good high; -1 drops it with band D on
+    note("short drops of pwr_d_good with band D on, in step 2 once armed and in step 3");
+    for (int i = 0; i < 5; i++) begin
+      if (drop_step[i] < 0) begin
+        if (i > 0) band_d_power_up();
+        reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h34, data);
+        drop_edge = model.cycle + 2;
+      end else begin
+        reg_write(ADDR_BANDD_CTRL, 32'h1);
+        wait (pwr_d_good === 1'b1);
+        @(posedge clk);
+        #1;
+        drop_edge = model.cycle + drop_step[i];
+      end
+      supply_drop(drop_edge, drop_width[i]);
+      wait_cycles(8);
+      lane_d_off_check = 1'b1;
+      reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h28, data);
+      supply_manual = 1'b0;
+      wait_cycles(16);
+      lane_d_off_check = 1'b0;
+    end
+
+    note("power-up after the short drops");
+    nonzero_before = lane_nonzero[3];
+    band_d_power_up();
+    wait_frames(6);
+    if (lane_nonzero[3] - nonzero_before < 16) fail("band D output stays at 0 after the short drops");
+
+    // The board raises pwr_d_good at a falling clk edge, so the first stage samples it high at the next edge
+    note("pwr_d_good high for one and for two cycles while band D waits in step 1");
+    for (int cycles = 1; cycles <= 2; cycles++) begin
+      band_d_power_down();
+      supply_manual = 1'b1;
+      pwr_d_good = 1'b0;
+      reg_write(ADDR_BANDD_CTRL, 32'h1);
+      wait_cycles(8);
+      pwr_d_good = 1'b1;
+      drop_edge = model.cycle + 1;
+      wait_cycles(cycles);
+      pwr_d_good = 1'b0;
+      note($sformatf("pwr_d_good sampled high from cycle %0d for %0d cycles", drop_edge, cycles));
+      wait_cycles(12);
+      if (pwr_d_en !== 1'b1) fail("pwr_d_en fell after a short rise of pwr_d_good");
+      reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h11, data);
+      supply_manual = 1'b0;
+      wait_band_d_on();
+    end
+
+    // The write lands 13 or 14 cycles after reg_req rises; a POWER_UP met by the loss is ignored, and one
+    // performed after the loss reset is taken
+    note("POWER_UP written while band D is on, pwr_d_good falling around the write");
+    for (int fall = 9; fall <= 16; fall++) begin
+      en_hold = 1'b1;
+      reg_raise(1'b1, ADDR_BANDD_CTRL, 32'h1);
+      write_first = reg_first;
+      while (model.cycle < write_first + fall - 1) @(negedge clk);
+      supply_fault = 1'b1;
+      pwr_d_good = 1'b0;
+      reg_wait_ack(data);
+      write_last = reg_last;
+      reg_lower();
+      wait_cycles(4);
+      reg_raise(1'b0, ADDR_BANDD_STATUS, 32'd0);
+      reg_wait_ack(status);
+      status_first = reg_first;
+      status_last = reg_last;
+      reg_lower();
+      note($sformatf("pwr_d_good low from cycle %0d, write in cycles %0d to %0d, BANDD_STATUS 0x%02h",
+                     write_first + fall, write_first, write_last, status));
+      if (status[4:0] == 5'h11) begin
+        note("power-up taken after the loss");
+        model_write(ADDR_BANDD_CTRL, 32'h1, model.bandd_loss_cycle + 1, write_last);
+      end else if (status[4:0] == 5'h08) begin
+        note("power-up ignored, loss recorded");
+      end else begin
+        fail($sformatf("BANDD_STATUS 0x%02h after a POWER_UP met by a loss, expected 0x08 or 0x11", status));
+      end
+      model_read_ok(ADDR_BANDD_STATUS, status, status_first, status_last, ok);
+      if (!ok) fail($sformatf("read of BANDD_STATUS returned 0x%02h, model holds 0x%02h", status,
+                              model.reg_value(ADDR_BANDD_STATUS)));
+      en_hold = 1'b0;
+      en_hold_until = model.cycle;
+      supply_fault = 1'b0;
+      if (status[4:0] == 5'h11) wait_band_d_on();
+      else band_d_power_up();
+    end
+    wait_frames(4);
   endtask
 
   // Applied gain of one carrier rising to its requested gain
