@@ -1618,6 +1618,22 @@ module retezat_sfc_tb;
     note($sformatf("pwr_d_good low for %0.1f ns after the edge of cycle %0d", width, drop_cycle));
   endtask
 
+  // Hold pwr_d_good low from lead ns before the clk edge of cycle low_cycle to lag ns after it, so that the first
+  // synchronizer stage samples it low at that edge only
+  task automatic supply_low_sample(input longint low_cycle, input real lead, input real lag);
+    while (model.cycle < low_cycle - 2) @(negedge clk);
+    @(posedge clk);
+    #(clk_period_ns - lead);
+    if (pwr_d_good !== 1'b1) fail("pwr_d_good low before its short low");
+    en_hold_until = model.cycle;
+    supply_manual = 1'b1;
+    pwr_d_good = 1'b0;
+    @(posedge clk);
+    #(lag);
+    pwr_d_good = 1'b1;
+    note($sformatf("pwr_d_good sampled low at the edge of cycle %0d only", low_cycle));
+  endtask
+
   // Band D power cycle, a stored setting, unexpected losses, short drops and rises of pwr_d_good, and request
   // collisions
   task automatic run_bandd_cycle();
@@ -1631,6 +1647,9 @@ module retezat_sfc_tb;
     longint      status_last;
     int          drop_step [5] = '{-1, -1, 4, 9, 200};
     real         drop_width [5] = '{0.5, 4.5, 2.0, 3.0, 1.0};
+    int          low_step [5] = '{4, 5, 3, 3, 3};
+    real         low_lead [5] = '{2.0, 6.0, 6.5, 5.0, 1.0};
+    real         low_lag [5] = '{2.0, 1.0, 0.5, 6.0, 1.0};
     bit          ok;
 
     watchdog_cycles = 40000;
@@ -1745,6 +1764,32 @@ module retezat_sfc_tb;
       supply_manual = 1'b0;
       wait_band_d_on();
     end
+
+    // Steps counted from the edge that first samples pwr_d_good high. A low sample at step 3 is still in the
+    // synchronizer when the loss path arms at step 4, so it is a loss although pwr_d_good is high again by then.
+    note("pwr_d_good sampled low once in step 2, from the last edge before the loss path arms");
+    band_d_power_down();
+    supply_manual = 1'b1;
+    pwr_d_good = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      reg_write(ADDR_BANDD_CTRL, 32'h1);
+      reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h11, data);
+      wait_cycles(4);
+      pwr_d_good = 1'b1;
+      drop_edge = model.cycle + 1;
+      supply_low_sample(drop_edge + low_step[i], low_lead[i], low_lag[i]);
+      wait_cycles(2);
+      if (pwr_d_en !== 1'b0) fail($sformatf("pwr_d_en still high after a low sample at step %0d", low_step[i]));
+      wait_cycles(8);
+      lane_d_off_check = 1'b1;
+      reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h28, data);
+      pwr_d_good = 1'b0;
+      wait_cycles(16);
+      lane_d_off_check = 1'b0;
+    end
+    supply_manual = 1'b0;
+    band_d_power_up();
+    reg_read_expect(ADDR_BANDD_STATUS, 32'h3F, 32'h34, data);
 
     // The write lands 13 or 14 cycles after reg_req rises; a POWER_UP met by the loss is ignored, and one
     // performed after the loss reset is taken
