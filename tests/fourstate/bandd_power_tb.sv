@@ -99,7 +99,7 @@ module bandd_power_tb;
 
   // Step the model with the inputs as the design samples them
   always @(posedge clk) begin
-    model.step(rst_n, in_valid, in_re, in_im, pwr_d_good);
+    model.step(rst_n, in_valid, in_re, in_im, pwr_d_good, pwr_d_good !== 1'b1);
   end
 
   // Run state
