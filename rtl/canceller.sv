@@ -933,6 +933,15 @@ module canceller #(
 `ifndef SYNTHESIS
   // Check weight hazards and input timing
   logic [255:0] weight_in_flight;
+  logic         reset_seen = 1'b0;
+
+  // Judge nothing before a clock edge has seen the reset. A simulation whose rst_n starts low without an edge
+  // leaves every register at its start value until that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -943,16 +952,16 @@ module canceller #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && wgt_en && !wgt_we) begin
+    if (reset_seen && rst_n && wgt_en && !wgt_we) begin
       weight_read_before_write_back : assert (!weight_in_flight[wgt_addr]);
     end
-    if (rst_n && wgt_en && wgt_we) begin
+    if (reset_seen && rst_n && wgt_en && wgt_we) begin
       weight_write_back_without_read : assert (weight_in_flight[wgt_addr]);
     end
-    if (rst_n && spec_valid) begin
+    if (reset_seen && rst_n && spec_valid) begin
       spectrum_out_of_slot : assert (running && slot_cycle == 4'd0 && spec_sub == slot || canc_start && spec_sub == 4'd0);
     end
-    if (rst_n && canc_start) begin
+    if (reset_seen && rst_n && canc_start) begin
       frame_start_while_running : assert (!running);
     end
   end
