@@ -87,6 +87,20 @@ The readings are not proofs: sign-off's prover did not decide these within its t
 Partition: 30 of 30 and 20 of 20 caught (100%; 96.7% and 95.0% by the design's bench alone, which binds at a
 release). Top: 28 of 30 and 17 of 20 (93.3% and 85.0%; 93.3% and 80.0% by the design's bench alone).
 
+Flow-55
+-------
+
+The RTL mends of flow-55 (sample sequencer, input stage, band D sequencer, register port) move part of the top's
+draw. In sign-off of flow-55 at 94960e6 the top's survivors are 4 (unchanged), 94 (unchanged), 103 (formerly 102)
+and 108 (formerly 107), with the readings above. Mutant 20 is now ``u_input.port_re[12]`` stuck at 0, which
+``integ_read`` catches, so the former survivor 20 (``x_read`` never reset) is no longer drawn. Top mutant 95 and
+partition mutants 13 and 109 are still caught only by the extra bench (``rst_core`` from seeds 13 and 14). The
+mutants drawn in the new RTL (for example 14, ``drop`` of the sample sequencer, 19 and 98 in the band D
+sequencer, 24 in the acknowledge synchronizer) are all caught.
+
+Partition: 30 of 30 and 20 of 20 caught (100%; 96.7% and 95.0% by the design's bench alone). Top: 29 of 30 and
+17 of 20 (96.7% and 85.0%; 96.7% and 80.0% by the design's bench alone).
+
 Weaknesses that stay
 --------------------
 

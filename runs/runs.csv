@@ -203,3 +203,11 @@ release-1.0,fedb986,retezat_sfc,place,-0.375,-2.229,-0.727,,,,29792,
 release-1.0,fedb986,retezat_sfc,grt,-0.241,-1.370,-0.159,0,,,,
 release-1.0,fedb986,retezat_sfc,route,0.141,0.000,-0.591,,0,,,"before the ECO; ECO rounds changed 378 and 3 cells"
 release-1.0,fedb986,retezat_sfc,signoff,0.070,,0.013,,0,,34013,"SIGNOFF PASS under the release bars (31 checks); flat timing setup +0.067 ns, hold +0.013 ns; acceptance, UPF check, hand-off read-back and stricter antenna deck pass"
+flow-55,ab49794,sfc_band,place,-0.015,-0.038,-0.692,,,819610,48845,"the partition's files equal release-1.0's; its stages equal flow-54's"
+flow-55,ab49794,sfc_band,grt,-0.614,-18.640,-0.015,0,,,,
+flow-55,ab49794,sfc_band,route,-0.485,-10.238,-0.128,,0,,,"before the ECO; ECO rounds changed 116 and 5 cells"
+flow-55,94960e6,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks) at 94960e6 on the layout of ab49794, whose netlists equal 94960e6's; renews runs/signoff.csv"
+flow-55,ab49794,retezat_sfc,place,0.226,0.000,-0.727,,,683194,30111,"sample sequencer, band D sequencer and register port mends"
+flow-55,ab49794,retezat_sfc,grt,-0.581,-2.651,-0.163,0,,,,"worst path u_estimator.u_integrator.u3_valid to u_sums.open_used[11]"
+flow-55,ab49794,retezat_sfc,route,-0.372,-1.279,-0.519,,0,,,"before the ECO; ECO rounds changed 303 and 4 cells"
+flow-55,94960e6,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS (30 checks) at 94960e6 on the layout of ab49794; at ab49794 gatesim failed from random start 2 on the synthesized netlist (canceller checks before reset), the other 29 checks passed"

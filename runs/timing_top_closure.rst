@@ -286,3 +286,26 @@ builds for ``run`` along band D's west edge; the chain's topology was not traced
 subject of the three attempts above, lie above -0.10 ns. A copy of ``run`` for the holds would change the isolation
 control that the power-intent check and the domain audit hold to one signal, so it was not tried under the RTL
 freeze. The placed target stays open.
+
+
+Flow-55
+-------
+
+Flow-55 (ab49794) places the top at +0.226 ns (TNS 0), inside the target. Its worst placed paths are now the
+limiter's (``u_estimator.u_limiter.carrier[1]`` to ``e1_res_level[8]``, +0.23 ns), and no path from the band D
+sequencer's ``run`` is among the report's worst (``reports/4_place_worst.rpt``). The sequencer's next-state logic
+changed in this run with the mends of its loss handling; why the paths from ``run`` left the worst list was not
+traced.
+
+Global routing reads -0.581 ns (TNS -2.651 ns), outside the target, on four paths from
+``u_estimator.u_integrator.u3_valid`` to ``u_sums.open_used[10:11]`` and ``used[10:11]``. On the worst of them a
+``sg13g2_nor3_1`` drives 0.15 pF with a 2.84 ns slew, which the global-route repair left::
+
+     6    0.16    0.81    0.64    4.72 v _21332_/Y (sg13g2_nand2_2)
+     7    0.15    2.84    2.63    7.35 ^ _26147_/Y (sg13g2_nor3_1)
+     2    0.12    1.60    2.27    9.62 v _26151_/Y (sg13g2_a21oi_1)
+                                 -0.58   slack (VIOLATED)
+
+Routing reads -0.372 ns in the flow's view and -1.688 ns on sign-off's extraction. The ECO's driver buffering (92
+buffers) and setup repair take that to +0.085 ns in its view, and sign-off reads +0.104 ns. The global-route
+target stays open for this run.

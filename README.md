@@ -15,61 +15,67 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0** is commit fedb986 (`doc/release_1.0.rst`). Its figures come from run release-1.0: `make -j2 -k
-signoff NUM_CORES=7 SIGNOFF_FLAGS=--release RUN=release-1.0` in a fresh clone with an empty build folder, in one
-piece (`runs/flow_build_release10.rst`). Both levels end in `SIGNOFF PASS` under the release bars. Later commits
-add `scripts/record_run.py` and change only records and documents.
+The current build is run flow-55 (`runs/flow_build_flow55.rst`). Its layout was made by `make -j2 -k signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-55` in a fresh clone at ab49794 with an empty build folder, and both
+levels were signed off at 94960e6 on that layout: `SIGNOFF PASS` for the partition (29 checks) and the top
+(30 checks). Commit 94960e6 changes only simulation checks of the canceller, which synthesis leaves out, and
+its netlists are equal byte for byte to those of the layout. Flow-55 holds the mends of the sample sequencer, the
+band D sequencer and the register port that followed release 1.0. Release 1.0 (fedb986, `doc/release_1.0.rst`)
+is the previous release.
 
 Placement and global-route slacks are the stages' own, at the slow corner with 5% derates and 0.2 ns
 uncertainty. Routed slacks are sign-off's, with its own extraction at each corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band; 20.00 cycles | sign-off of both levels, release-1.0 (fedb986) |
-| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off, release-1.0 (fedb986) |
-| Coverage | 90% of lines and branches | partition 97.9% and 95.0%; top 98.9% and 96.8% | sign-off, release-1.0 (fedb986) |
-| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off, release-1.0 (fedb986) |
-| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals, release-1.0 (fedb986) |
-| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages, release-1.0 (fedb986) |
-| Top's own cells | 11,000 placed | 29,792 placed, 34,013 final | flow stages, release-1.0 (fedb986) |
-| Top placed / global route WNS | -0.36 ns or better | -0.375 ns / -0.241 ns (Open at placement) | flow stages, release-1.0 (fedb986) |
-| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off, release-1.0 (fedb986) |
-| Top setup / hold | met, setup at least +0.05 ns | +0.070 ns / +0.013 ns in every mode | top sign-off, release-1.0 (fedb986) |
-| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.013 ns | `runs/flat_timing_release10.txt`, release-1.0 (fedb986) |
-| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.67%, VDD_D 0.17%, VSS 0.33%; worst sum 0.94% | sign-off and `make acceptance-ir`, release-1.0 (fedb986) |
-| Power | | partition 61.7 mW, top 294.2 mW, over the workload's noise window | sign-off, release-1.0 (fedb986) |
-| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict`, release-1.0 (fedb986) |
-| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.14 ns, skew 0.55 ns, port skew 0.35 ns | top sign-off, release-1.0 (fedb986) |
-| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.859 ns at the slow corner (Open) | `runs/measure/layout_*_release10.md`, release-1.0 (fedb986) |
+| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band, and `p` cycles more in the 17 slots around a relock of `p` cycles; 20.00 cycles | sign-off of both levels |
+| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off |
+| Coverage | 90% of lines and branches | partition 97.7% and 94.7%; top 98.8% and 96.7% | sign-off |
+| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off |
+| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals |
+| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages |
+| Top's own cells | 11,000 placed | 30,111 placed, 34,171 final | flow stages |
+| Top placed / global route WNS | -0.36 ns or better | +0.226 ns / -0.581 ns (Open at global route) | flow stages |
+| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off |
+| Top setup / hold | met, setup at least +0.05 ns | +0.104 ns / +0.033 ns in every mode | top sign-off |
+| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.033 ns | `runs/flat_timing_flow55.txt` |
+| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.64%, VDD_D 0.17%, VSS 0.24%; worst sum 0.91% | sign-off and `make acceptance-ir` |
+| Power | | partition 61.7 mW, top 293.4 mW, over the workload's noise window | sign-off |
+| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict` |
+| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.08 ns, skew 0.47 ns, port skew 0.30 ns | top sign-off |
+| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.775 ns at the slow corner (Open) | `runs/measure/layout_*_flow55.md` |
 
-Every figure in the table is from run release-1.0 at fedb986.
+Every figure in the table is from run flow-55.
 
-![Top of release 1.0 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
+![Top of flow-55 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
 
-Closed for release 1.0:
+Closed in flow-55:
 
-- The top's two TM2.bR markers of flow-53: top-level signals now route up to TopMetal1, below the 16 um
-  TopMetal2 straps (trial-54 and release-1.0).
-- Flat timing reads the constraints that the top's sign-off wrote, so its port budgets count from sign-off's
-  reference register, and passes in every mode and corner (`tests/flat_timing/README.md`).
-- The top's setup before the ECO: routed at +0.141 ns, and the ECO changes 378 and 3 cells (release-1.0 at
-  fedb986, `runs/timing_top_closure.rst`).
-- The hand-off views, read back, and `signoff run --release` at both levels, in `make signoff`.
-- The acceptance checks and the power-intent check pass on the release build. Each has been seen to fail on its
-  cases.
-- CI: 27 of 27 from a fresh clone with an empty HOME at e12f6e3, the release commit with the record script added
-  (NUM_CORES=3, 38 minutes), and at cbc6199 with the release records (NUM_CORES=14, 24 minutes).
+- A window that a relock lengthens takes its sample up to window cycle 21 (`slip`).
+- The 17 output slots around a relock show every band's output, `p` cycles late (`slip`, `relock_tone`).
+- Band D's loss handling follows the loss reset alone. Short drops set `LOST`, short pulses in step 1 only
+  prolong the wait, and a `POWER_UP` met by a loss leaves `LOST` set or is taken (`bandd_cycle`).
+- A core reset while an access's acknowledge crosses to `reg_clk` holds the access until after the integrator
+  clear (`rst_reg`).
+- The canceller's simulation checks judge nothing before reset has acted. Gate simulation from random start 2
+  failed on the top's synthesized netlist without this.
+- The top's placed WNS is +0.226 ns, and the band D sequencer's `run` no longer limits it.
 
 Open:
 
-- Top placed WNS -0.375 ns (release-1.0 at fedb986), 15 ps outside -0.36 ns, on the band D sequencer's `run` into band D's upper scan
-  inputs. Three estimator fixes and the margin trials are in `runs/timing_top_closure.rst`.
-- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.859 ns at the top in release-1.0
-  at fedb986. In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
-- Mutant survivors in release-1.0 at fedb986: top 4, 20, 94, 102 and 107; partition 13 and 109 and top 95 are caught only by the extra bench,
-  which does not count at a release.
-- Cell counts of release-1.0 are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads the UPF; the
-  power-intent check stands in.
+- Top global-route WNS -0.581 ns (flow-55), outside the aim of -0.36 ns, on the estimator's paths from
+  `u3_valid` to `u_sums.open_used` through a weak gate that the global-route repair left. The ECO repairs it,
+  and sign-off reads +0.104 ns (`runs/timing_top_closure.rst`).
+- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.775 ns at the top in flow-55.
+  In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
+- Mutant survivors in flow-55: top 4, 94, 103 and 108; partition 13 and 109 and top 95 are caught only by the
+  extra bench, which does not count at a release.
+- The sign-off of flow-55 ran at 94960e6 on a layout that `make` built at ab49794, since the canceller's
+  simulation checks changed after the layout. Synthesis at 94960e6 gives both netlists byte for byte, but the
+  build's stage stamps hash the RTL, so `make signoff` at 94960e6 rebuilds the layout from synthesis. That
+  rebuild was not run here. `signoff run --release` was not run on flow-55.
+- Cell counts of flow-55 are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads
+  the UPF; the power-intent check stands in.
 
 ## Using the repository
 
