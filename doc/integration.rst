@@ -8,9 +8,11 @@ south strip with the isolation estimator, its memory and the register port.
 Band D is on its own supply (VDD_D), which the board switches. This note tells
 you what the chip needs around the block. Ports and registers are in the
 Retezat-SFC interface, the function and floorplan in the Retezat-SFC
-specification. Figures name the run that made them. Run release-1.0 is
-``make signoff`` at commit fedb986 from an empty build folder, with sign-off
-under the release bars, and both levels end in SIGNOFF PASS there.
+specification. Figures name the run that made them. The layout of run flow-55
+was made by ``make signoff`` at commit ab49794 from an empty build folder.
+Both levels were then signed off at commit 94960e6 on that layout and end in
+SIGNOFF PASS. Commit 94960e6 changes only simulation checks that synthesis
+leaves out.
 
 
 Outline and pins
@@ -20,7 +22,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value (run release-1.0)
+     - Value (run flow-55)
    * - Die
      - 2,394.72 x 4,377.24 um (10,482,264 um2), origin at the south-west corner
    * - Core
@@ -28,9 +30,9 @@ Outline and pins
    * - Routing inside the block
      - signals on Metal2 to TopMetal1, Metal1 for the rails, TopMetal2 only for the grid's straps over the whole block
    * - Signal pins, west and east edges
-     - 244 on Metal3 (115 west, 129 east)
+     - 244 on Metal3 (115 west, 129 east), run release-1.0
    * - Signal pins, south edge
-     - 121 on Metal2, between x = 100.8 and 2,095.7 um
+     - 121 on Metal2, between x = 100.8 and 2,095.7 um, run release-1.0
    * - Supply pins
      - VDD, VDD_D and VSS on the TopMetal2 straps
    * - North edge
@@ -85,10 +87,10 @@ these taps, which sign-off's IR analysis uses as ideal sources:
 
 The list is ``power.sources`` in ``signoff/retezat_sfc.toml``, printed by
 ``flow/retezat_sfc/power_taps.tcl`` from the power grid. Every tap lies on a
-TopMetal2 strap of its net in the final database of run release-1.0. With these
-taps, sign-off of run release-1.0 reads a static drop of 0.67% on VDD
-(8.05 mV), 0.17% on VDD_D (2.04 mV) and 0.33% on VSS (3.95 mV) against a limit
-of 1.0%. It reads 294.2 mW at the typical corner over the noise window of the
+TopMetal2 strap of its net in the final database of run flow-55. With these
+taps, sign-off of run flow-55 reads a static drop of 0.64% on VDD
+(7.74 mV), 0.17% on VDD_D (2.04 mV) and 0.24% on VSS (2.84 mV) against a limit
+of 1.0%. It reads 293.4 mW at the typical corner over the noise window of the
 bench's workload run (49.6 to 335.3 us), each partition counted with the
 61.7 mW of its own sign-off. The activity comes from a run without cell delays,
 so glitch power is left out. The maps are in ``runs/ir/`` and in the hand-off's ``ir/`` folder.
@@ -153,7 +155,7 @@ The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
 isolation mapped onto the clamps). No tool of the flow reads it: the flow
 builds the two domains from the partition's supply pins, and
 ``make domain-audit`` checks the routed netlist for a clamp on every band D
-output and a hold on every band D input (passed on run release-1.0).
+output and a hold on every band D input (passed on run flow-55).
 
 
 Clocks
@@ -171,27 +173,27 @@ pin on the west (``clk``) or south (``reg_clk``) edge.
      - Insertion delay, slow / typical / fast (ns)
    * - ``clk``
      - the top's registers, mean arrival
-     - 3.139 / 2.032 / 1.407
+     - 3.083 / 1.998 / 1.384
    * - ``clk``
      - the top's registers, range
-     - 2.648 to 3.507 slow, 1.205 to 1.657 fast
+     - 2.640 to 3.415 slow, 1.197 to 1.593 fast
    * - ``clk``
      - partition clock pins ``u_band_a/clk`` to ``u_band_d/clk``
-     - 1.059 to 1.259 slow, 0.469 to 0.555 fast
+     - 0.966 to 1.230 slow, 0.426 to 0.534 fast
    * - ``clk``
      - registers inside a partition (pin arrival plus the partition's 2.000 to 2.670 ns)
-     - about 3.1 to 3.9 slow (estimate)
+     - about 3.0 to 3.9 slow (estimate)
    * - ``reg_clk``
      - the register port's registers, mean arrival
-     - 1.099 / 0.701 / 0.478
+     - 1.090 / 0.695 / 0.472
    * - ``reg_clk``
      - range
-     - 0.996 to 1.327 slow, 0.423 to 0.552 fast
+     - 0.989 to 1.244 slow, 0.429 to 0.542 fast
 
 Mean arrivals are sign-off's in mode ``func``, ranges are those of ``make
-measure-layout`` on sign-off's extraction, both of run release-1.0. At the slow
-corner the ``clk`` port registers lie within 0.352 ns of the mean and the
-``reg_clk`` ones within 0.165 ns.
+measure-layout`` on sign-off's extraction, both of run flow-55. At the slow
+corner the ``clk`` port registers lie within 0.296 ns of the mean. In run
+release-1.0 the ``reg_clk`` ones lay within 0.165 ns.
 
 The port budgets below count from the mean arrival of the clock at the block's
 registers, as sign-off times them. Give the chip's registers on these ports
@@ -268,7 +270,7 @@ chain. They hold their released value in shift as long as ``rst_n`` and
 Scan
 ----
 
-The block has 20 chains. Counts are those of run release-1.0's final database:
+The block has 20 chains. Counts are those of run flow-55's final database:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ The block has 20 chains. Counts are those of run release-1.0's final database:
    * - 16 to 18
      - the top's ``clk`` registers
      - ``clk``
-     - 2,203 (chains 16 and 17), 2,204
+     - 2,203 (chain 16), 2,204
    * - 19
      - the top's ``reg_clk`` registers
      - ``reg_clk``
@@ -302,7 +304,7 @@ functional mode, then raise ``test_mode``. While band D is off, its scan inputs
 are held at 0 and ``scan_out[15:8]`` read 0. An AND gate with ``scan_en`` holds
 ``scan_out[19:16]`` at 0 in functional use. Keep ``scan_en`` and ``test_mode``
 low in functional use. ``make scan-shift-top`` flushes every chain on the final
-netlist (passed on run release-1.0).
+netlist (passed on run flow-55).
 
 
 Antenna protection
@@ -319,7 +321,7 @@ The block's abstract carries no antenna values, so a chip-level antenna repair
 does not see the gates behind the pins. Check the chip's GDS with a deck that
 counts a diode only where a wire at or below the layer in question joins it
 (``make antenna-strict``, ``tests/antenna_strict``). On both levels' GDS of run
-release-1.0 that deck marks no gate polygon against its cumulative ratio limit
+flow-55 that deck marks no gate polygon against its cumulative ratio limit
 of 220.
 
 
@@ -377,7 +379,7 @@ extracted parasitics and the propagated clock tree, one corner a session. The
 RTL (``rtl/``, file list in ``designs/retezat_sfc.json``) and the constraints
 stay in the repository.
 
-In run release-1.0 every view read back, and each level's worst setup and hold
+In run flow-55 every view read back, and each level's worst setup and hold
 slack, timed on the hand-off views, came within 1 ps of sign-off's in every
 mode and corner.
 
