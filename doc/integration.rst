@@ -30,16 +30,18 @@ Outline and pins
    * - Routing inside the block
      - signals on Metal2 to TopMetal1, Metal1 for the rails, TopMetal2 only for the grid's straps over the whole block
    * - Signal pins, west and east edges
-     - 244 on Metal3 (115 west, 129 east), run release-1.0
+     - 244 on Metal3 (115 west, 129 east)
    * - Signal pins, south edge
-     - 121 on Metal2, between x = 100.8 and 2,095.7 um, run release-1.0
+     - 121 on Metal2, between x = 100.8 and 2,095.7 um
    * - Supply pins
      - VDD, VDD_D and VSS on the TopMetal2 straps
    * - North edge
      - no pins
 
-Each sample lane enters on the west edge and leaves on the east edge at its
-band's height, within about 27 um of each other:
+The pins were read from run release-1.0's views. The top's LEF of run flow-55 is
+the same file (equal checksums in the two hand-off manifests), so they hold for
+flow-55 too. Each sample lane enters on the west edge and leaves on the east
+edge at its band's height, within about 27 um of each other:
 
 .. list-table::
    :header-rows: 1
