@@ -60,6 +60,8 @@ Closed in flow-55:
 - The canceller's simulation checks judge nothing before reset has acted. Gate simulation from random start 2
   failed on the top's synthesized netlist without this.
 - The top's placed WNS is +0.226 ns, and the band D sequencer's `run` no longer limits it.
+- CI: 27 of 27 from a fresh clone with an empty HOME at 94960e6, the last commit that changes RTL, tests or
+  scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55).
 
 Open:
 
