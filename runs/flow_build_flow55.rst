@@ -6,14 +6,14 @@ whose ``build`` links to an empty cache folder. The command was started at b326d
 and the make options settled. Its last start, at ab49794 (03:53), made the partition from its detailed route and
 the top from its floorplan on. The earlier stages come from the earlier starts, whose inputs are the same files:
 the partition's RTL has not changed since release 1.0, and the top's RTL at 6b6637b, where the top was
-synthesized, equals ab49794's. Both
-levels were routed by 06:05. At ab49794 the partition signed off, and the top failed one check, gate simulation
+synthesized, equals ab49794's. Both levels were routed by 06:05. At ab49794 the partition signed off, and the top failed one check, gate simulation
 from random start 2 on its synthesized netlist (see below). The canceller's simulation checks were mended in
 94960e6, and both sign-off runs were repeated at 94960e6 on the same build with ``signoff run ... --record``
 (06:29 to 07:21): ``SIGNOFF PASS`` at both levels. Synthesis at 94960e6 gives both levels' netlists equal byte for
 byte to the build's. The read-outs, acceptance checks and hand-off were then run at 94960e6 from the make targets
-that ``make signoff`` calls, on the same build; the stricter antenna deck, the scan flush, the floorplan check and
-the pictures come from the make run at ab49794.
+that ``make signoff`` calls, on the same build. The stricter antenna deck, the scan flush and the floorplan check
+come from the make run at ab49794, and the pictures from ``make pictures-final picture-layout`` at ab49794 on the
+same build.
 
 The records of this run are ``runs/signoff_{sfc_band,top}_flow55.txt``, ``runs/flat_timing_flow55.txt``,
 ``runs/measure/layout_*_flow55.md``, ``runs/clock_*_flow55.md``, ``runs/ir/*_flow55.md`` with the maps,
