@@ -61,7 +61,8 @@ Closed in flow-55:
   failed on the top's synthesized netlist without this.
 - The top's placed WNS is +0.226 ns, and the band D sequencer's `run` no longer limits it.
 - CI: 27 of 27 from a fresh clone with an empty HOME at 94960e6, the last commit that changes RTL, tests or
-  scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55).
+  scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55), and at 8c94fd4 with the flow-55 records
+  (NUM_CORES=14, 21 minutes). Later commits change only documents and records.
 
 Open:
 
