@@ -28,28 +28,29 @@ uncertainty. Routed slacks are sign-off's, with its own extraction at each corne
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band, and `p` cycles more in the 17 slots around a relock of `p` cycles; 20.00 cycles | sign-off of both levels |
-| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off |
-| Coverage | 90% of lines and branches | partition 97.7% and 94.7%; top 98.8% and 96.7% | sign-off |
-| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off |
-| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals |
-| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages |
-| Top's own cells | 11,000 placed | 30,111 placed, 34,171 final | flow stages |
-| Top placed / global route WNS | -0.36 ns or better | +0.226 ns / -0.581 ns (Open at global route) | flow stages |
-| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off |
-| Top setup / hold | met, setup at least +0.05 ns | +0.104 ns / +0.033 ns in every mode | top sign-off |
-| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.033 ns | `runs/flat_timing_flow55.txt` |
-| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.64%, VDD_D 0.17%, VSS 0.24%; worst sum 0.91% | sign-off and `make acceptance-ir` |
-| Power | | partition 61.7 mW, top 293.4 mW, over the workload's noise window | sign-off |
-| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict` |
-| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.08 ns, skew 0.47 ns, port skew 0.30 ns | top sign-off |
-| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.775 ns at the slow corner (Open) | `runs/measure/layout_*_flow55.md` |
+| Latency, throughput | at most 84 samples; one sample a band every 20 cycles | 82 samples on every band, and `p` cycles more in the 17 slots around a relock of `p` cycles; 20.00 cycles | sign-off of both levels, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Bench, gate-level bench | every run passes | 12 of 12 runs; 24 of 24 gate-level items at each level | sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Coverage | 90% of lines and branches | partition 97.7% and 94.7%; top 98.8% and 96.7% | sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Mutants | 85% and 70% | partition 96.7% and 95.0%, top 96.7% and 80.0%, by the design's own bench (`runs/mutant_survivors.rst`) | sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Die area | partition at most 2,040,000 um2; top at most 10,500,000 um2 | 2,027,875 and 10,482,264 um2 | sign-off goals, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Partition cells, utilization | 18,000 placed; 54% | 48,845 placed, 51,792 final; 53.4% placed | flow stages, flow-55, layout at ab49794 |
+| Top's own cells | 11,000 placed | 30,111 placed, 34,171 final | flow stages, flow-55, layout at ab49794 |
+| Top placed / global route WNS | -0.36 ns or better | +0.226 ns / -0.581 ns (Open at global route) | flow stages, flow-55, layout at ab49794 |
+| Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Top setup / hold | met, setup at least +0.05 ns | +0.104 ns / +0.033 ns in every mode | top sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.033 ns | `runs/flat_timing_flow55.txt`, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.64%, VDD_D 0.17%, VSS 0.24%; worst sum 0.91% | sign-off and `make acceptance-ir`, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Power | | partition 61.7 mW, top 293.4 mW, over the workload's noise window | sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck: no marker at either level | sign-off and `make antenna-strict`, flow-55; sign-off at 94960e6, stricter deck at ab49794 |
+| Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.08 ns, skew 0.47 ns, port skew 0.30 ns | top sign-off, flow-55, sign-off at 94960e6 on the layout of ab49794 |
+| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.775 ns at the slow corner (Open) | `runs/measure/layout_*_flow55.md`, flow-55, sign-off at 94960e6 on the layout of ab49794 |
 
-Every figure in the table is from run flow-55.
+Every figure in the table is from run flow-55: flow stages at ab49794, sign-off, read-outs and acceptance
+checks at 94960e6 on that layout (`runs/flow_build_flow55.rst`).
 
 ![Top of flow-55 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
 
-Closed in flow-55:
+Closed in flow-55 (tests in the design's bench from 221d741, signed off at 94960e6):
 
 - A window that a relock lengthens takes its sample up to window cycle 21 (`slip`).
 - The 17 output slots around a relock show every band's output, `p` cycles late (`slip`, `relock_tone`).
@@ -58,26 +59,26 @@ Closed in flow-55:
 - A core reset while an access's acknowledge crosses to `reg_clk` holds the access until after the integrator
   clear (`rst_reg`).
 - The canceller's simulation checks judge nothing before reset has acted. Gate simulation from random start 2
-  failed on the top's synthesized netlist without this.
-- The top's placed WNS is +0.226 ns, and the band D sequencer's `run` no longer limits it.
+  failed on the top's synthesized netlist at ab49794 without this.
+- The top's placed WNS is +0.226 ns (flow-55, ab49794), and the band D sequencer's `run` no longer limits it.
 - CI: 27 of 27 from a fresh clone with an empty HOME at 94960e6, the last commit that changes RTL, tests or
   scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55), and at 8c94fd4 with the flow-55 records
   (NUM_CORES=14, 21 minutes). Later commits change only documents and records.
 
 Open:
 
-- Top global-route WNS -0.581 ns (flow-55), outside the aim of -0.36 ns, on the estimator's paths from
+- Top global-route WNS -0.581 ns (flow-55, layout at ab49794), outside the aim of -0.36 ns, on the estimator's paths from
   `u3_valid` to `u_sums.open_used` through a weak gate that the global-route repair left. The ECO repairs it,
   and sign-off reads +0.104 ns (`runs/timing_top_closure.rst`).
-- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.775 ns at the top in flow-55.
+- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.775 ns at the top in flow-55 (read-outs at 94960e6).
   In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
-- Mutant survivors in flow-55: top 4, 94, 103 and 108; partition 13 and 109 and top 95 are caught only by the
+- Mutant survivors in flow-55 (sign-off at 94960e6): top 4, 94, 103 and 108; partition 13 and 109 and top 95 are caught only by the
   extra bench, which does not count at a release.
 - The sign-off of flow-55 ran at 94960e6 on a layout that `make` built at ab49794, since the canceller's
   simulation checks changed after the layout. Synthesis at 94960e6 gives both netlists byte for byte, but the
   build's stage stamps hash the RTL, so `make signoff` at 94960e6 rebuilds the layout from synthesis. That
   rebuild was not run here. `signoff run --release` was not run on flow-55.
-- Cell counts of flow-55 are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads
+- Cell counts of flow-55 (ab49794) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads
   the UPF; the power-intent check stands in.
 
 ## Using the repository
