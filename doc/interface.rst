@@ -274,7 +274,7 @@ Registers
      - RW
      - [3:0] ``mu``, [7:4] ``d``, [8] ``adapt``, [9] ``bypass``
      - 0x1AA
-     - band settings, read back as written
+     - band settings, read back as written; the partitions take ``d`` as 1 to 13 (``16 - TAPS``), 0 as 1 and larger values as 13
    * - 0x1C to 0x1F
      - ``CARRIER_MAP_A`` to ``_D``
      - RW
@@ -337,7 +337,7 @@ sample counters, which ``SMP_CLEAR`` clears.
    * - A request raised in the first ``reg_clk`` cycle after the core reset ends
      - waits for the integrator clear, then served; a read of an integrator word returns 0
    * - ``reg_rst_n`` asserted with an access in flight
-     - ``reg_ack`` is held low and the held address and data are not reset. The core finishes an access it has already seen. An access whose request is still in the synchronizer may be performed or not, and is performed intact if at all. An integrator read whose request falls ends without an acknowledge.
+     - ``reg_ack`` is held low and the held address and data are not reset. The core sees an access from the first ``clk`` edge after the port accepts it, which is the second ``reg_clk`` edge that samples ``reg_req`` high unless an earlier acknowledge is still returning or the register port reset has just ended (next row). A register port reset that asserts before that ``clk`` edge may cancel the access; one that asserts after the next ``clk`` edge lets it finish. An access is performed intact if at all. An integrator read whose request falls ends without an acknowledge.
    * - A request raised in the first ``reg_clk`` cycles after the register port reset ends
      - served once the core's acknowledge of any earlier access has returned low; a request that was still high through the reset is served again
 
@@ -398,8 +398,10 @@ sample counters, which ``SMP_CLEAR`` clears.
      - lost, and made good because the top sends every band's gains in every frame
    * - An estimator result cut by band D's clamps
      - dropped, as a result with a missing beat
-   * - Band D's output lane and ``STATUS`` bit 3 when the clamps close
-     - read 0 from that cycle
+   * - Band D's output lane when the clamps close
+     - a sample that band D presented before they closed still appears, at an ``out_valid`` up to 5 cycles later; every later ``out_valid`` shows 0
+   * - ``STATUS`` bit 3 when the clamps close
+     - reads 0 from the next cycle
    * - Band D's integrator words while band D is off
      - kept, and cleared when band D's reset is released at the next power-up
 
@@ -498,6 +500,6 @@ canceller frame start (band cycle 96) these rules hold:
    * - A beat of ``mu``, ``adapt``, ``bypass`` or a weight clear in the frame start cycle
      - applies from the next frame
    * - A beat of ``d``
-     - taken for a frame in slot 14 of the canceller frame before it, because the references of subband 0 are prepared a slot ahead. A later beat applies from the frame after.
+     - taken for a frame if the partition's input flops hold it by canceller cycle 144 (slot 14, cycle 4) of the canceller frame before it, which is band cycle 80 when band frames have 160 cycles, because the references of subband 0 are prepared a slot ahead. A later beat applies from the frame after.
    * - Two beats of one setting before a frame start
      - the later one applies

@@ -35,7 +35,7 @@ Levels and clocking
      - one
      - VDD, VSS
    * - Band partition
-     - ``sfc_band`` (parameter ``TAPS``)
+     - ``sfc_band`` (parameter ``TAPS``, 3 in this design)
      - ``u_band_a``, ``u_band_b``, ``u_band_c``, ``u_band_d`` (north)
      - VDD, VSS; VDD_D for ``u_band_d``
 
@@ -154,11 +154,13 @@ the west pins).
   and counted (``SMP_EMPTY``).
 * A sample at a window cycle other than 0 is off-grid. After two consecutive
   accepted samples that are off-grid at the same window cycle ``p``, a relock
-  is pending. At the next frame boundary the grid moves ``p`` cycles later: the
-  window that would start the new frame is lengthened by ``p`` cycles, so the
-  new frame starts at window cycle ``p`` of the old grid. The relock is counted
-  (``SMP_RELOCKS``). An off-grid sample that is followed by an on-grid sample
-  clears the pending state.
+  is pending. At the next frame boundary the grid moves ``p`` cycles later:
+  slot 7's window is lengthened by ``p`` cycles, so the new frame starts at
+  window cycle ``p`` of the old grid. The relock is counted (``SMP_RELOCKS``).
+  An off-grid sample that is followed by an on-grid sample clears the pending
+  state. An off-grid sample at another window cycle also clears it and counts
+  as the first of a new pair. Windows without a sample between two accepted
+  samples do not break a pair.
 * A lengthened window takes its sample up to window cycle 21, the last from
   which the sample still reaches the partitions at window cycle 22. A sample
   later in a lengthened window comes after the window's delivery: it is
@@ -314,9 +316,9 @@ frame. The constant 1024 in the normalization limits the step only for
 references below a fixed level, so it protects less at high gain. The limiter
 therefore raises the gain slowly (see Gain rise).
 
-A weight clear sets every weight of the band to 0 for the first data frame that
-the clear applies to (the weights read in that frame are taken as 0 and their
-updates are written back as usual).
+A weight clear sets every weight of the band to 0 from the first data frame
+that the clear applies to, with or without update, so weights that are not
+updated stay 0.
 
 Residual power
 ~~~~~~~~~~~~~~
@@ -458,8 +460,9 @@ Other addresses are ignored. A received ``mu``, ``adapt`` or ``bypass`` is
 held until the next canceller frame start, where it takes effect for that whole
 frame, and a received weight clear applies to that frame. One received in the
 frame start cycle waits for the following frame. The reference delay ``d`` is
-taken for a frame in slot 14 of the canceller frame before it, because the
-references of subband 0 are prepared a slot ahead.
+taken for a frame if the partition's input flops hold it by canceller cycle 144
+(slot 14, cycle 4) of the canceller frame before it, because the references of
+subband 0 are prepared a slot ahead.
 
 The top keeps every band's settings in the always-on register file
 (``BAND_CFG_A`` to ``BAND_CFG_D``). A write marks the changed settings of that
@@ -546,6 +549,8 @@ For carrier ``n`` in evaluation ``E(g)``:
   The carrier is valid when the counter is at least ``VALID_FRAMES``. Validity
   thus rests on output power and adaptation time since the carrier's last
   restart.
+* While its band is not evaluated, a carrier keeps the ``iso`` of its last
+  evaluation (0 after a core reset), and reads valid 0 and counter 0.
 
 A carrier's counter also restarts at 0 on any of these events of its band:
 core reset, weight clear, a change of ``bypass``, unmute, band D power-up, and
@@ -691,9 +696,10 @@ sample ``n`` (window cycle 0).
 Events (weight clear, bypass change, unmute) are held until that capture. A
 register write performed in the capture cycle is seen by the next evaluation.
 
-The limiter's result registers (``APPLIED_GAIN``, ``ISOLATION``) are written at
-the end of each evaluation. A register read that meets that write returns the
-old or the new value; the order is free.
+The results of ``E(g)`` are written one carrier a cycle, carrier 0 first:
+``ISOLATION[n]`` holds them from band cycle ``136 + n`` of grid frame ``g + 2``
+and ``APPLIED_GAIN[n]`` from band cycle ``137 + n``. A register read that meets
+that write returns the old or the new value; the order is free.
 
 
 Latency
@@ -870,17 +876,19 @@ after one or two band D clock cycles with its reset asserted, and waits for
 ``pwr_d_good`` again. A pulse of ``pwr_d_good`` that the first stage samples
 high fewer than three times in a row therefore only prolongs the wait.
 
-Once armed, a fall of ``pwr_d_good``, however short, acts through a reset
-synchronizer (asynchronous assertion) on the sequencer's output flops: the
-clamps close, the input holds and band D's reset assert, the clock stops and
-``pwr_d_en`` falls in the same cycle. The same reset's output sets
-``BANDD_STATUS.LOST`` and disarms the path at the next clock edge, or at the
-edge after it when the fall comes close to an edge, so ``LOST`` reads 1 within
-three cycles. A fall that the first stage first samples low at ``t + 3`` or
-later is thus a loss, and one first sampled low at ``t + 3`` acts when the path
-arms at ``t + 4``. While the loss reset is asserted, from the fall until two cycles
-after ``LOST`` is set, a power-up request is ignored. Band D then comes back
-only through a new power-up request, which also clears ``LOST``.
+If ``pwr_d_good`` falls while ``pwr_d_en`` is high and the sequencer is at
+step 2 or later, band D is lost. Before the path arms, the fall counts once the
+first stage samples it low, which is at ``t + 3`` or later; one first sampled
+low at ``t + 3`` acts when the path arms at ``t + 4``. Once armed, a fall,
+however short, acts through a reset synchronizer (asynchronous assertion) on
+the sequencer's output flops: the clamps close, the input holds and band D's
+reset assert, the clock stops and ``pwr_d_en`` falls in the same cycle. The
+same reset's output sets ``BANDD_STATUS.LOST`` and disarms the path at the next
+clock edge, or at the edge after it when the fall comes close to an edge, so
+``LOST`` reads 1 within three cycles. While the loss reset is asserted, from
+the fall until two cycles after ``LOST`` is set, a power-up request is ignored.
+Band D then comes back only through a new power-up request, which also clears
+``LOST``.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
@@ -1310,9 +1318,12 @@ high.
    * - From
      - To
      - Cycles
-   * - ``rst_n`` high at the top port
+   * - ``rst_n`` high at the top port (cycle 0)
      - each running partition's ``rst_n`` high
      - 3
+   * - ``rst_n`` high at the top port (cycle 0)
+     - first cycle in which ``in_valid`` is taken; ``in_valid`` in cycles 0 and 1 is ignored
+     - 2
    * - partition ``rst_n`` high (its cycle 0)
      - its reset stage released in cycle 1, memory clearing in its cycles 2 to 257, ``sts_ready`` high
      - 259
@@ -1337,8 +1348,10 @@ high.
 
 ``out_valid`` is asserted once per slot, 380 cycles after the input port
 register captured window cycle 0 of that slot's window, whether or not a sample
-arrived in the window. A lane shows 0 while its band is muted, not started, in
-reset or off, and while its band has not yet produced ``y_out`` for that slot.
+arrived in the window. A lane shows 0 while its band is muted, and in each slot
+for which its band presented no ``y_out`` 6 cycles before ``out_valid``: while
+the band is not started, in reset or off, and before it has produced ``y_out``
+for that slot.
 
 A relock of ``p`` cycles at the end of grid frame ``g`` moves the partitions'
 band frames by ``p`` cycles from grid frame ``g + 1`` on, and the output slots
