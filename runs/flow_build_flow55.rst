@@ -142,13 +142,30 @@ The hand-off manifest names the databases' commit ab49794 and was written at 949
 renewed but not yet committed, hence "94960e6-dirty".
 
 
+Under the release bars
+----------------------
+
+``signoff run signoff/NAME.toml --release`` at f436413, whose RTL equals 94960e6's, on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - Partition
+     - SIGNOFF PASS, 30 checks (mutants included), setup +0.067 ns, hold +0.049 ns
+       (``runs/signoff_sfc_band_flow55_release.txt``)
+   * - Top
+     - SIGNOFF PASS, 31 checks (mutants included), setup +0.104 ns, hold +0.033 ns
+       (``runs/signoff_top_flow55_release.txt``)
+
+
 Not run or not checked
 ----------------------
 
 - ``make signoff`` at 94960e6 was not run. Its stamps hash the RTL, so it would rebuild both layouts from
   synthesis; with equal netlists and the flow's fixed thread count the rebuild is expected to give the same
   databases, as flow-53, flow-54 and release-1.0 gave for the partition, but that was not shown here.
-- ``signoff run --release`` was not run on flow-55.
 - The top's global-route WNS stays outside the aim of -0.36 ns (``runs/timing_top_closure.rst``).
 - The partition's GDS differs in checksum from release-1.0's while its netlist, LEF and Liberty views are equal.
   The two GDS files were not compared shape by shape.

@@ -211,3 +211,5 @@ flow-55,ab49794,retezat_sfc,place,0.226,0.000,-0.727,,,683194,30111,"sample sequ
 flow-55,ab49794,retezat_sfc,grt,-0.581,-2.651,-0.163,0,,,,"worst path u_estimator.u_integrator.u3_valid to u_sums.open_used[11]"
 flow-55,ab49794,retezat_sfc,route,-0.372,-1.279,-0.519,,0,,,"before the ECO; ECO rounds changed 303 and 4 cells"
 flow-55,94960e6,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS (30 checks) at 94960e6 on the layout of ab49794; at ab49794 gatesim failed from random start 2 on the synthesized netlist (canceller checks before reset), the other 29 checks passed"
+flow-55,f436413,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS under the release bars (30 checks) at f436413 on the layout of ab49794"
+flow-55,f436413,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS under the release bars (31 checks) at f436413 on the layout of ab49794"

@@ -61,6 +61,9 @@ Closed in flow-55 (tests in the design's bench from 221d741, signed off at 94960
 - The canceller's simulation checks judge nothing before reset has acted. Gate simulation from random start 2
   failed on the top's synthesized netlist at ab49794 without this.
 - The top's placed WNS is +0.226 ns (flow-55, ab49794), and the band D sequencer's `run` no longer limits it.
+- Flow-55 under the release bars: `signoff run --release` at f436413 on the layout of ab49794 gives `SIGNOFF PASS`
+  for the partition (30 checks) and the top (31 checks), setup +0.067 / +0.104 ns and hold +0.049 / +0.033 ns
+  (`runs/signoff_sfc_band_flow55_release.txt`, `runs/signoff_top_flow55_release.txt`).
 - CI: 27 of 27 from a fresh clone with an empty HOME at 94960e6, the last commit that changes RTL, tests or
   scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55), and at 8c94fd4 with the flow-55 records
   (NUM_CORES=14, 21 minutes). Later commits change only documents and records.
@@ -77,7 +80,7 @@ Open:
 - The sign-off of flow-55 ran at 94960e6 on a layout that `make` built at ab49794, since the canceller's
   simulation checks changed after the layout. Synthesis at 94960e6 gives both netlists byte for byte, but the
   build's stage stamps hash the RTL, so `make signoff` at 94960e6 rebuilds the layout from synthesis. That
-  rebuild was not run here. `signoff run --release` was not run on flow-55.
+  rebuild was not run here.
 - Cell counts of flow-55 (ab49794) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads
   the UPF; the power-intent check stands in.
 
