@@ -66,7 +66,8 @@ Closed in flow-55 (tests in the design's bench from 221d741, signed off at 94960
   (`runs/signoff_sfc_band_flow55_release.txt`, `runs/signoff_top_flow55_release.txt`).
 - CI: 27 of 27 from a fresh clone with an empty HOME at 94960e6, the last commit that changes RTL, tests or
   scripts (NUM_CORES=7, 28 minutes, beside the read-outs of flow-55), and at 8c94fd4 with the flow-55 records
-  (NUM_CORES=14, 21 minutes). Later commits change only documents and records.
+  (NUM_CORES=14, 21 minutes), and at d97abdc with the documents and release records of this round (NUM_CORES=7,
+  31 minutes). Later commits change only this file.
 
 Open:
 
