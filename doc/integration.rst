@@ -150,7 +150,8 @@ prolongs the wait. The loss path arms 2 cycles into step 2: if the synchronizer
 shows ``pwr_d_good`` low in those 2 cycles, the sequencer goes back to step 1
 with ``pwr_d_en`` high, after band D's clock has run for one or two cycles with
 its reset asserted. A fall in the first cycle of step 2 is a loss and acts
-when the path arms. On a three-operator install, leave ``pwr_d_good`` low:
+when the path arms. Before the path arms, a low pulse that no clock edge
+samples is ignored. On a three-operator install, leave ``pwr_d_good`` low:
 band D stays off, and a ``POWER_UP`` only raises ``pwr_d_en`` and waits.
 
 The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
@@ -401,7 +402,8 @@ Sample interface
 
 Give ``in_valid`` once every 20 cycles, on all four lanes at once. The block
 tolerates a one-sample slip, a missing and a doubled sample (counted in
-``SMP_*``). A change of phase takes effect at the next frame boundary. The
-output appears 82 samples later on every lane, with ``out_valid`` once every
+``SMP_*``). A change of phase takes effect at the next frame boundary. Change
+the phase at most twice in any three consecutive grid frames (24 samples), so
+that the latency stays within 84 samples. The output appears 82 samples later on every lane, with ``out_valid`` once every
 20 cycles. At a change of phase by ``p`` cycles, 17 consecutive output slots
 come ``p`` cycles late, and the slots after them follow the new phase.

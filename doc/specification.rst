@@ -719,7 +719,9 @@ The specification's limit is 84 samples, so 2 samples are left as margin. The
 latency is the same on every band and in every run, because every band uses
 the same slots, frames and fixed schedule. A relock of ``p`` cycles (at most
 19) delays the outputs of the 17 slots around it by ``p`` cycles on every band
-(see Cycle timing at the ports), which keeps them below 83 samples.
+(see Cycle timing at the ports). One relock keeps them below 83 samples, and
+two in any three consecutive grid frames below 84. The source must not change
+its phase more often.
 
 The testbench measures it with a single non-zero input sample on a band in
 bypass at unity gain: the output sample of largest magnitude comes exactly
@@ -1358,9 +1360,10 @@ band frames by ``p`` cycles from grid frame ``g + 1`` on, and the output slots
 move with them. Windows are numbered ``8 g' + j`` for slot ``j`` of grid frame
 ``g'``. The slots of the 17 windows ``8 g - 9`` to ``8 g + 7`` come ``380 + p``
 cycles after window cycle 0 of their window, and from window ``8 g + 8`` on the
-slots are again 380 cycles after the new grid's windows. The gap between the
-slots of windows ``8 g - 10`` and ``8 g - 9`` is therefore ``20 + p`` cycles.
-Every output that a band makes reaches its lane.
+slots are again 380 cycles after the new grid's windows. Where the windows of
+relocks at the ends of nearby grid frames overlap, their offsets add. The gap
+between the slots of windows ``8 g - 10`` and ``8 g - 9`` is therefore
+``20 + p`` cycles. Every output that a band makes reaches its lane.
 
 The register port's timing is not cycle exact, because the handshake crosses
 clock domains. A write is performed in the core at some cycle between the
