@@ -1488,7 +1488,107 @@ module retezat_sfc_tb;
     wait_frames(12);
   endtask
 
-  // Grid relocks at offsets across the window, then a full-scale tone
+  // Output slot delay and the windows watched past an early relock
+  localparam int OUT_DELAY = 380;
+  localparam int EARLY_WINDOWS = 96;
+
+  // Relock at the end of grid frame 0, 1 or 2, with bands A to C ready before the grid locks. The slots of windows
+  // 8 g - 9 to 8 g + 7 come 380 + p cycles after their window cycle 0 and the later ones 380 cycles after the new
+  // grid's, the same cycle. In grid frames 0 and 1 no window below 0 has a slot, so every slot moves, the first too.
+  task automatic early_relock(input int frame, input int p);
+    logic [31:0] data;
+    longint      first;
+    longint      origin;
+    longint      expected [$];
+    longint      seen [$];
+    logic [2:0]  shown [$];
+    int          last_window;
+    int          index;
+    int          off;
+    int          unshown [3];
+    string       label;
+
+    // Start from ready bands and an unlocked grid
+    label = $sformatf("relock of %0d cycles at the end of grid frame %0d", p, frame);
+    wait_ready(4'h7);
+    reg_read_expect(ADDR_STATUS, 32'h37, 32'h27, data);
+    note({label, ", bands A to C ready, grid unlocked"});
+
+    // Lock on the first sample and move from slot 2 of the frame on
+    for (int b = 0; b < 4; b++) begin
+      tone_peak[b] = 6000;
+      tone_bin[b] = 3 + 4 * b;
+    end
+    source_gaps.delete();
+    for (int n = 0; n < 8 * frame; n++) source_gaps.push_back(SLOT);
+    source_gaps.push_back(SLOT + p);
+    first = samples_sent;
+    source_period = SLOT;
+    source_count = 0;
+    source_on = 1'b1;
+    while (samples_sent == first) @(negedge clk);
+    origin = capture_cycle[first % HISTORY];
+    note($sformatf("grid locked on the sample captured in cycle %0d", origin));
+
+    // Collect the slots of windows 0 to 8 g + 8 + EARLY_WINDOWS
+    last_window = 8 * frame + 8 + EARLY_WINDOWS;
+    for (int w = 0; w <= last_window; w++)
+      expected.push_back(origin + OUT_DELAY + SLOT * w + (w >= 8 * frame - 9 ? p : 0));
+    while (model.cycle < expected[last_window] + SLOT / 2) begin
+      @(negedge clk);
+      if (out_valid === 1'b1) begin
+        seen.push_back(model.cycle);
+        shown.push_back({out_re[2] != 0 || out_im[2] != 0, out_re[1] != 0 || out_im[1] != 0,
+                         out_re[0] != 0 || out_im[0] != 0});
+      end
+    end
+
+    // Confirm that the grid moved where planned
+    if (model.frame_start_of(frame + 1) != origin + FRAME * (frame + 1) + p)
+      fail($sformatf("grid frame %0d started in cycle %0d, not at the planned relock in cycle %0d", frame + 1,
+                     model.frame_start_of(frame + 1), origin + FRAME * (frame + 1) + p));
+
+    // Compare the slot cycles
+    index = 0;
+    while (index < expected.size() && index < seen.size() && expected[index] == seen[index]) index++;
+    if (index < expected.size() || index < seen.size()) begin
+      off = 0;
+      for (int w = 0; w < expected.size(); w++) if (w >= seen.size() || seen[w] != expected[w]) off++;
+      if (index < seen.size())
+        fail({label, $sformatf(": out_valid of window %0d in cycle %0d, %0d cycles after its window cycle 0 on the old grid",
+                               index, seen[index], seen[index] - origin - SLOT * index),
+              $sformatf(", expected %0d (%0d of %0d slots off)", expected[index] - origin - SLOT * index, off,
+                        expected.size())});
+      else
+        fail({label, $sformatf(": no out_valid for window %0d, expected in cycle %0d", index, expected[index])});
+    end
+
+    // Check the lanes from window 82 on. Slots before the latency carry the filters' leading tail, which can round
+    // to 0 in a single slot.
+    for (int b = 0; b < 3; b++) unshown[b] = 0;
+    for (int w = LATENCY_CYCLES / SLOT; w <= last_window && w < seen.size(); w++)
+      for (int b = 0; b < 3; b++)
+        if (!shown[w][b]) unshown[b]++;
+    for (int b = 0; b < 3; b++)
+      if (unshown[b] > 0)
+        fail({label, $sformatf(": band %s lane shows 0 in %0d slots of windows %0d to %0d", band_name[b], unshown[b],
+                               LATENCY_CYCLES / SLOT, last_window)});
+    note({label, $sformatf(": %0d slots checked, the first in cycle %0d", seen.size(), seen.size() > 0 ? seen[0] : -1)});
+    expect_counters(0, 0, 1);
+
+    // Stop the source and empty the coupling history, so that the next bring-up starts as after power-on
+    source_on = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      tone_peak[b] = 0;
+      tone_bin[b] = 0;
+      for (int i = 0; i < 16; i++) begin
+        out_history_re[b][i] = 0;
+        out_history_im[b][i] = 0;
+      end
+    end
+  endtask
+
+  // Relocks at the end of grid frames 0 to 2, grid relocks at offsets across the window, then a full-scale tone
   task automatic run_relock_tone();
     logic [31:0] data;
     int          offsets [8] = '{1, 3, 13, 10, 19, 5, 11, 2};
@@ -1496,7 +1596,20 @@ module retezat_sfc_tb;
     longint      origin;
     longint      shift;
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = 36000;
+
+    // Relocks right after the lock, each from a core reset
+    reset_release();
+    early_relock(0, 5);
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    early_relock(1, 13);
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    early_relock(2, 7);
+
     bring_up(1'b1, 32'd3);
     reg_write_limiter(ADDR_VALID_FRAMES, 32'd2);
     reg_write_limiter(ADDR_STEP, 32'd64);
