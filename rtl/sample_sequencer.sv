@@ -49,6 +49,7 @@ module sample_sequencer (
 
   // Output grid
   logic              out_running;
+  logic              out_first;
   logic [8:0]        out_wait;
   logic [2:0]        out_slot_index;
   logic [1:0]        out_frame;
@@ -197,7 +198,8 @@ module sample_sequencer (
 
   // Replay the window starts 380 cycles later. A relock at the end of grid frame g moves the partitions' band frames
   // from frame g + 1 on, whose first output is that of window 8 g - 9 (slot 7 of frame g - 2): the gap before that
-  // slot takes the extension, which is recorded 17 cycles before it is read here.
+  // slot takes the extension, which is recorded 17 cycles before it is read here. A relock in the first wait (grid
+  // frames 0 and 1) moves every output slot, so it lengthens that wait instead.
   always_comb begin
     out_due = out_running & (out_wait == '0);
     out_reload = 9'd19;
@@ -209,6 +211,7 @@ module sample_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_running <= 1'b0;
+      out_first <= 1'b0;
       out_wait <= '0;
       out_slot_index <= '0;
       out_frame <= '0;
@@ -218,14 +221,18 @@ module sample_sequencer (
       if (!grid_locked) begin
         if (in_valid_q) begin
           out_running <= 1'b1;
+          out_first <= 1'b1;
           out_wait <= OUT_FIRST_WAIT;
         end
       end else if (out_due) begin
+        out_first <= 1'b0;
         out_wait <= out_reload;
         out_slot_index <= out_slot_index + 3'd1;
         if (out_slot_index == 3'd7) begin
           out_frame <= out_frame + 2'd1;
         end
+      end else if (out_first & relock) begin
+        out_wait <= out_wait - 9'd1 + 9'(pending_offset_now);
       end else if (out_running) begin
         out_wait <= out_wait - 9'd1;
       end
