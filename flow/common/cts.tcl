@@ -106,11 +106,7 @@ if {[info exists rebuffer_cleanup] && "cts" in $rebuffer_cleanup} {
   if {$removed > 0} {
     # The chains also carry long wires, which get repeaters again as at placement before the repair by sizing
     estimate_parasitics -placement
-    if {[info exists max_wire_length]} {
-      repair_design -max_wire_length $max_wire_length
-    } else {
-      repair_design
-    }
+    repair_design {*}[design_repair_options]
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes -skip_buffering
   }

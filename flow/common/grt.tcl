@@ -114,9 +114,13 @@ puts "Global route: $overflow_edges congested edges"
 
 estimate_parasitics -global_routing
 write_timing_reports 5_grt_before_repair
+set wns_before_repair [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# Repair timing on global-route parasitics, if the level asks for it
-if {$route_repair} {
+# Repair timing on global-route parasitics, if the level asks for it. The incremental reroute cannot leave the
+# congestion that the first route allowed, so a route with congested edges goes on unrepaired.
+if {$route_repair && $overflow_edges > 0} {
+  puts "Repair: left out at global route, $overflow_edges congested edges"
+} elseif {$route_repair} {
   repair_design
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $setup_repair_passes
   repair_timing -hold -hold_margin $hold_margin
@@ -146,7 +150,7 @@ estimate_parasitics -global_routing
 # Report
 write_timing_reports 5_grt
 write_clock_reports 5_grt
-write_summary 5_grt [list overflow $overflow_edges]
+write_summary 5_grt [list overflow $overflow_edges wns_before_repair_ns $wns_before_repair]
 
 write_guides $build/5_grt.guide
 write_db $build/5_grt.odb

@@ -64,13 +64,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Ports: $resized input buffers sized for their nets"
 
-# Repair slew, capacitance and fanout, then setup; a level with long control nets also caps the wire length
+# Repair slew, capacitance and fanout, then setup; a level with long control nets also caps the wire length, and one
+# whose global routes run longer than the estimate keeps a slew margin
 estimate_parasitics -placement
-if {[info exists max_wire_length]} {
-  repair_design -max_wire_length $max_wire_length
-} else {
-  repair_design
-}
+repair_design {*}[design_repair_options]
 
 # Repair setup unless the run asks for placement alone
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR) ne ""} {

@@ -152,6 +152,18 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Options of repair_design at placement and at the clock tree
+proc design_repair_options {} {
+  set options {}
+  if {[info exists ::max_wire_length]} {
+    lappend options -max_wire_length $::max_wire_length
+  }
+  if {[info exists ::design_slew_margin]} {
+    lappend options -slew_margin $::design_slew_margin
+  }
+  return $options
+}
+
 # Remove the buffers that repair_timing strings in chains on a path (rebuffer cells driving or driven by another),
 # and return how many went. An empty list would make remove_buffers strip every buffer, the clock tree too.
 proc remove_rebuffer_chains {} {

@@ -104,11 +104,16 @@ set control_tree_min_loads 64
 set max_wire_length 500
 set place_density 0.60
 # Repair setup at placement to 1.0 ns of margin. Global routing reads the estimator's paths in the east column up to
-# 1.5 ns worse than placement does, where a gate of the smallest size drives a wire that the route makes longer, and
-# the global-route stage repairs nothing. On the RTL of commit 9234267 the top read -0.384 ns (TNS -1.9 ns) at
-# global route with 0.7 ns and +0.005 ns (TNS 0) with 1.0 ns; on an earlier RTL, 0.0 and 0.4 ns gave -1.106 and
-# -0.463 ns (trial-select-h, -i, -b and -c).
+# 1.5 ns worse than placement does, where a gate of the smallest size drives a wire that the route makes longer. On
+# the RTL of commit 9234267 the top read -0.384 ns (TNS -1.9 ns) at global route with 0.7 ns and +0.005 ns (TNS 0)
+# with 1.0 ns; on an earlier RTL, 0.0 and 0.4 ns gave -1.106 and -0.463 ns (trial-select-h, -i, -b and -c).
 set setup_margin 1.0
+# Repair slew at placement and at the clock tree to half the Liberty limit of 2.51 ns. Paths with more than the
+# setup margin keep one-size gates on long wires otherwise: on flow-55 a sg13g2_nor3_1 placed 450 um from its loads
+# drove 0.10 pF at 2.04 ns of slew at placement, and 0.15 pF at 2.84 ns at global route, where the path read
+# -0.581 ns. From flow-56's floorplan the margin took the global route's WNS before repair from -0.581 to -0.059 ns
+# (trial-grt-v1).
+set design_slew_margin 50
 set setup_repair 1
 set setup_repair_passes 500
 # Remove the rebuffer chains after setup repair at placement and at the clock tree, and repair once more by sizing
@@ -156,7 +161,12 @@ set antenna_margin 30
 # Antenna repair at global route found 150 violations and its incremental reroutes, which cannot leave the allowed
 # congestion, stopped on GRT-0232 after 70 minutes (run flow-34): the top repairs after detailed routing only.
 set grt_antenna_repair 0
-set route_repair 0
+# Repair slew and timing on the global route's parasitics. With the slew margin alone, a scan_en repeater's input read
+# 2.70 ns of slew against 2.51 at global route, and the worst setup path -0.059 ns; with this repair as well, no
+# electrical violation was left and WNS read +0.121 ns, hold +0.033 ns (trial-grt-v3, from flow-56's floorplan).
+# The first route of those trials left no congested edge; an incremental reroute cannot clear congestion that the
+# first route allowed.
+set route_repair 1
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
