@@ -213,3 +213,14 @@ flow-55,ab49794,retezat_sfc,route,-0.372,-1.279,-0.519,,0,,,"before the ECO; ECO
 flow-55,94960e6,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS (30 checks) at 94960e6 on the layout of ab49794; at ab49794 gatesim failed from random start 2 on the synthesized netlist (canceller checks before reset), the other 29 checks passed"
 flow-55,f436413,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS under the release bars (30 checks) at f436413 on the layout of ab49794"
 flow-55,f436413,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS under the release bars (31 checks) at f436413 on the layout of ab49794"
+trial-grt-v1,9dea8e6,retezat_sfc,place,0.476,0.000,-0.727,,,685524,30252,"top stages in a build folder of their own from flow-56's floorplan (netlist of f436413) on flow-56's partition views; slew margin 50% at placement and the clock tree, no repair at global route"
+trial-grt-v1,9dea8e6,retezat_sfc,cts,0.381,0.000,0.027,,,767319,32973,
+trial-grt-v1,9dea8e6,retezat_sfc,grt,-0.059,-0.059,-0.163,0,,771537,33748,"worst u_estimator.u_limiter.e6_gain[3] to u_linear.mantissa_q[10]; one slew violation left, a scan_en repeater's input at 2.70 ns against 2.51 (flow-55: -0.581)"
+trial-grt-v2,9dea8e6,retezat_sfc,place,0.226,0.000,-0.727,,,683194,30111,"as trial-grt-v1, with repair at global route and no slew margin; placement equals flow-55's"
+trial-grt-v2,9dea8e6,retezat_sfc,cts,0.114,0.000,0.026,,,765102,32842,
+trial-grt-v2,9dea8e6,retezat_sfc,grt,0.015,0.000,0.031,0,,770487,33689,"after the repair; -0.581 before it, on the u3_valid paths of flow-55"
+trial-grt-v3,9dea8e6,retezat_sfc,place,0.476,0.000,-0.727,,,685524,30252,"as trial-grt-v1, with repair at global route as well: the settings of 9dea8e6"
+trial-grt-v3,9dea8e6,retezat_sfc,cts,0.381,0.000,0.027,,,767319,32973,
+trial-grt-v3,9dea8e6,retezat_sfc,grt,0.121,0.000,0.033,0,,772660,33817,"after the repair, with no electrical violation; -0.059 before it"
+flow-56,f436413,sfc_band,signoff,0.067,,0.049,,0,,51792,"make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--release RUN=flow-56 in a fresh clone with an empty build folder: SIGNOFF PASS under the release bars (30 checks); every stage summary and the final netlist equal flow-55's"
+flow-56,f436413,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS under the release bars (31 checks); stage summaries, final netlist and DEF equal flow-55's, the GDS differs in its header's date; the make run's later steps (hand-off, strict antenna deck) passed"
