@@ -174,14 +174,14 @@ flow-53,993ebcc,sfc_band,place,-0.015,-0.038,-0.692,,,819610,48845,"scan chains 
 flow-53,993ebcc,sfc_band,cts,0.039,0.000,0.013,,,887652,51549,
 flow-53,993ebcc,sfc_band,grt,-0.614,-18.640,-0.015,0,,888283,51665,
 flow-53,993ebcc,sfc_band,route,-0.485,-10.238,-0.128,,0,888343,51676,1 antenna rounds
-flow-53,993ebcc,sfc_band,eco-1,0.059,0.000,0.050,,0,890172,51790,116 cells changed, 234 nets rerouted
-flow-53,993ebcc,sfc_band,eco,0.067,0.000,0.050,,0,890252,51795,5 cells changed, 10 nets rerouted
+flow-53,993ebcc,sfc_band,eco-1,0.059,0.000,0.050,,0,890172,51790,"116 cells changed, 234 nets rerouted"
+flow-53,993ebcc,sfc_band,eco,0.067,0.000,0.050,,0,890252,51795,"5 cells changed, 10 nets rerouted"
 flow-53,993ebcc,retezat_sfc,place,-0.384,-2.059,-0.727,,,681021,29791,"setup margin 1.0 ns at placement; worst path u_bandd_sequencer.run into band D scan_in[5]"
 flow-53,993ebcc,retezat_sfc,cts,-0.638,-3.726,0.020,,,768480,32641,
 flow-53,993ebcc,retezat_sfc,grt,-0.186,-0.878,-0.182,0,,772699,33416,
 flow-53,993ebcc,retezat_sfc,route,0.189,0.000,-0.588,,0,773891,33635,5 antenna rounds
-flow-53,993ebcc,retezat_sfc,eco-1,0.107,0.000,0.050,,0,780700,34064,425 cells changed, 836 nets rerouted
-flow-53,993ebcc,retezat_sfc,eco,0.089,0.000,0.050,,0,781036,34086,20 cells changed, 37 nets rerouted
+flow-53,993ebcc,retezat_sfc,eco-1,0.107,0.000,0.050,,0,780700,34064,"425 cells changed, 836 nets rerouted"
+flow-53,993ebcc,retezat_sfc,eco,0.089,0.000,0.050,,0,781036,34086,"20 cells changed, 37 nets rerouted"
 flow-53,993ebcc,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks; runs/signoff_sfc_band_flow53.txt): setup +0.067 ns slow, hold +0.049 ns, IR 0.08% (1.00 mV), 61.7 mW over the workload's noise window"
 flow-53,993ebcc,retezat_sfc,signoff,0.089,,0.025,,2,,34081,"SIGNOFF FAIL on drc alone (29 of 30 checks pass; runs/signoff_top_flow53.txt): TM2.bR 2 markers; setup +0.089 ns slow, hold +0.025 ns fast, IR VDD 0.67%, 294.2 mW over the noise window; stricter antenna deck 16 gate polygons at 200.2 to 201.6, within 220"
 trial-53,665197d,retezat_sfc,place,-0.422,,,,,,,"new partition views and stitch, flow-52's estimator RTL; stopped during detailed routing for flow-53"
