@@ -274,6 +274,31 @@ proc capacitance_violations {} {
     }
     lappend drivers [sta::sta_to_db_pin $pin]
   }
+
+  # Add memory outputs over the level's own share of their limit, because the reroute after a round lengthens the
+  # wires beside the nets that it changes
+  global eco_memory_max_capacitance memories block
+  if {[info exists eco_memory_max_capacitance]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $memories} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm in $drivers} {
+          continue
+        }
+        utl::teeStringBegin
+        report_net -corner slow -digits 5 [[$iterm getNet] getName]
+        set report [utl::teeStringEnd]
+        if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $report -> load]} {
+          error "cannot read the load of [[$iterm getNet] getName]"
+        }
+        if {$load > $eco_memory_max_capacitance} {
+          lappend drivers $iterm
+        }
+      }
+    }
+  }
   return $drivers
 }
 

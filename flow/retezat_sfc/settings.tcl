@@ -182,6 +182,9 @@ set eco_memory_clearance 1.0
 # gates made in one size (nand4_1) on 144 fF of wire into the log unit, 2.2 ns of a -1.90 ns path, and the 64x64
 # memory drove up to 90 fF against 64.
 set eco_capacitance_buffer sg13g2_buf_4
+# The ECO buffers the 64x64 memory's outputs from 57.6 fF, 90% of their 64 fF limit. On flow-57 the second round
+# buffered A_DOUT[22], and its reroute took A_DOUT[7]'s wire from 61.7 to 66.3 fF at sign-off.
+set eco_memory_max_capacitance 0.0576
 set eco_setup_repair 1
 set eco_setup_target 0.05
 # Before the repair by sizing, nets on failing paths whose driver is no buffer or inverter and whose slew is over
