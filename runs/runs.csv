@@ -224,3 +224,14 @@ trial-grt-v3,9dea8e6,retezat_sfc,cts,0.381,0.000,0.027,,,767319,32973,
 trial-grt-v3,9dea8e6,retezat_sfc,grt,0.121,0.000,0.033,0,,772660,33817,"after the repair, with no electrical violation; -0.059 before it"
 flow-56,f436413,sfc_band,signoff,0.067,,0.049,,0,,51792,"make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--release RUN=flow-56 in a fresh clone with an empty build folder: SIGNOFF PASS under the release bars (30 checks); every stage summary and the final netlist equal flow-55's"
 flow-56,f436413,retezat_sfc,signoff,0.104,,0.033,,0,,34171,"SIGNOFF PASS under the release bars (31 checks); stage summaries, final netlist and DEF equal flow-55's, the GDS differs in its header's date; the make run's later steps (hand-off, strict antenna deck) passed"
+flow-57,15c69f0,sfc_band,place,-0.015,-0.038,-0.692,,,819610,48845,"make -j2 -k signoff NUM_CORES=7 at 15c69f0 in a fresh clone with an empty build folder; the partition's stages equal flow-56's"
+flow-57,15c69f0,sfc_band,grt,-0.614,-18.640,-0.015,0,,888283,51665,
+flow-57,15c69f0,sfc_band,route,-0.485,-10.238,-0.128,,0,888343,51676,"before the ECO; ECO rounds changed 116 and 5 cells"
+flow-57,15c69f0,retezat_sfc,place,0.423,0.000,-0.728,,,685723,30374,"sample sequencer mend for relocks in grid frames 0 and 1; slew margin 50% at placement and the clock tree"
+flow-57,15c69f0,retezat_sfc,cts,0.224,0.000,0.025,,,767306,33074,
+flow-57,15c69f0,retezat_sfc,grt,0.048,0.000,0.030,0,,771940,33874,"+0.048 before the stage's repair too; the repair added 1 slew buffer (a scan_en repeater's input at 2.70 ns) and 24 hold buffers; worst u3_power[17] to u_sums.sum_q[44]"
+flow-57,15c69f0,retezat_sfc,route,0.015,0.000,-0.484,,0,773274,34119,"before the ECO; ECO rounds changed 306 and 3 cells"
+flow-57,15c69f0,retezat_sfc,eco,0.059,0.000,0.052,,0,778142,34427,"flow's view on sign-off's extraction"
+flow-57,15c69f0,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks, --record) and SIGNOFF PASS under the release bars (30 checks), each run on its own at 15c69f0 after the make run's sign-off step stopped (--release and --record together are refused); the partition's databases, netlist, LEF and Liberty views equal flow-55's"
+flow-57,15c69f0,retezat_sfc,signoff,0.059,,0.036,,0,,34427,"SIGNOFF FAIL (29 of 30 checks passed, --record): electrical, u_estimator.u_integrator.u_ram.u_ram/A_DOUT[7] drives 66.27 fF against 64 at the slow corner; the ECO's second round buffered A_DOUT[22] and its reroute lengthened A_DOUT[7]'s wire from 61.7 fF in the ECO's view; read-outs, acceptance and hand-off not run"
+trial-eco-cap,85c6836,retezat_sfc,eco,0.062,0.000,0.051,,,,34430,"both ECO rounds with the memory outputs held to 57.6 fF, on a copy of flow-57's routed top in a build folder of its own (round 1 buffered 13 outputs, flow-57 10); on sign-off's extraction of the second round's database no pin is over its capacitance or slew limit at the slow corner, worst memory output 56.4 fF; no final stage, not signed off"

@@ -309,3 +309,39 @@ Global routing reads -0.581 ns (TNS -2.651 ns), outside the target, on four path
 Routing reads -0.372 ns in the flow's view and -1.688 ns on sign-off's extraction. The ECO's driver buffering (92
 buffers) and setup repair take that to +0.085 ns in its view, and sign-off reads +0.104 ns. The global-route
 target stays open for this run.
+
+
+Flow-57
+-------
+
+The weak gate of flow-55 was a ``sg13g2_nor3_1`` that placement had left 450 um from four of its seven loads. After
+placement it drove 0.10 pF at 2.04 ns of slew, under the Liberty limit of 2.51 ns, on a path with 1.10 ns of
+slack, more than the setup margin, so neither repair touched it. The global route made the net 0.15 pF. The top
+now repairs slew to half the Liberty limit at placement and at the clock tree (``design_slew_margin 50``), and
+repairs slew and timing on the global route's parasitics (``route_repair 1``) when the first route leaves no
+congested edge. The trials that chose these settings are in ``runs/flow_build_flow57.rst``.
+
+Flow-57 (15c69f0) reads, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - flow-55
+     - flow-57
+   * - Placement
+     - +0.226 ns (TNS 0)
+     - +0.423 ns (TNS 0)
+   * - Clock tree
+     - +0.114 ns
+     - +0.224 ns
+   * - Global route, before its repair
+     - -0.581 ns (TNS -2.651 ns), 8 pins over the slew limit
+     - +0.048 ns (TNS 0), 1 pin over the slew limit (a ``scan_en`` repeater's input, 2.70 ns)
+   * - Global route, after its repair
+     - no repair
+     - +0.048 ns, hold +0.030 ns, no electrical violation (1 slew buffer, 24 hold buffers)
+
+The worst path at global route runs from ``u_estimator.u_integrator.u3_power[17]`` to ``u_sums.sum_q[44]``. The
+paths from ``u3_valid`` to ``u_sums.open_used`` and ``used`` are no longer among the report's worst
+(``reports/5_grt_worst.rpt``).
