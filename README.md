@@ -85,7 +85,8 @@ Closed since flow-55 (design's bench at 0d6576d, layout of flow-57 at 15c69f0):
 - A rebuild from an empty build folder reproduces a layout: flow-56 at f436413 gave flow-55's netlists and DEF,
   and flow-57 gave flow-55's partition databases and views.
 - CI: 27 of 27 from a fresh clone with an empty HOME at 90a7671, which holds the RTL, bench and flow of flow-57
-  (NUM_CORES=4, 38 minutes, beside flow-57).
+  (NUM_CORES=4, 38 minutes, beside flow-57), and at 6dc23f5 with the ECO mend and the flow-57 records
+  (NUM_CORES=12, 27 minutes). Later commits change only this file.
 
 Open:
 
