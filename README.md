@@ -58,6 +58,8 @@ flow-57 were not run.
 
 ![Top of flow-55 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
 
+![Top of flow-57 (15c69f0, not signed off) from its GDS, drawn by flow/common/gds_picture.py as `make picture-layout` does](runs/retezat_sfc_layout_flow57.png)
+
 Closed in flow-55 (tests in the design's bench from 221d741, signed off at 94960e6):
 
 - A window that a relock lengthens takes its sample up to window cycle 21 (`slip`).
