@@ -345,3 +345,6 @@ Flow-57 (15c69f0) reads, at the slow corner:
 The worst path at global route runs from ``u_estimator.u_integrator.u3_power[17]`` to ``u_sums.sum_q[44]``. The
 paths from ``u3_valid`` to ``u_sums.open_used`` and ``used`` are no longer among the report's worst
 (``reports/5_grt_worst.rpt``).
+
+Flow-58 (165a4cf), the signed-off layout of the current RTL, gives the same figures up to detailed routing as
+flow-57, and sign-off reads setup +0.062 ns and hold +0.036 ns (``runs/flow_build_flow58.rst``).
