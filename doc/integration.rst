@@ -8,11 +8,10 @@ south strip with the isolation estimator, its memory and the register port.
 Band D is on its own supply (VDD_D), which the board switches. This note tells
 you what the chip needs around the block. Ports and registers are in the
 Retezat-SFC interface, the function and floorplan in the Retezat-SFC
-specification. Figures name the run that made them. The layout of run flow-55
-was made by ``make signoff`` at commit ab49794 from an empty build folder.
-Both levels were then signed off at commit 94960e6 on that layout and end in
-SIGNOFF PASS. Commit 94960e6 changes only simulation checks that synthesis
-leaves out.
+specification. Figures name the run that made them. The layout of run flow-58
+was made by ``make signoff`` at commit 165a4cf from an empty build folder.
+Both levels were signed off in that run at the same commit and end in
+SIGNOFF PASS.
 
 
 Outline and pins
@@ -22,7 +21,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value (run flow-55)
+     - Value (run flow-58)
    * - Die
      - 2,394.72 x 4,377.24 um (10,482,264 um2), origin at the south-west corner
    * - Core
@@ -38,9 +37,9 @@ Outline and pins
    * - North edge
      - no pins
 
-The pins were read from run release-1.0's views. The top's LEF of run flow-55 is
+The pins were read from run release-1.0's views. The top's LEF of run flow-58 is
 the same file (equal checksums in the two hand-off manifests), so they hold for
-flow-55 too. Each sample lane enters on the west edge and leaves on the east
+flow-58 too. Each sample lane enters on the west edge and leaves on the east
 edge at its band's height, within about 27 um of each other:
 
 .. list-table::
@@ -89,10 +88,10 @@ these taps, which sign-off's IR analysis uses as ideal sources:
 
 The list is ``power.sources`` in ``signoff/retezat_sfc.toml``, printed by
 ``flow/retezat_sfc/power_taps.tcl`` from the power grid. Every tap lies on a
-TopMetal2 strap of its net in the final database of run flow-55. With these
-taps, sign-off of run flow-55 reads a static drop of 0.64% on VDD
-(7.74 mV), 0.17% on VDD_D (2.04 mV) and 0.24% on VSS (2.84 mV) against a limit
-of 1.0%. It reads 293.4 mW at the typical corner over the noise window of the
+TopMetal2 strap of its net in the final database of run flow-58. With these
+taps, sign-off of run flow-58 reads a static drop of 0.68% on VDD
+(8.16 mV), 0.17% on VDD_D (2.04 mV) and 0.33% on VSS (4.02 mV) against a limit
+of 1.0%. It reads 293.3 mW at the typical corner over the noise window of the
 bench's workload run (49.6 to 335.3 us), each partition counted with the
 61.7 mW of its own sign-off. The activity comes from a run without cell delays,
 so glitch power is left out. The maps are in ``runs/ir/`` and in the hand-off's ``ir/`` folder.
@@ -158,7 +157,7 @@ The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
 isolation mapped onto the clamps). No tool of the flow reads it: the flow
 builds the two domains from the partition's supply pins, and
 ``make domain-audit`` checks the routed netlist for a clamp on every band D
-output and a hold on every band D input (passed on run flow-55).
+output and a hold on every band D input (passed on run flow-58).
 
 
 Clocks
@@ -176,26 +175,26 @@ pin on the west (``clk``) or south (``reg_clk``) edge.
      - Insertion delay, slow / typical / fast (ns)
    * - ``clk``
      - the top's registers, mean arrival
-     - 3.083 / 1.998 / 1.384
+     - 3.067 / 1.989 / 1.379
    * - ``clk``
      - the top's registers, range
-     - 2.640 to 3.415 slow, 1.197 to 1.593 fast
+     - 2.616 to 3.427 slow, 1.183 to 1.613 fast
    * - ``clk``
      - partition clock pins ``u_band_a/clk`` to ``u_band_d/clk``
-     - 0.966 to 1.230 slow, 0.426 to 0.534 fast
+     - 0.914 to 1.161 slow, 0.411 to 0.507 fast
    * - ``clk``
      - registers inside a partition (pin arrival plus the partition's 2.000 to 2.670 ns)
-     - about 3.0 to 3.9 slow (estimate)
+     - about 2.9 to 3.8 slow (estimate)
    * - ``reg_clk``
      - the register port's registers, mean arrival
-     - 1.090 / 0.695 / 0.472
+     - 1.079 / 0.687 / 0.467
    * - ``reg_clk``
      - range
-     - 0.989 to 1.244 slow, 0.429 to 0.542 fast
+     - 0.982 to 1.248 slow, 0.417 to 0.528 fast
 
 Mean arrivals are sign-off's in mode ``func``, ranges are those of ``make
-measure-layout`` on sign-off's extraction, both of run flow-55. At the slow
-corner the ``clk`` port registers lie within 0.296 ns of the mean. In run
+measure-layout`` on sign-off's extraction, both of run flow-58. At the slow
+corner the ``clk`` port registers lie within 0.290 ns of the mean. In run
 release-1.0 the ``reg_clk`` ones lay within 0.165 ns.
 
 The port budgets below count from the mean arrival of the clock at the block's
@@ -273,7 +272,7 @@ chain. They hold their released value in shift as long as ``rst_n`` and
 Scan
 ----
 
-The block has 20 chains. Counts are those of run flow-55's final database:
+The block has 20 chains. Counts are those of run flow-58's final database:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +292,7 @@ The block has 20 chains. Counts are those of run flow-55's final database:
    * - 16 to 18
      - the top's ``clk`` registers
      - ``clk``
-     - 2,203 (chain 16), 2,204
+     - 2,204
    * - 19
      - the top's ``reg_clk`` registers
      - ``reg_clk``
@@ -307,7 +306,7 @@ functional mode, then raise ``test_mode``. While band D is off, its scan inputs
 are held at 0 and ``scan_out[15:8]`` read 0. An AND gate with ``scan_en`` holds
 ``scan_out[19:16]`` at 0 in functional use. Keep ``scan_en`` and ``test_mode``
 low in functional use. ``make scan-shift-top`` flushes every chain on the final
-netlist (passed on run flow-55).
+netlist (passed on run flow-58).
 
 
 Antenna protection
@@ -324,7 +323,7 @@ The block's abstract carries no antenna values, so a chip-level antenna repair
 does not see the gates behind the pins. Check the chip's GDS with a deck that
 counts a diode only where a wire at or below the layer in question joins it
 (``make antenna-strict``, ``tests/antenna_strict``). On both levels' GDS of run
-flow-55 that deck marks no gate polygon against its cumulative ratio limit
+flow-58 that deck marks no gate polygon against its cumulative ratio limit
 of 220.
 
 
@@ -382,7 +381,7 @@ extracted parasitics and the propagated clock tree, one corner a session. The
 RTL (``rtl/``, file list in ``designs/retezat_sfc.json``) and the constraints
 stay in the repository.
 
-In run flow-55 every view read back, and each level's worst setup and hold
+In run flow-58 every view read back, and each level's worst setup and hold
 slack, timed on the hand-off views, came within 1 ps of sign-off's in every
 mode and corner.
 

@@ -917,10 +917,10 @@ power domain or mixes clocks, and none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The figures of this section come from run flow-55 (layout made at commit
-ab49794), read from the final databases by ``make measure-layout``
-(``runs/measure/layout_sfc_band_flow55.md`` and
-``runs/measure/layout_retezat_sfc_flow55.md``).
+The figures of this section come from run flow-58 (layout made and signed off
+at commit 165a4cf), read from the final databases by ``make measure-layout``
+(``runs/measure/layout_sfc_band_flow58.md`` and
+``runs/measure/layout_retezat_sfc_flow58.md``).
 Positions are distances from the core's edges. Both dies add 7.68 um to the
 core on the west and east sides and 7.56 um on the south and north.
 
@@ -1057,7 +1057,7 @@ by ``flow/retezat_sfc/clock_tree.tcl`` from ``sg13g2_buf_16``, with early
 branches padded, and it reaches the four partition clock pins and the top's own
 registers. Band D's clock passes the top's clock gate. Latency below is the
 rising edge's source and network latency at the registers of that level, on
-sign-off's extraction of run flow-55.
+sign-off's extraction of run flow-58.
 
 .. list-table::
    :header-rows: 1
@@ -1072,38 +1072,38 @@ sign-off's extraction of run flow-55.
      - 0.856 to 1.146 (spread 0.290)
    * - Top
      - ``clk``
-     - 2.640 to 3.415 (spread 0.775)
-     - 1.197 to 1.593 (spread 0.396)
+     - 2.616 to 3.427 (spread 0.811)
+     - 1.183 to 1.613 (spread 0.430)
    * - Top
      - ``reg_clk``
-     - 0.989 to 1.244 (spread 0.255)
-     - 0.429 to 0.542 (spread 0.113)
+     - 0.982 to 1.248 (spread 0.266)
+     - 0.417 to 0.528 (spread 0.111)
 
-.. list-table:: Arrival of ``clk`` at the partition clock pins, run flow-55
+.. list-table:: Arrival of ``clk`` at the partition clock pins, run flow-58
    :header-rows: 1
 
    * - Pin
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``u_band_a/clk``
-     - 0.966 to 1.068
-     - 0.426 to 0.471
+     - 1.027 to 1.135
+     - 0.453 to 0.501
    * - ``u_band_b/clk``
-     - 1.070 to 1.182
-     - 0.470 to 0.519
+     - 0.982 to 1.085
+     - 0.429 to 0.474
    * - ``u_band_c/clk``
-     - 1.113 to 1.230
-     - 0.483 to 0.534
+     - 1.050 to 1.161
+     - 0.459 to 0.507
    * - ``u_band_d/clk``
-     - 0.971 to 1.073
-     - 0.436 to 0.482
+     - 0.914 to 1.010
+     - 0.411 to 0.455
 
 ``make clock-report-top`` reads the same pin arrivals. A register inside a
-partition thus sees ``clk`` about 3.0 to 3.9 ns after the top's pin at the slow
+partition thus sees ``clk`` about 2.9 to 3.8 ns after the top's pin at the slow
 corner, the sum of the pin's arrival and the partition's own latency (an
 estimate, because the partition's figure was read with its own clock pin as the
-source). Sign-off of run flow-55 reads a ``clk`` latency of 3.08 ns at the
-slow corner with 0.47 ns of skew and 0.30 ns of port skew at the top, and
+source). Sign-off of run flow-58 reads a ``clk`` latency of 3.07 ns at the
+slow corner with 0.51 ns of skew and 0.29 ns of port skew at the top, and
 2.32 ns, 0.44 ns and 0.22 ns in the partition.
 
 
@@ -1182,33 +1182,33 @@ aside) under 1.5 times the locked figures of 36,000 for the partition and
    * - Cells after the flow's synthesis
      -
      - 90,466 (43,362 without buffers and ties)
-     - 25,064 (23,129)
-     - ``1_synth_stat.txt`` and sign-off, flow-55
+     - 25,309 (23,348)
+     - ``1_synth_stat.txt`` and sign-off, flow-58
    * - Flops
      -
      - 6,376
-     - 6,722
-     - sign-off, flow-55
+     - 6,723
+     - sign-off, flow-58
    * - Cells placed
      - 18,000 and 11,000
      - 48,845
-     - 30,111
-     - placement, flow-55
+     - 30,374
+     - placement, flow-58
    * - Cells in the final database (no fill or decap)
      -
      - 51,792
-     - 34,171
-     - ``make measure-layout``, flow-55
+     - 34,425
+     - ``make measure-layout``, flow-58
    * - Utilization, cells and macros over the core
      - 54% (partition)
      - 53.4% placed, 57.0% final
      - 86.1% final
-     - placement and ``make measure-layout``, flow-55
+     - placement and ``make measure-layout``, flow-58
    * - Die area (um2)
      -
      - 2,027,875 (goal 2,040,000)
      - 10,482,264 (goal 10,500,000)
-     - ``make measure-layout`` and sign-off, flow-55
+     - ``make measure-layout`` and sign-off, flow-58
 
 The counts differ by stage for these reasons:
 
