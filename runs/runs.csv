@@ -235,7 +235,15 @@ flow-57,15c69f0,retezat_sfc,eco,0.059,0.000,0.052,,0,778142,34427,"flow's view o
 flow-57,15c69f0,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks, --record) and SIGNOFF PASS under the release bars (30 checks), each run on its own at 15c69f0 after the make run's sign-off step stopped (--release and --record together are refused); the partition's databases, netlist, LEF and Liberty views equal flow-55's"
 flow-57,15c69f0,retezat_sfc,signoff,0.059,,0.036,,0,,34427,"SIGNOFF FAIL (29 of 30 checks passed, --record): electrical, u_estimator.u_integrator.u_ram.u_ram/A_DOUT[7] drives 66.27 fF against 64 at the slow corner; the ECO's second round buffered A_DOUT[22] and its reroute lengthened A_DOUT[7]'s wire from 61.7 fF in the ECO's view; read-outs, acceptance and hand-off not run"
 trial-eco-cap,85c6836,retezat_sfc,eco,0.062,0.000,0.051,,,,34430,"both ECO rounds with the memory outputs held to 57.6 fF, on a copy of flow-57's routed top in a build folder of its own (round 1 buffered 13 outputs, flow-57 10); on sign-off's extraction of the second round's database no pin is over its capacitance or slew limit at the slow corner, worst memory output 56.4 fF; no final stage, not signed off"
-flow-58,165a4cf,retezat_sfc,route,0.015,0.000,-0.484,,0,773274,34119,"make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-58 at 165a4cf in a fresh clone with an empty build folder; the top's stage summaries up to the route and its global-route and routed databases equal flow-57's, the partition's final database equals flow-55's; ECO rounds changed 309 and 3 cells"
+flow-58,165a4cf,sfc_band,place,-0.015,-0.038,-0.692,,,819610,48845,"make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-58 at 165a4cf in a fresh clone with an empty build folder; the partition's stage summaries equal flow-57's and its final database equals flow-55's"
+flow-58,165a4cf,sfc_band,cts,0.039,0.000,0.013,,,887652,51549,
+flow-58,165a4cf,sfc_band,grt,-0.614,-18.640,-0.015,0,,888283,51665,
+flow-58,165a4cf,sfc_band,route,-0.485,-10.238,-0.128,,0,888343,51676,"before the ECO"
+flow-58,165a4cf,sfc_band,eco,0.067,0.000,0.050,,0,890252,51795,"flow's view on sign-off's extraction after round 2 (round 1: +0.059 ns)"
+flow-58,165a4cf,retezat_sfc,place,0.423,0.000,-0.728,,,685723,30374,"the top's stage summaries up to the route and its global-route and routed databases equal flow-57's"
+flow-58,165a4cf,retezat_sfc,cts,0.224,0.000,0.025,,,767306,33074,
+flow-58,165a4cf,retezat_sfc,grt,0.048,0.000,0.030,0,,771940,33874,"+0.048 before the stage's repair too"
+flow-58,165a4cf,retezat_sfc,route,0.015,0.000,-0.484,,0,773274,34119,"before the ECO; ECO rounds changed 309 and 3 cells"
 flow-58,165a4cf,retezat_sfc,eco,0.062,0.000,0.051,,0,778187,34430,"flow's view on sign-off's extraction; the 64x64 memory's outputs buffered from 57.6 fF (13 in round 1)"
 flow-58,165a4cf,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks, --record) in the make run, and under the release bars (30 checks) in a run of its own at 165a4cf"
 flow-58,165a4cf,retezat_sfc,signoff,0.062,,0.036,,0,,34425,"SIGNOFF PASS (30 checks, --record) in the make run, worst memory output 56.44 fF against 64; under the release bars SIGNOFF PASS (31 checks) in a run of its own; read-outs, acceptance checks, hand-off and stricter antenna deck passed"

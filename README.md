@@ -72,10 +72,14 @@ Open:
 
 - The clock spread is explained but not reduced: 0.670 ns in the partition and 0.811 ns at the top in flow-58.
   In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
-- Mutant survivors: top 4, 94, 103 and 108; partition 13 and 109 and top 95 are caught only by the extra bench,
-  which does not count at a release.
-- Cell counts are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool here reads the UPF; the
-  power-intent check stands in.
+- Mutant survivors under the release bars in flow-58 (165a4cf): top 4, 94, 103 and 108; partition 13 and 109 and
+  top 95 are caught only by the extra bench, which does not count at a release.
+- Cell counts of flow-58 (165a4cf) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool
+  here reads the UPF; the power-intent check stands in.
+- The Sizes section of the specification gives 1,910 buffers and 28% for the top's mapping without a run. Neither
+  matches flow-55 or flow-58 (1,933 and 1,959 buffers in `1_synth_stat.txt`), and the figure was not renewed.
+- The flow's own final report of flow-58's top lists six pins over a fanout of 8 (`fanout5137/X` at 12), where
+  sign-off's `electrical` check, which counts antenna diodes as capacitance, finds at most 8. Not traced further.
 - `relock_tone` requires nonzero lanes only from window 82 on; earlier windows are checked against the model
   alone. Relocks from grid frame 2 on depend on the sample sequencer's four-entry extension table, whose entry is
   written 17 cycles before it is read.
