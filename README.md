@@ -64,9 +64,8 @@ Closed in flow-58 (design's bench from 0d6576d, layout and sign-off at 165a4cf):
   flow-55, `runs/flow_build_flow55.rst`).
 - A rebuild from an empty build folder reproduces a layout: flow-56 gave flow-55's netlists and DEF, and flow-58
   gave flow-55's partition and flow-57's top up to its detailed route.
-- CI: 27 of 27 from a fresh clone with an empty HOME at 9ea2897, with the flow-58 records and documents
-  (NUM_CORES=14, 24 minutes), and at 6dc23f5, which holds the RTL, bench and flow of flow-58 (NUM_CORES=12,
-  27 minutes). Later commits change only this file.
+- CI: 27 of 27 from a fresh clone with an empty HOME at f1d9068 (`CI=true bash .ci/run`, 28 minutes) and at
+  9ea2897 (NUM_CORES=14, 24 minutes). Later commits change only this file.
 
 Open:
 
