@@ -5,8 +5,7 @@
 ANTENNA_WORK := $(BUILD)/antenna
 ANTENNA_BAND_GDS ?= $(BAND)/6_final.gds
 ANTENNA_TOP_GDS ?= $(TOP)/6_final.gds
-# The deck's tiling follows its thread count, so the count is fixed rather than taken from NUM_CORES. Flow-52's top
-# read the same four gate polygons at 5 and at 14 threads.
+# The deck's tiling follows its thread count, so the count is fixed rather than taken from NUM_CORES
 ANTENNA_THREADS := 8
 
 # Both levels are run, and the target fails if either fails

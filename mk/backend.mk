@@ -21,10 +21,9 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.gds
 
-# ECO rounds: the top's first round leaves setup misses that its view, with estimates on the changed nets, doesn't
-# show (flow-45: -0.189 ns in the ECO's view, -0.461 ns at sign-off). A second round on that database's own
-# extraction read -0.298 ns in its view before routing (trial on flow-45's ECO database). The partition repairs
-# setup in its ECO too, in the same two rounds.
+# ECO rounds. The top's first round leaves setup misses that its view, with estimates on the changed nets, doesn't
+# show, so a second round repairs them on that database's own extraction. The partition repairs setup in its ECO
+# too, in the same two rounds.
 ECO_ROUNDS_retezat_sfc := 2
 ECO_ROUNDS_sfc_band := 2
 
@@ -76,7 +75,7 @@ $(1)/6_final.odb: $(1)/stamps/final $(1)/5_eco.odb
 	LEVEL=$(2) BUILD_DIR=$(1) $(OPENROAD) -log $(1)/6_final.log flow/common/final.tcl
 
 # The stamp hashes the LEFs and GDS that the stream reads, the partition's among them, so they must exist before it is
-# written: hashed while missing, they changed the top's stamp later and the GDS was streamed again after sign-off
+# written. Hashed while missing, they would change the top's stamp later and stream the GDS again after sign-off.
 $(1)/stamps/gds: $(1)/stamps/final $(3) $(4) FORCE
 	@$(STAMP) $$@ $(1)/stamps/final $(3) $(4)
 

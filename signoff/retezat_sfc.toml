@@ -134,9 +134,8 @@ from = ["u_reg_port.held_we*", "u_reg_port.held_addr*", "u_reg_port.held_wdata*"
 reason = "the held request and the read data are loaded before the request or acknowledge that announces them and stay stable until the handshake completes"
 
 # Supply taps: VDD at six over the south strip and bands B and C, VDD_D at four over band D, each on a TopMetal2
-# strap of its net. flow/retezat_sfc/power_taps.tcl printed these lines from the power grid of commit c5b56cc, whose
-# partition stack stands 3.78 um lower than flow-52's so that band D lies inside the core; print them again whenever
-# the floorplan moves the straps.
+# strap of its net. The lines are printed by flow/retezat_sfc/power_taps.tcl, and must be printed again whenever the
+# floorplan moves the straps.
 [power]
 sources.VDD = [["TopMetal2", 602.52, 207.56], ["TopMetal2", 1792.20, 207.56], ["TopMetal2", 602.52, 1707.56], ["TopMetal2", 1792.20, 1707.56], ["TopMetal2", 602.52, 2787.56], ["TopMetal2", 1792.20, 2787.56]]
 sources.VDD_D = [["TopMetal2", 627.84, 3653.96], ["TopMetal2", 1667.52, 3653.96], ["TopMetal2", 627.84, 4133.96], ["TopMetal2", 1667.52, 4133.96]]

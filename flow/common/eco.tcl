@@ -22,9 +22,9 @@ remove_fillers
 
 # Find the row ends beside a memory. The floorplan cuts the rows with no horizontal halo, so the followpin rails
 # end 0.11 to 0.17 um from the memories' own Metal1 and break M1.b. Each such row is shortened by whole sites to
-# leave eco_memory_clearance um, and the rails are cut back with it. Only the memories count: the partition's own
-# Metal1 stays 7.34 um inside its edge (its GDS of flow-44), and cutting the top's rows at the partitions moved 1,143
-# cells on flow-45, whose detailed routing then converged slowly.
+# leave eco_memory_clearance um, and the rails are cut back with it. Only the memories count. The partition's own
+# Metal1 stays 7.34 um inside its edge, and cutting the top's rows at the partitions would move many cells and slow
+# detailed routing.
 set clearance [expr {round($eco_memory_clearance * $dbu)}]
 set memory_boxes {}
 foreach inst [$block getInsts] {
@@ -142,8 +142,8 @@ foreach net [$block getNets] {
 }
 
 # Take out each via that stood on a removed piece of rail, with the rest of its stack above it, since it would land
-# on nothing beside the memory. The top's TopMetal1 straps every 37.8 um put such a stack on a rail end at the 64x64
-# memory's east edge (first ECO of flow-45, which stopped here); the strap keeps its other stacks.
+# on nothing beside the memory. At the top, a TopMetal1 strap puts such a stack on a rail end at the 64x64 memory's
+# east edge. The strap keeps its other stacks.
 set dropped 0
 foreach via $vias {
   lassign $via box vx1 vy1 vx2 vy2
@@ -389,14 +389,11 @@ proc slow_drivers {slew target} {
 # port are cut here, or the repair would spend its passes on scan enable paths that no mode times. Pin swaps and
 # buffer removal, remove_buffers too, stop the incremental global route on routed nets (GRT-0703).
 # Registers are not sized, since a register of another size moves its clock pin and its clock net is then routed
-# again, which the ECO's view of the clock tree doesn't see. On flow-43 the ECO routed 2,797 nets again, and sign-off
-# read hold at -0.431 ns at the slow corner where the ECO's own view read +0.050; the cause was not traced.
-# The repair only sizes. Its buffering strung two chains of 17 and 25 sg13g2_buf_1 on one path of flow-45's top, each
-# buffer at 0.09 ns in the ECO's view, where their nets had no wire yet, and 0.10 to 0.27 ns once routed: sign-off
-# read -2.922 ns after the ECO where its view read -0.479. Instead, each net on a failing path whose driver's slew is
-# over eco_setup_slew gets eco_slew_buffer at its driver first. Most such drivers are registers, which the ECO doesn't
-# size, or gates made in one size only (o21ai_1, nand4_1, a221oi_1) on long wires: on flow-45 one nand3_1 drove
-# 155 fF at 2.1 ns of slew into word_q[2].
+# again, which the ECO's view of the clock tree doesn't see. Sign-off can then read hold far worse than the ECO.
+# The repair only sizes. Its buffering strings chains of sg13g2_buf_1 whose nets have no wire yet, so the ECO's view
+# underrates their delay and sign-off reads the path far worse once they are routed. Instead, each net on a failing
+# path whose driver's slew is over eco_setup_slew gets eco_slew_buffer at its driver first. Most such drivers are
+# registers, which the ECO doesn't size, or gates made in one size only (o21ai_1, nand4_1, a221oi_1) on long wires.
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
   set_false_path -from [get_ports $scan_enable]
   set driver_buffers 0
@@ -429,8 +426,8 @@ if {[info exists eco_setup_repair] && $eco_setup_repair} {
 # Repair hold. Hold buffers must leave eco_setup_margin of setup slack at sign-off's slow corner.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
-# Buffer outputs over their capacitance limit once more, since the repairs size up loads: on flow-43 one output of
-# the 64x64 memory read 65.8 fF against 64 at sign-off after the ECO
+# Buffer outputs over their capacitance limit once more, since the repairs size up loads and can push a 64x64
+# memory output past its 64 fF limit again
 if {[info exists eco_capacitance_buffer]} {
   buffer_capacitance
 }

@@ -48,10 +48,9 @@ if {[info exists partition_instances]} {
 }
 
 # Put a diode beside each input port that is no clock source, inside the level, so that the wires of whoever joins
-# the pin reach a diode through the pin's own layer. At the top, the diode that guarded band A's input gain_val[5]
-# stood 42 um from the pin and joined the net only through Metal5, so the top's Metal4 piece and the partition's
-# wires on Metal1 to Metal4 (cumulative ratio 247.3 on the hold buffer's gate, against 200) reached no diode in the
-# stricter antenna deck (top GDS of flow-51). The partition's own checks cannot see the wires the top adds.
+# the pin reach a diode through the pin's own layer. A diode that joins the net only through a higher metal, such as
+# Metal5, leaves the top's lower wires and the partition's wires on Metal1 to Metal4 unprotected in the stricter
+# antenna deck. The partition's own checks cannot see the wires the top adds.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -38,7 +38,7 @@ estimate_parasitics -placement
 buffer_ports
 
 # Size each input port's buffer for the span of the net it drives. Repair leaves a buf_1 in place while its slew
-# stays under Liberty's limit, and in flow-52 one drove a scan chain head 1.5 mm away at 1.85 ns of slew.
+# stays under Liberty's limit, even on a net that spans more than a millimetre.
 set port_buffer_sizes {100 sg13g2_buf_1 300 sg13g2_buf_2 800 sg13g2_buf_4 1e9 sg13g2_buf_8}
 set resized 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -77,7 +77,7 @@ if {$setup_repair} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 
   # Take out the rebuffer chains that the repair strings on side paths, and repair again without buffering. At the
-  # top, 122 such buffers held the integrator's update at -0.54 ns; without them it read -0.26 ns.
+  # top these chains cost the integrator's update path more slack than they gain.
   if {[info exists rebuffer_cleanup] && "place" in $rebuffer_cleanup} {
     set removed [remove_rebuffer_chains]
     puts "Repair: $removed buffers removed from rebuffer chains"

@@ -3,9 +3,9 @@
 # Fix a few register groups where the floorplan wants them before global placement, so that their logic and the
 # logic they feed are placed around them, and free them again afterwards for legalization. Without this the global
 # placer leaves band D's sequencer in the south strip, 4 mm from the clamps and reset it drives, and the column hub at
-# the middle of the east column, where it draws the power integrator 2 mm up the column (run flow-21). The core
-# reset synchronizer goes to the middle of the south strip, from where its tree reaches both columns without
-# crossing the partitions, where no buffer can stand (run flow-25).
+# the middle of the east column, where it draws the power integrator 2 mm up the column. The core reset synchronizer
+# goes to the middle of the south strip, from where its tree reaches both columns without crossing the partitions,
+# where no buffer can stand.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

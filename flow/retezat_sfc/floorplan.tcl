@@ -47,8 +47,8 @@ source flow/common/tracks.tcl
 # Metal1 to Metal5 so that their pins meet the top's tracks
 set core [$block getCoreArea]
 set x [expr {round([snap_up [expr {$margin_x + $west_column}] 0.48] * $dbu)}]
-# Round the stack's foot down to the grid, since rounding it up put band D's north edge 3.3 um past the core in
-# flow-52; the core height is rounded up, so the south strip keeps its height
+# Round the stack's foot down to the grid, since rounding it up puts band D's north edge past the core. The core
+# height is rounded up, so the south strip keeps its height.
 set y [expr {[$core yMax] - round($stack_height * $dbu)}]
 set y [expr {round(floor($y / double($dbu) / 3.78 + 1e-9) * 3.78 * $dbu)}]
 if {$y < [$core yMin] + round($south_strip * $dbu)} {

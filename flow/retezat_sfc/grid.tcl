@@ -51,9 +51,8 @@ pdngen
 
 # Take out the core grid's TopMetal1 pieces and their vias that pdngen leaves inside a channel between two stacked
 # partitions, where a TopMetal2 strap crosses the channel. Nothing below them is supplied there (the channel has no
-# rows), and their 6 um landings stood 1.3 um from the ground bridges below (TM1.b, 1.64 um, 28 markers at sign-off
-# on flow-49, where a VDD TopMetal2 strap lay in the channel between band C and band D). The TopMetal2 strap keeps
-# its joins in the columns.
+# rows), and their 6 um landings would stand 1.3 um from the ground bridges below, under the 1.64 um of TM1.b. The
+# TopMetal2 strap keeps its joins in the columns.
 set stacked {}
 foreach name $partition_instances {
   lappend stacked [[$block findInst $name] getBBox]

@@ -5,8 +5,8 @@
 #
 # Takes the grid off a placed top, builds it again from the settings (with OVERRIDES as name and value pairs over
 # them), and runs OpenROAD's static analysis of VDD with each partition drawing PART_POWER watts and the top's cells
-# at the analysis' default activity. VSRC lists the taps as x,y,size,volts lines in um. This is an estimate: it
-# read 2.11% on flow-43's placement where sign-off, with the simulated power of the top, read 2.37%.
+# at the analysis' default activity. VSRC lists the taps as x,y,size,volts lines in um. The result is an estimate
+# only, since sign-off uses the simulated power of the top.
 
 source flow/retezat_sfc/settings.tcl
 source flow/common/libraries.tcl

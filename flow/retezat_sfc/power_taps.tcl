@@ -46,7 +46,7 @@ set width [$core dx]
 set always_on_top [[[$block findInst [lindex $partition_instances end-1]] getBBox] yMax]
 set always_on_height [expr {$always_on_top - [$core yMin]}]
 # One row of VDD taps over the middle of the south strip, which draws most of the top's current, and two over bands
-# B and C. With all three rows over bands A to C the strip's south-east corner dropped 1.48% (run flow-42).
+# B and C. With all three rows over bands A to C, the strip's south-east corner has the worst drop.
 set points {}
 foreach y [list [expr {[$core yMin] + round($south_strip * $dbu / 2)}] [expr {[$core yMin] + $always_on_height / 2}] \
     [expr {[$core yMin] + 5 * $always_on_height / 6}]] {

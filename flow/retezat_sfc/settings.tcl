@@ -19,11 +19,11 @@ set memory_halo 8.0
 
 # Core: columns, channels and the south strip around the partition stack
 set west_column 100.0
-# The east column is 200 um: at 150 um the global route left 7 overflowing edges there at band A's height, where the
-# estimator's logic spills up beside the column's buses (run flow-36, runs/retezat_sfc_congestion.png)
+# The east column is 200 um. At 150 um the global route overflows there at band A's height, where the estimator's
+# logic spills up beside the column's buses (runs/retezat_sfc_congestion.png).
 set east_column 200.0
-# The south strip is 400 um tall: at 250 um the estimator (about 460,000 um2 of cells) spilled up the east
-# column and its paths ran 2 to 3 mm (run flow-21)
+# The south strip is 400 um tall. At 250 um the estimator (about 460,000 um2 of cells) spills up the east column
+# and its paths run 2 to 3 mm.
 set south_strip 400.0
 set channel 20.0
 set core_margin 7.56
@@ -36,9 +36,8 @@ set lane_inputs {u_band_a {in_a_re* in_a_im*} u_band_b {in_b_re* in_b_im*} u_ban
 set lane_outputs {u_band_a {out_a_re* out_a_im*} u_band_b {out_b_re* out_b_im*} u_band_c {out_c_re* out_c_im*} u_band_d {out_d_re* out_d_im*}}
 set north_pins {}
 set south_pins {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* pwr_d_good pwr_d_en scan_en test_mode scan_in* scan_out*}
-# Stretches of the south edge, as fractions of the core's width, for the ports of the top's own chains. Flow-52's
-# placement held the clk domain's scan flops in about equal thirds west of x = 1250 um, from there to 2050 um and
-# in the east column, and the register port's 83 reg_clk flops between 1155 and 1686 um.
+# Stretches of the south edge, as fractions of the core's width, for the ports of the top's own chains, each below
+# the placed flops of its chain
 set scan_pin_spans {16 {0.05 0.45} 17 {0.58 0.82} 18 {0.88 0.98} 19 {0.49 0.56}}
 
 # Registers fixed before global placement: band D's sequencer and the register that samples its status in the west
@@ -51,20 +50,17 @@ set anchor_groups {sequencer {u_bandd_sequencer.* bandd_sequencer_rst_n* u_reg_f
 # Routing
 set min_routing_layer Metal2
 set clock_min_routing_layer Metal4
-# Signals stop at TopMetal1. TopMetal2 holds the 16 um supply straps, and the router's rules lack the deck's
-# TM2.bR (5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um): on flow-53 two of the seven signal
-# nets that the router put on TopMetal2 ran 5.0 um or less beside a strap in the south strip. Over the partitions
-# only TopMetal2 was free, but no signal of flow-53 crossed a partition.
+# Keep signals below TopMetal2, which holds the 16 um supply straps. The router's rules lack the deck's TM2.bR
+# (5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um), so a signal wire on TopMetal2 can
+# run too close to a strap. No signal of the top crosses a partition, where only TopMetal2 would be free.
 set max_routing_layer TopMetal1
 
 # Power grid
 set rail_width 0.44
 # TopMetal1 straps of 6 um every 37.8 um over the columns and the south strip, joined to the rails by via stacks two
-# cuts wide, and TopMetal2 straps of 16 um bring the static VDD drop at the six taps to an estimated 0.68%. With
-# 2.2 um every 75.6 um and 4 um, sign-off read 2.37% on flow-43, where OpenROAD's analysis of its placement, each
-# partition at 58.8 mW and the top's cells at no activity, estimated 2.11% (flow/retezat_sfc/grid_estimate.tcl). Via
-# stacks as wide as the 6 um straps took so many Metal2 to Metal5 tracks in the columns that the global route left
-# 42 edges of overflow (first attempt of flow-45).
+# cuts wide, and TopMetal2 straps of 16 um bring the static VDD drop at the six taps to an estimated 0.68%
+# (flow/retezat_sfc/grid_estimate.tcl). Via stacks as wide as the 6 um straps would take so many Metal2 to Metal5
+# tracks in the columns that the global route overflows.
 set strap_width 6.0
 set strap_pitch 37.8
 set rail_via_columns 2
@@ -72,9 +68,8 @@ set strap_offset 13.6
 set top_strap_width 16.0
 set top_strap_pitch 60.0
 set top_strap_offset 20.0
-# The two nets of a pitch are 14 um apart, so the straps lie evenly every 30 um. The kit's TM2.bR asks 5.0 um beside
-# a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. With no spacing given, pdngen put each
-# VSS strap 4.0 um above its VDD or VDD_D strap, over the die's width: 90 pairs.
+# Leave 14 um between the two nets of a pitch, so the straps lie evenly every 30 um. This keeps the kit's TM2.bR,
+# which asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um.
 set top_strap_spacing 14.0
 set memory_strap_width 2.0
 set memory_strap_pitch 10.0
@@ -90,12 +85,11 @@ set scan_out_pattern {scan_out[%d]}
 # asynchronous reset out of the chains. A reset register in a chain would reset its own and other chains' flops in
 # the middle of a shift; left out, it holds its released value while rst_n and reg_rst_n are high.
 set scan_exclude {*_sync.stage* u_bandd_sequencer.* *reset_sync.* u_input.partition_rst_n* bandd_sequencer_rst_n*}
-# Each chain ends on a flop with a reset: chains 16, 17 and 19 ended on datapath and held write data registers,
-# which left scan_out unknown after reset in the four-state run on the routed netlist
+# End each chain on a flop with a reset, since a chain that ends on a datapath or held write data register leaves
+# scan_out unknown after reset
 set scan_end_on_reset 1
-# An AND gate with scan_en then holds each scan_out low in mission mode: chain 17 still ended on a reset flop that
-# loads unreset datapath values, and scan_out[17] was unknown for 630 cycles after reset in the four-state run on
-# the final netlist of flow-42
+# Hold each scan_out low in mission mode with an AND gate on scan_en, since a reset flop at a chain's end can still
+# load unreset datapath values and leave scan_out unknown for many cycles after reset
 set scan_out_gate sg13g2_and2_1
 
 # Reset and scan enable trees
@@ -108,30 +102,26 @@ set control_tree_min_loads 64
 set max_wire_length 500
 set place_density 0.60
 # Repair setup at placement to 1.0 ns of margin. Global routing reads the estimator's paths in the east column up to
-# 1.5 ns worse than placement does, where a gate of the smallest size drives a wire that the route makes longer. On
-# the RTL of commit 9234267 the top read -0.384 ns (TNS -1.9 ns) at global route with 0.7 ns and +0.005 ns (TNS 0)
-# with 1.0 ns; on an earlier RTL, 0.0 and 0.4 ns gave -1.106 and -0.463 ns (trial-select-h, -i, -b and -c).
+# 1.5 ns worse than placement does, where a gate of the smallest size drives a wire that the route makes longer.
+# A smaller margin leaves negative setup slack at global route.
 set setup_margin 1.0
 # Repair slew at placement and at the clock tree to half the Liberty limit of 2.51 ns. Paths with more than the
-# setup margin keep one-size gates on long wires otherwise: on flow-55 a sg13g2_nor3_1 placed 450 um from its loads
-# drove 0.10 pF at 2.04 ns of slew at placement, and 0.15 pF at 2.84 ns at global route, where the path read
-# -0.581 ns. From flow-56's floorplan the margin took the global route's WNS before repair from -0.581 to -0.059 ns
-# (trial-grt-v1).
+# setup margin otherwise keep one-size gates on long wires, whose slew passes the limit and whose paths fail setup
+# once global routing lengthens the wires.
 set design_slew_margin 50
 set setup_repair 1
 set setup_repair_passes 500
 # Remove the rebuffer chains after setup repair at placement and at the clock tree, and repair once more by sizing
-# after the hold repair at the clock tree. The partition is built without these steps. On flow-43 the chains were
-# kept at the clock tree, and 44 sg13g2_buf_1 cells in one chain took 5.4 ns of the routed top's worst path (-2.99 ns
-# at sign-off). Removed at the tree without more, they had taken the band D sequencer's paths to the configuration
-# sender from -0.57 to -2.15 ns, since they carried its 5 mm of wire, so the clock tree stage now gives long wires
-# repeaters again (repair_design) before it repairs by sizing.
+# after the hold repair at the clock tree. The partition is built without these steps. Chains kept at the clock tree
+# put long runs of sg13g2_buf_1 on the routed top's worst paths. The chains also carry wire (5 mm on the band D
+# sequencer's paths to the configuration sender), so the clock tree stage gives long wires repeaters again
+# (repair_design) before it repairs by sizing.
 set rebuffer_cleanup {place cts}
 set resize_after_hold 1
 
 # Clock tree: built by flow/retezat_sfc/clock_tree.tcl. Sinks are grouped in eights (the Liberty fanout limit) with a
 # sg13g2_buf_16 at each group's centre. Trunks, spines and longer tree wires carry a sg13g2_buf_16 every 600 um, where
-# a chain of them was fastest per millimetre at the placement estimate (0.42 ns/mm, against 0.56 at 250 um). Tiles
+# a chain of them is fastest per millimetre at the placement estimate (0.42 ns/mm, against 0.56 at 250 um). Tiles
 # of cts_tile_length along each side get trees of their own, fed by a tree that halves the side. Early branches are
 # then padded with the pad cells, whose slow-corner delays in a chain are given beside them. A chain's last cell,
 # which drives a tree buffer, adds about cts_pad_least more. A single register is padded only when it is early by
@@ -145,31 +135,29 @@ set cts_pad_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_buf_2 0.10}
 set cts_pad_least 0.04
 set cts_pad_register 0.15
 # A clock gate cell (sg13g2_slgcp_1) drives at most cts_gate_fanout registers itself, all within cts_gate_reach um,
-# and a tree buffer otherwise. With eight, register clock pins saw 0.30 ns of slew at the slow corner; at 150 um,
-# u_estimator.u_sums.sum_q[32]/CLK saw 186.9 ps of slew at the typical corner against sign-off's 150 (run flow-43).
+# and a tree buffer otherwise. The gate cell comes in one size, so with eight registers or a reach of 150 um their
+# clock pins see more slew than sign-off allows. A gate with a tree of its own is moved to the middle of its
+# registers first.
 set cts_gate_fanout 3
 set cts_gate_reach 40.0
 set cts_setup_margin 0.0
 set hold_margin 0.03
 
-# Global routing up to TopMetal1, so the columns and the south strip carry every wire: with the partition's
-# adjustments (0.65 on Metal2, 0.5 on Metal3) the top overflowed by 6,710 edges after 50 rounds (run flow-32), so
-# less capacity is taken off here.
+# Global routing up to TopMetal1, so the columns and the south strip carry every wire. Less capacity is taken off
+# here than in the partition (0.65 on Metal2, 0.5 on Metal3), whose adjustments leave the top badly overflowed.
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
-# With these the global router left 7 edges of overflow on Metal2 and Metal4 in the east column at band A's height
-# after 50 rounds (run flow-33). They go to the detailed router, which must end with no marker.
+# Allow the few overflowing edges that the global route leaves on Metal2 and Metal4 in the east column at band A's
+# height. They go to the detailed router, which must end with no marker.
 set route_allowed_overflow 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
-# Antenna repair at global route found 150 violations and its incremental reroutes, which cannot leave the allowed
-# congestion, stopped on GRT-0232 after 70 minutes (run flow-34): the top repairs after detailed routing only.
+# Repair antennas after detailed routing only. At global route the repair's incremental reroutes cannot leave the
+# allowed congestion and stop on GRT-0232.
 set grt_antenna_repair 0
-# Repair slew and timing on the global route's parasitics. With the slew margin alone, a scan_en repeater's input read
-# 2.70 ns of slew against 2.51 at global route, and the worst setup path -0.059 ns; with this repair as well, no
-# electrical violation was left and WNS read +0.121 ns, hold +0.033 ns (trial-grt-v3, from flow-56's floorplan).
-# The first route of those trials left no congested edge; an incremental reroute cannot clear congestion that the
-# first route allowed.
+# Repair slew and timing on the global route's parasitics, since the slew margin alone leaves scan_en repeater
+# inputs over the 2.51 ns limit and setup slightly negative at global route. A route with congested edges goes on
+# unrepaired, because an incremental reroute cannot clear congestion that the first route allowed.
 set route_repair 1
 
 # Fill before detailed routing, without decap cells, which break M1.b in this kit
@@ -182,19 +170,15 @@ set eco_slew_buffer sg13g2_buf_4
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 set eco_memory_clearance 1.0
-# The ECO also buffers pins over their capacitance limit and repairs setup. The routed top of flow-42 kept two
-# gates made in one size (nand4_1) on 144 fF of wire into the log unit, 2.2 ns of a -1.90 ns path, and the 64x64
-# memory drove up to 90 fF against 64.
+# The ECO also buffers pins over their capacitance limit and repairs setup, since the routed top can keep gates
+# made in one size (nand4_1) on long wires into the log unit, and the 64x64 memory drives more than its 64 fF limit.
 set eco_capacitance_buffer sg13g2_buf_4
-# The ECO buffers the 64x64 memory's outputs from 57.6 fF, 90% of their 64 fF limit. On flow-57 the second round
-# buffered A_DOUT[22], and its reroute took A_DOUT[7]'s wire from 61.7 to 66.3 fF at sign-off.
+# Buffer the 64x64 memory's outputs from 57.6 fF, 90% of their 64 fF limit, since the reroute after a round
+# lengthens the wires beside the nets that it changes.
 set eco_memory_max_capacitance 0.0576
 set eco_setup_repair 1
 set eco_setup_target 0.05
 # Before the repair by sizing, nets on failing paths whose driver is no buffer or inverter and whose slew is over
-# eco_setup_slew get a buffer at the driver. On flow-45's route, 138 such nets at 0.5 ns took the ECO's view from
-# -1.999 to -0.706 ns, and sizing then to -0.189; at 0.8 ns, 44 nets and -0.497 after sizing; at 0.4 ns, 211 nets
-# and -0.183 (trial runs of the ECO's repairs, not kept). A second round on the first round's routed database of
-# flow-45 read -0.298 ns at 0.5 ns, where one-size cells (o21ai_1, a22oi_1) at 0.46 to 0.48 ns of slew were left,
-# and -0.231 at 0.4 ns with 33 more buffers.
+# eco_setup_slew get a buffer at the driver. A threshold of 0.4 ns also takes the one-size cells (o21ai_1, a22oi_1)
+# just under 0.5 ns of slew, which sizing cannot repair.
 set eco_setup_slew 0.4

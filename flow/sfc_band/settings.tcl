@@ -90,13 +90,12 @@ set eco_slew_buffer sg13g2_buf_4
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 set eco_memory_clearance 1.0
-# The ECO also buffers pins over their capacitance limit next to the pin: the memories' outputs drove up to 80.8 fF
-# against 64 at sign-off's slow corner (first sign-off run of flow-44)
+# The ECO also buffers pins over their capacitance limit next to the pin, since the memories' outputs drive more
+# than their 64 fF limit at sign-off's slow corner
 set eco_capacitance_buffer sg13g2_buf_4
 # The ECO repairs setup as at the top: nets on failing paths whose driver is no buffer or inverter and whose slew is
-# over eco_setup_slew get eco_slew_buffer at the driver, then cells are sized to eco_setup_target. The partition of
-# commit 59e4d16 (its reset stage) read -0.885 ns of setup on sign-off's extraction of its route, where flow-44's
-# read +0.161 at sign-off without the repair.
+# over eco_setup_slew get eco_slew_buffer at the driver, then cells are sized to eco_setup_target. Sign-off's
+# extraction can read the routed partition short of setup where the placement and route stages meet it.
 set eco_setup_repair 1
 set eco_setup_target 0.05
 set eco_setup_slew 0.4

@@ -1,7 +1,7 @@
 # A TopMetal2 strap 4.0 um above another
 
 # The floorplan check must fail on this edit: a VSS strap 16 um wide, 4.0 um above the first VDD strap and over
-# its whole length, as pdngen drew every pair of flow-58's grid when it was given no spacing.
+# its whole length, which breaks TM2.bR.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]

@@ -49,7 +49,7 @@ class Tracer:
         for pin in ("A", "B"):
             net = graph.net(instance_name, pin)
             # Follow the buffers back to the enable's source. The routed top has long repeater chains on scan_en
-            # (tree, wire and ECO buffers): flow-49 put more than 20 between the port and scan_out_gate_18.
+            # (tree, wire and ECO buffers).
             for _ in range(1000):
                 driver = graph.driver(net) if net else None
                 if not driver or driver[0] in ("const", "port", "multiple"):
