@@ -217,63 +217,6 @@ foreach name $partition_instances {
   lappend partition_boxes [list [$box xMin] [expr {[$box yMin] - [um $channel]}] [$box xMax] [expr {[$box yMax] + [um $channel]}]]
 }
 
-# Move each clock gate that gets a tree of its own (below) to the middle of its registers' span, since the placer
-# puts a gate beside its enable logic while its registers can spread a millimetre along a side. A gate whose middle
-# lies on a partition, a channel or a memory stays.
-set blocked_boxes $partition_boxes
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [lsearch -exact $partition_instances [$inst getName]] < 0} {
-    set box [$inst getBBox]
-    lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set moved_gates 0
-set kept_gates 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [$net getName] eq "bandd_clk"} {
-    continue
-  }
-  set loads [clock_sinks $net]
-  if {![llength $loads]} {
-    continue
-  }
-  lassign [pin_location [$inst findITerm GCLK]] x0 y0
-  set xs {}
-  set ys {}
-  set reach 0
-  foreach pin $loads {
-    lassign [pin_location $pin] x y
-    lappend xs $x
-    lappend ys $y
-    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
-  }
-  if {[llength $loads] <= $cts_gate_fanout && $reach < [um $cts_gate_reach]} {
-    continue
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set blocked 0
-  foreach box $blocked_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-      set blocked 1
-    }
-  }
-  if {$blocked} {
-    puts "Clock tree: [$inst getName] kept, the middle of its registers is blocked"
-    incr kept_gates
-    continue
-  }
-  set box [$inst getBBox]
-  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
-  incr moved_gates
-}
-puts "Clock tree: $moved_gates clock gates moved to the middle of their registers, $kept_gates kept"
-
 # Read the partitions' insertion delay from the slow view: the mean of the shortest and longest clock tree path
 set view [open [dict get $block_libraries slow]]
 set text [read $view]

@@ -136,8 +136,7 @@ set cts_pad_least 0.04
 set cts_pad_register 0.15
 # A clock gate cell (sg13g2_slgcp_1) drives at most cts_gate_fanout registers itself, all within cts_gate_reach um,
 # and a tree buffer otherwise. The gate cell comes in one size, so with eight registers or a reach of 150 um their
-# clock pins see more slew than sign-off allows. A gate with a tree of its own is moved to the middle of its
-# registers first.
+# clock pins see more slew than sign-off allows.
 set cts_gate_fanout 3
 set cts_gate_reach 40.0
 set cts_setup_margin 0.0
