@@ -260,3 +260,19 @@ flow-59,4bb6796,retezat_sfc,route,0.015,0.000,-0.484,,0,773225,34112,"before the
 flow-59,4bb6796,retezat_sfc,eco,0.078,0.000,0.050,,0,778105,34421,"flow's view on sign-off's extraction after round 2 (round 1: +0.053 ns); area and cells of the final database"
 flow-59,4bb6796,retezat_sfc,signoff,0.076,,0.035,,0,,34416,"SIGNOFF PASS (30 checks, --record) in the make run, worst memory output 57.41 fF against 64; under the release bars SIGNOFF PASS (31 checks) in a run of its own; read-outs, acceptance checks, hand-off and stricter antenna deck passed"
 grid-probe,11cd319,retezat_sfc,pdn,,,,,90,,,"flow-58's power grid script on flow-59's floorplan: the floorplan check finds 90 TopMetal2 strap pairs 4.0 um apart under TM2.bR (drc column: those pairs); decided -spacing 14 of 24e3c4d, which leaves none"
+trial-e1,d09fc58,retezat_sfc,cts,0.288,0.000,0.010,,,763191,32678,"flow-59's placed top, 7 threads; clock gates with a tree of their own moved to the middle of their registers (193 moved, 2 kept); 612 pad cells (flow-59: 967)"
+trial-e1,d09fc58,retezat_sfc,grt,0.089,0.000,0.030,0,,768192,33498,"+0.089 before the stage's repair too; clk spread at the global-route estimate 0.696 / 0.305 ns slow / fast (flow-59: 0.724 / 0.332)"
+trial-e1,d09fc58,retezat_sfc,route,0.060,0.000,-0.534,,0,769781,33790,"before the ECO; clk spread on sign-off's extraction of 5_route 0.924 / 0.410 ns slow / fast (flow-59's 5_route: 0.865 / 0.454); not kept, taken back in de2eb09"
+trial-e2,a36db56,retezat_sfc,eco,0.109,0.000,0.050,,0,780528,34927,"trial-e1's route and ECO round 1 with runs/trials/eco_clock_pads.patch: 991 clock pad cells, 1091 cells and 1363 nets changed, the reroute took 191 minutes; clk spread on sign-off's extraction 0.961 / 0.444 ns slow / fast; not kept"
+flow-60,de2eb09,sfc_band,place,-0.015,-0.038,-0.692,,,819610,48845,"make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-60 at de2eb09 from an empty build folder; every stage summary equals flow-59's"
+flow-60,de2eb09,sfc_band,cts,0.039,0.000,0.013,,,887652,51549,
+flow-60,de2eb09,sfc_band,grt,-0.614,-18.640,-0.015,0,,888283,51665,
+flow-60,de2eb09,sfc_band,route,-0.485,-10.238,-0.128,,0,888343,51676,"before the ECO"
+flow-60,de2eb09,sfc_band,eco,0.067,0.000,0.050,,0,890252,51795,"flow's view on sign-off's extraction after round 2 (round 1: +0.059 ns)"
+flow-60,de2eb09,sfc_band,signoff,0.067,,0.049,,0,,51792,"SIGNOFF PASS (29 checks, --record) in the make run, and under the release bars (30 checks) in a run of its own at de2eb09"
+flow-60,de2eb09,retezat_sfc,place,0.423,0.000,-0.728,,,685723,30374,"every stage summary equals flow-59's"
+flow-60,de2eb09,retezat_sfc,cts,0.224,0.000,0.025,,,767306,33074,
+flow-60,de2eb09,retezat_sfc,grt,0.046,0.000,0.031,0,,771924,33873,"+0.046 before the stage's repair too"
+flow-60,de2eb09,retezat_sfc,route,0.015,0.000,-0.484,,0,773225,34112,"before the ECO; ECO rounds changed 301 and 8 cells"
+flow-60,de2eb09,retezat_sfc,eco,0.078,0.000,0.050,,0,778105,34421,"flow's view on sign-off's extraction after round 2 (round 1: +0.053 ns); area and cells of the final database"
+flow-60,de2eb09,retezat_sfc,signoff,0.076,,0.035,,0,,34416,"SIGNOFF PASS (30 checks, --record) in the make run, worst memory output 57.41 fF against 64; under the release bars SIGNOFF PASS (31 checks) in a run of its own; clk spread 0.867 / 0.456 ns slow / fast; read-outs, acceptance checks, hand-off and stricter antenna deck passed"
