@@ -8,8 +8,8 @@ south strip with the isolation estimator, its memory and the register port.
 Band D is on its own supply (VDD_D), which the board switches. This note tells
 you what the chip needs around the block. Ports and registers are in the
 Retezat-SFC interface, the function and floorplan in the Retezat-SFC
-specification. Figures name the run that made them. The layout of run flow-59
-was made by ``make signoff`` at commit 4bb6796. Both levels were signed off in
+specification. Figures name the run that made them. The layout of run flow-60
+was made by ``make signoff`` at commit de2eb09. Both levels were signed off in
 that run at the same commit and end in SIGNOFF PASS.
 
 
@@ -20,7 +20,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value (run flow-59)
+     - Value (run flow-60)
    * - Die
      - 2,394.72 x 4,377.24 um (10,482,264 um2), origin at the south-west corner
    * - Core
@@ -37,7 +37,7 @@ Outline and pins
      - no pins
 
 The pins were read from run release-1.0's views. The floorplan script that
-places them has not changed since, and in the final database of run flow-59 the
+places them has not changed since, and in the final database of run flow-60 the
 signal pins span the same ranges. Each sample lane enters on the west edge and
 leaves on the east edge at its band's height, within about 27 um of each other:
 
@@ -88,8 +88,8 @@ uses as ideal sources:
 
 The list is ``power.sources`` in ``signoff/retezat_sfc.toml``, printed by
 ``flow/retezat_sfc/power_taps.tcl`` from the power grid. Every tap lies on a
-TopMetal2 strap of its net in the final database of run flow-59. With these
-taps, sign-off of run flow-59 reads a static drop of 0.68% on VDD
+TopMetal2 strap of its net in the final database of run flow-60. With these
+taps, sign-off of run flow-60 reads a static drop of 0.68% on VDD
 (8.16 mV), 0.17% on VDD_D (2.04 mV) and 0.34% on VSS (4.03 mV) against a limit
 of 1.0%. It reads 293.3 mW at the typical corner over the noise window of the
 bench's workload run (49.6 to 335.3 us), each partition counted with the
@@ -157,7 +157,7 @@ The power intent is ``upf/retezat_sfc.upf`` (domains PD_TOP and PD_BAND_D,
 isolation mapped onto the clamps). No tool of the flow reads it: the flow
 builds the two domains from the partition's supply pins, and
 ``make domain-audit`` checks the routed netlist for a clamp on every band D
-output and a hold on every band D input (passed on run flow-59).
+output and a hold on every band D input (passed on run flow-60).
 
 
 Clocks
@@ -193,7 +193,7 @@ pin on the west (``clk``) or south (``reg_clk``) edge.
      - 0.986 to 1.251 slow, 0.418 to 0.528 fast
 
 Mean arrivals are sign-off's in mode ``func``, ranges are those of ``make
-measure-layout`` on sign-off's extraction, both of run flow-59. At the slow
+measure-layout`` on sign-off's extraction, both of run flow-60. At the slow
 corner the ``clk`` port registers lie within 0.291 ns of the mean. In run
 release-1.0 the ``reg_clk`` ones lay within 0.165 ns.
 
@@ -272,7 +272,7 @@ chain. They hold their released value in shift as long as ``rst_n`` and
 Scan
 ----
 
-The block has 20 chains. Counts are those of run flow-59's final database:
+The block has 20 chains. Counts are those of run flow-60's final database:
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ functional mode, then raise ``test_mode``. While band D is off, its scan inputs
 are held at 0 and ``scan_out[15:8]`` read 0. An AND gate with ``scan_en`` holds
 ``scan_out[19:16]`` at 0 in functional use. Keep ``scan_en`` and ``test_mode``
 low in functional use. ``make scan-shift-top`` flushes every chain on the final
-netlist (passed on run flow-59).
+netlist (passed on run flow-60).
 
 
 Antenna protection
@@ -323,7 +323,7 @@ The block's abstract carries no antenna values, so a chip-level antenna repair
 does not see the gates behind the pins. Check the chip's GDS with a deck that
 counts a diode only where a wire at or below the layer in question joins it
 (``make antenna-strict``, ``tests/antenna_strict``). On both levels' GDS of run
-flow-59 that deck marks no gate polygon against its cumulative ratio limit
+flow-60 that deck marks no gate polygon against its cumulative ratio limit
 of 220.
 
 
@@ -381,7 +381,7 @@ extracted parasitics and the propagated clock tree, one corner a session. The
 RTL (``rtl/``, file list in ``designs/retezat_sfc.json``) and the constraints
 stay in the repository.
 
-In run flow-59 every view read back, and each level's worst setup and hold
+In run flow-60 every view read back, and each level's worst setup and hold
 slack, timed on the hand-off views, came within 1 ps of sign-off's in every
 mode and corner.
 

@@ -917,10 +917,10 @@ power domain or mixes clocks, and none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The figures of this section come from run flow-59 (layout made and signed off
-at commit 4bb6796), read from the final databases by ``make measure-layout``
-(``runs/measure/layout_sfc_band_flow59.md`` and
-``runs/measure/layout_retezat_sfc_flow59.md``).
+The figures of this section come from run flow-60 (layout made and signed off
+at commit de2eb09), read from the final databases by ``make measure-layout``
+(``runs/measure/layout_sfc_band_flow60.md`` and
+``runs/measure/layout_retezat_sfc_flow60.md``).
 Positions are distances from the core's edges. Both dies add 7.68 um to the
 core on the west and east sides and 7.56 um on the south and north.
 
@@ -1009,19 +1009,14 @@ at the foot of the east column, next to the estimator. Band D's sequencer is
 placed in the west column at band D's south-west corner, next to the band D
 reset, clock gate, input holds and clamps that it drives. From the south strip
 each of these controls would cross the die twice on its way to band D and on to
-a south pin (the clamp enable reached ``scan_out[15:8]`` 2.9 ns late at
-placement in run flow-18), while its own inputs (``pwr_d_good``, the register
+a south pin, while its own inputs (``pwr_d_good``, the register
 requests) tolerate the distance: one is asynchronous, the others are
 register-to-register paths of a full cycle.
 
-The east column and the south strip were enlarged during the flow's runs:
-
-* the east column is 200 um because at 150 um the global route left 7
-  overflowing edges there at band A's height, where the estimator's logic
-  spills up beside the column's buses (run flow-36).
-* the south strip is 400 um because at 250 um the estimator (about 460,000 um2
-  of cells) spilled up the east column and its paths ran 2 to 3 mm (run
-  flow-21).
+The east column is 200 um wide, because at 150 um the global route overflows
+at band A's height, where the estimator's logic spills up beside the column's
+buses. The south strip is 400 um tall, because at 250 um the estimator (about
+460,000 um2 of cells) spills up the east column and its paths run 2 to 3 mm.
 
 The east column carries each band's estimator results, 24 wires a band
 (``est_valid``, ``est_sub``, ``est_beat``, ``est_data``), and two buses that the
@@ -1032,9 +1027,8 @@ The top's 244 signal pins on the west and east edges are on Metal3, each
 sample lane at its band's height and ``clk``, ``rst_n``, ``in_valid`` and
 ``out_valid`` around the channel between bands B and C. The 121 pins on the
 south edge are on Metal2. Signals route on Metal2 to TopMetal1, and clock nets from Metal4 to
-TopMetal1. TopMetal2 carries only the supply straps: the router lacks the deck's
-rule TM2.bR on the space beside a strap, and flow-53, which let signals onto
-TopMetal2, left two markers there.
+TopMetal1. TopMetal2 carries only the supply straps, because the router lacks
+the deck's rule TM2.bR on the space beside a strap.
 
 The grid has TopMetal2 straps 16 um wide over everything, VDD and VSS in turn
 every 30 um and 14 um apart, so that no strap comes within the 5.0 um that the
@@ -1044,9 +1038,9 @@ to the partitions' TopMetal1 pins, and TopMetal1 straps 6 um wide every
 stacks two cuts wide. Metal5 straps cross the 64x64 memory's Metal4 supply
 pins and join the south strip's TopMetal1 straps. Over band D the TopMetal2
 straps carry VDD_D and VSS. The core grid's TopMetal1 pieces that pdngen leaves
-in a channel under a TopMetal2 strap are taken out, because they broke TM1.b
-against the channel's ground bridges (run flow-49). On the grid of run
-flow-59 the step finds none. VDD enters at six taps, two
+in a channel under a TopMetal2 strap are taken out, because they would break
+TM1.b against the channel's ground bridges. On the grid of run flow-60 the step
+finds none. VDD enters at six taps, two
 over the middle of the south strip and two each over bands B and C, and VDD_D
 at four taps over band D. The taps' positions are listed in
 ``signoff/retezat_sfc.toml``.
@@ -1060,7 +1054,7 @@ by ``flow/retezat_sfc/clock_tree.tcl`` from ``sg13g2_buf_16``, with early
 branches padded, and it reaches the four partition clock pins and the top's own
 registers. Band D's clock passes the top's clock gate. Latency below is the
 rising edge's source and network latency at the registers of that level, on
-sign-off's extraction of run flow-59.
+sign-off's extraction of run flow-60.
 
 .. list-table::
    :header-rows: 1
@@ -1082,7 +1076,7 @@ sign-off's extraction of run flow-59.
      - 0.986 to 1.251 (spread 0.265)
      - 0.418 to 0.528 (spread 0.110)
 
-.. list-table:: Arrival of ``clk`` at the partition clock pins, run flow-59
+.. list-table:: Arrival of ``clk`` at the partition clock pins, run flow-60
    :header-rows: 1
 
    * - Pin
@@ -1105,7 +1099,7 @@ sign-off's extraction of run flow-59.
 inside a partition thus sees ``clk`` about 2.9 to 3.8 ns after the top's pin at
 the slow corner, the sum of the pin's arrival and the partition's own latency
 (an estimate, because the partition's figure was read with its own clock pin as
-the source). Sign-off of run flow-59 reads a ``clk`` latency of 3.07 ns at the
+the source). Sign-off of run flow-60 reads a ``clk`` latency of 3.07 ns at the
 slow corner with 0.56 ns of skew and 0.29 ns of port skew at the top, and
 2.32 ns, 0.44 ns and 0.22 ns in the partition.
 
@@ -1186,32 +1180,32 @@ aside) under 1.5 times the locked figures of 36,000 for the partition and
      -
      - 90,466 (43,362 without buffers and ties)
      - 25,309 (23,348)
-     - ``1_synth_stat.txt`` and sign-off, flow-59
+     - ``1_synth_stat.txt`` and sign-off, flow-60
    * - Flops
      -
      - 6,376
      - 6,723
-     - sign-off, flow-59
+     - sign-off, flow-60
    * - Cells placed
      - 18,000 and 11,000
      - 48,845
      - 30,374
-     - placement, flow-59
+     - placement, flow-60
    * - Cells in the final database (no fill or decap)
      -
      - 51,792
      - 34,416
-     - ``make measure-layout``, flow-59
+     - ``make measure-layout``, flow-60
    * - Utilization, cells and macros over the core
      - 54% (partition)
      - 53.4% placed, 57.0% final
      - 86.1% final
-     - placement and ``make measure-layout``, flow-59
+     - placement and ``make measure-layout``, flow-60
    * - Die area (um2)
      -
      - 2,027,875 (goal 2,040,000)
      - 10,482,264 (goal 10,500,000)
-     - ``make measure-layout`` and sign-off, flow-59
+     - ``make measure-layout`` and sign-off, flow-60
 
 The counts differ by stage for these reasons:
 

@@ -15,16 +15,16 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The current RTL is signed off at both levels in run flow-59 (`runs/flow_build_flow59.rst`). Its layout was made
-and signed off by `make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-59` at 4bb6796, the build
+The current RTL is signed off at both levels in run flow-60 (`runs/flow_build_flow60.rst`). Its layout was made
+and signed off by `make -j2 -k signoff NUM_CORES=7 SIGNOFF_FLAGS=--record RUN=flow-60` at de2eb09, the build
 folder empty when the run began: `SIGNOFF PASS` for the partition (29 checks) and the top (30 checks). Under the
-release bars, `signoff run --release` at 4bb6796 on that layout also gives `SIGNOFF PASS` (30 and 31 checks). The
+release bars, `signoff run --release` at de2eb09 on that layout also gives `SIGNOFF PASS` (30 and 31 checks). The
 read-outs, acceptance checks, hand-off and stricter antenna deck ran in the same command and passed. Release 1.0
 (fedb986, `doc/release_1.0.rst`) is the previous release.
 
 Placement and global-route slacks are the stages' own, at the slow corner with 5% derates and 0.2 ns
 uncertainty. Routed slacks are sign-off's, with its own extraction at each corner. Every figure in the table is
-from flow-59 at 4bb6796.
+from flow-60 at de2eb09.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,61 +39,37 @@ from flow-59 at 4bb6796.
 | Partition setup / hold | met, setup at least +0.05 ns | +0.067 ns / +0.049 ns | partition sign-off |
 | Top setup / hold | met, setup at least +0.05 ns | +0.076 ns / +0.035 ns in every mode | top sign-off |
 | Top electrical | sign-off's limits | no pin over a limit; worst memory output 57.41 fF against 64 fF | top sign-off |
-| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.035 ns | `runs/flat_timing_flow59.txt` |
+| Flat timing | met in every mode and corner | setup +0.067 ns, hold +0.035 ns | `runs/flat_timing_flow60.txt` |
 | IR drop | 2% at 1.25 times peak power; shares 0.75% and 1.25% | partition 0.08%; top VDD 0.68%, VDD_D 0.17%, VSS 0.34%; worst sum 0.95% | sign-off and `make acceptance-ir` |
 | Power | | partition 61.7 mW, top 293.3 mW, over the workload's noise window | sign-off |
 | DRC, LVS, antennas | clean | clean at both levels; no TopMetal2 supply shapes under TM2.bR's 5.0 um (floorplan check); stricter antenna deck: no marker at either level | sign-off, `make floorplan-check` and `make antenna-strict` |
 | Clocks | sign-off's skew and slew limits | pass; top `clk` latency 3.07 ns, skew 0.56 ns, port skew 0.29 ns | top sign-off |
-| Clock spread | about 0.3 ns among a level's registers | partition 0.670 ns, top `clk` 0.867 ns at the slow corner (Open) | `runs/measure/layout_*_flow59.md` |
+| Clock spread | about 0.3 ns among a level's registers; top `clk` at most release 1.0's 0.859 ns slow and 0.452 ns fast | partition 0.670 ns; top `clk` 0.867 ns slow and 0.456 ns fast (Open) | `runs/clock_*_flow60.md` |
 
-![Top of flow-59 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
-
-Closed in flow-59 (4bb6796):
-
-- The top's TopMetal2 straps, VDD or VDD_D and VSS, are 14 um apart and lie every 30 um, clear of TM2.bR's
-  5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um. The taps of `power.sources` are
-  unchanged.
-- `make floorplan-check` finds such pairs among the TopMetal2 supply shapes: none on flow-59's placed top, and
-  one on its case `tests/cases/retezat_sfc_tm2_close_strap.tcl`, which must fail.
-- CI: 27 of 27 from a fresh clone with an empty HOME (`CI=true bash .ci/run`) at 4a1bdc6 (default NUM_CORES=8,
-  35 minutes), at 1533dbe (NUM_CORES=14, 29 minutes) and at 4bb6796 (NUM_CORES=7, 29 minutes). Later commits
-  change only this file.
-
-Closed in flow-58 (design's bench from 0d6576d, layout and sign-off at 165a4cf):
-
-- A relock at the end of grid frame 0 or 1 moves every output slot by its `p` cycles, and every lane shows its
-  band's outputs (`relock_tone`, with relocks at the end of grid frames 0, 1 and 2; it fails on the RTL of e421d75).
-- The top's global-route WNS is +0.048 ns before and after the stage's repair (flow-55: -0.581 ns). The top
-  repairs slew to half the Liberty limit at placement and at the clock tree, and repairs at global route
-  (`runs/timing_top_closure.rst`, trials in `runs/flow_build_flow57.rst`).
-- The ECO buffers the 64x64 memory's outputs from 57.6 fF, 90% of their limit, so that a later round's reroute
-  cannot push one over 64 fF, as it did in flow-57 (`A_DOUT[7]` at 66.27 fF). The worst memory output of flow-58
-  is 56.44 fF.
-- A window that a relock lengthens takes its sample up to window cycle 21, the 17 output slots around a relock
-  show every band's output, band D's loss handling follows the loss reset alone, and a core reset during an
-  access's acknowledge holds the access (`slip`, `relock_tone`, `bandd_cycle`, `rst_reg`; first laid out in
-  flow-55, `runs/flow_build_flow55.rst`).
-- A rebuild from an empty build folder reproduces a layout: flow-56 gave flow-55's netlists and DEF, and flow-58
-  gave flow-55's partition and flow-57's top up to its detailed route.
+![Top of flow-60 from its GDS, partitions with their own wiring (Metal2 to Metal5)](runs/retezat_sfc_layout.png)
 
 Open:
 
-- The clock spread is explained but not reduced: 0.670 ns in the partition and 0.867 ns at the top in flow-59.
-  In flow-52 at 8891174 the 5% derates made 0.21 and 0.28 ns of it (`runs/clock_trees_flow52.rst`).
-- Mutant survivors under the release bars in flow-59 (4bb6796): top 4, 94, 103 and 108; partition 13 and 109 and
+- The top's `clk` spread is 0.867 ns at the slow corner and 0.456 ns at the fast corner, past release 1.0's 0.859
+  and 0.452 ns, and the partition's is 0.670 ns, against the aim of about 0.3 ns. The tree is balanced on the
+  placement estimate, and sign-off's extraction of the routed clock wires differs from it by -0.30 to +0.19 ns
+  per register. Moving the clock gates to their registers' middle, and padding early branches in the ECO, each
+  made the routed spread larger at the slow corner (`runs/flow_build_flow60.rst`).
+- Mutant survivors under the release bars in flow-60 (de2eb09): top 4, 94, 103 and 108; partition 13 and 109 and
   top 95 are caught only by the extra bench, which does not count at a release.
-- Cell counts of flow-59 (4bb6796) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool
+- Cell counts of flow-60 (de2eb09) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool
   here reads the UPF; the power-intent check stands in.
 - The Sizes section of the specification gives 1,910 buffers and 28% for the top's mapping without a run. Neither
-  matches flow-55 or flow-59 (1,933 and 1,959 buffers in `1_synth_stat.txt`), and the figure was not renewed.
-- The flow's own final report of flow-59's top lists four pins over a fanout of 8 (`u_bandd_sequencer.pwr_d_en`
+  matches flow-55 or flow-60 (1,933 and 1,959 buffers in `1_synth_stat.txt`), and the figure was not renewed.
+- The flow's own final report of flow-60's top lists four pins over a fanout of 8 (`u_bandd_sequencer.pwr_d_en`
   and `token2_subband[8]` at 10), where sign-off's `electrical` check, which counts antenna diodes as
   capacitance, finds at most 8. Not traced further.
 - Sign-off's drc runs the kit's KLayout deck, whose TM2.bR is a two-layer separation check that reports nothing
   between two lines that are both wider than 5.0 um (`tests/cases/tm2_wide_pair.py`, two 16 um lines 4 um apart
-  over 200 um: no marker in deep, flat and tiled mode, `runs/flow_build_flow59.rst`). The floorplan check stands in for the TopMetal2 supply shapes. No signal is routed
-  on TopMetal2 (sign-off's `wire_length_TopMetal2_um` is 0.0), but the floorplan check's item on signal wires
-  above TopMetal1 reads the placed databases within `make signoff`, where no signal wire is drawn yet.
+  over 200 um: no marker in deep, flat and tiled mode, `runs/flow_build_flow59.rst`). The floorplan check stands in
+  for the TopMetal2 supply shapes. No signal is routed on TopMetal2 (sign-off's `wire_length_TopMetal2_um` is
+  0.0), but the floorplan check's item on signal wires above TopMetal1 reads the placed databases within
+  `make signoff`, where no signal wire is drawn yet.
   The deck's M1.e, M1.f, Mn.e and Mn.f have the same form. The technology LEF's spacing table carries them, the
   router's checker reports no violation, and no own check stands in for them.
 - `relock_tone` requires nonzero lanes only from window 82 on; earlier windows are checked against the model
