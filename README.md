@@ -22,6 +22,9 @@ release bars, `signoff run --release` at de2eb09 on that layout also gives `SIGN
 read-outs, acceptance checks, hand-off and stricter antenna deck ran in the same command and passed. Release 1.0
 (fedb986, `doc/release_1.0.rst`) is the previous release.
 
+CI: 27 of 27 from a fresh clone with an empty HOME (`CI=true bash .ci/run`) at d4c4bd1 (NUM_CORES=14, 27 minutes);
+the later commit changes only this line.
+
 Placement and global-route slacks are the stages' own, at the slow corner with 5% derates and 0.2 ns
 uncertainty. Routed slacks are sign-off's, with its own extraction at each corner. Every figure in the table is
 from flow-60 at de2eb09.
