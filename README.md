@@ -23,7 +23,7 @@ read-outs, acceptance checks, hand-off and stricter antenna deck ran in the same
 (fedb986, `doc/release_1.0.rst`) is the previous release.
 
 CI: 27 of 27 from a fresh clone with an empty HOME (`CI=true bash .ci/run`) at d4c4bd1 (NUM_CORES=14, 27 minutes);
-the later commit changes only this line.
+the later commits change only this file.
 
 Placement and global-route slacks are the stages' own, at the slow corner with 5% derates and 0.2 ns
 uncertainty. Routed slacks are sign-off's, with its own extraction at each corner. Every figure in the table is
@@ -53,11 +53,12 @@ from flow-60 at de2eb09.
 
 Open:
 
-- The top's `clk` spread is 0.867 ns at the slow corner and 0.456 ns at the fast corner, past release 1.0's 0.859
-  and 0.452 ns, and the partition's is 0.670 ns, against the aim of about 0.3 ns. The tree is balanced on the
-  placement estimate, and sign-off's extraction of the routed clock wires differs from it by -0.30 to +0.19 ns
-  per register. Moving the clock gates to their registers' middle, and padding early branches in the ECO, each
-  made the routed spread larger at the slow corner (`runs/flow_build_flow60.rst`).
+- In flow-60 (de2eb09) the top's `clk` spread is 0.867 ns at the slow corner and 0.456 ns at the fast corner, past
+  release 1.0's 0.859 and 0.452 ns, and the partition's is 0.670 ns, against the aim of about 0.3 ns. The tree is
+  balanced on the placement estimate, and sign-off's extraction of the routed clock wires differs from it by -0.30
+  to +0.19 ns per register (flow-59, the same layout). Moving the clock gates to their registers' middle (trial e1,
+  d09fc58: 0.924 / 0.410 ns) and then padding early branches in the ECO (trial e2: 0.961 / 0.444 ns) each made the
+  routed spread larger at the slow corner (`runs/flow_build_flow60.rst`).
 - Mutant survivors under the release bars in flow-60 (de2eb09): top 4, 94, 103 and 108; partition 13 and 109 and
   top 95 are caught only by the extra bench, which does not count at a release.
 - Cell counts of flow-60 (de2eb09) are 2.7 times the first estimates (`doc/specification.rst`, Sizes). No tool
